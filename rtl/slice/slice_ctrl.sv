@@ -1,0 +1,126 @@
+// Hazard compare for the op entering S1, and the registered outputs of the slice.
+module slice_ctrl (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+
+  // HAZARD COMPARE
+  input  logic [8:0]   op_row,            // op in S0
+  input  logic [4:1]   ahead_valid,       // ops in S1 to S4
+  input  logic [4:1][8:0] ahead_row,
+  output logic [4:1]   hit,
+
+  // S4 RESULTS
+  input  logic         result_valid,      // op in S3, result taken at the coming edge
+  input  logic [8:0]   result_row,
+  input  logic [232:0] result_data,
+  input  logic         snapshot,
+  input  logic         event_valid,
+  input  logic [1:0]   event_kind,
+  input  logic [23:0]  event_time,
+  input  logic [11:0]  event_mad,
+  input  logic         count_single,
+  input  logic         count_double,
+  input  logic         count_drop,
+
+  // MACRO TEST RESULTS
+  input  logic         mbist_run,
+  input  logic         mem_done,
+  input  logic         mem_fail,
+  input  logic         mem_sel_fail,
+  input  logic [6:0]   mem_sel_addr,
+
+  // SLICE OUTPUTS
+  output logic         rd_valid,
+  output logic [255:0] rd_data,
+  output logic         ev_valid,
+  output logic [1:0]   ev_kind,
+  output logic [8:0]   ev_row,
+  output logic [23:0]  ev_time,
+  output logic [11:0]  ev_mad,
+  output logic         cnt_single,
+  output logic         cnt_double,
+  output logic         cnt_drop,
+  output logic         mbist_done,
+  output logic         mbist_fail,
+  output logic         mbist_sel_fail,
+  output logic [6:0]   mbist_sel_addr
+);
+
+  // HAZARD COMPARE
+  for (genvar k = 1; k <= 4; k++) begin : g_hit
+    assign hit[k] = ahead_valid[k] & (ahead_row[k] == op_row);
+  end
+
+  // SNAPSHOT REGISTER
+  // The bus is ORed with the other slices' buses at the top, so it must be
+  // zero outside a snapshot. Its clock runs for the cycle that clears it and
+  // during reset.
+  logic         snap_next;
+  logic         snap_clock_en;
+  logic         snap_clk;
+  logic [232:0] snap_q;
+
+  assign snap_next = result_valid & snapshot & ~rst;
+  assign snap_clock_en = snap_next | rd_valid | rst;
+
+  cg_wrap u_cg_snap (
+    .clk       (clk),
+    .en        (snap_clock_en),
+    .test_mode (test_mode),
+    .gclk      (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_q <= snap_next ? result_data : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= snap_next;
+    end
+  end
+
+  assign rd_data = {23'd0, snap_q};
+
+  // EVENT AND COUNTER REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_valid <= 1'b0;
+      ev_kind <= '0;
+      ev_row <= '0;
+      ev_time <= '0;
+      ev_mad <= '0;
+      cnt_single <= 1'b0;
+      cnt_double <= 1'b0;
+      cnt_drop <= 1'b0;
+    end else begin
+      ev_valid <= result_valid & event_valid;
+      ev_kind <= event_kind;
+      ev_row <= result_row;
+      ev_time <= event_time;
+      ev_mad <= event_mad;
+      cnt_single <= result_valid & count_single;
+      cnt_double <= result_valid & count_double;
+      cnt_drop <= result_valid & count_drop;
+    end
+  end
+
+  // MBIST RESULT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      mbist_sel_fail <= 1'b0;
+      mbist_sel_addr <= '0;
+    end else begin
+      mbist_done <= mbist_run & mem_done;
+      mbist_fail <= mem_fail;
+      mbist_sel_fail <= mem_sel_fail;
+      mbist_sel_addr <= mem_sel_addr;
+    end
+  end
+
+endmodule
