@@ -1,0 +1,506 @@
+=========================
+Beccles-ACK specification
+=========================
+
+Beccles-ACK records the 1-RTT packet numbers received on each of 2,048 offloaded QUIC
+connections and builds their ACK frames (type 0x02, without ECN counts). It runs on an
+850 MHz core clock in ASAP7 and is built as two levels. The partition ``ack_slice`` is
+hardened once and placed four times (``u_slice0`` to ``u_slice3``), and the top
+``beccles_ack`` holds the arrival distributor, the ACK timer, the frame path, the AHB-Lite
+registers, the TAP and the MBIST controller. What is seen at every port and register is
+specified in ``doc/interface.rst``. The review of this plan is kept in
+``doc/design_review.rst``.
+
+Design
+======
+
+Connection ``conn[10:0]`` is held by slice ``conn[1:0]`` at row ``conn[10:2]``. A row is one
+SEC-DED codeword of 256 bits with the largest packet number L, up to ``RANGES`` ranges as
+16-bit offsets below L, the arrival time of L, the ACK state and the connection's
+max_ack_delay. We plan ``RANGES`` = 5, and 3 to 5 are accepted. It is set after the first
+synthesis to come nearest 24,000 slice cells.
+
+Each slice runs four kinds of op through one pipeline, one op per cycle:
+
+- ARRIVE merges a packet number into the row. The ACK state goes from idle to pending on an
+  ack-eliciting arrival that changes the row, and from pending to immediate sent on the next one.
+- READOUT takes a snapshot of the row for a frame and sets the ACK state idle.
+- INIT writes the row empty with a new max_ack_delay when host software opens a connection.
+- CHECK reports the ACK state to the timer and writes the row back unchanged.
+
+A READOUT for the row of the ARRIVE that the distributor issues in the same cycle is folded
+into it. The snapshot is then taken after the merge and the READOUT costs no slot, so
+back-to-back arrivals to one connection with its own requests still run at one per cycle.
+
+The row's ACK state is the authority on whether an ACK is owed. The timer entry of a
+connection only schedules a look at the row. It is written by the slice's events, and it may
+stay armed after the row has gone idle, because a later CHECK finds the row idle and disarms it.
+
+Slice pipeline
+--------------
+
+======  ====================  ==========================================================
+stage   register loaded at    work
+======  ====================  ==========================================================
+S0      edge n                op register at the slice port
+S1      edge n+1              read address to the bank (sampled by the macros at edge n+1),
+                              row compare with the ops ahead
+S2      edge n+2              bank select, syndrome, raw row register
+S3      edge n+3              correction, newest copy of the row, 63-bit differences
+S4      edge n+4              merge (the one-cycle loop), snapshot and event out
+S5      edge n+5              SEC-DED encode, write to the bank
+======  ====================  ==========================================================
+
+An op reads its row at edge n+1 and writes it back at edge n+5, so the four ops behind it
+can read a stale row. Every row written at or after an op's read edge is forwarded:
+
+- The op two ahead is in S5 during the op's S3 cycle, and its row is the S5 row.
+- The ops three and four ahead wrote at edges n+2 and n+1. Two hold registers keep those rows.
+  The write at edge n+1 is the same-edge read and write, for which the register file returns
+  the old word.
+- The op directly ahead is still merging. S4 takes its result from its own output register
+  when the row numbers match (compare decoded in S3). Its "L became p" bit then picks between
+  the differences p - L(copy) and p - p(ahead), both computed in S3.
+
+S3 picks the newest of the S5 row, the two hold registers and the corrected array row. The
+loop therefore holds one row multiplexer and 16-bit offset arithmetic. The merge unit
+classifies the offset against the ranges, extends, merges, inserts and ages out in S4.
+
+An error in the array copy is corrected or cleared, and counted, only when that copy is the
+one used. An op that gets a forwarded row ignores the syndrome of the stale array word, so an
+error is counted once however many ops read the row before it is rewritten. Every op writes
+its row back, so a CHECK or READOUT also scrubs a corrected error.
+
+Top units
+---------
+
+- Distributor. An arrival input register, steering by ``conn[1:0]``, a queue for each slice
+  and an op register for each slice. The queue holds ARRIVE and INIT in the order they were
+  accepted. The op arbiter of each slice gives READOUT the first claim, then CHECK, then the
+  queue head. A READOUT for the row of the queue-head ARRIVE issued in the same cycle is
+  folded into it.
+- Request front end. It takes a request and issues READOUT to the slice at the next edge.
+  READOUT always wins its slice's slot, so every snapshot comes a fixed seven edges after
+  its request and at most one slice presents one in a cycle.
+- Readout path. Each slice drives ``rd_*`` to zero unless it presents a snapshot. The buses of
+  slices 1 to 3 are OR-combined along the strip, so one 256-bit bus from the strip and the bus
+  of slice 0 reach the readout register at the inner corner.
+- Frame staging. One ``fakeram7_64x256`` holds whole frames before byte packing, one 244-bit
+  entry a frame (connection and snapshot), so a frame costs one write and one read. A frame
+  bypasses it while it is empty and the encoder takes the frame.
+- Encoder. Stage E1 computes the field values and their variable-length sizes, E2 packs the
+  bytes, and the frame output register presents each word.
+- ACK timer. One ``fakeram7_2048x39`` (single port, no write mask) holds an entry per
+  connection. Each slice's events reach it through one FIFO in that slice's pipeline order. A
+  sweep reads the entries in turn and asks the distributor for a CHECK on every entry that is
+  armed, not notified and past its deadline. Due notices wait in the due FIFO.
+- Registers, TAP and MBIST. The AHB-Lite interface is in the ``hclk`` domain and reaches the
+  core-domain registers through a handshake. The TAP starts MBIST, reads its results and
+  selects scan mode. The MBIST controller runs March C- on all 66 macros at once.
+
+Queues and FIFOs
+----------------
+
+================  =========  ==============================================================
+store             depth      rule
+================  =========  ==============================================================
+arrival queue     4          one for each slice, holds ARRIVE and INIT in acceptance order
+event FIFO        8          one for each slice, credits keep room for every op in flight
+due FIFO          16         IMMEDIATE is dropped when full, CHECK_PENDING has room reserved
+staging buffer    64 frames  room is kept for every request in flight
+================  =========  ==============================================================
+
+The distributor issues an ARRIVE or CHECK to slice s only while ``ev_credit[s]`` is high. The
+credit is high while the free entries of that slice's event FIFO exceed the ARRIVE and CHECK
+ops issued to it whose S4 result has not yet appeared. A CHECK is issued only when the due
+FIFO's free entries exceed the checks already in flight, so a CHECK_PENDING notice is never
+lost.
+
+Rates
+=====
+
+Arrivals
+--------
+
+The arrival port takes one arrival per cycle and each slice executes one op per cycle. An
+arrival waits only when its slice's queue is full. The input register then holds it and
+``arr_ready`` falls for every slice until it moves on.
+
+A slice loses arrival slots to every READOUT that is not folded, to INIT and to CHECK. A
+slice fed at the full port rate while other rows of it are read, initialized or checked
+therefore takes fewer than one arrival per cycle. For example, arrivals at one per cycle to
+slice 2 with requests at one in two cycles to other rows of slice 2 give that slice 0.5
+arrivals per cycle. With traffic spread over the four slices (the workload) each slice needs
+about 0.25 arrivals and at most 0.125 READOUTs per cycle, so nothing waits. The other causes of
+a stall are listed in ``doc/interface.rst``.
+
+Events and the timer port
+-------------------------
+
+Every op gives at most one event. A row arms only on its move from idle to pending, and it
+returns to idle only by a READOUT, an INIT, a double-error clear or a reset. Arms therefore
+average at most one in two cycles (the request rate), apart from the first arm of each
+connection after a clear. IMMEDIATE does not use the macro port.
+
+The timer macro port is shared as follows:
+
+- The sweep is guaranteed one read in every eight cycles and also takes every cycle in which
+  no event needs the port.
+- ARM, CHECK_PENDING and CHECK_IDLE writes take the other cycles, one a cycle, in the order of
+  each slice's FIFO and round robin between slices.
+- The timer applies one IMMEDIATE a cycle as well, from a slice other than the one whose
+  write it applies.
+
+One sweep pass takes at most 8 x 2,048 = 16,384 cycles (19.3 us) and 2,048 cycles when the
+port is idle. This is small against the 1 ms grain of max_ack_delay, so a due notice for an
+expired entry follows its deadline by at most one pass plus about 20 cycles, while
+``due_ready`` is high. Writes get 7/8 of the port. The workload needs about 0.5 (arms after
+requests), so event FIFOs stay nearly empty. A burst of first arms (every arrival arming a
+connection just cleared) needs one write a cycle and is held to 7/8 of the arrival rate by
+the event credits.
+
+Frames and requests
+-------------------
+
+A five-range frame has at most 1 + 8 + 4 + 1 + 4 + 4 x (4 + 4) = 50 bytes, which is two
+256-bit words. The request front end takes at most one request in two cycles, so a frame can
+leave every two cycles. While the staging buffer holds a frame it takes one request in three
+cycles. Each frame then costs the staging port one write and one read, and the third cycle
+lets the buffer drain. It also takes a request only while the free staging entries exceed the
+requests in flight (at most four between acceptance and the staging write). Back-to-back
+requests for five-range rows with short ``frm_ready`` dips give a frame interval between 2 and
+3 cycles, against the specification's limit of 3.
+
+Request latency
+---------------
+
+Latency counts from the edge that accepts the request (edge 0) to the edge from which the
+first word is presented.
+
+======  ==============================================================
+edge    register
+======  ==============================================================
+0       request register at the north edge
+1       distributor op register of the slice, beside the strip
+2 to 6  slice S0 to S4, the S4 result drives ``rd_*``
+7       readout register at the inner corner
+8       encoder E1 (field values and sizes)
+9       encoder E2 (byte packing)
+10      frame output register, ``frm_valid`` high
+======  ==============================================================
+
+An uncontended request gives its first word after 10 cycles, against the limit of 12. The two
+spare cycles are kept as margin, so the strip carries no retiming register and its routes must
+close in one cycle.
+
+MBIST time
+----------
+
+March C- has ten operations per word, and the 2,048-word timer macro sets the time at
+10 x 2,048 = 20,480 cycles. The controller waits 16 cycles for the slice pipelines to drain
+before ``mbist_run`` rises, and the six march elements add a few cycles of turnaround each, so
+a run takes about 20,530 cycles from start to done (estimate). That is 18% below the limit of
+25,000 cycles. The clearing after the run (2,048 cycles for the timer entries) is not counted
+in the run's cycle count, and even with it the total stays below 25,000.
+
+Clocks and modes
+================
+
+The three clocks are asynchronous to each other in ``func`` and ``mbist``.
+
+=======  ====================  ==========================================================
+clock    period                domain
+=======  ====================  ==========================================================
+clk      1.176 ns (850 MHz)    core, both levels
+hclk     2.0 ns (500 MHz)      AHB-Lite interface, top only
+tck      20 ns (50 MHz)        TAP, top only
+=======  ====================  ==========================================================
+
+=========  =========================================================================
+mode       clocks and settings
+=========  =========================================================================
+func       all three clocks at their own periods, ``test_mode`` low
+mbist      as func, the march runs on ``clk`` at full speed
+shift      ``clk`` and ``hclk`` at 10 ns from the tester as one timing group,
+           ``scan_en`` high, ``test_mode`` high
+capture    as shift with ``scan_en`` low, stuck-at capture at 100 MHz
+=========  =========================================================================
+
+Crossings:
+
+- AHB to core. Each access is carried by a request and acknowledge handshake through two-flop
+  synchronizers (``sync2``). Results come back as held data qualified by the synchronized
+  acknowledge.
+- TAP to core. MBIST start is a toggle synchronized into ``clk``. MBIST results and the
+  selection are held stable while the TAP reads them.
+- Core to AHB. STATUS is synchronized into ``hclk`` and can lag the core by a few cycles.
+
+Clock gates and synchronizers are ASAP7 cells behind the wrappers ``cg_wrap`` and ``sync2``.
+Every clock gate has its test enable on ``test_mode``.
+
+The top's clock tree treats each slice's ``clk`` pin as a sink with the slice's insertion
+delay from its timing view. The port registers of both levels are then within the
+sign-off skew window of the mean clock arrival, and the slice port budgets below hold.
+
+Resets
+======
+
+Each reset is asserted asynchronously at its pin and released through a reset synchronizer.
+Logic behind it uses synchronous reset, because ASAP7 scan flops have no reset pin. The TAP
+state, the IR and ``test_mode`` are the exception. They have an asynchronous reset from
+``trst_n``, because ``tck`` may be stopped at power-up and a product must not start in scan
+mode.
+
+=========  =================================================================================
+reset      what it clears
+=========  =================================================================================
+rst_n      rows (row clearing, 128 cycles), timer entries (2,048 cycles), queues, FIFOs,
+           staging, encoder, request pacing, core-domain registers, counters, MBIST results
+hresetn    the AHB-Lite interface and the ``hclk`` side of the crossing
+trst_n     TAP state and IR (to IDCODE), ``test_mode``, and a MBIST run started by the TAP
+=========  =================================================================================
+
+``arr_ready`` and ``req_ready`` are registered and then ANDed with the ``rst_n`` pin, so they
+fall in the same instant as reset asserts and no transfer is taken at that edge. They stay low
+until the row clearing and the timer clearing have ended. The effect of each reset alone on
+the other domains is given in ``doc/interface.rst``.
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The slice holds sixteen ``fakeregfile_128x64`` macros of 8.36 x 33.6 um. We estimate its
+standard cells from 24,000 cells with about 3,500 scan flops.
+
+=============================  ============  ====================================
+item                           area (um2)    basis
+=============================  ============  ====================================
+16 register files              4,494         16 x 8.36 x 33.6
+3,500 scan flops               1,276         SDFHx1, 0.365 um2 (estimate)
+20,500 other cells             2,050         0.10 um2 on average (estimate)
+total                          7,820
+outline at 54%                 14,480        7,820 / 0.54
+=============================  ============  ====================================
+
+We take 96 x 150 um (14,400 um2, 54.3%). The height comes from the macros. Each macro column
+is a stack of four macros (4 x 33.6 = 134.4 um) with a 2 um halo, and the remaining 13.6 um
+band along the south edge holds the port registers. Column c holds ``u_rf_b0_c<c>`` to
+``u_rf_b3_c<c>``, the 64 codeword bits ``[64c+63:64c]`` of every bank, so each column's bank
+multiplexer sits beside its own pins. Two columns stand at the west edge and two at the east
+edge, mirrored so that every pin edge faces the pipeline logic in the middle. A gap of about
+3 um between the two columns of a pair gives pin access to the outer column, whose signals
+cross the inner column on M5 and M6 (the macros block M1 to M4). The slice's ports sit on its
+south edge in R0.
+
+These figures rest on estimates. The cell area from the first synthesis of ``ack_slice``
+replaces them, and the outline is fixed at RTL freeze.
+
+The L
+-----
+
+The block is an L around the south-east corner of the packet-crypto engine. Coordinates are in
+um with the origin at the south-west corner.
+
+=====================  ======================  =====================================
+part                   x by y                  content
+=====================  ======================  =====================================
+control strip          0 to 100, 0 to 20       AHB-Lite, TAP, MBIST controller, reset control
+slice 0 (MX)           2 to 98, 20 to 170      ports on its north edge, facing the tile
+top tile               0 to 100, 170 to 365    timer macro, inner corner, frame pins
+strip                  100 to 420, 170 to 215  slice ports, OR-combined readout bus
+slice 1 (R0)           110 to 206, 215 to 365  ports on its south edge, facing the strip
+slice 2 (R0)           216 to 312, 215 to 365
+slice 3 (R0)           322 to 418, 215 to 365
+notch                  100 to 420, 0 to 170    no cells, no pins
+=====================  ======================  =====================================
+
+The bounding box is 420 x 365 um (153,300 um2). The notch is 320 x 170 um (54,400 um2), which
+is 35.5% of the box, near the third that the specification asks for. The north leg is
+195 um tall (slice 150 plus strip 45) and the west leg is 100 um wide (slice 96 plus 2 um on
+each side). The row of slices needs 100 + 3 x 96 + 3 x 10 = 418 um, and the last 2 um are the
+east halo.
+
+The inner corner is the tile's south-east corner at (100, 170). The readout register, the
+request front end's READOUT path, the staging macro and the encoder stand there, between the
+strip bus and the bus of slice 0. The timer macro (20.33 x 166.6 um) stands at the tile's west
+side, mirrored so that its pins face east. Arrival signals enter on the west edge and cross it
+on M5 and above. The frame output register, the request register and the due notice register
+sit at the north edge by their pins.
+
+Pin sides:
+
+- West edge of the tile: arrivals, ``now_us``, ``clk``, ``rst_n``.
+- North edge of the tile: frames, ACK requests, due notices.
+- South edge of the control strip: AHB-Lite, TAP, ``scan_en``, ``scan_in``, ``scan_out``.
+- The notch edges and the east end carry no pins.
+
+Strip
+-----
+
+The strip carries the slices' ports west to the inner corner. At its west end, beside slice 1,
+it holds the nets of slices 1 to 3:
+
+============================================  =======
+nets                                          count
+============================================  =======
+ops and scan inputs, 118 for each slice       354
+events, counters, status and scan outputs     204
+shared inputs (configuration, MBIST, test)    20
+OR-combined readout bus (rd_valid, rd_data)   257
+total                                         835
+============================================  =======
+
+The top can cross a slice only on M7, which is vertical, so the strip's horizontal tracks are
+on M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm). A 45 um strip has 1,250 + 937 + 703 = 2,890
+tracks. We leave M2 to the cells in the strip (op registers, OR gates, buffers), which leaves
+1,640 tracks on M4 and M6, and 835 nets use 51% of them. The first plan's 25 um strip had 1,604
+tracks on all three layers and the timer macro blocked half of it (review R3).
+
+Channels
+--------
+
+Slices are 10 um apart. No signal crosses a channel, since every slice port faces the strip.
+A channel holds a 2 um halo on each side and 6 um of rows for tap cells, the buffers of the
+slices' clock feeds and the filler, with the top's M7 straps above. The specification allows
+12 um. At 12 um the row of slices grows by 6 um to a 426 um box, which still gives a notch of
+35.6%.
+
+Slice port budgets
+------------------
+
+Budgets count from the mean clock arrival at the port registers. The period is 1.176 ns and
+setup uncertainty is 35 ps, so a path across the boundary has 1.141 ns.
+
+Inputs (``op_*``, ``cfg_default_mad``, ``mbist_run``, ``mbist_sel``) come from top registers
+beside the strip or at the inner corner, and every input is registered at the slice port.
+
+=======================================================  =============
+outside the slice, input delay                           ns
+=======================================================  =============
+clock to Q of the top register at SS (estimate)          0.07
+route of up to 250 um to the slice pin (estimate)        0.20
+skew allowance at both port registers                    0.06
+margin                                                   0.07
+budget                                                   0.40
+=======================================================  =============
+
+The slice keeps 0.74 ns from its pin to its port register, far more than it needs.
+
+Outputs (``rd_*``, ``ev_*``, ``cnt_*``, ``op_ready``, ``mbist_done``, ``mbist_fail``,
+``mbist_sel_*``) go across the strip to the inner corner. Slice 3 is the farthest, with its
+last pin at x = 418 and the readout register near x = 95, so the route is about 330 um along
+the strip plus the climb through the strip and into the tile, about 400 um in all.
+
+===========================================================  ======
+outside the slice, output delay                              ns
+===========================================================  ======
+400 um buffered on M4 and M6 at SS (0.75 ps/um, estimate)    0.30
+three OR stages of the readout bus                           0.08
+setup of the readout register                                0.04
+skew allowance at both port registers                        0.06
+margin                                                       0.22
+budget                                                       0.70
+===========================================================  ======
+
+The slice keeps 0.44 ns. Every output must therefore come straight from a register through at
+most a buffer (``rd_*`` is ANDed with ``rd_valid`` before the register, not after). The test
+ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) get 40% of the period as at the
+top, and ``rst_n`` is asynchronous and reaches only the slice's reset synchronizer. Port
+drivers and loads are ``BUFx4_ASAP7_75t_R`` and 10 fF at both levels.
+
+Routing layers
+--------------
+
+Slices route signals and supplies on M1 to M6 with their supply pins on M6. The top routes
+signals on M1 to M7 and supplies on M7 to M9.
+
+Power grid and IR drop
+======================
+
+M8 and M9 carry power from bumps on a 50 um grid, with VDD and VSS alternating. The top's M7
+straps run over the slices and connect to the slices' M6 supply pins. Inside a slice the cell
+rails on M1 and M2 are fed by M5 and M6 straps.
+
+The specification allows a static drop of 3% on VDD and on VSS at 1.25 times the worse of
+sustained arrivals and all-macro MBIST. The drop scales with power, so at the power itself the
+levels together may drop 3% / 1.25 = 2.4%. The drops of the two levels add, because the slice
+is analyzed from its own supply pins and the top up to those pins. We share the 2.4% as 0.6%
+inside the slice and 1.8% at the top. The slice's path is short (its M6 pins lie over its
+whole area, fed by M7 straps above), while the top carries the whole block's current from the
+bumps through M9, M8 and M7.
+
+=================================  ==========  =======================================
+load                               mW          basis
+=================================  ==========  =======================================
+64 register files                  64.0        1.0 mW each
+timer macro                        4.5         as stated
+staging macro                      3.5         as stated
+slice logic, four slices           16          about 4 mW each (estimate)
+top logic                          4           (estimate)
+total                              92
+=================================  ==========  =======================================
+
+Every macro is charged its stated power, which is the all-macro MBIST case for the macros. The
+logic is charged whichever of the sustained workload and MBIST draws more, from the
+simulator's activity of the workload run. The logic figures above are estimates until that run
+exists.
+
+Test
+====
+
+Scan
+----
+
+Scan is full. Flops are swapped for ``SDFHx*`` cells after the floorplan and stitched by
+location after the first global placement.
+
+- Each slice has six chains (``scan_in[6s+5:6s]`` of slice s at the top), about 585 flops each
+  (estimate). The top has four chains (``scan_in[27:24]``), about 725 flops each (estimate).
+- The longest and the shortest chain of a level differ by at most 5%.
+- A lockup latch (``DLLx1``) ends every slice chain, and one stands at each change from
+  ``clk`` to ``hclk`` flops in a top chain. In shift and capture ``clk`` and ``hclk`` are one
+  timing group, and the latches absorb the skew between the trees.
+- The TAP's flops stay out of the chains, because they hold ``test_mode`` through shift.
+- ``scan_out`` is tied low in the RTL until stitching.
+
+Scan wiring must stay under 3% of the routed wirelength, so chains are stitched by location
+rather than by hierarchy.
+
+MBIST
+-----
+
+A sequencer in each slice runs its sixteen macros, and the top has one sequencer each for the
+timer and the staging macro. Every macro has a comparator, a fail flag and a first-failing-
+address register. The controller reads the results by index (0 to 63 for the slice macros,
+64 for the timer, 65 for staging). There is no repair.
+
+MBIST is destructive. At start it holds ``arr_ready`` and ``req_ready`` low, drops every queued
+op, staged frame and notice, and waits for the slice pipelines to drain. When the march ends or
+is aborted the rows and timer entries are cleared as after a core reset before the ready
+outputs rise. Host software opens its connections again after a run.
+
+Protocol models
+===============
+
+Two Murphi models under ``model/`` check the ordering rules above before the RTL, at two
+connections in one bank with two ranges. ``model/README.rst`` describes them, what they leave
+out and their counterexamples.
+
+Area estimate
+=============
+
+=======  ==============================================================  ========
+level    units                                                           cells
+=======  ==============================================================  ========
+slice    merge unit 8,000, pipeline rows and forwarding 3,500,           23,400
+         SEC-DED 4,700, MBIST and macro wrappers 5,500,
+         control and ports 1,700
+top      distributor 3,500, encoder 5,000, staging 1,500, readout and    16,500
+         requests 1,200, timer and checks 1,800, AHB 1,500,
+         TAP and MBIST 2,000
+=======  ==============================================================  ========
+
+These are estimates. The synthesis figures of each level replace them after the first
+synthesis, and the cell counts are held against 24,000 and 16,000.
