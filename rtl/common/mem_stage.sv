@@ -1,0 +1,83 @@
+// Frame staging store on the 64x256 RAM, with the MBIST collar.
+module mem_stage (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+  input  logic         mbist_run,
+  output logic         mbist_done,
+  output logic         mbist_fail,
+  output logic [5:0]   mbist_fail_addr
+);
+
+  logic       mb_active;
+  logic [5:0] mb_addr;
+  logic       mb_read;
+  logic       mb_write;
+  logic       mb_wbit;
+  logic       mb_clear;
+  logic       mb_check;
+  logic       mb_expect;
+  logic [5:0] mb_check_addr;
+
+  logic         ram_ce;
+  logic         ram_we;
+  logic [5:0]   ram_addr;
+  logic [255:0] ram_wdata;
+
+  // PORT SELECT
+  // Scan holds the macro idle, so shifting never writes it.
+  assign ram_ce    = mb_active ? (mb_read || mb_write) : (ce && !test_mode);
+  assign ram_we    = mb_active ? mb_write : we;
+  assign ram_addr  = mb_active ? mb_addr : addr;
+  assign ram_wdata = mb_active ? {256{mb_wbit}} : wdata;
+
+  // MACRO
+  fakeram7_64x256 u_ram_stage (
+    .clk     (clk),
+    .ce_in   (ram_ce),
+    .we_in   (ram_we),
+    .addr_in (ram_addr),
+    .wd_in   (ram_wdata),
+    .rd_out  (rdata)
+  );
+
+  // MBIST
+  mbist_seq #(
+    .AW (6)
+  ) u_mbist_seq (
+    .clk        (clk),
+    .rst        (rst),
+    .run        (mbist_run),
+    .active     (mb_active),
+    .addr       (mb_addr),
+    .read       (mb_read),
+    .write      (mb_write),
+    .wbit       (mb_wbit),
+    .clear      (mb_clear),
+    .check      (mb_check),
+    .expect_bit (mb_expect),
+    .check_addr (mb_check_addr),
+    .done       (mbist_done)
+  );
+
+  mbist_cmp #(
+    .W  (256),
+    .AW (6)
+  ) u_mbist_cmp (
+    .clk        (clk),
+    .rst        (rst),
+    .clear      (mb_clear),
+    .check      (mb_check),
+    .expect_bit (mb_expect),
+    .addr       (mb_check_addr),
+    .rdata      (rdata),
+    .fail       (mbist_fail),
+    .fail_addr  (mbist_fail_addr)
+  );
+
+endmodule
