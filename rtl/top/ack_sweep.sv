@@ -1,0 +1,159 @@
+// Timer sweep: reads the entries in turn and raises a CHECK for each one that has expired.
+module ack_sweep (
+  input  logic            clk,
+  input  logic            clear,
+  input  logic            run,             // entries cleared, macro not under MBIST
+  input  logic            due_room,        // a due notice slot can still be reserved
+  input  logic [23:0]     now_us,
+
+  // TIMER PORT
+  output logic            want,
+  input  logic            read,            // port register takes this read at the edge
+  output logic [10:0]     addr,
+  input  logic [38:0]     ram_rdata,       // valid in the cycle after the macro edge
+
+  // CHECK REQUESTS
+  output logic [3:0]      chk_valid,
+  output logic [3:0][8:0] chk_row,
+  input  logic [3:0]      chk_ready,
+  output logic            give_back        // a read that needs no CHECK returns its notice slot
+);
+
+  // Read decided in cycle c: port register at edge c + 1, macro at c + 2,
+  // read register at c + 3, expiry stages at c + 4 and c + 5, CHECK at c + 6.
+  localparam int STAGES = 5;
+
+  logic [10:0] pointer;
+  logic [3:0]  busy;                       // a read of this slice is in the pipeline
+  logic [1:0]  slice;
+
+  assign slice = pointer[1:0];
+  assign addr  = pointer;
+
+  // One read per slice in flight, and only while its CHECK register is free,
+  // so that a result never finds the register taken.
+  assign want = run && due_room && !chk_valid[slice] && !busy[slice];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pointer <= 11'd0;
+    end else if (read) begin
+      pointer <= pointer + 11'd1;
+    end
+  end
+
+  // READ TAGS
+  logic [STAGES-1:0]       tag_valid;
+  logic [STAGES-1:0][10:0] tag_addr;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[STAGES-2:0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      tag_addr[0] <= pointer;
+    end
+    for (int k = 1; k < STAGES; k++) begin
+      if (tag_valid[k-1]) begin
+        tag_addr[k] <= tag_addr[k-1];
+      end
+    end
+  end
+
+  // READ REGISTER
+  logic [38:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[1]) begin
+      entry <= ram_rdata;
+    end
+  end
+
+  // EXPIRY, FIRST STAGE
+  // max_ack_delay * 1000 is taken as (mad << 10) - (mad << 4) - (mad << 3)
+  // over two stages. It stays below 2^22 for every 12-bit mad.
+  logic [23:0] elapsed_1;
+  logic [21:0] limit_1;
+  logic [11:0] mad_1;
+  logic        waiting_1;                  // armed and not notified
+  logic        parity_error_1;
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      elapsed_1      <= now_us - entry[25:2];
+      limit_1        <= {entry[37:26], 10'd0} - {6'd0, entry[37:26], 4'd0};
+      mad_1          <= entry[37:26];
+      waiting_1      <= entry[0] && !entry[1];
+      parity_error_1 <= ^entry;
+    end
+  end
+
+  // EXPIRY, SECOND STAGE
+  logic [23:0] elapsed_2;
+  logic [21:0] limit_2;
+  logic        waiting_2;
+  logic        parity_error_2;
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[3]) begin
+      elapsed_2      <= elapsed_1;
+      limit_2        <= limit_1 - {7'd0, mad_1, 3'd0};
+      waiting_2      <= waiting_1;
+      parity_error_2 <= parity_error_1;
+    end
+  end
+
+  // CHECK REGISTERS
+  // A parity error counts as expired, so that the row is checked and the
+  // check result rewrites the entry.
+  logic       result;
+  logic       expired;
+  logic       check;
+  logic [1:0] result_slice;
+
+  assign result       = tag_valid[STAGES-1];
+  assign result_slice = tag_addr[STAGES-1][1:0];
+  assign expired      = elapsed_2 >= {2'd0, limit_2};
+  assign check        = result && (parity_error_2 || (waiting_2 && expired));
+  assign give_back    = result && !check;
+
+  for (genvar s = 0; s < 4; s++) begin : g_check
+    logic start;
+    logic finish;
+
+    assign start  = read && (slice == s);
+    assign finish = result && (result_slice == s);
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        busy[s] <= 1'b0;
+      end else if (start) begin
+        busy[s] <= 1'b1;
+      end else if (finish) begin
+        busy[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        chk_valid[s] <= 1'b0;
+      end else if (finish && check) begin
+        chk_valid[s] <= 1'b1;
+      end else if (chk_ready[s]) begin
+        chk_valid[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (finish) begin
+        chk_row[s] <= tag_addr[STAGES-1][10:2];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,375 @@
+// ACK timer: deadline entries in the timer RAM, slice event FIFOs, sweep and due notices.
+module ack_timer #(
+  parameter int EVENT_DEPTH = 8,
+  parameter int DUE_DEPTH   = 16
+) (
+  input  logic             clk,
+  input  logic             core_rst,
+  input  logic             eng_clear,
+  input  logic             test_mode,
+  input  logic [23:0]      now_us,         // from the top input register
+
+  // SLICE EVENTS
+  input  logic [3:0]       ev_valid,
+  input  logic [3:0][1:0]  ev_kind,
+  input  logic [3:0][8:0]  ev_row,
+  input  logic [3:0][23:0] ev_time,
+  input  logic [3:0][11:0] ev_mad,
+
+  // DISTRIBUTOR
+  input  logic [3:0]       ev_take,
+  output logic [3:0]       ev_credit,
+  output logic [3:0]       chk_valid,
+  output logic [3:0][8:0]  chk_row,
+  input  logic [3:0]       chk_ready,
+  output logic             timer_ready,    // every entry cleared
+
+  // DUE NOTICES
+  output logic             due_valid,
+  input  logic             due_ready,
+  output logic [10:0]      due_conn,
+
+  // MBIST
+  input  logic             mbist_run,
+  output logic             mbist_done,
+  output logic             mbist_fail,
+  output logic [10:0]      mbist_fail_addr
+);
+
+  localparam logic [1:0] EV_ARM           = 2'd0;
+  localparam logic [1:0] EV_IMMEDIATE     = 2'd1;
+  localparam logic [1:0] EV_CHECK_PENDING = 2'd2;
+  localparam logic [1:0] EV_CHECK_IDLE    = 2'd3;
+
+  // An op issued at edge e has its event in the event register at edge e + 6.
+  localparam int EVENT_DELAY = 7;
+
+  localparam int HELD_BITS  = $clog2(EVENT_DEPTH + 1);
+  localparam int CLAIM_BITS = $clog2(DUE_DEPTH + 1);
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [8:0]  row;
+    logic [23:0] time_us;
+    logic [11:0] mad;
+    logic        parity;                   // entry parity for an ARM word
+  } event_t;
+
+  logic clear;
+
+  assign clear = core_rst | eng_clear;
+
+  // CLEARING
+  // Every entry is written zero after reset and after each eng_clear. The
+  // walk pauses while MBIST owns the macro and restarts at the next eng_clear.
+  logic        clearing;
+  logic [10:0] clear_addr;
+  logic        clear_write;
+
+  assign clear_write = clearing && !mbist_run;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      clearing   <= 1'b1;
+      clear_addr <= 11'd0;
+    end else if (clear_write) begin
+      clear_addr <= clear_addr + 11'd1;
+      if (clear_addr == 11'h7ff) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  assign timer_ready = !clearing;
+
+  // EVENT REGISTERS
+  logic [3:0]        event_in_valid;
+  logic [3:0][1:0]   event_in_kind;
+  logic [3:0][8:0]   event_in_row;
+  logic [3:0][23:0]  event_in_time;
+  logic [3:0][11:0]  event_in_mad;
+  event_t [3:0]      event_in;
+
+  for (genvar s = 0; s < 4; s++) begin : g_event_in
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        event_in_valid[s] <= 1'b0;
+      end else begin
+        event_in_valid[s] <= ev_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ev_valid[s]) begin
+        event_in_kind[s] <= ev_kind[s];
+        event_in_row[s]  <= ev_row[s];
+        event_in_time[s] <= ev_time[s];
+        event_in_mad[s]  <= ev_mad[s];
+      end
+    end
+
+    assign event_in[s].kind    = event_in_kind[s];
+    assign event_in[s].row     = event_in_row[s];
+    assign event_in[s].time_us = event_in_time[s];
+    assign event_in[s].mad     = event_in_mad[s];
+    assign event_in[s].parity  = ~(^{event_in_time[s], event_in_mad[s]});
+  end
+
+  // CREDITS AND EVENT FIFOS
+  // Each ARRIVE or CHECK issued to a slice holds a credit until its event
+  // leaves the FIFO, or until its slot in the issue line shows no event. An
+  // event with no issue behind it (a slice draining after eng_clear) is dropped.
+  logic [3:0]                 event_pop;
+  logic [3:0]                 event_head_valid;
+  event_t [3:0]               event_head;
+
+  for (genvar s = 0; s < 4; s++) begin : g_event
+    logic [EVENT_DELAY-1:0] issue_line;
+    logic [HELD_BITS-1:0]   held;
+    logic [HELD_BITS-1:0]   held_next;
+    logic                   expected;
+    logic                   accept;
+    logic                   release_credit;
+    logic [EVENT_DEPTH-1:0] unused_level;
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        issue_line <= '0;
+      end else begin
+        issue_line <= {issue_line[EVENT_DELAY-2:0], ev_take[s]};
+      end
+    end
+
+    assign expected       = issue_line[EVENT_DELAY-1];
+    assign accept         = expected && event_in_valid[s];
+    assign release_credit = expected && !event_in_valid[s];
+
+    assign held_next = held
+                       + HELD_BITS'(ev_take[s])
+                       - HELD_BITS'(release_credit)
+                       - HELD_BITS'(event_pop[s]);
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        held         <= '0;
+        ev_credit[s] <= 1'b0;
+      end else begin
+        held         <= held_next;
+        ev_credit[s] <= held_next < HELD_BITS'(EVENT_DEPTH);
+      end
+    end
+
+    ack_fifo #(
+      .WIDTH ($bits(event_t)),
+      .DEPTH (EVENT_DEPTH)
+    ) u_events (
+      .clk        (clk),
+      .clear      (clear),
+      .push       (accept),
+      .push_data  (event_in[s]),
+      .pop        (event_pop[s]),
+      .head_valid (event_head_valid[s]),
+      .head_data  (event_head[s]),
+      .level      (unused_level)
+    );
+  end
+
+  // PORT ARBITER
+  // The sweep is guaranteed one read in eight cycles and takes every cycle
+  // that no write needs. Each cycle applies one write and, from another
+  // slice, one IMMEDIATE, which needs no port cycle.
+  logic        running;
+  logic [2:0]  sweep_slot;
+  logic        sweep_want;
+  logic        sweep_first;
+  logic        sweep_read;
+  logic [10:0] sweep_addr;
+  logic [3:0]  write_ready;
+  logic [3:0]  immediate_ready;
+  logic [3:0]  pending_ready;
+  logic [1:0]  write_next;
+  logic [1:0]  immediate_next;
+  logic        write_any;
+  logic [1:0]  write_slice;
+  logic        immediate_any;
+  logic [1:0]  immediate_slice;
+  event_t      write_pick;
+
+  function automatic logic [2:0] round_robin(input logic [3:0] request, input logic [1:0] first);
+    logic [2:0] grant;
+    grant = {1'b0, first};
+    for (int k = 3; k >= 0; k--) begin
+      if (request[first + 2'(k)]) begin
+        grant = {1'b1, first + 2'(k)};
+      end
+    end
+    return grant;
+  endfunction
+
+  assign running = timer_ready && !mbist_run;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sweep_slot <= 3'd0;
+    end else begin
+      sweep_slot <= sweep_slot + 3'd1;
+    end
+  end
+
+  assign sweep_first = sweep_want && (sweep_slot == 3'd0);
+
+  // A CHECK_PENDING write and an IMMEDIATE would both push a due notice, so
+  // IMMEDIATEs wait while a CHECK_PENDING is ready.
+  for (genvar s = 0; s < 4; s++) begin : g_ready
+    logic immediate;
+
+    assign immediate          = event_head[s].kind == EV_IMMEDIATE;
+    assign write_ready[s]     = running && event_head_valid[s] && !immediate && !sweep_first;
+    assign pending_ready[s]   = write_ready[s] && (event_head[s].kind == EV_CHECK_PENDING);
+    assign immediate_ready[s] = running && event_head_valid[s] && immediate && !(|pending_ready);
+  end
+
+  assign {write_any, write_slice}         = round_robin(write_ready, write_next);
+  assign {immediate_any, immediate_slice} = round_robin(immediate_ready, immediate_next);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_next     <= 2'd0;
+      immediate_next <= 2'd0;
+    end else begin
+      if (write_any) begin
+        write_next <= write_slice + 2'd1;
+      end
+      if (immediate_any) begin
+        immediate_next <= immediate_slice + 2'd1;
+      end
+    end
+  end
+
+  assign write_pick = event_head[write_slice];
+  assign sweep_read = sweep_want && (sweep_first || !write_any);
+
+  for (genvar s = 0; s < 4; s++) begin : g_pop
+    assign event_pop[s] = (write_any && (write_slice == s))
+                          || (immediate_any && (immediate_slice == s));
+  end
+
+  // PORT REGISTER
+  logic        port_ce;
+  logic        port_we;
+  logic [10:0] port_addr;
+  logic [38:0] port_wdata;
+  logic [38:0] event_word;
+  logic [38:0] ram_rdata;
+
+  always_comb begin
+    case (write_pick.kind)
+      EV_ARM:           event_word = {write_pick.parity, write_pick.mad, write_pick.time_us, 2'b01};
+      EV_CHECK_PENDING: event_word = {37'd0, 2'b11};
+      default:          event_word = 39'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      port_ce <= 1'b0;
+    end else begin
+      port_ce <= clear_write || write_any || sweep_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_write) begin
+      port_we    <= 1'b1;
+      port_addr  <= clear_addr;
+      port_wdata <= 39'd0;
+    end else if (sweep_read) begin
+      port_we    <= 1'b0;
+      port_addr  <= sweep_addr;
+    end else if (write_any) begin
+      port_we    <= 1'b1;
+      port_addr  <= {write_pick.row, write_slice};
+      port_wdata <= event_word;
+    end
+  end
+
+  mem_timer u_mem_timer (
+    .clk             (clk),
+    .rst             (core_rst),
+    .test_mode       (test_mode),
+    .ce              (port_ce),
+    .we              (port_we),
+    .addr            (port_addr),
+    .wdata           (port_wdata),
+    .rdata           (ram_rdata),
+    .mbist_run       (mbist_run),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail),
+    .mbist_fail_addr (mbist_fail_addr)
+  );
+
+  // SWEEP
+  logic [CLAIM_BITS-1:0] due_claim;        // due FIFO entries plus reserved slots
+  logic                  give_back;
+
+  ack_sweep u_sweep (
+    .clk       (clk),
+    .clear     (clear),
+    .run       (running),
+    .due_room  (due_claim < CLAIM_BITS'(DUE_DEPTH - 1)),
+    .now_us    (now_us),
+    .want      (sweep_want),
+    .read      (sweep_read),
+    .addr      (sweep_addr),
+    .ram_rdata (ram_rdata),
+    .chk_valid (chk_valid),
+    .chk_row   (chk_row),
+    .chk_ready (chk_ready),
+    .give_back (give_back)
+  );
+
+  // DUE NOTICES
+  // Every sweep read reserves a slot until its result needs no CHECK or its
+  // CHECK_PENDING fills the slot. The sweep stops one slot short of full
+  // because an IMMEDIATE can claim one in the same cycle. An IMMEDIATE that
+  // finds no room is dropped, since its entry stays armed.
+  logic                 immediate_push;
+  logic                 pending_push;
+  logic                 idle_done;
+  logic                 due_pop;
+  logic [DUE_DEPTH-1:0] unused_due_level;
+
+  assign immediate_push = immediate_any && (due_claim < CLAIM_BITS'(DUE_DEPTH));
+  assign pending_push   = write_any && (write_pick.kind == EV_CHECK_PENDING);
+  assign idle_done      = write_any && (write_pick.kind == EV_CHECK_IDLE);
+  assign due_pop        = due_valid && due_ready;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      due_claim <= '0;
+    end else begin
+      due_claim <= due_claim
+                   + CLAIM_BITS'(sweep_read)
+                   + CLAIM_BITS'(immediate_push)
+                   - CLAIM_BITS'(due_pop)
+                   - CLAIM_BITS'(give_back)
+                   - CLAIM_BITS'(idle_done);
+    end
+  end
+
+  ack_fifo #(
+    .WIDTH (11),
+    .DEPTH (DUE_DEPTH)
+  ) u_due (
+    .clk        (clk),
+    .clear      (clear),
+    .push       (immediate_push || pending_push),
+    .push_data  (pending_push ? {write_pick.row, write_slice}
+                              : {event_head[immediate_slice].row, immediate_slice}),
+    .pop        (due_pop),
+    .head_valid (due_valid),
+    .head_data  (due_conn),
+    .level      (unused_due_level)
+  );
+
+endmodule
