@@ -34,8 +34,8 @@ module ack_encoder (
   logic [2:0]       range_count;
   logic [8:0][15:0] field_value;
   logic [8:0][1:0]  field_code;
-  logic [8:0][5:0]  field_end;
-  logic [5:0]       frame_bytes;
+  logic [5:0]       first_end;
+  logic [8:1][5:0]  field_tail;
 
   logic             e1_valid;
   logic [10:0]      e1_conn;
@@ -48,11 +48,12 @@ module ack_encoder (
   logic [2:0]       e1_range_count;
   logic [8:0][15:0] e1_field_value;
   logic [8:0][1:0]  e1_field_code;
-  logic [8:0][5:0]  e1_field_end;
-  logic [5:0]       e1_bytes;
+  logic [5:0]       e1_first_end;
+  logic [8:1][5:0]  e1_field_tail;
 
   // E2
   logic [49:0][7:0] frame;
+  logic [5:0]       frame_bytes;
 
   logic             e2_valid;
   logic             e2_second;        // the second word goes out next
@@ -99,8 +100,8 @@ module ack_encoder (
     .range_count  (range_count),
     .field_value  (field_value),
     .field_code   (field_code),
-    .field_end    (field_end),
-    .frame_bytes  (frame_bytes)
+    .first_end    (first_end),
+    .field_tail   (field_tail)
   );
 
   always_ff @(posedge clk) begin
@@ -123,8 +124,8 @@ module ack_encoder (
       e1_range_count  <= range_count;
       e1_field_value  <= field_value;
       e1_field_code   <= field_code;
-      e1_field_end    <= field_end;
-      e1_bytes        <= frame_bytes;
+      e1_first_end    <= first_end;
+      e1_field_tail   <= field_tail;
     end
   end
 
@@ -139,8 +140,10 @@ module ack_encoder (
     .range_count  (e1_range_count),
     .field_value  (e1_field_value),
     .field_code   (e1_field_code),
-    .field_end    (e1_field_end),
-    .frame        (frame)
+    .first_end    (e1_first_end),
+    .field_tail   (e1_field_tail),
+    .frame        (frame),
+    .frame_bytes  (frame_bytes)
   );
 
   always_ff @(posedge clk) begin
@@ -158,7 +161,7 @@ module ack_encoder (
   always_ff @(posedge clk) begin
     if (e1_move) begin
       e2_conn  <= e1_conn;
-      e2_bytes <= e1_bytes;
+      e2_bytes <= frame_bytes;
       e2_frame <= frame;
     end
   end

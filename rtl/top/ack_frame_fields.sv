@@ -13,8 +13,8 @@ module ack_frame_fields (
   output logic [2:0]       range_count,
   output logic [8:0][15:0] field_value,      // First ACK Range, then Gap and Length of ranges 1 to 4
   output logic [8:0][1:0]  field_code,
-  output logic [8:0][5:0]  field_end,        // offset of the byte after the field
-  output logic [5:0]       frame_bytes       // 0 for an empty row
+  output logic [5:0]       first_end,        // offset of the byte after First ACK Range
+  output logic [8:1][5:0]  field_tail        // bytes from first_end to the end of field k
 );
 
   logic [2:0]       count;
@@ -30,7 +30,6 @@ module ack_frame_fields (
   logic [3:0]       delay_size;
   logic [4:1][3:0]  pair_size;
   logic [4:0][5:0]  pairs_before;
-  logic [5:0]       first_end;
 
   function automatic logic [1:0] length_code(logic [61:6] value);
     if (value[61:30] != '0) begin
@@ -99,8 +98,9 @@ module ack_frame_fields (
   end
 
   // BYTE OFFSETS
-  // Pair sizes are summed on their own and added to the header end last,
-  // because the header waits for the ACK Delay length.
+  // Offsets of the range fields are kept relative to the end of First ACK
+  // Range and added to it in E2. The header end waits for the ACK Delay
+  // length, which is the latest of the lengths.
   assign largest_size = 4'd1 << largest_code;
   assign delay_size   = 4'd1 << delay_code;
   assign delay_end    = 4'd1 + largest_size + delay_size;
@@ -116,13 +116,9 @@ module ack_frame_fields (
   assign pairs_before[3] = pairs_before[2] + 6'(pair_size[3]);
   assign pairs_before[4] = pairs_before[2] + (6'(pair_size[3]) + 6'(pair_size[4]));
 
-  assign field_end[0] = first_end;
-
-  for (genvar i = 1; i <= 4; i++) begin : g_end
-    assign field_end[2 * i - 1] = first_end + pairs_before[i - 1] + 6'(field_size[2 * i - 1]);
-    assign field_end[2 * i]     = first_end + pairs_before[i];
+  for (genvar i = 1; i <= 4; i++) begin : g_tail
+    assign field_tail[2 * i - 1] = pairs_before[i - 1] + 6'(field_size[2 * i - 1]);
+    assign field_tail[2 * i]     = pairs_before[i];
   end
-
-  assign frame_bytes = empty ? 6'd0 : field_end[8];
 
 endmodule

@@ -9,8 +9,10 @@ module ack_frame_pack (
   input  logic [2:0]       range_count,
   input  logic [8:0][15:0] field_value,
   input  logic [8:0][1:0]  field_code,
-  input  logic [8:0][5:0]  field_end,
-  output logic [49:0][7:0] frame            // frame[j] is byte j
+  input  logic [5:0]       first_end,
+  input  logic [8:1][5:0]  field_tail,
+  output logic [49:0][7:0] frame,           // frame[j] is byte j
+  output logic [5:0]       frame_bytes      // 0 for an empty row
 );
 
   logic [15:0]      largest_two;
@@ -18,6 +20,16 @@ module ack_frame_pack (
   logic [63:0]      largest_eight;
   logic [31:0]      delay_word;
   logic [8:0][31:0] field_word;
+  logic [8:0][5:0]  field_end;
+
+  // FIELD END OFFSETS
+  assign field_end[0] = first_end;
+
+  for (genvar k = 1; k < 9; k++) begin : g_end
+    assign field_end[k] = first_end + field_tail[k];
+  end
+
+  assign frame_bytes = empty ? 6'd0 : field_end[8];
 
   // VARINT WORDS
   assign largest_two   = {2'b01, largest[13:0]};

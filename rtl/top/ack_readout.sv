@@ -33,8 +33,9 @@ module ack_readout (
   assign corner_data  = strip_data | rd_data[0][232:0];
 
   // READOUT REGISTER
-  // A snapshot with no request behind it (one in flight when eng_clear
-  // emptied the delay line) is dropped here.
+  // A frame needs both the request from the delay line and a slice snapshot.
+  // A snapshot alone comes from a READOUT in flight when eng_clear emptied
+  // the delay line, and is dropped.
   always_ff @(posedge clk) begin
     if (core_rst | eng_clear) begin
       snap_valid <= 1'b0;
