@@ -1,0 +1,164 @@
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+BUILD = build
+SLICE = $(BUILD)/ack_slice
+TOP = $(BUILD)/beccles_ack
+SLICE_DESIGN ?= designs/ack_slice.json
+TOP_DESIGN ?= designs/beccles_ack.json
+
+include tools/tools.mk
+
+# Registers map to DFFHQN only, since each has a scan twin (SDFH) with the same QN output and
+# DFFHQx4 has none. Latches, scan flops and clock gates are placed by the flow or instantiated.
+# The smallest drive strengths are left out for routability, as the platform does.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MODES = func shift capture mbist
+
+.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice views-slice \
+  synth-top floorplan-top gplace-top place-top flow-ci checks-slice equivalence-slice \
+  floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures FORCE
+all: slice top
+
+# SLICE
+SLICE_RTL = $(shell python3 scripts/design_files.py $(SLICE_DESIGN))
+SLICE_CONSTRAINTS = $(wildcard sdc/ack_slice/*)
+SLICE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SLICE_ENV = DESIGN_TOP=ack_slice LEVEL_DIR=$(SLICE) SDC_FILE=sdc/ack_slice/func.sdc \
+  RTL_FILES="$(SLICE_RTL)" BLACK_BOXES="" MACRO_LEFS="$(SLICE_MACRO_LEFS)" MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
+  SYNTH_OUT=$(SLICE)/synth SYNTH_EFFORT=high DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
+SLICE_FLOW = $(SLICE_CONSTRAINTS) flow/load.tcl flow/ack_slice.tcl $(TOOL_SCRIPTS)
+
+slice: place-slice views-slice
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+gplace-slice: $(SLICE)/3_gplace.odb
+place-slice: $(SLICE)/4_place.odb
+views-slice: $(SLICE)/ack_slice.lef
+
+$(SLICE)/synth.stamp: FORCE
+	@python3 scripts/stamp.py $@ $(SLICE_RTL) $(SLICE_CONSTRAINTS) $(TOOL_SCRIPTS) "=$(DONT_USE)"
+
+$(SLICE)/1_synth.v: $(SLICE)/synth.stamp
+	mkdir -p $(SLICE)/logs $(SLICE)/reports
+	$(SLICE_ENV) $(SYNTHESIZE) > $(SLICE)/logs/1_synth.log 2>&1
+	cp $(SLICE)/synth/synth.v $@
+
+$(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/slice_floorplan.tcl flow/slice_pdn.tcl \
+	  flow/slice_pins.tcl flow/scan_swap.tcl
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.stamp
+	$(SLICE_ENV) $(LAYOUT) flow/slice_floorplan.tcl > $(SLICE)/logs/2_floorplan.log 2>&1
+
+$(SLICE)/gplace.stamp: $(SLICE)/2_floorplan.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/global_place.tcl flow/slice_pins.tcl flow/scan_stitch.tcl
+
+$(SLICE)/3_gplace.odb: $(SLICE)/gplace.stamp
+	$(SLICE_ENV) $(LAYOUT) flow/global_place.tcl > $(SLICE)/logs/3_gplace.log 2>&1
+
+$(SLICE)/place.stamp: $(SLICE)/3_gplace.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/place.tcl
+
+$(SLICE)/4_place.odb: $(SLICE)/place.stamp
+	$(SLICE_ENV) $(LAYOUT) flow/place.tcl > $(SLICE)/logs/4_place.log 2>&1
+
+$(SLICE)/views.stamp: $(SLICE)/4_place.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl
+
+$(SLICE)/ack_slice.lef: $(SLICE)/views.stamp
+	$(SLICE_ENV) $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/5_views.log 2>&1
+
+# TOP
+TOP_RTL = $(shell python3 scripts/design_files.py $(TOP_DESIGN))
+TOP_CONSTRAINTS = $(wildcard sdc/beccles_ack/*)
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE)/ack_slice.lef
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(SLICE)/ack_slice_ss.lib
+TOP_ENV = DESIGN_TOP=beccles_ack LEVEL_DIR=$(TOP) SDC_FILE=sdc/beccles_ack/func.sdc \
+  RTL_FILES="$(TOP_RTL)" BLACK_BOXES="ack_slice" \
+  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+  SYNTH_OUT=$(TOP)/synth SYNTH_EFFORT=high DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
+TOP_FLOW = $(TOP_CONSTRAINTS) flow/load.tcl flow/beccles_ack.tcl $(TOOL_SCRIPTS) \
+  $(SLICE)/ack_slice.lef $(SLICE)/ack_slice_ss.lib
+
+top: place-top
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+gplace-top: $(TOP)/3_gplace.odb
+place-top: $(TOP)/4_place.odb
+
+$(TOP)/synth.stamp: $(SLICE)/ack_slice.lef FORCE
+	@python3 scripts/stamp.py $@ $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOOL_SCRIPTS) $(SLICE)/ack_slice_ss.lib "=$(DONT_USE)"
+
+$(TOP)/1_synth.v: $(TOP)/synth.stamp
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_ENV) $(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1
+	cp $(TOP)/synth/synth.v $@
+
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v FORCE
+	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/top_floorplan.tcl flow/top_pdn.tcl \
+	  flow/top_pins.tcl flow/scan_swap.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	$(TOP_ENV) $(LAYOUT) flow/top_floorplan.tcl > $(TOP)/logs/2_floorplan.log 2>&1
+
+$(TOP)/gplace.stamp: $(TOP)/2_floorplan.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/global_place.tcl flow/top_pins.tcl flow/scan_stitch.tcl
+
+$(TOP)/3_gplace.odb: $(TOP)/gplace.stamp
+	$(TOP_ENV) $(LAYOUT) flow/global_place.tcl > $(TOP)/logs/3_gplace.log 2>&1
+
+$(TOP)/place.stamp: $(TOP)/3_gplace.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/place.tcl
+
+$(TOP)/4_place.odb: $(TOP)/place.stamp
+	$(TOP_ENV) $(LAYOUT) flow/place.tcl > $(TOP)/logs/4_place.log 2>&1
+
+# CHECKS
+# The slice flow through global placement, held to its constraints, supplies, floorplan and RTL.
+flow-ci: checks-slice equivalence-slice floorplan-check-slice floorplan-check-case early-slice
+
+checks-slice: $(SLICE)/3_gplace.odb
+	for mode in $(MODES); do \
+	  $(SLICE_ENV) CHECK_DB=$< CHECK_MODE=$$mode $(LAYOUT) flow/checks.tcl > $(SLICE)/logs/check_$$mode.log 2>&1 \
+	    || { grep 'check:' $(SLICE)/logs/check_$$mode.log; exit 1; }; \
+	done
+
+equivalence-slice: $(SLICE)/3_gplace.odb
+	$(SLICE_ENV) CLOCKS=clk SCAN_OUTPUTS=scan_out HOLD_LOW=scan_en STAGES=$(SLICE)/synth/stages \
+	  $(EQUIVALENCE) $(SLICE)/3_gplace.v $(SLICE)/equivalence
+
+floorplan-check-slice: $(SLICE)/3_gplace.odb
+	python3 scripts/check_floorplan.py $(SLICE)/3_gplace.def --settings flow/ack_slice.tcl \
+	  --limits signoff/ack_slice.limits.toml $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef))
+
+floorplan-check-top: $(TOP)/3_gplace.odb
+	python3 scripts/check_floorplan.py $(TOP)/3_gplace.def --settings flow/beccles_ack.tcl \
+	  --limits signoff/beccles_ack.limits.toml $(foreach lef,$(CELL_LEFS) $(TOP_MACRO_LEFS),--lef $(lef))
+
+# The bad slice must fail the check with every fault that it was written to show.
+floorplan-check-case:
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad_slice.def --settings flow/ack_slice.tcl \
+	  --limits signoff/ack_slice.limits.toml $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef)) \
+	  > $(BUILD)/floorplan_bad_slice.txt 2>&1
+	while read -r fault; do grep -qxF "FAULT $$fault" $(BUILD)/floorplan_bad_slice.txt \
+	  || { echo "not caught: $$fault"; exit 1; }; done < tests/cases/floorplan_bad_slice.expected
+
+early-slice: $(SLICE)/3_gplace.odb
+	signoff run signoff/ack_slice.toml --early $(SLICE)/3_gplace.def --out $(BUILD)/early/ack_slice
+
+early-top: $(TOP)/3_gplace.odb
+	signoff run signoff/beccles_ack.toml --early $(TOP)/3_gplace.def --out $(BUILD)/early/beccles_ack
+
+# PICTURES
+pictures: runs/ack_slice_place.png runs/beccles_ack_place.png
+
+runs/%_place.png: $(BUILD)/%/4_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$*/4_place.def \
+	  PICTURE_FILE=$@ PICTURE_WIDTH=900 MACRO_LEFS="$(if $(filter beccles_ack,$*),$(TOP_MACRO_LEFS),$(SLICE_MACRO_LEFS))" \
+	  openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+FORCE:

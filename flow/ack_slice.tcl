@@ -1,0 +1,40 @@
+# FLOORPLAN
+set utilization 0.54         ;# cells, taps and macros over the core, after placement
+set placed_growth 0.25       ;# placed over synthesized cell area: scan flops, taps, tie and repair buffers
+set core_margin 1.08         ;# die edge to core edge
+set column_orientations {MY R0 MY R0}   ;# one column a codeword quarter, banks stacked from the south
+set south_strip 15.12        ;# rows below the macro stack for the port logic
+set macro_pin_halo 1.08      ;# rows kept off the pin edge of a register file
+set macro_halo_y 0.54
+set pin_band_width 6.0       ;# strip beside the pin edge held below full density
+set pin_band_density 0.5
+set tap_distance 25
+
+# PINS
+set pin_script flow/slice_pins.tcl
+set pin_sides {{bottom *}}  ;# edge and port patterns
+set pin_layers_vertical M5
+set pin_layers_horizontal M4
+
+# POWER GRID
+set pdn_pin_layer M6
+set strap_pitch 5.4
+
+# SCAN
+set scan_enable_port scan_en
+set scan_ports {}               ;# scan_in and scan_out bit of each chain
+for {set chain 0} {$chain < 6} {incr chain} {
+  lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set scan_domain_order {clk}
+set synchronizer_first_stage *u_meta   ;# first flop of sync2, which must not end a chain
+set scan_band 10.0              ;# serpentine band height, um
+set lockup_latch DLLx1_ASAP7_75t_R
+# The chain's last latch opens at the falling edge and drives scan_out, which keeps 40% of the period
+# outside in every mode. Only the SLVT latch leaves room for that in the functional clock.
+set end_latch DLLx1_ASAP7_75t_SL
+
+# PLACEMENT
+set place_density 0.60
+set max_fanout 24
+set routing_layers M2-M6
