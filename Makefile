@@ -158,7 +158,7 @@ pictures: runs/ack_slice_place.png runs/beccles_ack_place.png
 
 runs/%_place.png: $(BUILD)/%/4_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/$*/4_place.def \
-	  PICTURE_FILE=$@ PICTURE_WIDTH=900 MACRO_LEFS="$(if $(filter beccles_ack,$*),$(TOP_MACRO_LEFS),$(SLICE_MACRO_LEFS))" \
+	  PICTURE_FILE=$@ PICTURE_WIDTH=500 MACRO_LEFS="$(if $(filter beccles_ack,$*),$(TOP_MACRO_LEFS),$(SLICE_MACRO_LEFS))" \
 	  openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
 FORCE:

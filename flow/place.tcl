@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 read_db $level_dir/3_gplace.odb
-set ::sdc_test_controls_free 1
+set ::sdc_scan_enable_free 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)

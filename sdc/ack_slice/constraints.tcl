@@ -16,11 +16,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROLS
-# The layout flow leaves both controls free so that the scan paths are repaired as well.
-if {![info exists ::sdc_test_controls_free]} {
-  # test_mode is static in every mode: it opens the clock gates and bypasses the reset synchronizer in test.
-  set_case_analysis [expr {$mode in {shift capture} ? 1 : 0}] [get_ports test_mode]
-  # scan_en selects the scan path only while shifting.
+# test_mode is static in every mode: it opens the clock gates and bypasses the reset synchronizer in test.
+set_case_analysis [expr {$mode in {shift capture} ? 1 : 0}] [get_ports test_mode]
+# scan_en selects the scan path only while shifting. The layout flow leaves it free, so that the
+# scan paths and the scan_en tree are repaired as well.
+if {![info exists ::sdc_scan_enable_free]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
 
