@@ -47,7 +47,7 @@ module ack_core_regs (
   output logic        tap_sel_ack,
   input  logic        tap_result_seen,
   output logic        tap_result_seq,
-  output logic [15:0] tap_result
+  output logic [14:0] tap_result
 );
 
   // WORD OFFSETS
@@ -93,7 +93,7 @@ module ack_core_regs (
   logic        start_req_sync;
   logic        sel_req_sync;
   logic        result_seen_sync;
-  logic [15:0] result_now;
+  logic [14:0] result_now;
 
   assign {write, word, wdata} = req_data;
 
@@ -267,7 +267,7 @@ module ack_core_regs (
   // TAP RESULT
   // tap_result changes only after the TAP has taken the previous value, and
   // tap_result_seq tells it that a new one is held.
-  assign result_now = {1'b0, sel_addr, sel_fail, mbist_fail, mbist_done, mbist_busy};
+  assign result_now = {sel_addr, sel_fail, mbist_fail, mbist_done, mbist_busy};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -13,7 +13,7 @@ module ack_tap (
   output logic [6:0]  sel_data,
   input  logic        sel_ack,
   input  logic        result_seq,
-  input  logic [15:0] result_hold,
+  input  logic [14:0] result_hold,
   output logic        result_seen
 );
 
@@ -55,7 +55,7 @@ module ack_tap (
   logic        start_ack_sync;
   logic        sel_ack_sync;
   logic        result_seq_sync;
-  logic [15:0] result;
+  logic [14:0] result;
 
   // CONTROLLER
   always_comb begin
@@ -123,7 +123,7 @@ module ack_tap (
       case (ir)
         IR_IDCODE:       dr_shift <= IDCODE_VALUE;
         IR_MBIST_SEL:    dr_shift <= {25'd0, sel_data};
-        IR_MBIST_RESULT: dr_shift <= {16'd0, result};
+        IR_MBIST_RESULT: dr_shift <= {17'd0, result};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
