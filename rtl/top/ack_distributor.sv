@@ -6,6 +6,7 @@ module ack_distributor #(
   input  logic             core_rst,
   input  logic             eng_clear,
   input  logic             mbist_hold,
+  input  logic             test_mode,
 
   // ARRIVALS
   input  logic             arr_valid,
@@ -96,7 +97,7 @@ module ack_distributor #(
   logic       arrival_push;
   logic       arrival_pop;
   logic       arrival_head_valid;
-  logic [1:0] arrival_level;
+  logic       pair_full;
   logic [1:0] head_slice;
   logic       head_behind_init;
   logic       pair_full_next;
@@ -117,16 +118,17 @@ module ack_distributor #(
   ) u_arrival (
     .clk        (clk),
     .clear      (clear),
+    .test_mode  (test_mode),
     .push       (arrival_push),
     .push_data  (arrival_in),
     .pop        (arrival_pop),
     .head_valid (arrival_head_valid),
     .head_data  (arrival_head),
-    .level      (arrival_level)
+    .full       (pair_full)
   );
 
-  assign pair_full_next = arrival_pop ? (arrival_level[1] && arrival_push)
-                                      : (arrival_level[1] || (arrival_level[0] && arrival_push));
+  assign pair_full_next = arrival_pop ? (pair_full && arrival_push)
+                                      : (pair_full || (arrival_head_valid && arrival_push));
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -218,7 +220,6 @@ module ack_distributor #(
   for (genvar s = 0; s < 4; s++) begin : g_slice
     queue_entry_t             head;
     logic                     head_valid;
-    logic [QUEUE_DEPTH-1:0]   level;
     logic                     push_arrival;
     logic                     push_init;
     logic                     readout_hit;
@@ -236,15 +237,14 @@ module ack_distributor #(
     ) u_queue (
       .clk        (clk),
       .clear      (clear),
+      .test_mode  (test_mode),
       .push       (push_arrival || push_init),
       .push_data  (push_init ? init_entry : arrival_entry),
       .pop        (head_go),
       .head_valid (head_valid),
       .head_data  (head),
-      .level      (level)
+      .full       (queue_full[s])
     );
-
-    assign queue_full[s] = level[QUEUE_DEPTH-1];
 
     // Priority: READOUT, then CHECK, then the queue head. A READOUT for the
     // row of the head ARRIVE is folded into it and makes no event, so the
@@ -270,37 +270,65 @@ module ack_distributor #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue) begin
-        op_fold[s] <= fold;
-        if (fold) begin
-          op_kind[s] <= KIND_ARRIVE;
-        end else if (readout_hit) begin
-          op_kind[s] <= KIND_READOUT;
-        end else if (check_go) begin
-          op_kind[s] <= KIND_CHECK;
-        end else begin
-          op_kind[s] <= head.init ? KIND_INIT : KIND_ARRIVE;
-        end
+    logic        issue_clk;
+    logic        payload_clk;
+    logic [1:0]  kind_q;
+    logic        fold_q;
+    logic [8:0]  row_q;
+    logic [61:0] pn_q;
+    logic [23:0] time_q;
+    logic        eliciting_q;
 
-        if (readout_hit) begin
-          op_row[s] <= rdo_conn[10:2];
-        end else if (check_go) begin
-          op_row[s] <= chk_row[s];
-        end else begin
-          op_row[s] <= head.row;
-        end
+    cg_wrap u_cg_issue (
+      .clk       (clk),
+      .en        (issue),
+      .test_mode (test_mode),
+      .gclk      (issue_clk)
+    );
+
+    cg_wrap u_cg_payload (
+      .clk       (clk),
+      .en        (head_go),
+      .test_mode (test_mode),
+      .gclk      (payload_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+      fold_q <= fold;
+      if (fold) begin
+        kind_q <= KIND_ARRIVE;
+      end else if (readout_hit) begin
+        kind_q <= KIND_READOUT;
+      end else if (check_go) begin
+        kind_q <= KIND_CHECK;
+      end else begin
+        kind_q <= head.init ? KIND_INIT : KIND_ARRIVE;
       end
 
-      if (head_go) begin
-        op_pn[s]        <= head.pn;
-        op_time[s]      <= head.time_us;
-        op_eliciting[s] <= head.eliciting;
+      if (readout_hit) begin
+        row_q <= rdo_conn[10:2];
+      end else if (check_go) begin
+        row_q <= chk_row[s];
+      end else begin
+        row_q <= head.row;
       end
     end
 
-    assign op_mad[s]     = op_pn[s][11:0];
-    assign init_issue[s] = op_valid[s] && (op_kind[s] == KIND_INIT);
+    always_ff @(posedge payload_clk) begin
+      pn_q        <= head.pn;
+      time_q      <= head.time_us;
+      eliciting_q <= head.eliciting;
+    end
+
+    assign op_kind[s]      = kind_q;
+    assign op_fold[s]      = fold_q;
+    assign op_row[s]       = row_q;
+    assign op_pn[s]        = pn_q;
+    assign op_time[s]      = time_q;
+    assign op_eliciting[s] = eliciting_q;
+
+    assign op_mad[s]     = pn_q[11:0];
+    assign init_issue[s] = op_valid[s] && (kind_q == KIND_INIT);
   end
 
   // INIT DONE

@@ -2,6 +2,7 @@
 module ack_sweep (
   input  logic            clk,
   input  logic            clear,
+  input  logic            test_mode,
   input  logic            run,             // entries cleared, macro not under MBIST
   input  logic            due_room,        // a due notice slot can still be reserved
   input  logic [23:0]     now_us,
@@ -67,42 +68,50 @@ module ack_sweep (
 
   // READ REGISTER
   logic [38:0] entry;
+  logic        entry_clk;
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[1]) begin
-      entry <= ram_rdata;
-    end
+  cg_wrap u_cg_entry (
+    .clk       (clk),
+    .en        (tag_valid[1]),
+    .test_mode (test_mode),
+    .gclk      (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= ram_rdata;
   end
 
   // EXPIRY, FIRST STAGE
-  // max_ack_delay * 1000 is taken as (mad << 10) - (mad << 4) - (mad << 3)
-  // over two stages. It stays below 2^22 for every 12-bit mad.
-  logic [23:0] elapsed_1;
-  logic [21:0] limit_1;
-  logic [11:0] mad_1;
+  // max_ack_delay * 1000 is taken as (mad << 10) - (mad << 4) - (mad << 3).
+  // It stays below 2^22 for every 12-bit mad.
+  logic [23:0] elapsed;
+  logic [21:0] limit;
   logic        waiting_1;                  // armed and not notified
   logic        parity_error_1;
+  logic        first_clk;
 
-  always_ff @(posedge clk) begin
-    if (tag_valid[2]) begin
-      elapsed_1      <= now_us - entry[25:2];
-      limit_1        <= {entry[37:26], 10'd0} - {6'd0, entry[37:26], 4'd0};
-      mad_1          <= entry[37:26];
-      waiting_1      <= entry[0] && !entry[1];
-      parity_error_1 <= ^entry;
-    end
+  cg_wrap u_cg_first (
+    .clk       (clk),
+    .en        (tag_valid[2]),
+    .test_mode (test_mode),
+    .gclk      (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    elapsed        <= now_us - entry[25:2];
+    limit          <= {entry[37:26], 10'd0} - {6'd0, entry[37:26], 4'd0} - {7'd0, entry[37:26], 3'd0};
+    waiting_1      <= entry[0] && !entry[1];
+    parity_error_1 <= ^entry;
   end
 
   // EXPIRY, SECOND STAGE
-  logic [23:0] elapsed_2;
-  logic [21:0] limit_2;
-  logic        waiting_2;
-  logic        parity_error_2;
+  logic expired;
+  logic waiting_2;
+  logic parity_error_2;
 
   always_ff @(posedge clk) begin
     if (tag_valid[3]) begin
-      elapsed_2      <= elapsed_1;
-      limit_2        <= limit_1 - {7'd0, mad_1, 3'd0};
+      expired        <= elapsed >= {2'd0, limit};
       waiting_2      <= waiting_1;
       parity_error_2 <= parity_error_1;
     end
@@ -112,13 +121,11 @@ module ack_sweep (
   // A parity error counts as expired, so that the row is checked and the
   // check result rewrites the entry.
   logic       result;
-  logic       expired;
   logic       check;
   logic [1:0] result_slice;
 
   assign result       = tag_valid[STAGES-1];
   assign result_slice = tag_addr[STAGES-1][1:0];
-  assign expired      = elapsed_2 >= {2'd0, limit_2};
   assign check        = result && (parity_error_2 || (waiting_2 && expired));
   assign give_back    = result && !check;
 

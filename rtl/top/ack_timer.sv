@@ -59,6 +59,16 @@ module ack_timer #(
 
   assign clear = core_rst | eng_clear;
 
+  // MBIST HOLD
+  // mbist_run is taken through a register, since it comes from the control
+  // strip and only pauses the port. The macro wrapper ignores the port while
+  // the march runs.
+  logic mbist_run_q;
+
+  always_ff @(posedge clk) begin
+    mbist_run_q <= mbist_run;
+  end
+
   // CLEARING
   // Every entry is written zero after reset and after each eng_clear. The
   // walk pauses while MBIST owns the macro and restarts at the next eng_clear.
@@ -66,7 +76,7 @@ module ack_timer #(
   logic [10:0] clear_addr;
   logic        clear_write;
 
-  assign clear_write = clearing && !mbist_run;
+  assign clear_write = clearing && !mbist_run_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -83,14 +93,16 @@ module ack_timer #(
   assign timer_ready = !clearing;
 
   // EVENT REGISTERS
-  logic [3:0]        event_in_valid;
-  logic [3:0][1:0]   event_in_kind;
-  logic [3:0][8:0]   event_in_row;
-  logic [3:0][23:0]  event_in_time;
-  logic [3:0][11:0]  event_in_mad;
-  event_t [3:0]      event_in;
+  logic [3:0]   event_in_valid;
+  event_t [3:0] event_in;
 
   for (genvar s = 0; s < 4; s++) begin : g_event_in
+    logic        event_clk;
+    logic [1:0]  kind_q;
+    logic [8:0]  row_q;
+    logic [23:0] time_q;
+    logic [11:0] mad_q;
+
     always_ff @(posedge clk) begin
       if (clear) begin
         event_in_valid[s] <= 1'b0;
@@ -99,20 +111,25 @@ module ack_timer #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (ev_valid[s]) begin
-        event_in_kind[s] <= ev_kind[s];
-        event_in_row[s]  <= ev_row[s];
-        event_in_time[s] <= ev_time[s];
-        event_in_mad[s]  <= ev_mad[s];
-      end
+    cg_wrap u_cg_event (
+      .clk       (clk),
+      .en        (ev_valid[s]),
+      .test_mode (test_mode),
+      .gclk      (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+      kind_q <= ev_kind[s];
+      row_q  <= ev_row[s];
+      time_q <= ev_time[s];
+      mad_q  <= ev_mad[s];
     end
 
-    assign event_in[s].kind    = event_in_kind[s];
-    assign event_in[s].row     = event_in_row[s];
-    assign event_in[s].time_us = event_in_time[s];
-    assign event_in[s].mad     = event_in_mad[s];
-    assign event_in[s].parity  = ~(^{event_in_time[s], event_in_mad[s]});
+    assign event_in[s].kind    = kind_q;
+    assign event_in[s].row     = row_q;
+    assign event_in[s].time_us = time_q;
+    assign event_in[s].mad     = mad_q;
+    assign event_in[s].parity  = ~(^{time_q, mad_q});
   end
 
   // CREDITS AND EVENT FIFOS
@@ -130,7 +147,7 @@ module ack_timer #(
     logic                   expected;
     logic                   accept;
     logic                   release_credit;
-    logic [EVENT_DEPTH-1:0] unused_level;
+    logic                   unused_events_full;
 
     always_ff @(posedge clk) begin
       if (clear) begin
@@ -165,12 +182,13 @@ module ack_timer #(
     ) u_events (
       .clk        (clk),
       .clear      (clear),
+      .test_mode  (test_mode),
       .push       (accept),
       .push_data  (event_in[s]),
       .pop        (event_pop[s]),
       .head_valid (event_head_valid[s]),
       .head_data  (event_head[s]),
-      .level      (unused_level)
+      .full       (unused_events_full)
     );
   end
 
@@ -206,7 +224,7 @@ module ack_timer #(
     return grant;
   endfunction
 
-  assign running = timer_ready && !mbist_run;
+  assign running = timer_ready && !mbist_run_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -278,19 +296,19 @@ module ack_timer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear_write) begin
-      port_we    <= 1'b1;
-      port_addr  <= clear_addr;
-      port_wdata <= 39'd0;
-    end else if (sweep_read) begin
-      port_we    <= 1'b0;
-      port_addr  <= sweep_addr;
-    end else if (write_any) begin
-      port_we    <= 1'b1;
-      port_addr  <= {write_pick.row, write_slice};
-      port_wdata <= event_word;
-    end
+  logic port_clk;
+
+  cg_wrap u_cg_port (
+    .clk       (clk),
+    .en        (clear_write || write_any || sweep_read),
+    .test_mode (test_mode),
+    .gclk      (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_we    <= !sweep_read;
+    port_addr  <= clear_write ? clear_addr : (sweep_read ? sweep_addr : {write_pick.row, write_slice});
+    port_wdata <= clear_write ? 39'd0 : event_word;
   end
 
   mem_timer u_mem_timer (
@@ -315,6 +333,7 @@ module ack_timer #(
   ack_sweep u_sweep (
     .clk       (clk),
     .clear     (clear),
+    .test_mode (test_mode),
     .run       (running),
     .due_room  (due_claim < CLAIM_BITS'(DUE_DEPTH - 1)),
     .now_us    (now_us),
@@ -333,11 +352,11 @@ module ack_timer #(
   // CHECK_PENDING fills the slot. The sweep stops one slot short of full
   // because an IMMEDIATE can claim one in the same cycle. An IMMEDIATE that
   // finds no room is dropped, since its entry stays armed.
-  logic                 immediate_push;
-  logic                 pending_push;
-  logic                 idle_done;
-  logic                 due_pop;
-  logic [DUE_DEPTH-1:0] unused_due_level;
+  logic        immediate_push;
+  logic        pending_push;
+  logic        idle_done;
+  logic        due_pop;
+  logic        unused_due_full;
 
   assign immediate_push = immediate_any && (due_claim < CLAIM_BITS'(DUE_DEPTH));
   assign pending_push   = write_any && (write_pick.kind == EV_CHECK_PENDING);
@@ -357,19 +376,21 @@ module ack_timer #(
     end
   end
 
+  // The FIFO head is a register, so due_valid and due_conn leave from flops.
   ack_fifo #(
     .WIDTH (11),
     .DEPTH (DUE_DEPTH)
   ) u_due (
     .clk        (clk),
     .clear      (clear),
+    .test_mode  (test_mode),
     .push       (immediate_push || pending_push),
     .push_data  (pending_push ? {write_pick.row, write_slice}
                               : {event_head[immediate_slice].row, immediate_slice}),
     .pop        (due_pop),
     .head_valid (due_valid),
     .head_data  (due_conn),
-    .level      (unused_due_level)
+    .full       (unused_due_full)
   );
 
 endmodule

@@ -268,6 +268,7 @@ module beccles_ack (
     .core_rst      (core_rst),
     .eng_clear     (eng_clear),
     .mbist_hold    (mbist_hold),
+    .test_mode     (test_mode),
     .arr_valid     (arr_valid),
     .arr_ready_q   (arr_ready_q),
     .arr_conn      (arr_conn),
