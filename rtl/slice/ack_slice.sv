@@ -461,11 +461,7 @@ module ack_slice #(
   );
 
   // ROW ARRAY
-  logic mem_done;
-  logic mem_fail;
-  logic mem_sel_fail;
-  logic [6:0] mem_sel_addr;
-
+  // The row store registers its MBIST results, so they drive the ports directly.
   slice_mem u_mem (
     .clk            (clk),
     .rst            (rst),
@@ -478,11 +474,11 @@ module ack_slice #(
     .wr_row         (write_row),
     .wr_code        (write_code),
     .mbist_run      (mbist_run),
-    .mbist_done     (mem_done),
-    .mbist_fail     (mem_fail),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
     .mbist_sel      (mbist_sel),
-    .mbist_sel_fail (mem_sel_fail),
-    .mbist_sel_addr (mem_sel_addr)
+    .mbist_sel_fail (mbist_sel_fail),
+    .mbist_sel_addr (mbist_sel_addr)
   );
 
   // CONTROL AND OUTPUT REGISTERS
@@ -505,11 +501,6 @@ module ack_slice #(
     .count_single   (s3_single),
     .count_double   (s3_double),
     .count_drop     (drop),
-    .mbist_run      (mbist_run),
-    .mem_done       (mem_done),
-    .mem_fail       (mem_fail),
-    .mem_sel_fail   (mem_sel_fail),
-    .mem_sel_addr   (mem_sel_addr),
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .ev_valid       (ev_valid),
@@ -519,11 +510,7 @@ module ack_slice #(
     .ev_mad         (ev_mad),
     .cnt_single     (cnt_single),
     .cnt_double     (cnt_double),
-    .cnt_drop       (cnt_drop),
-    .mbist_done     (mbist_done),
-    .mbist_fail     (mbist_fail),
-    .mbist_sel_fail (mbist_sel_fail),
-    .mbist_sel_addr (mbist_sel_addr)
+    .cnt_drop       (cnt_drop)
   );
 
 endmodule

@@ -23,13 +23,6 @@ module slice_ctrl (
   input  logic         count_double,
   input  logic         count_drop,
 
-  // MACRO TEST RESULTS
-  input  logic         mbist_run,
-  input  logic         mem_done,
-  input  logic         mem_fail,
-  input  logic         mem_sel_fail,
-  input  logic [6:0]   mem_sel_addr,
-
   // SLICE OUTPUTS
   output logic         rd_valid,
   output logic [255:0] rd_data,
@@ -40,11 +33,7 @@ module slice_ctrl (
   output logic [11:0]  ev_mad,
   output logic         cnt_single,
   output logic         cnt_double,
-  output logic         cnt_drop,
-  output logic         mbist_done,
-  output logic         mbist_fail,
-  output logic         mbist_sel_fail,
-  output logic [6:0]   mbist_sel_addr
+  output logic         cnt_drop
 );
 
   // HAZARD COMPARE
@@ -105,21 +94,6 @@ module slice_ctrl (
       cnt_single <= result_valid & count_single;
       cnt_double <= result_valid & count_double;
       cnt_drop <= result_valid & count_drop;
-    end
-  end
-
-  // MBIST RESULT REGISTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mbist_done <= 1'b0;
-      mbist_fail <= 1'b0;
-      mbist_sel_fail <= 1'b0;
-      mbist_sel_addr <= '0;
-    end else begin
-      mbist_done <= mbist_run & mem_done;
-      mbist_fail <= mem_fail;
-      mbist_sel_fail <= mem_sel_fail;
-      mbist_sel_addr <= mem_sel_addr;
     end
   end
 
