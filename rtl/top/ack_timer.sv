@@ -66,7 +66,11 @@ module ack_timer #(
   logic mbist_run_q;
 
   always_ff @(posedge clk) begin
-    mbist_run_q <= mbist_run;
+    if (core_rst) begin
+      mbist_run_q <= 1'b0;
+    end else begin
+      mbist_run_q <= mbist_run;
+    end
   end
 
   // CLEARING
@@ -279,6 +283,7 @@ module ack_timer #(
   logic [38:0] port_wdata;
   logic [38:0] event_word;
   logic [38:0] ram_rdata;
+  logic        port_clk;
 
   always_comb begin
     case (write_pick.kind)
@@ -296,8 +301,6 @@ module ack_timer #(
     end
   end
 
-  logic port_clk;
-
   cg_wrap u_cg_port (
     .clk       (clk),
     .en        (clear_write || write_any || sweep_read),
@@ -308,7 +311,7 @@ module ack_timer #(
   always_ff @(posedge port_clk) begin
     port_we    <= !sweep_read;
     port_addr  <= clear_write ? clear_addr : (sweep_read ? sweep_addr : {write_pick.row, write_slice});
-    port_wdata <= clear_write ? 39'd0 : event_word;
+    port_wdata <= write_any ? event_word : 39'd0;
   end
 
   mem_timer u_mem_timer (
@@ -356,12 +359,23 @@ module ack_timer #(
   logic        pending_push;
   logic        idle_done;
   logic        due_pop;
+  logic        due_pop_q;
   logic        unused_due_full;
 
   assign immediate_push = immediate_any && (due_claim < CLAIM_BITS'(DUE_DEPTH));
   assign pending_push   = write_any && (write_pick.kind == EV_CHECK_PENDING);
   assign idle_done      = write_any && (write_pick.kind == EV_CHECK_IDLE);
   assign due_pop        = due_valid && due_ready;
+
+  // A delivered notice frees its claim one cycle late, since due_ready
+  // arrives late from the north edge. The claim only errs high.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      due_pop_q <= 1'b0;
+    end else begin
+      due_pop_q <= due_pop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -370,7 +384,7 @@ module ack_timer #(
       due_claim <= due_claim
                    + CLAIM_BITS'(sweep_read)
                    + CLAIM_BITS'(immediate_push)
-                   - CLAIM_BITS'(due_pop)
+                   - CLAIM_BITS'(due_pop_q)
                    - CLAIM_BITS'(give_back)
                    - CLAIM_BITS'(idle_done);
     end
