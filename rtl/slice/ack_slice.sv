@@ -5,8 +5,10 @@ module ack_slice #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
   input  logic [5:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]   scan_out,
   input  logic [11:0]  cfg_default_mad,
   output logic         op_ready,

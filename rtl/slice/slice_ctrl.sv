@@ -74,23 +74,36 @@ module slice_ctrl (
 
   assign rd_data = {23'd0, snap_q};
 
-  // EVENT AND COUNTER REGISTERS
+  // EVENT REGISTERS
+  // The event fields read zero between events, so no field is unknown after
+  // reset and nothing stale follows a bubble.
+  logic event_next;
+
+  assign event_next = result_valid & event_valid;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | ~event_next) begin
       ev_valid <= 1'b0;
       ev_kind <= '0;
       ev_row <= '0;
       ev_time <= '0;
       ev_mad <= '0;
-      cnt_single <= 1'b0;
-      cnt_double <= 1'b0;
-      cnt_drop <= 1'b0;
     end else begin
-      ev_valid <= result_valid & event_valid;
+      ev_valid <= 1'b1;
       ev_kind <= event_kind;
       ev_row <= result_row;
       ev_time <= event_time;
       ev_mad <= event_mad;
+    end
+  end
+
+  // COUNTER PULSES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_single <= 1'b0;
+      cnt_double <= 1'b0;
+      cnt_drop <= 1'b0;
+    end else begin
       cnt_single <= result_valid & count_single;
       cnt_double <= result_valid & count_double;
       cnt_drop <= result_valid & count_drop;
