@@ -52,7 +52,7 @@ module ack_slice #(
   assign rst = ~rst_n_sync;
 
   // SCAN
-  // Chains are stitched after placement; the ports only reserve the pins.
+  // Chains are stitched after placement.
   assign scan_out = '0;
 
   // ROW CLEARING
@@ -413,8 +413,8 @@ module ack_slice #(
   end
 
   // HOLD REGISTERS
-  // The macros return the old word when a row is read and written at the same
-  // edge, so the rows written at the last two edges stay here for S3.
+  // A read and a write of one row at the same edge return the old word. The
+  // rows written at the last two edges are kept here for S3.
   logic near_valid;
   logic near_clk;
   logic far_clk;
@@ -463,7 +463,7 @@ module ack_slice #(
   );
 
   // ROW ARRAY
-  // The row store registers its MBIST results, so they drive the ports directly.
+  // MBIST results leave from the row store's own registers.
   slice_mem u_mem (
     .clk            (clk),
     .rst            (rst),

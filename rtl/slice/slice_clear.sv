@@ -16,7 +16,7 @@ module slice_clear (
 
   assign run_fell = run_q & ~mbist_run;
 
-  // A march leaves test patterns behind, so clearing restarts when it ends.
+  // A march leaves test patterns behind. Clearing restarts when it ends.
   always_comb begin
     if (mbist_run) begin
       active_next = 1'b0;

@@ -42,8 +42,8 @@ module slice_ctrl (
   end
 
   // SNAPSHOT REGISTER
-  // The bus is ORed with the other slices' buses at the top, so it must be
-  // zero outside a snapshot. Its clock runs for the cycle that clears it and
+  // The top ORs this bus with the other slices' buses, which needs it zero
+  // outside a snapshot. Its clock runs for the cycle that clears it and
   // during reset.
   logic         snap_next;
   logic         snap_clock_en;
@@ -75,8 +75,7 @@ module slice_ctrl (
   assign rd_data = {23'd0, snap_q};
 
   // EVENT REGISTERS
-  // The event fields read zero between events, so no field is unknown after
-  // reset and nothing stale follows a bubble.
+  // Event fields read zero between events. None is unknown after reset.
   logic event_next;
 
   assign event_next = result_valid & event_valid;

@@ -66,8 +66,8 @@ module slice_merge #(
   localparam logic [2:0] FULL = 3'(RANGES);
 
   // BASE ROW
-  // The row mux and the difference mux are the only logic in front of the
-  // compares; both selects come straight from registers.
+  // Only these two muxes stand in front of the compares, and both selects
+  // come straight from registers.
   logic [246:0] base;
   logic         use_ahead;
 
@@ -130,8 +130,8 @@ module slice_merge #(
   assign merging = arrive & ~empty;
 
   // RANGE CLASSIFICATION
-  // Every range edge is compared with the offset at once. The decrement and
-  // increment of the offset come from S3, so extension tests are equalities.
+  // Every range edge is compared with the offset at once. The offset's
+  // decrement and increment come from S3, which leaves equalities here.
   logic [RANGES-1:0] in_use;
   logic [RANGES-1:0] past;                     // offset older than the low end
   logic [RANGES-1:0] covered;
@@ -211,8 +211,8 @@ module slice_merge #(
   end
 
   // CANDIDATE: JOIN TWO RANGES
-  // Ranges past the join move down one place. Fields beyond the count are
-  // zero, so the last place fills with zeros.
+  // Ranges past the join move down one place, and the last place is
+  // cleared. Fields beyond the count are always zero.
   logic [RANGES-1:0] joined_before;
   logic [RANGES-1:0][15:0] join_lo;
   logic [RANGES-1:0][15:0] join_hi;
@@ -234,8 +234,8 @@ module slice_merge #(
   end
 
   // CANDIDATE: INSERT A NEW RANGE
-  // past[] is a run of ones from range 0, so the new range goes where it ends
-  // and the older ranges move up one place; with all in use the oldest is lost.
+  // past[] is a run of ones from range 0. The new range goes where the run
+  // ends and older ranges move up one place. With all in use the oldest is lost.
   logic [RANGES-1:0][15:0] insert_lo;
   logic [RANGES-1:0][15:0] insert_hi;
 

@@ -30,8 +30,8 @@ module slice_offset (
   assign far = difference[62] & (~upper_ones | (difference[15:0] == 16'd0));
 
   // OFFSETS
-  // The low 16 bits of a difference depend only on the low 16 bits of its
-  // operands, so these come from short subtractors beside the wide one.
+  // Low difference bits depend only on the low operand bits. These come from
+  // short subtractors beside the wide one.
   assign delta = difference[15:0];
   assign offset = reference[15:0] - pn[15:0];
   assign offset_dec = ~difference[15:0];
