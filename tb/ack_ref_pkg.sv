@@ -89,7 +89,6 @@ package ack_ref_pkg;
   endfunction
 
   function automatic logic [246:0] row_pack(row_t row);
-    /* verilator no_inline_task */
     logic [246:0] word;
     word = '0;
     word[61:0]    = row.largest;
@@ -106,7 +105,6 @@ package ack_ref_pkg;
   endfunction
 
   function automatic row_t row_unpack(logic [246:0] word);
-    /* verilator no_inline_task */
     row_t row;
     row = '0;
     row.largest = word[61:0];
@@ -131,7 +129,6 @@ package ack_ref_pkg;
   // Offsets of ranges at or above the count are not given a value by the row format, so a
   // snapshot compare masks them. Bits [255:233] must be zero.
   function automatic logic [255:0] snapshot_care(row_t row);
-    /* verilator no_inline_task */
     logic [255:0] care;
     care = '0;
     care[255:233] = '1;
@@ -158,7 +155,6 @@ package ack_ref_pkg;
   // MERGE
 
   function automatic row_t put_ranges(row_t row, longint hi [MAX_RANGES + 1], longint lo [MAX_RANGES + 1], int count);
-    /* verilator no_inline_task */
     row.count = 3'(count);
     row.hi    = '0;
     row.lo    = '0;
@@ -171,7 +167,6 @@ package ack_ref_pkg;
   endfunction
 
   function automatic merge_t row_merge(row_t row, logic [61:0] pn, logic [23:0] arrival, int ranges);
-    /* verilator no_inline_task */
     merge_t  result;
     longint  difference;
     longint  offset;
@@ -309,7 +304,6 @@ package ack_ref_pkg;
 
   function automatic slice_step_t slice_op(row_t row, op_t op, int ranges, logic [1:0] fault,
                                           logic [11:0] default_mad);
-    /* verilator no_inline_task */
     slice_step_t step;
     merge_t      merged;
     logic        changed;
@@ -403,7 +397,6 @@ package ack_ref_pkg;
   endfunction
 
   function automatic frame_t frame_put(frame_t frame, logic [63:0] value);
-    /* verilator no_inline_task */
     int          length;
     logic [63:0] coded;
     length = varint_length(value);
@@ -426,7 +419,6 @@ package ack_ref_pkg;
   endfunction
 
   function automatic frame_t ack_frame(row_t row, logic [23:0] now_us, int exponent);
-    /* verilator no_inline_task */
     frame_t frame;
     frame = '0;
     if (row.count == 0)
@@ -462,7 +454,6 @@ package ack_ref_pkg;
 
   // Byte 0 of the word in [255:248]; bytes past the frame are zero.
   function automatic logic [255:0] frame_word(frame_t frame, int index);
-    /* verilator no_inline_task */
     logic [255:0] data;
     data = '0;
     for (int position = 0; position < 32; position++)

@@ -19,6 +19,7 @@ module ack_slice_tb;
   string test_name = "random";
   int    seed      = 1;
   int    ranges    = MAX_RANGES;
+  bit    trace     = 1'b0;
 
   // DUT PORTS
   logic         clk = 1'b0;
@@ -249,6 +250,8 @@ module ack_slice_tb;
       faults[op.row] = FAULT_NONE;
       pending.push_back('{due: edges + LATENCY, op: op, out: step.out});
       ops_issued++;
+      if (trace)
+        $display("slot %0d op %s", edges, op_text(op));
     end
   end
 
@@ -296,10 +299,7 @@ module ack_slice_tb;
   endtask
 
   // OP MAKERS
-  // These are pure functions, which Verilator can leave out of line; inlined at every call
-  // site they made the bench take minutes to build.
   function automatic op_t noise_op();
-    /* verilator no_inline_task */
     op_t op;
     op.kind      = 2'($urandom);
     op.fold      = 1'($urandom);
@@ -313,7 +313,6 @@ module ack_slice_tb;
 
   // Fields that an op kind does not use carry random values.
   function automatic op_t make_op(logic [1:0] kind, int row);
-    /* verilator no_inline_task */
     op_t op;
     op.kind      = kind;
     op.fold      = 1'b0;
@@ -326,7 +325,6 @@ module ack_slice_tb;
   endfunction
 
   function automatic op_t make_arrive(int row, logic [61:0] pn, bit fold = 1'b0, bit eliciting = 1'b1);
-    /* verilator no_inline_task */
     op_t op;
     op = make_op(OP_ARRIVE, row);
     op.pn        = pn;
@@ -336,7 +334,6 @@ module ack_slice_tb;
   endfunction
 
   function automatic logic [61:0] clamp_pn(longint value);
-    /* verilator no_inline_task */
     if (value < 0)
       return '0;
     if (value > longint'({2'b0, PN_MAX}))
@@ -347,7 +344,6 @@ module ack_slice_tb;
   // A packet number near the row's state: next, gaps, reorder into range edges, duplicates,
   // aging jumps, drops and the packet-number limits.
   function automatic logic [61:0] near_pn(row_t state);
-    /* verilator no_inline_task */
     longint largest;
     int     pick;
     int     index;
@@ -379,7 +375,6 @@ module ack_slice_tb;
   endfunction
 
   function automatic op_t random_op(int row, row_t state);
-    /* verilator no_inline_task */
     int pick;
     pick = $urandom_range(0, 99);
     if (pick < 60)
@@ -394,7 +389,6 @@ module ack_slice_tb;
   endfunction
 
   function automatic op_t kind_op(int choice, int row, row_t state);
-    /* verilator no_inline_task */
     case (choice)
       0:       return make_arrive(row, near_pn(state), 1'b0, 1'b1);
       1:       return make_arrive(row, near_pn(state), 1'b1, 1'b1);
@@ -406,7 +400,6 @@ module ack_slice_tb;
 
   // Row in a bank: bank = row[1:0], macro address = row[8:2].
   function automatic int bank_row(int bank, int address);
-    /* verilator no_inline_task */
     return (address << 2) | bank;
   endfunction
 
@@ -433,6 +426,17 @@ module ack_slice_tb;
     $display("op_ready rose %0d cycles after %s", cycles, after);
     forget_rows();
     ready_expected = 1'b1;
+  endtask
+
+  // The first and last macro addresses of every bank, read and then armed, show that the
+  // clearing wrote them empty with cfg_default_mad.
+  task automatic check_cleared();
+    int row;
+    for (int index = 0; index < 8; index++) begin
+      row = (index < 4) ? bank_row(index, 0) : bank_row(index - 4, 127);
+      issue(make_op(OP_READOUT, row));
+      issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
+    end
   endtask
 
   // Reset asserts and releases between clock edges, while ops may be in flight.
@@ -680,6 +684,7 @@ module ack_slice_tb;
         apply_reset($urandom_range(1, 4));
         for (int slot = 0; slot < 16; slot++)
           issue(make_op(OP_READOUT, pool[slot]));
+        check_cleared();
       end
     end
     drain();
@@ -733,9 +738,11 @@ module ack_slice_tb;
       issue(random_op(row, rows[row]));
     end
     run_mbist(-1, 0, 1'b0, 0);
+    check_cleared();
 
     cfg_default_mad = 12'd1234;
     run_mbist(9, 37, 1'b1, 5);
+    check_cleared();
     for (int index = 0; index < 64; index++) begin
       row = bank_row($urandom_range(0, 3), $urandom_range(0, 127));
       issue(make_op(OP_READOUT, row));
@@ -746,6 +753,7 @@ module ack_slice_tb;
 
     cfg_default_mad = 12'd7;
     run_mbist(3, 127, 1'b0, 63);
+    check_cleared();
     for (int index = 0; index < 100; index++) begin
       row = bank_row($urandom_range(0, 3), $urandom_range(0, 127));
       issue(random_op(row, rows[row]));
@@ -759,6 +767,7 @@ module ack_slice_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ranges=%d", ranges));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     macro_fault_pkg::stuck_on = 1'b0;
     forget_rows();
