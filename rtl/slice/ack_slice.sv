@@ -55,6 +55,15 @@ module ack_slice #(
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // DEFAULT MAX_ACK_DELAY
+  // The setting is static, and registering it here keeps the input port off
+  // the paths into the encoder and the S3 copy select.
+  logic [11:0] default_mad;
+
+  always_ff @(posedge clk) begin
+    default_mad <= cfg_default_mad;
+  end
+
   // ROW CLEARING
   logic       clear_we;
   logic [6:0] clear_addr;
@@ -231,7 +240,7 @@ module ack_slice #(
     .op_pn            (s2_pn),
     .ahead_pn         (s3_pn),
     .hit              (s2_hit),
-    .cfg_default_mad  (cfg_default_mad),
+    .cfg_default_mad  (default_mad),
     .write_row        (s4_data),
     .hold_near        (hold_near),
     .hold_far         (hold_far),
@@ -454,7 +463,7 @@ module ack_slice #(
   logic [255:0] write_code;
   logic [8:0]   write_row;
 
-  assign write_data = clear_we ? {cfg_default_mad, 235'd0} : s4_data;
+  assign write_data = clear_we ? {default_mad, 235'd0} : s4_data;
   assign write_row = clear_we ? {clear_addr, 2'b00} : s4_row;
 
   secded_enc u_enc (

@@ -13,28 +13,47 @@ module slice_offset (
   output logic [15:0] offset_inc
 );
 
-  logic [62:0] difference;
-  logic        upper_zero;
-  logic        upper_ones;
+  // HALVES
+  // The upper 47 bits of the difference are all zeros or all ones only when
+  // the high halves are equal or one apart. Equality compares against pn
+  // plus and minus one replace the wide subtractor, because the reference
+  // (a corrected L) is the late input and pn is early.
+  logic [15:0] low_difference;
+  logic        borrow;
+  logic        low_equal;
+  logic        high_equal;
+  logic        high_newer;
+  logic        high_one_above;     // pn high half is the reference's plus one
+  logic        high_one_below;
 
-  assign difference = {1'b0, pn} - {1'b0, reference};
-  assign upper_zero = ~(|difference[62:16]);
-  assign upper_ones = &difference[62:16];
+  assign low_difference = pn[15:0] - reference[15:0];
+  assign borrow = (pn[15:0] < reference[15:0]);
+  assign low_equal = (pn[15:0] == reference[15:0]);
+  assign high_equal = (pn[61:16] == reference[61:16]);
+  assign high_newer = (pn[61:16] > reference[61:16]);
+  assign high_one_above = (pn[61:16] != 46'd0) & ((pn[61:16] - 46'd1) == reference[61:16]);
+  assign high_one_below = ~(&pn[61:16]) & ((pn[61:16] + 46'd1) == reference[61:16]);
 
-  assign equal = (pn == reference);
-  assign newer = ~difference[62] & ~equal;
-  assign big = ~difference[62] & ~upper_zero;
-  assign one = upper_zero & (difference[15:0] == 16'd1);
+  // FLAGS
+  logic upper_zero;
+  logic upper_ones;
+  logic below;
+
+  assign upper_zero = borrow ? high_one_above : high_equal;
+  assign upper_ones = borrow ? high_equal : high_one_below;
+  assign equal = high_equal & low_equal;
+  assign newer = high_newer | (high_equal & ~borrow & ~low_equal);
+  assign below = ~high_newer & ~(high_equal & ~borrow);
+  assign big = newer & ~upper_zero;
+  assign one = upper_zero & (low_difference == 16'd1);
 
   // Below by exactly 65536 still has all upper bits set.
-  assign far = difference[62] & (~upper_ones | (difference[15:0] == 16'd0));
+  assign far = below & (~upper_ones | (low_difference == 16'd0));
 
   // OFFSETS
-  // Low difference bits depend only on the low operand bits. These come from
-  // short subtractors beside the wide one.
-  assign delta = difference[15:0];
+  assign delta = low_difference;
   assign offset = reference[15:0] - pn[15:0];
-  assign offset_dec = ~difference[15:0];
+  assign offset_dec = ~low_difference;
   assign offset_inc = reference[15:0] - pn[15:0] + 16'd1;
 
 endmodule
