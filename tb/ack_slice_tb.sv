@@ -478,10 +478,36 @@ module ack_slice_tb;
     drain();
   endtask
 
+  // Codeword bit of data bit k: the Hamming positions from 3 up that are not powers of two.
+  function automatic int codeword_bit(int data_bit);
+    int seen;
+    seen = -1;
+    for (int position = 3; position < 256; position++)
+      if ((position & (position - 1)) != 0) begin
+        seen++;
+        if (seen == data_bit)
+          return position;
+      end
+    return 0;
+  endfunction
+
+  // A data bit that a later snapshot or event shows: L, count, the live offsets, the time,
+  // the ACK state or max_ack_delay. Offsets of unused ranges are not compared.
+  function automatic int visible_data_bit(row_t state);
+    int live;
+    int pick;
+    live = (state.count == 0) ? 65 : 81 + 32 * (int'(state.count) - 1);
+    pick = $urandom_range(0, live + 37);
+    return (pick < live) ? pick : 209 + pick - live;
+  endfunction
+
   task automatic inject_single(int row);
-    int column;
-    column = $urandom_range(0, 3);
-    flip_bits(row, column, 64'd1 << $urandom_range(0, 63));
+    int position;
+    if ($urandom_range(0, 3) != 0)
+      position = codeword_bit(visible_data_bit(rows[row]));
+    else
+      position = $urandom_range(0, 255);
+    flip_bits(row, position / 64, 64'd1 << (position % 64));
     faults[row] = FAULT_SINGLE;
   endtask
 
@@ -694,6 +720,9 @@ module ack_slice_tb;
   task automatic error_case(int row, int kind, bit double, bit split);
     for (int index = 0; index < 3; index++)
       issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
+    if ($urandom_range(0, 1) == 1)
+      for (int index = 0; index < MAX_RANGES; index++)
+        issue(make_arrive(row, clamp_pn(longint'({2'b0, rows[row].largest}) + 2), 1'b0, 1'b0));
     drain();
     if (double)
       inject_double(row, split);
@@ -705,6 +734,7 @@ module ack_slice_tb;
     drain();
     issue(make_op(OP_CHECK, row));
     issue(make_op(OP_READOUT, row));
+    issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
   endtask
 
   task automatic run_errors();
