@@ -15,7 +15,7 @@ CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MODES = func shift capture mbist
 
 .PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice views-slice \
-  synth-top floorplan-top gplace-top place-top flow-ci checks-slice equivalence-slice \
+  synth-top floorplan-top gplace-top place-top flow-ci checks-slice checks-top equivalence-slice \
   floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures FORCE
 all: slice top
 
@@ -119,12 +119,18 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 
 # CHECKS
 # The slice flow through global placement, held to its constraints, supplies, floorplan and RTL.
-flow-ci: checks-slice equivalence-slice floorplan-check-slice floorplan-check-case early-slice
+flow-ci: checks-slice equivalence-slice floorplan-check-slice floorplan-check-case early-slice early-top
 
 checks-slice: $(SLICE)/3_gplace.odb
 	for mode in $(MODES); do \
 	  $(SLICE_ENV) CHECK_DB=$< CHECK_MODE=$$mode $(LAYOUT) flow/checks.tcl > $(SLICE)/logs/check_$$mode.log 2>&1 \
 	    || { grep 'check:' $(SLICE)/logs/check_$$mode.log; exit 1; }; \
+	done
+
+checks-top: $(TOP)/3_gplace.odb
+	for mode in $(MODES); do \
+	  $(TOP_ENV) CHECK_DB=$< CHECK_MODE=$$mode $(LAYOUT) flow/checks.tcl > $(TOP)/logs/check_$$mode.log 2>&1 \
+	    || { grep 'check:' $(TOP)/logs/check_$$mode.log; exit 1; }; \
 	done
 
 equivalence-slice: $(SLICE)/3_gplace.odb
@@ -150,8 +156,9 @@ floorplan-check-case:
 early-slice: $(SLICE)/3_gplace.odb
 	signoff run signoff/ack_slice.toml --early $(SLICE)/3_gplace.def --out $(BUILD)/early/ack_slice
 
-early-top: $(TOP)/3_gplace.odb
-	signoff run signoff/beccles_ack.toml --early $(TOP)/3_gplace.def --out $(BUILD)/early/beccles_ack
+# The top is not placed in CI, so its synthesized netlist stands in.
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/beccles_ack.toml --early $(TOP)/1_synth.v --out $(BUILD)/early/beccles_ack
 
 # PICTURES
 pictures: runs/ack_slice_place.png runs/beccles_ack_place.png

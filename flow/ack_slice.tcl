@@ -27,12 +27,16 @@ for {set chain 0} {$chain < 6} {incr chain} {
   lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 set scan_domain_order {clk}
+set scan_excluded_clocks {}
 set synchronizer_first_stage *u_meta   ;# first flop of sync2, which must not end a chain
 set scan_band 10.0              ;# serpentine band height, um
 set lockup_latch DLLx1_ASAP7_75t_R
 # The chain's last latch opens at the falling edge and drives scan_out, which keeps 40% of the period
 # outside in every mode. Only the SLVT latch leaves room for that in the functional clock.
 set end_latch DLLx1_ASAP7_75t_SL
+
+# VIEWS
+set view_asynchronous_inputs {rst_n}
 
 # PLACEMENT
 set place_density 0.60

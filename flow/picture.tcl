@@ -8,10 +8,11 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+# Cells are too small to draw at this width, so the placement density shows where they stand.
+# The rails and the upper straps would hide it.
+set options {}
+foreach layer {M1 M2 M7 M8 M9} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {{Heat Maps/Placement Density} true}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)

@@ -1,47 +1,11 @@
 # Chains are cut from one path through every scan flop, ordered by clock domain and then in a
-# serpentine over horizontal bands, so that each chain covers one region of the die. A DLLx1 lockup
-# latch ends each chain. At a change of clock domain inside a chain another one holds the data for
-# half a cycle.
+# serpentine over horizontal bands, so that each chain covers one region of the die. At a change of
+# clock domain inside a chain a DLLx1 lockup latch holds the data for half a cycle, and where
+# end_latch names a cell another one ends each chain.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return ""
-}
-
-# CLOCK DOMAINS
-# A flop belongs to the port that its clock comes from, through clock gates and buffers.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return [$net getName]
-    }
-    if {[$driver getTypeName] eq "dbBTerm"} {
-      return [$driver getName]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return [$inst getName]
-    }
-  }
-  return [$net getName]
-}
+source flow/scan_domains.tcl
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -197,11 +161,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_net [output_net $flop QN]
     set previous $flop
   }
-  set clock_net [[$previous findITerm CLK] getNet]
-  set latch [lockup_latch "scan_lockup_${chain}_end" $end_latch $clock_net $previous_net $previous]
-  drive_port $out_port [output_net $latch Q]
+  if {$end_latch ne ""} {
+    set clock_net [[$previous findITerm CLK] getNet]
+    set latch [lockup_latch "scan_lockup_${chain}_end" $end_latch $clock_net $previous_net $previous]
+    set previous_net [output_net $latch Q]
+    incr latches
+  }
+  drive_port $out_port $previous_net
   puts $chain_file "chain $chain $in_port $out_port [llength $members] [lmap flop $members {$flop getName}]"
-  puts "scan: chain $chain has [llength $members] flops and [expr {$latches + 1}] lockup latches"
+  puts "scan: chain $chain has [llength $members] flops and $latches lockup latches"
 }
 close $chain_file
 global_connect

@@ -1,3 +1,7 @@
 run,level,stage,rtl,cells,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 ack_slice_placement_a,ack_slice,placement,9a18285,13409,55.3,-13.9,-84.4,,,,6482,end latch RVT; scan_out misses 40% budget in func
 ack_slice_placement_b,ack_slice,placement,9a18285,13202,53.8,0.0,0.0,,,,6472,SLVT end latch; test_mode held in the flow
+ack_slice_placement_c,ack_slice,placement,6050751,13296,53.8,0.0,0.0,,,,6478,repair closes reachable ends
+beccles_ack_placement_a,beccles_ack,placement,working tree,34317,,-288.4,-6071,,,,60323,staging at the north edge; encoder e1 -143
+beccles_ack_placement_b,beccles_ack,placement,working tree,34934,,-333.0,-5718,,,,60361,staging at the inner corner; encoder e1 -56
+beccles_ack_placement_c,beccles_ack,placement,d5bd33a,26640,,-313.6,-5250,,,,59705,repair closes reachable ends; only scan_out misses

@@ -379,8 +379,14 @@ class Checker:
                     net = design.net_of.get((name, "Q"))
             if not ended:
                 self.fault(f"chain {chain} from {scan_in} does not reach {scan_out}")
-            if not latches or latches[-1][1] != len(members):
+            if self.get("end_latch") and (not latches or latches[-1][1] != len(members)):
                 self.fault(f"chain {chain} does not end on a lockup latch")
+            domains = [self.clock_root(member) for member in members]
+            latched = {position for _, position in latches}
+            for position in range(1, len(members)):
+                if domains[position] != domains[position - 1] and position not in latched:
+                    self.fault(f"chain {chain} changes from {domains[position - 1]} to {domains[position]} "
+                               f"at {members[position]} without a lockup latch")
             if members and fnmatch.fnmatchcase(members[-1], pattern):
                 self.fault(f"chain {chain} ends on the synchronizer first stage {members[-1]}")
             self.note(f"chain {chain}: {len(members)} flops, {len(latches)} lockup latches")
@@ -391,6 +397,21 @@ class Checker:
             self.fault(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
         if lengths and max(lengths) > 0 and (max(lengths) - min(lengths)) / max(lengths) > 0.05:
             self.fault(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
+
+    def clock_root(self, inst):
+        # Back through clock gates and repeaters to the port that clocks the flop.
+        net = self.design.net_of.get((inst, "CLK"))
+        for _ in range(32):
+            terminals = self.design.nets.get(net, [])
+            ports = [pin for name, pin in terminals if name == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(name, pin) for name, pin in terminals if pin in ("Y", "GCLK")]
+            if not drivers:
+                return net
+            name, pin = drivers[0]
+            net = self.design.net_of.get((name, "CLK" if pin == "GCLK" else "A"))
+        return net
 
     def driven_by_port(self, net, port):
         # Through buffers and pairs of inverters back to the port.
@@ -436,6 +457,12 @@ class Checker:
             self.note(f"channel {gap:.2f} um")
             if gap > widest + 0.001 or gap < 0:
                 self.fault(f"channel of {gap:.2f} um between slices, allowed 0 to {widest:.0f}")
+        die = self.design.die
+        notch_top = sorted({y for _, y in die})[1]
+        strip = min(self.box(name)[1] for name, _ in expected[1:] if name in blocks) - notch_top
+        self.note(f"strip {strip:.2f} um under slices 1 to 3")
+        if strip < float(self.get("strip_height")):
+            self.fault(f"the strip under slices 1 to 3 is {strip:.2f} um, below {float(self.get('strip_height')):.0f} um")
         for name, orient in self.get_list("macro_orientations"):
             component = self.design.components.get(name)
             if component is None:
@@ -465,7 +492,8 @@ def main():
     checker = Checker(design, sizes, get, get_list, limits)
 
     checker.check_placement()
-    checker.check_utilization()
+    if get("utilization"):
+        checker.check_utilization()
     checker.check_threshold_mix()
     checker.check_macro_legality()
     checker.check_pins()

@@ -1,0 +1,48 @@
+# FLOORPLAN
+set core_margin 1.08          ;# die edge to core edge
+set slice_master ack_slice
+set slice_orientations {{u_slice0 MX} {u_slice1 R0} {u_slice2 R0} {u_slice3 R0}}
+set slice_halo 2.16           ;# rows kept off every slice edge
+set channel 10.0              ;# between neighbouring slices, and between the tile and slice 1
+set channel_max 12.0
+set strip_height 45.0         ;# under slices 1 to 3, for their ports and the readout bus
+set control_height 20.0       ;# under slice 0, for AHB-Lite, TAP and MBIST control
+set timer_macro u_timer.u_mem_timer.u_ram_timer
+set staging_macro u_staging.u_mem.u_ram_stage
+set macro_orientations {{u_timer.u_mem_timer.u_ram_timer MY} {u_staging.u_mem.u_ram_stage R0}}
+set macro_halo 2.16
+set notch_fraction_range {0.30 0.40}
+set tap_distance 25
+
+# PINS
+set pin_script flow/top_pins.tcl
+set pin_sides {
+  {left {clk rst_n arr_* now_us*}}
+  {top {frm_* req_* due_*}}
+  {bottom {h* tck tms tdi tdo trst_n scan_*}}
+}
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+
+# POWER GRID
+set pdn_pin_layer M9
+set bump_pitch 50.0
+set m7_pitch 10.8
+
+# SCAN
+set scan_enable_port scan_en
+set scan_ports {}
+for {set chain 24} {$chain < 28} {incr chain} {
+  lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set scan_domain_order {clk hclk}
+set scan_excluded_clocks {tck}   ;# the TAP holds test_mode through shift
+set synchronizer_first_stage *u_meta
+set scan_band 10.0
+set lockup_latch DLLx1_ASAP7_75t_R
+set end_latch ""
+
+# PLACEMENT
+set place_density 0.55
+set max_fanout 24
+set routing_layers M2-M7
