@@ -528,18 +528,28 @@ module ack_slice_tb;
   endtask
 
   // MBIST
-  task automatic run_mbist(int fail_macro, int fail_address, bit fail_value, int fail_bit);
+  // fail_macro is -1 for no fault and ALL_MACROS for a stuck cell in every macro. A flip at
+  // flip_address (-1 for none) lands in the first march element after that word was written
+  // with zeros, so the next element reads it wrong once. With the flip below the stuck cell
+  // the first failing address is the flip's and the last one is the stuck cell's.
+  localparam int ALL_MACROS = 16;
+  localparam int FLIP_AFTER = 64;
+
+  task automatic run_mbist(int fail_macro, int fail_address, bit fail_value, int fail_bit,
+                           int flip_address = -1);
     int cycles;
     int held;
     int selected;
     bit failed;
+    bit selected_fails;
     drain();
     idle(16);
 
     macro_fault_pkg::stuck_on = (fail_macro >= 0);
     if (fail_macro >= 0) begin
       macro_fault_pkg::scope       = "";
-      macro_fault_pkg::macro       = $sformatf("u_rf_b%0d_c%0d", fail_macro / 4, fail_macro % 4);
+      macro_fault_pkg::macro       = (fail_macro == ALL_MACROS) ? "" :
+                                     $sformatf("u_rf_b%0d_c%0d", fail_macro / 4, fail_macro % 4);
       macro_fault_pkg::stuck_addr  = fail_address;
       macro_fault_pkg::stuck_bit   = fail_bit;
       macro_fault_pkg::stuck_value = fail_value;
@@ -556,6 +566,11 @@ module ack_slice_tb;
         held++;
       if (cycles > MBIST_LIMIT)
         fail_now($sformatf("MBIST not done after %0d cycles", cycles));
+      if (cycles == FLIP_AFTER && flip_address >= 0) begin
+        macro_fault_pkg::flip_addr = flip_address;
+        macro_fault_pkg::flip_mask = 256'd1 << fail_bit;
+        macro_fault_pkg::flip_seq  = macro_fault_pkg::flip_seq + 1;
+      end
     end
     if (held > 0)
       mismatch($sformatf("op_ready high in %0d cycles of MBIST", held));
@@ -566,12 +581,13 @@ module ack_slice_tb;
       mismatch($sformatf("mbist_fail %b, expected %b", mbist_fail, failed));
     for (selected = 0; selected < 16; selected++) begin
       mbist_sel = 4'(selected);
+      selected_fails = (selected == fail_macro) || (fail_macro == ALL_MACROS);
       idle(SELECT_WAIT);
-      if (mbist_sel_fail !== (selected == fail_macro))
+      if (mbist_sel_fail !== selected_fails)
         mismatch($sformatf("macro %0d: mbist_sel_fail %b", selected, mbist_sel_fail));
-      else if (selected == fail_macro && mbist_sel_addr !== 7'(fail_address))
-        mismatch($sformatf("macro %0d: first failing address %0d, expected %0d", selected,
-                           mbist_sel_addr, fail_address));
+      else if (selected_fails && mbist_sel_addr !== 7'((flip_address >= 0) ? flip_address : fail_address))
+        mismatch($sformatf("macro %0d: first failing address %0d, expected %0d", selected, mbist_sel_addr,
+                           (flip_address >= 0) ? flip_address : fail_address));
       if (mbist_done !== 1'b1 || op_ready !== 1'b0)
         mismatch("mbist_done or op_ready changed while mbist_run is high");
     end
@@ -737,6 +753,32 @@ module ack_slice_tb;
     issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
   endtask
 
+  // Every codeword bit in turn, on rows with all five ranges in use so that every data field
+  // is compared. CHECK shows the ACK state, READOUT the snapshot and the ARM max_ack_delay.
+  task automatic error_sweep();
+    int row;
+    int position;
+    for (int index = 0; index < 8; index++) begin
+      row = bank_row(index % 4, 64 + index);
+      issue(make_op(OP_INIT, row));
+      issue(make_arrive(row, 62'($urandom_range(1000, 5000)), 1'b0, 1'b1));
+      for (int step = 1; step < MAX_RANGES; step++)
+        issue(make_arrive(row, clamp_pn(longint'({2'b0, rows[row].largest}) + 2 + step), 1'b0, 1'b1));
+    end
+    drain();
+
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      row = bank_row(bit_index % 4, 64 + bit_index % 8);
+      position = (bit_index < 247) ? codeword_bit(bit_index) : (bit_index == 247) ? 0 : 1 << (bit_index - 248);
+      flip_bits(row, position / 64, 64'd1 << (position % 64));
+      faults[row] = FAULT_SINGLE;
+      issue(make_op(OP_CHECK, row));
+      issue(make_op(OP_READOUT, row));
+      issue(make_arrive(row, clamp_pn(longint'({2'b0, rows[row].largest}) + 1), 1'b0, 1'b1));
+    end
+    drain();
+  endtask
+
   task automatic run_errors();
     int row;
     cfg_default_mad = 12'hA5C;
@@ -758,6 +800,8 @@ module ack_slice_tb;
       issue(make_op(OP_READOUT, row));
     end
     drain();
+
+    error_sweep();
   endtask
 
   // RUN: MBIST
@@ -783,6 +827,9 @@ module ack_slice_tb;
 
     cfg_default_mad = 12'd7;
     run_mbist(3, 127, 1'b0, 63);
+    check_cleared();
+
+    run_mbist(ALL_MACROS, 100, 1'b1, 17, 3);
     check_cleared();
     for (int index = 0; index < 100; index++) begin
       row = bank_row($urandom_range(0, 3), $urandom_range(0, 127));
