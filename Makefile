@@ -16,8 +16,26 @@ MODES = func shift capture mbist
 
 .PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice views-slice \
   synth-top floorplan-top gplace-top place-top flow-ci checks-slice checks-top equivalence-slice \
-  floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures FORCE
+  floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures \
+  ci model test-model function-slice function-top FORCE
 all: slice top
+
+# CONTINUOUS INTEGRATION
+# The reference model's tests, both benches on the RTL, and the slice flow through global placement.
+ci: test-model function-slice function-top flow-ci
+
+test-model:
+	python3 -m pytest -q model
+
+function-slice:
+	signoff run signoff/ack_slice.toml --only lock,design,bench,mutants --out $(BUILD)/function/ack_slice
+
+function-top:
+	signoff run signoff/beccles_ack.toml --only lock,design,bench --out $(BUILD)/function/beccles_ack
+
+# The protocol models run outside CI.
+model:
+	model/run_models.sh
 
 # SLICE
 SLICE_RTL = $(shell python3 scripts/design_files.py $(SLICE_DESIGN))

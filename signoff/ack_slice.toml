@@ -4,6 +4,60 @@ design = "designs/ack_slice.json"
 [files]
 synth = "build/ack_slice/1_synth.v"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/ack_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ack_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/ack_slice/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/ack_slice/mbist.sdc"]
+
+# PORT BUDGETS
+# The ops come from the distributor's registers beside the strip, and the results cross the strip
+# to the readout register at the inner corner, so the slice keeps most of the cycle for the top.
+[[timing.port]]
+name = ["op_*", "cfg_default_mad*", "mbist_run", "mbist_sel*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["op_ready", "rd_*", "ev_*", "cnt_*", "mbist_done", "mbist_fail", "mbist_sel_fail", "mbist_sel_addr*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# MACROS
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]

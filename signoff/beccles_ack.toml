@@ -4,6 +4,31 @@ design = "designs/beccles_ack.json"
 [files]
 synth = "build/beccles_ack/1_synth.v"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/beccles_ack/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/beccles_ack/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/beccles_ack/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/beccles_ack/mbist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# MACROS
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
