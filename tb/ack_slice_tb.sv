@@ -598,6 +598,24 @@ module ack_slice_tb;
     wait_clearing(edges, "the fall of mbist_run");
   endtask
 
+  // mbist_run falls in the middle of the march, as when a TAP reset ends a TAP-started run.
+  // mbist_done must stay low, and the rows are cleared as after a complete run.
+  task automatic abort_mbist(int cycles);
+    drain();
+    idle(16);
+    ready_expected = 1'b0;
+    mbist_run = 1'b1;
+    for (int index = 0; index < cycles; index++) begin
+      idle(1);
+      if (mbist_done !== 1'b0)
+        mismatch("mbist_done high in the middle of the march");
+      if (index >= 2 && op_ready !== 1'b0)
+        mismatch("op_ready high during MBIST");
+    end
+    mbist_run = 1'b0;
+    wait_clearing(edges, "an aborted MBIST run");
+  endtask
+
   // RUN: LOOP
   // Back-to-back arrivals to one row, every second one with its own folded READOUT, as a
   // connection sending at full rate with an ACK every second packet.
@@ -811,6 +829,9 @@ module ack_slice_tb;
       row = bank_row($urandom_range(0, 3), $urandom_range(0, 7));
       issue(random_op(row, rows[row]));
     end
+    abort_mbist(300);
+    check_cleared();
+
     run_mbist(-1, 0, 1'b0, 0);
     check_cleared();
 
