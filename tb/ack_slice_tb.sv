@@ -238,11 +238,15 @@ module ack_slice_tb;
   end
 
   // SCOREBOARD
-  // Every op is applied to the model rows at the edge where the slice samples it.
+  // Every op is applied to the model rows at the edge where the slice samples it. op_ready is
+  // taken from the falling edge before, because the slice may update it at the same edge.
+  logic ready_seen = 1'b0;
+  always @(negedge clk) ready_seen <= op_ready;
+
   always @(posedge clk) begin
     op_t         op;
     slice_step_t step;
-    if (rst_n === 1'b1 && op_valid === 1'b1 && op_ready === 1'b1) begin
+    if (rst_n === 1'b1 && op_valid === 1'b1 && ready_seen === 1'b1) begin
       op = '{kind: op_kind, fold: op_fold, row: op_row, pn: op_pn, arrival: op_time,
              eliciting: op_eliciting, mad: op_mad};
       step = slice_op(rows[op.row], op, ranges, faults[op.row], cfg_default_mad);
@@ -686,7 +690,7 @@ module ack_slice_tb;
         end
     drain();
 
-    // A, B, C on one bank with A's differences taken against a row two writes old
+    // A, B, A on one bank, where the second A must not see the row from before the first
     row = bank_row(1, 9);
     issue(make_op(OP_INIT, row));
     issue(make_arrive(row, 62'd900));
@@ -713,7 +717,7 @@ module ack_slice_tb;
     end
     drain();
 
-    // every fold and kind against every op of the same row on each bank
+    // random ops on three rows of every bank
     for (int index = 0; index < 600; index++) begin
       bank = $urandom_range(0, 3);
       row  = bank_row(bank, $urandom_range(0, 2));
@@ -829,9 +833,6 @@ module ack_slice_tb;
       row = bank_row($urandom_range(0, 3), $urandom_range(0, 7));
       issue(random_op(row, rows[row]));
     end
-    abort_mbist(300);
-    check_cleared();
-
     run_mbist(-1, 0, 1'b0, 0);
     check_cleared();
 
@@ -856,6 +857,10 @@ module ack_slice_tb;
       row = bank_row($urandom_range(0, 3), $urandom_range(0, 127));
       issue(random_op(row, rows[row]));
     end
+
+    cfg_default_mad = 12'd25;
+    abort_mbist(300);
+    check_cleared();
     drain();
   endtask
 
