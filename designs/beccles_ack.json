@@ -99,6 +99,7 @@
     "spec": "doc/plan.rst",
     "model": "model/ackref.py",
     "macros": [
+        "ack_slice",
         "fakeregfile_128x64",
         "fakeram7_2048x39",
         "fakeram7_64x256"

@@ -40,3 +40,7 @@ model = ["macros/fakeram7_2048x39.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# HARDENED SLICE
+[[macro]]
+name = "ack_slice"
