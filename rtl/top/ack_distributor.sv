@@ -332,30 +332,17 @@ module ack_distributor #(
   end
 
   // INIT DONE
-  // Only one INIT is outstanding at a time. If an MBIST start drops it, the
-  // write still completes, and the row is cleared with the default
-  // max_ack_delay at the end of the run.
+  // An INIT dropped by eng_clear gives no init_done. The register block ends
+  // that write by itself.
   logic [INIT_DELAY-1:0] init_line;
-  logic                  init_pending;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       init_line <= '0;
+      init_done <= 1'b0;
     end else begin
       init_line <= {init_line[INIT_DELAY-2:0], |init_issue};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      init_pending <= 1'b0;
-      init_done    <= 1'b0;
-    end else if (eng_clear) begin
-      init_pending <= 1'b0;
-      init_done    <= init_pending || init_take;
-    end else begin
-      init_pending <= (init_pending && !init_line[INIT_DELAY-1]) || init_take;
-      init_done    <= init_line[INIT_DELAY-1];
+      init_done <= init_line[INIT_DELAY-1];
     end
   end
 

@@ -24,16 +24,18 @@ module ack_sweep (
   // read register at c + 3, expiry stages at c + 4 and c + 5, CHECK at c + 6.
   localparam int STAGES = 5;
 
-  logic [10:0] pointer;
-  logic [3:0]  busy;                       // a read of this slice is in the pipeline
-  logic [1:0]  slice;
+  logic [10:0]     pointer;
+  logic [1:0]      slice;
+  logic [3:0]      room;                   // a read of this slice can be taken
+  logic [3:0][1:0] in_flight;              // reads of this slice in the pipeline
 
   assign slice = pointer[1:0];
   assign addr  = pointer;
 
-  // One read per slice in flight, and only while its CHECK register is free,
-  // so that a result never finds the register taken.
-  assign want = run && due_room && !chk_valid[slice] && !busy[slice];
+  // A slice holds at most two reads and waiting CHECKs together, so a result
+  // always finds room. Reads of one slice come four cycles apart at best, so
+  // two cover the pipeline and the sweep can read every cycle.
+  assign want = run && due_room && room[slice];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -132,35 +134,37 @@ module ack_sweep (
   for (genvar s = 0; s < 4; s++) begin : g_check
     logic start;
     logic finish;
+    logic waiting_full;
 
     assign start  = read && (slice == s);
     assign finish = result && (result_slice == s);
 
     always_ff @(posedge clk) begin
       if (clear) begin
-        busy[s] <= 1'b0;
-      end else if (start) begin
-        busy[s] <= 1'b1;
-      end else if (finish) begin
-        busy[s] <= 1'b0;
+        in_flight[s] <= 2'd0;
+      end else if (start && !finish) begin
+        in_flight[s] <= in_flight[s] + 2'd1;
+      end else if (finish && !start) begin
+        in_flight[s] <= in_flight[s] - 2'd1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        chk_valid[s] <= 1'b0;
-      end else if (finish && check) begin
-        chk_valid[s] <= 1'b1;
-      end else if (chk_ready[s]) begin
-        chk_valid[s] <= 1'b0;
-      end
-    end
+    ack_fifo #(
+      .WIDTH (9),
+      .DEPTH (2)
+    ) u_checks (
+      .clk        (clk),
+      .clear      (clear),
+      .test_mode  (test_mode),
+      .push       (finish && check),
+      .push_data  (tag_addr[STAGES-1][10:2]),
+      .pop        (chk_ready[s]),
+      .head_valid (chk_valid[s]),
+      .head_data  (chk_row[s]),
+      .full       (waiting_full)
+    );
 
-    always_ff @(posedge clk) begin
-      if (finish) begin
-        chk_row[s] <= tag_addr[STAGES-1][10:2];
-      end
-    end
+    assign room[s] = (in_flight[s] + 2'(chk_valid[s]) + 2'(waiting_full)) < 2'd2;
   end
 
 endmodule
