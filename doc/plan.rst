@@ -485,8 +485,29 @@ Protocol models
 ===============
 
 Two Murphi models under ``model/`` check the ordering rules above before the RTL, at two
-connections in one bank with two ranges. ``model/README.rst`` describes them, what they leave
-out and their counterexamples.
+connections in one bank with two ranges. The message model follows arrivals, requests, INIT,
+double-error clears, events, timer entries and due notices. The pipeline model follows S0 to
+S5 edge by edge with the forwarding. Both pass with the design, and each hazard of the first
+plan (arms ahead of check results, INIT ahead of queued arrivals, forwarding without one or
+both hold registers, differences from the array copy) gives a counterexample, which
+``model/README.rst`` turns into a bench case.
+
+Writing the models needed these rules, which are part of this specification:
+
+- The timer writes an entry notified and queues its due notice in the same cycle, and the room
+  for that notice is reserved when the CHECK is issued. A notified entry therefore always means
+  a notice was given.
+- The sweep never has two CHECKs of one entry in flight. A pass takes at least 2,048 cycles and a
+  result is applied within a few tens, so it is enough that the timer holds at most one CHECK
+  of each slice between its issue and the application of its result.
+- An op whose base row is empty (after INIT, a double-error clear or the row clearing) ignores
+  both differences, because the merge of an empty row only takes p.
+- A double error is cleared and counted by the op that uses the array word. An op that gets
+  the row from the op directly ahead, the S5 row or a hold register ignores the stale word's
+  syndrome.
+- READOUT and CHECK may overtake arrivals waiting in the slice's queue. A frame then shows a
+  prefix of the connection's arrivals, and the CHECK's result still reaches the timer in the
+  slice's pipeline order.
 
 Area estimate
 =============
