@@ -277,12 +277,13 @@ zero.
 - DEFAULT_MAX_ACK_DELAY is the max_ack_delay of rows cleared by reset, by MBIST and by a
   double-bit error. A change applies to rows cleared after it.
 - ACK_DELAY_EXP applies to frames that enter E1 after the write completes.
-- The counters count every pulse of the four slices, several in one cycle included. A write
-  and a count in the same cycle leave the counter at zero.
+- The counters count every pulse of the four slices, several in one cycle included. A
+  clearing write keeps the pulses of its own cycle.
 - MBIST_STATUS ``busy`` is high from start until the clearing after the run has ended. ``done``
   rises at the end of a complete march and falls at the next start or core reset. ``fail`` is
   valid with ``done``. The cycle count runs from start to the end of the march, the 16-cycle
   drain included.
+- ACK_DELAY_EXP takes values above 20 as 20.
 - MBIST_SEL selects macro index 0 to 63 (slice index / 16, macro index mod 16 = bank x 4 +
   column), 64 (timer) or 65 (staging). MBIST_RESULT reads zero for an index above 65. The TAP's
   MBIST_SEL writes the same register.
@@ -299,20 +300,21 @@ read of ID or STATUS                                        OKAY, no wait state
 read or write of a core-domain register                     OKAY after wait states for the
                                                             crossing, at most 16 hclk cycles
 write of INIT                                               OKAY after the slice executed it
-write of a counter                                          OKAY, the counter becomes zero
+write of a counter                                          OKAY, the counter is cleared
 write of MBIST_CTRL with bit 0 set while no run is busy     OKAY, a run starts
 write of MBIST_CTRL while a run is busy                     OKAY, ignored
+write of ID, STATUS, MBIST_STATUS or MBIST_RESULT           OKAY, ignored
 unmapped address                                            ERROR
 ``hsize`` other than 2, or ``haddr[1:0]`` other than 0      ERROR
-write of ID, STATUS, MBIST_STATUS or MBIST_RESULT           ERROR
-write of ACK_DELAY_EXP above 20                             ERROR, register unchanged
 any core-domain register while the core is in reset         ERROR
-write of INIT while ``core_ready`` is low                   ERROR, nothing executed
+write of INIT while a MBIST run holds the engine            ERROR, nothing executed
+write of INIT in its wait states when MBIST starts          ERROR, may or may not execute
 ==========================================================  =====================================
 
-ERROR is the two-cycle response of AHB-Lite. A transfer answered with ERROR changes nothing.
-An INIT write completes within 16 hclk cycles after the slice executed it, and the slice
-executes it after the arrivals queued ahead of it.
+ERROR is the two-cycle response of AHB-Lite. A transfer answered with ERROR changes nothing,
+except the INIT that MBIST interrupts. An INIT write completes within 16 hclk cycles after the
+slice executed it, and the slice executes it after the arrivals queued ahead of it. An INIT
+written during the clearing after a core reset waits until the clearing has ended.
 
 TAP
 ===
@@ -325,7 +327,7 @@ Data registers shift least significant bit first.
 IR      name           DR bits   behaviour
 ======  =============  ========  ==============================================================
 0x1     IDCODE         32        captures 0x1BECA001 (version 1, part 0xBECA, manufacturer 0)
-0x8     MBIST_START    1         captures busy, and Update-DR with 1 starts a run if none is
+0x8     MBIST_START    1         captures 0, and Update-DR with 1 starts a run if none is
                                  busy
 0x9     MBIST_SEL      7         captures the selection, and Update-DR writes it
 0xA     MBIST_RESULT   16        captures [0] busy, [1] done, [2] fail of any macro,
@@ -394,10 +396,11 @@ sweep read and an ARM, one timer entry      a CHECK from a read made before the 
                                             new deadline
 IMMEDIATE with the due FIFO full            dropped, the deadline raises the notice
 AHB and TAP start MBIST together            one run, a start while busy is ignored, starts in
-                                            one core cycle count as a TAP start
+                                            one core cycle count as an AHB start, which a
+                                            TAP reset does not end
 AHB and TAP write MBIST_SEL together        the later write in core-clock order wins, the
-                                            TAP's in the same cycle
-counter write and count, one cycle          counter zero
+                                            AHB write in the same cycle
+counter write and count, one cycle          the counter holds that cycle's count
 frames and the staging buffer               frames leave in request order, a frame bypasses
                                             the buffer only while it is empty
 ==========================================  =================================================
@@ -419,15 +422,16 @@ Core reset (``rst_n``):
 - AHB-Lite: ID and STATUS answer as usual (``core_ready`` low). A core-domain access answers
   ERROR while the core is in reset, and one in its wait states when the reset asserts also ends
   with ERROR. An access that starts within 8 hclk cycles after ``rst_n`` rises may still answer
-  ERROR, and later ones answer OKAY. INIT answers ERROR until ``core_ready`` rises.
+  ERROR, and later ones answer OKAY. An INIT waits until the clearing has ended.
 - TAP: the TAP itself is unaffected. MBIST_START is ignored and MBIST_RESULT captures zero
   while the core is in reset.
 
 Fabric reset (``hresetn``):
 
-- The AHB-Lite interface returns to idle with ``hreadyout`` high, and takes no transfer until
-  ``hresetn`` rises. A core-domain write in its wait states when the reset asserts may or may
-  not take effect, and an INIT may or may not execute.
+- The AHB-Lite interface returns to idle with ``hreadyout`` high. A transfer started while
+  ``hresetn`` is low, or before its synchronizer has released, is held with wait states and
+  answered once the reset has ended. A core-domain write in its wait states when the reset
+  asserts may or may not take effect, and an INIT may or may not execute.
 - Traffic, core-domain registers, counters and MBIST are unaffected.
 - The first access after ``hresetn`` rises is answered as usual, with extra wait states if the
   core side was still finishing an abandoned access.

@@ -497,9 +497,9 @@ Writing the models needed these rules, which are part of this specification:
 - The timer writes an entry notified and queues its due notice in the same cycle, and the room
   for that notice is reserved when the CHECK is issued. A notified entry therefore always means
   a notice was given.
-- The sweep never has two CHECKs of one entry in flight. A pass takes at least 2,048 cycles and a
-  result is applied within a few tens, so it is enough that the timer holds at most one CHECK
-  of each slice between its issue and the application of its result.
+- The sweep never has two CHECKs of one entry in flight. A pass takes at least 2,048 cycles and
+  a CHECK's result is applied within a few tens, so this holds as long as the CHECKs waiting for
+  a slice and the event FIFO together stay far below a pass.
 - An op whose base row is empty (after INIT, a double-error clear or the row clearing) ignores
   both differences, because the merge of an empty row only takes p.
 - A double error is cleared and counted by the op that uses the array word. An op that gets
