@@ -34,6 +34,7 @@ set lockup_latch DLLx1_ASAP7_75t_R
 # The chain's last latch opens at the falling edge and drives scan_out, which keeps 40% of the period
 # outside in every mode. Only the SLVT latch leaves room for that in the functional clock.
 set end_latch DLLx1_ASAP7_75t_SL
+set scan_out_gate ""            ;# the top gates the outputs
 
 # VIEWS
 set view_asynchronous_inputs {rst_n}

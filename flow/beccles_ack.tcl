@@ -41,6 +41,7 @@ set synchronizer_first_stage *u_meta
 set scan_band 10.0
 set lockup_latch DLLx1_ASAP7_75t_R
 set end_latch ""
+set scan_out_gate AND2x2_ASAP7_75t_R   ;# every scan_out, slice chains included
 
 # PLACEMENT
 set place_density 0.55

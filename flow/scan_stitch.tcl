@@ -172,4 +172,86 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $chain has [llength $members] flops and $latches lockup latches"
 }
 close $chain_file
+
+# OUTPUT GATES
+# Where scan_out_gate names a cell, every scan output leaves through it with scan_en on its second
+# input. Outside shift the output is then held low and carries no path from the chain end, which
+# lets the long chain-end routes at the top meet 40% of the shift period only. Each gate is fixed on
+# the free site nearest its pin, in the lowest rows, so that placement does not pull it up the route.
+proc free_site {x y width occupied} {
+  foreach box $occupied {
+    lassign $box x0 y0 x1 y1
+    if {$y == $y0 && $x < $x1 && $x0 < $x + $width} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$scan_out_gate ne ""} {
+  set gate_master [[ord::get_db] findMaster $scan_out_gate]
+  set gate_width [$gate_master getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$core yMin] + 4 * [$row_box dy]} {
+      lappend rows [list [$row_box yMin] [$row_box xMin] [$row_box xMax] [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+      set box [$inst getBBox]
+      lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set gates 0
+  foreach port [$block getBTerms] {
+    if {![string match "scan_out*" [$port getName]]} continue
+    set chain_end [$port getNet]
+    if {$chain_end eq "NULL"} {
+      error "scan: [$port getName] has no driver to gate"
+    }
+    set name [$port getName]
+    regexp {\[(\d+)\]} $name -> bit
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
+    $port disconnect
+    if {[$chain_end getName] eq $name} {
+      $chain_end rename "scan_chain_end_$bit"
+    }
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $enable_net
+    set output [odb::dbNet_create $block $name]
+    [$gate findITerm Y] connect $output
+    $port connect $output
+
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+    set placed 0
+    for {set step 0} {$step < 400 && !$placed} {incr step} {
+      set offset [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+      foreach row $rows {
+        lassign $row y row_x0 row_x1 orientation
+        set x [expr {$row_x0 + (($pin_x - $gate_width / 2 - $row_x0) / $site_width) * $site_width + $offset}]
+        if {$x < $row_x0 || $x + $gate_width > $row_x1} continue
+        if {[free_site $x $y $gate_width $occupied]} {
+          $gate setOrient $orientation
+          $gate setLocation $x $y
+          $gate setPlacementStatus FIRM
+          lappend occupied [list $x $y [expr {$x + $gate_width}] [expr {$y + [$gate_master getHeight]}]]
+          set placed 1
+          break
+        }
+      }
+    }
+    if {!$placed} {
+      error "scan: no free site for the gate of $name"
+    }
+    incr gates
+  }
+  puts "scan: $gates scan outputs gated by scan_en"
+}
 global_connect

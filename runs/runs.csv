@@ -5,3 +5,4 @@ ack_slice_placement_c,ack_slice,placement,6050751,13296,53.8,0.0,0.0,,,,6478,rep
 beccles_ack_placement_a,beccles_ack,placement,working tree,34317,,-288.4,-6071,,,,60323,staging at the north edge; encoder e1 -143
 beccles_ack_placement_b,beccles_ack,placement,working tree,34934,,-333.0,-5718,,,,60361,staging at the inner corner; encoder e1 -56
 beccles_ack_placement_c,beccles_ack,placement,d5bd33a,26640,,-313.6,-5250,,,,59705,repair closes reachable ends; only scan_out misses
+beccles_ack_placement_d,beccles_ack,placement,fe30db6,26018,,0.0,0,,,,59680,scan_out gated by scan_en at the south pins; shift scan_out +246

@@ -74,6 +74,12 @@ set_input_delay {*}$core -max $test_budget [get_ports {scan_en scan_in}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$core -max $test_budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+# Every scan_out is gated by scan_en at its pin, so it can switch only while shifting. The layout
+# flow leaves scan_en free and would time these paths at the functional period, so they are left
+# out of setup there. Sign-off holds them in shift, where scan_en is 1.
+if {[info exists ::sdc_scan_enable_free] && $mode in {func mbist}} {
+  set_false_path -setup -to [get_ports scan_out]
+}
 
 set_input_delay {*}$tap -max [expr {0.4 * $tap_period}] [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
