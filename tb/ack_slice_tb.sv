@@ -672,12 +672,31 @@ module ack_slice_tb;
     issue(make_op(OP_READOUT, row));
   endtask
 
+  // Counterexamples of the pipeline model on an empty row, with packet number P for the
+  // model's 2 and P - 2 for its 0. Between the two arrivals go ops to other rows of the bank
+  // or idle cycles.
+  task automatic pipeline_case(int row, logic [61:0] first, logic [61:0] last, int between,
+                               bit other_rows);
+    issue(make_op(OP_INIT, row));
+    idle(LATENCY + 1);
+    issue(make_arrive(row, first, 1'b0, 1'b1));
+    for (int index = 1; index <= between; index++)
+      if (other_rows)
+        issue(make_op(OP_READOUT, row ^ (index << 2)));
+      else
+        idle(1);
+    issue(make_arrive(row, last, 1'b0, 1'b1));
+    issue(make_op(OP_READOUT, row));
+    drain();
+  endtask
+
   task automatic run_hazards();
     int          bank;
     int          row;
     logic [61:0] limits [$];
     logic [61:0] empty_start [$];
     logic [61:0] low_start [$];
+    logic [61:0] pn;
 
     // A-A to A-B-C-D-E-A on one bank, and A with one to five idle cycles between
     for (int between = 0; between <= 5; between++)
@@ -716,6 +735,17 @@ module ack_slice_tb;
       directed(row, low_start, spaced == 1);
     end
     drain();
+
+    // stale difference, three ops apart, same-edge read and write
+    for (int scale = 0; scale < 3; scale++) begin
+      pn = (scale == 0) ? 62'd2 : (scale == 1) ? 62'd1000 : PN_MAX;
+      row = bank_row(scale, 40);
+      for (int other_rows = 0; other_rows < 2; other_rows++) begin
+        pipeline_case(row, pn, pn - 2, 1, other_rows == 1);
+        pipeline_case(row, pn, pn, 2, other_rows == 1);
+        pipeline_case(row, pn, pn, 3, other_rows == 1);
+      end
+    end
 
     // random ops on three rows of every bank
     for (int index = 0; index < 600; index++) begin
