@@ -1,5 +1,3 @@
--- Messages between the arrival queue, one slice, the timer and the due FIFO, for two connections of one bank.
-
 const
   RANGES: 2;
   NPN: 3;                          -- packet numbers 0 .. NPN-1
@@ -8,7 +6,7 @@ const
   EVENT_DEPTH: 2;
   DUE_DEPTH: 1;
 
-  -- Switches that restore a hazard of the first plan, both false for the design.
+  -- Switches that bring back a hazard of the earlier design, both false here.
   ARM_FIRST: false;                -- the timer applies an arm ahead of older check results
   INIT_AHEAD: false;               -- INIT is issued ahead of the arrivals already queued
 

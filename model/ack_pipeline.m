@@ -1,14 +1,12 @@
--- Cycle model of the slice pipeline S0 to S5 with its forwarding, for two rows of one bank.
-
 const
   RANGES: 2;
   NPN: 3;                          -- packet numbers 0 .. NPN-1, only the even ones are sent
   OFFMAX: 2;                       -- largest offset kept, standing for 65535
 
-  -- Forwarding, 3 for the design. Lower values restore a hazard of the first plan.
+  -- Forwarding, 3 for the design. Lower values bring back a hazard of the earlier design.
   -- 2: no hold register for the same-edge read and write (four ops ahead)
   -- 1: no hold registers (three and four ops ahead)
-  -- 0: the first plan, S4 takes the newest row but the differences come from the array copy
+  -- 0: the earlier design, S4 takes the newest row but the differences come from the array copy
   FORWARDING: 3;
 
 type

@@ -69,13 +69,13 @@ run() {
 run messages ack_messages.m 2 pass
 run pipeline ack_pipeline.m 2 pass
 
-# FIRST-PLAN HAZARDS
+# HAZARDS OF THE EARLIER DESIGN
 # Each must stop on its counterexample. One thread keeps the breadth-first trace the shortest.
 run messages_arm_first ack_messages.m 1 \
   'invariant "a pending row has an armed entry, a check or a notice" failed' ARM_FIRST true
 run messages_init_ahead ack_messages.m 1 \
   'frame acknowledges a packet that did not arrive' INIT_AHEAD true
-run pipeline_first_plan ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 0
+run pipeline_array_difference ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 0
 run pipeline_no_hold ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 1
 run pipeline_one_hold ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 2
 
