@@ -44,7 +44,9 @@ module mbist_seq #(
   assign last_addr = down ? (addr == '0) : (addr == '1);
 
   // MACRO OPERATIONS
-  assign active     = (state == MARCH);
+  // The pins go back at the edge where run is seen low, one cycle before the state leaves MARCH,
+  // so that the clearing that follows an aborted march owns its first write.
+  assign active     = (state == MARCH) && run_q;
   assign read       = active && (element == 3'd5 || (two_ops && !phase));
   assign write      = active && (element == 3'd0 || (two_ops && phase));
   assign wbit       = (element == 3'd1) || (element == 3'd3);
