@@ -13,8 +13,11 @@ include tools/tools.mk
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MODES = func shift capture mbist
+REPAIR_CORNERS = SS FF
+# Hold buffers under 10% of cell area and SLVT at most 25% of cells, at every stage from the tree on.
+CELL_LIMITS = --max-hold-area 0.10 --max-slvt 0.25
 
-.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice views-slice \
+.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice cts-slice views-slice \
   synth-top floorplan-top gplace-top place-top flow-ci checks-slice checks-top equivalence-slice \
   floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures \
   ci model test-model function-slice function-top FORCE
@@ -47,12 +50,14 @@ SLICE_ENV = DESIGN_TOP=ack_slice LEVEL_DIR=$(SLICE) SDC_FILE=sdc/ack_slice/func.
   SYNTH_OUT=$(SLICE)/synth SYNTH_EFFORT=high DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
 SLICE_FLOW = $(SLICE_CONSTRAINTS) flow/load.tcl flow/ack_slice.tcl $(TOOL_SCRIPTS)
+SLICE_LEFS = $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef))
 
 slice: place-slice views-slice
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 gplace-slice: $(SLICE)/3_gplace.odb
 place-slice: $(SLICE)/4_place.odb
+cts-slice: $(SLICE)/5_cts.odb
 views-slice: $(SLICE)/ack_slice.lef
 
 $(SLICE)/synth.stamp: FORCE
@@ -81,6 +86,15 @@ $(SLICE)/place.stamp: $(SLICE)/3_gplace.odb FORCE
 
 $(SLICE)/4_place.odb: $(SLICE)/place.stamp
 	$(SLICE_ENV) $(LAYOUT) flow/place.tcl > $(SLICE)/logs/4_place.log 2>&1
+
+$(SLICE)/cts.stamp: $(SLICE)/4_place.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/clock_tree.tcl flow/clock_arrivals.tcl
+
+$(SLICE)/5_cts.odb: $(SLICE)/cts.stamp
+	$(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/clock_tree.tcl > $(SLICE)/logs/5_cts.log 2>&1
+	python3 scripts/clock_report.py $(SLICE)/reports/5_cts_clock_arrivals.tsv --def $(SLICE)/5_cts.def \
+	  $(SLICE_LEFS) --static clk rst_n test_mode scan_en --macro-window 30 > $(SLICE)/reports/5_cts_clock.txt
+	python3 scripts/cell_mix.py $(SLICE)/5_cts.def $(SLICE_LEFS) $(CELL_LIMITS) > $(SLICE)/reports/5_cts_cells.txt
 
 $(SLICE)/views.stamp: $(SLICE)/4_place.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl

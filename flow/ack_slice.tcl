@@ -43,3 +43,18 @@ set view_asynchronous_inputs {rst_n}
 set place_density 0.60
 set max_fanout 24
 set routing_layers M2-M6
+
+# CLOCK TREE
+set clock_port clk
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set early_clock_cells scan_lockup_*_end
+set max_skew 30                 ;# ps, the port registers' share of the sign-off window
+
+# TIMING REPAIR
+set repair_corners {SS FF}
+set hold_margin 10              ;# ps, for the top's flat timing of the block
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set max_hold_buffer_share 0.10  ;# of cell area
+set max_slvt_share 0.25         ;# of cells

@@ -20,16 +20,30 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# SLOW CORNER
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# CORNERS
+# CORNERS lists the kit's corners to load (SS, TT, FF), the slow one by default. A single corner is
+# read plainly. With several, each has its own libraries, and the macros' views are read for each:
+# MACRO_LIBS_FF, where given, holds the fast views of blocks that have their own.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  set macro_libs $::env(MACRO_LIBS)
+  if {[info exists ::env(MACRO_LIBS_$corner)]} {
+    set macro_libs $::env(MACRO_LIBS_$corner)
+  }
+  foreach lib $macro_libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 source flow/$top.tcl
