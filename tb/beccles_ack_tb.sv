@@ -1,0 +1,2249 @@
+// Top-level testbench of beccles_ack, self-checking against the reference scoreboard.
+module beccles_ack_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ack_ref_pkg::*;
+
+  // BENCH CONSTANTS
+  localparam int  RANGES          = 5;        // the design's default
+  localparam int  CONNS           = 2048;
+  localparam real SAMPLE_LEAD     = 0.05;     // ns before a clk rising edge
+  localparam real DRIVE_DELAY     = 0.1;      // ns after a clk rising edge
+  localparam int  CLEAR_CYCLES    = 2048;     // timer clearing after a core reset
+  localparam int  READY_SLACK     = 256;
+  localparam int  NOTICE_LIMIT    = 16500;    // deadline to notice with due_ready high
+  localparam int  RACE_CYCLES     = 8;
+  localparam int  QUIET_CYCLES    = 1024;
+  localparam int  CORE_WAITS      = 16;       // hclk wait states of a core-domain access
+  localparam int  INIT_WAITS      = 4000;
+  localparam int  MARCH_CYCLES    = 20480;    // 10 x 2,048
+  localparam int  MBIST_LIMIT     = 25000;
+  localparam int  HOLD_MIN_CYCLES = 64;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_STATUS       = 12'h004;
+  localparam logic [11:0] REG_EXPONENT     = 12'h008;
+  localparam logic [11:0] REG_DEFAULT_MAD  = 12'h00C;
+  localparam logic [11:0] REG_INIT         = 12'h010;
+  localparam logic [11:0] REG_CNT_SINGLE   = 12'h014;
+  localparam logic [11:0] REG_CNT_DOUBLE   = 12'h018;
+  localparam logic [11:0] REG_CNT_DROP     = 12'h01C;
+  localparam logic [11:0] REG_MBIST_CTRL   = 12'h020;
+  localparam logic [11:0] REG_MBIST_STATUS = 12'h024;
+  localparam logic [11:0] REG_MBIST_SEL    = 12'h028;
+  localparam logic [11:0] REG_MBIST_RESULT = 12'h02C;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4245_4301;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1BEC_A001;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_IDCODE       = 4'h1;
+  localparam logic [3:0] IR_MBIST_START  = 4'h8;
+  localparam logic [3:0] IR_MBIST_SEL    = 4'h9;
+  localparam logic [3:0] IR_MBIST_RESULT = 4'hA;
+  localparam logic [3:0] IR_SCAN_MODE    = 4'hC;
+  localparam logic [3:0] IR_BYPASS       = 4'hF;
+
+  // PORTS OF THE DESIGN
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         arr_valid = 1'b0;
+  logic         arr_ready;
+  logic [10:0]  arr_conn = '0;
+  logic [61:0]  arr_pn = '0;
+  logic [23:0]  arr_time = '0;
+  logic         arr_eliciting = 1'b0;
+  logic [23:0]  now_us = '0;
+  logic         frm_valid;
+  logic         frm_ready = 1'b0;
+  logic [255:0] frm_data;
+  logic [10:0]  frm_conn;
+  logic         frm_last;
+  logic [5:0]   frm_bytes;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [10:0]  req_conn = '0;
+  logic         due_valid;
+  logic         due_ready = 1'b0;
+  logic [10:0]  due_conn;
+  logic         hclk = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic [31:0]  hrdata;
+  logic         hreadyout;
+  logic         hresp;
+  logic         tck = 1'b0;
+  logic         tms;
+  logic         tdi;
+  logic         trst_n = 1'b0;
+  logic         tdo;
+  logic         scan_en = 1'b0;
+  logic [27:0]  scan_in = '0;
+  logic [27:0]  scan_out;
+
+  assign hready = hreadyout;    // the only subordinate on the bus
+
+  beccles_ack dut (.*);
+
+  tb_ahb_master u_ahb (
+    .hclk, .hsel, .haddr, .htrans, .hwrite, .hsize, .hwdata, .hrdata, .hreadyout, .hresp
+  );
+
+  tb_tap_driver u_tap (.tck, .tms, .tdi, .tdo);
+
+  // RUN STATE
+  string  test_name = "workload";
+  real    period_ns = 1.176;
+  longint cycle = 0;               // clk rising edges so far
+  longint cycle_limit = 100000;
+  bit     monitor_on = 1'b0;
+  bit     finished = 1'b0;
+  int     reset_samples = 0;       // samples since rst_n fell
+  bit     tck_running = 1'b1;
+
+  // The first failure is reported and ends the run.
+  string fail_reason = "";
+  longint fail_cycle = 0;
+
+  function automatic void fail(string reason);
+    if (finished) return;
+    finished = 1'b1;
+    fail_reason = reason;
+    fail_cycle = cycle;
+  endfunction
+
+  // A wrong value that leaves the run able to go on is reported at its end.
+  string later_reason = "";
+
+  function automatic void fail_later(string reason);
+    if (later_reason == "") later_reason = $sformatf("%s (cycle %0d)", reason, cycle);
+    $display("check failed at cycle %0d: %s", cycle, reason);
+  endfunction
+
+  initial begin : REPORT_FAILURE
+    wait (finished && fail_reason != "");
+    $display("BENCH FAIL %s (test %s, cycle %0d, %0.3f ns)", fail_reason, test_name, fail_cycle, $realtime);
+    $error("%s", fail_reason);
+    $finish;
+  end
+
+  // CLOCKS
+  // Outputs are sampled just before each clk edge and inputs change just after it, so
+  // a reset that falls between edges is seen by the sample that follows it.
+  initial begin : CORE_CLOCK
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    start_model();
+    forever begin
+      #(period_ns / 2.0 - SAMPLE_LEAD);
+      core_sample();
+      #(SAMPLE_LEAD);
+      clk = 1'b1;
+      cycle++;
+      #(DRIVE_DELAY);
+      core_drive();
+      #(period_ns / 2.0 - DRIVE_DELAY);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : FABRIC_CLOCK
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  initial begin : TAP_CLOCK
+    #3.1;
+    forever begin
+      #10.0;
+      if (tck_running) tck = 1'b1;
+      #10.0;
+      tck = 1'b0;
+    end
+  end
+
+  // DRIVING
+  typedef struct packed {
+    logic [10:0] conn;
+    logic [61:0] pn;
+    bit          eliciting;
+    int          age;        // arr_time = now_us - age
+    int          gap;        // idle cycles before it is offered
+  } arrival_t;
+
+  typedef struct packed {
+    logic [10:0] conn;
+    int          gap;
+  } request_item_t;
+
+  arrival_t      arrival_script [$];
+  request_item_t request_script [$];
+
+  // Arrival source modelled on the receive parser
+  bit          workload_on = 1'b0;
+  int          workload_percent = 100;
+  int          eliciting_percent = 90;
+  int          workload_conns [$];
+  logic [61:0] next_pn [CONNS];
+  logic [61:0] last_pn [CONNS];
+  logic [61:0] holes [CONNS][$];
+  bit          exclude [CONNS];
+  int          bad_conn = -1;
+
+  // Request source
+  bit          request_flood = 1'b0;
+  int          flood_conns [$];
+  int          flood_position = 0;
+  int          spontaneous_per_mille = 0;
+
+  // Receivers
+  int          frm_dip_percent = 0;
+  longint      frm_stall_from = 0;
+  longint      frm_stall_until = 0;
+  int          due_dip_percent = 0;
+
+  // SCOREBOARD
+  localparam byte ITEM_ARRIVE  = 8'd0;
+  localparam byte ITEM_READOUT = 8'd1;
+  localparam byte ITEM_INIT    = 8'd2;
+  localparam byte ITEM_CLEAR   = 8'd3;   // double-bit error
+  localparam byte EVENT_NONE   = 8'd9;
+
+  typedef struct packed {
+    byte         kind;
+    logic [61:0] pn;
+    longint      arrival_us;      // bench time, not wrapped
+    bit          eliciting;
+    logic [11:0] mad;             // INIT and CLEAR
+    longint      accepted;        // sample it was taken (INIT: write started)
+    longint      finished;        // INIT: write completed, else -1
+    int          request;         // READOUT: request number
+    byte         event_kind;      // from the last replay
+    logic [11:0] arm_mad;
+    bit          used;            // taken as the cause of a due notice
+  } item_t;
+
+  typedef struct packed {
+    logic [10:0] conn;
+    longint      accepted;
+    int          number;
+    bit          complete;        // its slice saw no arrival for QUIET_CYCLES
+  } request_t;
+
+  // Each connection's ops in acceptance order. A READOUT is entered where its request was
+  // taken and moved back to where its frame shows it ran.
+  item_t    history [CONNS][$];
+  row_t     base_row [CONNS];     // row after history[0 .. base_index-1]
+  int       base_index [CONNS];
+  row_t     tail_row [CONNS];     // row after the whole history
+  row_t     content_row [CONNS];  // for the drop count, which READOUTs cannot change
+  longint   notice_time [CONNS][$];
+  int       notice_done [CONNS];
+  longint   last_notice [CONNS];
+  longint   parity_time [CONNS];
+  bit       parity_used [CONNS];
+  int       open_requests [CONNS];
+  longint   slice_last_arrival [4];
+
+  request_t outstanding [$];
+  int       request_count = 0;
+  longint   last_request_sample = -10;
+
+  // Frame being received
+  logic [255:0] word_data [2];
+  logic [5:0]   word_bytes [2];
+  logic         word_last [2];
+  logic [10:0]  word_conn [2];
+  int           words = 0;
+  longint       frame_present = -1;
+
+  // Deadlines being watched
+  int       watch_list [$];
+  bit       watched [CONNS];
+  int       watch_index [CONNS];
+  longint   watch_accepted [CONNS];
+  longint   watch_deadline_us [CONNS];
+
+  // Configuration and counters as the bench expects them
+  int          cfg_exponent = 3;
+  logic [11:0] cfg_default_mad = 12'd25;
+  longint      expected_drop = 0;
+  longint      expected_single = 0;
+  longint      expected_double = 0;
+  bit          counters_known = 1'b1;
+
+  // Time base
+  longint now_abs = 0;
+  longint now_offset = 100000;
+  int     now_step = 0;            // extra microseconds a cycle
+  longint now_history [$];         // now_abs presented in each cycle
+  longint blocked_history [$];     // due notices held by due_ready low, running total
+  longint due_blocked = 0;
+
+  // Measurements
+  longint arrivals_taken = 0;
+  longint requests_taken = 0;
+  longint frames_taken = 0;
+  longint notices_taken = 0;
+  bit     window_on = 1'b0;
+  longint window_arrivals = 0;
+  longint window_cycles = 0;
+  longint frame_log [$];           // sample where each frame's first word appeared
+  longint latency_log [$];
+  longint accept_log [$];          // sample of each accepted request
+
+  // MBIST hold as seen at the ready outputs
+  bit     hold_expected = 1'b0;
+  int     hold_low_run = 0;
+  longint hold_low_start = -1;
+  longint hold_first = -1;
+  longint hold_last = -1;
+
+  // Sampled outputs for the test processes
+  bit     arr_ready_seen = 1'b0;
+  bit     req_ready_seen = 1'b0;
+
+  function automatic void start_model();
+    for (int c = 0; c < CONNS; c++) begin
+      history[c].delete();
+      base_row[c] = row_empty(12'd25);
+      tail_row[c] = row_empty(12'd25);
+      content_row[c] = row_empty(12'd25);
+      base_index[c] = 0;
+      notice_time[c].delete();
+      notice_done[c] = 0;
+      last_notice[c] = -1;
+      parity_time[c] = -1;
+      parity_used[c] = 1'b0;
+      open_requests[c] = 0;
+      watched[c] = 1'b0;
+      watch_index[c] = -1;
+      watch_accepted[c] = 0;
+      watch_deadline_us[c] = 0;
+      next_pn[c] = 0;
+      last_pn[c] = 0;
+      holes[c].delete();
+      exclude[c] = 1'b0;
+    end
+    for (int s = 0; s < 4; s++) slice_last_arrival[s] = -QUIET_CYCLES;
+    now_abs = now_offset;
+    now_history.delete();
+    now_history.push_back(now_abs);
+    blocked_history.delete();
+  endfunction
+
+  // First sample at which now_us reached a time, or -1
+  function automatic longint deadline_sample(longint time_us);
+    int low;
+    int high;
+    if (now_history.size() == 0 || now_history[now_history.size() - 1] < time_us) return -1;
+    low = 0;
+    high = now_history.size() - 1;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (now_history[middle] >= time_us) high = middle;
+      else low = middle + 1;
+    end
+    return longint'(low);
+  endfunction
+
+  function automatic row_t apply_item(row_t row, item_t item, output byte event_kind,
+                                      output logic [11:0] arm_mad);
+    op_t         op;
+    slice_step_t step;
+    event_kind = EVENT_NONE;
+    arm_mad = '0;
+    case (item.kind)
+      ITEM_ARRIVE: begin
+        op = '0;
+        op.kind = OP_ARRIVE;
+        op.pn = item.pn;
+        op.arrival = item.arrival_us[23:0];
+        op.eliciting = item.eliciting;
+        step = slice_op(row, op, RANGES, FAULT_NONE, cfg_default_mad);
+        if (step.out.ev_valid) begin
+          event_kind = byte'(step.out.ev_kind);
+          arm_mad = step.out.ev_mad;
+        end
+        return step.row;
+      end
+      ITEM_READOUT: begin
+        row.state = ST_IDLE;
+        return row;
+      end
+      default: return row_empty(item.mad);
+    endcase
+  endfunction
+
+  function automatic void replay(int c);
+    row_t        row;
+    item_t       item;
+    byte         event_kind;
+    logic [11:0] arm_mad;
+    row = base_row[c];
+    for (int index = base_index[c]; index < history[c].size(); index++) begin
+      item = history[c][index];
+      row = apply_item(row, item, event_kind, arm_mad);
+      item.event_kind = event_kind;
+      item.arm_mad = arm_mad;
+      history[c][index] = item;
+    end
+    tail_row[c] = row;
+  endfunction
+
+  function automatic void append_item(int c, item_t item);
+    byte         event_kind;
+    logic [11:0] arm_mad;
+    tail_row[c] = apply_item(tail_row[c], item, event_kind, arm_mad);
+    item.event_kind = event_kind;
+    item.arm_mad = arm_mad;
+    history[c].push_back(item);
+    update_watch(c);
+  endfunction
+
+  // The open pending period of a connection, if its last epoch-changing op is an ARM
+  function automatic void update_watch(int c);
+    int index;
+    index = -1;
+    for (int position = history[c].size() - 1; position >= 0; position--) begin
+      if (history[c][position].kind != ITEM_ARRIVE) break;
+      if (history[c][position].event_kind == byte'(EV_ARM)) begin
+        index = position;
+        break;
+      end
+    end
+    watch_index[c] = index;
+    if (index < 0) return;
+    watch_accepted[c] = history[c][index].accepted;
+    watch_deadline_us[c] = history[c][index].arrival_us + longint'(history[c][index].arm_mad) * 1000;
+    if (!watched[c] && last_notice[c] <= watch_accepted[c]) begin
+      watched[c] = 1'b1;
+      watch_list.push_back(c);
+    end
+  endfunction
+
+  function automatic void check_watches(longint sample);
+    int position;
+    if (hold_expected) return;          // MBIST drops notices and clears every entry
+    position = 0;
+    while (position < watch_list.size()) begin
+      int     c;
+      longint reached;
+      c = watch_list[position];
+      if (watch_index[c] < 0 || last_notice[c] > watch_accepted[c]) begin
+        watched[c] = 1'b0;
+        watch_list.delete(position);
+        continue;
+      end
+      reached = deadline_sample(watch_deadline_us[c]);
+      if (reached >= 0 && reached < watch_accepted[c]) reached = watch_accepted[c];
+      if (reached >= 0
+          && sample > reached + NOTICE_LIMIT + (due_blocked - blocked_history[reached])) begin
+        fail($sformatf("conn %0d armed at sample %0d got no due notice by sample %0d (deadline reached at %0d)",
+                       c, watch_accepted[c], sample, reached));
+        return;
+      end
+      position++;
+    end
+  endfunction
+
+  // A CHECK_PENDING notice needs an ARM whose deadline had passed while the row was still
+  // pending, or a CHECK read before a newer ARM of the same entry.
+  function automatic bit timer_cause(int c, int index, longint sample);
+    item_t  item;
+    longint reached;
+    longint ended;
+    int     position;
+    item = history[c][index];
+    reached = deadline_sample(item.arrival_us + longint'(item.arm_mad) * 1000);
+    if (reached < 0 || reached >= sample) return 1'b0;
+    ended = -1;
+    for (position = index + 1; position < history[c].size(); position++) begin
+      if (history[c][position].kind == ITEM_READOUT || history[c][position].kind == ITEM_CLEAR) begin
+        ended = history[c][position].accepted;
+        break;
+      end
+      if (history[c][position].kind == ITEM_INIT) begin
+        ended = (history[c][position].finished >= 0) ? history[c][position].finished : sample;
+        break;
+      end
+    end
+    if (ended < 0 || ended + RACE_CYCLES >= reached) return 1'b1;
+    for (position = position + 1; position < history[c].size(); position++) begin
+      if (history[c][position].kind == ITEM_ARRIVE && history[c][position].event_kind == byte'(EV_ARM)) begin
+        return history[c][position].accepted < sample && history[c][position].accepted <= reached + NOTICE_LIMIT;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit find_cause(int c, longint sample);
+    for (int index = 0; index < history[c].size(); index++) begin
+      item_t item;
+      item = history[c][index];
+      if (item.kind != ITEM_ARRIVE || item.used || item.accepted >= sample) continue;
+      if (item.event_kind == byte'(EV_IMMEDIATE)
+          || (item.event_kind == byte'(EV_ARM) && timer_cause(c, index, sample))) begin
+        history[c][index].used = 1'b1;
+        return 1'b1;
+      end
+    end
+    if (parity_time[c] >= 0 && parity_time[c] < sample && !parity_used[c]) begin
+      parity_used[c] = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit request_before(int c, longint sample);
+    if (open_requests[c] == 0) return 1'b0;
+    foreach (outstanding[index])
+      if (int'(outstanding[index].conn) == c && outstanding[index].accepted <= sample) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Notices are explained once every request taken before them has shown where its READOUT ran.
+  function automatic void explain_notices(int c, bit force_now);
+    while (notice_done[c] < notice_time[c].size()) begin
+      longint sample;
+      sample = notice_time[c][notice_done[c]];
+      if (!force_now && request_before(c, sample)) return;
+      if (!find_cause(c, sample)) begin
+        fail($sformatf("due notice for conn %0d at sample %0d has no cause", c, sample));
+        return;
+      end
+      notice_done[c]++;
+    end
+  endfunction
+
+  // Rows and timer entries are empty after a core reset or a MBIST run.
+  function automatic void model_clear(logic [11:0] mad);
+    for (int c = 0; c < CONNS; c++) begin
+      explain_notices(c, 1'b1);
+      history[c].delete();
+      base_row[c] = row_empty(mad);
+      tail_row[c] = row_empty(mad);
+      content_row[c] = row_empty(mad);
+      base_index[c] = 0;
+      parity_time[c] = -1;
+      open_requests[c] = 0;
+      watched[c] = 1'b0;
+      watch_index[c] = -1;
+    end
+    outstanding.delete();
+    watch_list.delete();
+    words = 0;
+    frame_present = -1;
+  endfunction
+
+  // ARRIVALS, REQUESTS, FRAMES AND NOTICES
+  longint arr_abs_time = 0;        // arrival time of the presented arrival
+
+  function automatic void take_arrival(longint sample);
+    item_t  item;
+    merge_t merged;
+    int     c;
+    c = int'(arr_conn);
+    item = '0;
+    item.kind = ITEM_ARRIVE;
+    item.pn = arr_pn;
+    item.arrival_us = arr_abs_time;
+    item.eliciting = arr_eliciting;
+    item.accepted = sample;
+    item.finished = -1;
+    append_item(c, item);
+    merged = row_merge(content_row[c], arr_pn, arr_time, RANGES);
+    if (merged.outcome == MERGE_CHANGED) content_row[c] = merged.row;
+    if (merged.outcome == MERGE_DROPPED) expected_drop++;
+    slice_last_arrival[c % 4] = sample;
+    arrivals_taken++;
+    if (window_on) window_arrivals++;
+  endfunction
+
+  function automatic void take_request(longint sample);
+    request_t request;
+    item_t    item;
+    int       c;
+    c = int'(req_conn);
+    if (sample - last_request_sample < 2)
+      fail($sformatf("requests taken at samples %0d and %0d", last_request_sample, sample));
+    last_request_sample = sample;
+    request.conn = req_conn;
+    request.accepted = sample;
+    request.number = request_count++;
+    request.complete = (sample - slice_last_arrival[c % 4] >= QUIET_CYCLES);
+    outstanding.push_back(request);
+    open_requests[c]++;
+    item = '0;
+    item.kind = ITEM_READOUT;
+    item.accepted = sample;
+    item.finished = -1;
+    item.request = request.number;
+    append_item(c, item);
+    requests_taken++;
+    accept_log.push_back(sample);
+  endfunction
+
+  function automatic logic [7:0] seen_byte(int position);
+    return word_data[position / 32][255 - 8 * (position % 32) -: 8];
+  endfunction
+
+  function automatic logic [63:0] seen_varint(int position, output int length);
+    logic [63:0] value;
+    length = 1 << seen_byte(position)[7:6];
+    value = {58'd0, seen_byte(position)[5:0]};
+    for (int index = 1; index < length; index++)
+      value = (value << 8) | {56'd0, seen_byte(position + index)};
+    return value;
+  endfunction
+
+  // The ACK Delay field fixes which now_us the encoder used; it must lie in the window.
+  function automatic frame_t expected_frame(row_t row, request_t request, output bit delay_ok);
+    longint      now_low;
+    longint      now_high;
+    logic [23:0] delay_low;
+    logic [23:0] delay_high;
+    logic [63:0] delay;
+    logic [23:0] now_pick;
+    int          length;
+    int          position;
+    now_low = now_history[request.accepted];
+    now_high = now_history[frame_present];
+    delay_low = (now_low[23:0] - row.arrival) >> cfg_exponent;
+    delay_high = (now_high[23:0] - row.arrival) >> cfg_exponent;
+    delay_ok = 1'b1;
+    now_pick = now_low[23:0];
+    if (row.count != 0 && seen_byte(0) == 8'h02) begin
+      void'(seen_varint(1, length));
+      position = 1 + length;
+      delay = seen_varint(position, length);
+      if (delay >= {40'd0, delay_low} && delay <= {40'd0, delay_high})
+        now_pick = row.arrival + 24'(delay << cfg_exponent);
+      else
+        delay_ok = 1'b0;
+    end
+    return ack_frame(row, now_pick, cfg_exponent);
+  endfunction
+
+  function automatic bit frame_equal(row_t row, request_t request);
+    frame_t frame;
+    bit     delay_ok;
+    frame = expected_frame(row, request, delay_ok);
+    if (!delay_ok) return 1'b0;
+    if (words != frame_word_count(frame)) return 1'b0;
+    for (int index = 0; index < words; index++) begin
+      if (word_data[index] !== frame_word(frame, index)) return 1'b0;
+      if (word_bytes[index] !== frame_word_bytes(frame, index)) return 1'b0;
+      if (word_last[index] !== frame_word_last(frame, index)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string frame_text(row_t row, request_t request);
+    frame_t frame;
+    bit     delay_ok;
+    string  text;
+    frame = expected_frame(row, request, delay_ok);
+    text = $sformatf("expected %0d bytes (L %0d, %0d ranges, delay in window %0d):", frame.length,
+                     row.largest, row.count, delay_ok);
+    for (int index = 0; index < frame_word_count(frame); index++)
+      text = {text, $sformatf(" %064h/%0d/%0d", frame_word(frame, index), frame_word_bytes(frame, index),
+                              frame_word_last(frame, index))};
+    text = {text, "; seen"};
+    for (int index = 0; index < words; index++)
+      text = {text, $sformatf(" %064h/%0d/%0d", word_data[index], word_bytes[index], word_last[index])};
+    return text;
+  endfunction
+
+  function automatic void frame_done();
+    request_t request;
+    row_t     row;
+    int       c;
+    int       marker;
+    int       lower;
+    int       found;
+    byte      event_kind;
+    logic [11:0] arm_mad;
+    item_t    item;
+
+    if (outstanding.size() == 0) begin
+      fail($sformatf("frame for conn %0d with no request outstanding", word_conn[0]));
+      return;
+    end
+    request = outstanding.pop_front();
+    c = int'(request.conn);
+    open_requests[c]--;
+    for (int index = 0; index < words; index++)
+      if (word_conn[index] !== request.conn) begin
+        fail($sformatf("frame word %0d has frm_conn %0d, the request (sample %0d) was for conn %0d",
+                       index, word_conn[index], request.accepted, c));
+        return;
+      end
+
+    marker = -1;
+    for (int index = base_index[c]; index < history[c].size(); index++)
+      if (history[c][index].kind == ITEM_READOUT && history[c][index].request == request.number) begin
+        marker = index;
+        break;
+      end
+    if (marker < 0) begin
+      fail($sformatf("bench lost the READOUT of request %0d", request.number));
+      return;
+    end
+
+    // Ops that certainly ran before the READOUT
+    lower = base_index[c];
+    for (int index = base_index[c]; index < marker; index++) begin
+      item = history[c][index];
+      if ((item.kind == ITEM_INIT && item.finished >= 0 && item.finished <= request.accepted)
+          || item.kind == ITEM_CLEAR
+          || (item.kind == ITEM_ARRIVE && request.complete))
+        lower = index + 1;
+    end
+
+    row = base_row[c];
+    found = -1;
+    for (int index = base_index[c]; index <= marker; index++) begin
+      if (index >= lower && frame_equal(row, request)) begin
+        found = index;
+        break;
+      end
+      if (index < marker) row = apply_item(row, history[c][index], event_kind, arm_mad);
+    end
+    if (found < 0) begin
+      fail($sformatf("frame of conn %0d (request at sample %0d) matches no row it may show; %s",
+                     c, request.accepted, frame_text(row, request)));
+      return;
+    end
+
+    if (found != marker) begin
+      item = history[c][marker];
+      history[c].delete(marker);
+      history[c].insert(found, item);
+    end
+    row.state = ST_IDLE;
+    base_row[c] = row;
+    base_index[c] = found + 1;
+    replay(c);
+    update_watch(c);
+    latency_log.push_back(frame_present - 1 - request.accepted);
+    frame_log.push_back(frame_present);
+    frames_taken++;
+    words = 0;
+    frame_present = -1;
+    explain_notices(c, 1'b0);
+  endfunction
+
+  function automatic void take_word();
+    if (words == 2) begin
+      fail("frame longer than two words");
+      return;
+    end
+    word_data[words] = frm_data;
+    word_bytes[words] = frm_bytes;
+    word_last[words] = frm_last;
+    word_conn[words] = frm_conn;
+    words++;
+    if (frm_last === 1'b1) frame_done();
+  endfunction
+
+  // Scheduler side of due notices
+  bit          answer_notices = 1'b0;
+  int          answer_min = 4;
+  int          answer_max = 40;
+  logic [10:0] answer_conn [$];
+  longint      answer_at [$];
+
+  function automatic void take_notice(logic [10:0] conn, longint sample);
+    int c;
+    c = int'(conn);
+    notice_time[c].push_back(sample);
+    last_notice[c] = sample;
+    notices_taken++;
+    if (answer_notices) begin
+      answer_conn.push_back(conn);
+      answer_at.push_back(sample + longint'($urandom_range(answer_max, answer_min)));
+    end
+    explain_notices(c, 1'b0);
+  endfunction
+
+  // SAMPLING
+  logic         seen_frm_valid = 1'b0;
+  logic         seen_frm_ready = 1'b0;
+  logic [255:0] seen_frm_data = '0;
+  logic [10:0]  seen_frm_conn = '0;
+  logic         seen_frm_last = 1'b0;
+  logic [5:0]   seen_frm_bytes = '0;
+  logic         seen_due_valid = 1'b0;
+  logic         seen_due_ready = 1'b0;
+  logic [10:0]  seen_due_conn = '0;
+  bit           arr_taken = 1'b0;
+  bit           req_taken = 1'b0;
+
+  function automatic void core_sample();
+    longint sample;
+    bit     exempt;
+    sample = cycle;
+    arr_taken = 1'b0;
+    req_taken = 1'b0;
+    if (sample > cycle_limit) fail($sformatf("watchdog: test ran past %0d cycles", cycle_limit));
+
+    // CORE RESET
+    if (rst_n !== 1'b1) begin
+      arr_ready_seen = 1'b0;
+      req_ready_seen = 1'b0;
+      if (arr_ready !== 1'b0 || req_ready !== 1'b0)
+        fail("arr_ready or req_ready high while rst_n is low");
+      if (monitor_on && reset_samples == 0) begin
+        if (frm_valid === 1'b1 && frm_ready) begin
+          if (frame_present < 0) frame_present = sample;
+          take_word();
+        end
+        if (due_valid === 1'b1 && due_ready) take_notice(due_conn, sample);
+        model_clear(12'd25);
+        cfg_exponent = 3;
+        cfg_default_mad = 12'd25;
+        expected_drop = 0;
+        expected_single = 0;
+        expected_double = 0;
+        counters_known = 1'b1;
+        hold_expected = 1'b0;
+      end else if (monitor_on && (frm_valid !== 1'b0 || due_valid !== 1'b0)) begin
+        fail("frm_valid or due_valid high after the first clk edge in reset");
+      end
+      reset_samples++;
+      seen_frm_valid = 1'b0;
+      seen_due_valid = 1'b0;
+      blocked_history.push_back(due_blocked);
+      return;
+    end
+    exempt = (reset_samples != 0) || hold_expected;
+    reset_samples = 0;
+    if (!monitor_on) begin
+      blocked_history.push_back(due_blocked);
+      return;
+    end
+    if ($isunknown({arr_ready, req_ready, frm_valid, due_valid}))
+      fail("a ready or valid output is unknown");
+    arr_ready_seen = arr_ready;
+    req_ready_seen = req_ready;
+
+    // MBIST HOLD
+    // Both readies stay low for the whole run; the model is cleared when they return.
+    if (hold_expected) begin
+      if (!arr_ready && !req_ready) begin
+        if (hold_low_run == 0) hold_low_start = sample;
+        hold_low_run++;
+      end else begin
+        if (hold_low_run >= HOLD_MIN_CYCLES) begin
+          model_clear(cfg_default_mad);
+          hold_expected = 1'b0;
+          hold_first = hold_low_start;
+          hold_last = sample;
+        end
+        hold_low_run = 0;
+      end
+    end
+
+    // ARRIVALS AND REQUESTS
+    if (arr_valid && arr_ready) begin
+      take_arrival(sample);
+      arr_taken = 1'b1;
+    end
+    if (req_valid && req_ready) begin
+      take_request(sample);
+      req_taken = 1'b1;
+    end
+    if (window_on) window_cycles++;
+
+    // FRAMES
+    if (!exempt && seen_frm_valid && !seen_frm_ready) begin
+      if (frm_valid !== 1'b1 || frm_data !== seen_frm_data || frm_conn !== seen_frm_conn
+          || frm_last !== seen_frm_last || frm_bytes !== seen_frm_bytes)
+        fail("frame word changed or withdrawn before it was taken");
+    end
+    if (frm_valid) begin
+      if (frame_present < 0) frame_present = sample;
+      if (frm_ready) take_word();
+    end
+    seen_frm_valid = frm_valid;
+    seen_frm_ready = frm_ready;
+    seen_frm_data = frm_data;
+    seen_frm_conn = frm_conn;
+    seen_frm_last = frm_last;
+    seen_frm_bytes = frm_bytes;
+
+    // DUE NOTICES
+    if (!exempt && seen_due_valid && !seen_due_ready) begin
+      if (due_valid !== 1'b1 || due_conn !== seen_due_conn)
+        fail("due notice changed or withdrawn before it was taken");
+    end
+    if (due_valid) begin
+      if (due_ready) take_notice(due_conn, sample);
+      else due_blocked++;
+    end
+    seen_due_valid = due_valid;
+    seen_due_ready = due_ready;
+    seen_due_conn = due_conn;
+    blocked_history.push_back(due_blocked);
+
+    check_watches(sample);
+  endfunction
+
+  function automatic bit workload_arrival(output arrival_t arrival);
+    int c;
+    int choice;
+    int tries;
+    arrival = '0;
+    tries = 0;
+    do begin
+      c = workload_conns[$urandom_range(workload_conns.size() - 1)];
+      tries++;
+    end while (exclude[c] && tries < 16);
+    if (exclude[c]) return 1'b0;
+    choice = $urandom_range(99);
+    arrival.conn = 11'(c);
+    arrival.eliciting = ($urandom_range(99) < eliciting_percent);
+    arrival.age = $urandom_range(3);
+    if (choice < 4 && holes[c].size() > 0) begin
+      arrival.pn = holes[c].pop_front();                         // late, reordered packet
+    end else if (choice < 6 && next_pn[c] != 0) begin
+      arrival.pn = last_pn[c];                                   // duplicate
+    end else if (choice < 11) begin
+      holes[c].push_back(next_pn[c]);
+      arrival.pn = next_pn[c] + 1;                               // overtakes the next packet
+      next_pn[c] = next_pn[c] + 2;
+    end else if (choice < 13) begin
+      next_pn[c] = next_pn[c] + 62'($urandom_range(5, 2));       // lost packets
+      arrival.pn = next_pn[c];
+      next_pn[c] = next_pn[c] + 1;
+    end else begin
+      arrival.pn = next_pn[c];
+      next_pn[c] = next_pn[c] + 1;
+    end
+    if (holes[c].size() > 6) void'(holes[c].pop_front());
+    last_pn[c] = arrival.pn;
+    return 1'b1;
+  endfunction
+
+  function automatic void offer_arrival(arrival_t arrival);
+    arr_valid = 1'b1;
+    arr_conn = arrival.conn;
+    arr_pn = arrival.pn;
+    arr_eliciting = arrival.eliciting;
+    arr_abs_time = now_abs - longint'(arrival.age);
+    arr_time = arr_abs_time[23:0];
+  endfunction
+
+  function automatic void offer_request(logic [10:0] conn);
+    req_valid = 1'b1;
+    req_conn = conn;
+  endfunction
+
+  function automatic void core_drive();
+    if (bad_conn >= 0) fail($sformatf("bench asked for conn %0d", bad_conn));
+
+    // TIME BASE
+    now_offset += longint'(now_step);
+    now_abs = now_offset + longint'($rtoi($realtime / 1000.0));
+    now_us = now_abs[23:0];
+    now_history.push_back(now_abs);
+
+    // ARRIVALS
+    if (!arr_valid || arr_taken) begin
+      arr_valid = 1'b0;
+      if (arrival_script.size() > 0) begin
+        if (arrival_script[0].gap > 0) arrival_script[0].gap = arrival_script[0].gap - 1;
+        else offer_arrival(arrival_script.pop_front());
+      end else if (workload_on && workload_conns.size() > 0
+                   && $urandom_range(99) < workload_percent) begin
+        arrival_t arrival;
+        if (workload_arrival(arrival)) offer_arrival(arrival);
+      end
+    end
+
+    // REQUESTS
+    if (!req_valid || req_taken) begin
+      req_valid = 1'b0;
+      if (request_script.size() > 0) begin
+        if (request_script[0].gap > 0) request_script[0].gap = request_script[0].gap - 1;
+        else offer_request(request_script.pop_front().conn);
+      end else if (request_flood && flood_conns.size() > 0) begin
+        offer_request(11'(flood_conns[flood_position % flood_conns.size()]));
+        flood_position++;
+      end else begin
+        int due;
+        due = -1;
+        foreach (answer_at[index])
+          if (answer_at[index] <= cycle) begin
+            due = index;
+            break;
+          end
+        if (due >= 0) begin
+          offer_request(answer_conn[due]);
+          answer_conn.delete(due);
+          answer_at.delete(due);
+        end else if (spontaneous_per_mille > 0 && workload_conns.size() > 0
+                     && $urandom_range(999) < spontaneous_per_mille) begin
+          offer_request(11'(workload_conns[$urandom_range(workload_conns.size() - 1)]));
+        end
+      end
+    end
+
+    // RECEIVERS
+    frm_ready = !(cycle >= frm_stall_from && cycle < frm_stall_until)
+                && ($urandom_range(99) >= frm_dip_percent);
+    due_ready = ($urandom_range(99) >= due_dip_percent);
+  endfunction
+
+  // TEST HELPERS
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic arrive(input int c, input logic [61:0] pn, input bit eliciting = 1'b1,
+                        input int gap = 0, input int age = 1);
+    arrival_t arrival;
+    if (c < 0 || c >= CONNS) bad_conn = c;
+    arrival.conn = 11'(c);
+    arrival.pn = pn;
+    arrival.eliciting = eliciting;
+    arrival.age = age;
+    arrival.gap = gap;
+    arrival_script.push_back(arrival);
+  endtask
+
+  task automatic request(input int c, input int gap = 0);
+    request_item_t item;
+    if (c < 0 || c >= CONNS) bad_conn = c;
+    item.conn = 11'(c);
+    item.gap = gap;
+    request_script.push_back(item);
+  endtask
+
+  // SERVICES
+  // Settling, register accesses and TAP sequences each run in one process of their own, and
+  // the tests post requests to them. The simulator copies a task into every place it is
+  // called from, so this keeps the bench small to build.
+
+  bit settle_go = 1'b0;
+  int settle_quiet = 0;
+  int settle_limit = 0;
+
+  initial begin : SETTLE_SERVICE
+    longint start;
+    forever begin
+      wait (settle_go);
+      start = cycle;
+      while (arrival_script.size() > 0 || request_script.size() > 0 || arr_valid || req_valid
+             || outstanding.size() > 0 || words > 0 || answer_at.size() > 0) begin
+        @(posedge clk);
+        if (cycle - start > settle_limit)
+          fail($sformatf("traffic did not drain within %0d cycles (%0d arrivals, %0d requests scripted, %0d frames outstanding)",
+                         settle_limit, arrival_script.size(), request_script.size(), outstanding.size()));
+      end
+      repeat (settle_quiet) @(posedge clk);
+      settle_go = 1'b0;
+    end
+  end
+
+  // Waits until every scripted arrival and request has been taken and every frame received.
+  task automatic settle(input int quiet = 0, input int limit = 20000);
+    settle_quiet = quiet;
+    settle_limit = limit;
+    settle_go = 1'b1;
+    wait (!settle_go);
+  endtask
+
+  // Requests every listed connection once the engine has been quiet, so that each frame must
+  // show every arrival of that connection.
+  task automatic audit(input int conns [$]);
+    settle(QUIET_CYCLES);
+    foreach (conns[index]) request(conns[index]);
+    settle(8);
+  endtask
+
+  bit          ahb_go = 1'b0;
+  bit          ahb_is_write = 1'b0;
+  logic [11:0] ahb_address = '0;
+  logic [31:0] ahb_data = '0;
+  bit          ahb_want_error = 1'b0;
+  int          ahb_max_waits = 0;
+  bit          ahb_raw = 1'b0;          // the caller judges the response
+  bit          ahb_compare = 1'b0;
+  logic [31:0] ahb_expected = '0;
+  logic [31:0] ahb_mask = '0;
+  logic [31:0] ahb_rdata = '0;
+  bit          ahb_error = 1'b0;
+
+  initial begin : AHB_SERVICE
+    string kind;
+    string answer;
+    forever begin
+      wait (ahb_go);
+      kind = "read";
+      if (ahb_is_write) kind = "write";
+      u_ahb.transfer(ahb_is_write, ahb_address, ahb_data, 3'd2, ahb_max_waits + 64);
+      ahb_rdata = u_ahb.last_rdata;
+      ahb_error = u_ahb.last_error;
+      if (u_ahb.last_fault != "") begin
+        fail($sformatf("AHB %s of 0x%03h: %s", kind, ahb_address, u_ahb.last_fault));
+      end else if (!ahb_raw) begin
+        if (ahb_error != ahb_want_error) begin
+          answer = "OKAY";
+          if (ahb_error) answer = "ERROR";
+          fail($sformatf("AHB %s of 0x%03h answered %s", kind, ahb_address, answer));
+        end else if (u_ahb.last_waits > ahb_max_waits) begin
+          fail($sformatf("AHB %s of 0x%03h took %0d wait states, limit %0d", kind, ahb_address,
+                         u_ahb.last_waits, ahb_max_waits));
+        end else if (ahb_compare && (ahb_rdata & ahb_mask) !== (ahb_expected & ahb_mask)) begin
+          fail($sformatf("AHB read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)",
+                         ahb_address, ahb_rdata, ahb_expected, ahb_mask));
+        end else if (ahb_is_write && !ahb_error) begin
+          case (ahb_address)
+            REG_EXPONENT:    cfg_exponent = int'(ahb_data[4:0]);
+            REG_DEFAULT_MAD: cfg_default_mad = ahb_data[11:0];
+            REG_CNT_SINGLE:  expected_single = 0;
+            REG_CNT_DOUBLE:  expected_double = 0;
+            REG_CNT_DROP:    expected_drop = 0;
+            default: ;
+          endcase
+        end
+      end
+      ahb_go = 1'b0;
+    end
+  end
+
+  function automatic int waits_of(logic [11:0] address);
+    return (address == REG_ID || address == REG_STATUS) ? 0 : CORE_WAITS;
+  endfunction
+
+  task automatic ahb_call(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input bit expect_error, input int max_waits, input bit raw,
+                          input bit compare, input logic [31:0] expected, input logic [31:0] mask);
+    ahb_is_write = write;
+    ahb_address = address;
+    ahb_data = data;
+    ahb_want_error = expect_error;
+    ahb_max_waits = max_waits;
+    ahb_raw = raw;
+    ahb_compare = compare;
+    ahb_expected = expected;
+    ahb_mask = mask;
+    ahb_go = 1'b1;
+    wait (!ahb_go);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data,
+                          input bit expect_error = 1'b0);
+    ahb_call(1'b0, address, '0, expect_error, waits_of(address), 1'b0, 1'b0, '0, '0);
+    data = ahb_rdata;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data,
+                           input bit expect_error = 1'b0);
+    ahb_call(1'b1, address, data, expect_error, waits_of(address), 1'b0, 1'b0, '0, '0);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = '1);
+    ahb_call(1'b0, address, '0, 1'b0, waits_of(address), 1'b0, 1'b1, expected, mask);
+  endtask
+
+  task automatic check_counters();
+    if (!counters_known) return;
+    ahb_expect(REG_CNT_SINGLE, 32'(expected_single));
+    ahb_expect(REG_CNT_DOUBLE, 32'(expected_double));
+    ahb_expect(REG_CNT_DROP, 32'(expected_drop));
+  endtask
+
+  localparam int TAP_IR    = 0;
+  localparam int TAP_DR    = 1;
+  localparam int TAP_RESET = 2;       // five TMS high
+  localparam int TAP_IDLE  = 3;       // one TCK to Run-Test/Idle
+
+  bit          tap_go = 1'b0;
+  int          tap_op = 0;
+  logic [63:0] tap_in = '0;
+  int          tap_length = 0;
+  logic [63:0] tap_out = '0;
+
+  initial begin : TAP_SERVICE
+    logic [3:0] captured;
+    forever begin
+      wait (tap_go);
+      case (tap_op)
+        TAP_IR: begin
+          u_tap.shift_ir(tap_in[3:0], captured);
+          tap_out = {60'd0, captured};
+          if (captured[1:0] !== 2'b01)
+            fail($sformatf("Capture-IR gave %b, IEEE 1149.1 needs 01 in the two low bits", captured));
+        end
+        TAP_DR:    u_tap.shift_dr(tap_in, tap_length, tap_out);
+        TAP_RESET: u_tap.reset_by_tms();
+        default:   u_tap.go(1'b0);
+      endcase
+      tap_go = 1'b0;
+    end
+  end
+
+  task automatic tap_call(input int op, input logic [63:0] data, input int length);
+    tap_op = op;
+    tap_in = data;
+    tap_length = length;
+    tap_go = 1'b1;
+    wait (!tap_go);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction);
+    tap_call(TAP_IR, {60'd0, instruction}, 4);
+  endtask
+
+  task automatic tap_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
+    tap_call(TAP_DR, data, length);
+    captured = tap_out;
+  endtask
+
+  task automatic tap_expect_idcode();
+    tap_call(TAP_DR, '0, 32);
+    if (tap_out[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE DR gave 0x%08h", tap_out[31:0]));
+  endtask
+
+  // A one-bit register delays the pattern by one bit and captures 0.
+  task automatic tap_expect_one_bit(input string name);
+    tap_call(TAP_DR, 64'h0000_0000_0000_B2D5, 17);
+    if (tap_out[16:0] !== {16'hB2D5, 1'b0})
+      fail($sformatf("%s DR shifted out 0x%05h, expected a one-bit register", name, tap_out[16:0]));
+  endtask
+
+  task automatic tap_result(output logic [15:0] result);
+    tap_ir(IR_MBIST_RESULT);
+    tap_call(TAP_DR, '0, 16);
+    result = tap_out[15:0];
+  endtask
+
+  // INIT through the register. No arrival to the connection may be offered meanwhile.
+  task automatic init_conn(input int c, input logic [11:0] mad);
+    item_t       item;
+    longint      started;
+    exclude[c] = 1'b1;
+    while (arr_valid && int'(arr_conn) == c) @(posedge clk);
+    started = cycle;
+    item = '0;
+    item.kind = ITEM_INIT;
+    item.mad = mad;
+    item.accepted = started;
+    item.finished = -1;
+    append_item(c, item);
+    content_row[c] = row_empty(mad);
+    ahb_call(1'b1, REG_INIT, {4'd0, mad, 5'd0, 11'(c)}, 1'b0, INIT_WAITS, 1'b0, 1'b0, '0, '0);
+    for (int index = history[c].size() - 1; index >= 0; index--)
+      if (history[c][index].kind == ITEM_INIT && history[c][index].accepted == started) begin
+        history[c][index].finished = cycle;
+        break;
+      end
+    exclude[c] = 1'b0;
+  endtask
+
+  task automatic wait_ready(input longint released, input bit check_clearing = 1'b1);
+    while (!(arr_ready_seen && req_ready_seen)) begin
+      @(posedge clk);
+      if (cycle - released > CLEAR_CYCLES + READY_SLACK) begin
+        fail($sformatf("readies still low %0d cycles after rst_n rose", cycle - released));
+        return;
+      end
+    end
+    if (check_clearing && cycle - released < CLEAR_CYCLES)
+      fail($sformatf("readies rose %0d cycles after rst_n, before the timer clearing could end",
+                     cycle - released));
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    forever begin
+      ahb_read(REG_STATUS, status);
+      if (status[0]) return;
+      if (cycle - start > 64) begin
+        fail("STATUS core_ready stayed low after the readies rose");
+        return;
+      end
+    end
+  endtask
+
+  // Power-up: every reset low, then released between edges.
+  task automatic bring_up();
+    longint released;
+    logic [31:0] data;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    cycles(12);
+    monitor_on = 1'b1;
+    cycles(8);
+    #7.3 trst_n = 1'b1;
+    #1.1 hresetn = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    released = cycle;
+    cycles(4);
+    ahb_expect(REG_STATUS, 32'h0, 32'h1);
+    wait_ready(released);
+    wait_core_ready();
+    tap_call(TAP_IDLE, '0, 0);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_STATUS, 32'h1, 32'hF);
+    ahb_expect(REG_EXPONENT, 32'd3);
+    ahb_expect(REG_DEFAULT_MAD, 32'd25);
+    check_counters();
+  endtask
+
+  function automatic int conn_of(int slice, int row);
+    return row * 4 + slice;
+  endfunction
+
+  // Five ranges with three 4-byte gaps and a 2-byte one, so the frame needs two words with
+  // an ACK Delay of at least 2 bytes.
+  task automatic build_five_ranges(input int c, input logic [61:0] largest, input int age);
+    arrive(c, largest - 62'd49224);
+    arrive(c, largest - 62'd49158);
+    arrive(c, largest - 62'd32772);
+    arrive(c, largest - 62'd16386);
+    arrive(c, largest, 1'b1, 0, age);
+  endtask
+
+  function automatic real mean_interval(longint samples [$], int first, int count);
+    return real'(samples[first + count] - samples[first]) / real'(count);
+  endfunction
+
+  // WORKLOAD
+  // Sustained arrivals over 256 connections, due notices answered by requests.
+  task automatic test_workload();
+    int conns [$];
+    real rate;
+    for (int index = 0; index < 256; index++) begin
+      int c;
+      c = (index * 613 + 37) % CONNS;
+      conns.push_back(c);
+      next_pn[c] = 62'(1000 + $urandom_range(50000));
+    end
+    workload_conns = conns;
+    workload_percent = 100;
+    eliciting_percent = 90;
+    answer_notices = 1'b1;
+    spontaneous_per_mille = 5;
+    workload_on = 1'b1;
+    cycles(300);
+    window_arrivals = 0;
+    window_cycles = 0;
+    window_on = 1'b1;
+    cycles(4000);
+    window_on = 1'b0;
+    rate = real'(window_arrivals) / real'(window_cycles);
+    $display("workload: %0d arrivals in %0d cycles, %0d requests, %0d frames, %0d due notices",
+             window_arrivals, window_cycles, requests_taken, frames_taken, notices_taken);
+    $display("FIGURE arrivals_per_cycle %0.4f", rate);
+    workload_on = 1'b0;
+    spontaneous_per_mille = 0;
+    answer_notices = 1'b0;
+    audit(conns);
+    check_counters();
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    int conns [$];
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int f;
+    int g;
+    int h;
+    // Slice 1, bank 0: rows 0, 4, 8, ... share the bank.
+    a = conn_of(1, 0);
+    b = conn_of(1, 4);
+    c = conn_of(1, 8);
+    d = conn_of(1, 12);
+    e = conn_of(1, 16);
+    f = conn_of(1, 20);
+    g = conn_of(1, 24);
+    h = conn_of(1, 28);
+    conns = '{a, b, c, d, e, f, g, h, conn_of(2, 0), conn_of(3, 5), conn_of(0, 9)};
+
+    // BACK-TO-BACK ON ONE CONNECTION WITH RACING REQUESTS
+    for (int index = 0; index < 40; index++) arrive(a, 62'(1000 + index), index % 3 != 2);
+    for (int index = 0; index < 10; index++) request(a, (index % 2 == 0) ? 1 : 3);
+    settle(16);
+
+    // ONE BANK: A-B-A, A-B-C-A, A-B-C-D-A
+    arrive(b, 62'd900);
+    arrive(c, 62'd3);
+    settle(16);
+    arrive(b, 62'd1000);
+    arrive(c, 62'd5);
+    arrive(b, 62'd1001);
+    arrive(a, 62'd1041);
+    arrive(b, 62'd1003);
+    arrive(a, 62'd1040);
+    arrive(a, 62'd1045);
+    arrive(b, 62'd1002);
+    arrive(c, 62'd7);
+    arrive(a, 62'd1043);
+    arrive(a, 62'd1047);
+    arrive(b, 62'd999);
+    arrive(c, 62'd6);
+    arrive(d, 62'd1);
+    arrive(a, 62'd1044);
+    arrive(a, 62'd1046);
+    request(b, 20);
+    request(a);
+    request(c);
+    request(d);
+    settle(16);
+    arrive(a, 62'd1050);
+    arrive(a, 62'd1052);
+    arrive(a, 62'd1051);
+    arrive(b, 62'd1010);
+    arrive(a, 62'd1049);
+    arrive(a, 62'd1048);
+    request(a, 2);
+    request(b, 0);
+    settle(16);
+
+    // REORDER, DUPLICATES, GAPS, MERGES, AGING, DROPS
+    for (int index = 0; index <= 10; index++) arrive(e, 62'(2000 - index));
+    arrive(e, 62'd2010);
+    arrive(e, 62'd2012);
+    arrive(e, 62'd2014);
+    arrive(e, 62'd2016);
+    arrive(e, 62'd2012);
+    arrive(e, 62'd1995);
+    arrive(e, 62'd2016);
+    request(e, 14);
+    arrive(e, 62'd1980);                    // below the oldest of five ranges
+    arrive(e, 62'd2005);                    // inside, the oldest falls off
+    arrive(e, 62'd2011);
+    arrive(e, 62'd2013);
+    arrive(e, 62'd2015);
+    request(e, 8);
+    arrive(e, 62'd72016);                   // every older range ages out
+    arrive(e, 62'd12016);
+    arrive(e, 62'd6481);                    // exactly 65535 below
+    arrive(e, 62'd6480);                    // 65536 below, dropped
+    arrive(e, 62'd72026);
+    request(e, 8);
+    for (int index = 0; index <= 50; index++) arrive(f, 62'(200 - index), 1'b0);
+    arrive(f, 62'd65700);                   // lo of the old range clamps at 65535
+    request(f, 4);
+    settle(16);
+
+    // PACKET NUMBERS 0 AND 2^62 - 1
+    arrive(g, 62'd0);
+    arrive(g, PN_MAX);
+    arrive(g, PN_MAX - 62'd1);
+    arrive(h, PN_MAX);
+    arrive(h, 62'd0);
+    arrive(h, PN_MAX);
+    arrive(conn_of(2, 0), 62'd0);
+    request(g, 6);
+    request(h);
+    request(conn_of(2, 0));
+    settle(16);
+
+    // DENSE RANDOM ON ONE BANK, REQUESTS RACING ARRIVALS
+    for (int index = 0; index < 500; index++) begin
+      int target;
+      target = conns[$urandom_range(conns.size() - 1)];
+      arrive(target, 62'(3000 + $urandom_range(400)), $urandom_range(99) < 60);
+      if (index % 3 == 0) request(target, index % 2);
+    end
+    settle(16);
+    audit(conns);
+    check_counters();
+  endtask
+
+  // FRAMES
+  task automatic test_frames();
+    int conns [$];
+    int short_conns [$];
+    int mixed [$];
+    int empty_conn;
+    real interval;
+    longint stall_end;
+    longint released;
+    int first;
+    bit drained;
+    ahb_write(REG_EXPONENT, 32'd0);
+    for (int slice = 0; slice < 4; slice++)
+      for (int row = 0; row < 8; row++) begin
+        int c;
+        c = conn_of(slice, 40 + row * 37);
+        conns.push_back(c);
+        build_five_ranges(c, 62'h0000_0123_4567_0000 + 62'(c * 100000), 20000);
+      end
+    for (int index = 0; index < 8; index++) begin
+      int c;
+      c = conn_of(index % 4, 300 + index);
+      short_conns.push_back(c);
+      arrive(c, 62'(77 + index));
+    end
+    empty_conn = conn_of(2, 511);
+    settle(QUIET_CYCLES);
+
+    // BACK-TO-BACK TWO-WORD FRAMES
+    frame_log.delete();
+    flood_conns = conns;
+    flood_position = 0;
+    request_flood = 1'b1;
+    while (frame_log.size() < 80) @(posedge clk);
+    request_flood = 1'b0;
+    settle(4);
+    interval = mean_interval(frame_log, 8, 64);
+    $display("frames: 64 two-word frames at %0.3f cycles each", interval);
+    $display("FIGURE frame_interval_cycles %0.3f", interval);
+
+    // DIPS, SHORT AND EMPTY FRAMES MIXED
+    frm_dip_percent = 35;
+    mixed = conns;
+    foreach (short_conns[index]) mixed.push_back(short_conns[index]);
+    mixed.push_back(empty_conn);
+    mixed.shuffle();
+    flood_conns = mixed;
+    flood_position = 0;
+    request_flood = 1'b1;
+    cycles(600);
+    request_flood = 1'b0;
+    settle(4);
+    frm_dip_percent = 0;
+
+    // EXPONENTS 20 AND 3
+    ahb_write(REG_EXPONENT, 32'd20);
+    foreach (conns[index]) if (index % 4 == 0) request(conns[index]);
+    settle(4);
+    ahb_write(REG_EXPONENT, 32'd3);
+    foreach (mixed[index]) if (index % 3 == 0) request(mixed[index]);
+    settle(4);
+
+    // STALL, THEN DRAIN AT ONE REQUEST IN THREE CYCLES
+    ahb_write(REG_EXPONENT, 32'd0);
+    frame_log.delete();
+    accept_log.delete();
+    flood_conns = conns;
+    flood_position = 0;
+    request_flood = 1'b1;
+    cycles(40);
+    frm_stall_from = cycle;
+    frm_stall_until = cycle + 120;
+    cycles(120);
+    stall_end = cycle;
+    first = frame_log.size();
+    drained = 1'b0;
+    released = cycle;
+    while (!drained && cycle - released < 1200) begin
+      @(posedge clk);
+      if (accept_log.size() >= 2 && accept_log[accept_log.size() - 1] > stall_end
+          && accept_log[accept_log.size() - 1] - accept_log[accept_log.size() - 2] == 2)
+        drained = 1'b1;
+    end
+    if (!drained) fail_later("staging buffer did not drain after a frm_ready stall");
+    if (frame_log.size() - first >= 9) begin
+      interval = mean_interval(frame_log, first, frame_log.size() - first - 1);
+      $display("frames: drained after %0d cycles, %0.3f cycles a frame meanwhile",
+               cycle - released, interval);
+      if (interval > 3.0) fail_later($sformatf("frames left the staging buffer every %0.3f cycles", interval));
+    end
+    request_flood = 1'b0;
+    settle(4);
+
+    audit(mixed);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int targets [$];
+    longint worst;
+    build_five_ranges(conn_of(3, 200), 62'd5_000_000_000, 900);
+    arrive(conn_of(0, 17), 62'd12);
+    arrive(conn_of(1, 99), 62'd40000);
+    arrive(conn_of(1, 99), 62'd39990);
+    targets = '{conn_of(3, 200), conn_of(0, 17), conn_of(1, 99), conn_of(2, 333)};
+    settle(QUIET_CYCLES);
+    latency_log.delete();
+    for (int round = 0; round < 3; round++)
+      foreach (targets[index]) begin
+        request(targets[index]);
+        settle(20);
+      end
+    worst = 0;
+    foreach (latency_log[index]) begin
+      if (latency_log[index] != 10)
+        fail($sformatf("uncontended request gave its first word after %0d cycles, the specification states 10",
+                       latency_log[index]));
+      if (latency_log[index] > worst) worst = latency_log[index];
+    end
+    $display("latency: %0d uncontended requests", latency_log.size());
+    $display("FIGURE ack_latency_cycles %0d", worst);
+    ahb_write(REG_EXPONENT, 32'd0);
+    foreach (targets[index]) request(targets[index]);
+    settle(20);
+    ahb_write(REG_EXPONENT, 32'd20);
+    foreach (targets[index]) request(targets[index]);
+    settle(20);
+    ahb_write(REG_EXPONENT, 32'd3);
+    audit(targets);
+    ahb_write(REG_EXPONENT, 32'd21, 1'b1);
+    ahb_expect(REG_EXPONENT, 32'd3);
+  endtask
+
+  // TIMER
+  function automatic bit all_noticed(int conns [$], longint since);
+    foreach (conns[index]) if (last_notice[conns[index]] <= since) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_timer();
+    int background [$];
+    int chase [$];
+    int quick [$];
+    int touched [$];
+    int lone;
+    longint deadline_at;
+    longint wave;
+    longint start;
+    // Time runs at 8 us a cycle and wraps at 2^24 about 1,500 cycles in.
+    now_offset = now_offset + (longint'(1) << 24) - 12000 - now_abs;
+    now_step = 8;
+    cycles(2);
+    for (int slice = 1; slice < 4; slice++)
+      for (int row = 0; row < 32; row++) begin
+        int c;
+        c = conn_of(slice, row * 13 + 5);
+        background.push_back(c);
+        next_pn[c] = 62'(500 + row);
+      end
+    workload_conns = background;
+    workload_percent = 60;
+    eliciting_percent = 90;
+    answer_notices = 1'b1;
+    workload_on = 1'b1;
+
+    // A LONE ARMED CONNECTION UNDER LOAD
+    // Its arrival time is 23,400 us old, so the default 25 ms runs out 200 cycles later. The
+    // quick ones are read idle before that and must get no notice.
+    lone = conn_of(0, 1);
+    start = cycle;
+    arrive(lone, 62'd77, 1'b1, 0, 23400);
+    for (int index = 0; index < 4; index++) begin
+      quick.push_back(conn_of(0, 2 + index));
+      arrive(conn_of(0, 2 + index), 62'd10, 1'b1, 0, 23400);
+      request(conn_of(0, 2 + index), 20);
+    end
+
+    // CHECK RESULT AGAINST A NEWER ARM
+    // Rows 8 to 511 of slice 0 arm with one deadline and are then read idle. When the deadline
+    // passes, new arms run up the entries four times faster than the sweep can, so some of
+    // them meet the sweep's stale CHECK of the same entry.
+    for (int row = 8; row < 512; row++) chase.push_back(conn_of(0, row));
+    foreach (chase[index])
+      arrive(chase[index], 62'(100 + index), 1'b1, 0, 25000 - 8 * (2600 - index));
+    foreach (chase[index]) request(chase[index], (index == 0) ? 520 : 0);
+    deadline_at = start + 2600;
+    while (cycle < deadline_at) @(posedge clk);
+    if (request_script.size() > 0) fail("chase READOUTs were not all taken before the deadline");
+    workload_on = 1'b0;
+    wave = cycle;
+    foreach (chase[index]) arrive(chase[index], 62'(1000 + index), 1'b1, 0, 0);
+    while (!all_noticed(chase, wave) && cycle - wave < 3200 + NOTICE_LIMIT) @(posedge clk);
+    if (!all_noticed(chase, wave)) fail("a re-armed chase connection got no notice");
+
+    // Remaining background deadlines
+    while (watch_list.size() > 0 && cycle - wave < 3200 + NOTICE_LIMIT) @(posedge clk);
+    answer_notices = 1'b0;
+    settle(16);
+    $display("timer: %0d due notices, %0d requests", notices_taken, requests_taken);
+    touched = '{lone, chase[0], chase[200], chase[503], background[0], background[50]};
+    foreach (quick[index]) touched.push_back(quick[index]);
+    audit(touched);
+  endtask
+
+  // INIT
+  task automatic test_init();
+    int background [$];
+    int targets [$];
+    logic [11:0] mads [$];
+    int queued;
+    int others [$];
+    longint started;
+    now_step = 8;
+    for (int index = 0; index < 128; index++) begin
+      int c;
+      c = conn_of(index % 4, 100 + index);
+      background.push_back(c);
+      next_pn[c] = 62'(7000 + index);
+    end
+    targets = '{conn_of(0, 7), conn_of(1, 7), conn_of(2, 7), conn_of(3, 7), conn_of(1, 8), conn_of(2, 9)};
+    mads = '{12'd0, 12'd1, 12'd2, 12'd5, 12'd4095, 12'd30};
+    arrive(targets[0], 62'd55);
+    arrive(targets[4], 62'd66);
+    arrive(targets[4], 62'd69);
+    settle(QUIET_CYCLES);
+
+    // INIT DURING TRAFFIC
+    workload_conns = background;
+    workload_percent = 80;
+    answer_notices = 1'b1;
+    workload_on = 1'b1;
+    cycles(200);
+    foreach (targets[index]) init_conn(targets[index], mads[index]);
+    foreach (targets[index]) request(targets[index]);
+    cycles(100);
+    foreach (targets[index]) begin
+      arrive(targets[index], 62'd1000);
+      if (index % 2 == 0) arrive(targets[index], 62'd1001);
+    end
+    started = cycle;
+    while (cycle - started < 4000 + NOTICE_LIMIT) begin
+      bit open;
+      @(posedge clk);
+      open = 1'b0;
+      foreach (targets[index]) if (watch_index[targets[index]] >= 0 && watched[targets[index]]) open = 1'b1;
+      if (!open && cycle - started > 400) break;
+    end
+    workload_on = 1'b0;
+    settle(16);
+
+    // INIT BEHIND QUEUED ARRIVALS OF THE SAME CONNECTION
+    // READOUTs of other rows take half of slice 2's slots while arrivals come at one a cycle,
+    // so its queue is full when the INIT write starts.
+    queued = conn_of(2, 200);
+    for (int row = 0; row < 16; row++) begin
+      others.push_back(conn_of(2, 210 + row));
+      arrive(conn_of(2, 210 + row), 62'(20 + row));
+    end
+    arrive(queued, 62'd4000);
+    settle(QUIET_CYCLES);
+    flood_conns = others;
+    flood_position = 0;
+    request_flood = 1'b1;
+    cycles(20);
+    for (int index = 0; index < 30; index++) arrive(others[index % 16], 62'(100 + index));
+    for (int index = 0; index < 6; index++) arrive(queued, 62'(5000 + index));
+    while (arrival_script.size() > 0 || arr_valid) @(posedge clk);
+    for (int index = 0; index < 30; index++) arrive(others[index % 16], 62'(200 + index));
+    started = cycle;
+    init_conn(queued, 12'd9);
+    $display("init: INIT write behind queued arrivals took %0d cycles", cycle - started);
+    request(queued);
+    while (request_script.size() > 0 || (req_valid && int'(req_conn) == queued)) @(posedge clk);
+    request_flood = 1'b0;
+    settle(16);
+    answer_notices = 1'b0;
+    foreach (targets[index]) others.push_back(targets[index]);
+    others.push_back(queued);
+    others.push_back(background[0]);
+    audit(others);
+    check_counters();
+  endtask
+
+  // ERRORS
+  task automatic inject_flip(input int c, input int column, input logic [63:0] mask);
+    int row;
+    row = c / 4;
+    macro_fault_pkg::scope = $sformatf("u_slice%0d", c % 4);
+    macro_fault_pkg::macro = $sformatf("u_rf_b%0d_c%0d", row % 4, column);
+    macro_fault_pkg::flip_addr = row / 4;
+    macro_fault_pkg::flip_mask = {192'd0, mask};
+    macro_fault_pkg::flip_seq++;
+    // A write elsewhere in the bank clocks the write port, which applies the flip.
+    arrive(c + 16, 62'd1, 1'b0);
+    settle(32);
+  endtask
+
+  task automatic test_errors();
+    int single_conn;
+    int double_conn;
+    int parity_conn;
+    int idle_conn;
+    longint injected;
+    item_t clear;
+    int touched [$];
+    now_step = 8;
+    single_conn = conn_of(1, 37);
+    double_conn = conn_of(3, 66);
+    parity_conn = conn_of(2, 2);
+    idle_conn = conn_of(3, 2);
+    arrive(single_conn, 62'd5000);
+    arrive(single_conn, 62'd4990, 1'b0);
+    arrive(single_conn, 62'd4980, 1'b0);
+    settle(16);
+    init_conn(double_conn, 12'd3000);
+    arrive(double_conn, 62'd800);
+    arrive(double_conn, 62'd790, 1'b0);
+    settle(QUIET_CYCLES);
+
+    // SINGLE-BIT ERRORS
+    inject_flip(single_conn, 2, 64'h0000_0000_0002_0000);
+    expected_single++;
+    request(single_conn);
+    settle(16);
+    check_counters();
+    request(single_conn);
+    settle(16);
+    check_counters();
+    inject_flip(double_conn, 3, 64'h1000_0000_0000_0000);
+    expected_single++;
+    request(double_conn);
+    settle(16);
+    check_counters();
+    arrive(double_conn, 62'd801);
+    settle(QUIET_CYCLES);
+
+    // DOUBLE-BIT ERROR
+    // The row is pending with a 3 s delay. The clear gives it the 1 ms default, which the
+    // next arm must use.
+    ahb_write(REG_DEFAULT_MAD, 32'd1);
+    inject_flip(double_conn, 0, 64'h0000_0100_0000_0008);
+    clear = '0;
+    clear.kind = ITEM_CLEAR;
+    clear.mad = cfg_default_mad;
+    clear.accepted = cycle;
+    clear.finished = -1;
+    append_item(double_conn, clear);
+    content_row[double_conn] = row_empty(cfg_default_mad);
+    expected_double++;
+    request(double_conn);
+    settle(16);
+    check_counters();
+    arrive(double_conn, 62'd900);
+    settle(16);
+    cycles(200);
+    while (watch_list.size() > 0 && cycle < cycle_limit) @(posedge clk);
+
+    // TIMER PARITY
+    init_conn(parity_conn, 12'd4000);
+    arrive(parity_conn, 62'd31);
+    settle(QUIET_CYCLES);
+    macro_fault_pkg::scope = "";
+    macro_fault_pkg::macro = "u_ram_timer";
+    macro_fault_pkg::flip_addr = parity_conn;
+    macro_fault_pkg::flip_mask = 256'(1) << 30;
+    macro_fault_pkg::flip_seq++;
+    injected = cycle;
+    parity_time[parity_conn] = injected;
+    while (last_notice[parity_conn] < injected && cycle - injected < NOTICE_LIMIT) @(posedge clk);
+    if (last_notice[parity_conn] < injected)
+      fail("a parity error on an armed timer entry raised no CHECK within a sweep pass");
+    macro_fault_pkg::flip_addr = idle_conn;
+    macro_fault_pkg::flip_mask = 256'(1) << 5;
+    macro_fault_pkg::flip_seq++;
+    cycles(4096);
+
+    // COUNTERS
+    check_counters();
+    arrive(single_conn, 62'd80000);
+    for (int index = 0; index < 3; index++) arrive(single_conn, 62'(10000 - index));
+    settle(16);
+    check_counters();
+    ahb_write(REG_CNT_SINGLE, 32'hFFFF_FFFF);
+    ahb_write(REG_CNT_DOUBLE, 32'd0);
+    ahb_write(REG_CNT_DROP, 32'd1);
+    check_counters();
+    touched = '{single_conn, double_conn, parity_conn, idle_conn, single_conn + 16, double_conn + 16};
+    audit(touched);
+    check_counters();
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    int conns [$];
+    logic [31:0] data;
+    logic [15:0] result;
+    logic [63:0] captured;
+    longint released;
+    now_step = 8;
+    ahb_write(REG_EXPONENT, 32'd6);
+    ahb_write(REG_DEFAULT_MAD, 32'd30);
+    for (int index = 0; index < 64; index++) begin
+      int c;
+      c = conn_of(index % 4, 400 + index);
+      conns.push_back(c);
+      next_pn[c] = 62'(90000 + index);
+    end
+    workload_conns = conns;
+    workload_percent = 70;
+    answer_notices = 1'b1;
+    spontaneous_per_mille = 20;
+    workload_on = 1'b1;
+    cycles(500);
+
+    // FABRIC RESET ALONE
+    @(posedge hclk);
+    #0.7 hresetn = 1'b0;
+    repeat (5) @(posedge hclk);
+    #0.9 hresetn = 1'b1;
+    ahb_expect(REG_EXPONENT, 32'd6);
+    ahb_expect(REG_DEFAULT_MAD, 32'd30);
+    ahb_expect(REG_ID, ID_VALUE);
+    cycles(400);
+
+    // TAP RESET ALONE
+    // SCAN_MODE opens every clock gate, which traffic does not survive, so BYPASS is the
+    // instruction that the reset must end here.
+    tap_ir(IR_BYPASS);
+    tap_expect_one_bit("BYPASS");
+    @(posedge tck);
+    #4.0 trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    #6.0 trst_n = 1'b1;
+    tap_call(TAP_IDLE, '0, 0);
+    tap_expect_idcode();
+    tap_ir(IR_MBIST_SEL);
+    tap_call(TAP_RESET, '0, 0);
+    tap_expect_idcode();
+    cycles(300);
+
+    // CORE RESET ALONE
+    @(posedge clk);
+    #(period_ns * 0.41) rst_n = 1'b0;
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_STATUS, 32'h0, 32'h1);
+    ahb_read(REG_CNT_DROP, data, 1'b1);
+    ahb_write(REG_EXPONENT, 32'd9, 1'b1);
+    ahb_write(REG_INIT, 32'h0001_0005, 1'b1);
+    tap_result(result);
+    if (result !== 16'h0) fail($sformatf("MBIST_RESULT captured 0x%04h during a core reset", result));
+    tap_ir(IR_IDCODE);
+    cycles(20);
+    @(posedge clk);
+    #(period_ns * 0.63) rst_n = 1'b1;
+    released = cycle;
+    @(posedge hclk);
+    ahb_call(1'b0, REG_EXPONENT, '0, 1'b0, CORE_WAITS, 1'b1, 1'b0, '0, '0);
+    if (!ahb_error && ahb_rdata !== 32'd3)
+      fail($sformatf("ACK_DELAY_EXP read 0x%08h right after the core reset", ahb_rdata));
+    repeat (8) @(posedge hclk);
+    ahb_expect(REG_EXPONENT, 32'd3);
+    ahb_expect(REG_DEFAULT_MAD, 32'd25);
+    ahb_call(1'b1, REG_INIT, 32'h0001_0005, 1'b1, INIT_WAITS, 1'b1, 1'b0, '0, '0);
+    if (!ahb_error || u_ahb.last_waits > CORE_WAITS)
+      fail_later($sformatf("INIT during the clearing after a core reset answered %0s after %0d wait states",
+                           ahb_error ? "ERROR" : "OKAY", u_ahb.last_waits));
+    wait_ready(released);
+    wait_core_ready();
+    check_counters();
+    cycles(600);
+    workload_on = 1'b0;
+    spontaneous_per_mille = 0;
+    answer_notices = 1'b0;
+    audit(conns);
+    check_counters();
+  endtask
+
+  // MBIST
+  // Polls STATUS until done and returns the clk cycles since the start took effect.
+  bit done_while_busy = 1'b0;
+
+  task automatic wait_mbist(input real started, input int limit, output longint elapsed,
+                            output bit done);
+    logic [31:0] status;
+    longint      first;
+    int          overlap;
+    first = cycle;
+    done = 1'b0;
+    elapsed = -1;
+    overlap = 0;
+    done_while_busy = 1'b0;
+    forever begin
+      ahb_read(REG_STATUS, status);
+      if (status[2] && status[1]) done_while_busy = 1'b1;
+      if (status[2] && elapsed < 0) begin
+        elapsed = longint'($rtoi(($realtime - started) / period_ns));
+        done = 1'b1;
+      end
+      overlap = (status[1] && status[0]) ? overlap + 1 : 0;
+      if (overlap > 4) fail("STATUS shows core_ready during a MBIST run");
+      if (!status[1] && cycle - first > 64) break;
+      if (cycle - first > limit) begin
+        fail("MBIST run did not end");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_hold(input longint at_least);
+    longint start;
+    start = cycle;
+    while (hold_expected && cycle - start < 200) @(posedge clk);
+    if (hold_expected) begin
+      fail("readies did not return after the MBIST run");
+      return;
+    end
+    if (hold_last - hold_first < at_least)
+      fail($sformatf("readies were low for only %0d cycles during MBIST", hold_last - hold_first));
+  endtask
+
+  task automatic populate(input int conns [$], input logic [61:0] base);
+    foreach (conns[index]) begin
+      arrive(conns[index], base + 62'(index));
+      arrive(conns[index], base + 62'(index + 3));
+    end
+  endtask
+
+  task automatic test_mbist_tap();
+    int conns [$];
+    logic [63:0] captured;
+    logic [15:0] result;
+    logic [31:0] data;
+    longint elapsed;
+    bit done;
+    now_step = 8;
+
+    // IDCODE, BYPASS, SCAN_MODE
+    tap_expect_idcode();
+    tap_ir(IR_BYPASS);
+    tap_expect_one_bit("BYPASS");
+    tap_ir(4'h3);
+    tap_expect_one_bit("unused instruction 0x3");
+    for (int index = 0; index < 96; index++) begin
+      int c;
+      c = conn_of(index % 4, 50 + index * 4);
+      conns.push_back(c);
+      next_pn[c] = 62'(300 + index);
+    end
+    // SCAN_MODE is entered with the engine idle, since test_mode opens every clock gate.
+    tap_ir(IR_SCAN_MODE);
+    tap_expect_one_bit("SCAN_MODE");
+    cycles(100);
+    tap_ir(IR_IDCODE);
+    tap_expect_idcode();
+    workload_conns = conns;
+    workload_percent = 70;
+    answer_notices = 1'b1;
+    workload_on = 1'b1;
+    cycles(400);
+
+    // FAULT, SELECTION AND START BY THE TAP UNDER TRAFFIC
+    macro_fault_pkg::scope = "u_slice2";
+    macro_fault_pkg::macro = "u_rf_b3_c1";
+    macro_fault_pkg::stuck_addr = 77;
+    macro_fault_pkg::stuck_bit = 13;
+    macro_fault_pkg::stuck_value = 1'b1;
+    macro_fault_pkg::stuck_on = 1'b1;
+    tap_ir(IR_MBIST_SEL);
+    tap_dr(64'd45, 7, captured);
+    if (captured[6:0] !== 7'd0) fail($sformatf("MBIST_SEL captured %0d after reset", captured[6:0]));
+    ahb_expect(REG_MBIST_SEL, 32'd45);
+    tap_ir(IR_MBIST_START);
+    hold_expected = 1'b1;
+    hold_low_run = 0;
+    tap_dr(64'd1, 1, captured);
+    if (captured[0] !== 1'b0) fail("MBIST_START captured busy before any run");
+    wait_mbist(u_tap.last_update, 40000, elapsed, done);
+    if (!done) fail("TAP-started MBIST run never showed done");
+    if (!done_while_busy)
+      fail_later("STATUS never showed done while busy, so done did not rise at the end of the march");
+    $display("mbist_tap: march with a stuck cell took %0d cycles from Update-DR to done on STATUS", elapsed);
+    $display("FIGURE mbist_cycles %0d", elapsed);
+    macro_fault_pkg::stuck_on = 1'b0;
+    ahb_read(REG_MBIST_STATUS, data);
+    if (data[2:0] !== 3'b110) fail($sformatf("MBIST_STATUS 0x%08h after a failing run", data));
+    if (int'(data[31:16]) < MARCH_CYCLES || longint'(data[31:16]) > elapsed)
+      fail($sformatf("MBIST_STATUS counts %0d cycles, the bench saw %0d", data[31:16], elapsed));
+
+    // RESULTS BOTH WAYS
+    tap_result(result);
+    if (result !== {1'b0, 11'd77, 1'b1, 1'b1, 1'b1, 1'b0})
+      fail($sformatf("MBIST_RESULT DR 0x%04h for the faulty macro", result));
+    ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd77, 15'd0, 1'b1});
+    ahb_expect(REG_STATUS, 32'hD, 32'hF);
+    ahb_write(REG_MBIST_SEL, 32'd44);
+    ahb_expect(REG_MBIST_RESULT, 32'd0);
+    tap_result(result);
+    if (result !== 16'h0006) fail($sformatf("MBIST_RESULT DR 0x%04h for a good macro", result));
+    tap_ir(IR_MBIST_SEL);
+    tap_dr(64'd64, 7, captured);
+    if (captured[6:0] !== 7'd44) fail_later($sformatf("MBIST_SEL captured %0d after an AHB write of 44", captured[6:0]));
+    ahb_expect(REG_MBIST_RESULT, 32'd0);
+    ahb_write(REG_MBIST_SEL, 32'd70);
+    ahb_expect(REG_MBIST_RESULT, 32'd0);
+    check_hold(MARCH_CYCLES + CLEAR_CYCLES);
+    counters_known = 1'b0;
+
+    // ROWS CLEARED, TRAFFIC AGAIN
+    cycles(600);
+    workload_on = 1'b0;
+    settle(16);
+    audit(conns);
+
+    // TAP RESET ENDING A TAP-STARTED RUN
+    workload_on = 1'b1;
+    tap_ir(IR_MBIST_START);
+    hold_expected = 1'b1;
+    hold_low_run = 0;
+    tap_dr(64'd1, 1, captured);
+    cycles(3000);
+    tap_result(result);
+    if (result[1:0] !== 2'b01) fail($sformatf("MBIST_RESULT DR 0x%04h during a run", result));
+    @(negedge tck);
+    #3.0 trst_n = 1'b0;
+    #25.0 trst_n = 1'b1;
+    tap_call(TAP_IDLE, '0, 0);
+    wait_mbist($realtime, 6000, elapsed, done);
+    if (done) fail("an aborted MBIST run showed done");
+    ahb_read(REG_MBIST_STATUS, data);
+    if (data[1:0] !== 2'b00) fail($sformatf("MBIST_STATUS 0x%08h after an aborted run", data));
+    check_hold(3000 + CLEAR_CYCLES);
+    cycles(400);
+    workload_on = 1'b0;
+    answer_notices = 1'b0;
+    audit(conns);
+  endtask
+
+  task automatic test_mbist_ahb();
+    int conns [$];
+    logic [63:0] captured;
+    logic [15:0] result;
+    logic [31:0] data;
+    longint elapsed;
+    bit done;
+    // TAP RESET WITH TCK STOPPED
+    // SCAN_MODE is left in force, TCK stops and trst_n is pulsed. The IR must be IDCODE when
+    // TCK runs again, with no TCK edge in between.
+    now_step = 8;
+    tap_ir(IR_SCAN_MODE);
+    @(negedge tck);
+    tck_running = 1'b0;
+    #55.0 trst_n = 1'b0;
+    #40.0 trst_n = 1'b1;
+    #45.0 tck_running = 1'b1;
+    tap_call(TAP_IDLE, '0, 0);
+    tap_expect_idcode();
+
+    for (int index = 0; index < 96; index++) begin
+      int c;
+      c = conn_of(index % 4, 60 + index * 4);
+      conns.push_back(c);
+      next_pn[c] = 62'(4000 + index);
+    end
+    workload_conns = conns;
+    workload_percent = 80;
+    answer_notices = 1'b1;
+    spontaneous_per_mille = 10;
+    workload_on = 1'b1;
+    cycles(800);
+
+    // START BY AHB-LITE UNDER TRAFFIC, A FAULT IN THE TIMER MACRO
+    macro_fault_pkg::scope = "";
+    macro_fault_pkg::macro = "u_ram_timer";
+    macro_fault_pkg::stuck_addr = 1233;
+    macro_fault_pkg::stuck_bit = 20;
+    macro_fault_pkg::stuck_value = 1'b0;
+    macro_fault_pkg::stuck_on = 1'b1;
+    ahb_write(REG_MBIST_SEL, 32'd64);
+    hold_expected = 1'b1;
+    hold_low_run = 0;
+    ahb_write(REG_MBIST_CTRL, 32'd1);
+    begin
+      real started;
+      started = u_ahb.last_end;
+      cycles(500);
+      ahb_read(REG_MBIST_STATUS, data);
+      if (data[1:0] !== 2'b01) fail($sformatf("MBIST_STATUS 0x%08h during a run", data));
+      ahb_write(REG_MBIST_CTRL, 32'd1);
+      tap_ir(IR_MBIST_START);
+      tap_dr(64'd1, 1, captured);
+      if (captured[0] !== 1'b1) fail_later("MBIST_START did not capture busy during a run");
+      // A TAP reset with TCK stopped must not end an AHB-started run.
+      @(negedge tck);
+      tck_running = 1'b0;
+      #30.0 trst_n = 1'b0;
+      #30.0 trst_n = 1'b1;
+      #30.0 tck_running = 1'b1;
+      tap_call(TAP_IDLE, '0, 0);
+      wait_mbist(started, 40000, elapsed, done);
+    end
+    if (!done) fail("AHB-started MBIST run never showed done");
+    if (!done_while_busy)
+      fail_later("STATUS never showed done while busy, so done did not rise at the end of the march");
+    if (elapsed < MARCH_CYCLES) fail($sformatf("MBIST run ended after %0d cycles", elapsed));
+    $display("mbist_ahb: march with a stuck timer cell took %0d cycles to done on STATUS", elapsed);
+    macro_fault_pkg::stuck_on = 1'b0;
+    ahb_read(REG_MBIST_STATUS, data);
+    if (data[2:0] !== 3'b110) fail($sformatf("MBIST_STATUS 0x%08h after a failing run", data));
+    if (int'(data[31:16]) < MARCH_CYCLES || int'(data[31:16]) > MBIST_LIMIT)
+      fail($sformatf("MBIST_STATUS counts %0d cycles", data[31:16]));
+    ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd1233, 15'd0, 1'b1});
+    tap_result(result);
+    if (result !== {1'b0, 11'd1233, 1'b1, 1'b1, 1'b1, 1'b0})
+      fail($sformatf("MBIST_RESULT DR 0x%04h for the timer macro", result));
+    tap_ir(IR_MBIST_SEL);
+    tap_dr(64'd65, 7, captured);
+    if (captured[6:0] !== 7'd64) fail_later($sformatf("MBIST_SEL captured %0d after an AHB write of 64", captured[6:0]));
+    ahb_expect(REG_MBIST_SEL, 32'd65);
+    ahb_expect(REG_MBIST_RESULT, 32'd0);
+    tap_result(result);
+    if (result !== 16'h0006) fail($sformatf("MBIST_RESULT DR 0x%04h for the staging macro", result));
+    tap_ir(IR_IDCODE);
+    check_hold(MARCH_CYCLES + CLEAR_CYCLES);
+    counters_known = 1'b0;
+
+    // ROWS CLEARED
+    cycles(800);
+    workload_on = 1'b0;
+    spontaneous_per_mille = 0;
+    answer_notices = 1'b0;
+    audit(conns);
+  endtask
+
+  // RUN
+  initial begin : RUN
+    @(posedge clk);
+    bring_up();
+    case (test_name)
+      "workload":  begin cycle_limit = 30000;  test_workload();  end
+      "ordering":  begin cycle_limit = 30000;  test_ordering();  end
+      "frames":    begin cycle_limit = 30000;  test_frames();    end
+      "latency":   begin cycle_limit = 20000;  test_latency();   end
+      "timer":     begin cycle_limit = 90000;  test_timer();     end
+      "init":      begin cycle_limit = 40000;  test_init();      end
+      "errors":    begin cycle_limit = 60000;  test_errors();    end
+      "resets":    begin cycle_limit = 40000;  test_resets();    end
+      "mbist_tap": begin cycle_limit = 100000; test_mbist_tap(); end
+      "mbist_ahb": begin cycle_limit = 80000;  test_mbist_ahb(); end
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    settle(16);
+    foreach (watch_list[index]) request(watch_list[index]);
+    settle(16);
+    for (int c = 0; c < CONNS; c++) explain_notices(c, 1'b1);
+    if (later_reason != "") fail(later_reason);
+    $display("%s: %0d cycles, %0d arrivals, %0d requests, %0d frames, %0d due notices", test_name,
+             cycle, arrivals_taken, requests_taken, frames_taken, notices_taken);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  // A hung simulator process is caught by wall time in simulated nanoseconds as well.
+  initial begin : WATCHDOG
+    #(1.0e6);
+    fail("watchdog: one millisecond of simulated time");
+  end
+
+endmodule
