@@ -720,6 +720,10 @@ module beccles_ack_tb;
       if (index < marker) row = apply_item(row, history[c][index], event_kind, arm_mad);
     end
     if (found < 0) begin
+      for (int index = 0; index < history[c].size(); index++)
+        $display("  conn %0d op %0d: kind %0d pn %0d eliciting %0d accepted %0d%s", c, index,
+                 history[c][index].kind, history[c][index].pn, history[c][index].eliciting,
+                 history[c][index].accepted, (index == base_index[c]) ? " <- first unconfirmed" : "");
       fail($sformatf("frame of conn %0d (request at sample %0d) matches no row it may show; %s",
                      c, request.accepted, frame_text(row, request)));
       return;
@@ -1687,6 +1691,7 @@ module beccles_ack_tb;
     logic [11:0] mads [$];
     int queued;
     int others [$];
+    int fresh [$];
     longint started;
     now_step = 8;
     for (int index = 0; index < 128; index++) begin
@@ -1727,8 +1732,10 @@ module beccles_ack_tb;
     settle(16);
 
     // INIT BEHIND QUEUED ARRIVALS OF THE SAME CONNECTION
-    // READOUTs of other rows take half of slice 2's slots while arrivals come at one a cycle,
-    // so its queue is full when the INIT write starts.
+    // The INIT write takes about 20 cycles to reach the distributor, longer than a full queue
+    // needs to drain. A burst of first arms in every slice oversubscribes the timer port, so
+    // the event credits hold arrivals back while READOUTs of other rows of slice 2 keep their
+    // slots, and the arrivals of the connection are still queued when the INIT comes in.
     queued = conn_of(2, 200);
     for (int row = 0; row < 16; row++) begin
       others.push_back(conn_of(2, 210 + row));
@@ -1739,11 +1746,14 @@ module beccles_ack_tb;
     flood_conns = others;
     flood_position = 0;
     request_flood = 1'b1;
-    cycles(20);
-    for (int index = 0; index < 30; index++) arrive(others[index % 16], 62'(100 + index));
-    for (int index = 0; index < 6; index++) arrive(queued, 62'(5000 + index));
-    while (arrival_script.size() > 0 || arr_valid) @(posedge clk);
-    for (int index = 0; index < 30; index++) arrive(others[index % 16], 62'(200 + index));
+    for (int row = 256; row < 512; row++)
+      for (int slice = 0; slice < 4; slice++) begin
+        fresh.push_back(conn_of(slice, row));
+        arrive(conn_of(slice, row), 62'd1);
+        if (row == 400 && slice == 3)
+          for (int index = 0; index < 6; index++) arrive(queued, 62'(5000 + index));
+      end
+    while (tail_row[queued].largest != 62'd5005) @(posedge clk);
     started = cycle;
     init_conn(queued, 12'd9);
     $display("init: INIT write behind queued arrivals took %0d cycles", cycle - started);
@@ -1755,6 +1765,7 @@ module beccles_ack_tb;
     foreach (targets[index]) others.push_back(targets[index]);
     others.push_back(queued);
     others.push_back(background[0]);
+    for (int index = 0; index < fresh.size(); index += 37) others.push_back(fresh[index]);
     audit(others);
     check_counters();
   endtask
