@@ -761,6 +761,8 @@ module beccles_ack_tb;
   endfunction
 
   // Scheduler side of due notices
+  bit          feed_notices = 1'b0;     // the test follows the sweep by the notices
+  int          notice_feed [$];
   bit          answer_notices = 1'b0;
   int          answer_min = 4;
   int          answer_max = 40;
@@ -770,6 +772,7 @@ module beccles_ack_tb;
   function automatic void take_notice(logic [10:0] conn, longint sample);
     int c;
     c = int'(conn);
+    if (feed_notices) notice_feed.push_back(c);
     notice_time[c].push_back(sample);
     last_notice[c] = sample;
     notices_taken++;
@@ -1080,9 +1083,11 @@ module beccles_ack_tb;
   bit          ahb_is_write = 1'b0;
   logic [11:0] ahb_address = '0;
   logic [31:0] ahb_data = '0;
+  logic [2:0]  ahb_size = 3'd2;
   bit          ahb_want_error = 1'b0;
   int          ahb_max_waits = 0;
   bit          ahb_raw = 1'b0;          // the caller judges the response
+  bit          ahb_soft = 1'b0;         // a wrong response is reported at the end of the run
   bit          ahb_compare = 1'b0;
   logic [31:0] ahb_expected = '0;
   logic [31:0] ahb_mask = '0;
@@ -1096,22 +1101,27 @@ module beccles_ack_tb;
       wait (ahb_go);
       kind = "read";
       if (ahb_is_write) kind = "write";
-      u_ahb.transfer(ahb_is_write, ahb_address, ahb_data, 3'd2, ahb_max_waits + 64);
+      u_ahb.transfer(ahb_is_write, ahb_address, ahb_data, ahb_size, ahb_max_waits + 64);
       ahb_rdata = u_ahb.last_rdata;
       ahb_error = u_ahb.last_error;
       if (u_ahb.last_fault != "") begin
         fail($sformatf("AHB %s of 0x%03h: %s", kind, ahb_address, u_ahb.last_fault));
       end else if (!ahb_raw) begin
+        answer = "";
         if (ahb_error != ahb_want_error) begin
           answer = "OKAY";
           if (ahb_error) answer = "ERROR";
-          fail($sformatf("AHB %s of 0x%03h answered %s", kind, ahb_address, answer));
+          answer = $sformatf("AHB %s of 0x%03h (hsize %0d) answered %s", kind, ahb_address, ahb_size, answer);
         end else if (u_ahb.last_waits > ahb_max_waits) begin
-          fail($sformatf("AHB %s of 0x%03h took %0d wait states, limit %0d", kind, ahb_address,
-                         u_ahb.last_waits, ahb_max_waits));
+          answer = $sformatf("AHB %s of 0x%03h took %0d wait states, limit %0d", kind, ahb_address,
+                             u_ahb.last_waits, ahb_max_waits);
         end else if (ahb_compare && (ahb_rdata & ahb_mask) !== (ahb_expected & ahb_mask)) begin
-          fail($sformatf("AHB read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)",
-                         ahb_address, ahb_rdata, ahb_expected, ahb_mask));
+          answer = $sformatf("AHB read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)",
+                             ahb_address, ahb_rdata, ahb_expected, ahb_mask);
+        end
+        if (answer != "") begin
+          if (ahb_soft) fail_later(answer);
+          else fail(answer);
         end else if (ahb_is_write && !ahb_error) begin
           case (ahb_address)
             REG_EXPONENT:    cfg_exponent = int'(ahb_data[4:0]);
@@ -1145,6 +1155,7 @@ module beccles_ack_tb;
     ahb_mask = mask;
     ahb_go = 1'b1;
     wait (!ahb_go);
+    ahb_size = 3'd2;
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data,
@@ -1161,6 +1172,43 @@ module beccles_ack_tb;
   task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected,
                             input logic [31:0] mask = '1);
     ahb_call(1'b0, address, '0, 1'b0, waits_of(address), 1'b0, 1'b1, expected, mask);
+  endtask
+
+  // Every transfer that the map refuses answers ERROR and changes nothing.
+  task automatic check_register_map();
+    logic [31:0] data;
+    ahb_soft = 1'b1;
+    ahb_write(REG_ID, 32'h0, 1'b1);
+    ahb_write(REG_STATUS, 32'hF, 1'b1);
+    ahb_write(REG_MBIST_STATUS, 32'h1, 1'b1);
+    ahb_write(REG_MBIST_RESULT, 32'h1, 1'b1);
+    ahb_expect(REG_INIT, 32'h0);
+    ahb_expect(REG_MBIST_CTRL, 32'h0);
+    ahb_read(12'h030, data, 1'b1);
+    ahb_write(12'h030, 32'h1, 1'b1);
+    ahb_read(12'h7FC, data, 1'b1);
+    ahb_read(12'hFFC, data, 1'b1);
+    ahb_read(12'h002, data, 1'b1);
+    ahb_write(12'h00A, 32'h5, 1'b1);
+    ahb_size = 3'd0;
+    ahb_read(REG_ID, data, 1'b1);
+    ahb_size = 3'd1;
+    ahb_write(REG_DEFAULT_MAD, 32'd7, 1'b1);
+    ahb_size = 3'd3;
+    ahb_read(REG_EXPONENT, data, 1'b1);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_DEFAULT_MAD, 32'(cfg_default_mad));
+    ahb_write(REG_DEFAULT_MAD, 32'hFFFF_FFFF);
+    ahb_expect(REG_DEFAULT_MAD, 32'h0000_0FFF);
+    ahb_write(REG_DEFAULT_MAD, 32'd25);
+    ahb_write(REG_MBIST_SEL, 32'hFFFF_FFFF);
+    ahb_expect(REG_MBIST_SEL, 32'h0000_007F);
+    ahb_expect(REG_MBIST_RESULT, 32'h0);
+    ahb_write(REG_MBIST_SEL, 32'd0);
+    ahb_write(REG_EXPONENT, 32'd20);
+    ahb_expect(REG_EXPONENT, 32'd20);
+    ahb_write(REG_EXPONENT, 32'd3);
+    ahb_soft = 1'b0;
   endtask
 
   task automatic check_counters();
@@ -1609,25 +1657,25 @@ module beccles_ack_tb;
     settle(20);
     ahb_write(REG_EXPONENT, 32'd3);
     audit(targets);
+    check_register_map();
     ahb_write(REG_EXPONENT, 32'd21, 1'b1);
     ahb_expect(REG_EXPONENT, 32'd3);
   endtask
 
   // TIMER
-  function automatic bit all_noticed(int conns [$], longint since);
-    foreach (conns[index]) if (last_notice[conns[index]] <= since) return 1'b0;
-    return 1'b1;
-  endfunction
-
   task automatic test_timer();
     int background [$];
     int chase [$];
     int quick [$];
     int touched [$];
     int lone;
+    int rearms;
+    bit rearmed [512];
     longint deadline_at;
     longint wave;
     longint start;
+    rearms = 0;
+    foreach (rearmed[row]) rearmed[row] = 1'b0;
     // Time runs at 8 us a cycle and wraps at 2^24 about 1,500 cycles in.
     now_offset = now_offset + (longint'(1) << 24) - 12000 - now_abs;
     now_step = 8;
@@ -1658,24 +1706,42 @@ module beccles_ack_tb;
     end
 
     // CHECK RESULT AGAINST A NEWER ARM
-    // Rows 8 to 511 of slice 0 arm with one deadline and are then read idle. When the deadline
-    // passes, new arms run up the entries four times faster than the sweep can, so some of
-    // them meet the sweep's stale CHECK of the same entry.
+    // Rows 8 to 511 of slice 0 arm with one deadline. Odd rows stay pending, so that their
+    // notices show where the sweep is. Even rows are read idle, and the sweep's CHECK finds
+    // each of them idle unless a new arm gets there first. After the notice of odd row r the
+    // new arm of even row r + 3 is sent, delayed by 0 to 15 cycles in turn, so that the arms
+    // step through the cycles around that row's stale CHECK.
     for (int row = 8; row < 512; row++) chase.push_back(conn_of(0, row));
     foreach (chase[index])
       arrive(chase[index], 62'(100 + index), 1'b1, 0, 25000 - 8 * (2600 - index));
-    foreach (chase[index]) request(chase[index], (index == 0) ? 520 : 0);
+    foreach (chase[index]) if (index % 2 == 0) request(chase[index], (index == 0) ? 520 : 0);
     deadline_at = start + 2600;
     while (cycle < deadline_at) @(posedge clk);
     if (request_script.size() > 0) fail("chase READOUTs were not all taken before the deadline");
     workload_on = 1'b0;
     wave = cycle;
-    foreach (chase[index]) arrive(chase[index], 62'(1000 + index), 1'b1, 0, 0);
-    while (!all_noticed(chase, wave) && cycle - wave < 3200 + NOTICE_LIMIT) @(posedge clk);
-    if (!all_noticed(chase, wave)) fail("a re-armed chase connection got no notice");
+    notice_feed.delete();
+    feed_notices = 1'b1;
+    while (cycle - wave < 3000) begin
+      @(posedge clk);
+      while (notice_feed.size() > 0) begin
+        int c;
+        int target;
+        c = notice_feed.pop_front();
+        target = c / 4 + 3;
+        if (c % 4 == 0 && c / 4 >= 8 && (c / 4) % 2 == 1 && target < 512 && !rearmed[target]) begin
+          rearmed[target] = 1'b1;
+          arrive(conn_of(0, target), 62'(1000 + target), 1'b1, (target / 2) % 16, 0);
+          rearms++;
+        end
+      end
+    end
+    feed_notices = 1'b0;
+    $display("timer: %0d rows armed again behind the sweep", rearms);
+    if (rearms < 100) fail($sformatf("only %0d rows could be armed again behind the sweep", rearms));
 
     // Remaining background deadlines
-    while (watch_list.size() > 0 && cycle - wave < 3200 + NOTICE_LIMIT) @(posedge clk);
+    while (watch_list.size() > 0 && cycle - wave < 6200 + NOTICE_LIMIT) @(posedge clk);
     answer_notices = 1'b0;
     settle(16);
     $display("timer: %0d due notices, %0d requests", notices_taken, requests_taken);
