@@ -1337,7 +1337,6 @@ module beccles_ack_tb;
   // Power-up: every reset low, then released between edges.
   task automatic bring_up();
     longint released;
-    logic [31:0] data;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
@@ -1536,7 +1535,6 @@ module beccles_ack_tb;
     int empty_conn;
     real interval;
     longint stall_end;
-    longint released;
     int first;
     bit drained;
     ahb_write(REG_EXPONENT, 32'd0);
@@ -1591,6 +1589,9 @@ module beccles_ack_tb;
     settle(4);
 
     // STALL, THEN DRAIN AT ONE REQUEST IN THREE CYCLES
+    // The stall leaves about 40 frames staged. With frm_ready high again they leave at a
+    // frame every two cycles while new ones come one in three, so the buffer empties within
+    // a few hundred cycles and requests go back to one in two.
     ahb_write(REG_EXPONENT, 32'd0);
     frame_log.delete();
     accept_log.delete();
@@ -1604,8 +1605,7 @@ module beccles_ack_tb;
     stall_end = cycle;
     first = frame_log.size();
     drained = 1'b0;
-    released = cycle;
-    while (!drained && cycle - released < 1200) begin
+    while (!drained && cycle - stall_end < 1200) begin
       @(posedge clk);
       if (accept_log.size() >= 2 && accept_log[accept_log.size() - 1] > stall_end
           && accept_log[accept_log.size() - 1] - accept_log[accept_log.size() - 2] == 2)
@@ -1614,8 +1614,8 @@ module beccles_ack_tb;
     if (!drained) fail_later("staging buffer did not drain after a frm_ready stall");
     if (frame_log.size() - first >= 9) begin
       interval = mean_interval(frame_log, first, frame_log.size() - first - 1);
-      $display("frames: drained after %0d cycles, %0.3f cycles a frame meanwhile",
-               cycle - released, interval);
+      $display("frames: %0d frames in the %0d cycles after the stall, %0.3f cycles each",
+               frame_log.size() - first, cycle - stall_end, interval);
       if (interval > 3.0) fail_later($sformatf("frames left the staging buffer every %0.3f cycles", interval));
     end
     request_flood = 1'b0;
@@ -1949,7 +1949,6 @@ module beccles_ack_tb;
     int conns [$];
     logic [31:0] data;
     logic [15:0] result;
-    logic [63:0] captured;
     longint released;
     now_step = 8;
     ahb_write(REG_EXPONENT, 32'd6);
@@ -2317,7 +2316,7 @@ module beccles_ack_tb;
     end
   end
 
-  // A hung simulator process is caught by wall time in simulated nanoseconds as well.
+  // Backstop in simulated time, for a run whose cycle count stops advancing
   initial begin : WATCHDOG
     #(1.0e6);
     fail("watchdog: one millisecond of simulated time");

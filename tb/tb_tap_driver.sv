@@ -29,8 +29,8 @@ module tb_tap_driver (
   endtask
 
   task automatic go(input bit tms_value);
-    logic unused;
-    step(tms_value, 1'b0, unused);
+    logic bit_out;
+    step(tms_value, 1'b0, bit_out);
   endtask
 
   task automatic reset_by_tms();
@@ -40,13 +40,10 @@ module tb_tap_driver (
 
   // Leaves Update and returns to Run-Test/Idle, noting when the update took effect.
   task automatic leave_update();
-    logic unused;
     @(negedge tck);
     last_update = $realtime;
     tms = 1'b0;
     tdi = 1'b0;
-    #(HALF_PERIOD - SAMPLE_LEAD);
-    unused = tdo;
     @(posedge tck);
   endtask
 
