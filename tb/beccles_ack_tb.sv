@@ -1012,7 +1012,7 @@ module beccles_ack_tb;
     due_ready = ($urandom_range(99) >= due_dip_percent);
   endfunction
 
-  // TEST HELPERS
+  // SCRIPTED TRAFFIC
   task automatic cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
