@@ -46,12 +46,14 @@ module ack_ahb_regs (
   logic       local_q;
 
   // ADDRESS PHASE DECODE
-  // Words 0 and 1 are answered here without wait states. Words 2 to 11 live
-  // in the core domain and are reached through the crossing.
+  // Words 0 and 1 (ID and STATUS, both read-only) are answered here without
+  // wait states. Words 2 to 11 live in the core domain and are reached
+  // through the crossing, which also refuses the core's own read-only words.
   assign accept    = hsel && htrans[1] && hready;
   assign word      = haddr[11:2];
-  assign legal     = (hsize == 3'd2) && (haddr[1:0] == 2'b00) && (word <= 10'd11);
   assign local_reg = (word <= 10'd1);
+  assign legal     = (hsize == 3'd2) && (haddr[1:0] == 2'b00) && (word <= 10'd11)
+                  && !(hwrite && local_reg);
 
   // CROSSING
   assign xing_valid = (state == CORE_ISSUE) && core_up && xing_ready;

@@ -47,7 +47,7 @@ module ack_core_regs (
   output logic        tap_sel_ack,
   input  logic        tap_result_seen,
   output logic        tap_result_seq,
-  output logic [14:0] tap_result
+  output logic [21:0] tap_result           // {mbist_sel, sel_addr, sel_fail, fail, done, busy}
 );
 
   // WORD OFFSETS
@@ -75,10 +75,14 @@ module ack_core_regs (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] wdata;                      // reserved bits are ignored
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        engine_ready;
+  logic        read_only;
+  logic        out_of_range;
+  logic        init_refused;
+  logic        refused;
   logic        write_hit [16];
   logic [31:0] read_value;
   logic        init_write;
-  logic        init_reject;
   logic        init_finish;
   logic        init_fail;
   init_state_t init_state;
@@ -93,13 +97,23 @@ module ack_core_regs (
   logic        start_req_sync;
   logic        sel_req_sync;
   logic        result_seen_sync;
-  logic [14:0] result_now;
+  logic [21:0] result_now;
 
   assign {write, word, wdata} = req_data;
 
+  // REFUSED WRITES
+  // A refused write is answered ERROR and changes nothing. INIT is refused
+  // whenever the engine is not ready rather than held, because the clearing
+  // after a core reset is far longer than an AHB master should wait.
+  assign engine_ready = eng_ready && !mbist_hold;
+  assign read_only    = (word == WORD_MBIST_STAT) || (word == WORD_MBIST_RES);
+  assign out_of_range = (word == WORD_EXPONENT) && (wdata[4:0] > EXPONENT_MAX);
+  assign init_refused = (word == WORD_INIT) && !engine_ready;
+  assign refused      = req_valid && write && (read_only || out_of_range || init_refused);
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      write_hit[i] = req_valid && write && (word == i[3:0]);
+      write_hit[i] = req_valid && write && !refused && (word == i[3:0]);
     end
   end
 
@@ -119,17 +133,16 @@ module ack_core_regs (
   end
 
   // RESPONSE
-  // INIT answers once the slice has executed it. MBIST owns the engine while
-  // mbist_hold is set and drops queued work at eng_clear, so an INIT then
-  // answers ERROR rather than waiting for an init_done that never comes.
+  // An accepted INIT answers once the slice has executed it. A MBIST start
+  // drops queued work at eng_clear, so an INIT in flight then answers ERROR
+  // rather than waiting for an init_done that never comes.
   assign init_write  = write_hit[WORD_INIT];
-  assign init_reject = init_write && mbist_hold;
   assign init_finish = ((init_state == INIT_OFFER) && eng_clear)
                     || ((init_state == INIT_WAIT) && (init_done || eng_clear));
   assign init_fail   = !((init_state == INIT_WAIT) && init_done);
 
-  assign req_done = (req_valid && !(init_write && !mbist_hold)) || init_finish;
-  assign req_rsp  = init_finish ? {init_fail, 32'd0} : {init_reject, read_value};
+  assign req_done = (req_valid && !init_write) || init_finish;
+  assign req_rsp  = init_finish ? {init_fail, 32'd0} : {refused, read_value};
 
   // CONFIGURATION
   always_ff @(posedge clk) begin
@@ -139,7 +152,7 @@ module ack_core_regs (
       mbist_sel       <= '0;
     end else begin
       if (write_hit[WORD_EXPONENT]) begin
-        cfg_exponent <= (wdata[4:0] > EXPONENT_MAX) ? EXPONENT_MAX : wdata[4:0];
+        cfg_exponent <= wdata[4:0];
       end
       if (write_hit[WORD_DEFAULT_MAD]) begin
         cfg_default_mad <= wdata[11:0];
@@ -160,7 +173,7 @@ module ack_core_regs (
     end else begin
       case (init_state)
         INIT_IDLE: begin
-          if (init_write && !mbist_hold) begin
+          if (init_write) begin
             init_state <= INIT_OFFER;
             init_valid <= 1'b1;
           end
@@ -240,7 +253,7 @@ module ack_core_regs (
       core_ready <= 1'b0;
     end else begin
       core_alive <= 1'b1;
-      core_ready <= eng_ready && !mbist_hold;
+      core_ready <= engine_ready;
     end
   end
 
@@ -266,14 +279,16 @@ module ack_core_regs (
 
   // TAP RESULT
   // tap_result changes only after the TAP has taken the previous value, and
-  // tap_result_seq tells it that a new one is held.
-  assign result_now = {sel_addr, sel_fail, mbist_fail, mbist_done, mbist_busy};
+  // tap_result_seq tells it that a new one is held. The value is also sent
+  // again while the TAP is in reset, which clears the TAP's copy, and zero is
+  // offered throughout a core reset, so that neither side keeps a stale copy.
+  assign result_now = {mbist_sel, sel_addr, sel_fail, mbist_fail, mbist_done, mbist_busy};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tap_result_seq <= 1'b0;
+      tap_result_seq <= !result_seen_sync;
       tap_result     <= '0;
-    end else if (result_seen_sync == tap_result_seq && tap_result != result_now) begin
+    end else if (result_seen_sync == tap_result_seq && (tap_result != result_now || tap_reset_sync)) begin
       tap_result_seq <= !tap_result_seq;
       tap_result     <= result_now;
     end

@@ -90,7 +90,7 @@ module ack_ctrl (
   logic        tap_sel_ack;
   logic        tap_result_seen;
   logic        tap_result_seq;
-  logic [14:0] tap_result;
+  logic [21:0] tap_result;
 
   ack_reset_ctrl u_reset_ctrl (
     .clk             (clk),

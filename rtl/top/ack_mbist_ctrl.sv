@@ -41,7 +41,6 @@ module ack_mbist_ctrl (
   state_t     state;
   logic [4:0] wait_count;
   logic       by_tap;
-  logic       aborted;
   logic       abort;
   logic       all_done;
   logic       any_fail;
@@ -53,7 +52,8 @@ module ack_mbist_ctrl (
   // SEQUENCE
   // A start while busy is ignored. The run drops every queued op with
   // eng_clear, waits for the slices to drain, marches, and then clears the
-  // engine again before mbist_hold lets traffic back in.
+  // engine again before mbist_hold lets traffic back in. done and fail are
+  // set when the march ends, so they are seen while busy is still high.
   always_ff @(posedge clk) begin
     if (rst) begin
       state      <= IDLE;
@@ -64,7 +64,6 @@ module ack_mbist_ctrl (
       done       <= 1'b0;
       fail       <= 1'b0;
       by_tap     <= 1'b0;
-      aborted    <= 1'b0;
       wait_count <= '0;
     end else begin
       eng_clear <= 1'b0;
@@ -78,7 +77,6 @@ module ack_mbist_ctrl (
             done       <= 1'b0;
             fail       <= 1'b0;
             by_tap     <= !start_ahb;
-            aborted    <= 1'b0;
             wait_count <= '0;
           end
         end
@@ -88,7 +86,6 @@ module ack_mbist_ctrl (
           if (abort) begin
             state      <= CLEAR;
             eng_clear  <= 1'b1;
-            aborted    <= 1'b1;
             wait_count <= '0;
           end else if (wait_count == DRAIN_CYCLES - 5'd1) begin
             state     <= RUN;
@@ -101,7 +98,7 @@ module ack_mbist_ctrl (
             state      <= CLEAR;
             mbist_run  <= 1'b0;
             eng_clear  <= 1'b1;
-            aborted    <= abort;
+            done       <= !abort;
             fail       <= !abort && any_fail;
             wait_count <= '0;
           end
@@ -114,7 +111,6 @@ module ack_mbist_ctrl (
             state      <= IDLE;
             mbist_hold <= 1'b0;
             busy       <= 1'b0;
-            done       <= !aborted;
           end
         end
 
@@ -126,12 +122,14 @@ module ack_mbist_ctrl (
   end
 
   // RUN LENGTH
+  // Counts from the start through the drain to the end of the march, and
+  // holds through the clearing.
   always_ff @(posedge clk) begin
     if (rst) begin
       cycles <= '0;
     end else if (state == IDLE && (start_ahb || start_tap)) begin
       cycles <= '0;
-    end else if (busy && cycles != '1) begin
+    end else if ((state == DRAIN || state == RUN) && cycles != '1) begin
       cycles <= cycles + 16'd1;
     end
   end

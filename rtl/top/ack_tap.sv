@@ -13,7 +13,7 @@ module ack_tap (
   output logic [6:0]  sel_data,
   input  logic        sel_ack,
   input  logic        result_seq,
-  input  logic [14:0] result_hold,
+  input  logic [21:0] result_hold,         // {selection, result}
   output logic        result_seen
 );
 
@@ -55,7 +55,7 @@ module ack_tap (
   logic        start_ack_sync;
   logic        sel_ack_sync;
   logic        result_seq_sync;
-  logic [14:0] result;
+  logic [21:0] result;
 
   // CONTROLLER
   always_comb begin
@@ -118,12 +118,15 @@ module ack_tap (
   // DATA REGISTERS
   // One shift register serves every data register. tdi enters at the top
   // bit of the selected length, and the 1-bit registers use bit 0 alone.
+  // MBIST_SEL captures the core's selection register, which the AHB side
+  // also writes, rather than the last value that the TAP sent.
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (ir)
         IR_IDCODE:       dr_shift <= IDCODE_VALUE;
-        IR_MBIST_SEL:    dr_shift <= {25'd0, sel_data};
-        IR_MBIST_RESULT: dr_shift <= {17'd0, result};
+        IR_MBIST_START:  dr_shift <= {31'd0, result[0]};
+        IR_MBIST_SEL:    dr_shift <= {25'd0, result[21:15]};
+        IR_MBIST_RESULT: dr_shift <= {17'd0, result[14:0]};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
