@@ -279,14 +279,15 @@ zero.
 - ACK_DELAY_EXP applies to frames that enter E1 after the write completes.
 - The counters count every pulse of the four slices, several in one cycle included. A
   clearing write keeps the pulses of its own cycle.
-- MBIST_STATUS ``busy`` is high from start until the clearing after the run has ended. ``done``
-  rises at the end of a complete march and falls at the next start or core reset. ``fail`` is
-  valid with ``done``. The cycle count runs from start to the end of the march, the 16-cycle
-  drain included.
-- ACK_DELAY_EXP takes values above 20 as 20.
+- MBIST_STATUS ``busy`` rises at start and falls when the clearing after the run has ended.
+  ``done`` and ``fail`` are set at the end of a complete march, when all 66 macros are done,
+  so both ``done`` and ``busy`` are high during the clearing. ``done`` falls at the next start
+  or core reset. The cycle count runs from start to the end of the march, the 16-cycle drain
+  included, and then holds.
 - MBIST_SEL selects macro index 0 to 63 (slice index / 16, macro index mod 16 = bank x 4 +
-  column), 64 (timer) or 65 (staging). MBIST_RESULT reads zero for an index above 65. The TAP's
-  MBIST_SEL writes the same register.
+  column), 64 (timer) or 65 (staging). MBIST_RESULT reads zero for an index above 65. There is
+  one selection register, written by both this register and the TAP's MBIST_SEL, and the last
+  write wins.
 - The first failing address is 7 bits for a slice macro, 11 bits for the timer and 6 bits for
   staging, zero-extended.
 
@@ -299,22 +300,29 @@ IDLE or BUSY                                                OKAY, no wait state,
 read of ID or STATUS                                        OKAY, no wait state
 read or write of a core-domain register                     OKAY after wait states for the
                                                             crossing, at most 16 hclk cycles
-write of INIT                                               OKAY after the slice executed it
+write of INIT while ``core_ready`` is high                  OKAY after the slice executed it
 write of a counter                                          OKAY, the counter is cleared
 write of MBIST_CTRL with bit 0 set while no run is busy     OKAY, a run starts
 write of MBIST_CTRL while a run is busy                     OKAY, ignored
-write of ID, STATUS, MBIST_STATUS or MBIST_RESULT           OKAY, ignored
+write of ID, STATUS, MBIST_STATUS or MBIST_RESULT           ERROR
+write of ACK_DELAY_EXP with a value above 20 in ``[4:0]``   ERROR
 unmapped address                                            ERROR
 ``hsize`` other than 2, or ``haddr[1:0]`` other than 0      ERROR
 any core-domain register while the core is in reset         ERROR
-write of INIT while a MBIST run holds the engine            ERROR, nothing executed
+write of INIT while ``core_ready`` is low                   ERROR, at most 16 wait states,
+                                                            nothing executed
 write of INIT in its wait states when MBIST starts          ERROR, may or may not execute
 ==========================================================  =====================================
 
 ERROR is the two-cycle response of AHB-Lite. A transfer answered with ERROR changes nothing,
 except the INIT that MBIST interrupts. An INIT write completes within 16 hclk cycles after the
-slice executed it, and the slice executes it after the arrivals queued ahead of it. An INIT
-written during the clearing after a core reset waits until the clearing has ended.
+slice executed it, and the slice executes it after the arrivals queued ahead of it.
+
+An INIT is never held waiting for the engine. While ``core_ready`` is low (during a core reset,
+the row and timer clearing after it, or a MBIST run and its clearing) it is refused, and
+software must write it again once STATUS shows ``core_ready`` high. Because STATUS follows the
+core through a synchronizer, an INIT written after STATUS shows ``core_ready`` high is accepted
+unless a core reset or a MBIST start has come in between.
 
 TAP
 ===
@@ -327,9 +335,10 @@ Data registers shift least significant bit first.
 IR      name           DR bits   behaviour
 ======  =============  ========  ==============================================================
 0x1     IDCODE         32        captures 0x1BECA001 (version 1, part 0xBECA, manufacturer 0)
-0x8     MBIST_START    1         captures 0, and Update-DR with 1 starts a run if none is
-                                 busy
-0x9     MBIST_SEL      7         captures the selection, and Update-DR writes it
+0x8     MBIST_START    1         captures ``busy``, and Update-DR with 1 starts a run if none
+                                 is busy
+0x9     MBIST_SEL      7         captures the selection register that AHB MBIST_SEL also
+                                 writes, and Update-DR writes it
 0xA     MBIST_RESULT   16        captures [0] busy, [1] done, [2] fail of any macro,
                                  [3] fail of the selected macro, [14:4] its first failing
                                  address, [15] 0
@@ -338,6 +347,13 @@ IR      name           DR bits   behaviour
 0xF     BYPASS         1         captures 0
 others  BYPASS         1         captures 0
 ======  =============  ========  ==============================================================
+
+MBIST_START, MBIST_SEL and MBIST_RESULT capture a copy of the core's MBIST state that crosses
+to ``tck``. A capture shows every change in the core, and every write of the selection from
+either side, that took effect at least 8 ``tck`` cycles before Capture-DR. A DR scan that
+follows an MBIST_SEL update directly (Update-DR to Capture-DR in 3 cycles) can therefore still
+capture the previous selection. A core reset is such a change, and the three then capture
+zero until the core is out of reset.
 
 ``test_mode`` rises at Update-IR of SCAN_MODE and falls at the next Update-IR of another
 instruction or at a TAP reset. The TAP's state, IR and ``test_mode`` are outside the scan
@@ -354,11 +370,14 @@ C- at ``clk`` speed. It is destructive:
    without ``frm_last``.
 2. After 16 cycles for the slice pipelines to drain, the march runs. It takes about 20,530
    cycles.
-3. When the march ends, or when a TAP reset aborts a TAP-started run, every row and timer entry
-   is cleared as after a core reset. Then ``arr_ready`` and ``req_ready`` rise again.
+3. When all 66 macros have finished the march, ``done`` and ``fail`` are set and the cycle count
+   stops. Every row and timer entry is then cleared as after a core reset.
+4. When the clearing has ended, ``busy`` falls, and ``arr_ready`` and ``req_ready`` rise again.
 
-Arrivals accepted before the start but not yet executed are lost, and every connection must be
-opened again with INIT. An aborted run leaves ``done`` low.
+A start while a run is busy, its clearing included, is ignored. A TAP reset aborts a
+TAP-started run at any point before the end of the march, and the same clearing follows with
+``done`` left low. Arrivals accepted before the start but not yet executed are lost, and every
+connection must be opened again with INIT.
 
 Order of requests that meet
 ===========================
@@ -422,7 +441,8 @@ Core reset (``rst_n``):
 - AHB-Lite: ID and STATUS answer as usual (``core_ready`` low). A core-domain access answers
   ERROR while the core is in reset, and one in its wait states when the reset asserts also ends
   with ERROR. An access that starts within 8 hclk cycles after ``rst_n`` rises may still answer
-  ERROR, and later ones answer OKAY. An INIT waits until the clearing has ended.
+  ERROR, and later ones answer OKAY, except INIT, which answers ERROR until the clearing has
+  ended.
 - TAP: the TAP itself is unaffected. MBIST_START is ignored and MBIST_RESULT captures zero
   while the core is in reset.
 
