@@ -39,16 +39,21 @@ module ack_staging (
   logic [243:0] next_data;
   logic         keep_head;
   logic         queue_full;
+  logic         memory_empty;
   logic         empty;
   logic         take;
   logic         bypass;
+  logic         park;              // snapshot goes straight into the prefetch queue
   logic         write;
   logic         read;
+  logic         arrive_valid;      // word joining the prefetch queue at the next edge
+  logic [243:0] arrive_data;
 
   assign rst = core_rst | eng_clear;
 
   // FIFO STATE
-  assign empty = (stored == 7'd0) & !head_valid & !fetch_valid;
+  assign memory_empty = (stored == 7'd0) & !fetch_valid;
+  assign empty        = memory_empty & !head_valid;
 
   // The prefetch queue counts a read in flight as held, so a read is issued
   // only where its word is certain to find a free place at the next edge.
@@ -57,9 +62,14 @@ module ack_staging (
   // PORT SCHEDULE
   // The single port takes a write or a read in a cycle. A new frame always
   // wins, and reads fill the cycles between frames.
+  // A frame that cannot bypass while the memory is empty is parked in the
+  // prefetch queue instead of being written. Writing it would keep the memory
+  // busy into the next frame's arrival, and at one request in three that
+  // repeats for every frame, so the buffer would never drain after a stall.
   assign take   = enc_ready & head_valid;
   assign bypass = snap_valid & empty & enc_ready;
-  assign write  = snap_valid & !bypass;
+  assign park   = snap_valid & memory_empty & !bypass & (!next_valid | take);
+  assign write  = snap_valid & !bypass & !park;
   assign read   = (stored != 7'd0) & !write & (!queue_full | take);
 
   always_ff @(posedge clk) begin
@@ -103,25 +113,29 @@ module ack_staging (
   // PREFETCH QUEUE
   // Two registered entries keep the macro access time out of the encoder's
   // first stage and let reads run ahead of the encoder between writes. The
-  // head is taken first, and a word read at the last edge joins behind it.
-  assign keep_head = head_valid & !take;
+  // head is taken first, and a word read at the last edge or a parked
+  // snapshot joins behind it. Parking needs an empty memory and no read in
+  // flight, so the two never arrive together.
+  assign keep_head    = head_valid & !take;
+  assign arrive_valid = fetch_valid | park;
+  assign arrive_data  = fetch_valid ? read_word[243:0] : snap_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      head_valid <= keep_head | next_valid | fetch_valid;
-      next_valid <= keep_head ? (next_valid | fetch_valid) : (next_valid & fetch_valid);
+      head_valid <= keep_head | next_valid | arrive_valid;
+      next_valid <= keep_head ? (next_valid | arrive_valid) : (next_valid & arrive_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!keep_head && (next_valid || fetch_valid)) begin
-      head_data <= next_valid ? next_data : read_word[243:0];
+    if (!keep_head && (next_valid || arrive_valid)) begin
+      head_data <= next_valid ? next_data : arrive_data;
     end
-    if (fetch_valid && (keep_head != next_valid)) begin
-      next_data <= read_word[243:0];
+    if (arrive_valid && (keep_head != next_valid)) begin
+      next_data <= arrive_data;
     end
   end
 
@@ -129,7 +143,9 @@ module ack_staging (
   assign enc_valid = head_valid | (snap_valid & empty);
   assign enc_data  = head_valid ? head_data : snap_data;
 
-  assign stage_empty = empty;
+  // Pacing slows only for frames in the memory, which need read cycles. The
+  // prefetch queue is emptied by the encoder alone.
+  assign stage_empty = memory_empty;
   assign stage_free  = 7'd64 - stored;
 
 endmodule
