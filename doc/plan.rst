@@ -17,8 +17,8 @@ Design
 Connection ``conn[10:0]`` is held by slice ``conn[1:0]`` at row ``conn[10:2]``. A row is one
 SEC-DED codeword of 256 bits with the largest packet number L, up to ``RANGES`` ranges as
 16-bit offsets below L, the arrival time of L, the ACK state and the connection's
-max_ack_delay. We plan ``RANGES`` = 5, and 3 to 5 are accepted. It is set after the first
-synthesis to come nearest 24,000 slice cells.
+max_ack_delay. ``RANGES`` is 5, and 3 to 5 are accepted. The first synthesis confirmed the
+value (see Cell counts).
 
 Each slice runs four kinds of op through one pipeline, one op per cycle:
 
@@ -271,63 +271,95 @@ Floorplan
 Slice outline
 -------------
 
-The slice holds sixteen ``fakeregfile_128x64`` macros of 8.36 x 33.6 um. We estimate its
-standard cells from 24,000 cells with about 3,500 scan flops.
+The slice holds sixteen ``fakeregfile_128x64`` macros of 8.36 x 33.6 um. Its outline follows
+from the first synthesis of ``ack_slice`` (see Cell counts), whose cells take 1,602 um2 where
+the first plan estimated 3,326 um2.
 
-=============================  ============  ====================================
+=============================  ============  ===============================================
 item                           area (um2)    basis
-=============================  ============  ====================================
+=============================  ============  ===============================================
 16 register files              4,494         16 x 8.36 x 33.6
-3,500 scan flops               1,276         SDFHx1, 0.365 um2 (estimate)
-20,500 other cells             2,050         0.10 um2 on average (estimate)
-total                          7,820
-outline at 54%                 14,480        7,820 / 0.54
-=============================  ============  ====================================
+standard cells                 1,602         first synthesis, commit 9a18285
+growth in placement            401           25%: scan flops, taps, tie cells, repair buffers
+total                          6,497
+core at 54%                    12,031        6,497 / 0.54
+=============================  ============  ===============================================
 
-We take 96 x 150 um (14,400 um2, 54.3%). The height comes from the macros. Each macro column
-is a stack of four macros (4 x 33.6 = 134.4 um) with a 2 um halo, and the remaining 13.6 um
-band along the south edge holds the port registers. Column c holds ``u_rf_b0_c<c>`` to
-``u_rf_b3_c<c>``, the 64 codeword bits ``[64c+63:64c]`` of every bank, so each column's bank
-multiplexer sits beside its own pins. Two columns stand at the west edge and two at the east
-edge, mirrored so that every pin edge faces the pipeline logic in the middle. A gap of about
-3 um between the two columns of a pair gives pin access to the outer column, whose signals
-cross the inner column on M5 and M6 (the macros block M1 to M4). The slice's ports sit on its
+The 25% growth was measured at the first placement, and the floorplan stage now sizes the core
+with it. The height comes from the macros. Each column stacks four macros on 33.75 um (125
+rows), and a 15.12 um band along the south edge holds the port registers, so the core is
+15.12 + 4 x 33.75 = 150.12 um tall. Its width is 12,031 / 150.12 = 80.14 um, which is
+80.19 um on the site grid. A margin of 1.08 um on every side gives a die of 82.35 x 152.28 um.
+The RTL of commit 6050751 synthesized to 1,608 um2, which widens the core to 80.24 um (die
+82.40 um), and the top's floorplan uses that outline. Placement ends at 53.8% utilization.
+
+Column c holds ``u_rf_b0_c<c>`` (south) to ``u_rf_b3_c<c>``, the 64 codeword bits
+``[64c+63:64c]`` of every bank, so each column's bank multiplexer sits beside its own pins. The
+columns are paired so that every pin edge faces a channel of logic:
+
+- Column 0 stands at the west edge, mirrored (MY), and faces column 1 across the west channel.
+- Columns 1 (R0) and 2 (MY) stand back to back in the middle.
+- Column 3 stands at the east edge in R0 and faces column 2 across the east channel.
+
+Each channel is about 23.3 um wide. Rows stop 1.08 um from the sides of every column and
+0.54 um below the stack. A 6 um band beside each pin edge is held to half density for pin
+access and for the hold buffers that the macro inputs will need. The slice's ports sit on its
 south edge in R0.
 
-These figures rest on estimates. The cell area from the first synthesis of ``ack_slice``
-replaces them, and the outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze, which has not yet been declared. Until then it follows the
+synthesized area.
 
 The L
 -----
 
-The block is an L around the south-east corner of the packet-crypto engine. Coordinates are in
-um with the origin at the south-west corner.
+The block is an L around the south-east corner of the packet-crypto engine. Every size follows
+from the slice's outline of 82.40 x 152.28 um, and the floorplan stage computes them.
+Coordinates are in um with the origin at the south-west corner.
 
-=====================  ======================  =====================================
-part                   x by y                  content
-=====================  ======================  =====================================
-control strip          0 to 100, 0 to 20       AHB-Lite, TAP, MBIST controller, reset control
-slice 0 (MX)           2 to 98, 20 to 170      ports on its north edge, facing the tile
-top tile               0 to 100, 170 to 365    timer macro, inner corner, frame pins
-strip                  100 to 420, 170 to 215  slice ports, OR-combined readout bus
-slice 1 (R0)           110 to 206, 215 to 365  ports on its south edge, facing the strip
-slice 2 (R0)           216 to 312, 215 to 365
-slice 3 (R0)           322 to 418, 215 to 365
-notch                  100 to 420, 0 to 170    no cells, no pins
-=====================  ======================  =====================================
+=============  =================  =================  =======================================
+part           x                  y                  content
+=============  =================  =================  =======================================
+control strip  0 to 88.88         0 to 21.33         AHB-Lite, TAP, MBIST controller, reset
+                                                     control
+slice 0 (MX)   3.24 to 85.64      21.33 to 173.61    ports on its north edge, facing the tile
+top tile       0 to 88.88         175.77 to 377.46   timer and staging macros, inner corner,
+                                                     frame pins
+strip          88.88 to 361.58    175.77 to 221.94   slice ports, OR-combined readout bus
+slice 1 (R0)   91.04 to 173.45    221.94 to 374.22   ports on its south edge, facing the strip
+slice 2 (R0)   183.49 to 265.90   221.94 to 374.22
+slice 3 (R0)   275.94 to 358.34   221.94 to 374.22
+notch          88.88 to 361.58    0 to 175.77        no cells, no pins
+=============  =================  =================  =======================================
 
-The bounding box is 420 x 365 um (153,300 um2). The notch is 320 x 170 um (54,400 um2), which
-is 35.5% of the box, near the third that the specification asks for. The north leg is
-195 um tall (slice 150 plus strip 45) and the west leg is 100 um wide (slice 96 plus 2 um on
-each side). The row of slices needs 100 + 3 x 96 + 3 x 10 = 418 um, and the last 2 um are the
-east halo.
+The sizes are derived as follows:
 
-The inner corner is the tile's south-east corner at (100, 170). The readout register, the
-request front end's READOUT path, the staging macro and the encoder stand there, between the
-strip bus and the bus of slice 0. The timer macro (20.33 x 166.6 um) stands at the tile's west
-side, mirrored so that its pins face east. Arrival signals enter on the west edge and cross it
-on M5 and above. The frame output register, the request register and the due notice register
-sit at the north edge by their pins.
+- The west leg is 88.88 um wide: the slice, a 2.16 um halo on each side and the 1.08 um core
+  margin on each side.
+- The notch top lies at 175.77 um: the margin and the 20 um control strip (21.33 um on the row
+  grid), slice 0 and its halo.
+- The slice row starts at 221.94 um, above the 45 um strip and the margin, so the north leg is
+  201.69 um tall.
+- Slices 1 to 3 stand on a pitch of 92.45 um (10 um channels on the site grid), starting one
+  halo east of the west leg, so the box is 91.04 + 2 x 92.45 + 82.40 + 2.16 + 1.08 =
+  361.58 um wide.
+
+The bounding box is 361.58 x 377.46 um (136,482 um2). The notch is 272.70 x 175.77 um
+(47,932 um2), which is 35.1% of the box, near the third that the specification asks for. The
+floorplan check measures the same 35.1%. The first plan's box of 420 x 365 um rested on the
+estimated 96 x 150 um slice, and these sizes will move with the slice outline until RTL freeze.
+
+The inner corner is the tile's south-east corner at (88.88, 175.77). The readout register, the
+request front end's READOUT path and the encoder stand there, between the strip bus and the bus
+of slice 0. The staging macro (33.25 x 46.8 um) stands at the inner corner just above the strip,
+against the tile's east side beside slice 1, with its pins facing west into the tile. Encoder
+E1 reads both the readout register and the staging macro. With the macro at the north edge by
+the frame pins, E1 was pulled 130 um away from the readout register and missed by 143 ps
+(``runs/beccles_ack_placement.rst``).
+
+The timer macro (20.33 x 166.6 um) stands at the tile's west side against the north edge,
+mirrored so that its pins face east. Arrival signals enter on the west edge below it, on M4 and
+M6. The frame output register, the request register and the due notice register sit at the
+north edge by their pins.
 
 Pin sides:
 
@@ -361,11 +393,11 @@ tracks on all three layers and the timer macro blocked half of it (review R3).
 Channels
 --------
 
-Slices are 10 um apart. No signal crosses a channel, since every slice port faces the strip.
-A channel holds a 2 um halo on each side and 6 um of rows for tap cells, the buffers of the
-slices' clock feeds and the filler, with the top's M7 straps above. The specification allows
-12 um. At 12 um the row of slices grows by 6 um to a 426 um box, which still gives a notch of
-35.6%.
+Slices are 10 um apart (10.04 um on the site grid, as the floorplan check measures). No signal
+crosses a channel, since every slice port faces the strip. The channels hold no rows: the
+floorplan removes their rows and tap cells and blocks placement there, and the top's M7 straps
+run above. The specification allows 12 um, at which the box would be 365.58 um wide with a
+notch of 35.2%.
 
 Slice port budgets
 ------------------
@@ -389,9 +421,12 @@ budget                                                   0.40
 The slice keeps 0.74 ns from its pin to its port register, far more than it needs.
 
 Outputs (``rd_*``, ``ev_*``, ``cnt_*``, ``op_ready``, ``mbist_done``, ``mbist_fail``,
-``mbist_sel_*``) go across the strip to the inner corner. Slice 3 is the farthest, with its
-last pin at x = 418 and the readout register near x = 95, so the route is about 330 um along
-the strip plus the climb through the strip and into the tile, about 400 um in all.
+``mbist_sel_*``) go across the strip to the inner corner. Slice 3 is the farthest. In the
+first plan its last pin stood at x = 418 and the readout register near x = 95, so the route was
+about 330 um along the strip plus the climb through the strip and into the tile, about 400 um
+in all. The built L puts that pin at x = 358 and the inner corner at x = 89, so the 400 um below
+is kept as a bound with about 60 um in hand. The route delay is still an estimate until the top
+is routed.
 
 ===========================================================  ======
 outside the slice, output delay                              ns
@@ -509,8 +544,33 @@ Writing the models needed these rules, which are part of this specification:
   prefix of the connection's arrivals, and the CHECK's result still reaches the timer in the
   slice's pipeline order.
 
-Area estimate
-=============
+Cell counts
+===========
+
+The first synthesis of each level gives these counts. The top's count holds its own cells, the
+slices being placed as hardened blocks.
+
+=====  ===========  ========  ==========  ========  ==============
+level  RTL commit   cells     registers   estimate  locked ceiling
+=====  ===========  ========  ==========  ========  ==============
+slice  9a18285      10,935    2,313       24,000    48,000
+slice  6050751      11,015    2,325       24,000    48,000
+top    d5bd33a      22,520    6,936       16,000    32,000
+=====  ===========  ========  ==========  ========  ==============
+
+The slice is less than half its estimate, because the merge unit and the SEC-DED trees came out
+far smaller than the 8,000 and 4,700 cells we allowed. The top is 41% above its estimate. Its
+registers sit mostly in the timer (2,331) and the distributor (2,227), whose queues and event
+FIFOs are flops, and then in the encoder (1,020) and staging (538). Both levels stay well below
+their ceilings (review R9). Placement brings them to 13,296 cells (slice, 6050751) and 26,018
+(top, fe30db6).
+
+``RANGES`` stays 5. It is the largest accepted value, and fewer ranges only shrink the merge
+unit, so 5 is already the value nearest to 24,000 slice cells. No logic is added to reach a
+size. The whole block synthesizes to 4 x 11,015 + 22,520 = 66,580 cells (79,202 placed),
+against the 112,000 that the estimates add up to.
+
+The first plan's estimate by unit is kept for comparison:
 
 =======  ==============================================================  ========
 level    units                                                           cells
@@ -522,6 +582,3 @@ top      distributor 3,500, encoder 5,000, staging 1,500, readout and    16,500
          requests 1,200, timer and checks 1,800, AHB 1,500,
          TAP and MBIST 2,000
 =======  ==============================================================  ========
-
-These are estimates. The synthesis figures of each level replace them after the first
-synthesis, and the cell counts are held against 24,000 and 16,000.
