@@ -489,19 +489,40 @@ Scan
 ----
 
 Scan is full. Flops are swapped for ``SDFHx*`` cells after the floorplan and stitched by
-location after the first global placement.
+location after the first global placement, in serpentine bands 10 um tall and in clock domain
+order (``clk``, then ``hclk``). The chains as built:
 
-- Each slice has six chains (``scan_in[6s+5:6s]`` of slice s at the top), about 585 flops each
-  (estimate). The top has four chains (``scan_in[27:24]``), about 725 flops each (estimate).
-- The longest and the shortest chain of a level differ by at most 5%.
-- A lockup latch (``DLLx1``) ends every slice chain, and one stands at each change from
-  ``clk`` to ``hclk`` flops in a top chain. In shift and capture ``clk`` and ``hclk`` are one
-  timing group, and the latches absorb the skew between the trees.
+===========================  ======  ================  ==========================================
+level and RTL                chains  flops per chain   lockup latches
+===========================  ======  ================  ==========================================
+slice, commit 9a18285        6       385 or 386        one at the end of every chain
+slice, commit 6050751        6       387 or 388        one at the end of every chain
+top, commit d5bd33a          4       1,712 or 1,713    one, at the change from ``clk`` to ``hclk``
+===========================  ======  ================  ==========================================
+
+- Slice s drives ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]`` at the top, and the top's own
+  chains use ``scan_in[27:24]``.
+- The longest and the shortest chain of a level may differ by at most 5%. As built they differ
+  by one flop.
+- The slice's end latch is the SLVT ``DLLx1_ASAP7_75t_SL``. It opens at the falling edge and
+  drives ``scan_out``, which keeps 40% of the period outside in every mode, so only about 80 ps
+  remain for the latch and its buffer. The RVT latch missed by 13.9 ps.
+- In shift and capture ``clk`` and ``hclk`` are one timing group, and the latches absorb the
+  skew between the trees.
 - The TAP's flops stay out of the chains, because they hold ``test_mode`` through shift.
 - ``scan_out`` is tied low in the RTL until stitching.
 
+Every one of the 28 top ``scan_out`` ports is driven by an ``AND2x2_ASAP7_75t_R`` with
+``scan_en`` on its second input, fixed at the free site nearest its south pin. Outside shift
+``scan_en`` is low, so the port is held low and its 40% budget holds in every mode. Without the
+gate the routes from the slices' chain ends to the south pins (150 to 400 um) missed 40% of the
+functional period by up to 314 ps. In shift the chain end has 40% of 10 ns outside, and the
+worst chain (``scan_out[22]``, from slice 3) meets it by 246 ps at placement
+(``runs/beccles_ack_scan_out.rst``). That margin rests on ideal clocks and must cover the skew
+of the top's clock tree.
+
 Scan wiring must stay under 3% of the routed wirelength, so chains are stitched by location
-rather than by hierarchy.
+rather than by hierarchy. It is not yet measured, since no routed level has been recorded.
 
 MBIST
 -----
