@@ -551,3 +551,9 @@ CHECK     unchanged                                           CHECK_PENDING if p
 rows (128 cycles after reset release, and again after every fall of ``mbist_run``). Clearing
 writes every row empty with L = 0, count 0, offsets 0, time 0, state idle, max_ack_delay =
 ``cfg_default_mad`` and valid check bits.
+
+While ``test_mode`` is high the row store holds the read and write enables of its macros low,
+so that scan shifting never writes a row. An op issued in test mode leaves every row as it was,
+and its snapshot, event and counter pulses are undefined. ``test_mode`` may change only while
+the pipeline is empty, with no op issued in the six cycles before. After it falls, every row
+reads as it did before it rose.
