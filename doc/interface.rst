@@ -243,6 +243,25 @@ and writes the row back unchanged. With ``due_ready`` high, the notice of an exp
 connection is presented at most 16,500 cycles after ``now_us`` reaches its time plus
 max_ack_delay x 1000.
 
+INIT
+====
+
+An INIT written over AHB-Lite is offered to the distributor, which takes it into a one-entry
+INIT register at a ``clk`` edge (edge i here) while the engine is ready and no other INIT is
+held. From there:
+
+- It enters its slice's queue behind every arrival of that slice accepted before edge i.
+  Arrivals of that slice accepted at edge i or later stay behind it, so the next of them can
+  wait one cycle in the input register while the INIT enters the queue.
+- It leaves the queue like an arrival but needs no event credit. The slice writes the row empty
+  with the new max_ack_delay and state idle, and gives no event.
+- ``init_done`` pulses in the cycle after the sixth edge from the one that loads the INIT into
+  the slice's op register, which is the cycle after the slice wrote the row. The AHB write then
+  completes through the crossing.
+
+An INIT dropped by a MBIST start never gets ``init_done``, and the register block ends the write
+by itself.
+
 AHB-Lite registers
 ==================
 
