@@ -200,7 +200,7 @@ A due notice tells the transmit scheduler that a connection owes an ACK. It is r
 ways:
 
 - IMMEDIATE, when a second ack-eliciting arrival finds the row pending. It is dropped when the
-  due FIFO (16 notices) is full, because the timer entry stays armed and the deadline will raise
+  due FIFO is full, because the timer entry stays armed and the deadline will raise
   the notice.
 - CHECK_PENDING, when the timer's deadline has passed and a CHECK finds the row pending or
   immediate sent. Room for it is reserved before the CHECK is issued, so it is never dropped.
@@ -236,11 +236,11 @@ IMMEDIATE        unchanged, a due notice unless the due FIFO is full
 clearing         all zero
 ===============  ===================================================================
 
-The sweep reads every entry at least once in 16,384 cycles. An entry that is armed, not
-notified and has (now_us - time) mod 2^24 >= max_ack_delay x 1000, or whose parity is wrong,
+The sweep reads the entries in turn, with the share of the port given under Queues and
+credits. An entry that is armed, not notified and has (now_us - time) mod 2^24 >= max_ack_delay x 1000, or whose parity is wrong,
 makes the distributor issue a CHECK to the connection's slice. A CHECK reports the row's state
-and writes the row back unchanged. With ``due_ready`` high, the notice of an expired pending
-connection is presented at most 16,500 cycles after ``now_us`` reaches its time plus
+and writes the row back unchanged. With ``due_ready`` high and the timer port not
+oversubscribed, the notice of an expired pending connection is presented at most 16,500 cycles after ``now_us`` reaches its time plus
 max_ack_delay x 1000.
 
 INIT
@@ -488,8 +488,9 @@ When arrivals stall
 
 - during a core reset and until the clearing after it has ended,
 - from a MBIST start until the clearing after the run has ended,
-- while the arrival in the input register cannot enter its slice's queue (four entries), which
-  then stalls arrivals to every slice.
+- while the arrival at the head of the input register cannot enter its slice's queue, because
+  the queue is full or an INIT of that slice enters it first. This stalls arrivals to every
+  slice.
 
 A slice's queue fills when the slice executes fewer arrivals than it is sent:
 
@@ -497,13 +498,51 @@ A slice's queue fills when the slice executes fewer arrivals than it is sent:
   initialized or checked takes fewer than one arrival per cycle, one slot fewer for each such
   op.
 - An ARRIVE or CHECK is issued only while the slice's event credit is high. The credit falls
-  when the slice's event FIFO is nearly full, which happens when the timer port is
-  oversubscribed, for example by a burst of first arms at one a cycle (the timer applies at most
+  when the slice's ops in flight and its queued events fill the event FIFO, which happens when
+  the timer port is oversubscribed, for example by a burst of first arms at one a cycle (the timer applies at most
   seven writes in eight cycles).
 - INIT enters the same queue and takes one slot.
 
 With traffic spread over the four slices and requests at most one in two cycles, none of these
 occurs, and the engine takes one arrival per cycle.
+
+Queues and credits
+==================
+
+==================  =========  =============================================================
+store               depth      content
+==================  =========  =============================================================
+input register      2          accepted arrivals of every slice, in acceptance order
+INIT register       1          the INIT taken from the register block
+slice queue         4          ARRIVE and INIT of one slice in acceptance order, one a slice
+event FIFO          8          one slice's events in its pipeline order, one a slice
+CHECK FIFO          2          the sweep's CHECK requests for one slice, one a slice
+due FIFO            16         due notices in the order they were raised
+staging buffer      64 frames  frames waiting for the encoder
+==================  =========  =============================================================
+
+Event credits. The distributor issues an ARRIVE or a CHECK to slice s only while
+``ev_credit[s]`` is high. Each such op holds one credit from its issue until its event leaves
+the slice's event FIFO. An op that gives no event holds it until seven cycles after its issue,
+when its event would have reached the FIFO. ``ev_credit[s]`` is a register, high while fewer
+than eight credits are held, so the event FIFO never overflows. READOUT, INIT and a folded
+ARRIVE give no event and need no credit.
+
+Due reservations. Every sweep read reserves one due FIFO entry. The reservation is returned when
+the entry needs no CHECK or the CHECK finds the row idle, and it becomes the notice when the
+CHECK finds the row pending or immediate sent. The sweep reads only while fewer than 15 entries
+are reserved or filled, and an IMMEDIATE is queued only while fewer than 16 are, so a
+CHECK_PENDING notice is never dropped. A delivered notice frees its entry one cycle after it was
+taken.
+
+Sweep share. The sweep is guaranteed one timer port cycle in eight and takes every cycle in
+which no event write needs the port. ARM, CHECK_PENDING and CHECK_IDLE take the other cycles,
+one a cycle, in each slice's FIFO order and round robin between slices. An IMMEDIATE needs no
+port cycle. One a cycle goes to the due FIFO from a slice other than the one being written, and
+it waits while a CHECK_PENDING is ready. The sweep pauses while 15 due entries are reserved or
+filled, and while the slice of the next entry already holds two reads and waiting CHECKs. A
+pass over the 2,048 entries takes at most 8 x 2,048 = 16,384 cycles while notices are taken and
+CHECKs are issued, and 2,048 cycles when no event needs the port.
 
 Slice ports
 ===========
