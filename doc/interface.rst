@@ -481,6 +481,21 @@ TAP reset (``trst_n`` or Test-Logic-Reset):
 - A TAP-started MBIST run is aborted and followed by the clearing. An AHB-started run goes on.
 - Traffic and the AHB-Lite interface are otherwise unaffected.
 
+Scan mode
+=========
+
+``test_mode`` is high while SCAN_MODE is the TAP's instruction. While it is high:
+
+- every clock gate is open, so every flop is clocked on each edge of its clock,
+- every reset synchronizer is bypassed, so ``rst_n`` and ``hresetn`` reach the logic straight
+  from their pins,
+- the row stores of the slices (see Slice ports), the timer memory and the staging memory hold
+  their functional enables low, so shifting never writes a macro. A running march still drives
+  its macros.
+
+The engine carries no traffic in scan mode. The flops hold whatever the patterns left, so every
+reset must be applied before traffic resumes.
+
 When arrivals stall
 ===================
 
