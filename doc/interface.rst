@@ -493,8 +493,9 @@ Scan mode
   their functional enables low, so shifting never writes a macro. A running march still drives
   its macros.
 
-The engine carries no traffic in scan mode. The flops hold whatever the patterns left, so every
-reset must be applied before traffic resumes.
+The engine carries no traffic in scan mode. The flops hold whatever the patterns left, so
+``rst_n`` and ``hresetn`` must be applied before traffic resumes. The TAP is outside the chains
+and keeps its state.
 
 When arrivals stall
 ===================
