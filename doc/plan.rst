@@ -101,20 +101,24 @@ Top units
 Queues and FIFOs
 ----------------
 
-================  =========  ==============================================================
-store             depth      rule
-================  =========  ==============================================================
-arrival queue     4          one for each slice, holds ARRIVE and INIT in acceptance order
-event FIFO        8          one for each slice, credits keep room for every op in flight
-due FIFO          16         IMMEDIATE is dropped when full, CHECK_PENDING has room reserved
-staging buffer    64 frames  room is kept for every request in flight
-================  =========  ==============================================================
+The depth of every queue and FIFO between the units, and the credit and reservation rules that
+keep them from overflowing, are given in ``doc/interface.rst`` (Queues and credits). We chose
+them as follows:
 
-The distributor issues an ARRIVE or CHECK to slice s only while ``ev_credit[s]`` is high. The
-credit is high while the free entries of that slice's event FIFO exceed the ARRIVE and CHECK
-ops issued to it whose S4 result has not yet appeared. A CHECK is issued only when the due
-FIFO's free entries exceed the checks already in flight, so a CHECK_PENDING notice is never
-lost.
+- The arrival input register holds two arrivals. ``arr_ready`` is a register and falls one
+  cycle after the head stalls, so the second entry takes the arrival accepted in that cycle.
+- An INIT waits in a register of its own until the arrivals of its slice accepted before it
+  have entered the slice queue. It then enters the queue behind them.
+- The slice queue absorbs the slots that a slice loses to READOUT, CHECK and INIT while the
+  other slices go on taking arrivals.
+- Each slice's event FIFO has room for the event of every ARRIVE and CHECK that the credits let
+  into that slice's pipeline, so no event is lost on its way to the timer.
+- The sweep reads the entries of one slice at best four cycles apart, so two reads or waiting
+  CHECKs for each slice cover the sweep pipeline and the CHECK FIFOs stay short.
+- Every sweep read reserves a due FIFO entry until its result is known, so a CHECK_PENDING
+  notice always finds room. An IMMEDIATE is dropped when the FIFO is full, because its entry
+  stays armed.
+- The staging buffer keeps room for every request between acceptance and the staging write.
 
 Rates
 =====
@@ -551,8 +555,8 @@ both hold registers, differences from the array copy) gives a counterexample, wh
 Writing the models needed these rules, which are part of this specification:
 
 - The timer writes an entry notified and queues its due notice in the same cycle, and the room
-  for that notice is reserved when the CHECK is issued. A notified entry therefore always means
-  a notice was given.
+  for that notice is reserved when the sweep reads the entry, before its CHECK is issued. A
+  notified entry therefore always means a notice was given.
 - The sweep never has two CHECKs of one entry in flight. A pass takes at least 2,048 cycles and
   a CHECK's result is applied within a few tens, so this holds as long as the CHECKs waiting for
   a slice and the event FIFO together stay far below a pass.
