@@ -237,10 +237,11 @@ clearing         all zero
 ===============  ===================================================================
 
 The sweep reads the entries in turn, with the share of the port given under Queues and
-credits. An entry that is armed, not notified and has (now_us - time) mod 2^24 >= max_ack_delay x 1000, or whose parity is wrong,
-makes the distributor issue a CHECK to the connection's slice. A CHECK reports the row's state
-and writes the row back unchanged. With ``due_ready`` high and the timer port not
-oversubscribed, the notice of an expired pending connection is presented at most 16,500 cycles after ``now_us`` reaches its time plus
+credits. An entry that is armed, not notified and has (now_us - time) mod 2^24 >=
+max_ack_delay x 1000, or whose parity is wrong, makes the distributor issue a CHECK to the
+connection's slice. A CHECK reports the row's state and writes the row back unchanged. With
+``due_ready`` high and the timer port not oversubscribed, the notice of an expired pending
+connection is presented at most 16,500 cycles after ``now_us`` reaches its time plus
 max_ack_delay x 1000.
 
 INIT
@@ -515,8 +516,8 @@ A slice's queue fills when the slice executes fewer arrivals than it is sent:
   op.
 - An ARRIVE or CHECK is issued only while the slice's event credit is high. The credit falls
   when the slice's ops in flight and its queued events fill the event FIFO, which happens when
-  the timer port is oversubscribed, for example by a burst of first arms at one a cycle (the timer applies at most
-  seven writes in eight cycles).
+  the timer port is oversubscribed, for example by a burst of first arms at one a cycle (the
+  timer applies at most seven writes in eight cycles).
 - INIT enters the same queue and takes one slot.
 
 With traffic spread over the four slices and requests at most one in two cycles, none of these
