@@ -556,8 +556,8 @@ Sweep share. The sweep is guaranteed one timer port cycle in eight and takes eve
 which no event write needs the port. ARM, CHECK_PENDING and CHECK_IDLE take the other cycles,
 one a cycle, in each slice's FIFO order and round robin between slices. An IMMEDIATE needs no
 port cycle. One a cycle goes to the due FIFO from a slice other than the one being written, and
-it waits while a CHECK_PENDING is ready. The sweep pauses while 15 due entries are reserved or
-filled, and while the slice of the next entry already holds two reads and waiting CHECKs. A
+it waits while a CHECK_PENDING is ready. The sweep pauses while it may not reserve a due entry,
+and while the slice of the next entry already holds two reads and waiting CHECKs. A
 pass over the 2,048 entries takes at most 8 x 2,048 = 16,384 cycles while notices are taken and
 CHECKs are issued, and 2,048 cycles when no event needs the port.
 
