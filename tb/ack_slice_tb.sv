@@ -240,13 +240,14 @@ module ack_slice_tb;
   // SCOREBOARD
   // Every op is applied to the model rows at the edge where the slice samples it. op_ready is
   // taken from the falling edge before, because the slice may update it at the same edge.
+  // Ops issued while test_mode is high must leave the rows alone, so the model skips them.
   logic ready_seen = 1'b0;
   always @(negedge clk) ready_seen <= op_ready;
 
   always @(posedge clk) begin
     op_t         op;
     slice_step_t step;
-    if (rst_n === 1'b1 && op_valid === 1'b1 && ready_seen === 1'b1) begin
+    if (rst_n === 1'b1 && op_valid === 1'b1 && ready_seen === 1'b1 && test_mode === 1'b0) begin
       op = '{kind: op_kind, fold: op_fold, row: op_row, pn: op_pn, arrival: op_time,
              eliciting: op_eliciting, mad: op_mad};
       step = slice_op(rows[op.row], op, ranges, faults[op.row], cfg_default_mad);
@@ -539,6 +540,8 @@ module ack_slice_tb;
   localparam int ALL_MACROS = 16;
   localparam int FLIP_AFTER = 64;
 
+  int march_cycles = 0;                   // mbist_run high to mbist_done seen, last full run
+
   task automatic run_mbist(int fail_macro, int fail_address, bit fail_value, int fail_bit,
                            int flip_address = -1);
     int cycles;
@@ -579,6 +582,7 @@ module ack_slice_tb;
     if (held > 0)
       mismatch($sformatf("op_ready high in %0d cycles of MBIST", held));
     $display("slice MBIST done after %0d cycles", cycles);
+    march_cycles = cycles;
 
     failed = (fail_macro >= 0);
     if (mbist_fail !== failed)
@@ -618,6 +622,47 @@ module ack_slice_tb;
     end
     mbist_run = 1'b0;
     wait_clearing(edges, "an aborted MBIST run");
+  endtask
+
+  // TEST MODE
+  // Rows in every bank are filled, then ops of every kind hit them with test_mode high. The row
+  // store holds its macro enables low in test mode, so CHECK, READOUT and an arrival afterwards
+  // must find each row as the model left it. Outputs under test_mode are not compared.
+  task automatic test_mode_ops(int count);
+    int used [$];
+    int row;
+    for (int index = 0; index < 8; index++) begin
+      row = bank_row(index % 4, $urandom_range(0, 127));
+      used.push_back(row);
+      issue(make_op(OP_INIT, row));
+      for (int step = 0; step < 4; step++)
+        issue(make_arrive(row, near_pn(rows[row]), 1'b0, step != 2));
+    end
+    drain();
+
+    check_enable   = 1'b0;
+    ready_expected = 1'b0;
+    test_mode      = 1'b1;
+    idle(2);
+    for (int index = 0; index < count; index++) begin
+      row = used[$urandom_range(0, used.size() - 1)];
+      issue(kind_op($urandom_range(0, 4), row, rows[row]));
+    end
+
+    // The last op must be written back before test_mode falls, or its write would go through.
+    idle(LATENCY + 2);
+    test_mode = 1'b0;
+    idle(LATENCY + 2);
+    check_enable   = 1'b1;
+    ready_expected = 1'b1;
+
+    foreach (used[index]) begin
+      row = used[index];
+      issue(make_op(OP_CHECK, row));
+      issue(make_op(OP_READOUT, row));
+      issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
+    end
+    drain();
   endtask
 
   // RUN: LOOP
@@ -891,6 +936,14 @@ module ack_slice_tb;
     cfg_default_mad = 12'd25;
     abort_mbist(300);
     check_cleared();
+
+    // mbist_run falls in each of the last cycles of the march, the drain cycle among them
+    for (int early = 1; early <= 4; early++) begin
+      abort_mbist(march_cycles - early);
+      check_cleared();
+    end
+
+    test_mode_ops(60);
     drain();
   endtask
 
