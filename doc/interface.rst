@@ -627,6 +627,11 @@ rows (128 cycles after reset release, and again after every fall of ``mbist_run`
 writes every row empty with L = 0, count 0, offsets 0, time 0, state idle, max_ack_delay =
 ``cfg_default_mad`` and valid check bits.
 
+``mbist_fail``, ``mbist_sel_fail`` and ``mbist_sel_addr`` keep the results of the last complete
+march after ``mbist_run`` falls, through the clearing and any later ops, until ``mbist_run``
+rises again or the slice is reset. The top reads them there. ``mbist_sel_fail`` and
+``mbist_sel_addr`` follow a change of ``mbist_sel`` within three cycles.
+
 While ``test_mode`` is high the row store holds the read and write enables of its macros low,
 so that scan shifting never writes a row. An op issued in test mode leaves every row as it was,
 and its snapshot, event and counter pulses are undefined. ``test_mode`` may change only while
