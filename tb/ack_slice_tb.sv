@@ -546,9 +546,6 @@ module ack_slice_tb;
                            int flip_address = -1);
     int cycles;
     int held;
-    int selected;
-    bit failed;
-    bit selected_fails;
     drain();
     idle(16);
 
@@ -584,26 +581,34 @@ module ack_slice_tb;
     $display("slice MBIST done after %0d cycles", cycles);
     march_cycles = cycles;
 
-    failed = (fail_macro >= 0);
-    if (mbist_fail !== failed)
-      mismatch($sformatf("mbist_fail %b, expected %b", mbist_fail, failed));
-    for (selected = 0; selected < 16; selected++) begin
-      mbist_sel = 4'(selected);
-      selected_fails = (selected == fail_macro) || (fail_macro == ALL_MACROS);
-      idle(SELECT_WAIT);
-      if (mbist_sel_fail !== selected_fails)
-        mismatch($sformatf("macro %0d: mbist_sel_fail %b", selected, mbist_sel_fail));
-      else if (selected_fails && mbist_sel_addr !== 7'((flip_address >= 0) ? flip_address : fail_address))
-        mismatch($sformatf("macro %0d: first failing address %0d, expected %0d", selected, mbist_sel_addr,
-                           (flip_address >= 0) ? flip_address : fail_address));
-      if (mbist_done !== 1'b1 || op_ready !== 1'b0)
-        mismatch("mbist_done or op_ready changed while mbist_run is high");
-    end
-    mbist_sel = '0;
+    check_results(fail_macro, (flip_address >= 0) ? flip_address : fail_address, 1'b1);
 
+    // The top reads the results after the run, so they must outlast mbist_run and the clearing.
     macro_fault_pkg::stuck_on = 1'b0;
     mbist_run = 1'b0;
     wait_clearing(edges, "the fall of mbist_run");
+    check_results(fail_macro, (flip_address >= 0) ? flip_address : fail_address, 1'b0);
+  endtask
+
+  task automatic check_results(int fail_macro, int first_address, bit running);
+    bit selected_fails;
+    if (mbist_fail !== (fail_macro >= 0))
+      mismatch($sformatf("mbist_fail %b, expected %b", mbist_fail, fail_macro >= 0));
+    for (int selected = 0; selected < 16; selected++) begin
+      mbist_sel = 4'(selected);
+      selected_fails = (selected == fail_macro) || (fail_macro == ALL_MACROS);
+      if (!running)
+        issue(make_op(OP_CHECK, $urandom_range(0, 511)));
+      idle(SELECT_WAIT);
+      if (mbist_sel_fail !== selected_fails)
+        mismatch($sformatf("macro %0d: mbist_sel_fail %b", selected, mbist_sel_fail));
+      else if (selected_fails && mbist_sel_addr !== 7'(first_address))
+        mismatch($sformatf("macro %0d: first failing address %0d, expected %0d", selected, mbist_sel_addr,
+                           first_address));
+      if (running && (mbist_done !== 1'b1 || op_ready !== 1'b0))
+        mismatch("mbist_done or op_ready changed while mbist_run is high");
+    end
+    mbist_sel = '0;
   endtask
 
   // mbist_run falls in the middle of the march, as when a TAP reset ends a TAP-started run.
