@@ -1,0 +1,3 @@
+SIM_THREADS ?= 4
+export SIM_THREADS
+SIMULATE = tools/simulate.sh
