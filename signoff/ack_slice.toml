@@ -61,3 +61,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset is asserted asynchronously and released through the slice's own two-flop synchronizer"
