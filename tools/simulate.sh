@@ -8,6 +8,12 @@ file_list=$1
 top=$2
 shift 2
 
+# SAIF of ACTIVITY_SCOPE from ACTIVITY_FROM (ps) to the end of the run, where ACTIVITY_FILE is set
+activity=()
+if [ -n "${ACTIVITY_FILE:-}" ]; then
+  activity=(--activity "$ACTIVITY_FILE" --activity-scope "$ACTIVITY_SCOPE" --activity-from "${ACTIVITY_FROM:-0}")
+fi
+
 # Cell timing is left out: the checks are functional and run from X.
 exec poppy sim -nospecify --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" \
-  -f "$file_list" --top "$top" "$@"
+  "${activity[@]}" -f "$file_list" --top "$top" "$@"
