@@ -21,7 +21,7 @@ PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 
 # NETLIST AND CELL MODELS
-def write_netlist(def_file, lefs, verilog):
+def write_netlist(def_file, lefs, verilog, layout):
     """Writes the Verilog netlist of a DEF, without physical-only cells."""
     script = verilog.with_suffix(".tcl")
     lines = [f"read_lef {lef}" for lef in lefs]
@@ -29,18 +29,18 @@ def write_netlist(def_file, lefs, verilog):
     script.write_text("\n".join(lines) + "\n")
     log = verilog.with_suffix(".log")
     with open(log, "w") as handle:
-        result = subprocess.run(["openroad", "-no_splash", "-exit", str(script)], stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(shlex.split(layout) + [str(script)], stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not verilog.exists():
         sys.exit(f"scan_shift: no netlist written from {def_file}, see {log}")
     return verilog
 
 
-def netlist(path, lefs, work, name):
+def netlist(path, lefs, work, name, layout):
     path = Path(path)
     if path.suffix == ".def":
-        if not lefs:
-            sys.exit("scan_shift: a DEF needs --lef for the technology, the cells and the macros")
-        return write_netlist(path.resolve(), lefs, work / f"{name}.v")
+        if not lefs or not layout:
+            sys.exit("scan_shift: a DEF needs --layout and --lef for the technology, the cells and the macros")
+        return write_netlist(path.resolve(), lefs, work / f"{name}.v", layout)
     return path.resolve()
 
 
@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF, for a DEF")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder, for the cell models")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs: FILELIST TOP ARGS")
+    parser.add_argument("--layout", help="command that runs an OpenROAD script, for a DEF")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--edit", help="chain edits that make a fault case")
     args = parser.parse_args()
@@ -194,8 +195,8 @@ def main():
 
     files = [cell_models(args.platform, work)] + [ROOT / name for name in MACRO_MODELS]
     if top_level:
-        files.append(netlist(args.slice_netlist, args.lef, work, "ack_slice"))
-    files.append(netlist(args.netlist, args.lef, work, "level"))
+        files.append(netlist(args.slice_netlist, args.lef, work, "ack_slice", args.layout))
+    files.append(netlist(args.netlist, args.lef, work, "level", args.layout))
     files.append(ROOT / "tb" / "scan" / "scan_shift_tb.sv")
     file_list = work / "files.f"
     options = [f"+incdir+{work}"] + (["+define+SCAN_TOP"] if top_level else [])

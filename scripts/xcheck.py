@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder, for the cell models")
     parser.add_argument("--patch", help="patch to a copy of the RTL, for a fault case")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs: FILELIST TOP ARGS")
+    parser.add_argument("--layout", help="command that runs an OpenROAD script, for a DEF")
     parser.add_argument("--work", required=True, help="scratch folder")
     args = parser.parse_args()
 
@@ -56,8 +57,8 @@ def main():
         if top_level and not args.slice_netlist:
             sys.exit("xcheck: the top netlist needs --slice-netlist")
         if top_level:
-            files.append(netlist(args.slice_netlist, args.lef, work, "ack_slice"))
-        files.append(netlist(args.netlist, args.lef, work, "level"))
+            files.append(netlist(args.slice_netlist, args.lef, work, "ack_slice", args.layout))
+        files.append(netlist(args.netlist, args.lef, work, "level", args.layout))
         view = "netlist"
     else:
         files += rtl_files(args.design, work, args.patch)
