@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+from scan_shift import MACRO_MODELS, ROOT, SLICES, cell_models, netlist
+
+PERIOD_NS = 1.176
+SCOPE = "beccles_ack_tb.dut"
+THRESHOLDS = ("LVT", "RVT", "SLVT")
+CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+MACRO_LIBS = ("fakeregfile_128x64", "fakeram7_2048x39", "fakeram7_64x256")
+LOGIC_GROUPS = ("Sequential", "Combinational", "Clock")
+CLOCKS = ("clk", "hclk", "tck")
+MACRO_OUTPUTS = {"fakeregfile_128x64": ("rdata_out", 64), "fakeram7_2048x39": ("rd_out", 39),
+                 "fakeram7_64x256": ("rd_out", 256)}
+
+MIN_ANNOTATED = 0.95
+# Each run is measured over the window in which its signal is high: the workload's sustained-arrival
+# window of 4,000 cycles, and the first MBIST march of each MBIST run.
+RUNS = {
+    "workload": ("beccles_ack_tb.window_on", "func"),
+    "mbist_tap": ("beccles_ack_tb.dut.mbist_run", "mbist"),
+    "mbist_ahb": ("beccles_ack_tb.dut.mbist_run", "mbist"),
+}
+
+WINDOW_MONITOR = """module activity_window;
+  initial begin
+    $timeformat(-12, 0, "", 0);
+    wait ({signal} === 1'b1);
+    $display("ACTIVITY START %t", $realtime);
+    wait ({signal} === 1'b0);
+    $display("ACTIVITY END %t", $realtime);
+    $finish;
+  end
+endmodule
+
+bind beccles_ack_tb activity_window u_activity_window ();
+"""
+
+
+# SIMULATION
+def bench_files(work, platform):
+    with open(ROOT / "designs" / "beccles_ack.json") as handle:
+        design = json.load(handle)
+    rtl = [ROOT / name for name in design["files"] if not name.startswith(("macros/", "tb/"))]
+    bench = [ROOT / name for name in design["bench"]["files"] if name not in MACRO_MODELS]
+    return [cell_models(platform, work)] + [ROOT / name for name in MACRO_MODELS] + rtl + bench
+
+
+def simulate(simulator, files, run, work, start_ps=None):
+    """Runs the bench up to the end of the run's window; with start_ps, the activity of the window is written."""
+    signal = RUNS[run][0]
+    monitor = work / f"{run}_window.sv"
+    monitor.write_text(WINDOW_MONITOR.format(signal=signal))
+    file_list = work / f"{run}.f"
+    file_list.write_text("\n".join(str(name) for name in files + [monitor]) + "\n")
+
+    environment = dict(os.environ)
+    saif = work / f"{run}.saif"
+    if start_ps is not None:
+        environment.update(ACTIVITY_FILE=str(saif), ACTIVITY_SCOPE=SCOPE, ACTIVITY_FROM=str(start_ps))
+    log = work / f"{run}{'' if start_ps is None else '_activity'}.log"
+    command = shlex.split(simulator) + [str(file_list), "beccles_ack_tb", f"+test={run}", f"+period_ns={PERIOD_NS}"]
+    with open(log, "w") as handle:
+        subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    text = log.read_text()
+    start = re.search(r"ACTIVITY START (\d+)", text)
+    end = re.search(r"ACTIVITY END (\d+)", text)
+    if not start or not end:
+        sys.exit(f"power_split: the {run} run never opened and closed its window, see {log}")
+    return int(start.group(1)), int(end.group(1)), saif
+
+
+# ACTIVITY
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_saif(path):
+    """Returns the duration and the toggle count and high time of every net, by dotted path."""
+    duration = None
+    nets = {}
+    stack = []
+    scope = []
+    opening = False
+    for token in re.findall(r'\(|\)|"[^"]*"|[^\s()]+', Path(path).read_text()):
+        if token == "(":
+            opening = True
+            continue
+        if opening:
+            stack.append((token, [], {}))
+            opening = False
+            continue
+        if token == ")":
+            keyword, items, values = stack.pop()
+            if keyword == "INSTANCE":
+                scope.pop()
+            elif keyword in ("T0", "T1", "TX", "TC"):
+                stack[-1][2][keyword] = int(items[0])
+            elif keyword == "DURATION":
+                duration = int(items[0])
+            elif values and stack and stack[-1][0] == "NET":
+                nets[".".join(scope + [unescape(keyword)])] = values
+            continue
+        keyword, items, _ = stack[-1]
+        items.append(token)
+        if keyword == "INSTANCE" and len(items) == 1:
+            scope.append(unescape(token))
+    if duration is None:
+        sys.exit(f"power_split: {path} gives no duration")
+    return duration, nets
+
+
+def activity_lines(nets, prefix, objects, cycles, duration):
+    """set_power_activity for every input port, register output and macro output that the RTL activity names."""
+    registers, ports, macros = objects
+    lines = []
+    matched = 0
+    for name, pin in registers:
+        rtl = re.sub(r"\$_\w+_$", "", unescape(name))
+        values = nets.get(f"{prefix}{rtl}")
+        if values is not None:
+            high = values["T0"]
+        else:
+            # Kit cells instantiated in the RTL (synchronizers, reset flops) keep their own QN.
+            values = nets.get(f"{prefix}{rtl}.QN")
+            if values is None:
+                continue
+            high = values["T1"]
+        matched += 1
+        lines.append(f"set_power_activity -pins [get_pins {{{name}/{pin}}}] -clock clk "
+                     f"-activity {values['TC'] / cycles:.6f} -duty {high / duration:.4f}")
+    for port in ports:
+        if port in CLOCKS:
+            continue
+        values = nets.get(f"{prefix}{port}")
+        if values is None:
+            continue
+        lines.append(f"set_power_activity -input_ports [get_ports {{{port}}}] -clock clk "
+                     f"-activity {values['TC'] / cycles:.6f} -duty {values['T1'] / duration:.4f}")
+    for name, pin, width in macros:
+        for bit in range(width):
+            values = nets.get(f"{prefix}{unescape(name)}.{pin}[{bit}]")
+            if values is None:
+                continue
+            lines.append(f"set_power_activity -pins [get_pins {{{name}/{pin}[{bit}]}}] -clock clk "
+                         f"-activity {values['TC'] / cycles:.6f} -duty {values['T1'] / duration:.4f}")
+    return lines, matched
+
+
+def netlist_objects(verilog):
+    """Registers with their output pin, input ports and macros with their outputs, of a flat Verilog netlist."""
+    text = Path(verilog).read_text()
+    registers = []
+    macros = []
+    for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\S+)\s+\(", text, re.M):
+        name = re.sub(r"([\[\]])", r"\\\1", name[1:] if name.startswith("\\") else name)
+        if re.match(r"(SDFH|DFFHQN|DFFASRHQN|DFFLQN)", cell):
+            registers.append((name, "QN"))
+        elif cell in MACRO_OUTPUTS:
+            macros.append((name, *MACRO_OUTPUTS[cell]))
+    ports = []
+    for width, names in re.findall(r"^\s*input\s+(\[\d+:\d+\]\s+)?([^;]+);", text, re.M):
+        for port in names.split(","):
+            port = port.strip()
+            if width:
+                high, low = map(int, re.findall(r"\d+", width))
+                ports += [f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                ports.append(port)
+    return registers, ports, macros
+
+
+# POWER
+def liberty_files(platform, extra):
+    libs = []
+    for threshold in THRESHOLDS:
+        for group in CELL_GROUPS:
+            libs += sorted((Path(platform) / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{threshold}_TT_nldm_2*.lib*"))
+    libs += [Path(platform) / "lib" / "NLDM" / f"{macro}.lib" for macro in MACRO_LIBS]
+    return libs + [Path(name) for name in extra]
+
+
+def report_power(layout, def_file, lefs, libs, sdc, platform, activity_files, work, name):
+    """Logic power in mW of a placed level for each activity file, from the report's group totals."""
+    lines = [f"read_lef {lef}" for lef in lefs] + [f"read_liberty {lib}" for lib in libs]
+    lines += [f"read_def {def_file}", f"read_sdc {sdc}", f"source {platform}/setRC.tcl", "estimate_parasitics -placement"]
+    for activity in activity_files:
+        lines += [f"source {activity}", f'puts "POWER REPORT {activity}"', "report_power"]
+    script = work / f"{name}.tcl"
+    script.write_text("\n".join(lines) + "\n")
+    log = work / f"{name}.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(shlex.split(layout) + [str(script)], stdout=handle, stderr=subprocess.STDOUT)
+    reports = log.read_text().split("POWER REPORT ")[1:]
+    if result.returncode != 0 or len(reports) != len(activity_files):
+        sys.exit(f"power_split: the power report of {name} failed, see {log}")
+    figures = []
+    for report in reports:
+        groups = {}
+        for group in LOGIC_GROUPS + ("Macro", "Total"):
+            match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", report, re.M)
+            if not match:
+                sys.exit(f"power_split: no {group} line in the power report of {name}, see {log}")
+            groups[group] = float(match.group(4)) * 1e3
+        figures.append(groups)
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Logic power of the workload and MBIST runs on the placed levels.")
+    parser.add_argument("top", help="placed DEF of beccles_ack")
+    parser.add_argument("slice", help="placed DEF of ack_slice")
+    parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
+    parser.add_argument("--lib", action="append", default=[], help="timing view of ack_slice for the top")
+    parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs: FILELIST TOP ARGS")
+    parser.add_argument("--layout", required=True, help="command that runs an OpenROAD script")
+    parser.add_argument("--work", required=True, help="scratch folder")
+    args = parser.parse_args()
+
+    started = time.time()
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    files = bench_files(work, args.platform)
+    levels = {"beccles_ack": netlist(args.top, args.lef, work, "beccles_ack", args.layout),
+              "ack_slice": netlist(args.slice, args.lef, work, "ack_slice", args.layout)}
+    objects = {level: netlist_objects(path) for level, path in levels.items()}
+
+    # ACTIVITY OF EACH RUN
+    activity = {"beccles_ack": {}, "ack_slice": {}}
+    windows = {}
+    for run in RUNS:
+        start, end, _ = simulate(args.simulator, files, run, work)
+        _, _, saif = simulate(args.simulator, files, run, work, start)
+        duration, nets = read_saif(saif)
+        if abs(duration - (end - start)) > 1:
+            sys.exit(f"power_split: the {run} activity covers {duration} ps, the window {end - start} ps")
+        cycles = duration / (PERIOD_NS * 1000)
+        windows[run] = cycles
+        prefixes = {"beccles_ack": [f"{SCOPE}."], "ack_slice": [f"{SCOPE}.u_slice{index}." for index in range(SLICES)]}
+        for level, level_prefixes in prefixes.items():
+            registers = objects[level][0]
+            for index, prefix in enumerate(level_prefixes):
+                lines, matched = activity_lines(nets, prefix, objects[level], cycles, duration)
+                path = work / f"{run}_{level}_{index}.tcl"
+                path.write_text("\n".join(lines) + "\n")
+                activity[level].setdefault(run, []).append(path)
+                print(f"{run}: {prefix.rstrip('.')} {matched} of {len(registers)} registers annotated from the RTL")
+                if matched < MIN_ANNOTATED * len(registers):
+                    sys.exit(f"power_split: too few registers of {level} carry RTL activity, "
+                             f"the netlist does not follow the RTL names")
+
+    # POWER
+    sdc_of = {run: mode for run, (_, mode) in RUNS.items()}
+    power = {}
+    for level, def_file in (("beccles_ack", args.top), ("ack_slice", args.slice)):
+        libs = liberty_files(args.platform, args.lib if level == "beccles_ack" else [])
+        for run in RUNS:
+            sdc = ROOT / "sdc" / level / f"{sdc_of[run]}.sdc"
+            power[(level, run)] = report_power(args.layout, Path(def_file).resolve(), args.lef, libs, sdc,
+                                               args.platform, activity[level][run], work, f"{level}_{run}")
+
+    # RESULT
+    print(f"{'run':<10} {'cycles':>7} {'top mW':>8} {'slices mW':>10} {'logic mW':>9}")
+    totals = {}
+    for run in RUNS:
+        top = sum(power[("beccles_ack", run)][0][group] for group in LOGIC_GROUPS)
+        slices = sum(sum(figures[group] for group in LOGIC_GROUPS) for figures in power[("ack_slice", run)])
+        totals[run] = top + slices
+        print(f"{run:<10} {windows[run]:>7.0f} {top:>8.2f} {slices:>10.2f} {totals[run]:>9.2f}")
+    larger = max(totals, key=totals.get)
+    print(f"{larger} draws more logic power ({totals[larger]:.2f} mW), in {time.time() - started:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
