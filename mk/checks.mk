@@ -14,13 +14,13 @@ SCAN_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(TOP)/4_place.def
 SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-SLICE_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
+SLICE_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" --layout "$(LAYOUT)" \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef))
-TOP_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
+TOP_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" --layout "$(LAYOUT)" \
   $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS),--lef $(lef))
 SCAN_CASES = scan_swap scan_drop
 
-.PHONY: scan-slice scan-top scan-case xcheck-slice xcheck-top xcheck-case checks-sim
+.PHONY: scan-slice scan-top scan-case xcheck-slice xcheck-top xcheck-case checks-sim power-split
 
 checks-sim: scan-slice scan-top scan-case xcheck-slice xcheck-top xcheck-case
 
@@ -65,3 +65,12 @@ xcheck-case:
 	grep -q "XCHECK UNKNOWN op_ready" $(CHECKS)/xcheck/no_reset.txt \
 	  || { echo "xcheck_no_reset: op_ready not reported"; exit 1; }
 	@echo "xcheck_no_reset: caught"
+
+# LOGIC POWER OF THE WORKLOAD AND MBIST
+# The larger of the two is the activity for the supply drop analysis of both levels.
+POWER_TOP_DEF ?= $(TOP)/4_place.def
+POWER_SLICE_DEF ?= $(SLICE)/4_place.def
+
+power-split:
+	python3 scripts/power_split.py $(POWER_TOP_DEF) $(POWER_SLICE_DEF) $(TOP_CHECK_OPTIONS) \
+	  --lib $(SLICE)/ack_slice_ss.lib --work $(CHECKS)/power
