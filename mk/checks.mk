@@ -5,6 +5,9 @@ ifeq ($(.DEFAULT_GOAL),)
 .DEFAULT_GOAL := all
 endif
 
+# The checks share helpers by import, which would leave a bytecode cache in scripts/.
+export PYTHONDONTWRITEBYTECODE = 1
+
 # SCAN SHIFT AND RESET CHECKS
 # Both run on the placed netlists by default. Set SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST to a later
 # DEF or Verilog netlist, with the chain files that match, to check the final netlists.
