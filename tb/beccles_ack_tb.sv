@@ -1414,8 +1414,59 @@ module beccles_ack_tb;
   endtask
 
   // ORDERING
+  task automatic range_cases(input int e, input int f);
+    for (int index = 0; index <= 10; index++) arrive(e, 62'(2000 - index));
+    arrive(e, 62'd2010);
+    arrive(e, 62'd2012);
+    arrive(e, 62'd2014);
+    arrive(e, 62'd2016);
+    arrive(e, 62'd2012);
+    arrive(e, 62'd1995);
+    arrive(e, 62'd2016);
+    request(e, 14);
+    arrive(e, 62'd1980);                    // below the oldest of five ranges
+    arrive(e, 62'd2005);                    // inside, the oldest falls off
+    arrive(e, 62'd2011);
+    arrive(e, 62'd2013);
+    arrive(e, 62'd2015);
+    request(e, 8);
+    arrive(e, 62'd72016);                   // every older range ages out
+    arrive(e, 62'd12016);
+    arrive(e, 62'd6481);                    // exactly 65535 below
+    arrive(e, 62'd6480);                    // 65536 below, dropped
+    arrive(e, 62'd72026);
+    request(e, 8);
+    for (int index = 0; index <= 50; index++) arrive(f, 62'(200 - index), 1'b0);
+    arrive(f, 62'd65700);                   // lo of the old range clamps at 65535
+    request(f, 4);
+  endtask
+
+  // The pairs on j arrive back to back, so the second is compared with the op directly ahead.
+  // Their low 16 bits are equal, and only the upper part of the difference tells them apart.
+  task automatic limit_cases(input int g, input int h, input int j);
+    arrive(g, 62'd0);
+    arrive(g, PN_MAX);
+    arrive(g, PN_MAX - 62'd1);
+    arrive(h, PN_MAX);
+    arrive(h, 62'd0);
+    arrive(h, PN_MAX);
+    arrive(j, 62'h0000_0000_0001_2345);
+    arrive(j, 62'h0000_0100_0001_2345);     // new largest, the old range ages out
+    arrive(j, 62'h0000_0000_0001_2345);     // far below the op ahead, dropped
+    arrive(j, 62'h0000_0100_0001_2344);
+    request(g, 6);
+    request(h);
+    request(j);
+    arrive(j, 62'h0000_0200_0001_2344);
+    arrive(j, 62'h0000_0100_0001_2344);     // 2^40 below the op ahead, dropped
+    arrive(j, 62'h0000_0200_0000_2344);     // 65536 below the op ahead, dropped
+    arrive(j, 62'h0000_0200_0001_2343);
+    request(j, 2);
+  endtask
+
   task automatic test_ordering();
     int conns [$];
+    int dense [$];
     int a;
     int b;
     int c;
@@ -1434,6 +1485,7 @@ module beccles_ack_tb;
     g = conn_of(1, 24);
     h = conn_of(1, 28);
     conns = '{a, b, c, d, e, f, g, h, conn_of(2, 0), conn_of(3, 5), conn_of(0, 9)};
+    dense = conns;
 
     // BACK-TO-BACK ON ONE CONNECTION WITH RACING REQUESTS
     for (int index = 0; index < 40; index++) arrive(a, 62'(1000 + index), index % 3 != 2);
@@ -1476,55 +1528,69 @@ module beccles_ack_tb;
     settle(16);
 
     // REORDER, DUPLICATES, GAPS, MERGES, AGING, DROPS
-    for (int index = 0; index <= 10; index++) arrive(e, 62'(2000 - index));
-    arrive(e, 62'd2010);
-    arrive(e, 62'd2012);
-    arrive(e, 62'd2014);
-    arrive(e, 62'd2016);
-    arrive(e, 62'd2012);
-    arrive(e, 62'd1995);
-    arrive(e, 62'd2016);
-    request(e, 14);
-    arrive(e, 62'd1980);                    // below the oldest of five ranges
-    arrive(e, 62'd2005);                    // inside, the oldest falls off
-    arrive(e, 62'd2011);
-    arrive(e, 62'd2013);
-    arrive(e, 62'd2015);
-    request(e, 8);
-    arrive(e, 62'd72016);                   // every older range ages out
-    arrive(e, 62'd12016);
-    arrive(e, 62'd6481);                    // exactly 65535 below
-    arrive(e, 62'd6480);                    // 65536 below, dropped
-    arrive(e, 62'd72026);
-    request(e, 8);
-    for (int index = 0; index <= 50; index++) arrive(f, 62'(200 - index), 1'b0);
-    arrive(f, 62'd65700);                   // lo of the old range clamps at 65535
-    request(f, 4);
+    // Each slice has its own merge unit, so every slice gets the same cases.
+    for (int slice = 0; slice < 4; slice++) begin
+      range_cases(conn_of(slice, 16), conn_of(slice, 20));
+      if (slice != 1) begin
+        conns.push_back(conn_of(slice, 16));
+        conns.push_back(conn_of(slice, 20));
+      end
+    end
     settle(16);
 
-    // PACKET NUMBERS 0 AND 2^62 - 1
-    arrive(g, 62'd0);
-    arrive(g, PN_MAX);
-    arrive(g, PN_MAX - 62'd1);
-    arrive(h, PN_MAX);
-    arrive(h, 62'd0);
-    arrive(h, PN_MAX);
-    arrive(conn_of(2, 0), 62'd0);
-    request(g, 6);
-    request(h);
-    request(conn_of(2, 0));
+    // PACKET NUMBERS 0 AND 2^62 - 1, JUMPS ABOVE BIT 15
+    for (int slice = 0; slice < 4; slice++) begin
+      limit_cases(conn_of(slice, 24), conn_of(slice, 28), conn_of(slice, 32));
+      if (slice != 1) begin
+        conns.push_back(conn_of(slice, 24));
+        conns.push_back(conn_of(slice, 28));
+      end
+      conns.push_back(conn_of(slice, 32));
+    end
     settle(16);
 
     // DENSE RANDOM ON ONE BANK, REQUESTS RACING ARRIVALS
     for (int index = 0; index < 500; index++) begin
       int target;
-      target = conns[$urandom_range(conns.size() - 1)];
+      target = dense[$urandom_range(dense.size() - 1)];
       arrive(target, 62'(3000 + $urandom_range(400)), $urandom_range(99) < 60);
       if (index % 3 == 0) request(target, index % 2);
     end
     settle(16);
     audit(conns);
     check_counters();
+    immediate_notices();
+  endtask
+
+  // Time moves about one microsecond in 850 cycles here, so no deadline can pass and every
+  // notice comes from an IMMEDIATE. The arrivals are spaced so that each IMMEDIATE finds the
+  // due FIFO empty, where no reservation of the sweep can fill it, and none may be dropped.
+  task automatic immediate_notices();
+    int     targets [$];
+    int     seen [$];
+    longint start;
+    for (int row = 100; row < 112; row++) targets.push_back(conn_of(0, row));
+    foreach (targets[index]) arrive(targets[index], 62'd10);
+    settle(16);
+    start = cycle;
+    foreach (targets[index]) arrive(targets[index], 62'd12, 1'b1, 6);
+    settle(64);
+    foreach (targets[index]) begin
+      int count;
+      count = 0;
+      foreach (notice_time[targets[index]][position])
+        if (notice_time[targets[index]][position] > start) begin
+          count++;
+          seen.push_back(int'(notice_time[targets[index]][position]));
+        end
+      if (count != 1)
+        fail($sformatf("conn %0d got %0d due notices for one IMMEDIATE with the due FIFO empty",
+                       targets[index], count));
+    end
+    for (int index = 1; index < seen.size(); index++)
+      if (seen[index] <= seen[index - 1])
+        fail("IMMEDIATE notices of one slice left out of their pipeline order");
+    audit(targets);
   endtask
 
   // FRAMES
