@@ -44,6 +44,7 @@ module ack_ahb_regs (
   logic [3:0] word_q;
   logic       legal_q;
   logic       local_q;
+  logic [2:0] recent_accept;               // accepts of the last three cycles
 
   // ADDRESS PHASE DECODE
   // Words 0 and 1 (ID and STATUS, both read-only) are answered here without
@@ -64,10 +65,17 @@ module ack_ahb_regs (
   // The reset synchronizer releases two edges after hresetn, and the master
   // may start a transfer in the first cycle. Such a transfer is held with
   // wait states and answered once the reset has ended.
+  // A hold may last only as long as the reset window that started it. Taking it from the last
+  // three accepts, and not from the state alone, clears a state that powered up as RESET_HOLD,
+  // which would otherwise carry a phantom transfer out of reset.
+  always_ff @(posedge hclk) begin
+    recent_accept <= {recent_accept[1:0], accept};
+  end
+
   always_ff @(posedge hclk) begin
     if (fabric_rst) begin
       hresp <= 1'b0;
-      if (accept || state == RESET_HOLD) begin
+      if (accept || (state == RESET_HOLD && |recent_accept)) begin
         state     <= RESET_HOLD;
         hreadyout <= 1'b0;
       end else begin
