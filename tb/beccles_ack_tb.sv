@@ -1916,14 +1916,71 @@ module beccles_ack_tb;
     settle(32);
   endtask
 
+  function automatic void double_clear(input int c);
+    item_t clear;
+    clear = '0;
+    clear.kind = ITEM_CLEAR;
+    clear.mad = cfg_default_mad;
+    clear.accepted = cycle;
+    clear.finished = -1;
+    append_item(c, clear);
+    content_row[c] = row_empty(cfg_default_mad);
+    expected_double++;
+  endfunction
+
+  // Every codeword bit in turn is flipped in one column of word SWEEP_WORD, which hits one row in
+  // every bank of every slice, and the 16 rows are read back. Five ranges and an exponent of 0
+  // put every data bit into the frame except the ACK state and max_ack_delay. Time stands
+  // nearly still, so the ACK Delay shows the arrival time to the microsecond.
+  localparam int SWEEP_WORD = 60;
+
+  task automatic error_sweep();
+    int targets [$];
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int c;
+        c = conn_of(slice, SWEEP_WORD * 4 + bank);
+        targets.push_back(c);
+        build_five_ranges(c, 62'h2A5_5A5A_0000_0000 + 62'(c * 7919), 1000 + c);
+      end
+    settle(16);
+    ahb_write(REG_EXPONENT, 32'd0);
+    macro_fault_pkg::scope = "";
+    macro_fault_pkg::flip_addr = SWEEP_WORD;
+    for (int position = 0; position < 256; position++) begin
+      macro_fault_pkg::macro = $sformatf("_c%0d", position / 64);
+      macro_fault_pkg::flip_mask = 256'(1) << (position % 64);
+      macro_fault_pkg::flip_seq++;
+      cycles(2);
+      expected_single += targets.size();
+      foreach (targets[index]) request(targets[index]);
+      settle(4);
+    end
+    check_counters();
+
+    // Two bits in one column give every row a double error.
+    macro_fault_pkg::macro = "_c1";
+    macro_fault_pkg::flip_mask = 256'h3 << 40;
+    macro_fault_pkg::flip_seq++;
+    cycles(2);
+    foreach (targets[index]) begin
+      double_clear(targets[index]);
+      request(targets[index]);
+    end
+    settle(16);
+    check_counters();
+    ahb_write(REG_EXPONENT, 32'd3);
+    audit(targets);
+  endtask
+
   task automatic test_errors();
     int single_conn;
     int double_conn;
     int parity_conn;
     int idle_conn;
     longint injected;
-    item_t clear;
     int touched [$];
+    error_sweep();
     now_step = 8;
     single_conn = conn_of(1, 37);
     double_conn = conn_of(3, 66);
@@ -1960,14 +2017,7 @@ module beccles_ack_tb;
     // next arm must use.
     ahb_write(REG_DEFAULT_MAD, 32'd1);
     inject_flip(double_conn, 0, 64'h0000_0100_0000_0008);
-    clear = '0;
-    clear.kind = ITEM_CLEAR;
-    clear.mad = cfg_default_mad;
-    clear.accepted = cycle;
-    clear.finished = -1;
-    append_item(double_conn, clear);
-    content_row[double_conn] = row_empty(cfg_default_mad);
-    expected_double++;
+    double_clear(double_conn);
     request(double_conn);
     settle(16);
     check_counters();
