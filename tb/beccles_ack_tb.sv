@@ -1594,8 +1594,55 @@ module beccles_ack_tb;
   endtask
 
   // FRAMES
+  // Builds a row of 1 to 5 ranges from the oldest packet up, with gaps of 1, 2 or 4 varint
+  // bytes, mostly short ranges and now and then one over 63 packets, a largest packet number
+  // of 1, 2, 4 or 8 bytes and an ACK Delay of 1, 2 or 4 bytes at exponent 0. The arrivals are
+  // not ack-eliciting, so the timer stays out of it.
+  task automatic random_shape(input int c);
+    int          count;
+    int          gaps [4];
+    int          lengths [5];
+    longint      total;
+    longint      largest;
+    longint      high;
+    longint      low;
+    int          age;
+    count = $urandom_range(5, 1);
+    for (int i = 0; i < 5; i++) lengths[i] = ($urandom_range(9) == 0) ? $urandom_range(70, 64) : $urandom_range(3);
+    for (int i = 0; i < 4; i++)
+      case ($urandom_range(2))
+        0:       gaps[i] = $urandom_range(63);
+        1:       gaps[i] = $urandom_range(16383, 64);
+        default: gaps[i] = $urandom_range(21000, 16384);
+      endcase
+    total = lengths[0];
+    for (int i = 1; i < count; i++) total += longint'(gaps[i - 1] + 2 + lengths[i]);
+    case ($urandom_range(3))
+      0:       largest = total + longint'($urandom_range(2));
+      1:       largest = longint'($urandom_range(16383, 64));
+      2:       largest = longint'($urandom_range(32'h3FFF_FFFF, 16384));
+      default: largest = {2'b00, 30'($urandom), 32'($urandom)} | (longint'(1) << 40);
+    endcase
+    if (largest < total) largest = total + 16384;
+    case ($urandom_range(2))
+      0:       age = $urandom_range(60);
+      1:       age = $urandom_range(16000, 70);
+      default: age = $urandom_range(90000, 17000);
+    endcase
+
+    // Oldest range first, each from its low end up to its high end
+    for (int i = count - 1; i >= 0; i--) begin
+      high = 0;
+      for (int j = 1; j <= i; j++) high += longint'(lengths[j - 1] + gaps[j - 1] + 2);
+      low = high + longint'(lengths[i]);
+      for (longint offset = low; offset >= high; offset--)
+        arrive(c, 62'(largest - offset), 1'b0, 0, (offset == 0) ? age : 1);
+    end
+  endtask
+
   task automatic test_frames();
     int conns [$];
+    int shapes [$];
     int short_conns [$];
     int mixed [$];
     int empty_conn;
@@ -1654,20 +1701,37 @@ module beccles_ack_tb;
     foreach (mixed[index]) if (index % 3 == 0) request(mixed[index]);
     settle(4);
 
+    // RANDOM SHAPES
+    // Every field takes a random varint length, so that each field ends at many different
+    // bytes of the two words.
+    ahb_write(REG_EXPONENT, 32'd0);
+    for (int slice = 0; slice < 4; slice++)
+      for (int row = 400; row < 416; row++) begin
+        random_shape(conn_of(slice, row));
+        shapes.push_back(conn_of(slice, row));
+      end
+    settle(16);
+    foreach (shapes[index]) request(shapes[index]);
+    settle(16);
+
     // STALL, THEN DRAIN AT ONE REQUEST IN THREE CYCLES
-    // The stall leaves about 40 frames staged. With frm_ready high again they leave at a
-    // frame every two cycles while new ones come one in three, so the buffer empties within
-    // a few hundred cycles and requests go back to one in two.
+    // The stall fills the buffer until the room kept for frames in flight stops requests, so
+    // that more than half of its 64 entries hold frames. The requests cycle through 33 rows,
+    // so an entry that overwrote the one 32 places ahead of it shows a different row. With
+    // frm_ready high again frames leave at one every two cycles while new ones come one in
+    // three, so the buffer empties within a few hundred cycles and requests go back to one in
+    // two.
     ahb_write(REG_EXPONENT, 32'd0);
     frame_log.delete();
     accept_log.delete();
     flood_conns = conns;
+    flood_conns.push_back(short_conns[0]);
     flood_position = 0;
     request_flood = 1'b1;
     cycles(40);
     frm_stall_from = cycle;
-    frm_stall_until = cycle + 120;
-    cycles(120);
+    frm_stall_until = cycle + 200;
+    cycles(200);
     stall_end = cycle;
     first = frame_log.size();
     drained = 1'b0;
@@ -1678,6 +1742,9 @@ module beccles_ack_tb;
         drained = 1'b1;
     end
     if (!drained) fail_later("staging buffer did not drain after a frm_ready stall");
+    // The frame held through the stall was presented before it, so the rate is taken from
+    // the first frame presented after it.
+    while (first < frame_log.size() && frame_log[first] <= stall_end) first++;
     if (frame_log.size() - first >= 9) begin
       interval = mean_interval(frame_log, first, frame_log.size() - first - 1);
       $display("frames: %0d frames in the %0d cycles after the stall, %0.3f cycles each",
@@ -2188,6 +2255,26 @@ module beccles_ack_tb;
       fail($sformatf("readies were low for only %0d cycles during MBIST", hold_last - hold_first));
   endtask
 
+  // A flip planned for a later cycle is applied here while the test goes on. The macro filter
+  // is switched only for the edge that applies it, so a stuck cell aimed elsewhere stays.
+  longint flip_at = -1;
+  string  flip_macro = "";
+
+  initial begin : FLIP_SERVICE
+    string kept;
+    forever begin
+      wait (flip_at >= 0 && cycle >= flip_at);
+      #(period_ns * 0.3);
+      kept = macro_fault_pkg::macro;
+      macro_fault_pkg::macro = flip_macro;
+      macro_fault_pkg::flip_seq++;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      macro_fault_pkg::macro = kept;
+      flip_at = -1;
+    end
+  end
+
   task automatic populate(input int conns [$], input logic [61:0] base);
     foreach (conns[index]) begin
       arrive(conns[index], base + 62'(index));
@@ -2195,8 +2282,21 @@ module beccles_ack_tb;
     end
   endtask
 
+  // MBIST_RESULT of every macro index by AHB-Lite; failing[i] is the expected first failing
+  // address of macro i, or -1 for a pass.
+  task automatic check_every_result(input int failing [66]);
+    for (int index = 0; index < 66; index++) begin
+      ahb_write(REG_MBIST_SEL, 32'(index));
+      if (failing[index] < 0)
+        ahb_expect(REG_MBIST_RESULT, 32'd0);
+      else
+        ahb_expect(REG_MBIST_RESULT, {5'd0, 11'(failing[index]), 15'd0, 1'b1});
+    end
+  endtask
+
   task automatic test_mbist_tap();
     int conns [$];
+    int first_failing [66];
     logic [63:0] captured;
     logic [15:0] result;
     logic [31:0] data;
@@ -2228,12 +2328,14 @@ module beccles_ack_tb;
     workload_on = 1'b1;
     cycles(400);
 
-    // FAULT, SELECTION AND START BY THE TAP UNDER TRAFFIC
-    macro_fault_pkg::scope = "u_slice2";
-    macro_fault_pkg::macro = "u_rf_b3_c1";
-    macro_fault_pkg::stuck_addr = 77;
-    macro_fault_pkg::stuck_bit = 13;
-    macro_fault_pkg::stuck_value = 1'b1;
+    // FAULT IN EVERY MACRO, SELECTION AND START BY THE TAP UNDER TRAFFIC
+    // Bit 5 of word 37 reads 0 in all 66 macros. March C- first reads it as 1 in its third
+    // element, so every macro must report 37 and not an address its own march got wrong.
+    macro_fault_pkg::scope = "";
+    macro_fault_pkg::macro = "";
+    macro_fault_pkg::stuck_addr = 37;
+    macro_fault_pkg::stuck_bit = 5;
+    macro_fault_pkg::stuck_value = 1'b0;
     macro_fault_pkg::stuck_on = 1'b1;
     tap_ir(IR_MBIST_SEL);
     tap_dr(64'd45, 7, captured);
@@ -2258,20 +2360,23 @@ module beccles_ack_tb;
 
     // RESULTS BOTH WAYS
     tap_result(result);
-    if (result !== {1'b0, 11'd77, 1'b1, 1'b1, 1'b1, 1'b0})
-      fail($sformatf("MBIST_RESULT DR 0x%04h for the faulty macro", result));
-    ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd77, 15'd0, 1'b1});
+    if (result !== {1'b0, 11'd37, 1'b1, 1'b1, 1'b1, 1'b0})
+      fail($sformatf("MBIST_RESULT DR 0x%04h for macro 45", result));
+    ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd37, 15'd0, 1'b1});
     ahb_expect(REG_STATUS, 32'hD, 32'hF);
     ahb_write(REG_MBIST_SEL, 32'd44);
-    ahb_expect(REG_MBIST_RESULT, 32'd0);
+    ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd37, 15'd0, 1'b1});
     tap_result(result);
-    if (result !== 16'h0006) fail($sformatf("MBIST_RESULT DR 0x%04h for a good macro", result));
+    if (result !== {1'b0, 11'd37, 1'b1, 1'b1, 1'b1, 1'b0})
+      fail($sformatf("MBIST_RESULT DR 0x%04h for macro 44", result));
     tap_ir(IR_MBIST_SEL);
     tap_dr(64'd64, 7, captured);
     if (captured[6:0] !== 7'd44) fail_later($sformatf("MBIST_SEL captured %0d after an AHB write of 44", captured[6:0]));
-    ahb_expect(REG_MBIST_RESULT, 32'd0);
+    ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd37, 15'd0, 1'b1});
     ahb_write(REG_MBIST_SEL, 32'd70);
     ahb_expect(REG_MBIST_RESULT, 32'd0);
+    for (int index = 0; index < 66; index++) first_failing[index] = 37;
+    check_every_result(first_failing);
     check_hold(MARCH_CYCLES + CLEAR_CYCLES);
     counters_known = 1'b0;
 
@@ -2307,6 +2412,7 @@ module beccles_ack_tb;
 
   task automatic test_mbist_ahb();
     int conns [$];
+    int first_failing [66];
     logic [63:0] captured;
     logic [15:0] result;
     logic [31:0] data;
@@ -2349,6 +2455,15 @@ module beccles_ack_tb;
     hold_expected = 1'b1;
     hold_low_run = 0;
     ahb_write(REG_MBIST_CTRL, 32'd1);
+
+    // A flip of bit 9 of word 120 in every slice macro, between the write of that word in the
+    // fifth element and its read in the last, so only a march that reads to its end sees it.
+    // A slice march of 128 words writes it about 910 cycles after mbist_run rises and reads it
+    // about 1,272 cycles after, and mbist_run rises 16 cycles after the readies fall.
+    macro_fault_pkg::flip_addr = 120;
+    macro_fault_pkg::flip_mask = 256'(1) << 9;
+    flip_macro = "u_rf_b";
+    flip_at = hold_low_start + 16 + 1090;
     begin
       real started;
       started = u_ahb.last_end;
@@ -2390,6 +2505,10 @@ module beccles_ack_tb;
     tap_result(result);
     if (result !== 16'h0006) fail($sformatf("MBIST_RESULT DR 0x%04h for the staging macro", result));
     tap_ir(IR_IDCODE);
+    for (int index = 0; index < 64; index++) first_failing[index] = 120;
+    first_failing[64] = 1233;
+    first_failing[65] = -1;
+    check_every_result(first_failing);
     check_hold(MARCH_CYCLES + CLEAR_CYCLES);
     counters_known = 1'b0;
 
