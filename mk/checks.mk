@@ -77,3 +77,142 @@ POWER_SLICE_DEF ?= $(SLICE)/4_place.def
 power-split:
 	python3 scripts/power_split.py $(POWER_TOP_DEF) $(POWER_SLICE_DEF) $(TOP_CHECK_OPTIONS) \
 	  --lib $(SLICE)/ack_slice_ss.lib --work $(CHECKS)/power
+
+# CHECKS OF THE FINAL LAYOUTS
+# Each reads the routed level as the slice and the top hand it off. Reports and the chain
+# definitions go under $(CHECKS), never into the levels' own folders.
+FINAL_SLICE_DEF ?= $(SLICE)/8_final.def
+FINAL_SLICE_NETLIST ?= $(SLICE)/8_final.v
+FINAL_SLICE_SPEF ?= $(SLICE)/8_final.spef
+FINAL_TOP_DEF ?= $(TOP)/8_final.def
+FINAL_TOP_NETLIST ?= $(TOP)/8_final.v
+FINAL_TOP_SPEF ?= $(TOP)/8_final.spef
+CHECK_VIEWS = $(CHECKS)/views
+SLICE_CHAIN_LIST = $(CHECKS)/scan/ack_slice_final_chains.txt
+TOP_CHAIN_LIST = $(CHECKS)/scan/beccles_ack_final_chains.txt
+SLICE_FINAL_LEFS = $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef))
+TOP_FINAL_LEFS = $(foreach lef,$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ack_slice.lef,--lef $(lef))
+FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
+  xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
+  floorplan-final-slice floorplan-final-top flat-timing power-final checks-cases flat-timing-case chains-case \
+  scan-wire-case cell-mix-case power-split-case
+
+final-checks: final-checks-slice final-checks-top
+final-checks-slice: chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice floorplan-final-slice
+final-checks-top: chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
+  flat-timing power-final
+
+# Scan chains as routed, with their hand-off definitions
+chains-slice:
+	mkdir -p $(CHECK_VIEWS) $(CHECKS)/scan
+	python3 scripts/scan_chains.py $(FINAL_SLICE_DEF) --level ack_slice --settings flow/ack_slice.tcl \
+	  --stitched $(SLICE)/scan_chains.txt --definition $(CHECK_VIEWS)/ack_slice.chains --list $(SLICE_CHAIN_LIST)
+
+chains-top: chains-slice
+	python3 scripts/scan_chains.py $(FINAL_TOP_DEF) --level beccles_ack --settings flow/beccles_ack.tcl \
+	  --stitched $(TOP)/scan_chains.txt --slice-definition $(CHECK_VIEWS)/ack_slice.chains \
+	  --definition $(CHECK_VIEWS)/beccles_ack.chains --list $(TOP_CHAIN_LIST)
+
+# Shift through every chain as traced, on the final netlists
+scan-final-slice: chains-slice
+	python3 scripts/scan_shift.py $(FINAL_SLICE_NETLIST) $(SLICE_CHAIN_LIST) $(SLICE_CHECK_OPTIONS) \
+	  --work $(CHECKS)/scan/ack_slice_final
+
+scan-final-top: chains-top
+	python3 scripts/scan_shift.py $(FINAL_TOP_NETLIST) $(TOP_CHAIN_LIST) \
+	  --slice-netlist $(FINAL_SLICE_NETLIST) --slice-chains $(SLICE_CHAIN_LIST) $(TOP_CHECK_OPTIONS) \
+	  --work $(CHECKS)/scan/beccles_ack_final
+
+xcheck-final-slice:
+	python3 scripts/xcheck.py ack_slice --netlist $(FINAL_SLICE_NETLIST) $(SLICE_CHECK_OPTIONS) \
+	  --work $(CHECKS)/xcheck/ack_slice_final
+
+xcheck-final-top:
+	python3 scripts/xcheck.py beccles_ack --netlist $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
+	  $(TOP_CHECK_OPTIONS) --work $(CHECKS)/xcheck/beccles_ack_final
+
+cells-final-slice:
+	python3 scripts/cell_mix.py $(FINAL_SLICE_DEF) $(SLICE_FINAL_LEFS) $(CELL_LIMITS)
+
+cells-final-top:
+	python3 scripts/cell_mix.py $(FINAL_TOP_DEF) $(TOP_FINAL_LEFS) $(CELL_LIMITS)
+
+scan-wire-slice:
+	python3 scripts/scan_wire.py $(FINAL_SLICE_DEF) --level ack_slice
+
+scan-wire-top:
+	python3 scripts/scan_wire.py $(FINAL_TOP_DEF) --level beccles_ack --scan-out-gate AND2x2_ASAP7_75t_R \
+	  --block-master ack_slice
+
+floorplan-final-slice:
+	python3 scripts/check_floorplan.py $(FINAL_SLICE_DEF) --settings flow/ack_slice.tcl \
+	  --limits signoff/ack_slice.limits.toml $(SLICE_FINAL_LEFS)
+
+floorplan-final-top:
+	python3 scripts/check_floorplan.py $(FINAL_TOP_DEF) --settings flow/beccles_ack.tcl \
+	  --limits signoff/beccles_ack.limits.toml $(TOP_FINAL_LEFS)
+
+# Both levels' netlists and parasitics in one timing session for each mode and corner
+flat-timing:
+	python3 scripts/flat_timing.py --top beccles_ack --netlist $(FINAL_SLICE_NETLIST) --netlist $(FINAL_TOP_NETLIST) \
+	  --top-spef $(FINAL_TOP_SPEF) --block-spef $(FINAL_SLICE_SPEF) $(foreach index,0 1 2 3,--block u_slice$(index)) \
+	  $(foreach lib,$(FLAT_MACRO_LIBS),--lib $(lib)) $(foreach mode,$(MODES),--mode $(mode)=sdc/beccles_ack/$(mode).sdc) \
+	  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)" --work $(CHECKS)/flat
+
+# The larger logic power of the workload and MBIST must be the run that sign-off takes for the drop
+power-final:
+	python3 scripts/power_split.py $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) --top-spef $(FINAL_TOP_SPEF) \
+	  --slice-spef $(FINAL_SLICE_SPEF) --config signoff/beccles_ack.toml $(TOP_CHECK_OPTIONS) \
+	  --lib $(SLICE_VIEWS)/ack_slice_ss.lib --work $(CHECKS)/power_final
+
+# FAULT CASES OF THE FINAL CHECKS
+# Each must fail and print every line of its .expected file. They need no build, so CI runs them.
+define must_fail
+	mkdir -p $(CHECKS)/cases
+	if $(2) > $(CHECKS)/cases/$(1).txt 2>&1; then echo "$(1): not caught"; exit 1; fi
+	while IFS= read -r line; do grep -qF -- "$$line" $(CHECKS)/cases/$(1).txt \
+	  || { echo "$(1): no '$$line' in $(CHECKS)/cases/$(1).txt"; exit 1; }; done < tests/cases/$(1).expected
+	@echo "$(1): caught"
+endef
+
+FLAT_CASE = tests/cases/flat_timing
+FLAT_CASE_OPTIONS = --top flat_top --netlist $(FLAT_CASE)/block.v --netlist $(FLAT_CASE)/top.v \
+  --top-spef $(FLAT_CASE)/top.spef --block u_block0 --block u_block1 --mode case=$(FLAT_CASE)/flat.sdc \
+  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
+
+ci: checks-cases
+checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case
+
+# The same two blocks pass with their own parasitics and fail with a slow net inside them.
+flat-timing-case:
+	mkdir -p $(CHECKS)/cases
+	python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) --block-spef $(FLAT_CASE)/block.spef \
+	  --work $(CHECKS)/cases/flat_good > $(CHECKS)/cases/flat_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/flat_good.txt; exit 1; }
+	$(call must_fail,flat_slow_block,python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) \
+	  --block-spef $(FLAT_CASE)/block_slow.spef --work $(CHECKS)/cases/flat_slow_block)
+	$(call must_fail,flat_missing_spef,python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) \
+	  --block-spef $(FLAT_CASE)/missing.spef --work $(CHECKS)/cases/flat_missing_spef)
+
+chains-case:
+	$(call must_fail,scan_unbalanced,python3 scripts/scan_chains.py tests/cases/scan_unbalanced.def \
+	  --level scan_case --settings tests/cases/scan_case_settings.tcl \
+	  --definition $(CHECKS)/cases/scan_unbalanced.chains --list $(CHECKS)/cases/scan_unbalanced_list.txt)
+	$(call must_fail,routed_truncated,python3 scripts/scan_chains.py tests/cases/routed_truncated.def \
+	  --level scan_case --settings tests/cases/scan_case_settings.tcl \
+	  --definition $(CHECKS)/cases/routed_truncated.chains --list $(CHECKS)/cases/routed_truncated_list.txt)
+
+scan-wire-case:
+	$(call must_fail,scan_wire_long,python3 scripts/scan_wire.py tests/cases/scan_unbalanced.def --level scan_case)
+
+cell-mix-case:
+	$(call must_fail,cell_mix_bad,python3 scripts/cell_mix.py tests/cases/cell_mix_bad.def \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(CELL_LIMITS))
+
+power-split-case:
+	$(call must_fail,power_mbist,python3 scripts/power_split.py --totals tests/cases/power_totals.json \
+	  --config tests/cases/power_mbist.toml)

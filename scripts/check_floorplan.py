@@ -59,7 +59,9 @@ class Design:
         self.net_of = {}
         for statement in section(text, "NETS"):
             name = unescape(statement.split()[1])
-            terminals = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+            # Routed wires follow the first '+' and hold points in the same brackets as terminals.
+            connections = statement.split("+", 1)[0]
+            terminals = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
             self.nets[name] = terminals
             for terminal in terminals:
                 self.net_of[terminal] = name

@@ -7,6 +7,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 from scan_shift import MACRO_MODELS, ROOT, SLICES, cell_models, netlist
@@ -188,10 +189,12 @@ def liberty_files(platform, extra):
     return libs + [Path(name) for name in extra]
 
 
-def report_power(layout, def_file, lefs, libs, sdc, platform, activity_files, work, name):
-    """Logic power in mW of a placed level for each activity file, from the report's group totals."""
+def report_power(layout, def_file, spef, lefs, libs, sdc, platform, activity_files, work, name):
+    """Logic power in mW of a level for each activity file, from the report's group totals. Wires are
+    the extracted ones where a SPEF is given, else estimated from placement."""
     lines = [f"read_lef {lef}" for lef in lefs] + [f"read_liberty {lib}" for lib in libs]
-    lines += [f"read_def {def_file}", f"read_sdc {sdc}", f"source {platform}/setRC.tcl", "estimate_parasitics -placement"]
+    lines += [f"read_def {def_file}", f"read_sdc {sdc}", f"source {platform}/setRC.tcl"]
+    lines += [f"read_spef {spef}"] if spef else ["estimate_parasitics -placement"]
     for activity in activity_files:
         lines += [f"source {activity}", f'puts "POWER REPORT {activity}"', "report_power"]
     script = work / f"{name}.tcl"
@@ -214,17 +217,86 @@ def report_power(layout, def_file, lefs, libs, sdc, platform, activity_files, wo
     return figures
 
 
+# SIGN-OFF'S WORKLOAD
+def configuration(path):
+    """The tables of a sign-off configuration and of the files it includes."""
+    if not Path(path).is_file():
+        sys.exit(f"power_split: {path} does not exist")
+    with open(path, "rb") as handle:
+        tables = [tomllib.load(handle)]
+    included = tables[0].get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        tables += configuration(ROOT / name)
+    return tables
+
+
+def signoff_run(path):
+    """The bench run whose activity sign-off takes for power and drop: [power] workload, else the
+    run named *workload*, else the first."""
+    tables = configuration(path)
+    chosen = next((table["power"]["workload"] for table in tables if "workload" in table.get("power", {})), None)
+    design = next((table["design"] for table in tables if "design" in table), None)
+    if design is None:
+        sys.exit(f"power_split: {path} names no design")
+    with open(ROOT / design) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    words = [{word.lstrip("+") for word in entry.split()} for entry in plusargs]
+    if chosen is not None:
+        wanted = {word.lstrip("+") for word in chosen.replace(",", " ").split()}
+        matches = [entry for entry, given in zip(plusargs, words) if wanted <= given]
+    else:
+        matches = [entry for entry in plusargs if "workload" in entry] or plusargs[:1]
+    if not matches:
+        sys.exit(f"power_split: sign-off's workload '{chosen}' matches no run of {design}")
+    test = re.search(r"\+?test=(\w+)", matches[0])
+    if not test or test.group(1) not in RUNS:
+        sys.exit(f"power_split: sign-off takes the run '{matches[0]}', which this comparison does not measure")
+    return test.group(1)
+
+
+def judge(totals, config):
+    """Passes where the run that sign-off takes draws the most logic power."""
+    larger = max(totals, key=totals.get)
+    print(f"{larger} draws more logic power ({totals[larger]:.2f} mW)")
+    if not config:
+        return 0
+    taken = signoff_run(config)
+    if totals[taken] < totals[larger]:
+        print(f"FAIL sign-off takes the {taken} run ({totals[taken]:.2f} mW) for power and drop, "
+              f"below {larger} ({totals[larger]:.2f} mW)")
+        return 1
+    print(f"PASS sign-off takes the {taken} run, the larger logic power")
+    return 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Logic power of the workload and MBIST runs on the placed levels.")
-    parser.add_argument("top", help="placed DEF of beccles_ack")
-    parser.add_argument("slice", help="placed DEF of ack_slice")
+    parser = argparse.ArgumentParser(description="Logic power of the workload and MBIST runs on the levels.")
+    parser.add_argument("top", nargs="?", help="placed or routed DEF of beccles_ack")
+    parser.add_argument("slice", nargs="?", help="placed or routed DEF of ack_slice")
+    parser.add_argument("--top-spef", help="parasitics of the routed top")
+    parser.add_argument("--slice-spef", help="parasitics of the routed slice")
+    parser.add_argument("--config", help="sign-off configuration whose workload must be the larger")
+    parser.add_argument("--totals", help="logic power of each run from an earlier comparison, in place of a new one")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
     parser.add_argument("--lib", action="append", default=[], help="timing view of ack_slice for the top")
-    parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
-    parser.add_argument("--simulator", required=True, help="command that compiles and runs: FILELIST TOP ARGS")
-    parser.add_argument("--layout", required=True, help="command that runs an OpenROAD script")
-    parser.add_argument("--work", required=True, help="scratch folder")
+    parser.add_argument("--platform", help="ASAP7 platform folder")
+    parser.add_argument("--simulator", help="command that compiles and runs: FILELIST TOP ARGS")
+    parser.add_argument("--layout", help="command that runs an OpenROAD script")
+    parser.add_argument("--work", help="scratch folder")
     args = parser.parse_args()
+
+    if args.totals:
+        if not Path(args.totals).is_file():
+            sys.exit(f"power_split: {args.totals} does not exist")
+        totals = json.loads(Path(args.totals).read_text())
+        if set(totals) != set(RUNS):
+            sys.exit(f"power_split: {args.totals} gives the runs {sorted(totals)}, expected {sorted(RUNS)}")
+        return judge(totals, args.config)
+    if not all((args.top, args.slice, args.platform, args.simulator, args.layout, args.work)):
+        sys.exit("power_split: a comparison needs both DEFs, --platform, --simulator, --layout and --work")
+    for path in [args.top, args.slice] + [name for name in (args.top_spef, args.slice_spef) if name]:
+        if not Path(path).is_file():
+            sys.exit(f"power_split: {path} does not exist")
 
     started = time.time()
     work = Path(args.work).resolve()
@@ -261,11 +333,12 @@ def main():
     # POWER
     sdc_of = {run: mode for run, (_, mode) in RUNS.items()}
     power = {}
-    for level, def_file in (("beccles_ack", args.top), ("ack_slice", args.slice)):
+    for level, def_file, spef in (("beccles_ack", args.top, args.top_spef), ("ack_slice", args.slice, args.slice_spef)):
         libs = liberty_files(args.platform, args.lib if level == "beccles_ack" else [])
+        spef = Path(spef).resolve() if spef else None
         for run in RUNS:
             sdc = ROOT / "sdc" / level / f"{sdc_of[run]}.sdc"
-            power[(level, run)] = report_power(args.layout, Path(def_file).resolve(), args.lef, libs, sdc,
+            power[(level, run)] = report_power(args.layout, Path(def_file).resolve(), spef, args.lef, libs, sdc,
                                                args.platform, activity[level][run], work, f"{level}_{run}")
 
     # RESULT
@@ -276,9 +349,10 @@ def main():
         slices = sum(sum(figures[group] for group in LOGIC_GROUPS) for figures in power[("ack_slice", run)])
         totals[run] = top + slices
         print(f"{run:<10} {windows[run]:>7.0f} {top:>8.2f} {slices:>10.2f} {totals[run]:>9.2f}")
-    larger = max(totals, key=totals.get)
-    print(f"{larger} draws more logic power ({totals[larger]:.2f} mW), in {time.time() - started:.0f} s")
-    return 0
+    (work / "totals.json").write_text(json.dumps(totals, indent=2) + "\n")
+    print(f"wires {'extracted' if args.top_spef and args.slice_spef else 'estimated from placement'}, "
+          f"in {time.time() - started:.0f} s")
+    return judge(totals, args.config)
 
 
 if __name__ == "__main__":
