@@ -1,6 +1,7 @@
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 BUILD = build
 SLICE = $(BUILD)/ack_slice
+SLICE_VIEWS = $(SLICE)/views
 TOP = $(BUILD)/beccles_ack
 SLICE_DESIGN ?= designs/ack_slice.json
 TOP_DESIGN ?= designs/beccles_ack.json
@@ -18,7 +19,7 @@ REPAIR_CORNERS = SS FF
 # Hold buffers under 10% of cell area and SLVT at most 25% of cells, at every stage from the tree on.
 CELL_LIMITS = --max-hold-area 0.10 --max-slvt 0.25
 
-.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice cts-slice views-slice \
+.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice cts-slice groute-slice route-slice eco-slice final-slice handoff-slice views-slice \
   synth-top floorplan-top gplace-top place-top flow-ci checks-slice checks-top equivalence-slice \
   floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures \
   ci model test-model function-slice function-top FORCE
@@ -59,6 +60,11 @@ floorplan-slice: $(SLICE)/2_floorplan.odb
 gplace-slice: $(SLICE)/3_gplace.odb
 place-slice: $(SLICE)/4_place.odb
 cts-slice: $(SLICE)/5_cts.odb
+groute-slice: $(SLICE)/6_groute.odb
+route-slice: $(SLICE)/7_route.odb
+eco-slice: $(SLICE)/8_eco.odb
+final-slice: $(SLICE)/8_final.def
+handoff-slice: $(SLICE_VIEWS)/ack_slice.lef
 views-slice: $(SLICE)/ack_slice.lef
 
 $(SLICE)/synth.stamp: FORCE
@@ -97,11 +103,65 @@ $(SLICE)/5_cts.odb: $(SLICE)/cts.stamp
 	  $(SLICE_LEFS) --static clk rst_n test_mode scan_en --macro-window 30 > $(SLICE)/reports/5_cts_clock.txt
 	python3 scripts/cell_mix.py $(SLICE)/5_cts.def $(SLICE_LEFS) $(CELL_LIMITS) > $(SLICE)/reports/5_cts_cells.txt
 
+$(SLICE)/groute.stamp: $(SLICE)/5_cts.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/global_route.tcl
+
+$(SLICE)/6_groute.odb: $(SLICE)/groute.stamp
+	$(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/global_route.tcl > $(SLICE)/logs/6_groute.log 2>&1
+	python3 scripts/cell_mix.py $(SLICE)/6_groute.def $(SLICE_LEFS) $(CELL_LIMITS) > $(SLICE)/reports/6_groute_cells.txt
+
+$(SLICE)/route.stamp: $(SLICE)/6_groute.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/detailed_route.tcl
+
+$(SLICE)/7_route.odb: $(SLICE)/route.stamp
+	$(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/detailed_route.tcl > $(SLICE)/logs/7_route.log 2>&1
+
+$(SLICE)/eco.stamp: $(SLICE)/7_route.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/eco.tcl
+
+$(SLICE)/8_eco.odb: $(SLICE)/eco.stamp
+	$(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/eco.tcl > $(SLICE)/logs/8_eco.log 2>&1
+
+$(SLICE)/final.stamp: $(SLICE)/8_eco.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/final.tcl flow/clock_arrivals.tcl
+
+$(SLICE)/8_final.def: $(SLICE)/final.stamp
+	$(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" ROUTED_DB=8_eco.odb $(LAYOUT) flow/final.tcl > $(SLICE)/logs/8_final.log 2>&1
+	python3 scripts/clock_report.py $(SLICE)/reports/8_final_clock_arrivals.tsv --def $@ \
+	  $(SLICE_LEFS) --static clk rst_n test_mode scan_en --macro-window 30 > $(SLICE)/reports/8_final_clock.txt
+	python3 scripts/cell_mix.py $@ $(SLICE_LEFS) $(CELL_LIMITS) > $(SLICE)/reports/8_final_cells.txt
+
+# HAND-OFF
+# The routed slice as the top and sign-off take it: layout, GDS, netlist, parasitics, constraints,
+# abstract and a timing view for each corner, each written in a session of its own.
+VIEW_CORNERS = SS TT FF
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(SLICE)/8_final.gds: $(SLICE)/8_final.def flow/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -r flow/merge_gds.py > $(SLICE)/logs/9_gds.log 2>&1
+
+$(SLICE)/handoff.stamp: $(SLICE)/8_final.def FORCE
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl
+
+$(SLICE_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
+	mkdir -p $(SLICE_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(SLICE_ENV) CORNERS=$$corner VIEW_DB=8_eco.odb VIEW_SPEF=$(SLICE)/8_final.spef VIEW_DIR=$(SLICE_VIEWS) \
+	    $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/9_views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(SLICE)/8_final.v $(SLICE_VIEWS)/ack_slice.v
+	cp $(SLICE)/8_final.spef $(SLICE_VIEWS)/ack_slice.spef
+	cp $(SLICE)/8_final.sdc $(SLICE_VIEWS)/ack_slice.sdc
+	cp $(SLICE)/8_final.gds $(SLICE_VIEWS)/ack_slice.gds
+
 $(SLICE)/views.stamp: $(SLICE)/4_place.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl
 
 $(SLICE)/ack_slice.lef: $(SLICE)/views.stamp
-	$(SLICE_ENV) $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/5_views.log 2>&1
+	$(SLICE_ENV) CORNERS=SS VIEW_DB=4_place.odb VIEW_DIR=$(SLICE) $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/5_views.log 2>&1
 
 # TOP
 TOP_RTL = $(shell python3 scripts/design_files.py $(TOP_DESIGN))

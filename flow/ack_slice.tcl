@@ -6,6 +6,7 @@ set column_orientations {MY R0 MY R0}   ;# one column a codeword quarter, banks 
 set south_strip 15.12        ;# rows below the macro stack for the port logic
 set macro_pin_halo 1.08      ;# rows kept off the pin edge of a register file
 set macro_halo_y 0.54
+set macro_track_pin rclk      ;# its centre sets the register files' offset to the M4 tracks
 set pin_band_width 6.0       ;# strip beside the pin edge held below full density
 set pin_band_density 0.5
 set tap_distance 25
@@ -52,9 +53,13 @@ set clock_routing_layers M4-M6
 set early_clock_cells scan_lockup_*_end
 set max_skew 30                 ;# ps, the port registers' share of the sign-off window
 
+# ROUTING
+set routing_adjustment 0.25     ;# share of every layer's tracks kept free of global routes
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold, to match the implant of each neighbour
+
 # TIMING REPAIR
-set repair_corners {SS FF}
 set hold_margin 10              ;# ps, for the top's flat timing of the block
+set eco_hold_margin 5           ;# ps, on extracted wires
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set max_hold_buffer_share 0.10  ;# of cell area
 set max_slvt_share 0.25         ;# of cells

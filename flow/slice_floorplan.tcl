@@ -67,37 +67,63 @@ set column_x [list \
   [expr {$core_left + $slot_width + $channel}] \
   [expr {$core_left + 2 * $slot_width + $channel}] \
   [expr {$core_left + $core_width - $slot_width}]]
+# The router reaches the M4 pins of a register file only through an M5 track that runs along its
+# pin edge, so each column moves right, by less than a track, until its pin edge lies on one.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin track_count track_step
+for {set column 0} {$column < $macro_columns} {incr column} {
+  set x [expr {round([lindex $column_x $column] * $dbu)}]
+  set pin_edge [expr {[lindex $column_orientations $column] eq "MY" ? $x + [$macro_master getWidth] : $x}]
+  set shift [expr {(($track_origin - $pin_edge) % $track_step + $track_step) % $track_step}]
+  lset column_x $column [expr {($x + $shift) / double($dbu)}]
+}
+
+# Its pins must also lie on M4 tracks, so each bank moves up by less than a track. The pins sit on
+# one track pitch inside the macro, and neither orientation moves them in y.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+set pin_box [[$macro_master findMTerm $macro_track_pin] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
 foreach inst $macros {
   if {![regexp {u_rf_b(\d+)_c(\d+)$} [$inst getName] -> bank column]} {
     error "register file [$inst getName] does not follow the u_rf_b<bank>_c<column> naming"
   }
   set x [lindex $column_x $column]
-  set y [expr {$core_top - ($banks - $bank) * $slot_height}]
+  set y [expr {round(($core_top - ($banks - $bank) * $slot_height) * $dbu)}]
+  set y [expr {($y + (($track_origin - $y - $pin_y) % $track_step + $track_step) % $track_step) / double($dbu)}]
   set orientation [lindex $column_orientations $column]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 
 # KEEP-OUTS
+# Rows stop at the site next to a macro's halo, and a column off the site grid would leave end caps
+# under the blockages, so their edges are snapped to the sites on the side away from the macro.
+proc to_site {x direction} {
+  upvar site_width site_width core_left core_left
+  set sites [expr {($x - $core_left) / $site_width}]
+  set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+  expr {$core_left + $sites * $site_width}
+}
+
 # Each column and its halo is blocked outright, so that global placement keeps out of the halo too.
 for {set column 0} {$column < $macro_columns} {incr column} {
   set x [lindex $column_x $column]
   odb::dbBlockage_create $block \
-    [expr {round(($x - $macro_pin_halo) * $dbu)}] [expr {round(($core_top - $banks * $slot_height - $macro_halo_y) * $dbu)}] \
-    [expr {round(($x + $slot_width + $macro_pin_halo) * $dbu)}] [expr {round($core_top * $dbu)}]
+    [expr {round([to_site [expr {$x - $macro_pin_halo}] up] * $dbu)}] \
+    [expr {round(($core_top - $banks * $slot_height - $macro_halo_y) * $dbu)}] \
+    [expr {round([to_site [expr {$x + $macro_width + $macro_pin_halo}] down] * $dbu)}] [expr {round($core_top * $dbu)}]
 }
 
 # A band beside each pin edge, past the row halo and its end caps, stays half empty for pin access
 # and for the hold buffers that the register file inputs will need.
 set endcap_width [expr {[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth] / double($dbu)}]
-set band_gap [expr {$macro_pin_halo + $endcap_width}]
 set stack_bottom [expr {$core_top - $banks * $slot_height}]
 for {set column 0} {$column < $macro_columns} {incr column} {
   set x [lindex $column_x $column]
   if {[lindex $column_orientations $column] eq "MY"} {
-    set band_left [expr {$x + $slot_width + $band_gap}]
+    set band_left [expr {[to_site [expr {$x + $macro_width + $macro_pin_halo}] up] + $endcap_width}]
   } else {
-    set band_left [expr {$x - $band_gap - $pin_band_width}]
+    set band_left [expr {[to_site [expr {$x - $macro_pin_halo}] down] - $endcap_width - $pin_band_width}]
   }
   set band [odb::dbBlockage_create $block \
     [expr {round($band_left * $dbu)}] [expr {round($stack_bottom * $dbu)}] \
