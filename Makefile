@@ -2,6 +2,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 BUILD = build
 SLICE = $(BUILD)/ack_slice
 SLICE_VIEWS = $(SLICE)/views
+NEW_VIEWS = $(SLICE)/views.new
 TOP = $(BUILD)/beccles_ack
 SLICE_DESIGN ?= designs/ack_slice.json
 TOP_DESIGN ?= designs/beccles_ack.json
@@ -19,7 +20,7 @@ REPAIR_CORNERS = SS FF
 # Hold buffers under 10% of cell area and SLVT at most 25% of cells, at every stage from the tree on.
 CELL_LIMITS = --max-hold-area 0.10 --max-slvt 0.25
 
-.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice cts-slice groute-slice route-slice eco-slice final-slice handoff-slice views-slice \
+.PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice cts-slice groute-slice route-slice eco-slice final-slice handoff-slice publish-slice views-slice \
   synth-top floorplan-top gplace-top place-top flow-ci checks-slice checks-top equivalence-slice \
   floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures \
   ci model test-model function-slice function-top FORCE
@@ -64,7 +65,7 @@ groute-slice: $(SLICE)/6_groute.odb
 route-slice: $(SLICE)/7_route.odb
 eco-slice: $(SLICE)/8_eco.odb
 final-slice: $(SLICE)/8_final.def
-handoff-slice: $(SLICE_VIEWS)/ack_slice.lef
+handoff-slice: $(NEW_VIEWS)/ack_slice.lef
 views-slice: $(SLICE)/ack_slice.lef
 
 $(SLICE)/synth.stamp: FORCE
@@ -133,7 +134,8 @@ $(SLICE)/8_final.def: $(SLICE)/final.stamp
 
 # HAND-OFF
 # The routed slice as the top and sign-off take it: layout, GDS, netlist, parasitics, constraints,
-# abstract and a timing view for each corner, each written in a session of its own.
+# abstract and a timing view for each corner, each written in a session of its own. A set is built
+# in views.new and swapped in whole by publish-slice, so that the top never reads half of one.
 VIEW_CORNERS = SS TT FF
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -146,16 +148,25 @@ $(SLICE)/8_final.gds: $(SLICE)/8_final.def flow/merge_gds.py
 $(SLICE)/handoff.stamp: $(SLICE)/8_final.def FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl
 
-$(SLICE_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
-	mkdir -p $(SLICE_VIEWS)
+$(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
+	rm -rf $(NEW_VIEWS)
+	mkdir -p $(NEW_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(SLICE_ENV) CORNERS=$$corner VIEW_DB=8_eco.odb VIEW_SPEF=$(SLICE)/8_final.spef VIEW_DIR=$(SLICE_VIEWS) \
+	  $(SLICE_ENV) CORNERS=$$corner VIEW_DB=8_eco.odb VIEW_SPEF=$(SLICE)/8_final.spef VIEW_DIR=$(NEW_VIEWS) \
 	    $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/9_views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(SLICE)/8_final.v $(SLICE_VIEWS)/ack_slice.v
-	cp $(SLICE)/8_final.spef $(SLICE_VIEWS)/ack_slice.spef
-	cp $(SLICE)/8_final.sdc $(SLICE_VIEWS)/ack_slice.sdc
-	cp $(SLICE)/8_final.gds $(SLICE_VIEWS)/ack_slice.gds
+	cp $(SLICE)/8_final.def $(NEW_VIEWS)/ack_slice.def
+	cp $(SLICE)/8_final.v $(NEW_VIEWS)/ack_slice.v
+	cp $(SLICE)/8_final.spef $(NEW_VIEWS)/ack_slice.spef
+	cp $(SLICE)/8_final.sdc $(NEW_VIEWS)/ack_slice.sdc
+	cp $(SLICE)/8_final.gds $(NEW_VIEWS)/ack_slice.gds
+	git rev-parse --short HEAD > $(NEW_VIEWS)/commit
+
+# The exchange is one rename, and the set it replaces is kept as views.old.
+publish-slice:
+	test -f $(NEW_VIEWS)/ack_slice.lef
+	if [ -d $(SLICE_VIEWS) ]; then mv --exchange $(NEW_VIEWS) $(SLICE_VIEWS); rm -rf $(SLICE)/views.old; \
+	  mv $(NEW_VIEWS) $(SLICE)/views.old; else mv $(NEW_VIEWS) $(SLICE_VIEWS); fi
 
 $(SLICE)/views.stamp: $(SLICE)/4_place.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl

@@ -1,4 +1,3 @@
-# Usage: klayout -zz -rd def_file=DEF -rd gds_file=OUT -rd platform=DIR -rd lefs="LEF ..." -rd cell_gds="GDS ..." -r flow/merge_gds.py
 import os
 import sys
 

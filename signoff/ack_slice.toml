@@ -1,8 +1,14 @@
 include = "signoff/ack_slice.limits.toml"
 design = "designs/ack_slice.json"
 
+# The published hand-off set, or a candidate set with -D layout=build/ack_slice/views.new
+[vars]
+layout = "build/ack_slice/views"
+
 [files]
 synth = "build/ack_slice/1_synth.v"
+def = "$layout/ack_slice.def"
+gds = "$layout/ack_slice.gds"
 
 # MODES
 [[mode]]
