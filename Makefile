@@ -175,18 +175,23 @@ $(SLICE)/ack_slice.lef: $(SLICE)/views.stamp
 	$(SLICE_ENV) CORNERS=SS VIEW_DB=4_place.odb VIEW_DIR=$(SLICE) $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/5_views.log 2>&1
 
 # TOP
+# Synthesis and placement time the slices by the placed slice's view, with ideal clocks as the top's
+# own are. The layout takes the abstract of the routed slice once it exists, as sign-off does.
 TOP_RTL = $(shell python3 scripts/design_files.py $(TOP_DESIGN))
 TOP_CONSTRAINTS = $(wildcard sdc/beccles_ack/*)
-TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE)/ack_slice.lef
+TOP_EARLY_SLICE ?= $(SLICE)
+TOP_SLICE_VIEWS ?= $(SLICE)/views
+TOP_SLICE_LEF = $(firstword $(wildcard $(TOP_SLICE_VIEWS)/ack_slice.lef) $(TOP_EARLY_SLICE)/ack_slice.lef)
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TOP_SLICE_LEF)
 TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  $(SLICE)/ack_slice_ss.lib
+  $(TOP_EARLY_SLICE)/ack_slice_ss.lib
 TOP_ENV = DESIGN_TOP=beccles_ack LEVEL_DIR=$(TOP) SDC_FILE=sdc/beccles_ack/func.sdc \
   RTL_FILES="$(TOP_RTL)" BLACK_BOXES="ack_slice" \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   SYNTH_OUT=$(TOP)/synth SYNTH_EFFORT=high DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
 TOP_FLOW = $(TOP_CONSTRAINTS) flow/load.tcl flow/beccles_ack.tcl $(TOOL_SCRIPTS) \
-  $(SLICE)/ack_slice.lef $(SLICE)/ack_slice_ss.lib
+  $(TOP_SLICE_LEF) $(TOP_EARLY_SLICE)/ack_slice_ss.lib
 
 top: place-top
 synth-top: $(TOP)/1_synth.v
@@ -194,8 +199,8 @@ floorplan-top: $(TOP)/2_floorplan.odb
 gplace-top: $(TOP)/3_gplace.odb
 place-top: $(TOP)/4_place.odb
 
-$(TOP)/synth.stamp: $(SLICE)/ack_slice.lef FORCE
-	@python3 scripts/stamp.py $@ $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOOL_SCRIPTS) $(SLICE)/ack_slice_ss.lib "=$(DONT_USE)"
+$(TOP)/synth.stamp: $(TOP_EARLY_SLICE)/ack_slice.lef FORCE
+	@python3 scripts/stamp.py $@ $(TOP_RTL) $(TOP_CONSTRAINTS) $(TOOL_SCRIPTS) $(TOP_EARLY_SLICE)/ack_slice_ss.lib "=$(DONT_USE)"
 
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
 	mkdir -p $(TOP)/logs $(TOP)/reports
@@ -220,6 +225,8 @@ $(TOP)/place.stamp: $(TOP)/3_gplace.odb FORCE
 
 $(TOP)/4_place.odb: $(TOP)/place.stamp
 	$(TOP_ENV) $(LAYOUT) flow/place.tcl > $(TOP)/logs/4_place.log 2>&1
+
+include mk/top_backend.mk
 
 # CHECKS
 # The slice flow through global placement, held to its constraints, supplies, floorplan and RTL.

@@ -6,6 +6,7 @@ set slice_halo 2.16           ;# rows kept off every slice edge
 set channel 10.0              ;# between neighbouring slices, and between the tile and slice 1
 set channel_max 12.0
 set strip_height 45.0         ;# under slices 1 to 3, for their ports and the readout bus
+set pin_edge_band 2.16        ;# rows kept empty under the pin edges of slices 1 to 3
 set control_height 20.0       ;# under slice 0, for AHB-Lite, TAP and MBIST control
 set timer_macro u_timer.u_mem_timer.u_ram_timer
 set staging_macro u_staging.u_mem.u_ram_stage
@@ -47,3 +48,30 @@ set scan_out_gate AND2x2_ASAP7_75t_R   ;# every scan_out, slice chains included
 set place_density 0.55
 set max_fanout 24
 set routing_layers M2-M7
+
+# CLOCK TREE
+set clock_port clk
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_routing_layers M4-M7
+set max_skew 30                 ;# ps, the port registers' share of the sign-off window
+set memory_clock_pin clk
+set slice_clock_pin clk
+
+# ROUTING
+# M4 and M6 carry the buses along the strip and lose a track in ten to the grid's stacks at every
+# M7 strap, so they keep no reserve. The vertical layers keep a fifth for the detailed router, and
+# M2, whose rails already take a track in seven, a little less.
+set routing_adjustments {M2 0.15 M3 0.2 M4 0.0 M5 0.2 M6 0.0 M7 0.2}
+set route_calls 3
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# TIMING REPAIR
+set hold_margin 15              ;# ps, for the change from estimated to extracted wires
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set max_hold_buffer_share 0.10  ;# of cell area
+set max_slvt_share 0.25         ;# of cells
+set eco_hold_margin 10          ;# ps, on extracted wires
+
+# VIEWS
+set view_asynchronous_inputs {rst_n hresetn trst_n}

@@ -49,11 +49,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # SLICES
+# Every macro is left to place_macro's own adjustment, which moves it by less than a track so that
+# its pins lie on the routing tracks. At the exact places the router reached none of the 2,285
+# pins of the slices and the staging memory.
 # Slice 0 is mirrored about the x axis, so that its ports face the tile. Slices 1 to 3 face the strip.
-place_macro -macro_name u_slice0 -location [list $slice_x0 $slice_y0] -orientation MX -exact
+place_macro -macro_name u_slice0 -location [list $slice_x0 $slice_y0] -orientation MX
 for {set slice 1} {$slice < 4} {incr slice} {
   set x [expr {$row_x1 + ($slice - 1) * $pitch}]
-  place_macro -macro_name u_slice$slice -location [list $x $row_y] -orientation R0 -exact
+  place_macro -macro_name u_slice$slice -location [list $x $row_y] -orientation R0
 }
 
 # MEMORIES
@@ -64,10 +67,10 @@ for {set slice 1} {$slice < 4} {incr slice} {
 lassign [size_of $timer_macro] timer_width timer_height
 set tile_top [expr {$die_height - $margin}]
 set timer_y [expr {floor(($tile_top - $timer_height) / 0.27) * 0.27}]
-place_macro -macro_name $timer_macro -location [list $margin $timer_y] -orientation MY -exact
+place_macro -macro_name $timer_macro -location [list $margin $timer_y] -orientation MY
 lassign [size_of $staging_macro] staging_width staging_height
 set staging_x [expr {floor(($west_width - $margin - $staging_width) / 0.054) * 0.054}]
-place_macro -macro_name $staging_macro -location [list $staging_x $row_y] -orientation R0 -exact
+place_macro -macro_name $staging_macro -location [list $staging_x $row_y] -orientation R0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -100,6 +103,37 @@ for {set slice 1} {$slice < 3} {incr slice} {
     }
   }
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
+# Under the pin edges of slices 1 to 3 the strip's top rows stay empty, so that the slice pins can
+# turn onto the strip's tracks. A fixed cell under a blockage fails the placement check, so each
+# band is cut around the columns of taps.
+proc block_around_fixed {block x0 y0 x1 y1} {
+  set columns {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box yMin] < $y1 && [$box yMax] > $y0 \
+        && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  set left $x0
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column column_left column_right
+    if {$column_left > $left} {
+      odb::dbBlockage_create $block $left $y0 $column_left $y1
+    }
+    set left [expr {max($left, $column_right)}]
+  }
+  if {$left < $x1} {
+    odb::dbBlockage_create $block $left $y0 $x1 $y1
+  }
+}
+set band_top [expr {round(($row_y - $slice_halo) * $dbu)}]
+set band_bottom [expr {round(($row_y - $slice_halo - $pin_edge_band) * $dbu)}]
+for {set slice 1} {$slice < 4} {incr slice} {
+  set box [[$block findInst u_slice$slice] getBBox]
+  block_around_fixed $block [$box xMin] $band_bottom [$box xMax] $band_top
 }
 
 # POWER GRID

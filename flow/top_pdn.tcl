@@ -14,7 +14,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 -
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 12.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to every M7 strap cross M3 to M6 under the strap. Left off the tracks
+# and a full strap wide, their pads cost the strip two horizontal tracks each and most vertical
+# tracks in the gcell, so they stand on the tracks and four cuts wide.
+add_pdn_connect -grid core -layers {M2 M7} -ongrid {M3 M4 M5 M6} -max_columns 4
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
