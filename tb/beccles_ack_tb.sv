@@ -20,6 +20,8 @@ module beccles_ack_tb;
   localparam int  MARCH_CYCLES    = 20480;    // 10 x 2,048
   localparam int  MBIST_LIMIT     = 25000;
   localparam int  HOLD_MIN_CYCLES = 64;
+  localparam int  TAP_REACH       = 24;       // clk cycles from Update-DR to the core
+  localparam int  TAP_AGE         = 8;        // tck cycles by which a TAP capture may lag the core
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID           = 12'h000;
@@ -1141,7 +1143,8 @@ module beccles_ack_tb;
     return (address == REG_ID || address == REG_STATUS) ? 0 : CORE_WAITS;
   endfunction
 
-  task automatic ahb_call(input bit write, input logic [11:0] address, input logic [31:0] data,
+  // Hands a transfer to the service and returns at once; ahb_call also waits for it.
+  task automatic ahb_post(input bit write, input logic [11:0] address, input logic [31:0] data,
                           input bit expect_error, input int max_waits, input bit raw,
                           input bit compare, input logic [31:0] expected, input logic [31:0] mask);
     ahb_is_write = write;
@@ -1154,6 +1157,12 @@ module beccles_ack_tb;
     ahb_expected = expected;
     ahb_mask = mask;
     ahb_go = 1'b1;
+  endtask
+
+  task automatic ahb_call(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input bit expect_error, input int max_waits, input bit raw,
+                          input bit compare, input logic [31:0] expected, input logic [31:0] mask);
+    ahb_post(write, address, data, expect_error, max_waits, raw, compare, expected, mask);
     wait (!ahb_go);
     ahb_size = 3'd2;
   endtask
@@ -1222,12 +1231,15 @@ module beccles_ack_tb;
   localparam int TAP_DR    = 1;
   localparam int TAP_RESET = 2;       // five TMS high
   localparam int TAP_IDLE  = 3;       // one TCK to Run-Test/Idle
+  localparam int TAP_PAUSE = 4;       // a scan that stops in Pause
 
   bit          tap_go = 1'b0;
   int          tap_op = 0;
   logic [63:0] tap_in = '0;
   int          tap_length = 0;
   logic [63:0] tap_out = '0;
+  bit          tap_is_ir = 1'b0;
+  int          tap_stop = 0;
 
   initial begin : TAP_SERVICE
     logic [3:0] captured;
@@ -1242,18 +1254,31 @@ module beccles_ack_tb;
         end
         TAP_DR:    u_tap.shift_dr(tap_in, tap_length, tap_out);
         TAP_RESET: u_tap.reset_by_tms();
+        TAP_PAUSE: u_tap.scan_paused(tap_is_ir, tap_in, tap_length, tap_stop, tap_out);
         default:   u_tap.go(1'b0);
       endcase
       tap_go = 1'b0;
     end
   end
 
-  task automatic tap_call(input int op, input logic [63:0] data, input int length);
+  task automatic tap_post(input int op, input logic [63:0] data, input int length);
     tap_op = op;
     tap_in = data;
     tap_length = length;
     tap_go = 1'b1;
+  endtask
+
+  task automatic tap_call(input int op, input logic [63:0] data, input int length);
+    tap_post(op, data, length);
     wait (!tap_go);
+  endtask
+
+  task automatic tap_paused(input bit ir, input logic [63:0] data, input int length, input int stop_at,
+                            output logic [63:0] captured);
+    tap_is_ir = ir;
+    tap_stop = stop_at;
+    tap_call(TAP_PAUSE, data, length);
+    captured = tap_out;
   endtask
 
   task automatic tap_ir(input logic [3:0] instruction);
@@ -2128,6 +2153,24 @@ module beccles_ack_tb;
   endtask
 
   // RESETS
+  // A transfer that starts while hresetn is low is held with wait states and answered once the
+  // reset has ended. held is the number of hclk edges from its address phase being posted to
+  // hresetn rising: 0 starts it in the synchronizer's release, 1 and 2 in the last cycles of
+  // the reset.
+  task automatic access_in_fabric_reset(input bit write, input logic [11:0] address,
+                                        input bit expect_error, input logic [31:0] expected,
+                                        input int held);
+    @(posedge hclk);
+    #0.7 hresetn = 1'b0;
+    @(posedge hclk);
+    ahb_soft = 1'b1;
+    ahb_post(write, address, 32'h0, expect_error, 24, 1'b0, !write && !expect_error, expected, '1);
+    repeat (held) @(posedge hclk);
+    #0.9 hresetn = 1'b1;
+    wait (!ahb_go);
+    ahb_soft = 1'b0;
+  endtask
+
   task automatic test_resets();
     int conns [$];
     logic [31:0] data;
@@ -2157,6 +2200,12 @@ module beccles_ack_tb;
     ahb_expect(REG_EXPONENT, 32'd6);
     ahb_expect(REG_DEFAULT_MAD, 32'd30);
     ahb_expect(REG_ID, ID_VALUE);
+    for (int held = 0; held < 3; held++) begin
+      access_in_fabric_reset(1'b0, REG_ID, 1'b0, ID_VALUE, held);
+      access_in_fabric_reset(1'b0, REG_STATUS, 1'b0, 32'h1, held);
+      access_in_fabric_reset(1'b1, REG_ID, 1'b1, 32'h0, held);
+      access_in_fabric_reset(1'b0, 12'h030, 1'b1, 32'h0, held);
+    end
     cycles(400);
 
     // TAP RESET ALONE
@@ -2294,6 +2343,43 @@ module beccles_ack_tb;
     end
   endtask
 
+  // An AHB-Lite write takes effect in the core before its response, and the bench allows a TAP
+  // write TAP_REACH clk cycles from Update-DR, which covers its two-flop crossing several times.
+  // Outside that window the order is known and the later write must win. Inside it either may,
+  // and both interfaces must read the same selection. offset is the AHB address phase less
+  // Update-DR in ns, give or take 2 ns of hclk alignment.
+  localparam real SEL_OFFSETS [18] = '{-26.0, -20.0, -14.0, -8.0, -2.0, 2.0, 4.0, 2.0, 4.0, 2.0, 4.0,
+                                       2.0, 4.0, 2.0, 4.0, 8.0, 14.0, 34.0};
+
+  task automatic sel_collision(input real offset, input logic [6:0] tap_value, input logic [6:0] ahb_value);
+    logic [63:0] captured;
+    logic [31:0] data;
+    real         update;
+    bit          tap_later;
+    bit          ahb_later;
+    @(negedge tck);
+    tap_post(TAP_DR, {57'd0, tap_value}, 7);
+    #(240.0 + offset - 2.0);
+    ahb_post(1'b1, REG_MBIST_SEL, {25'd0, ahb_value}, 1'b0, CORE_WAITS, 1'b0, 1'b0, '0, '0);
+    wait (!tap_go && !ahb_go);
+    update = u_tap.last_update;
+    tap_later = update > u_ahb.last_end;
+    ahb_later = u_ahb.last_start > update + TAP_REACH * period_ns;
+    ahb_read(REG_MBIST_SEL, data);
+    repeat (TAP_AGE) @(posedge tck);
+    tap_dr({57'd0, data[6:0]}, 7, captured);
+    if (captured[6:0] !== data[6:0])
+      fail($sformatf("MBIST_SEL reads %0d by AHB-Lite and %0d by the TAP", data[6:0], captured[6:0]));
+    else if (tap_later && data[6:0] !== tap_value)
+      fail($sformatf("MBIST_SEL kept the AHB-Lite write %0d over a TAP write %0.1f ns after its response",
+                     data[6:0], update - u_ahb.last_end));
+    else if (ahb_later && data[6:0] !== ahb_value)
+      fail($sformatf("MBIST_SEL kept the TAP write %0d over an AHB-Lite write %0.1f ns after Update-DR",
+                     data[6:0], u_ahb.last_start - update));
+    else if (data[6:0] !== tap_value && data[6:0] !== ahb_value)
+      fail($sformatf("MBIST_SEL reads %0d after writes of %0d and %0d", data[6:0], tap_value, ahb_value));
+  endtask
+
   task automatic test_mbist_tap();
     int conns [$];
     int first_failing [66];
@@ -2316,12 +2402,47 @@ module beccles_ack_tb;
       conns.push_back(c);
       next_pn[c] = 62'(300 + index);
     end
-    // SCAN_MODE is entered with the engine idle, since test_mode opens every clock gate.
+    // SCAN_MODE is entered with the engine idle, since test_mode opens every clock gate. The
+    // reset synchronizers pass rst_n straight through, which is high, so the core stays out of
+    // reset and ready, before and after.
     tap_ir(IR_SCAN_MODE);
     tap_expect_one_bit("SCAN_MODE");
     cycles(100);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1);
     tap_ir(IR_IDCODE);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1);
     tap_expect_idcode();
+    cycles(150);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1);
+
+    // PAUSE STATES
+    // IR through Pause-IR before its first bit, IDCODE through Pause-DR in the middle.
+    tap_paused(1'b1, {60'd0, IR_IDCODE}, 4, 0, captured);
+    if (captured[1:0] !== 2'b01) fail($sformatf("Capture-IR gave %b through Pause-IR", captured[3:0]));
+    tap_paused(1'b0, '0, 32, 13, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE DR gave 0x%08h through Pause-DR", captured[31:0]));
+    // MBIST_SEL written with a stop after its last bit, then scans with no shift, which update
+    // it with what they captured.
+    tap_paused(1'b1, {60'd0, IR_MBIST_SEL}, 4, 4, captured);
+    tap_paused(1'b0, 64'd85, 7, 7, captured);
+    ahb_expect(REG_MBIST_SEL, 32'd85);
+    tap_paused(1'b0, '0, 0, -1, captured);
+    ahb_expect(REG_MBIST_SEL, 32'd85);
+    tap_paused(1'b0, '0, 0, 0, captured);
+    ahb_expect(REG_MBIST_SEL, 32'd85);
+    tap_paused(1'b0, '0, 7, 3, captured);
+    if (captured[6:0] !== 7'd85) fail($sformatf("MBIST_SEL captured %0d through Pause-DR", captured[6:0]));
+    ahb_expect(REG_MBIST_SEL, 32'd0);
+
+    // AHB-LITE AND TAP WRITE MBIST_SEL TOGETHER
+    tap_ir(IR_MBIST_SEL);
+    // Near +3 ns both writes reach the core within a cycle of each other. Time drifts about a
+    // fifth of a clk cycle against TCK and hclk per trial, so repeated trials there also land
+    // some in one core cycle.
+    foreach (SEL_OFFSETS[trial])
+      sel_collision(SEL_OFFSETS[trial], 7'(10 + trial), 7'(40 + trial));
+    ahb_write(REG_MBIST_SEL, 32'd0);
+    tap_ir(IR_IDCODE);
     workload_conns = conns;
     workload_percent = 70;
     answer_notices = 1'b1;
@@ -2407,6 +2528,23 @@ module beccles_ack_tb;
     cycles(400);
     workload_on = 1'b0;
     answer_notices = 1'b0;
+    audit(conns);
+
+    // TAP RESET IN THE DRAIN
+    // trst_n falls about ten core cycles after Update-DR, inside the 16-cycle drain. The rows
+    // hold the traffic's arrivals, and the clearing that follows the abort must empty them.
+    tap_ir(IR_MBIST_START);
+    hold_expected = 1'b1;
+    hold_low_run = 0;
+    tap_dr(64'd1, 1, captured);
+    #2.0 trst_n = 1'b0;
+    #10.0 trst_n = 1'b1;
+    tap_call(TAP_IDLE, '0, 0);
+    wait_mbist($realtime, 6000, elapsed, done);
+    if (done) fail("a run aborted in its drain showed done");
+    ahb_read(REG_MBIST_STATUS, data);
+    if (data[1:0] !== 2'b00) fail($sformatf("MBIST_STATUS 0x%08h after a run aborted in its drain", data));
+    check_hold(CLEAR_CYCLES);
     audit(conns);
   endtask
 

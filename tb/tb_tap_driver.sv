@@ -61,6 +61,34 @@ module tb_tap_driver (
     leave_update();
   endtask
 
+  // Exit1 to Pause, one more cycle there, then Exit2, which goes on to Update or back to Shift.
+  task automatic pause(input bit to_update);
+    go(1'b0);                          // Pause
+    go(1'b0);
+    go(1'b1);                          // Exit2
+    go(to_update);                     // Update, or Shift
+  endtask
+
+  // A scan that stops in Pause after stop_at bits: 0 stops before the first bit, length after
+  // the last. With length 0 and stop_at -1, Capture goes through Exit1 straight to Update.
+  task automatic scan_paused(input bit ir, input logic [63:0] data, input int length, input int stop_at,
+                             output logic [63:0] captured);
+    logic bit_out;
+    captured = '0;
+    go(1'b1);                          // Select-DR-Scan
+    if (ir) go(1'b1);                  // Select-IR-Scan
+    go(1'b0);                          // Capture
+    go(stop_at == 0 || length == 0);   // Shift, or Exit1
+    if (stop_at == 0) pause(length == 0);
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1 || index == stop_at - 1, data[index], bit_out);
+      captured[index] = bit_out;
+      if (index == stop_at - 1) pause(index == length - 1);
+    end
+    if (stop_at != length) go(1'b1);   // Update
+    leave_update();
+  endtask
+
   task automatic shift_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
     logic bit_out;
     captured = '0;
