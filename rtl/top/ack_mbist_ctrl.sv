@@ -41,6 +41,7 @@ module ack_mbist_ctrl (
   state_t     state;
   logic [4:0] wait_count;
   logic       by_tap;
+  logic       drain_abort;             // a TAP reset met the drain
   logic       abort;
   logic       all_done;
   logic       any_fail;
@@ -54,6 +55,9 @@ module ack_mbist_ctrl (
   // eng_clear, waits for the slices to drain, marches, and then clears the
   // engine again before mbist_hold lets traffic back in. done and fail are
   // set when the march ends, so they are seen while busy is still high.
+  // An abort in the drain is kept until the drain ends and then raises
+  // mbist_run for one cycle, because the slices clear their rows only when
+  // mbist_run falls and may still hold ops before then.
   always_ff @(posedge clk) begin
     if (rst) begin
       state      <= IDLE;
@@ -64,6 +68,7 @@ module ack_mbist_ctrl (
       done       <= 1'b0;
       fail       <= 1'b0;
       by_tap     <= 1'b0;
+      drain_abort <= 1'b0;
       wait_count <= '0;
     end else begin
       eng_clear <= 1'b0;
@@ -77,6 +82,7 @@ module ack_mbist_ctrl (
             done       <= 1'b0;
             fail       <= 1'b0;
             by_tap     <= !start_ahb;
+            drain_abort <= 1'b0;
             wait_count <= '0;
           end
         end
@@ -84,22 +90,21 @@ module ack_mbist_ctrl (
         DRAIN: begin
           wait_count <= wait_count + 5'd1;
           if (abort) begin
-            state      <= CLEAR;
-            eng_clear  <= 1'b1;
-            wait_count <= '0;
-          end else if (wait_count == DRAIN_CYCLES - 5'd1) begin
+            drain_abort <= 1'b1;
+          end
+          if (wait_count == DRAIN_CYCLES - 5'd1) begin
             state     <= RUN;
             mbist_run <= 1'b1;
           end
         end
 
         RUN: begin
-          if (abort || all_done) begin
+          if (abort || drain_abort || all_done) begin
             state      <= CLEAR;
             mbist_run  <= 1'b0;
             eng_clear  <= 1'b1;
-            done       <= !abort;
-            fail       <= !abort && any_fail;
+            done       <= !abort && !drain_abort;
+            fail       <= !abort && !drain_abort && any_fail;
             wait_count <= '0;
           end
         end
