@@ -28,6 +28,9 @@ set pin_layers_horizontal {M4 M6}
 # POWER GRID
 set pdn_pin_layer M9
 set bump_pitch 50.0
+set bump_offset 12.5
+set m9_width 8.0
+set m8_width 2.0              ;# the layer's largest width
 set m7_pitch 10.8
 
 # SCAN
@@ -57,6 +60,8 @@ set clock_routing_layers M4-M7
 set max_skew 30                 ;# ps, the port registers' share of the sign-off window
 set memory_clock_pin clk
 set slice_clock_pin clk
+set fabric_clock_port hclk
+set fabric_clock_buffer BUFx4_ASAP7_75t_R   ;# delays the hclk root to the clk insertion
 
 # ROUTING
 # M4 and M6 carry the buses along the strip and lose a track in ten to the grid's stacks at every
@@ -72,6 +77,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set max_hold_buffer_share 0.10  ;# of cell area
 set max_slvt_share 0.25         ;# of cells
 set eco_hold_margin 10          ;# ps, on extracted wires
+set test_sdc sdc/beccles_ack/capture.sdc   ;# hold in shift and capture, with scan_en free
 
 # VIEWS
 set view_asynchronous_inputs {rst_n hresetn trst_n}

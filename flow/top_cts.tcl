@@ -13,6 +13,9 @@ run_hooks after_read_sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
 # MEMORIES OFF THE TREE
 # The builder puts macros on a tree of their own, which clocked the memories well before their
 # registers. Their clock pins come off here and join the register tree once it stands.
@@ -92,6 +95,38 @@ source flow/top_exceptions.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HCLK AGAINST CLK
+# In shift and capture the tester drives clk and hclk from one clock, and paths between them are
+# timed. The hclk tree is far shorter than that of clk, so buffers are put in at its root until the
+# mean arrival of its registers is within half a buffer of that of clk at the slow corner.
+set clk_mean [mean_clock_arrival $clock_port SS]
+set root [lindex [[[$block findBTerm $fabric_clock_port] getNet] getITerms] 0]
+lassign [centre [[$root getInst] getBBox]] root_x root_y
+set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set hclk_buffers 0
+set step 0.0
+set gap [expr {$clk_mean - [mean_clock_arrival $fabric_clock_port SS]}]
+while {$gap > $step / 2 && $hclk_buffers < 40} {
+  insert_buffer -buffer_cell $fabric_clock_buffer -net [[[$block findBTerm $fabric_clock_port] getNet] getName] \
+    -location $location -buffer_name ${fabric_clock_port}_delay -net_name ${fabric_clock_port}_delay
+  incr hclk_buffers
+  estimate_parasitics -placement
+  set last $gap
+  set gap [expr {$clk_mean - [mean_clock_arrival $fabric_clock_port SS]}]
+  set step [expr {$last - $gap}]
+}
+if {$gap > $step / 2} {
+  error "clock: $fabric_clock_port still [format %.1f $gap] ps ahead of $clock_port after $hclk_buffers buffers"
+}
+foreach corner $corners {
+  puts "clock: $hclk_buffers buffers at the $fabric_clock_port root, $corner means $clock_port\
+    [format %.1f [mean_clock_arrival $clock_port $corner]] ps, $fabric_clock_port\
+    [format %.1f [mean_clock_arrival $fabric_clock_port $corner]] ps"
+}
+read_sdc $::env(SDC_FILE)
+source flow/top_exceptions.tcl
+set_propagated_clock [all_clocks]
+
 set report_dir $level_dir/reports
 file mkdir $report_dir
 report_clock_latency > $report_dir/5_cts_latency.txt
@@ -166,5 +201,4 @@ report_tns > $report_dir/5_cts_tns.txt
 report_worst_slack -min > $report_dir/5_cts_hold.txt
 report_design_area > $report_dir/5_cts_area.txt
 
-write_db $level_dir/5_cts.odb
-write_def $level_dir/5_cts.def
+write_db $level_dir/5_1_cts.odb

@@ -51,10 +51,11 @@ endef
 # CLOCK TREE
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(TOP_SLICE_VIEWS)/ack_slice.lef FORCE
 	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/top_cts.tcl flow/top_exceptions.tcl \
-	  flow/clock_arrivals.tcl flow/top_arrivals.py $(SLICE_ARRIVALS)
+	  flow/top_test_hold.tcl flow/clock_arrivals.tcl flow/top_arrivals.py $(SLICE_ARRIVALS)
 
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
 	$(TOP_BACKEND_ENV) $(LAYOUT) flow/top_cts.tcl > $(TOP)/logs/5_cts.log 2>&1
+	$(TOP_BACKEND_ENV) $(LAYOUT) flow/top_test_hold.tcl > $(TOP)/logs/5_cts_test_hold.log 2>&1
 	$(call top_clock_reports,5_cts,$(TOP)/5_cts.def)
 	python3 scripts/cell_mix.py $(TOP)/5_cts.def $(TOP_LEFS) $(CELL_LIMITS) > $(TOP)/reports/5_cts_cells.txt
 
@@ -73,10 +74,10 @@ $(TOP)/7_route.odb: $(TOP)/route.stamp
 	$(TOP_BACKEND_ENV) $(LAYOUT) flow/detailed_route.tcl > $(TOP)/logs/7_route.log 2>&1
 
 $(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/eco.tcl
+	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/top_eco.tcl flow/top_exceptions.tcl
 
 $(TOP)/8_eco.odb: $(TOP)/eco.stamp
-	$(TOP_BACKEND_ENV) $(LAYOUT) flow/eco.tcl > $(TOP)/logs/8_eco.log 2>&1
+	$(TOP_BACKEND_ENV) $(LAYOUT) flow/top_eco.tcl > $(TOP)/logs/8_eco.log 2>&1
 
 # FINAL
 $(TOP)/final.stamp: $(TOP)/8_eco.odb FORCE
