@@ -20,6 +20,8 @@ set pin_layers_horizontal M4
 # POWER GRID
 set pdn_pin_layer M6
 set strap_pitch 5.4
+set macro_strap_pitch 2.7       ;# M5 over the register files
+set macro_strap_offset 1.2
 
 # SCAN
 set scan_enable_port scan_en
@@ -42,6 +44,7 @@ set view_asynchronous_inputs {rst_n}
 
 # PLACEMENT
 set place_density 0.60
+set port_buffers 1             ;# a buffer at every port that switches
 set max_fanout 24
 set routing_layers M2-M6
 
@@ -51,6 +54,7 @@ set clock_buffer BUFx12_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_routing_layers M4-M6
 set early_clock_cells scan_lockup_*_end
+set early_clock_buffer BUFx4_ASAP7_75t_R
 set max_skew 30                 ;# ps, the port registers' share of the sign-off window
 
 # ROUTING
@@ -59,7 +63,7 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold, 
 
 # TIMING REPAIR
 set hold_margin 10              ;# ps, for the top's flat timing of the block
-set eco_hold_margin 5           ;# ps, on extracted wires
+set eco_hold_margin 10          ;# ps, on extracted wires
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set max_hold_buffer_share 0.10  ;# of cell area
 set max_slvt_share 0.25         ;# of cells

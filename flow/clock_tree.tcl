@@ -2,6 +2,7 @@ source flow/load.tcl
 
 read_db $level_dir/4_place.odb
 set ::sdc_scan_enable_free 1
+set ::sdc_reset_removal 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -22,7 +23,8 @@ run_hooks after_clock_tree
 # The chain-end latches open at the falling edge and drive scan_out, whose budget leaves them
 # under 100 ps of the half cycle. They take their clock from the root buffer's net, about two
 # thirds of the insertion delay ahead of the registers. Their data comes from a register clocked
-# later, so their own hold check only gains.
+# later, so their own hold check only gains. The root net crosses the die to reach them, so each
+# latch has a buffer of its own beside it, to keep its clock slew in the limit.
 set root_net [[$block findBTerm $clock_port] getNet]
 set root_buffer ""
 foreach iterm [$root_net getITerms] {
@@ -34,15 +36,23 @@ if {$root_buffer eq ""} {
   error "clock: no root buffer on [$root_net getName]"
 }
 set early_net [[$root_buffer findITerm Y] getNet]
-set early 0
-foreach inst [$block getInsts] {
-  if {![string match $early_clock_cells [$inst getName]]} continue
+set early_master [[ord::get_db] findMaster $early_clock_buffer]
+set early_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $early_clock_cells]
+foreach name $early_cells {
+  set inst [$block findInst $name]
+  set buffer [odb::dbInst_create $block $early_master ${name}_clock]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $early_net
+  [$buffer findITerm Y] connect $net
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
-  $clock_pin connect $early_net
-  incr early
+  $clock_pin connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
-puts "clock: $early cells on the root buffer's net [$early_net getName]"
+puts "clock: [llength $early_cells] cells on the root buffer's net [$early_net getName], each through a $early_clock_buffer"
 global_connect
 detailed_placement
 check_placement

@@ -2,6 +2,7 @@ source flow/load.tcl
 
 read_db $level_dir/7_route.odb
 set ::sdc_scan_enable_free 1
+set ::sdc_reset_removal 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -68,10 +69,47 @@ global_route -end_incremental -congestion_report_file $report_dir/8_eco_congesti
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
+
+# LAST MARKERS
+# A few markers between two wire ends beside a register file pin stayed through every further call.
+# The nets named at each marker lose their wires and are routed afresh, in up to three rounds.
+proc marked_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach source [regexp -all -inline {net:\S+} [read $file]] {
+      lappend nets [string range $source 4 end]
+    }
+    close $file
+  }
+  return [lsort -unique $nets]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set names [marked_nets $report_dir/8_eco_drc.rpt]
+  if {[llength $names] == 0} break
+  puts "eco: round $round routes [llength $names] nets afresh: $names"
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+}
 check_antennas -report_file $report_dir/8_eco_antennas.txt
 run_hooks after_eco
 
 # FILL
+# The placer left the half-density bands beside the register file pins empty, and filler placement
+# keeps out of them too, so the n-wells of the channel rows broke apart there and reached no tap.
+# The bands' blockages go before the fill. Put back, they fail check_placement on the fillers.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -2,6 +2,7 @@ source flow/load.tcl
 
 read_db $level_dir/5_cts.odb
 set ::sdc_scan_enable_free 1
+set ::sdc_reset_removal 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -8,6 +8,12 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers
 run_hooks after_read_sdc
 
+# PORT BUFFERS
+# Repair buffers most ports, but sign-off wants a buffer at every port that switches.
+if {[info exists port_buffers] && $port_buffers} {
+  buffer_ports -inputs -outputs
+}
+
 # DESIGN RULES
 # The fan-out limit gives scan_en and the other wide nets their buffer trees.
 set_max_fanout $max_fanout [current_design]

@@ -16,8 +16,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
-# Their M4 supply bars join the M5 straps that cross them.
+# Their M4 supply bars join M5 straps of their own, three of each net across every column. The core
+# pitch alone left a single pair over two of the four columns, and their drop over the limit.
 define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch \
+  -offset $macro_strap_offset
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen

@@ -58,8 +58,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 if {$mode in {func mbist}} {
   # rst_n is asynchronous and reaches only the reset synchronizer, so it is bounded to one period and has no hold check.
   set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
-  # Hold is meaningless for the asynchronous reset input.
-  set_false_path -hold -from [get_ports rst_n]
+  if {[info exists ::sdc_reset_removal]} {
+    # The layout flow times the reset's removal as the test modes do, with the tester's release at
+    # the clock edge, so that hold repair delays rst_n into the synchronizer by enough for both.
+    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+  } else {
+    # Hold is meaningless for the asynchronous reset input.
+    set_false_path -hold -from [get_ports rst_n]
+  }
 } else {
   set_input_delay {*}$outside -max $test_budget [get_ports rst_n]
   set_input_delay {*}$outside -min 0 [get_ports rst_n]
