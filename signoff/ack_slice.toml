@@ -63,6 +63,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The chain-end latches take their clock from the root buffer's net, ahead of the registers, so that
+# scan_out keeps its 40% budget outside the slice in the functional clock.
+[[timing.offset]]
+name = ["scan_lockup_*_end"]
+reason = "chain-end lockup latches clocked from the root buffer for the scan_out budget"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*_end"]
+reason = "the lockup latch at each scan chain end, placed by the scan stitching"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_data[233]", "rd_data[234]", "rd_data[235]", "rd_data[236]", "rd_data[237]", "rd_data[238]", "rd_data[239]", "rd_data[240]", "rd_data[241]", "rd_data[242]", "rd_data[243]", "rd_data[244]", "rd_data[245]", "rd_data[246]", "rd_data[247]", "rd_data[248]", "rd_data[249]", "rd_data[250]", "rd_data[251]", "rd_data[252]", "rd_data[253]", "rd_data[254]", "rd_data[255]"]
+reason = "the data word fills rd_data[232:0], and the RTL ties the bits above to zero"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
