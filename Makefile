@@ -9,6 +9,7 @@ TOP_DESIGN ?= designs/beccles_ack.json
 
 include tools/tools.mk
 include mk/checks.mk
+include mk/signoff.mk
 
 # Registers map to DFFHQN only, since each has a scan twin (SDFH) with the same QN output and
 # DFFHQx4 has none. Latches, scan flops and clock gates are placed by the flow or instantiated.
@@ -161,6 +162,10 @@ $(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
 	cp $(SLICE)/8_final.sdc $(NEW_VIEWS)/ack_slice.sdc
 	cp $(SLICE)/8_final.gds $(NEW_VIEWS)/ack_slice.gds
 	git rev-parse --short HEAD > $(NEW_VIEWS)/commit
+
+runs/ack_slice_route.png: $(SLICE)/8_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=300 \
+	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" openroad -exit flow/picture.tcl > $(SLICE)/logs/picture_route.log 2>&1
 
 # The exchange is one rename, and the set it replaces is kept as views.old.
 publish-slice:

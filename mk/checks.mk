@@ -101,10 +101,15 @@ FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR
   floorplan-final-slice floorplan-final-top flat-timing power-final checks-cases flat-timing-case chains-case \
   scan-wire-case cell-mix-case power-split-case
 
-final-checks: final-checks-slice final-checks-top
-final-checks-slice: chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice floorplan-final-slice
-final-checks-top: chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
+FINAL_CHECKS_SLICE = chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice \
+  floorplan-final-slice
+FINAL_CHECKS_TOP = chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
   flat-timing power-final
+FINAL_CHECKS = $(FINAL_CHECKS_SLICE) $(FINAL_CHECKS_TOP)
+
+final-checks: final-checks-slice final-checks-top
+final-checks-slice: $(FINAL_CHECKS_SLICE)
+final-checks-top: $(FINAL_CHECKS_TOP)
 
 # Scan chains as routed, with their hand-off definitions
 chains-slice:
