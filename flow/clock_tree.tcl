@@ -40,8 +40,8 @@ set early_master [[ord::get_db] findMaster $early_clock_buffer]
 set early_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $early_clock_cells]
 foreach name $early_cells {
   set inst [$block findInst $name]
-  set buffer [odb::dbInst_create $block $early_master ${name}_clock]
-  set net [odb::dbNet_create $block ${name}_clock]
+  set buffer [odb::dbInst_create $block $early_master ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $early_net
   [$buffer findITerm Y] connect $net
