@@ -81,9 +81,10 @@ power-split:
 # CHECKS OF THE FINAL LAYOUTS
 # Each reads the routed level as the slice and the top hand it off. Reports and the chain
 # definitions go under $(CHECKS), never into the levels' own folders.
-FINAL_SLICE_DEF ?= $(SLICE)/8_final.def
-FINAL_SLICE_NETLIST ?= $(SLICE)/8_final.v
-FINAL_SLICE_SPEF ?= $(SLICE)/8_final.spef
+# The slice is checked as handed off, which is also what the top was built with.
+FINAL_SLICE_DEF ?= $(SLICE_VIEWS)/ack_slice.def
+FINAL_SLICE_NETLIST ?= $(SLICE_VIEWS)/ack_slice.v
+FINAL_SLICE_SPEF ?= $(SLICE_VIEWS)/ack_slice.spef
 FINAL_TOP_DEF ?= $(TOP)/8_final.def
 FINAL_TOP_NETLIST ?= $(TOP)/8_final.v
 FINAL_TOP_SPEF ?= $(TOP)/8_final.spef
@@ -151,7 +152,7 @@ scan-wire-slice:
 
 scan-wire-top:
 	python3 scripts/scan_wire.py $(FINAL_TOP_DEF) --level beccles_ack --scan-out-gate AND2x2_ASAP7_75t_R \
-	  --block-master ack_slice
+	  --block-master ack_slice --block-def $(FINAL_SLICE_DEF)
 
 floorplan-final-slice:
 	python3 scripts/check_floorplan.py $(FINAL_SLICE_DEF) --settings flow/ack_slice.tcl \

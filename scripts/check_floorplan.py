@@ -347,7 +347,11 @@ class Checker:
                     found.append(("latch", inst))
                 elif REPEATER.match(master) and pin == "A":
                     found.extend(successors(design.net_of.get((inst, "Y"))))
+                elif gate and master == gate and pin == "A":
+                    found.extend(successors(design.net_of.get((inst, "Y"))))
             return found
+
+        gate = self.get("scan_out_gate")
 
         pattern = self.get("synchronizer_first_stage")
         ports = self.get_list("scan_ports")

@@ -60,41 +60,61 @@ def scan_nets(design, gate, block_master):
     return found
 
 
+def measure(design, gate, block_master):
+    signal = {net: length for net, length in design.length.items()
+              if design.use.get(net) not in ("CLOCK", "POWER", "GROUND")}
+    links = scan_nets(design, gate, block_master)
+    shared = [net for net, terminals in design.nets.items()
+              if net not in links and any(SCAN_FLOP.match(design.components.get(inst, "")) and pin == "SI"
+                                          for inst, pin in terminals)]
+    return {"total": sum(signal.values()), "nets": len(signal), "links": len(links),
+            "scan": sum(signal[net] for net in links), "shared": len(shared),
+            "shared_length": sum(signal.get(net, 0) for net in shared),
+            "clock": sum(length for net, length in design.length.items() if design.use.get(net) == "CLOCK")}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Share of routed signal wire length in scan chain links.")
     parser.add_argument("def_file")
     parser.add_argument("--level", required=True)
     parser.add_argument("--scan-out-gate", default="", help="cell that gates every scan_out at the top")
     parser.add_argument("--block-master", default="", help="hardened block whose chains run through the level")
+    parser.add_argument("--block-def", help="routed DEF of the hardened block, counted once for each copy")
     parser.add_argument("--limit", type=float, default=0.03)
     args = parser.parse_args()
 
     design = load(args.def_file, "scan_wire")
-    signal = {net: length for net, length in design.length.items()
-              if design.use.get(net) not in ("CLOCK", "POWER", "GROUND")}
-    clock = sum(length for net, length in design.length.items() if design.use.get(net) == "CLOCK")
-    total = sum(signal.values())
-    if total <= 0:
+    level = measure(design, args.scan_out_gate, args.block_master)
+    if level["total"] <= 0:
         sys.exit(f"scan_wire: {args.def_file} has no routed signal wire")
-    links = scan_nets(design, args.scan_out_gate, args.block_master)
-    if not links:
+    if not level["links"]:
         sys.exit(f"scan_wire: no net of {args.def_file} is a chain link alone, so the share cannot be measured")
-    scan = sum(signal[net] for net in links)
-    shared = [net for net, terminals in design.nets.items()
-              if net not in links and any(SCAN_FLOP.match(design.components.get(inst, "")) and pin == "SI"
-                                          for inst, pin in terminals)]
-    shared_length = sum(signal.get(net, 0) for net in shared)
-    enable = design.net_of.get(("PIN", "scan_en"))
-    share = scan / total
+    print(f"{args.level}: signal wire {level['total']:.0f} um in {level['nets']} nets "
+          f"(clock nets, {level['clock']:.0f} um, left out)")
+    print(f"{args.level}: chain links {level['scan']:.0f} um in {level['links']} nets, "
+          f"{100 * level['scan'] / level['total']:.2f}%")
+    print(f"{args.level}: {level['shared']} nets also feed logic and carry a chain link; their "
+          f"{level['shared_length']:.0f} um count as logic (all of it as scan would give "
+          f"{100 * (level['scan'] + level['shared_length']) / level['total']:.2f}%)")
 
-    print(f"signal wire {total:.0f} um in {len(signal)} nets (clock nets, {clock:.0f} um, left out)")
-    print(f"chain links {scan:.0f} um in {len(links)} nets, {100 * share:.2f}% (limit {100 * args.limit:.0f}%)")
-    print(f"{len(shared)} nets also feed logic and carry a chain link; their {shared_length:.0f} um count as logic "
-          f"(all of it as scan would give {100 * (scan + shared_length) / total:.2f}%)")
-    if enable:
-        print(f"scan_en port net {enable} {design.length.get(enable, 0):.0f} um, not a chain link")
+    # The limit holds for the routed block as a whole, the top with every copy of the hardened block.
+    scan, total = level["scan"], level["total"]
+    if args.block_def:
+        copies = sum(1 for master in design.components.values() if master == args.block_master)
+        if not copies:
+            sys.exit(f"scan_wire: {args.def_file} holds no {args.block_master}")
+        block = measure(load(args.block_def, "scan_wire"), "", "")
+        if block["total"] <= 0 or not block["links"]:
+            sys.exit(f"scan_wire: {args.block_def} has no routed signal wire or no chain link")
+        print(f"{args.block_master}: chain links {block['scan']:.0f} um of {block['total']:.0f} um, "
+              f"{100 * block['scan'] / block['total']:.2f}%, {copies} copies")
+        scan += copies * block["scan"]
+        total += copies * block["total"]
+    share = scan / total
     passed = share < args.limit
-    print(f"{'PASS' if passed else 'FAIL'} scan wiring of {args.level}: {100 * share:.2f}% of routed signal wire")
+    whole = f"{args.level} with its blocks" if args.block_def else args.level
+    print(f"{'PASS' if passed else 'FAIL'} scan wiring of {whole}: {100 * share:.2f}% of routed signal wire "
+          f"(limit {100 * args.limit:.0f}%)")
     return 0 if passed else 1
 
 
