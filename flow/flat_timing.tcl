@@ -51,6 +51,20 @@ read_parasitics
 
 # REPORTS
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
+
+# Drivers of nets with no load (unused adder outputs, a spare clock leaf) carry no parasitics and
+# time nothing, so only the others count.
+set unannotated [open $report_dir/unannotated_loaded.txt w]
+set loaded 0
+foreach line [split [exec cat $report_dir/annotation.txt] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set net [get_nets -of_objects [get_pins $name]]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    puts $unannotated $name
+    incr loaded
+  }
+}
+close $unannotated
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/hold_paths.txt
 report_check_types -violators > $report_dir/violators.txt
@@ -60,3 +74,4 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 puts "instances [llength [get_cells -hierarchical *]]"
+puts "unannotated loaded drivers $loaded"

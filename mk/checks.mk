@@ -201,6 +201,8 @@ flat-timing-case:
 	  || { cat $(CHECKS)/cases/flat_good.txt; exit 1; }
 	$(call must_fail,flat_slow_block,python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) \
 	  --block-spef $(FLAT_CASE)/block_slow.spef --work $(CHECKS)/cases/flat_slow_block)
+	$(call must_fail,flat_unannotated,python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) \
+	  --block-spef $(FLAT_CASE)/block_partial.spef --work $(CHECKS)/cases/flat_unannotated)
 	$(call must_fail,flat_missing_spef,python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) \
 	  --block-spef $(FLAT_CASE)/missing.spef --work $(CHECKS)/cases/flat_missing_spef)
 

@@ -15,6 +15,7 @@ FIGURES = {
     "hold_wns": r"^worst slack min (\S+)",
     "hold_tns": r"^tns min (\S+)",
     "instances": r"^instances (\d+)",
+    "unannotated": r"^unannotated loaded drivers (\d+)",
 }
 
 
@@ -48,7 +49,7 @@ def session(args, mode, sdc, corner, work):
     counts = re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", annotation, re.M)
     if len(counts) != 2:
         return None, f"no annotation counts in {reports / 'annotation.txt'}"
-    figures["unannotated"] = sum(int(count) for count in counts)
+    figures["unloaded"] = sum(int(count) for count in counts) - figures["unannotated"]
     return figures, None
 
 
@@ -84,7 +85,7 @@ def main():
 
     failures = []
     print(f"{'mode':<8} {'corner':<6} {'setup WNS ps':>12} {'setup TNS ps':>12} {'hold WNS ps':>11} "
-          f"{'hold TNS ps':>11} {'unannotated':>11} {'seconds':>7}")
+          f"{'hold TNS ps':>11} {'unannotated':>11} {'unloaded':>8} {'seconds':>7}")
     for mode, sdc in modes:
         for corner in corners:
             figures, problem = session(args, mode, sdc, corner, work)
@@ -94,7 +95,7 @@ def main():
                 continue
             print(f"{mode:<8} {corner:<6} {figures['setup_wns']:>12.1f} {figures['setup_tns']:>12.1f} "
                   f"{figures['hold_wns']:>11.1f} {figures['hold_tns']:>11.1f} {figures['unannotated']:>11.0f} "
-                  f"{figures['seconds']:>7.0f}")
+                  f"{figures['unloaded']:>8.0f} {figures['seconds']:>7.0f}")
             if figures["setup_wns"] < 0:
                 failures.append(f"{mode} {corner}: setup slack {figures['setup_wns']:.1f} ps, "
                                 f"paths in {work / f'{mode}_{corner}' / 'setup_paths.txt'}")
@@ -102,7 +103,8 @@ def main():
                 failures.append(f"{mode} {corner}: hold slack {figures['hold_wns']:.1f} ps, "
                                 f"paths in {work / f'{mode}_{corner}' / 'hold_paths.txt'}")
             if figures["unannotated"]:
-                failures.append(f"{mode} {corner}: {figures['unannotated']:.0f} drivers lack parasitics")
+                failures.append(f"{mode} {corner}: {figures['unannotated']:.0f} loaded drivers lack parasitics, "
+                                f"listed in {work / f'{mode}_{corner}' / 'unannotated_loaded.txt'}")
     for failure in failures:
         print(f"FAIL {failure}")
     sessions = len(modes) * len(corners)
