@@ -16,6 +16,9 @@ set dbu [$block getDefUnits]
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# SCAN ORDER
+source flow/top_scan_order.tcl
+
 # MEMORIES OFF THE TREE
 # The builder puts macros on a tree of their own, which clocked the memories well before their
 # registers. Their clock pins come off here and join the register tree once it stands.

@@ -20,8 +20,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks from the rails to every M7 strap cross M3 to M6 under the strap. Left off the tracks
 # and a full strap wide, their pads cost the strip two horizontal tracks each and most vertical
-# tracks in the gcell, so they stand on the tracks and four cuts wide.
-add_pdn_connect -grid core -layers {M2 M7} -ongrid {M3 M4 M5 M6} -max_columns 4
+# tracks in the gcell, so they stand on the tracks and four cuts wide. Their V6 cuts left at the
+# default pitch stand 34 nm apart, under the deck's 45 nm.
+add_pdn_connect -grid core -layers {M2 M7} -ongrid {M3 M4 M5 M6} -max_columns 4 -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -32,6 +33,6 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 # MEMORIES
 # Their M4 supply bars join the M7 straps that cross them through stacked vias.
 define_pdn_grid -name memories -macro -cells {fakeram7_2048x39 fakeram7_64x256} -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch 0.078
 
 pdngen
