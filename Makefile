@@ -163,11 +163,15 @@ $(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
 	cp $(SLICE)/8_final.gds $(NEW_VIEWS)/ack_slice.gds
 	git rev-parse --short HEAD > $(NEW_VIEWS)/commit
 
+runs/ack_slice_route.png: $(SLICE)/8_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=300 \
+	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" openroad -exit flow/picture.tcl > $(SLICE)/logs/picture_route.log 2>&1
+
 # The exchange is one rename, and the set it replaces is kept as views.old.
 publish-slice:
 	test -f $(NEW_VIEWS)/ack_slice.lef
-	if [ -d $(SLICE_VIEWS) ]; then mv --exchange $(NEW_VIEWS) $(SLICE_VIEWS); rm -rf $(SLICE)/views.old; \
-	  mv $(NEW_VIEWS) $(SLICE)/views.old; else mv $(NEW_VIEWS) $(SLICE_VIEWS); fi
+	if [ -d $(SLICE_VIEWS) ]; then mv -T --exchange $(NEW_VIEWS) $(SLICE_VIEWS) && rm -rf $(SLICE)/views.old \
+	  && mv -T $(NEW_VIEWS) $(SLICE)/views.old; else mv -T $(NEW_VIEWS) $(SLICE_VIEWS); fi
 
 $(SLICE)/views.stamp: $(SLICE)/4_place.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl
