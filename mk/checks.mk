@@ -81,23 +81,44 @@ power-split:
 # CHECKS OF THE FINAL LAYOUTS
 # Each reads the routed level as the slice and the top hand it off. Reports and the chain
 # definitions go under $(CHECKS), never into the levels' own folders.
-# The slice is checked as handed off, which is also what the top was built with.
-FINAL_SLICE_DEF ?= $(SLICE_VIEWS)/ack_slice.def
-FINAL_SLICE_NETLIST ?= $(SLICE_VIEWS)/ack_slice.v
-FINAL_SLICE_SPEF ?= $(SLICE_VIEWS)/ack_slice.spef
-FINAL_TOP_DEF ?= $(TOP)/8_final.def
-FINAL_TOP_NETLIST ?= $(TOP)/8_final.v
-FINAL_TOP_SPEF ?= $(TOP)/8_final.spef
+# The slice is checked as handed off, which is also what the top was built with. With FINAL_INPUTS
+# set, every input is read from a copy taken by final-inputs, so that a rebuild during the checks
+# cannot mix two layouts.
+ifdef FINAL_INPUTS
+FINAL_SLICE_DIR = $(FINAL_INPUTS)
+FINAL_TOP_DIR = $(FINAL_INPUTS)
+FINAL_SLICE_STITCHED = $(FINAL_INPUTS)/ack_slice_scan_chains.txt
+else
+FINAL_SLICE_DIR = $(SLICE_VIEWS)
+FINAL_TOP_DIR = $(TOP)
+FINAL_SLICE_STITCHED = $(SLICE)/scan_chains.txt
+endif
+FINAL_SLICE_DEF = $(FINAL_SLICE_DIR)/ack_slice.def
+FINAL_SLICE_NETLIST = $(FINAL_SLICE_DIR)/ack_slice.v
+FINAL_SLICE_SPEF = $(FINAL_SLICE_DIR)/ack_slice.spef
+FINAL_SLICE_LEF = $(FINAL_SLICE_DIR)/ack_slice.lef
+FINAL_SLICE_LIB = $(FINAL_SLICE_DIR)/ack_slice_ss.lib
+FINAL_TOP_DEF = $(FINAL_TOP_DIR)/8_final.def
+FINAL_TOP_NETLIST = $(FINAL_TOP_DIR)/8_final.v
+FINAL_TOP_SPEF = $(FINAL_TOP_DIR)/8_final.spef
+FINAL_TOP_STITCHED = $(FINAL_TOP_DIR)/scan_chains.txt
 CHECK_VIEWS = $(CHECKS)/views
 SLICE_CHAIN_LIST = $(CHECKS)/scan/ack_slice_final_chains.txt
 TOP_CHAIN_LIST = $(CHECKS)/scan/beccles_ack_final_chains.txt
 SLICE_FINAL_LEFS = $(foreach lef,$(CELL_LEFS) $(SLICE_MACRO_LEFS),--lef $(lef))
 TOP_FINAL_LEFS = $(foreach lef,$(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
-  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/ack_slice.lef,--lef $(lef))
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(FINAL_SLICE_LEF),--lef $(lef))
 FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
+final-inputs:
+	test -n "$(FINAL_INPUTS)"
+	mkdir -p $(FINAL_INPUTS)
+	cp -p $(foreach name,v def spef lef,$(SLICE_VIEWS)/ack_slice.$(name)) $(SLICE_VIEWS)/ack_slice_ss.lib $(FINAL_INPUTS)
+	cp -p $(SLICE)/scan_chains.txt $(FINAL_INPUTS)/ack_slice_scan_chains.txt
+	cp -p $(foreach name,v def spef,$(TOP)/8_final.$(name)) $(TOP)/scan_chains.txt $(FINAL_INPUTS)
+
+.PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
   xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
   floorplan-final-slice floorplan-final-top flat-timing power-final checks-cases flat-timing-case chains-case \
   scan-wire-case cell-mix-case power-split-case
@@ -116,11 +137,11 @@ final-checks-top: $(FINAL_CHECKS_TOP)
 chains-slice:
 	mkdir -p $(CHECK_VIEWS) $(CHECKS)/scan
 	python3 scripts/scan_chains.py $(FINAL_SLICE_DEF) --level ack_slice --settings flow/ack_slice.tcl \
-	  --stitched $(SLICE)/scan_chains.txt --definition $(CHECK_VIEWS)/ack_slice.chains --list $(SLICE_CHAIN_LIST)
+	  --stitched $(FINAL_SLICE_STITCHED) --definition $(CHECK_VIEWS)/ack_slice.chains --list $(SLICE_CHAIN_LIST)
 
 chains-top: chains-slice
 	python3 scripts/scan_chains.py $(FINAL_TOP_DEF) --level beccles_ack --settings flow/beccles_ack.tcl \
-	  --stitched $(TOP)/scan_chains.txt --slice-definition $(CHECK_VIEWS)/ack_slice.chains \
+	  --stitched $(FINAL_TOP_STITCHED) --slice-definition $(CHECK_VIEWS)/ack_slice.chains \
 	  --definition $(CHECK_VIEWS)/beccles_ack.chains --list $(TOP_CHAIN_LIST)
 
 # Shift through every chain as traced, on the final netlists
@@ -172,8 +193,10 @@ flat-timing:
 # The larger logic power of the workload and MBIST must be the run that sign-off takes for the drop
 power-final:
 	python3 scripts/power_split.py $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) --top-spef $(FINAL_TOP_SPEF) \
-	  --slice-spef $(FINAL_SLICE_SPEF) --config signoff/beccles_ack.toml $(TOP_CHECK_OPTIONS) \
-	  --lib $(SLICE_VIEWS)/ack_slice_ss.lib --work $(CHECKS)/power_final
+	  --slice-spef $(FINAL_SLICE_SPEF) --config signoff/beccles_ack.toml --platform $(PLATFORM_DIR) \
+	  --simulator "$(SIMULATE)" --layout "$(LAYOUT)" --lef $(TECH_LEF) $(TOP_FINAL_LEFS) \
+	  $(foreach lef,$(SLICE_MACRO_LEFS),--lef $(lef)) \
+	  --lib $(FINAL_SLICE_LIB) --work $(CHECKS)/power_final
 
 # FAULT CASES OF THE FINAL CHECKS
 # Each must fail and print every line of its .expected file. They need no build, so CI runs them.
