@@ -20,6 +20,8 @@ module beccles_ack_tb;
   localparam int  MARCH_CYCLES    = 20480;    // 10 x 2,048
   localparam int  MBIST_LIMIT     = 25000;
   localparam int  HOLD_MIN_CYCLES = 64;
+  localparam int  DOUBLE_RUN      = 32800;    // double errors in a row, past bit 15 of the counter
+  localparam int  FIELD_PLACEMENTS = 375;     // field, size and end byte combinations that fit
   localparam int  TAP_REACH       = 24;       // clk cycles from Update-DR to the core
   localparam int  TAP_AGE         = 8;        // tck cycles by which a TAP capture may lag the core
 
@@ -198,6 +200,7 @@ module beccles_ack_tb;
   logic [61:0] last_pn [CONNS];
   logic [61:0] holes [CONNS][$];
   bit          exclude [CONNS];
+  bit          doubled [CONNS];         // every op on the row meets a double error
   int          bad_conn = -1;
 
   // Request source
@@ -555,6 +558,7 @@ module beccles_ack_tb;
     merge_t merged;
     int     c;
     c = int'(arr_conn);
+    if (doubled[c]) double_clear(c);
     item = '0;
     item.kind = ITEM_ARRIVE;
     item.pn = arr_pn;
@@ -1629,8 +1633,6 @@ module beccles_ack_tb;
     int          lengths [5];
     longint      total;
     longint      largest;
-    longint      high;
-    longint      low;
     int          age;
     count = $urandom_range(5, 1);
     for (int i = 0; i < 5; i++) lengths[i] = ($urandom_range(9) == 0) ? $urandom_range(70, 64) : $urandom_range(3);
@@ -1655,7 +1657,15 @@ module beccles_ack_tb;
       default: age = $urandom_range(90000, 17000);
     endcase
 
-    // Oldest range first, each from its low end up to its high end
+    build_ranges(c, count, lengths, gaps, largest, age);
+  endtask
+
+  // Oldest range first, each from its low end up to its high end. lengths[i] is lo_i - hi_i
+  // (First ACK Range for i = 0) and gaps[i - 1] the Gap field before range i.
+  task automatic build_ranges(input int c, input int count, input int lengths [5], input int gaps [4],
+                              input longint largest, input int age);
+    longint high;
+    longint low;
     for (int i = count - 1; i >= 0; i--) begin
       high = 0;
       for (int j = 1; j <= i; j++) high += longint'(lengths[j - 1] + gaps[j - 1] + 2);
@@ -1665,12 +1675,132 @@ module beccles_ack_tb;
     end
   endtask
 
+  // FIELD PLACEMENT
+  // Field k of a frame is First ACK Range for k = 0, then the Gap and the Length of ranges 1 to
+  // 4. Each is made to end at every byte that it can reach, in every size that its value can
+  // take here: a gap in 1, 2 or 4 bytes and a length in 1 or 2 (a 4-byte length would need
+  // 16,384 arrivals). The sizes of Largest Acknowledged, ACK Delay and the fields ahead of k
+  // put the end there. At most three gaps take 4 bytes, so that every offset stays within
+  // 65,535, and a 2-byte length, which costs 65 arrivals, is used only where nothing else fits.
+  typedef struct {
+    int largest_bytes;
+    int delay_bytes;
+    int sizes [9];
+    int count;
+  } layout_t;
+
+  localparam int VARINT_LOW [4] = '{0, 64, 16384, 32'h4000_0000};
+
+  function automatic int size_code(int size);
+    return (size == 1) ? 0 : (size == 2) ? 1 : (size == 4) ? 2 : 3;
+  endfunction
+
+  function automatic int field_value(int k, int size);
+    if (k % 2 == 0) return (size == 1) ? 0 : 64;
+    return (size == 1) ? 5 : (size == 2) ? 64 + k : 16384 + k;
+  endfunction
+
+  function automatic longint oldest_offset(layout_t layout);
+    longint total;
+    total = 0;
+    for (int j = 0; j < 2 * layout.count - 1; j++)
+      total += longint'(field_value(j, layout.sizes[j]) + ((j % 2 == 1) ? 2 : 0));
+    return total;
+  endfunction
+
+  function automatic bit field_layout(input int k, input int size, input int field_end,
+                                      output layout_t layout);
+    int gap_count;
+    int length_count;
+    int long_gaps;
+    int base;
+    int extra;
+    int two_gaps;
+    layout.count = (k == 0) ? 1 : (k + 1) / 2 + 1;
+    gap_count = k / 2;
+    length_count = (k + 1) / 2;
+    for (int long_lengths = 0; long_lengths <= length_count; long_lengths++)
+      for (int largest_bytes = 1; largest_bytes <= 8; largest_bytes *= 2)
+        for (int delay_bytes = 1; delay_bytes <= 4; delay_bytes *= 2) begin
+          base = 2 + largest_bytes + delay_bytes + size + gap_count + length_count;
+          extra = field_end - base - long_lengths;
+          if (extra < 0) continue;
+          long_gaps = 0;
+          while (long_gaps <= gap_count && long_gaps + ((size == 4) ? 1 : 0) <= 3) begin
+            two_gaps = extra - 3 * long_gaps;
+            if (two_gaps >= 0 && two_gaps <= gap_count - long_gaps) begin
+              int gap_index;
+              int length_index;
+              gap_index = 0;
+              length_index = 0;
+              for (int j = 0; j < 9; j++) layout.sizes[j] = 1;
+              for (int j = 0; j < k; j++)
+                if (j % 2 == 1) begin
+                  layout.sizes[j] = (gap_index < long_gaps) ? 4 : (gap_index < long_gaps + two_gaps) ? 2 : 1;
+                  gap_index++;
+                end else begin
+                  layout.sizes[j] = (length_index < long_lengths) ? 2 : 1;
+                  length_index++;
+                end
+              layout.sizes[k] = size;
+              layout.largest_bytes = largest_bytes;
+              layout.delay_bytes = delay_bytes;
+              if (oldest_offset(layout) <= 65535
+                  && (largest_bytes == 8 || oldest_offset(layout) + longint'(k) < longint'(VARINT_LOW[size_code(largest_bytes) + 1])))
+                return 1'b1;
+            end
+            long_gaps++;
+          end
+        end
+    return 1'b0;
+  endfunction
+
+  task automatic field_placement(inout int next_row);
+    int     batch [$];
+    int     reached;
+    layout_t layout;
+    reached = 0;
+    for (int k = 0; k < 9; k++)
+      for (int size = 1; size <= ((k % 2 == 1) ? 4 : 2); size *= 2)
+        for (int field_end = 5 + k; field_end <= 18 + 4 * k; field_end++) begin
+          int     c;
+          int     lengths [5];
+          int     gaps [4];
+          longint largest;
+          if (!field_layout(k, size, field_end, layout)) continue;
+          c = conn_of(next_row % 4, next_row / 4);
+          next_row++;
+          for (int i = 0; i < 5; i++) lengths[i] = (2 * i < 9) ? field_value(2 * i, layout.sizes[2 * i]) : 0;
+          for (int i = 0; i < 4; i++) gaps[i] = field_value(2 * i + 1, layout.sizes[2 * i + 1]);
+          largest = longint'(VARINT_LOW[size_code(layout.largest_bytes)]);
+          if (largest < oldest_offset(layout)) largest = oldest_offset(layout);
+          largest += longint'(k);
+          build_ranges(c, layout.count, lengths, gaps, largest,
+                       (layout.delay_bytes == 1) ? 5 : (layout.delay_bytes == 2) ? 1000 : 20000);
+          batch.push_back(c);
+          reached++;
+          if (batch.size() == 16) begin
+            settle(16);
+            foreach (batch[index]) request(batch[index]);
+            settle(16);
+            batch.delete();
+          end
+        end
+    settle(16);
+    foreach (batch[index]) request(batch[index]);
+    settle(16);
+    $display("frames: %0d field placements", reached);
+    if (reached < FIELD_PLACEMENTS) fail($sformatf("only %0d field placements could be built", reached));
+  endtask
+
   task automatic test_frames();
     int conns [$];
     int shapes [$];
     int short_conns [$];
     int mixed [$];
     int empty_conn;
+    int placement_row;
+    longint owed;
     real interval;
     longint stall_end;
     int first;
@@ -1738,6 +1868,8 @@ module beccles_ack_tb;
     settle(16);
     foreach (shapes[index]) request(shapes[index]);
     settle(16);
+    placement_row = 416 * 4;
+    field_placement(placement_row);
 
     // STALL, THEN DRAIN AT ONE REQUEST IN THREE CYCLES
     // The stall fills the buffer until the room kept for frames in flight stops requests, so
@@ -1758,6 +1890,8 @@ module beccles_ack_tb;
     frm_stall_until = cycle + 200;
     cycles(200);
     stall_end = cycle;
+    owed = requests_taken - frames_taken;
+    if (owed <= 32) fail_later($sformatf("the stall left only %0d frames owed, so the staging buffer stayed half empty", owed));
     first = frame_log.size();
     drained = 1'b0;
     while (!drained && cycle - stall_end < 1200) begin
@@ -1767,14 +1901,26 @@ module beccles_ack_tb;
         drained = 1'b1;
     end
     if (!drained) fail_later("staging buffer did not drain after a frm_ready stall");
-    // The frame held through the stall was presented before it, so the rate is taken from
-    // the first frame presented after it.
+
+    // Frames still in the encoder when the buffer empties come out within a few cycles. Every
+    // frame presented after the stall must follow the one before within three cycles, the
+    // required rate, and not merely on average. The frame held through the stall was
+    // presented before it and is left out.
+    cycles(16);
     while (first < frame_log.size() && frame_log[first] <= stall_end) first++;
-    if (frame_log.size() - first >= 9) begin
+    if (frame_log.size() - first < owed - 1)
+      fail_later($sformatf("%0d frames were owed at the end of the stall and only %0d came out while the buffer drained",
+                           owed, frame_log.size() - first));
+    for (int index = first + 1; index < frame_log.size(); index++)
+      if (frame_log[index] - frame_log[index - 1] > 3) begin
+        fail_later($sformatf("frame %0d after the stall came %0d cycles after the one before",
+                             index - first, frame_log[index] - frame_log[index - 1]));
+        break;
+      end
+    if (frame_log.size() - first >= 2) begin
       interval = mean_interval(frame_log, first, frame_log.size() - first - 1);
-      $display("frames: %0d frames in the %0d cycles after the stall, %0.3f cycles each",
-               frame_log.size() - first, cycle - stall_end, interval);
-      if (interval > 3.0) fail_later($sformatf("frames left the staging buffer every %0.3f cycles", interval));
+      $display("frames: %0d frames (%0d owed) in the %0d cycles after the stall, %0.3f cycles each",
+               frame_log.size() - first, owed, cycle - stall_end, interval);
     end
     request_flood = 1'b0;
     settle(4);
@@ -1937,7 +2083,10 @@ module beccles_ack_tb;
     answer_notices = 1'b1;
     workload_on = 1'b1;
     cycles(200);
-    foreach (targets[index]) init_conn(targets[index], mads[index]);
+    foreach (targets[index]) begin
+      init_conn(targets[index], mads[index]);
+      ahb_expect(REG_DEFAULT_MAD, 32'(cfg_default_mad));
+    end
     foreach (targets[index]) request(targets[index]);
     cycles(100);
     foreach (targets[index]) begin
@@ -1981,6 +2130,9 @@ module beccles_ack_tb;
     started = cycle;
     init_conn(queued, 12'd9);
     $display("init: INIT write behind queued arrivals took %0d cycles", cycle - started);
+    // Reads straight after the INIT must each get the register, and nothing the INIT left
+    // behind in the crossing may answer them.
+    repeat (24) ahb_expect(REG_DEFAULT_MAD, 32'(cfg_default_mad));
     request(queued);
     while (request_script.size() > 0 || (req_valid && int'(req_conn) == queued)) @(posedge clk);
     request_flood = 1'b0;
@@ -2072,6 +2224,7 @@ module beccles_ack_tb;
     int idle_conn;
     longint injected;
     int touched [$];
+    int doubles [$];
     error_sweep();
     now_step = 8;
     single_conn = conn_of(1, 37);
@@ -2150,6 +2303,32 @@ module beccles_ack_tb;
     touched = '{single_conn, double_conn, parity_conn, idle_conn, single_conn + 16, double_conn + 16};
     audit(touched);
     check_counters();
+
+    // DOUBLE ERRORS PAST 2^15
+    // Bit 52 of word 33 reads 0 in every slice macro. In codeword terms that is data bit 45 (in
+    // L), two bits of the unused range fields and bit 0 of max_ack_delay. A one-range row with
+    // bit 45 of L set and an odd max_ack_delay then has exactly two wrong bits, and so has the
+    // row that each double error leaves behind, so every arrival to the 16 rows of that word
+    // counts one. Each row is visited once in 16 arrivals, so none is forwarded.
+    ahb_write(REG_DEFAULT_MAD, 32'd25);
+    for (int bank = 0; bank < 4; bank++)
+      for (int slice = 0; slice < 4; slice++) doubles.push_back(conn_of(slice, 33 * 4 + bank));
+    foreach (doubles[index]) arrive(doubles[index], (62'(1) << 45) + 62'(index), 1'b0);
+    settle(QUIET_CYCLES);
+    macro_fault_pkg::scope = "";
+    macro_fault_pkg::macro = "u_rf_b";
+    macro_fault_pkg::stuck_addr = 33;
+    macro_fault_pkg::stuck_bit = 52;
+    macro_fault_pkg::stuck_value = 1'b0;
+    macro_fault_pkg::stuck_on = 1'b1;
+    foreach (doubles[index]) doubled[doubles[index]] = 1'b1;
+    for (int index = 0; index < DOUBLE_RUN; index++)
+      arrive(doubles[index % doubles.size()], (62'(1) << 45) + 62'(64 + index), 1'b0);
+    settle(QUIET_CYCLES, 3 * DOUBLE_RUN);
+    macro_fault_pkg::stuck_on = 1'b0;
+    foreach (doubles[index]) doubled[doubles[index]] = 1'b0;
+    check_counters();
+    audit(doubles);
   endtask
 
   // RESETS
@@ -2304,25 +2483,43 @@ module beccles_ack_tb;
       fail($sformatf("readies were low for only %0d cycles during MBIST", hold_last - hold_first));
   endtask
 
-  // A flip planned for a later cycle is applied here while the test goes on. The macro filter
-  // is switched only for the edge that applies it, so a stuck cell aimed elsewhere stays.
-  longint flip_at = -1;
-  string  flip_macro = "";
+  // Flips planned for later cycles are applied here, in order, while the test goes on. The
+  // macro filter is switched only for the edge that applies one, so a stuck cell aimed
+  // elsewhere stays.
+  typedef struct {
+    longint       at;
+    int           addr;
+    logic [255:0] mask;
+    string        macro;
+  } flip_t;
+
+  flip_t flip_plan [$];
 
   initial begin : FLIP_SERVICE
     string kept;
     forever begin
-      wait (flip_at >= 0 && cycle >= flip_at);
+      wait (flip_plan.size() > 0 && cycle >= flip_plan[0].at);
       #(period_ns * 0.3);
       kept = macro_fault_pkg::macro;
-      macro_fault_pkg::macro = flip_macro;
+      macro_fault_pkg::macro = flip_plan[0].macro;
+      macro_fault_pkg::flip_addr = flip_plan[0].addr;
+      macro_fault_pkg::flip_mask = flip_plan[0].mask;
       macro_fault_pkg::flip_seq++;
       @(posedge clk);
       #(period_ns * 0.3);
       macro_fault_pkg::macro = kept;
-      flip_at = -1;
+      void'(flip_plan.pop_front());
     end
   end
+
+  task automatic plan_flip(input longint at, input int addr, input logic [255:0] mask, input string macro);
+    flip_t flip;
+    flip.at = at;
+    flip.addr = addr;
+    flip.mask = mask;
+    flip.macro = macro;
+    flip_plan.push_back(flip);
+  endtask
 
   task automatic populate(input int conns [$], input logic [61:0] base);
     foreach (conns[index]) begin
@@ -2404,7 +2601,10 @@ module beccles_ack_tb;
     end
     // SCAN_MODE is entered with the engine idle, since test_mode opens every clock gate. The
     // reset synchronizers pass rst_n straight through, which is high, so the core stays out of
-    // reset and ready, before and after.
+    // reset and ready, before and after. With no pattern shifted the rows written before must
+    // read the same after it, because the row stores hold their enables low meanwhile.
+    foreach (conns[index]) arrive(conns[index], 62'(200 + index), 1'b0);
+    settle(QUIET_CYCLES);
     tap_ir(IR_SCAN_MODE);
     tap_expect_one_bit("SCAN_MODE");
     cycles(100);
@@ -2414,6 +2614,7 @@ module beccles_ack_tb;
     tap_expect_idcode();
     cycles(150);
     ahb_expect(REG_STATUS, 32'h1, 32'h1);
+    audit(conns);
 
     // PAUSE STATES
     // IR through Pause-IR before its first bit, IDCODE through Pause-DR in the middle.
@@ -2597,11 +2798,11 @@ module beccles_ack_tb;
     // A flip of bit 9 of word 120 in every slice macro, between the write of that word in the
     // fifth element and its read in the last, so only a march that reads to its end sees it.
     // A slice march of 128 words writes it about 910 cycles after mbist_run rises and reads it
-    // about 1,272 cycles after, and mbist_run rises 16 cycles after the readies fall.
-    macro_fault_pkg::flip_addr = 120;
-    macro_fault_pkg::flip_mask = 256'(1) << 9;
-    flip_macro = "u_rf_b";
-    flip_at = hold_low_start + 16 + 1090;
+    // about 1,272 cycles after, and mbist_run rises 16 cycles after the readies fall. A second
+    // flip, of word 100, comes after the slice marches have read it for the last time (about
+    // 1,252 cycles), so a march that takes longer than its 1,280 operations reports 100 first.
+    plan_flip(hold_low_start + 16 + 1090, 120, 256'(1) << 9, "u_rf_b");
+    plan_flip(hold_low_start + 16 + 1340, 100, 256'(1) << 9, "u_rf_b");
     begin
       real started;
       started = u_ahb.last_end;
@@ -2665,11 +2866,11 @@ module beccles_ack_tb;
     case (test_name)
       "workload":  begin cycle_limit = 30000;  test_workload();  end
       "ordering":  begin cycle_limit = 30000;  test_ordering();  end
-      "frames":    begin cycle_limit = 30000;  test_frames();    end
+      "frames":    begin cycle_limit = 40000;  test_frames();    end
       "latency":   begin cycle_limit = 20000;  test_latency();   end
       "timer":     begin cycle_limit = 90000;  test_timer();     end
       "init":      begin cycle_limit = 40000;  test_init();      end
-      "errors":    begin cycle_limit = 60000;  test_errors();    end
+      "errors":    begin cycle_limit = 100000; test_errors();    end
       "resets":    begin cycle_limit = 40000;  test_resets();    end
       "mbist_tap": begin cycle_limit = 100000; test_mbist_tap(); end
       "mbist_ahb": begin cycle_limit = 80000;  test_mbist_ahb(); end
