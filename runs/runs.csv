@@ -2,6 +2,9 @@ run,level,stage,rtl,cells,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,are
 ack_slice_placement_a,ack_slice,placement,9a18285,13409,55.3,-13.9,-84.4,,,,6482,end latch RVT; scan_out misses 40% budget in func
 ack_slice_placement_b,ack_slice,placement,9a18285,13202,53.8,0.0,0.0,,,,6472,SLVT end latch; test_mode held in the flow
 ack_slice_placement_c,ack_slice,placement,6050751,13296,53.8,0.0,0.0,,,,6478,repair closes reachable ends
+ack_slice_route_a,ack_slice,gds and views,ea43816,15319,55,0.0,0.0,6.4,,2,6648,first full sign-off fails wells IR port buffers reset removal and end-latch port skew; setup +25.0
+ack_slice_route_b,ack_slice,gds and views,working tree,15324,55,0.0,0.0,9.3,0,0,6643,macro straps and band fill; end-latch clock slew 63 ps at TT; setup +11.4
+ack_slice_route_c,ack_slice,gds and views,db2c396,15752,55,0.0,0.0,10.2,0,0,6683,latch clock buffers and 10 ps ECO hold margin; published views; setup +39.6
 beccles_ack_placement_a,beccles_ack,placement,working tree,34317,,-288.4,-6071,,,,60323,staging at the north edge; encoder e1 -143
 beccles_ack_placement_b,beccles_ack,placement,working tree,34934,,-333.0,-5718,,,,60361,staging at the inner corner; encoder e1 -56
 beccles_ack_placement_c,beccles_ack,placement,d5bd33a,26640,,-313.6,-5250,,,,59705,repair closes reachable ends; only scan_out misses
