@@ -176,11 +176,11 @@ scan-wire-top:
 	  --block-master ack_slice --block-def $(FINAL_SLICE_DEF)
 
 floorplan-final-slice:
-	python3 scripts/check_floorplan.py $(FINAL_SLICE_DEF) --settings flow/ack_slice.tcl \
+	python3 scripts/check_floorplan.py $(FINAL_SLICE_DEF) --routed --settings flow/ack_slice.tcl \
 	  --limits signoff/ack_slice.limits.toml $(SLICE_FINAL_LEFS)
 
 floorplan-final-top:
-	python3 scripts/check_floorplan.py $(FINAL_TOP_DEF) --settings flow/beccles_ack.tcl \
+	python3 scripts/check_floorplan.py $(FINAL_TOP_DEF) --routed --settings flow/beccles_ack.tcl \
 	  --limits signoff/beccles_ack.limits.toml $(TOP_FINAL_LEFS)
 
 # Both levels' netlists and parasitics in one timing session for each mode and corner

@@ -122,6 +122,7 @@ class Checker:
         self.get_list = get_list
         self.limits = limits
         self.faults = []
+        self.routed = False
 
     def fault(self, text):
         self.faults.append(text)
@@ -227,6 +228,9 @@ class Checker:
                     break
         if intruders > 3:
             self.fault(f"{intruders} cells lie in macro keep-outs in all")
+        # The ECO stage removes the bands' blockages before fill, so a routed level has none to check.
+        if self.routed:
+            return
         density = float(self.get("pin_band_density"))
         bands = [blockage for blockage in self.design.blockages if blockage["density"] > 0]
         if len(bands) != len(self.get_list("column_orientations")):
@@ -488,6 +492,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
+    parser.add_argument("--routed", action="store_true", help="a level after its ECO stage, which has no pin bands")
     args = parser.parse_args()
 
     design = Design(args.def_file)
@@ -496,6 +501,7 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     checker = Checker(design, sizes, get, get_list, limits)
+    checker.routed = args.routed
 
     checker.check_placement()
     if get("utilization"):
