@@ -24,21 +24,32 @@ CELL_LIMITS = --max-hold-area 0.10 --max-slvt 0.25
 .PHONY: all slice top synth-slice floorplan-slice gplace-slice place-slice cts-slice groute-slice route-slice eco-slice final-slice handoff-slice publish-slice views-slice \
   synth-top floorplan-top gplace-top place-top flow-ci checks-slice checks-top equivalence-slice \
   floorplan-check-slice floorplan-check-top floorplan-check-case early-slice early-top pictures \
-  ci model test-model function-slice function-top FORCE
+  ci model test-model function-slice function-top coverage coverage-slice coverage-top FORCE
 all: slice top
 
 # CONTINUOUS INTEGRATION
-# The reference model's tests, both benches on the RTL, and the slice flow through global placement.
+# The reference model's tests, both benches and their mutants on the RTL, and the slice flow
+# through global placement. Coverage joins ci at RTL freeze.
+CHECK_JOBS ?= $(shell nproc)
+
 ci: test-model function-slice function-top flow-ci
 
 test-model:
 	python3 -m pytest -q model
 
 function-slice:
-	signoff run signoff/ack_slice.toml --only lock,design,bench,mutants --out $(BUILD)/function/ack_slice
+	signoff run signoff/ack_slice.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants --out $(BUILD)/function/ack_slice
 
 function-top:
-	signoff run signoff/beccles_ack.toml --only lock,design,bench --out $(BUILD)/function/beccles_ack
+	signoff run signoff/beccles_ack.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants --out $(BUILD)/function/beccles_ack
+
+coverage: coverage-slice coverage-top
+
+coverage-slice:
+	signoff run signoff/ack_slice.toml -j $(CHECK_JOBS) --only lock,design,coverage --out $(BUILD)/coverage/ack_slice
+
+coverage-top:
+	signoff run signoff/beccles_ack.toml -j $(CHECK_JOBS) --only lock,design,coverage --out $(BUILD)/coverage/beccles_ack
 
 # The protocol models run outside CI.
 model:
