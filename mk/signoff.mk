@@ -1,22 +1,23 @@
 # SIGN-OFF
-# Both levels are built to GDS through their ECO stages, the slice first because the top takes its
-# hand-off views. Each level is then signed off whole, and the project's own checks run on the
-# final layouts. `make -k signoff` runs every step that its inputs allow and still fails if any did.
+# Both levels are built to GDS through their ECO stages, the slice first, and its new views are
+# published before the top is built, since the top takes its abstract from the published set when
+# make reads the Makefile. Each step is therefore a make of its own, which also keeps
+# `make -n signoff` to a listing. The last step signs off each level whole, slice first, and runs
+# the own checks of the final layouts, all of them even after a failure, and fails if any failed.
 SIGNOFF_LOCK ?= /var/cache/beccles-ack/signoff.lock
 # A whole sign-off run takes most of the machine's memory, so only one runs at a time.
 SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
 
 .PHONY: signoff signoff-slice signoff-top
 
-signoff: signoff-slice signoff-top final-checks
+signoff:
+	$(MAKE) handoff-slice
+	$(MAKE) publish-slice
+	$(MAKE) gds-top
+	$(MAKE) -k signoff-slice signoff-top final-checks
 
-signoff-slice: handoff-slice
+signoff-slice:
 	$(SIGNOFF_RUN) signoff/ack_slice.toml
 
-signoff-top: gds-top | signoff-slice
+signoff-top:
 	$(SIGNOFF_RUN) signoff/beccles_ack.toml
-
-# The own checks read the final layouts, so within this target they wait for both levels.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-$(FINAL_CHECKS): | handoff-slice gds-top
-endif
