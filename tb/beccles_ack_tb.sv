@@ -1800,7 +1800,10 @@ module beccles_ack_tb;
     int mixed [$];
     int empty_conn;
     int placement_row;
+    int checked;
+    bit slow_seen;
     longint owed;
+    longint drained_at;
     real interval;
     longint stall_end;
     int first;
@@ -1892,31 +1895,38 @@ module beccles_ack_tb;
     stall_end = cycle;
     owed = requests_taken - frames_taken;
     if (owed <= 32) fail_later($sformatf("the stall left only %0d frames owed, so the staging buffer stayed half empty", owed));
+
+    // Every frame presented after the stall must follow the one before within three cycles,
+    // the required rate, and not merely on average. The frame held through the stall was
+    // presented before it and is left out. Frames still in the encoder when the buffer
+    // empties come out within a few cycles of it.
     first = frame_log.size();
+    checked = first;
+    slow_seen = 1'b0;
     drained = 1'b0;
-    while (!drained && cycle - stall_end < 1200) begin
+    drained_at = -1;
+    while ((drained_at < 0 || cycle - drained_at < 16) && cycle - stall_end < 1200) begin
       @(posedge clk);
-      if (accept_log.size() >= 2 && accept_log[accept_log.size() - 1] > stall_end
-          && accept_log[accept_log.size() - 1] - accept_log[accept_log.size() - 2] == 2)
+      if (!drained && accept_log.size() >= 2 && accept_log[accept_log.size() - 1] > stall_end
+          && accept_log[accept_log.size() - 1] - accept_log[accept_log.size() - 2] == 2) begin
         drained = 1'b1;
+        drained_at = cycle;
+      end
+      while (checked < frame_log.size()) begin
+        if (frame_log[checked] <= stall_end) begin
+          first = checked + 1;
+        end else if (checked > first && !slow_seen && frame_log[checked] - frame_log[checked - 1] > 3) begin
+          fail_later($sformatf("frame %0d after the stall came %0d cycles after the one before",
+                               checked - first, frame_log[checked] - frame_log[checked - 1]));
+          slow_seen = 1'b1;
+        end
+        checked++;
+      end
     end
     if (!drained) fail_later("staging buffer did not drain after a frm_ready stall");
-
-    // Frames still in the encoder when the buffer empties come out within a few cycles. Every
-    // frame presented after the stall must follow the one before within three cycles, the
-    // required rate, and not merely on average. The frame held through the stall was
-    // presented before it and is left out.
-    cycles(16);
-    while (first < frame_log.size() && frame_log[first] <= stall_end) first++;
     if (frame_log.size() - first < owed - 1)
       fail_later($sformatf("%0d frames were owed at the end of the stall and only %0d came out while the buffer drained",
                            owed, frame_log.size() - first));
-    for (int index = first + 1; index < frame_log.size(); index++)
-      if (frame_log[index] - frame_log[index - 1] > 3) begin
-        fail_later($sformatf("frame %0d after the stall came %0d cycles after the one before",
-                             index - first, frame_log[index] - frame_log[index - 1]));
-        break;
-      end
     if (frame_log.size() - first >= 2) begin
       interval = mean_interval(frame_log, first, frame_log.size() - first - 1);
       $display("frames: %0d frames (%0d owed) in the %0d cycles after the stall, %0.3f cycles each",
