@@ -120,7 +120,7 @@ final-inputs:
 
 .PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
   xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
-  floorplan-final-slice floorplan-final-top flat-timing power-final checks-cases flat-timing-case chains-case \
+  floorplan-final-slice floorplan-final-top flat-timing power-final power-slice-case checks-cases flat-timing-case chains-case \
   scan-wire-case cell-mix-case power-split-case
 
 FINAL_CHECKS_SLICE = chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice \
@@ -191,12 +191,19 @@ flat-timing:
 	  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)" --work $(CHECKS)/flat
 
 # The larger logic power of the workload and MBIST must be the run that sign-off takes for the drop
+POWER_FINAL = python3 scripts/power_split.py $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) --top-spef $(FINAL_TOP_SPEF) \
+  --slice-spef $(FINAL_SLICE_SPEF) --config signoff/beccles_ack.toml --platform $(PLATFORM_DIR) \
+  --simulator "$(SIMULATE)" --layout "$(LAYOUT)" --lef $(TECH_LEF) $(TOP_FINAL_LEFS) \
+  $(foreach lef,$(SLICE_MACRO_LEFS),--lef $(lef)) --lib $(FINAL_SLICE_LIB)
+
 power-final:
-	python3 scripts/power_split.py $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) --top-spef $(FINAL_TOP_SPEF) \
-	  --slice-spef $(FINAL_SLICE_SPEF) --config signoff/beccles_ack.toml --platform $(PLATFORM_DIR) \
-	  --simulator "$(SIMULATE)" --layout "$(LAYOUT)" --lef $(TECH_LEF) $(TOP_FINAL_LEFS) \
-	  $(foreach lef,$(SLICE_MACRO_LEFS),--lef $(lef)) \
-	  --lib $(FINAL_SLICE_LIB) --work $(CHECKS)/power_final
+	$(POWER_FINAL) --slice-config signoff/ack_slice.toml --work $(CHECKS)/power_final
+
+# A slice signed off at its MBIST run draws less than a slice in the top's workload and must fail.
+# It needs both final levels, so CI leaves it out.
+power-slice-case:
+	$(call must_fail,power_slice_mbist,$(POWER_FINAL) --slice-config tests/cases/power_slice_mbist.toml \
+	  --work $(CHECKS)/power_slice_mbist)
 
 # FAULT CASES OF THE FINAL CHECKS
 # Each must fail and print every line of its .expected file. They need no build, so CI runs them.

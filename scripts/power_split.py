@@ -230,9 +230,9 @@ def configuration(path):
     return tables
 
 
-def signoff_run(path):
+def signoff_plusargs(path):
     """The bench run whose activity sign-off takes for power and drop: [power] workload, else the
-    run named *workload*, else the first."""
+    run named *workload*, else the first. Returns the design and the run's plusargs."""
     tables = configuration(path)
     chosen = next((table["power"]["workload"] for table in tables if "workload" in table.get("power", {})), None)
     design = next((table["design"] for table in tables if "design" in table), None)
@@ -248,10 +248,50 @@ def signoff_run(path):
         matches = [entry for entry in plusargs if "workload" in entry] or plusargs[:1]
     if not matches:
         sys.exit(f"power_split: sign-off's workload '{chosen}' matches no run of {design}")
-    test = re.search(r"\+?test=(\w+)", matches[0])
+    return design, matches[0]
+
+
+def signoff_run(path):
+    _, plusargs = signoff_plusargs(path)
+    test = re.search(r"\+?test=(\w+)", plusargs)
     if not test or test.group(1) not in RUNS:
-        sys.exit(f"power_split: sign-off takes the run '{matches[0]}', which this comparison does not measure")
+        sys.exit(f"power_split: sign-off takes the run '{plusargs}', which this comparison does not measure")
     return test.group(1)
+
+
+# THE SLICE'S OWN RUN
+def slice_run_power(args, objects, work):
+    """Logic power of one slice over the whole run that the slice's sign-off takes from its own bench."""
+    design_path, plusargs = signoff_plusargs(args.slice_config)
+    with open(ROOT / design_path) as handle:
+        design = json.load(handle)
+    top = design["bench"]["top"]
+    rtl = [ROOT / name for name in design["files"] if not name.startswith(("macros/", "tb/"))]
+    bench = [ROOT / name for name in design["bench"]["files"] if name not in MACRO_MODELS]
+    files = [cell_models(args.platform, work)] + [ROOT / name for name in MACRO_MODELS] + rtl + bench
+    file_list = work / "slice_run.f"
+    file_list.write_text("\n".join(str(name) for name in files) + "\n")
+    saif = work / "slice_run.saif"
+    environment = dict(os.environ, ACTIVITY_FILE=str(saif), ACTIVITY_SCOPE=f"{top}.dut", ACTIVITY_FROM="0")
+    log = work / "slice_run.log"
+    command = shlex.split(args.simulator) + [str(file_list), top] + plusargs.split() + [f"+period_ns={PERIOD_NS}"]
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    if result.returncode != 0 or "BENCH PASS" not in log.read_text() or not saif.exists():
+        sys.exit(f"power_split: the slice run '{plusargs}' failed or wrote no activity, see {log}")
+    duration, nets = read_saif(saif)
+    cycles = duration / (PERIOD_NS * 1000)
+    lines, matched = activity_lines(nets, f"{top}.dut.", objects, cycles, duration)
+    print(f"slice run '{plusargs}': {cycles:.0f} cycles, {matched} of {len(objects[0])} registers annotated")
+    if matched < MIN_ANNOTATED * len(objects[0]):
+        sys.exit("power_split: too few slice registers carry activity in the slice's own run")
+    activity = work / "slice_run_activity.tcl"
+    activity.write_text("\n".join(lines) + "\n")
+    libs = liberty_files(args.platform, [])
+    spef = Path(args.slice_spef).resolve() if args.slice_spef else None
+    figures = report_power(args.layout, Path(args.slice).resolve(), spef, args.lef, libs,
+                           ROOT / "sdc" / "ack_slice" / "func.sdc", args.platform, [activity], work, "slice_run")
+    return plusargs, sum(figures[0][group] for group in LOGIC_GROUPS)
 
 
 def judge(totals, config):
@@ -277,6 +317,8 @@ def main():
     parser.add_argument("--slice-spef", help="parasitics of the routed slice")
     parser.add_argument("--config", help="sign-off configuration whose workload must be the larger")
     parser.add_argument("--totals", help="logic power of each run from an earlier comparison, in place of a new one")
+    parser.add_argument("--slice-config", help="the slice's sign-off configuration, whose own run must draw at least "
+                                               "the power of one slice in the larger top run")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF")
     parser.add_argument("--lib", action="append", default=[], help="timing view of ack_slice for the top")
     parser.add_argument("--platform", help="ASAP7 platform folder")
@@ -352,7 +394,23 @@ def main():
     (work / "totals.json").write_text(json.dumps(totals, indent=2) + "\n")
     print(f"wires {'extracted' if args.top_spef and args.slice_spef else 'estimated from placement'}, "
           f"in {time.time() - started:.0f} s")
-    return judge(totals, args.config)
+    verdict = judge(totals, args.config)
+
+    # The slice is signed off at the activity of its own bench, which must not fall below what a
+    # slice draws in the larger of the top's runs.
+    if args.slice_config:
+        larger = max(totals, key=totals.get)
+        per_slice = max(sum(figures[group] for group in LOGIC_GROUPS) for figures in power[("ack_slice", larger)])
+        plusargs, own = slice_run_power(args, objects["ack_slice"], work)
+        print(f"slice logic power: {own:.2f} mW in its own run '{plusargs}', {per_slice:.2f} mW for the busiest "
+              f"slice in the top's {larger} run")
+        if own < per_slice:
+            print(f"FAIL the slice's sign-off takes '{plusargs}' at {own:.2f} mW, below the {per_slice:.2f} mW "
+                  f"of a slice in the top's {larger} run")
+            verdict = 1
+        else:
+            print(f"PASS the slice's sign-off run draws at least a slice's share of the top's {larger} run")
+    return verdict
 
 
 if __name__ == "__main__":
