@@ -89,13 +89,20 @@ Notes on the figures
   judged by sign-off at each level, so only paths across and inside the slices are new here. Hold
   at FF in shift and capture has 3.7 ps left, inside the 4 to 6 ps by which flat hold can read
   worse than a block alone.
+- **Boundary nets.** Where one top net feeds two slice inputs (``op_mad[0]`` and ``op_pn[0]`` of
+  each slice, 27 nets in all), the reader sums the two port nets of the slice into the top's net,
+  which is the intended result. The top's bound to the slices' ``rst_n`` pins has no endpoint in a
+  flat session, because the path runs on to the slice's reset synchronizer, where the bound from
+  the ``rst_n`` port still holds.
 - **Power and drop.** Sign-off charges the macros their stated power and takes the logic's
   activity from the top bench's run named ``workload``, since ``signoff/beccles_ack.toml`` names
   no other. The 1.25 times of the specification enter as the limits, 0.6% in the slice and 1.8%
   at the top, which add to 3% / 1.25. This holds for a static drop, which is linear in current.
   The workload draws 2.6 times the logic power of MBIST, so sign-off judges the worse case. The
-  slice's own run takes the first run of its own bench (``+test=loop``), which this comparison
-  does not measure.
+  slice's own sign-off run takes the first run of its own bench (``+test=loop``), since none is
+  named workload. Over the whole run it draws 6.52 mW of logic power, against 4.48 mW for the
+  busiest slice in the top's workload (commit d659d54 on the same inputs), so the slice's drop is
+  judged at the higher activity too.
 
 Not checked
 -----------
