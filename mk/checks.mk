@@ -116,6 +116,8 @@ final-inputs:
 	mkdir -p $(FINAL_INPUTS)
 	cp -p $(foreach name,v def spef lef,$(SLICE_VIEWS)/ack_slice.$(name)) $(SLICE_VIEWS)/ack_slice_ss.lib $(FINAL_INPUTS)
 	cp -p $(SLICE)/scan_chains.txt $(FINAL_INPUTS)/ack_slice_scan_chains.txt
+	if [ -f $(SLICE_VIEWS)/commit ]; then cp -p $(SLICE_VIEWS)/commit $(FINAL_INPUTS)/ack_slice_commit; fi
+	git rev-parse --short HEAD > $(FINAL_INPUTS)/commit
 	cp -p $(foreach name,v def spef,$(TOP)/8_final.$(name)) $(TOP)/scan_chains.txt $(FINAL_INPUTS)
 
 .PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
