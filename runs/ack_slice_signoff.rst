@@ -58,7 +58,8 @@ reset's removal into the synchronizer keeps 29 ps at FF and 74 ps at SS in the t
 What the run leaves out
 -----------------------
 
-- The DRC deck ran on 36 of the die's 144 windows.
+- The DRC deck ran on 36 of the die's 144 windows. Three more draws of 36 (``--only drc`` with
+  ``--seed`` 1, 2 and 3) passed too. How far they overlap was not counted.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and the register
   files were taken as their LEF pins.
 - Paths through the register files are estimates from their typical view, with twice the derate.
