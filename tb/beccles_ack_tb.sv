@@ -2070,6 +2070,7 @@ module beccles_ack_tb;
     int targets [$];
     logic [11:0] mads [$];
     int queued;
+    int backed;
     int others [$];
     int fresh [$];
     longint started;
@@ -2147,6 +2148,28 @@ module beccles_ack_tb;
     while (request_script.size() > 0 || (req_valid && int'(req_conn) == queued)) @(posedge clk);
     request_flood = 1'b0;
     settle(16);
+
+    // INIT WITH ITS SLICE BACKED UP
+    // Arrivals at one a cycle to slice 1 while other rows of it are read at one request in two
+    // cycles fill its queue, so the input register holds arrivals of slice 1 when the INIT is
+    // taken, and the INIT enters the queue behind them.
+    backed = conn_of(1, 260);
+    arrive(backed, 62'd700, 1'b0);
+    settle(QUIET_CYCLES);
+    flood_conns.delete();
+    for (int row = 0; row < 16; row++) flood_conns.push_back(conn_of(1, 270 + row));
+    flood_position = 0;
+    request_flood = 1'b1;
+    for (int index = 0; index < 600; index++) arrive(conn_of(1, 300 + index % 64), 62'(100 + index / 64), 1'b0);
+    cycles(120);
+    init_conn(backed, 12'd77);
+    arrive(backed, 62'd800, 1'b0);
+    while (arrival_script.size() > 0) @(posedge clk);
+    request_flood = 1'b0;
+    settle(16);
+    others.push_back(backed);
+    for (int row = 0; row < 64; row += 9) others.push_back(conn_of(1, 300 + row));
+
     answer_notices = 1'b0;
     foreach (targets[index]) others.push_back(targets[index]);
     others.push_back(queued);
