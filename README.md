@@ -64,9 +64,10 @@ which also says which tool runs each step. `build/` holds every output and is no
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench and (slice) mutant checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
+| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench and mutant checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
 | `make slice`, `make top` | each level through placement, and the slice's abstract and timing view |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
+| `make coverage` | line and branch coverage of both benches (outside CI until RTL freeze, about three minutes on four cores) |
 | `signoff run signoff/ack_slice.toml` | sign-off of a level; `--only GROUP` for part of it |
 
 CI runs `.ci/run`, which installs pytest and calls `make ci`.
