@@ -172,7 +172,9 @@ $(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
 	cp $(SLICE)/8_final.spef $(NEW_VIEWS)/ack_slice.spef
 	cp $(SLICE)/8_final.sdc $(NEW_VIEWS)/ack_slice.sdc
 	cp $(SLICE)/8_final.gds $(NEW_VIEWS)/ack_slice.gds
-	git rev-parse --short HEAD > $(NEW_VIEWS)/commit
+	git log -1 --format=%h -- $(SLICE_FLOW) flow/slice_*.tcl flow/scan_*.tcl flow/global_place.tcl flow/place.tcl \
+	  flow/clock_*.tcl flow/global_route.tcl flow/detailed_route.tcl flow/eco.tcl flow/final.tcl flow/abstract.tcl \
+	  flow/merge_gds.py > $(NEW_VIEWS)/commit
 
 runs/ack_slice_route.png: $(SLICE)/8_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=300 \
