@@ -63,11 +63,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The chain-end latches take their clock from the root buffer's net, ahead of the registers, so that
-# scan_out keeps its 40% budget outside the slice in the functional clock.
+# The chain-end latches take their clock from the root buffer's net, each through a buffer of its
+# own, ahead of the registers, so that scan_out keeps its 40% budget in the functional clock.
 [[timing.offset]]
 name = ["scan_lockup_*_end"]
-reason = "chain-end lockup latches clocked from the root buffer for the scan_out budget"
+reason = "chain-end lockup latches clocked early from the root net for the scan_out budget"
 
 # STRUCTURE
 [[allow]]
