@@ -100,10 +100,10 @@ written in a session with that corner alone, from constraints without the port d
 netlist, parasitics, constraints, DEF and GDS. ``make handoff-slice`` builds a set in
 ``views.new`` and ``make publish-slice`` swaps it in whole. Run a's set was in place before it.
 
-Not checked
------------
+Final checks
+------------
 
-``make floorplan-final-slice`` fails on the final layout with ``0 partial blockages beside the pin
-edges, expected one a column``. The check looks for the band blockages, which the ECO stage now
-removes for fill, and it would count the fillers as cells in the bands if they stayed. The other
-final checks pass.
+The own checks of the final layout pass on run c: chain trace, scan shift and reset simulation of
+the final netlist, cell mix, scan wiring and the floorplan check. The floorplan check first failed
+with ``0 partial blockages beside the pin edges, expected one a column``, because the ECO stage
+removes the band blockages for fill. It now leaves them out for a routed level (commit e7586ef).
