@@ -133,16 +133,16 @@ def main():
             sys.exit(f"clock_report.py: no flop clock pins at {corner}")
         mean = statistics.mean(flops.values())
         skew = max(flops.values()) - min(flops.values())
-        macro_offset = max((abs(time - mean) for time in macros.values()), default=0.0)
+        macro_offset = max((time - mean for time in macros.values()), key=abs, default=0.0)
         offsets = [(abs(time - mean), pin) for pin, time in flops.items() if pin.rpartition("/")[0] in at_ports]
         port_offset, port_pin = max(offsets, default=(0.0, ""))
         print(f"{corner:<8}{len(flops):>7}{min(flops.values()):>9.1f}{mean:>9.1f}{max(flops.values()):>9.1f}"
-              f"{skew:>8.1f}{len(macros):>8}{macro_offset:>11.1f}{len(offsets):>7}{port_offset:>10.1f}")
+              f"{skew:>8.1f}{len(macros):>8}{macro_offset:>+11.1f}{len(offsets):>7}{port_offset:>10.1f}")
         if port_pin:
             print(f"        farthest port register {port_pin}")
         if args.max_skew is not None and skew > args.max_skew:
             failures.append(f"{corner}: skew {skew:.1f} ps over {args.max_skew}")
-        if args.macro_window is not None and macro_offset > args.macro_window:
+        if args.macro_window is not None and abs(macro_offset) > args.macro_window:
             failures.append(f"{corner}: a macro clock pin {macro_offset:.1f} ps from the mean, over {args.macro_window}")
         if args.port_window is not None and port_offset > args.port_window:
             failures.append(f"{corner}: {port_pin} {port_offset:.1f} ps from the mean, over {args.port_window}")
