@@ -171,11 +171,12 @@ cells-final-top:
 	python3 scripts/cell_mix.py $(FINAL_TOP_DEF) $(TOP_FINAL_LEFS) $(CELL_LIMITS)
 
 scan-wire-slice:
-	python3 scripts/scan_wire.py $(FINAL_SLICE_DEF) --level ack_slice
+	python3 scripts/scan_wire.py $(FINAL_SLICE_DEF) --level ack_slice $(SLICE_FINAL_LEFS)
 
 scan-wire-top:
 	python3 scripts/scan_wire.py $(FINAL_TOP_DEF) --level beccles_ack --scan-out-gate AND2x2_ASAP7_75t_R \
-	  --block-master ack_slice --block-def $(FINAL_SLICE_DEF)
+	  --block-master ack_slice --block-def $(FINAL_SLICE_DEF) $(TOP_FINAL_LEFS) \
+	  $(foreach lef,$(SLICE_MACRO_LEFS),--lef $(lef))
 
 floorplan-final-slice:
 	python3 scripts/check_floorplan.py $(FINAL_SLICE_DEF) --routed --settings flow/ack_slice.tcl \
@@ -247,7 +248,8 @@ chains-case:
 	  --definition $(CHECKS)/cases/routed_truncated.chains --list $(CHECKS)/cases/routed_truncated_list.txt)
 
 scan-wire-case:
-	$(call must_fail,scan_wire_long,python3 scripts/scan_wire.py tests/cases/scan_unbalanced.def --level scan_case)
+	$(call must_fail,scan_wire_long,python3 scripts/scan_wire.py tests/cases/scan_unbalanced.def --level scan_case \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)))
 
 cell-mix-case:
 	$(call must_fail,cell_mix_bad,python3 scripts/cell_mix.py tests/cases/cell_mix_bad.def \

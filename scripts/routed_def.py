@@ -29,22 +29,27 @@ def statements(text, name):
     return found
 
 
-def segment_length(segment):
-    """Manhattan length of one routed segment, in database units. Patches and vias add nothing."""
+def segment_paths(segment):
+    """The point lists of one routed segment, in database units. Patches and vias add no wire."""
     segment = segment.split("RECT", 1)[0]
-    total = 0
+    paths = []
     for part in segment.split("VIRTUAL"):
-        previous = None
+        points = []
         for x, y in POINT.findall(part):
-            if previous is None:
+            if not points:
                 if "*" in (x, y):
                     raise DefError(f"segment starts with '*': {segment[:80]}")
-                point = (int(x), int(y))
+                points.append((int(x), int(y)))
             else:
-                point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
-                total += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
-            previous = point
-    return total
+                previous = points[-1]
+                points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+        if points:
+            paths.append(points)
+    return paths
+
+
+def path_length(points):
+    return sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
 
 
 class RoutedDef:
@@ -61,14 +66,26 @@ class RoutedDef:
         self.units = int(units.group(1))
 
         self.components = {}
+        self.placement = {}
         for statement in statements(text, "COMPONENTS"):
             words = statement.split()
             self.components[unescape(words[1])] = words[2]
+            place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+            if place:
+                self.placement[unescape(words[1])] = (int(place.group(1)), int(place.group(2)), place.group(3))
+
+        self.pins = {}
+        if re.search(r"^PINS \d+ ;", text, re.M):
+            for statement in statements(text, "PINS"):
+                place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+                if place:
+                    self.pins[unescape(statement.split()[1])] = (int(place.group(1)), int(place.group(2)))
 
         self.nets = {}
         self.net_of = {}
         self.use = {}
         self.length = {}
+        self.routes = {}
         for statement in statements(text, "NETS"):
             name = unescape(statement.split()[1])
             route = ROUTE_START.search(statement)
@@ -81,11 +98,12 @@ class RoutedDef:
                 self.net_of[terminal] = name
             use = re.search(r"\+\s+USE\s+(\w+)", head)
             self.use[name] = use.group(1) if use else "SIGNAL"
-            length = 0
+            paths = []
             if route:
                 for segment in SEGMENT.split(statement[route.start() + 1:])[1:]:
-                    length += segment_length(segment)
-            self.length[name] = length / self.units
+                    paths += segment_paths(segment)
+            self.routes[name] = paths
+            self.length[name] = sum(path_length(points) for points in paths) / self.units
 
 
 def load(path, script):
@@ -93,3 +111,47 @@ def load(path, script):
         return RoutedDef(path)
     except DefError as error:
         sys.exit(f"{script}: {path}: {error}")
+
+
+# PIN POSITIONS
+def read_lef_pins(paths):
+    """Size of each cell and the centre of the first shape of each of its pins, in um."""
+    cells = {}
+    for path in paths:
+        master = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master, pin = words[1], None
+                cells[master] = {"size": (0.0, 0.0), "pins": {}}
+            elif master and words[0] == "SIZE":
+                cells[master]["size"] = (float(words[1]), float(words[3]))
+            elif master and words[0] == "PIN":
+                pin = words[1]
+            elif master and pin and words[0] == "RECT" and pin not in cells[master]["pins"]:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                cells[master]["pins"][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == master:
+                    master = None
+    return cells
+
+
+def terminal_position(design, cells, terminal):
+    """Where a terminal lies, in database units, or None when the LEF or the placement lacks it."""
+    inst, pin = terminal
+    if inst == "PIN":
+        return design.pins.get(pin)
+    place = design.placement.get(inst)
+    cell = cells.get(design.components.get(inst, ""))
+    if not place or not cell:
+        return None
+    width, height = cell["size"]
+    x, y = cell["pins"].get(pin, (width / 2, height / 2))
+    x, y = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y)}.get(
+        place[2], (width / 2, height / 2))
+    return (place[0] + round(x * design.units), place[1] + round(y * design.units))
