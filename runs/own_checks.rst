@@ -36,8 +36,10 @@ scan shift through every chain             pass, 2,323 flops            pass, 28
 reset check, no unknown control output     pass, 9 outputs              pass, 8 outputs
 SLVT share of cells (at most 25%)          6.1% of 15,752               3.4% of 36,563
 hold buffers, share of cell area (< 10%)   3.8%                         8.3%
-scan chain links, share of signal wire     0.87%                        4.69% alone, 2.15% with the
+scan chain links, share of routed wire     0.84%                        4.50% alone, 2.08% with the
                                                                         four slices (limit 3%)
+the same with shared branches traced       2.06%                        5.46% alone, 3.20% with the
+                                                                        four slices
 utilization (specification 54%)            55.4%                        not specified
 channels between slices (at most 12 um)                                 10.03 and 10.03 um
 notch of the bounding box                                               35.1% of 362.2 x 377.5 um
@@ -71,15 +73,19 @@ nothing (unused full-adder outputs and spare clock leaves in the slice).
 Notes on the figures
 --------------------
 
-- **Scan wiring.** A chain link is counted only where the whole net serves the chain: the scan
-  ports, the ``SI`` inputs, the lockup latches, the top's ``scan_out`` gates and buffers that drive
-  only such nets. A flop output that also feeds logic counts as logic. Counting all of such nets
-  as scan would give 9.2% in the slice and 9.7% at the top, so the figures above are the lower
-  bound that the definition gives. We judge the limit on the routed block as a whole, the top with
-  its four slices. The top alone is over 3% because most of its chain links (15,120 um of
-  19,282 um in s1) are the feeds and returns of the 24 slice chains, which run 150 to 400 um
-  between the slices and the south pins. The top's own four chains take 1.0% of its wire. The
-  slice's wire, clock nets included, adds up to 220,727 um, the figure that sign-off gives.
+- **Scan wiring.** The routed wire counts every signal and clock net, as sign-off does (220,727 um
+  in the slice, the figure that sign-off gives). A chain link is counted where the whole net
+  serves the chain: the scan ports, the ``SI`` inputs, the lockup latches, the top's ``scan_out``
+  gates and buffers that drive only such nets. The limit is judged on these, for the routed block
+  as a whole, the top with its four slices, and that passes at 2.08%.
+- **Shared flop outputs.** Most chain links start at a flop output that also feeds logic (1,625
+  nets in the slice, 4,101 at the top). ``scan_wire.py`` traces each such net on its routed tree
+  from the driver and counts the wire that only the chain's load uses (1.6 um a net in the slice
+  on average). With these branches the block reaches 3.20%, over the 3% of the requirement, so
+  the item stays open in ``signoff/pending``. The top alone is at 5.46%, because most of its chain
+  wire (15,120 um of 19,282 um in s1) is the feeds and returns of the 24 slice chains, which run
+  150 to 400 um between the slices and the south pins. The top's own four chains take 1.0% of
+  its wire.
 - **Chain definitions.** ``scan_chains.py`` writes one file a level to ``build/checks/views``,
   traced from the final DEF. The top's file expands each slice chain with the slice's cells under
   the instance path. A chain begins like this::
