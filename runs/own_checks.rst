@@ -84,7 +84,7 @@ Notes on the figures
   on average). With these branches the block reaches 3.20%, over the 3% of the requirement, so
   the item stays open in ``signoff/pending``. The top alone is at 5.46%, because most of its chain
   wire (15,120 um of 19,282 um in s1) is the feeds and returns of the 24 slice chains, which run
-  150 to 400 um between the slices and the south pins. The top's own four chains take 1.0% of
+  150 to 400 um between the slices and the south pins. The top's own four chains take about 1% of
   its wire.
 - **Chain definitions.** ``scan_chains.py`` writes one file a level to ``build/checks/views``,
   traced from the final DEF. The top's file expands each slice chain with the slice's cells under
