@@ -79,11 +79,12 @@ power-split:
 	  --lib $(SLICE)/ack_slice_ss.lib --work $(CHECKS)/power
 
 # CHECKS OF THE FINAL LAYOUTS
-# Each reads the routed level as the slice and the top hand it off. Reports and the chain
-# definitions go under $(CHECKS), never into the levels' own folders.
-# The slice is checked as handed off, which is also what the top was built with. With FINAL_INPUTS
-# set, every input is read from a copy taken by final-inputs, so that a rebuild during the checks
-# cannot mix two layouts.
+# Each reads the routed level as the slice and the top hand it off, the slice from its published
+# views, which the top was built with. Reports and the chain definitions go under $(CHECKS), never
+# into the levels' own folders.
+#
+# With FINAL_INPUTS set, every input is read from a copy taken by final-inputs, so that a rebuild
+# during the checks cannot mix two layouts.
 ifdef FINAL_INPUTS
 FINAL_SLICE_DIR = $(FINAL_INPUTS)
 FINAL_TOP_DIR = $(FINAL_INPUTS)
