@@ -66,6 +66,8 @@ mbist     FF      277.1 / 276.0         10.2 / 10.2
 
 In s2 the worst setup (39.5 ps) and hold (10.2 ps) paths lie inside the slices, from
 ``s4_data[121]`` to ``u_ctrl.snap_q[164]`` and from ``s2_code[69]`` to ``hold_near[78]``. The
+slice's own whole sign-off run on the same views (17:15, passed) read 62.3 ps of setup and 8.9 ps
+of hold, so inside the slices flat setup reads 23 ps less than the slice alone. The
 3.7 ps of s1 were hclk paths of the top's register crossing into ``hrdata``, which read 10.2 ps
 or more in s2. Every loaded net carried parasitics. The 1,026 drivers without them drive
 nothing (unused full-adder outputs and spare clock leaves in the slice).
