@@ -1,0 +1,496 @@
+=============================
+Beccles-ACK integration notes
+=============================
+
+Beccles-ACK is handed to chip integration as one hard block, ``beccles_ack``, an L that wraps the
+south-east corner of the packet-crypto engine. It contains four copies of the hardened partition
+``ack_slice`` (``u_slice0`` to ``u_slice3``), the timer memory ``fakeram7_2048x39``, the staging
+memory ``fakeram7_64x256`` and the top's logic. The chip places and routes to ``beccles_ack``
+only. The slice's views are handed off as well, for flat timing, ECOs and the final-netlist
+simulations. Ports and registers are specified in ``doc/interface.rst``, and the sizes, budgets
+and floorplan are derived in ``doc/plan.rst``.
+
+Figures below name the run that made them. Slice figures come from run ``ack_slice_route_c``
+(flow of commit db2c396), whose views are the published set. Top figures come from the top's final
+layout of 17:19, which the checks of the final layouts read as run ``s2`` (``runs/own_checks.rst``,
+head then d659d54), and from the whole sign-off run of the top on that layout, started at 17:23.
+
+Hand-off set
+============
+
+Each level is built to GDS and its views by ``make``. The whole sequence, with a whole sign-off
+run of each level and the checks of the final layouts, is ``make signoff``.
+
+==============================  =================================  =================================
+item                            ack_slice                          beccles_ack
+==============================  =================================  =================================
+make target                     ``handoff-slice``, then            ``handoff-top`` (views) and
+                                ``publish-slice``                  ``gds-top``
+folder                          ``build/ack_slice/views``          ``build/beccles_ack/views``
+GDS                             ``ack_slice.gds``                  ``build/beccles_ack/beccles_ack.gds``
+abstract                        ``ack_slice.lef``                  ``beccles_ack.lef``
+Liberty, SS, TT, FF             ``ack_slice_ss.lib`` and so on     ``beccles_ack_ss.lib`` and so on
+netlist                         ``ack_slice.v``                    ``beccles_ack.v``
+parasitics                      ``ack_slice.spef``                 ``beccles_ack.spef``
+constraints                     ``ack_slice.sdc``                  ``beccles_ack.sdc``
+layout                          ``ack_slice.def``                  ``build/beccles_ack/8_final.def``
+flow commit                     ``commit`` (db2c396)               not recorded
+chain definition                ``make chains-slice``              ``make chains-top``
+==============================  =================================  =================================
+
+The chain definitions are written to ``build/checks/views/ack_slice.chains`` and
+``build/checks/views/beccles_ack.chains``, traced from the final DEF of each level (see Scan).
+
+``make handoff-slice`` builds a complete set in ``views.new``, and ``make publish-slice`` swaps it
+in with one rename, keeping the previous set as ``views.old``. The top reads its slices from the
+published set, so a half-written set cannot reach a top layout.
+
+The views are written as follows:
+
+- One Liberty view a corner, each in a session that loads that corner alone. With several corners
+  loaded, the fast view took the slow clock-to-output, which hides hold at the next level up.
+- The views are written from the functional constraints without ``set_driving_cell``, which would
+  otherwise be counted into each arc (about 25 ps).
+- The asynchronous inputs (``rst_n`` at the slice, ``rst_n``, ``hresetn`` and ``trst_n`` at the
+  top) are left without arcs. The level above must bound its wires to them (see Resets).
+- Each view states the clock insertion delay of its clock pins as ``max_clock_tree_path`` and
+  ``min_clock_tree_path`` arcs.
+- The SPEF is extracted with the kit's one set of RC rules, which serves all three corners.
+- The SDC in the set is the functional mode as the router wrote it out. The four modes are in
+  ``sdc/ack_slice/`` and ``sdc/beccles_ack/`` (``func``, ``shift``, ``capture``, ``mbist``).
+
+The corners are those that the views state:
+
+=======  =========  ============
+corner   supply     temperature
+=======  =========  ============
+SS       0.63 V     100 C
+TT       0.70 V     25 C
+FF       0.77 V     0 C
+=======  =========  ============
+
+Outline and pins
+================
+
+The top
+-------
+
+The die is the L given by the DEF's ``DIEAREA``, in a bounding box of 362.232 x 377.46 um with
+the origin at its south-west corner. The notch is the south-east rectangle from x = 89.046 to
+362.232 um and y = 0 to 175.77 um, 35.1% of the box (run s2). It holds no cells, no wires and no
+pins, and faces the crypto engine.
+
+==============================  =========================================  ==========  ======================
+edge                            ports                                      layers      span (um)
+==============================  =========================================  ==========  ======================
+west edge of the west leg       ``clk``, ``rst_n``, ``arr_*``, ``now_us``  M4, M6      y = 191.7 to 208.4
+north edge of the west leg      ``frm_*``, ``req_*``, ``due_*``            M5, M7      x = 44.4 to 84.9
+south edge of the west leg      AHB-Lite with ``hclk`` and ``hresetn``,    M5, M7      x = 2.0 to 84.9
+                                TAP, ``scan_en``, ``scan_in``,
+                                ``scan_out``
+notch edges, east end           none
+==============================  =========================================  ==========  ======================
+
+The abstract has 578 signal pins (126 west, 302 north, 150 south). The west pins sit between the
+strip and the timer memory, so that the arrivals reach the distributor without crossing it.
+
+The slices stand at these origins (um), 10.03 um apart on the site grid:
+
+==========  =================  ===========
+instance    origin             orientation
+==========  =================  ===========
+u_slice0    (3.264, 21.33)     MX
+u_slice1    (91.248, 221.94)   R0
+u_slice2    (183.84, 221.94)   R0
+u_slice3    (276.432, 221.94)  R0
+==========  =================  ===========
+
+The slice
+---------
+
+The slice is 82.566 x 152.28 um. Its 464 signal pins lie on the south edge on M5, from x = 2.0 to
+80.2 um, so that they face the strip (slices 1 to 3) or the top tile (slice 0, mirrored). Its
+supply pins are the M6 straps, 28 of VDD and 28 of VSS across the full width.
+
+Routing layers
+--------------
+
+======  ==========================  ==================================  ============================
+level   signals                     supplies                            abstract
+======  ==========================  ==================================  ============================
+slice   M2 to M6                    M1, M2 rails, M5 and M6 straps      M1 to M6 blocked over the
+                                                                        whole slice
+top     M2 to M7                    M1, M2 rails, M7, M8, M9 straps     blocked on every layer
+                                                                        (see Known limits)
+======  ==========================  ==================================  ============================
+
+The top crosses a slice only on M7, which is vertical. M8 and M9 carry power alone.
+
+Power grid
+==========
+
+The supply enters from bumps on a 50 um grid with VDD and VSS alternating. M9 straps 8 um wide run
+north to south under each line of bumps, and M8 straps 2 um wide cross them. M7 straps of 0.544 um
+every 10.8 um carry the supply down to the cell rails of the top and to the slices. The top's
+supply pins are its M9 straps (7 of VDD and 7 of VSS).
+
+The chip's bumps must stand where sign-off fed the grid, since the drop below was analysed with
+those feed points alone. In the top's coordinates they are:
+
+- VSS at x = 13.58 + 50i and y = 13.58 + 50j um,
+- VDD at x = 38.58 + 50i and y = 38.58 + 50j um,
+
+each on an M9 strap of its net. That gives 36 VSS and 31 VDD bumps, which ``flow/top_bumps.py``
+lists in ``signoff/beccles_ack.toml`` from the final DEF.
+
+Each slice has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, and the register
+files have further M5 straps every 2.7 um. The top's M7 straps cross the slice's M6 straps and
+join them through V6 vias at a cut pitch of 0.078 um. The top's memories join the M7 straps from
+their M4 supply bars through stacked vias.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% at 1.25 times the worse of sustained arrivals and
+all-macro MBIST. The drop is linear in current, so at the power itself the levels together may
+drop 2.4%. Because the drops of the two levels add, we share that as 0.6% in the slice (from its
+M6 pins) and 1.8% at the top (from the bumps to the slice pins). Both shares are locked limits of
+sign-off.
+
+=======  =======  =========================  ==========================================
+level    share    VDD / VSS                  run
+=======  =======  =========================  ==========================================
+slice    0.6%     0.40% / 0.38%              ``ack_slice_route_c``, sign-off
+top      1.8%     pending                    top sign-off of 17:23
+=======  =======  =========================  ==========================================
+
+Sign-off takes the logic's activity from the larger of the workload and MBIST. The workload draws
+2.6 times the logic power of MBIST (run s2). The slice is judged at the loop run of its testbench,
+which draws more than the busiest slice in the top's workload (6.52 mW against 4.48 mW, commit
+d659d54). The macros are charged their stated power (1.0 mW a register file, 4.5 mW for the timer
+memory, 3.5 mW for the staging memory).
+
+Clocks
+======
+
+============  ============  ================  =====================================================
+clock         func, mbist   shift, capture    tree
+============  ============  ================  =====================================================
+clk           1.176 ns      10 ns             BUFx12 tree with M5 wire, slices and both memories
+                                              as sinks
+hclk          2.0 ns        10 ns, with clk   separate tree, its root delayed by nine BUFx4 to
+                                              the insertion of clk
+tck           20 ns         20 ns             separate tree, TAP only
+============  ============  ================  =====================================================
+
+In ``func`` and ``mbist`` the three clocks are asynchronous to each other. In ``shift`` and
+``capture`` the tester drives ``clk`` and ``hclk`` from one source at 100 MHz, and the paths between
+them are timed as one clock. The chip must then deliver both with their edges aligned at the
+block's pins, because the block balanced the mean arrival of ``hclk`` to that of ``clk`` behind
+the pins.
+
+Insertion and skew
+------------------
+
+==============================  ===============  ===============  =================  ====================
+clock, flops                    mean arrival SS  mean arrival FF  skew SS / FF (ps)  run
+==============================  ===============  ===============  =================  ====================
+slice ``clk``, 2,325            281.0 ps         147.1 ps         29.1 / 24.1        ``ack_slice_route_c``
+top ``clk``, 6,826              470.3 ps         253.3 ps         30.7 / 18.1        s2
+top ``hclk``, 93                472.3 ps         245.8 ps         30.6 / 29.1        s2
+top ``tck``, 84                 282.7 ps         159.0 ps         0.9 / 0.9          s2
+``clk`` with slices, 16,126     484.2 ps         261.3 ps         68.8 / 52.8        s2
+==============================  ===============  ===============  =================  ====================
+
+The slice's tree reaches its registers about 280 ps after its ``clk`` pin at SS. The top's tree
+builder takes each slice ``clk`` pin as a sink with the insertion that the slice's view states
+(270.6 ps at SS, 195.5 ps at TT and 152.9 ps at FF, at zero input slew), so it drives the slice
+pins that much ahead of the top's registers. At the tree stage the slices' registers came within
+-10.5 to +23.7 ps of the mean arrival of the top's registers at SS.
+
+The chip must treat the block's clock pins in the same way. The insertion of each clock pin is in
+the block's Liberty views, where a tree builder reads it:
+
+=======  ========  ========  ========
+pin      SS (ps)   TT (ps)   FF (ps)
+=======  ========  ========  ========
+clk      503.7     368.0     289.5
+hclk     455.7     332.0     258.6
+tck      275.3     200.8     156.5
+=======  ========  ========  ========
+
+These are the views' ``max_clock_tree_path`` at zero input slew, from the views of 17:20 written
+from the layout of run s2. They differ from the mean register arrivals above by up to 36 ps (for
+``clk`` at FF). The port budgets count from the mean arrivals, so the chip's registers on port paths
+should be balanced to those.
+
+Each slice's chain-end lockup latches take their clock from the root buffer's net, each through a
+separate ``BUFx4``, so that ``scan_out`` keeps its budget in the functional clock. Sign-off lists
+them as registers clocked apart for pin timing. The two memories of the top are taken off the
+macro tree and hung on the nearest leaf of the register tree, because the tree builder otherwise
+clocked them well before their registers.
+
+Port budgets
+------------
+
+A budget is the share of the period that the chip may use outside the block. It counts from the
+mean clock arrival at the block's registers, so the chip's registers on these paths must be clocked
+at that arrival, which the insertion above gives. The minimum delay is 0 on all ports. Drivers and
+loads are taken as a ``BUFx4_ASAP7_75t_R`` and 10 fF.
+
+==========  ===========================================  ===========  ==============  ======
+group       ports                                        func, mbist  shift, capture  clock
+==========  ===========================================  ===========  ==============  ======
+arrivals    ``arr_valid``, ``arr_conn``, ``arr_pn``,     470 ps       4.0 ns          clk
+            ``arr_time``, ``arr_eliciting``,
+            ``now_us``, ``arr_ready``
+scheduler   ``frm_*``, ``req_*``, ``due_*``              590 ps       4.0 ns          clk
+AHB-Lite    ``hsel``, ``haddr``, ``htrans``,             900 ps       4.0 ns          hclk
+            ``hwrite``, ``hsize``, ``hwdata``,
+            ``hready``, ``hrdata``, ``hreadyout``,
+            ``hresp``
+scan        ``scan_en``, ``scan_in``, ``scan_out``       470.4 ps     4.0 ns          clk
+TAP         ``tms``, ``tdi``, ``tdo``                    8.0 ns       8.0 ns          tck
+resets      ``rst_n``, ``hresetn``                       see Resets   4.0 ns          clk, hclk
+TAP reset   ``trst_n``                                   see Resets   see Resets
+==========  ===========================================  ===========  ==============  ======
+
+The test ports get 40% of their clock's period in all modes. ``tdo`` changes on the falling edge
+of ``tck``.
+
+The slice's budgets (inputs 400 ps, outputs 700 ps, test ports 40%) concern only the top, which
+meets them in the layout. Whole sign-off of the top on run s2 passed setup and hold in all four
+modes at SS, TT and FF, and flat timing of the top with its slices linked in passed with setup
+39.5 ps and hold 10.2 ps at worst (run s2).
+
+Constraining the modes at chip level
+------------------------------------
+
+Each mode is one file, and the chip reads the block's modes beside its own:
+
+- ``func``: the three clocks at their own periods, ``scan_en`` held at 0, ``test_mode`` held low.
+- ``mbist``: as ``func``. The march runs on ``clk`` at full speed.
+- ``shift``: ``clk`` and ``hclk`` at 10 ns as one group, ``scan_en`` held at 1, ``test_mode``
+  high.
+- ``capture``: as ``shift`` with ``scan_en`` held at 0.
+
+The top has no ``test_mode`` port. ``test_mode`` is the TAP's SCAN_MODE register, held by case
+analysis on ``u_ctrl.u_tap.test_mode*/QN``, which carries its complement (1 outside test, 0 in
+shift and capture).
+
+Timing exceptions
+-----------------
+
+The exceptions in ``sdc/`` are listed below with the one unusual derate. The chip's constraints
+must carry those on ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - exception
+     - modes
+     - reason
+   * - case analysis on ``test_mode`` (slice port, top TAP register)
+     - all
+     - static in each mode, it opens the clock gates and bypasses the reset synchronizers in test
+   * - case analysis on ``scan_en``
+     - all
+     - selects the scan path only while shifting
+   * - ``set_max_delay`` of one core period from ``rst_n``, ``hresetn`` and ``trst_n``, with
+       ``set_false_path -hold``
+     - func, mbist
+     - asynchronous, they reach only their reset synchronizers and the gates that drop
+       ``arr_ready`` and ``req_ready``
+   * - the same from ``trst_n``
+     - shift, capture
+     - the TAP reset stays asynchronous in test
+   * - ``set_max_delay`` of one core period to ``u_slice*/rst_n``
+     - all
+     - the slice views have no arcs on ``rst_n``, so the bound ends at the slice pins
+   * - ``set_max_delay`` of the shorter period and ``set_false_path -hold`` between each pair of
+       ``clk``, ``hclk`` and ``tck``
+     - func, mbist
+     - two-flop synchronizers, or held data behind a synchronized qualifier
+   * - the same between ``tck`` and the other two
+     - shift, capture
+     - ``clk`` and ``hclk`` are one group in test
+   * - cell derates of 10% on the three memories
+     - all
+     - they have a typical view only, so they carry twice the 5% derate
+
+The layout flow adds two setup false paths that sign-off does not read. With ``scan_en`` left free
+for its buffer tree, the gated ``scan_out`` ports and the paths from ``scan_en`` into ``hclk``
+registers would be timed at the functional period, though they switch only in shift. In the slice
+flow the functional constraints also time the removal of ``rst_n`` as the test modes do, so that
+hold repair delays the reset into the synchronizer.
+
+Test
+====
+
+Scan
+----
+
+Scan is full, with 28 chains from ``scan_in`` to ``scan_out`` at the top's south edge. Slice s
+drives ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]``, and the top's chains use ``scan_in[27:24]``
+and ``scan_out[27:24]``.
+
+==========================  ===================  ========  ================================================
+chains                      length (flops)       clocks    lockup latches
+==========================  ===================  ========  ================================================
+six in each slice           387, one of 388      clk       ``DLLx1_ASAP7_75t_SL`` at each chain end, clocked
+                                                           early from the slice's clock root
+top 24 to 26                1,728                clk       none
+top 27                      1,729                clk,      ``DLLx1_ASAP7_75t_R`` after flop 1,640, where
+                                                 hclk      the chain passes from ``clk`` to ``hclk``
+==========================  ===================  ========  ================================================
+
+The lengths are traced from the final DEFs (run s2) and spread by 0.26% in the slice and 0.06% at
+the top. The TAP's ``tck`` flops are outside the chains.
+
+The definition files give each chain's ports, length, clocks and whether it inverts, then one line
+per flop from ``scan_in`` with its instance, cell, clock and polarity against ``scan_in``, and the
+lockup latches by position. The top's file expands each slice chain with the slice's cells under
+the instance path. For example::
+
+  chain scan_in[0] scan_out[0] length 387 clocks clk inverting yes
+    segment u_slice0 ack_slice scan_in[0] scan_out[0]
+    flop 0 u_slice0/s0_pn[19]$_DFF_P_ SDFHx1_ASAP7_75t_R clk inverted
+
+Each ``scan_out`` is driven by an ``AND2x2_ASAP7_75t_R`` with ``scan_en`` on its second input, fixed
+beside its pin. The port therefore reads 0 unless ``scan_en`` is high. ``scan_en`` is buffered as a
+tree at both levels (in the slice, 183 buffers and inverters with a fan-out of 24 at most, run
+``ack_slice_route_c``).
+
+To test the block from the chip:
+
+1. Load SCAN_MODE through the TAP. ``test_mode`` rises at Update-IR. It opens the clock gates,
+   bypasses the reset synchronizers and holds the memories' functional enables low.
+2. Drive ``clk`` and ``hclk`` from one tester clock at up to 100 MHz, with ``scan_en`` high to
+   shift and low to capture. ``rst_n`` and ``hresetn`` are then data inputs of ``clk`` and
+   ``hclk`` with 4.0 ns outside.
+3. Leave with another instruction or a TAP reset, then assert ``rst_n`` and ``hresetn`` before
+   traffic resumes, since the flops hold what the patterns left.
+
+The TAP instructions are listed in ``doc/interface.rst`` (TAP), and the effect of scan mode in the
+same document (Scan mode).
+
+MBIST
+-----
+
+March C- runs on all 66 macros at once at ``clk`` speed, started from the TAP (MBIST_START,
+MBIST_SEL, MBIST_RESULT) or from AHB-Lite (MBIST_CTRL, MBIST_STATUS, MBIST_SEL, MBIST_RESULT). Both
+are specified in ``doc/interface.rst`` (TAP, AHB-Lite registers and MBIST). A run took 20,518 cycles
+in the top testbench (``+test=mbist_tap``, ``make ci`` at commit 2862626), against the limit of
+25,000. MBIST must run in ``func`` timing with ``test_mode`` low. It is destructive, so host
+software must open its connections again with INIT after a run.
+
+Final-netlist simulations
+-------------------------
+
+===========  ================================  =============================================
+simulation   command                           result
+===========  ================================  =============================================
+slice bench  ``signoff run                     pass, testbench runs ``loop``, ``hazards``,
+             signoff/ack_slice.toml --only     ``random``, ``errors`` and ``mbist`` on the
+             gatesim --out DIR``               synthesized and routed netlists, from three
+                                               seeds and all ones (``ack_slice_route_c``)
+top bench    ``signoff run                     pass, 20 of 20 items, testbench runs
+             signoff/beccles_ack.toml --only   ``errors``, ``frames``, ``init``,
+             gatesim --out DIR``               ``latency``, ``mbist_ahb``, ``mbist_tap``,
+                                               ``ordering``, ``resets``, ``timer`` and
+                                               ``workload`` on the synthesized and routed
+                                               netlists (top sign-off of 17:23)
+scan shift   ``make scan-final-slice           pass, 2,323 flops in the slice, 28 chains and
+             scan-final-top``                  16,205 flops at the top (run s2)
+reset check  ``make xcheck-final-slice         pass, no unknown control output after reset
+             xcheck-final-top``                from X, 9 outputs in the slice and 8 at the
+                                               top (run s2)
+===========  ================================  =============================================
+
+The top's routed netlist is simulated with the slices as their RTL, so the slice macros' MBIST on
+a routed netlist rests on the slice's ``mbist`` run. ``make final-checks`` runs the scan and
+reset checks with the other checks of the final layouts. With ``FINAL_INPUTS=DIR``, ``make
+final-inputs`` first copies both levels, so that a rebuild during the checks cannot mix two
+layouts.
+
+Resets
+======
+
+=========  ======  ==========================================  ==============================================
+reset      domain  inside the block                            the chip must
+=========  ======  ==========================================  ==============================================
+rst_n      clk     two-flop reset synchronizers in the top     assert it asynchronously and release it at
+                   and in each slice, ``arr_ready`` and        any time, and hold it inactive through shift
+                   ``req_ready`` ANDed with the pin            unless the patterns drive it
+hresetn    hclk    two-flop reset synchronizer                 as ``rst_n``
+trst_n     tck     asynchronous reset of the TAP state, IR     assert it at power-up (the chip's power-on
+                   and ``test_mode``, no synchronizer          reset serves), so that the block cannot start
+                                                               in scan mode with ``tck`` stopped
+=========  ======  ==========================================  ==============================================
+
+The views carry no arcs on the three resets. The chip must bound its wires to them with a
+``set_max_delay``, and the block bounds each from its pin to its synchronizer by one core
+period (1.176 ns). After ``rst_n`` is released the block clears its rows and timer entries for
+2,048 cycles before ``arr_ready`` and ``req_ready`` rise. What each reset alone does to the other
+domains and to the ports is given in ``doc/interface.rst`` (Resets).
+
+Known limits
+============
+
+Estimates
+---------
+
+The three memories are the kit's ``fakeregfile_128x64``, ``fakeram7_2048x39`` and
+``fakeram7_64x256``. Each has an abstract and one typical Liberty view, used at all corners with
+twice the derate, no layout and a simulation model written here (``macros/``). The following figures
+rest on them and are estimates:
+
+- slack on the paths into and out of the memories, at both levels (the slice's worst setup path at
+  sign-off ends at ``wdata_in[0]`` of ``u_rf_b3_c0``),
+- the memories' clock offset against their registers,
+- power and IR drop, in which each memory counts with its stated power,
+- DRC and LVS around the memories, which sign-off takes as their LEF pins. The GDS of both levels
+  holds the memories as empty cells, and the chip must merge their real layout.
+
+Sign-off reads 96.8 mW for one slice at TT on its loop run (``ack_slice_route_c``), of which
+91.3 mW is the register files at the power that their kit Liberty gives for that activity, about
+5.7 mW a file against the 1.0 mW of the specification. Supply planning at chip level should take
+the power figures of both levels as estimates. Power also takes its activity from simulation
+without cell delays, so glitch power is left out.
+
+What sign-off covered
+---------------------
+
+- The slice: the whole sign-off run on the published set passed (``runs/ack_slice_signoff.rst``).
+  Its DRC deck ran on 36 of the die's 144 windows, and three more draws of 36 passed. ASAP7 has no
+  LVS deck, so the GDS's metal and vias were traced to the cells' pins without device extraction.
+  45 of 9,630 compare points of the RTL check rest on random cycles.
+- The top: the whole sign-off run of 17:23 on run s2's layout had passed all groups but supply
+  drop and DRC when this note was written, and those two were still running. Sign-off times the
+  top with the slice's Liberty views as given. Flat timing across the hierarchy is one of our checks
+  (``make flat-timing``), which passed in run s2.
+- ``make signoff`` has not run end to end. Its steps were run one by one by the levels' owners.
+
+Views
+-----
+
+- The top's abstract blocks the whole bounding box on every layer, the notch included. It must be
+  cut back to the L (the DEF's ``DIEAREA``) before the crypto engine is placed in the notch.
+- The Liberty views are functional. At the top, ``scan_out`` and ``scan_en`` have no arcs, because
+  ``scan_en`` is held at 0 when the views are written. Shift timing at chip level must use the
+  netlist, the SPEF and ``sdc/beccles_ack/shift.sdc``, or the block's 40% budgets, which
+  sign-off met.
+
+Open items
+----------
+
+- Scan wiring is 2.08% of the routed wire of the top with its four slices in nets that serve only
+  the chains, under the 3% limit. With the branches of flop outputs shared with logic traced to the
+  next scan input it is 3.20%, which stands in ``signoff/pending``
+  (``own-scan-wiring-branches``, run s2).
+- A transfer started while ``hresetn`` is low is answered OKAY with zero data after three ``hclk``
+  cycles instead of being held until the reset ends, as ``doc/interface.rst`` says
+  (``runs/verification.rst``). Either the interface or the RTL has to change.
+- RTL freeze has not been declared, so the slice outline still follows its synthesized area and
+  the top's sizes follow the slice.
