@@ -5,7 +5,7 @@ Beccles-ACK integration notes
 Beccles-ACK is handed to chip integration as one hard block, ``beccles_ack``, an L that wraps the
 south-east corner of the packet-crypto engine. It contains four copies of the hardened partition
 ``ack_slice`` (``u_slice0`` to ``u_slice3``), the timer memory ``fakeram7_2048x39``, the staging
-memory ``fakeram7_64x256`` and the top's logic. The chip places and routes to ``beccles_ack``
+memory ``fakeram7_64x256`` and the top's logic. The chip connects to ``beccles_ack``
 only. The slice's views are handed off as well, for flat timing, ECOs and the final-netlist
 simulations. Ports and registers are specified in ``doc/interface.rst``, and the sizes, budgets
 and floorplan are derived in ``doc/plan.rst``.
@@ -91,8 +91,8 @@ south edge of the west leg      AHB-Lite with ``hclk`` and ``hresetn``,    M5, M
 notch edges, east end           none
 ==============================  =========================================  ==========  ======================
 
-The abstract has 578 signal pins (126 west, 302 north, 150 south). The west pins sit between the
-strip and the timer memory, so that the arrivals reach the distributor without crossing it.
+The abstract has 578 signal pins (126 west, 302 north, 150 south). The west pins lie just below
+the timer memory, which stands against the west and north edges of the tile.
 
 The slices stand at these origins (um), 10.03 um apart on the site grid:
 
@@ -161,7 +161,7 @@ sign-off.
 level    share    VDD / VSS                  run
 =======  =======  =========================  ==========================================
 slice    0.6%     0.40% / 0.38%              ``ack_slice_route_c``, sign-off
-top      1.8%     pending                    top sign-off of 17:23
+top      1.8%     4.64% / 4.14%              top sign-off of 17:23 on run s2
 =======  =======  =========================  ==========================================
 
 Sign-off takes the logic's activity from the larger of the workload and MBIST. The workload draws
@@ -453,10 +453,11 @@ rest on them and are estimates:
 - DRC and LVS around the memories, which sign-off takes as their LEF pins. The GDS of both levels
   holds the memories as empty cells, and the chip must merge their real layout.
 
-Sign-off reads 96.8 mW for one slice at TT on its loop run (``ack_slice_route_c``), of which
-91.3 mW is the register files at the power that their kit Liberty gives for that activity, about
-5.7 mW a file against the 1.0 mW of the specification. Supply planning at chip level should take
-the power figures of both levels as estimates. Power also takes its activity from simulation
+Sign-off adds a macro's stated power to what its Liberty view gives. The kit's register file view
+gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.8 mW at TT,
+of which 91.3 mW is its register files (``ack_slice_route_c``), and the top reads 406.3 mW with its
+four slices (top sign-off of 17:23). The specification asks for 1.0 mW a file, so these figures,
+and the drop of both levels, are estimates for supply planning at chip level. Power also takes its activity from simulation
 without cell delays, so glitch power is left out.
 
 What sign-off covered
@@ -466,9 +467,11 @@ What sign-off covered
   Its DRC deck ran on 36 of the die's 144 windows, and three more draws of 36 passed. ASAP7 has no
   LVS deck, so the GDS's metal and vias were traced to the cells' pins without device extraction.
   45 of 9,630 compare points of the RTL check rest on random cycles.
-- The top: the whole sign-off run of 17:23 on run s2's layout had passed all groups but supply
-  drop and DRC when this note was written, and those two were still running. Sign-off times the
-  top with the slice's Liberty views as given. Flat timing across the hierarchy is one of our checks
+- The top: the whole sign-off run of 17:23 on run s2's layout passed 28 groups, setup and hold in
+  all modes and corners among them, and failed three. The supply drop read 4.64% on VDD and 4.14%
+  on VSS against 1.8%, the DRC deck found 14 markers of ``M9.W.5`` (M9 wider than 2 um, where the
+  straps are 8 um) in 282 of the die's 1,406 windows, and the top has no row in
+  ``runs/signoff.csv`` yet. Sign-off times the top with the slice's Liberty views as given. Flat timing across the hierarchy is one of our checks
   (``make flat-timing``), which passed in run s2.
 - ``make signoff`` has not run end to end. Its steps were run one by one by the levels' owners.
 
@@ -484,6 +487,9 @@ Views
 
 Open items
 ----------
+
+- The top is not signed off. Its supply drop and the width of its M9 straps fail, as above, so
+  the grid and bump figures in this note may still change.
 
 - Scan wiring is 2.08% of the routed wire of the top with its four slices in nets that serve only
   the chains, under the 3% limit. With the branches of flop outputs shared with logic traced to the
