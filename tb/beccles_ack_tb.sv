@@ -13,11 +13,15 @@ module beccles_ack_tb;
   localparam int  CLEAR_CYCLES    = 2048;     // timer clearing after a core reset
   localparam int  READY_SLACK     = 256;
   localparam int  NOTICE_LIMIT    = 16500;    // deadline to notice with due_ready high
+  localparam int  IDLE_PASS       = 2048;     // sweep pass with the timer port idle
+  localparam int  IDLE_SLACK      = 64;       // sweep read to notice
   localparam int  RACE_CYCLES     = 8;
   localparam int  QUIET_CYCLES    = 1024;
   localparam int  CORE_WAITS      = 16;       // hclk wait states of a core-domain access
   localparam int  INIT_WAITS      = 4000;
   localparam int  MARCH_CYCLES    = 20480;    // 10 x 2,048
+  localparam int  DRAIN_CYCLES    = 16;       // MBIST start to march
+  localparam int  CLEAR_TAIL      = 16;       // end of the clearing to the readies
   localparam int  MBIST_LIMIT     = 25000;
   localparam int  HOLD_MIN_CYCLES = 64;
   localparam int  DOUBLE_RUN      = 32800;    // double errors in a row, past bit 15 of the counter
@@ -1443,6 +1447,17 @@ module beccles_ack_tb;
   endtask
 
   // ORDERING
+  // Five ranges with three packets missing between each two. Each range then grows by one packet
+  // at its top and at its bottom, the oldest first, and still stands apart from its neighbours.
+  task automatic extend_cases(input int c);
+    for (int range = 0; range < 5; range++)
+      for (int index = 0; index < 3; index++) arrive(c, 62'(3000 + 6 * range + index));
+    for (int range = 0; range < 5; range++) arrive(c, 62'(3003 + 6 * range));
+    request(c, 4);
+    for (int range = 0; range < 5; range++) arrive(c, 62'(2999 + 6 * range));
+    request(c, 4);
+  endtask
+
   task automatic range_cases(input int e, input int f);
     for (int index = 0; index <= 10; index++) arrive(e, 62'(2000 - index));
     arrive(e, 62'd2010);
@@ -1560,6 +1575,8 @@ module beccles_ack_tb;
     // Each slice has its own merge unit, so every slice gets the same cases.
     for (int slice = 0; slice < 4; slice++) begin
       range_cases(conn_of(slice, 16), conn_of(slice, 20));
+      extend_cases(conn_of(slice, 36));
+      conns.push_back(conn_of(slice, 36));
       if (slice != 1) begin
         conns.push_back(conn_of(slice, 16));
         conns.push_back(conn_of(slice, 20));
@@ -1983,6 +2000,9 @@ module beccles_ack_tb;
     int quick [$];
     int touched [$];
     int lone;
+    int idle_conns [$];
+    longint idle_deadlines [$];
+    longint worst;
     int rearms;
     bit rearmed [512];
     longint deadline_at;
@@ -2060,6 +2080,40 @@ module beccles_ack_tb;
     settle(16);
     $display("timer: %0d due notices, %0d requests", notices_taken, requests_taken);
     touched = '{lone, chase[0], chase[200], chase[503], background[0], background[50]};
+
+    // MAX_ACK_DELAY OF THE ARMS, IDLE SWEEP
+    // Rows 6 and 7 of every slice are opened with 127 ms and 3,968 ms and armed with arrival
+    // times so old that each deadline comes about 2,700 cycles later. An arm that lost one of
+    // bits 5 to 11 of its max_ack_delay would expire more than a sweep pass early, and its
+    // notice would have no cause. Nothing else needs the timer port meanwhile, so each notice
+    // must follow its deadline within one idle pass of 2,048 cycles.
+    for (int slice = 0; slice < 4; slice++) begin
+      init_conn(conn_of(slice, 6), 12'd127);
+      init_conn(conn_of(slice, 7), 12'd3968);
+    end
+    start = cycle;
+    for (int slice = 0; slice < 4; slice++) begin
+      arrive(conn_of(slice, 6), 62'd40, 1'b1, 0, 127000 - 24000);
+      arrive(conn_of(slice, 7), 62'd40, 1'b1, 0, 3968000 - 24000);
+    end
+    settle(16);
+    for (int slice = 0; slice < 4; slice++)
+      for (int row = 6; row < 8; row++) begin
+        idle_conns.push_back(conn_of(slice, row));
+        idle_deadlines.push_back(watch_deadline_us[conn_of(slice, row)]);
+      end
+    while (watch_list.size() > 0 && cycle - start < 4000 + NOTICE_LIMIT) @(posedge clk);
+    worst = 0;
+    foreach (idle_conns[index]) begin
+      longint reached;
+      reached = deadline_sample(idle_deadlines[index]);
+      if (reached >= 0 && last_notice[idle_conns[index]] - reached > worst) worst = last_notice[idle_conns[index]] - reached;
+      if (reached >= 0 && last_notice[idle_conns[index]] - reached > IDLE_PASS + IDLE_SLACK)
+        fail($sformatf("conn %0d got its notice %0d cycles after its deadline with the timer port idle",
+                       idle_conns[index], last_notice[idle_conns[index]] - reached));
+      touched.push_back(idle_conns[index]);
+    end
+    $display("timer: notices at most %0d cycles after their deadlines with the port idle", worst);
     foreach (quick[index]) touched.push_back(quick[index]);
     audit(touched);
   endtask
@@ -2367,7 +2421,7 @@ module beccles_ack_tb;
   // RESETS
   // A transfer that starts while hresetn is low is held with wait states and answered once the
   // reset has ended. held is the number of hclk edges from its address phase being posted to
-  // hresetn rising: 0 starts it in the synchronizer's release, 1 and 2 in the last cycles of
+  // hresetn rising: 0 starts it in the synchronizer's release, 1 and 2 in the last cycle of
   // the reset.
   task automatic access_in_fabric_reset(input bit write, input logic [11:0] address,
                                         input bit expect_error, input logic [31:0] expected,
@@ -2516,6 +2570,17 @@ module beccles_ack_tb;
       fail($sformatf("readies were low for only %0d cycles during MBIST", hold_last - hold_first));
   endtask
 
+  // The MBIST_STATUS count runs from the start through the drain to the end of the march, and
+  // the readies come back once the clearing after the march has ended.
+  task automatic check_run_length(input longint count);
+    $display("mbist: MBIST_STATUS counts %0d cycles, readies low for %0d", count, hold_last - hold_first);
+    if (count < MARCH_CYCLES + DRAIN_CYCLES)
+      fail($sformatf("MBIST_STATUS counts %0d cycles, less than the drain and the march", count));
+    if (hold_last - hold_first > count + CLEAR_CYCLES + CLEAR_TAIL)
+      fail($sformatf("readies were low for %0d cycles after a run of %0d and its clearing",
+                     hold_last - hold_first, count));
+  endtask
+
   // Flips planned for later cycles are applied here, in order, while the test goes on. The
   // macro filter is switched only for the edge that applies one, so a stuck cell aimed
   // elsewhere stays.
@@ -2613,12 +2678,17 @@ module beccles_ack_tb;
   task automatic test_mbist_tap();
     int conns [$];
     int first_failing [66];
+    longint run_count;
     logic [63:0] captured;
     logic [15:0] result;
     logic [31:0] data;
     longint elapsed;
     bit done;
     now_step = 8;
+
+    // NO RESULT BEFORE THE FIRST RUN
+    for (int index = 0; index < 66; index++) first_failing[index] = -1;
+    check_every_result(first_failing);
 
     // IDCODE, BYPASS, SCAN_MODE
     tap_expect_idcode();
@@ -2712,6 +2782,7 @@ module beccles_ack_tb;
     if (data[2:0] !== 3'b110) fail($sformatf("MBIST_STATUS 0x%08h after a failing run", data));
     if (int'(data[31:16]) < MARCH_CYCLES || longint'(data[31:16]) > elapsed)
       fail($sformatf("MBIST_STATUS counts %0d cycles, the bench saw %0d", data[31:16], elapsed));
+    run_count = longint'(data[31:16]);
 
     // RESULTS BOTH WAYS
     tap_result(result);
@@ -2733,6 +2804,7 @@ module beccles_ack_tb;
     for (int index = 0; index < 66; index++) first_failing[index] = 37;
     check_every_result(first_failing);
     check_hold(MARCH_CYCLES + CLEAR_CYCLES);
+    check_run_length(run_count);
     counters_known = 1'b0;
 
     // ROWS CLEARED, TRAFFIC AGAIN
@@ -2785,6 +2857,7 @@ module beccles_ack_tb;
   task automatic test_mbist_ahb();
     int conns [$];
     int first_failing [66];
+    longint run_count;
     logic [63:0] captured;
     logic [15:0] result;
     logic [31:0] data;
@@ -2865,6 +2938,7 @@ module beccles_ack_tb;
     if (data[2:0] !== 3'b110) fail($sformatf("MBIST_STATUS 0x%08h after a failing run", data));
     if (int'(data[31:16]) < MARCH_CYCLES || int'(data[31:16]) > MBIST_LIMIT)
       fail($sformatf("MBIST_STATUS counts %0d cycles", data[31:16]));
+    run_count = longint'(data[31:16]);
     ahb_expect(REG_MBIST_RESULT, {5'd0, 11'd1233, 15'd0, 1'b1});
     tap_result(result);
     if (result !== {1'b0, 11'd1233, 1'b1, 1'b1, 1'b1, 1'b0})
@@ -2882,6 +2956,7 @@ module beccles_ack_tb;
     first_failing[65] = -1;
     check_every_result(first_failing);
     check_hold(MARCH_CYCLES + CLEAR_CYCLES);
+    check_run_length(run_count);
     counters_known = 1'b0;
 
     // ROWS CLEARED
