@@ -29,8 +29,8 @@ set pin_layers_horizontal {M4 M6}
 set pdn_pin_layer M9
 set bump_pitch 50.0
 set bump_offset 12.5
-set m9_width 8.0
-set m8_width 2.0              ;# the layer's largest width
+set mesh_width 2.0            ;# M8 and M9, the largest width of both
+set mesh_pitch 10.0
 set m7_pitch 10.8
 
 # SCAN
@@ -78,6 +78,7 @@ set max_hold_buffer_share 0.10  ;# of cell area
 set max_slvt_share 0.25         ;# of cells
 set eco_hold_margin 10          ;# ps, on extracted wires
 set test_sdc sdc/beccles_ack/capture.sdc   ;# hold in shift and capture, with scan_en free
+set test_mode_pins {u_ctrl.u_tap.test_mode*/QN}   ;# held by case analysis in every mode
 
 # VIEWS
 set view_asynchronous_inputs {rst_n hresetn trst_n}

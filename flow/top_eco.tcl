@@ -1,10 +1,25 @@
 source flow/load.tcl
 
-read_db $level_dir/7_route.odb
+# The ECO runs twice. The first pass repairs hold under the functional constraints, the second
+# under the capture constraints, where clk and hclk are one clock and the resets are timed inputs,
+# and then fills the rows. The hclk tree was balanced against clk on estimated wires, and routing
+# moves the two by some tens of ps.
+set step $::env(ECO_STEP)
+if {$step eq "func"} {
+  read_db $level_dir/7_route.odb
+  set stage 8_1_eco
+  set sdc $::env(SDC_FILE)
+} else {
+  read_db $level_dir/8_1_eco.odb
+  set stage 8_eco
+  set sdc $test_sdc
+}
 set ::sdc_scan_enable_free 1
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source flow/top_exceptions.tcl
+read_sdc $sdc
+if {$step eq "func"} {
+  source flow/top_exceptions.tcl
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
@@ -17,16 +32,16 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 
 # ROUTE CLEAN-UP
-detailed_route -output_drc $report_dir/8_eco_cleanup_drc.rpt -bottom_routing_layer $bottom_layer \
+detailed_route -output_drc $report_dir/${stage}_cleanup_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
 # TIMING ON THE ROUTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/7_route.spef
-read_spef $level_dir/7_route.spef
-report_worst_slack -max > $report_dir/8_eco_setup_before.txt
-report_worst_slack -min > $report_dir/8_eco_hold_before.txt
-report_checks -path_delay min -group_path_count 200 -format end > $report_dir/8_eco_hold_ends_before.txt
+write_spef $level_dir/${stage}_before.spef
+read_spef $level_dir/${stage}_before.spef
+report_worst_slack -max > $report_dir/${stage}_setup_before.txt
+report_worst_slack -min > $report_dir/${stage}_hold_before.txt
+report_checks -path_delay min -group_path_count 200 -format end > $report_dir/${stage}_hold_ends_before.txt
 
 proc net_shapes {} {
   set shapes {}
@@ -59,10 +74,10 @@ dict for {name pins} [net_shapes] {
   }
 }
 puts "eco: $stale nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
 # Nets named at a marker that a call leaves lose their wires and are routed afresh, up to three times.
@@ -79,7 +94,7 @@ proc marked_nets {report} {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-  set names [marked_nets $report_dir/8_eco_drc.rpt]
+  set names [marked_nets $report_dir/${stage}_drc.rpt]
   if {![llength $names]} break
   puts "eco: round $round routes [llength $names] nets afresh"
   foreach name $names {
@@ -88,22 +103,24 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 }
-check_antennas -report_file $report_dir/8_eco_antennas.txt
+check_antennas -report_file $report_dir/${stage}_antennas.txt
 run_hooks after_eco
 
 # FILL
 # The bands under the slice pin edges were kept free of cells for routing. Fill has no pins, and
 # without it the n-wells of the strip rows break apart there and reach no tap, so the bands'
 # blockages go before fill.
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+if {$step ne "func"} {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
 }
-filler_placement $fill_cells
-global_connect
-check_placement
 
-write_db $level_dir/8_eco.odb
-write_def $level_dir/8_eco.def
+write_db $level_dir/$stage.odb
+write_def $level_dir/$stage.def

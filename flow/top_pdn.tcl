@@ -4,19 +4,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Bumps stand on a 50 um grid with VDD and VSS alternating. M9 and M8 straps run under each bump
-# line, and M7 straps every m7_pitch carry the supply down to the cell rails and to the slices'
-# M6 pins. The cut pitches keep the vias of M6 to M7 and of M8 to M9 apart by the deck's spacing.
-# M9 is thin and carries the current of each bump both ways along its line, so its straps are
-# wide. M8 may be at most 2 um wide.
+# Bumps stand on a 50 um grid with VDD and VSS alternating. M8 and M9 carry no signals and may be
+# at most 2 um wide, so they form a dense mesh whose lines of each net include the bump lines. M7
+# straps every m7_pitch carry the supply down to the cell rails and to the slices' M6 pins. The
+# cut pitches keep the vias of M6 to M7 and of M8 to M9 apart by the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$bump_pitch / 2 - $m8_width}] \
-  -pitch $bump_pitch -offset $bump_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-  -pitch $bump_pitch -offset $bump_offset
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $bump_offset
+}
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks from the rails to every M7 strap cross M3 to M6 under the strap. Left off the tracks
 # and a full strap wide, their pads cost the strip two horizontal tracks each and most vertical

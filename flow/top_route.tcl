@@ -42,8 +42,13 @@ report_wns > $report_dir/6_groute_wns_before.txt
 report_tns > $report_dir/6_groute_tns_before.txt
 report_worst_slack -min > $report_dir/6_groute_hold_before.txt
 
+# test_mode is constant under the constraints, so repair would leave its long net to the four
+# slices unbuffered. It is released while the design rules are repaired, and held at its
+# functional value again after.
 global_route -start_incremental
+unset_case_analysis [get_pins $test_mode_pins]
 repair_design
+set_case_analysis 1 [get_pins $test_mode_pins]
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

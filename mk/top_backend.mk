@@ -77,7 +77,8 @@ $(TOP)/eco.stamp: $(TOP)/7_route.odb FORCE
 	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/top_eco.tcl flow/top_exceptions.tcl
 
 $(TOP)/8_eco.odb: $(TOP)/eco.stamp
-	$(TOP_BACKEND_ENV) $(LAYOUT) flow/top_eco.tcl > $(TOP)/logs/8_eco.log 2>&1
+	$(TOP_BACKEND_ENV) ECO_STEP=func $(LAYOUT) flow/top_eco.tcl > $(TOP)/logs/8_eco.log 2>&1
+	$(TOP_BACKEND_ENV) ECO_STEP=test $(LAYOUT) flow/top_eco.tcl > $(TOP)/logs/8_eco_test.log 2>&1
 
 # FINAL
 $(TOP)/final.stamp: $(TOP)/8_eco.odb FORCE
