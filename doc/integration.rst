@@ -443,13 +443,13 @@ Estimates
 
 The three memories are the kit's ``fakeregfile_128x64``, ``fakeram7_2048x39`` and
 ``fakeram7_64x256``. Each has an abstract and one typical Liberty view, used at all corners with
-twice the derate, no layout and a simulation model written here (``macros/``). The following figures
-rest on them and are estimates:
+twice the derate, no layout and a simulation model written here (``macros/``). The following
+figures rest on them and are estimates:
 
 - slack on the paths into and out of the memories, at both levels (the slice's worst setup path at
   sign-off ends at ``wdata_in[0]`` of ``u_rf_b3_c0``),
 - the memories' clock offset against their registers,
-- power and IR drop, in which each memory counts with its stated power,
+- power and IR drop (see below),
 - DRC and LVS around the memories, which sign-off takes as their LEF pins. The GDS of both levels
   holds the memories as empty cells, and the chip must merge their real layout.
 
@@ -457,8 +457,8 @@ Sign-off adds a macro's stated power to what its Liberty view gives. The kit's r
 gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.8 mW at TT,
 of which 91.3 mW is its register files (``ack_slice_route_c``), and the top reads 406.3 mW with its
 four slices (top sign-off of 17:23). The specification asks for 1.0 mW a file, so these figures,
-and the drop of both levels, are estimates for supply planning at chip level. Power also takes its activity from simulation
-without cell delays, so glitch power is left out.
+and the drop of both levels, are estimates for supply planning at chip level. Power also takes its
+activity from simulation without cell delays, so glitch power is left out.
 
 What sign-off covered
 ---------------------
@@ -471,9 +471,9 @@ What sign-off covered
   all modes and corners among them, and failed three. The supply drop read 4.64% on VDD and 4.14%
   on VSS against 1.8%, the DRC deck found 14 markers of ``M9.W.5`` (M9 wider than 2 um, where the
   straps are 8 um) in 282 of the die's 1,406 windows, and the top has no row in
-  ``runs/signoff.csv`` yet. Sign-off times the top with the slice's Liberty views as given. Flat timing across the hierarchy is one of our checks
-  (``make flat-timing``), which passed in run s2.
-- ``make signoff`` has not run end to end. Its steps were run one by one by the levels' owners.
+  ``runs/signoff.csv`` yet. Sign-off times the top with the slice's Liberty views as given. Flat
+  timing across the hierarchy is one of our checks (``make flat-timing``), and it passed in run s2.
+- ``make signoff`` has not run end to end. Its steps were run one at a time.
 
 Views
 -----
@@ -490,7 +490,6 @@ Open items
 
 - The top is not signed off. Its supply drop and the width of its M9 straps fail, as above, so
   the grid and bump figures in this note may still change.
-
 - Scan wiring is 2.08% of the routed wire of the top with its four slices in nets that serve only
   the chains, under the 3% limit. With the branches of flop outputs shared with logic traced to the
   next scan input it is 3.20%, which stands in ``signoff/pending``
