@@ -18,10 +18,14 @@ run   taken  slice                                        top
 ====  =====  ==========================================  ===========================================
 s1    16:58  published views of 16:50, flow of db2c396   final files of 16:54, head then 87ddfe2
 s2    17:24  the same views                               final files of 17:19, head then d659d54
+s3    18:07  the same views                               final files of 17:59, head then f0b8f4b
 ====  =====  ==========================================  ===========================================
 
 Run s1 used the scripts of commit cb240ba, with the slice's floorplan check repeated at e7586ef,
-which leaves out the pin-band blockages of a routed level. Run s2 used commit 854145f.
+which leaves out the pin-band blockages of a routed level. Run s2 used commit 854145f, with the
+scan wiring repeated at 1f439c0, which counts clock nets and traces shared branches. Run s3 used
+commit f0b8f4b. Its figures equal those of s2 to the digits below, except that the top has
+36,556 cells and the flat setup slack in shift and capture moved by up to 2 ps.
 
 Results of run s2
 -----------------
@@ -117,6 +121,13 @@ Notes on the figures
   named workload. Over the whole run it draws 6.52 mW of logic power, against 4.48 mW for the
   busiest slice in the top's workload (commit d659d54 on the same inputs), so the slice's drop is
   judged at the higher activity too.
+- **Macro power in sign-off.** Sign-off adds the stated macro power to what the macro's Liberty
+  already gives, rather than using it alone. In the slice's whole run of 17:15 each register file
+  was charged 4.70 mW from Liberty and 1.0 mW stated, 91.3 mW a slice against the specified
+  16 mW, and the top's run of 17:58 charged each slice that run's 96.8 mW, 406 mW in all. The
+  specification's load is 72 mW of macros and 26 mW of logic, 123 mW at 1.25 times, so the top's
+  drop (4.64% in that run) is judged at 3.3 times that load. The item is open in
+  ``signoff/pending``.
 
 Not checked
 -----------
