@@ -111,16 +111,14 @@ Notes on the figures
   which is the intended result. The top's bound to the slices' ``rst_n`` pins has no endpoint in a
   flat session, because the path runs on to the slice's reset synchronizer, where the bound from
   the ``rst_n`` port still holds.
-- **Power and drop.** Sign-off charges the macros their stated power and takes the logic's
-  activity from the top bench's run named ``workload``, since ``signoff/beccles_ack.toml`` names
-  no other. The 1.25 times of the specification enter as the limits, 0.6% in the slice and 1.8%
-  at the top, which add to 3% / 1.25. This holds for a static drop, which is linear in current.
-  The workload draws 2.6 times the logic power of MBIST in both runs, so sign-off judges the
-  worse case. The
-  slice's own sign-off run takes the first run of its own bench (``+test=loop``), since none is
-  named workload. Over the whole run it draws 6.52 mW of logic power, against 4.48 mW for the
-  busiest slice in the top's workload (commit d659d54 on the same inputs), so the slice's drop is
-  judged at the higher activity too.
+- **Power and drop.** Sign-off takes the logic's activity from the top bench's run named
+  ``workload``, since ``signoff/beccles_ack.toml`` names no other. The 1.25 times of the
+  specification enter as the limits, 0.6% in the slice and 1.8% at the top, which add to
+  3% / 1.25. This holds for a static drop, which is linear in current. The workload draws 2.6
+  times the logic power of MBIST in every run, so sign-off judges the worse case. The slice's own
+  sign-off run takes the first run of its own bench (``+test=loop``), since none is named
+  workload. Over the whole run it draws 6.52 mW of logic power, against 4.48 mW for the busiest
+  slice in the top's workload, so the slice's drop is judged at the higher activity too.
 - **Macro power in sign-off.** Sign-off adds the stated macro power to what the macro's Liberty
   already gives, rather than using it alone. In the slice's whole run of 17:15 each register file
   was charged 4.70 mW from Liberty and 1.0 mW stated, 91.3 mW a slice against the specified
@@ -129,6 +127,12 @@ Notes on the figures
   drop (4.64% in that run) is judged at 3.3 times that load. The item is open in
   ``signoff/pending``.
 
+Open items
+----------
+
+Two rows of ``signoff/pending`` come from these checks: the scan wiring with shared branches
+(3.20% against 3%) and the macro power that sign-off charges on top of Liberty's.
+
 Not checked
 -----------
 
@@ -136,7 +140,8 @@ Not checked
   ``make -n signoff`` lists the slice's stages to its views, their publication, the top's stages
   to GDS, then both sign-off runs and the checks above. Its last step was run in part: the own
   checks as above, and the whole sign-off runs by the levels' engineers.
-- The scan shift fault cases (two swapped flops, a dropped flop) were also run by hand on the
-  slice's final netlist with the traced chains, and both were caught.
-- The chain order is compared with the stitching's list and a difference is only noted, because
-  the definition follows the layout.
+- The chain order is compared with the stitching's list, and a difference would only be noted,
+  because the definition follows the layout. None was seen in s1 to s3.
+- The scan shift fault cases (two swapped flops, a dropped flop) run by default on the placed
+  slice. They were also run by hand on the final slice netlist with the traced chains, and both
+  were caught.
