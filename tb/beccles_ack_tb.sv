@@ -15,6 +15,7 @@ module beccles_ack_tb;
   localparam int  NOTICE_LIMIT    = 16500;    // deadline to notice with due_ready high
   localparam int  IDLE_PASS       = 2048;     // sweep pass with the timer port idle
   localparam int  IDLE_SLACK      = 64;       // sweep read to notice
+  localparam int  RESET_TRIALS    = 28;       // core resets stepped through a register read
   localparam int  RACE_CYCLES     = 8;
   localparam int  QUIET_CYCLES    = 1024;
   localparam int  CORE_WAITS      = 16;       // hclk wait states of a core-domain access
@@ -2525,6 +2526,35 @@ module beccles_ack_tb;
     answer_notices = 1'b0;
     audit(conns);
     check_counters();
+
+    // CORE RESET IN THE WAIT STATES OF A READ
+    // rst_n falls half a nanosecond later into a DEFAULT_MAX_ACK_DELAY read on each trial. A
+    // read still in its wait states when it falls must answer ERROR. Only one whose OKAY the
+    // slave had already registered, at the hclk edge before the master samples it, may return
+    // the register, so the bench allows OKAY only for a fall less than 2.1 ns before that sample.
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      real fall;
+      ahb_write(REG_DEFAULT_MAD, 32'd77);
+      @(posedge hclk);
+      ahb_post(1'b0, REG_DEFAULT_MAD, '0, 1'b0, CORE_WAITS, 1'b1, 1'b0, '0, '0);
+      #(4.5 + 0.5 * trial) rst_n = 1'b0;
+      fall = $realtime;
+      wait (!ahb_go);
+      ahb_size = 3'd2;
+      if (fall > u_ahb.last_end) begin
+        if (ahb_error || ahb_rdata !== 32'd77)
+          fail($sformatf("a read that ended before the core reset answered %0s 0x%08h",
+                         ahb_error ? "ERROR" : "OKAY", ahb_rdata));
+      end else if (!ahb_error && fall < u_ahb.last_end - 2.1) begin
+        fail($sformatf("a read answered OKAY although rst_n fell %0.1f ns before its end", u_ahb.last_end - fall));
+      end else if (!ahb_error && ahb_rdata !== 32'd77) begin
+        fail($sformatf("a read that met the core reset returned 0x%08h", ahb_rdata));
+      end
+      #5.0 rst_n = 1'b1;
+      released = cycle;
+      wait_ready(released);
+      wait_core_ready();
+    end
   endtask
 
   // MBIST
@@ -2979,7 +3009,7 @@ module beccles_ack_tb;
       "timer":     begin cycle_limit = 90000;  test_timer();     end
       "init":      begin cycle_limit = 40000;  test_init();      end
       "errors":    begin cycle_limit = 100000; test_errors();    end
-      "resets":    begin cycle_limit = 40000;  test_resets();    end
+      "resets":    begin cycle_limit = 120000; test_resets();    end
       "mbist_tap": begin cycle_limit = 100000; test_mbist_tap(); end
       "mbist_ahb": begin cycle_limit = 80000;  test_mbist_ahb(); end
       default:     fail($sformatf("unknown test %s", test_name));
