@@ -9,3 +9,7 @@ beccles_ack_placement_a,beccles_ack,placement,working tree,34317,,-288.4,-6071,,
 beccles_ack_placement_b,beccles_ack,placement,working tree,34934,,-333.0,-5718,,,,60361,staging at the inner corner; encoder e1 -56
 beccles_ack_placement_c,beccles_ack,placement,d5bd33a,26640,,-313.6,-5250,,,,59705,repair closes reachable ends; only scan_out misses
 beccles_ack_placement_d,beccles_ack,placement,fe30db6,26018,,0.0,0,,,,59680,scan_out gated by scan_en at the south pins; shift scan_out +246
+beccles_ack_route_a,beccles_ack,gds and views,ba32a5d,36528,45,0.0,0,16.0,0,0,60564,sign-off: test-mode hold -289 ps; drop 2.46%; 1650 n-wells without tap; 55 ports without buffer
+beccles_ack_route_c,beccles_ack,gds and views,7b93b02,35949,45,0.0,0,-6.5,0,0,,scan chains ordered again; sign-off figures on the republished slice views; drop 1.92%
+beccles_ack_route_d,beccles_ack,gds and views,working tree,36563,45,0.0,0,16.0,0,0,60592,whole sign-off: 28 passed; drop 4.64% at the slice nodes; M9 8 um breaks M9.W.5
+beccles_ack_route_e,beccles_ack,gds and views,f0b8f4b,36556,45,0.0,0,16.0,0,0,60591,M8 and M9 mesh of 2 um lines; DRC clean; drop 5.51% at the slice nodes and 2.70% at the top's cells
