@@ -468,10 +468,16 @@ Core reset (``rst_n``):
 
 Fabric reset (``hresetn``):
 
-- The AHB-Lite interface returns to idle with ``hreadyout`` high. A transfer started while
-  ``hresetn`` is low, or before its synchronizer has released, is held with wait states and
-  answered once the reset has ended. A core-domain write in its wait states when the reset
-  asserts may or may not take effect, and an INIT may or may not execute.
+- The AHB-Lite interface returns to idle with ``hreadyout`` high. A core-domain write in its
+  wait states when the reset asserts may or may not take effect, and an INIT may or may not
+  execute.
+- A transfer whose address phase is taken at one of the last two ``hclk`` edges before
+  ``hresetn`` rises, or at one of the two edges after it while the synchronizer releases, is
+  held with wait states and answered as usual once the reset has ended.
+- A transfer whose address phase is taken three or more ``hclk`` edges before ``hresetn``
+  rises is answered OKAY with ``hrdata`` zero after four wait states, whatever its address, and
+  has no effect. Such a transfer is outside the protocol, because AHB-Lite requires the manager
+  to keep ``htrans`` at IDLE while ``hresetn`` is low.
 - Traffic, core-domain registers, counters and MBIST are unaffected.
 - The first access after ``hresetn`` rises is answered as usual, with extra wait states if the
   core side was still finishing an abandoned access.
