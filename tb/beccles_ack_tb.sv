@@ -19,6 +19,7 @@ module beccles_ack_tb;
   localparam int  RACE_CYCLES     = 8;
   localparam int  QUIET_CYCLES    = 1024;
   localparam int  CORE_WAITS      = 16;       // hclk wait states of a core-domain access
+  localparam int  RESET_WAITS     = 4;        // wait states of a transfer dropped in a fabric reset
   localparam int  INIT_WAITS      = 4000;
   localparam int  MARCH_CYCLES    = 20480;    // 10 x 2,048
   localparam int  DRAIN_CYCLES    = 16;       // MBIST start to march
@@ -2420,10 +2421,10 @@ module beccles_ack_tb;
   endtask
 
   // RESETS
-  // A transfer that starts while hresetn is low is held with wait states and answered once the
-  // reset has ended. held is the number of hclk edges from its address phase being posted to
-  // hresetn rising: 0 starts it in the synchronizer's release, 1 and 2 in the last cycle of
-  // the reset.
+  // held is the number of hclk edges from posting a transfer to hresetn rising. Its address
+  // phase is taken at the second edge after the rise for held 0, at the first for 1, and
+  // held - 1 edges before the rise from 2 on. Up to held 3 the transfer is held and answered
+  // as usual once the reset has ended.
   task automatic access_in_fabric_reset(input bit write, input logic [11:0] address,
                                         input bit expect_error, input logic [31:0] expected,
                                         input int held);
@@ -2438,8 +2439,27 @@ module beccles_ack_tb;
     ahb_soft = 1'b0;
   endtask
 
+  // From held 4 on the transfer is outside the protocol. It must end OKAY with zero data after
+  // exactly RESET_WAITS wait states and change nothing. It is posted raw so that a write does
+  // not reach the bench's copy of the registers.
+  task automatic access_before_fabric_release(input bit write, input logic [11:0] address,
+                                              input logic [31:0] data, input int held);
+    @(posedge hclk);
+    #0.7 hresetn = 1'b0;
+    @(posedge hclk);
+    ahb_post(write, address, data, 1'b0, RESET_WAITS, 1'b1, 1'b0, '0, '0);
+    repeat (held) @(posedge hclk);
+    #0.9 hresetn = 1'b1;
+    wait (!ahb_go);
+    if (ahb_error || ahb_rdata !== 32'h0 || u_ahb.last_waits != RESET_WAITS)
+      fail_later($sformatf("AHB %0s of 0x%03h taken %0d edges before hresetn rose answered %0s 0x%08h after %0d wait states",
+                           write ? "write" : "read", address, held - 1, ahb_error ? "ERROR" : "OKAY", ahb_rdata,
+                           u_ahb.last_waits));
+  endtask
+
   task automatic test_resets();
     int conns [$];
+    int early_held [2] = '{4, 12};       // the boundary and a longer reset
     logic [31:0] data;
     logic [15:0] result;
     longint released;
@@ -2467,11 +2487,20 @@ module beccles_ack_tb;
     ahb_expect(REG_EXPONENT, 32'd6);
     ahb_expect(REG_DEFAULT_MAD, 32'd30);
     ahb_expect(REG_ID, ID_VALUE);
-    for (int held = 0; held < 3; held++) begin
+    for (int held = 0; held < 4; held++) begin
       access_in_fabric_reset(1'b0, REG_ID, 1'b0, ID_VALUE, held);
       access_in_fabric_reset(1'b0, REG_STATUS, 1'b0, 32'h1, held);
       access_in_fabric_reset(1'b1, REG_ID, 1'b1, 32'h0, held);
       access_in_fabric_reset(1'b0, 12'h030, 1'b1, 32'h0, held);
+      access_in_fabric_reset(1'b0, REG_EXPONENT, 1'b0, 32'd6, held);
+    end
+    foreach (early_held[index]) begin
+      access_before_fabric_release(1'b0, REG_ID, 32'h0, early_held[index]);
+      access_before_fabric_release(1'b0, REG_STATUS, 32'h0, early_held[index]);
+      access_before_fabric_release(1'b1, REG_ID, 32'h0, early_held[index]);
+      access_before_fabric_release(1'b0, 12'h030, 32'h0, early_held[index]);
+      access_before_fabric_release(1'b1, REG_EXPONENT, 32'd9, early_held[index]);
+      ahb_expect(REG_EXPONENT, 32'd6);
     end
     cycles(400);
 
