@@ -29,7 +29,7 @@ all: slice top
 
 # CONTINUOUS INTEGRATION
 # The reference model's tests, both benches and their mutants on the RTL, and the slice flow
-# through global placement. Coverage joins ci at RTL freeze.
+# through global placement. Coverage runs with each bench from the RTL freeze on.
 CHECK_JOBS ?= $(shell nproc)
 
 ci: test-model function-slice function-top flow-ci
@@ -38,10 +38,10 @@ test-model:
 	python3 -m pytest -q model
 
 function-slice:
-	signoff run signoff/ack_slice.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants --out $(BUILD)/function/ack_slice
+	signoff run signoff/ack_slice.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/function/ack_slice
 
 function-top:
-	signoff run signoff/beccles_ack.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants --out $(BUILD)/function/beccles_ack
+	signoff run signoff/beccles_ack.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/function/beccles_ack
 
 coverage: coverage-slice coverage-top
 

@@ -607,3 +607,31 @@ top      distributor 3,500, encoder 5,000, staging 1,500, readout and    16,500
          requests 1,200, timer and checks 1,800, AHB 1,500,
          TAP and MBIST 2,000
 =======  ==============================================================  ========
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1e38f9c, the last change to ``rtl/``, ``macros/`` and
+``designs/``. The first full pass of both levels to GDS and sign-off was built from it. A later
+change to the RTL needs a reason from a report, a review finding or a failing test, and is
+listed in the table below with that reason.
+
+=========  ==================================  ============================================
+commit     change                              reason
+=========  ==================================  ============================================
+1e38f9c    ``ack_mbist_ctrl``: a TAP reset in  top bench ``mbist_tap``: after a TAP reset in
+           the MBIST drain holds the abort to  the drain, rows of the earlier traffic were
+           the drain's end and pulses          still in place, where the interface asks for
+           ``mbist_run``                       the clearing that follows every abort
+=========  ==================================  ============================================
+
+The outlines at the freeze, from the routed layouts that the sign-off runs read:
+
+=======================  ==========================================================
+item                     value
+=======================  ==========================================================
+slice die                82.566 x 152.28 um (12,573 um2), core 80.406 x 150.12 um
+slice utilization        54% planned, 55.4% of the core after routing and repair
+top die (bounding box)   362.232 x 377.46 um, an L whose notch is 35.1% of the box
+channels between slices  10.03 um
+=======================  ==========================================================
