@@ -10,10 +10,11 @@ only. The slice's views are handed off as well, for flat timing, ECOs and the fi
 simulations. Ports and registers are specified in ``doc/interface.rst``, and the sizes, budgets
 and floorplan are derived in ``doc/plan.rst``.
 
-Figures below name the run that made them. Slice figures come from run ``ack_slice_route_c``
-(flow of commit db2c396), whose views are the published set. Top figures come from the top's final
-layout of 17:19, which the checks of the final layouts read as run ``s2`` (``runs/own_checks.rst``,
-head then d659d54), and from the whole sign-off run of the top on that layout, started at 17:23.
+Both levels are built from the RTL frozen at commit 1e38f9c. Figures below name the run that made
+them. Slice figures come from run ``ack_slice_route_c`` (flow of commit db2c396), whose views are
+the published set. Top figures come from run ``beccles_ack_route_e`` (flow of commit f0b8f4b), from
+its whole sign-off run (``runs/beccles_ack_signoff.rst``), and from the checks of the final layouts
+on that layout, run ``s3`` in ``runs/own_checks.rst``.
 
 Hand-off set
 ============
@@ -77,7 +78,7 @@ The top
 
 The die is the L given by the DEF's ``DIEAREA``, in a bounding box of 362.232 x 377.46 um with
 the origin at its south-west corner. The notch is the south-east rectangle from x = 89.046 to
-362.232 um and y = 0 to 175.77 um, 35.1% of the box (run s2). It holds no cells, no wires and no
+362.232 um and y = 0 to 175.77 um, 35.1% of the box (run s3). It holds no cells, no wires and no
 pins, and faces the crypto engine.
 
 ==============================  =========================================  ==========  ======================
@@ -129,10 +130,11 @@ The top crosses a slice only on M7, which is vertical. M8 and M9 carry power alo
 Power grid
 ==========
 
-The supply enters from bumps on a 50 um grid with VDD and VSS alternating. M9 straps 8 um wide run
-north to south under each line of bumps, and M8 straps 2 um wide cross them. M7 straps of 0.544 um
-every 10.8 um carry the supply down to the cell rails of the top and to the slices. The top's
-supply pins are its M9 straps (7 of VDD and 7 of VSS).
+The supply enters from bumps on a 50 um grid with VDD and VSS alternating. M9 (north to south) and
+M8 (east to west) form a mesh of 2 um lines every 10 um, alternating between VDD and VSS, the
+widest lines that the DRC deck allows on those layers. Each net's lines under its bumps are part of
+the mesh. M7 straps of 0.544 um every 10.8 um carry the supply down to the cell rails of the top
+and to the slices. The top's supply pins are its M9 lines (35 of VDD and 35 of VSS).
 
 The chip's bumps must stand where sign-off fed the grid, since the drop below was analysed with
 those feed points alone. In the top's coordinates they are:
@@ -161,11 +163,15 @@ sign-off.
 level    share    VDD / VSS                  run
 =======  =======  =========================  ==========================================
 slice    0.6%     0.40% / 0.38%              ``ack_slice_route_c``, sign-off
-top      1.8%     4.64% / 4.14%              top sign-off of 17:23 on run s2
+top      1.8%     5.51% / 5.05%              ``beccles_ack_route_e``, sign-off
 =======  =======  =========================  ==========================================
 
+The top's figure is read at the slices' nodes, since the drop analysis puts each slice's whole
+current into one node at its centre. The top's own cells read 2.70% on VDD and 2.22% on VSS in the
+same run.
+
 Sign-off takes the logic's activity from the larger of the workload and MBIST. The workload draws
-2.6 times the logic power of MBIST (run s2). The slice is judged at the loop run of its testbench,
+2.6 times the logic power of MBIST (run s3). The slice is judged at the loop run of its testbench,
 which draws more than the busiest slice in the top's workload (6.52 mW against 4.48 mW, commit
 d659d54). The macros are charged their stated power (1.0 mW a register file, 4.5 mW for the timer
 memory, 3.5 mW for the staging memory).
@@ -196,17 +202,17 @@ Insertion and skew
 clock, flops                    mean arrival SS  mean arrival FF  skew SS / FF (ps)  run
 ==============================  ===============  ===============  =================  ====================
 slice ``clk``, 2,325            281.0 ps         147.1 ps         29.1 / 24.1        ``ack_slice_route_c``
-top ``clk``, 6,826              470.3 ps         253.3 ps         30.7 / 18.1        s2
-top ``hclk``, 93                472.3 ps         245.8 ps         30.6 / 29.1        s2
-top ``tck``, 84                 282.7 ps         159.0 ps         0.9 / 0.9          s2
-``clk`` with slices, 16,126     484.2 ps         261.3 ps         68.8 / 52.8        s2
+top ``clk``, 6,826              470.8 ps         253.6 ps         31.0 / 18.7        ``beccles_ack_route_e``
+top ``hclk``, 93                476.7 ps         248.3 ps         30.6 / 29.1        ``beccles_ack_route_e``
+top ``tck``, 84                 282.6 ps         159.0 ps         0.9 / 0.9          ``beccles_ack_route_e``
+``clk`` with slices, 16,126     484.5 ps         261.4 ps         68.4 / 52.8        ``beccles_ack_route_e``
 ==============================  ===============  ===============  =================  ====================
 
 The slice's tree reaches its registers about 280 ps after its ``clk`` pin at SS. The top's tree
 builder takes each slice ``clk`` pin as a sink with the insertion that the slice's view states
 (270.6 ps at SS, 195.5 ps at TT and 152.9 ps at FF, at zero input slew), so it drives the slice
-pins that much ahead of the top's registers. At the tree stage the slices' registers came within
--10.5 to +23.7 ps of the mean arrival of the top's registers at SS.
+pins that much ahead of the top's registers. The last row above shows the result across both
+levels.
 
 The chip must treat the block's clock pins in the same way. The insertion of each clock pin is in
 the block's Liberty views, where a tree builder reads it:
@@ -214,13 +220,13 @@ the block's Liberty views, where a tree builder reads it:
 =======  ========  ========  ========
 pin      SS (ps)   TT (ps)   FF (ps)
 =======  ========  ========  ========
-clk      503.7     368.0     289.5
-hclk     455.7     332.0     258.6
-tck      275.3     200.8     156.5
+clk      503.8     368.1     289.5
+hclk     457.9     333.9     260.2
+tck      275.2     200.7     156.5
 =======  ========  ========  ========
 
-These are the views' ``max_clock_tree_path`` at zero input slew, from the views of 17:20 written
-from the layout of run s2. They differ from the mean register arrivals above by up to 36 ps (for
+These are the views' ``max_clock_tree_path`` at zero input slew, from the views of run
+``beccles_ack_route_e``. They differ from the mean register arrivals above by up to 36 ps (for
 ``clk`` at FF). The port budgets count from the mean arrivals, so the chip's registers on port paths
 should be balanced to those.
 
@@ -259,9 +265,9 @@ The test ports get 40% of their clock's period in all modes. ``tdo`` changes on 
 of ``tck``.
 
 The slice's budgets (inputs 400 ps, outputs 700 ps, test ports 40%) concern only the top, which
-meets them in the layout. Whole sign-off of the top on run s2 passed setup and hold in all four
-modes at SS, TT and FF, and flat timing of the top with its slices linked in passed with setup
-39.5 ps and hold 10.2 ps at worst (run s2).
+meets them in the layout. The whole sign-off run on ``beccles_ack_route_e`` passed setup and hold
+in all four modes at SS, TT and FF (+65.3 ps and +15.6 ps at worst), and flat timing of the top with
+its slices linked in passed with setup 39.5 ps and hold 10.2 ps at worst (run s3).
 
 Constraining the modes at chip level
 ------------------------------------
@@ -345,7 +351,7 @@ top 27                      1,729                clk,      ``DLLx1_ASAP7_75t_R``
                                                  hclk      the chain passes from ``clk`` to ``hclk``
 ==========================  ===================  ========  ================================================
 
-The lengths are traced from the final DEFs (run s2) and spread by 0.26% in the slice and 0.06% at
+The lengths are traced from the final DEFs (run s3) and spread by 0.26% in the slice and 0.06% at
 the top. The TAP's ``tck`` flops are outside the chains.
 
 The definition files give each chain's ports, length, clocks and whether it inverts, then one line
@@ -400,12 +406,12 @@ top bench    ``signoff run                     pass, 20 of 20 items, testbench r
              gatesim --out DIR``               ``latency``, ``mbist_ahb``, ``mbist_tap``,
                                                ``ordering``, ``resets``, ``timer`` and
                                                ``workload`` on the synthesized and routed
-                                               netlists (top sign-off of 17:23)
+                                               netlists (``beccles_ack_route_e``)
 scan shift   ``make scan-final-slice           pass, 2,323 flops in the slice, 28 chains and
-             scan-final-top``                  16,205 flops at the top (run s2)
+             scan-final-top``                  16,205 flops at the top (run s3)
 reset check  ``make xcheck-final-slice         pass, no unknown control output after reset
              xcheck-final-top``                from X, 9 outputs in the slice and 8 at the
-                                               top (run s2)
+                                               top (run s3)
 ===========  ================================  =============================================
 
 The top's routed netlist is simulated with the slices as their RTL, so the slice macros' MBIST on
@@ -456,7 +462,7 @@ figures rest on them and are estimates:
 Sign-off adds a macro's stated power to what its Liberty view gives. The kit's register file view
 gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.8 mW at TT,
 of which 91.3 mW is its register files (``ack_slice_route_c``), and the top reads 406.3 mW with its
-four slices (top sign-off of 17:23). The specification asks for 1.0 mW a file, so these figures,
+four slices (``beccles_ack_route_e``). The specification asks for 1.0 mW a file, so these figures,
 and the drop of both levels, are estimates for supply planning at chip level. Power also takes its
 activity from simulation without cell delays, so glitch power is left out.
 
@@ -467,12 +473,10 @@ What sign-off covered
   Its DRC deck ran on 36 of the die's 144 windows, and three more draws of 36 passed. ASAP7 has no
   LVS deck, so the GDS's metal and vias were traced to the cells' pins without device extraction.
   45 of 9,630 compare points of the RTL check rest on random cycles.
-- The top: the whole sign-off run of 17:23 on run s2's layout passed 28 groups, setup and hold in
-  all modes and corners among them, and failed three. The supply drop read 4.64% on VDD and 4.14%
-  on VSS against 1.8%, the DRC deck found 14 markers of ``M9.W.5`` (M9 wider than 2 um, where the
-  straps are 8 um) in 282 of the die's 1,406 windows, and the top has no row in
-  ``runs/signoff.csv`` yet. Sign-off times the top with the slice's Liberty views as given. Flat
-  timing across the hierarchy is one of our checks (``make flat-timing``), and it passed in run s2.
+- The top: the whole sign-off run on ``beccles_ack_route_e`` passed 29 groups and failed the
+  supply drop alone (``runs/beccles_ack_signoff.rst``). Its DRC deck ran on 282 of the die's 1,406
+  windows. Sign-off times the top with the slice's Liberty views as given. Flat timing across the
+  hierarchy is one of our checks (``make flat-timing``), and it passed in run s3.
 - ``make signoff`` has not run end to end. Its steps were run one at a time.
 
 Views
@@ -488,14 +492,10 @@ Views
 Open items
 ----------
 
-- The top is not signed off. Its supply drop and the width of its M9 straps fail, as above, so
-  the grid and bump figures in this note may still change.
+- The top is not signed off. Its supply drop fails (``beccles_ack:ir`` in ``signoff/pending``),
+  so the grid and bump figures in this note may still change. Part of the cause is the power basis
+  above, which stands in ``signoff/pending`` as ``own-power-basis``.
 - Scan wiring is 2.08% of the routed wire of the top with its four slices in nets that serve only
   the chains, under the 3% limit. With the branches of flop outputs shared with logic traced to the
   next scan input it is 3.20%, which stands in ``signoff/pending``
-  (``own-scan-wiring-branches``, run s2).
-- A transfer started while ``hresetn`` is low is answered OKAY with zero data after three ``hclk``
-  cycles instead of being held until the reset ends, as ``doc/interface.rst`` says
-  (``runs/verification.rst``). Either the interface or the RTL has to change.
-- RTL freeze has not been declared, so the slice outline still follows its synthesized area and
-  the top's sizes follow the slice.
+  (``own-scan-wiring-branches``, run s2, unchanged in s3).
