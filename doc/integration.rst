@@ -142,7 +142,7 @@ those feed points alone. In the top's coordinates they are:
 - VSS at x = 13.58 + 50i and y = 13.58 + 50j um,
 - VDD at x = 38.58 + 50i and y = 38.58 + 50j um,
 
-each on an M9 strap of its net. That gives 36 VSS and 31 VDD bumps, which ``flow/top_bumps.py``
+each on an M9 line of its net. That gives 36 VSS and 31 VDD bumps, which ``flow/top_bumps.py``
 lists in ``signoff/beccles_ack.toml`` from the final DEF.
 
 Each slice has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, and the register
