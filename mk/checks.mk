@@ -124,12 +124,12 @@ final-inputs:
 .PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
   xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
   floorplan-final-slice floorplan-final-top flat-timing power-final power-slice-case checks-cases flat-timing-case chains-case \
-  scan-wire-case cell-mix-case power-split-case
+  scan-wire-case cell-mix-case power-split-case ir-top ir-case
 
 FINAL_CHECKS_SLICE = chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice \
   floorplan-final-slice
 FINAL_CHECKS_TOP = chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
-  flat-timing power-final
+  flat-timing power-final ir-top
 FINAL_CHECKS = $(FINAL_CHECKS_SLICE) $(FINAL_CHECKS_TOP)
 
 final-checks: final-checks-slice final-checks-top
@@ -209,6 +209,16 @@ power-slice-case:
 	$(call must_fail,power_slice_mbist,$(POWER_FINAL) --slice-config tests/cases/power_slice_mbist.toml \
 	  --work $(CHECKS)/power_slice_mbist)
 
+# SUPPLY DROP OF THE TOP'S OWN CELLS
+# Sign-off draws each slice's whole current from one node at its centre, so its worst node is a
+# slice. This reads the same run's node voltages and judges the top's own cells and memories alone.
+IR_RUN ?= $(BUILD)/signoff/beccles_ack
+IR_SHARE = python3 scripts/ir_share.py --limits signoff/beccles_ack.limits.toml --supply 0.7 \
+  --block-master ack_slice --memory-master 'fakeram7_*'
+
+ir-top:
+	$(IR_SHARE) $(IR_RUN)/ir --def $(FINAL_TOP_DEF)
+
 # FAULT CASES OF THE FINAL CHECKS
 # Each must fail and print every line of its .expected file. They need no build, so CI runs them.
 define must_fail
@@ -225,7 +235,7 @@ FLAT_CASE_OPTIONS = --top flat_top --netlist $(FLAT_CASE)/block.v --netlist $(FL
   --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
 
 ci: checks-cases
-checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case
+checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case ir-case
 
 # The same two blocks pass with their own parasitics and fail with a slow net inside them.
 flat-timing-case:
@@ -259,3 +269,12 @@ cell-mix-case:
 power-split-case:
 	$(call must_fail,power_mbist,python3 scripts/power_split.py --totals tests/cases/power_totals.json \
 	  --config tests/cases/power_mbist.toml)
+
+# The good nodes pass with a slice node far over the limit, and one cell over it fails.
+IR_CASE = tests/cases/ir_share
+ir-case:
+	mkdir -p $(CHECKS)/cases
+	$(IR_SHARE) $(IR_CASE)/good --def $(IR_CASE)/case.def > $(CHECKS)/cases/ir_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/ir_good.txt; exit 1; }
+	$(call must_fail,ir_over,$(IR_SHARE) $(IR_CASE)/over --def $(IR_CASE)/case.def)
+	$(call must_fail,ir_unread,$(IR_SHARE) $(IR_CASE)/unread --def $(IR_CASE)/case.def)
