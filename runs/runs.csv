@@ -13,3 +13,5 @@ beccles_ack_route_a,beccles_ack,gds and views,ba32a5d,36528,45,0.0,0,16.0,0,0,60
 beccles_ack_route_c,beccles_ack,gds and views,7b93b02,35949,45,0.0,0,-6.5,0,0,,scan chains ordered again; sign-off figures on the republished slice views; drop 1.92%
 beccles_ack_route_d,beccles_ack,gds and views,working tree,36563,45,0.0,0,16.0,0,0,60592,whole sign-off: 28 passed; drop 4.64% at the slice nodes; M9 8 um breaks M9.W.5
 beccles_ack_route_e,beccles_ack,gds and views,f0b8f4b,36556,45,0.0,0,16.0,0,0,60591,M8 and M9 mesh of 2 um lines; DRC clean; drop 5.51% at the slice nodes and 2.70% at the top's cells
+ack_slice_clean_d85c8cb,ack_slice,whole sign-off,d85c8cb,15752,55.4,0.0,0.0,8.9,0,0,6683,make signoff in a clean clone; SIGNOFF PASS; setup +62.3 at SS
+beccles_ack_clean_d85c8cb,beccles_ack,whole sign-off,d85c8cb,37811,44.9,0.0,0,15.7,0,0,60659,make signoff in a clean clone; 29 checks pass; ir open 5.51% at the slice nodes; record off the working-folder run e; setup +32.4 at SS
