@@ -8,52 +8,69 @@ as two levels: the partition `ack_slice`, hardened once and placed four times, a
 `beccles_ack`, an L around a corner of the packet-crypto engine. It has full scan, March C- MBIST on
 all 66 SRAM macros, an IEEE 1149.1 TAP and AHB-Lite registers.
 
-<img src="runs/beccles_ack_place.png" width="320" alt="placed top level with its four slices">
+<img src="runs/beccles_ack_route.png" width="320" alt="routed top level with its four slices">
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
-[doc/interface.rst](doc/interface.rst), and the review record is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review record is
+[doc/design_review.rst](doc/design_review.rst), and what chip integration needs is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels are built at full size and placed, from RTL that passes both testbenches. Routing,
-clock trees, GDS and the full sign-off run are the next work, so nothing is signed off yet.
+Both levels are routed to GDS with their hand-off views. The slice is signed off. The top is
+not signed off: every sign-off check passes except the static IR drop, which stays open.
+
+The RTL is frozen at commit 1e38f9c (see the plan's RTL freeze section).
 
 - Closed: the specification, review record and protocol models; the Python reference model; the
-  RTL of both levels with `RANGES` = 5; the slice and top testbenches (all runs pass, mutants of
-  the slice caught); constraints for all four modes at both levels; synthesis, floorplan, power
-  grid, scan insertion and placement of both levels, with setup met at the slow corner with ideal
-  clocks; the early sign-off of both levels; equivalence of the placed slice with its RTL.
-- Open: clock trees, routing, GDS and the full sign-off run of both levels; hold; IR drop; scan
-  wiring share; the top's mutants; the final-netlist MBIST and scan simulations; RTL freeze.
+  RTL of both levels with `RANGES` = 5; both testbenches, with coverage and mutants at both
+  levels; constraints for all four modes; synthesis, scan, floorplan, power grid, placement,
+  clock trees, routing, ECO, fill and GDS of both levels; the hand-off views (LEF, Liberty at
+  SS, TT and FF, netlist, SPEF, SDC, chain definitions); `SIGNOFF PASS` for `ack_slice`; setup
+  and hold of the top in every mode at SS and FF, also flat across the hierarchy; the project's
+  own checks of the final layouts.
+- Open, each with its figure in [signoff/pending](signoff/pending):
+  - The top's static IR drop, 5.51% on VDD and 5.05% on VSS against its share of 1.8%. Sign-off
+    charges each slice its own run's 96.8 mW, of which 91.3 mW is the register files (their
+    Liberty power and the stated 1.0 mW each), and feeds it into one node at the slice's
+    centre. The top's own cells read 2.70% and 2.22% in the same analysis.
+  - The scan wiring share of the top reads 2.01% in nets that serve only the chains, but 3.14%
+    once the branches of flop outputs shared with logic are counted.
+  - The top's `record` check: the clean build differs from the earlier working-folder run whose
+    figures were recorded (setup slack 32 ps against 65 ps, 23,182 against 22,534 cells).
 
-The cell counts at the first synthesis are 10,935 for the slice (commit 9a18285) and 22,520 of
-the top's own (commit d5bd33a), against the estimates of 24,000 and 16,000. `RANGES` stays at 5,
-its largest accepted value, which is already the nearest to 24,000. The four placed slices and the
-top hold about 79,000 cells (13,296 in each slice and 26,018 in the top, runs/runs.csv).
+The whole block synthesizes to 4 x 11,045 + 23,182 = 67,362 cells and is placed and routed as
+4 x 15,752 + 37,811 = 100,819 cells, against the requirements' estimate of about 112,000.
+`RANGES` stays at 5, its largest accepted value, and no logic is added to reach a size.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: the benches as run by `make ci` at commit
-2862626, and the layout runs of runs/runs.csv (placement, slow corner, ideal clocks).
+Figures come from `make signoff` in a clean clone of commit d85c8cb
+([runs/signoff_clean_build.rst](runs/signoff_clean_build.rst)), whose RTL is the frozen RTL,
+unless the last column names another source.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| setup, all four modes, SS | closed | WNS 0 ps, TNS 0 at placement | WNS 0 ps, TNS 0 at placement | ack_slice_placement_c, beccles_ack_placement_d |
-| hold, SS and FF | closed | open (no clock tree yet) | open | |
-| SLVT share | at most 25% of cells | 8.3% | 6.7% | same runs |
-| hold buffers | under 10% of cell area | open | open | |
-| slice utilization | 54% | 53.8% | | ack_slice_placement_c |
-| channels between slices | at most 12 um | | 10.0 um | beccles_ack_placement_d |
-| notch | about a third of the box | | 35.1% of 361.6 x 377.5 um | beccles_ack_placement_d |
-| static IR drop | at most 3% | open | open | |
-| scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 | 4 of 1,712 or 1,713 | check_floorplan in `make ci`, top placement |
-| scan wiring | under 3% of routed wirelength | open | open | |
-| port budgets | 470, 590, 900 ps, 40% on test ports | in the constraints, early sign-off passes | early sign-off passes | `make ci` |
-| arrivals per cycle | 1.0 per slice | 1.000 | 1.0000 | slice bench loop, top bench workload |
-| frame interval | at most 3 cycles | | 2.000 | top bench frames |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | FAIL: 29 checks pass, `ir` open, `record` off | clean build |
+| setup, all four modes, SS | closed | +62.3 ps | +32.4 ps | clean build |
+| hold, SS and FF | closed | +8.9 ps | +15.7 ps | clean build |
+| flat timing across the hierarchy | closed | | setup +39.5 ps, hold +10.2 ps | clean build, own check |
+| SLVT share | at most 25% of cells | 6.1% | 5.5% | clean build, own check |
+| hold buffers | under 10% of cell area | 3.8% | 8.4% | clean build, own check |
+| slice utilization | 54% | 54% planned, 55.4% after routing | | clean build |
+| channels between slices | at most 12 um | | 10.03 um | clean build, own check |
+| notch | about a third of the box | | 35.1% of 362.2 x 377.5 um | clean build, own check |
+| static IR drop | at most 3% (0.6% slice, 1.8% top) | 0.40% | 5.51% VDD, 5.05% VSS (open) | clean build |
+| scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 (0.26%) | 4 of 1,728 or 1,729 (0.06%) | clean build, own check |
+| scan shift on the final netlists | every chain | 6 chains pass | 28 chains pass | clean build, own check |
+| scan wiring | under 3% of routed wirelength | 0.84% | 2.01% (3.14% with shared branches) | clean build, own check |
+| port budgets | 470, 590, 900 ps, 40% on test ports | met | met | clean build |
+| arrivals per cycle | 1.0 per slice | 1.000 | 1.0 | slice bench loop, top bench workload |
+| frame interval | at most 3 cycles | | 2.0 | top bench frames |
 | ACK request to first word | at most 12 cycles | | 10 | top bench latency |
 | March C- on every macro | within 25,000 cycles | | 20,518 | top bench mbist_tap |
+| coverage | 90% of lines and branches | 100% and 100% | 99.2% and 98.6% | [runs/verification.rst](runs/verification.rst) |
+| IR basis | worse of workload and MBIST | | workload, 26.7 mW logic against 10.2 mW | clean build, own check |
 
 ## Building and testing
 
@@ -64,10 +81,13 @@ which also says which tool runs each step. `build/` holds every output and is no
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench and mutant checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
-| `make slice`, `make top` | each level through placement, and the slice's abstract and timing view |
+| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
+| `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, and the project's own checks of the final layouts (about 45 minutes on six threads) |
+| `make handoff-slice`, `make publish-slice` | the slice to GDS and its hand-off views, built aside and then published whole for the top |
+| `make gds-top`, `make handoff-top` | the top to GDS, and its own views |
+| `make final-checks` | the project's own checks of the final layouts |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
-| `make coverage` | line and branch coverage of both benches (outside CI until RTL freeze, about three minutes on four cores) |
+| `make coverage` | line and branch coverage of both benches alone |
 | `signoff run signoff/ack_slice.toml` | sign-off of a level; `--only GROUP` for part of it |
 
 CI runs `.ci/run`, which installs pytest and calls `make ci`.
