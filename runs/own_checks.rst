@@ -19,15 +19,16 @@ run   taken  slice                                        top
 s1    16:58  published views of 16:50, flow of db2c396   final files of 16:54, head then 87ddfe2
 s2    17:24  the same views                               final files of 17:19, head then d659d54
 s3    18:07  the same views                               final files of 17:59, head then f0b8f4b
+s4    20:00  the same views                               final files of 19:57, head then eed5105
 ====  =====  ==========================================  ===========================================
 
 Run s1 used the scripts of commit cb240ba, with the slice's floorplan check repeated at e7586ef,
 which leaves out the pin-band blockages of a routed level. Run s2 used commit 854145f, with the
 scan wiring repeated at 1f439c0, which counts clock nets and traces shared branches. Run s3 used
-commit f0b8f4b. Its figures equal those of s2 to the digits below, except that the top has
-36,556 cells and the flat setup slack in shift and capture moved by up to 2 ps.
+commit f0b8f4b, and its figures equal those of s2 within 2 ps and 0.1%. Run s4 used commit
+eed5105 and is the one given below.
 
-Results of run s2
+Results of run s4
 -----------------
 
 =========================================  ===========================  ===========================
@@ -38,43 +39,45 @@ chains traced from the DEF                 6, 387 to 388 flops          4 own, 1
 chain length spread (at most 5%)           0.26%                        0.06%
 scan shift through every chain             pass, 2,323 flops            pass, 28 chains, 16,205 flops
 reset check, no unknown control output     pass, 9 outputs              pass, 8 outputs
-SLVT share of cells (at most 25%)          6.1% of 15,752               3.4% of 36,563
-hold buffers, share of cell area (< 10%)   3.8%                         8.3%
-scan chain links, share of routed wire     0.84%                        4.50% alone, 2.08% with the
+SLVT share of cells (at most 25%)          6.1% of 15,752               3.2% of 37,133
+hold buffers, share of cell area (< 10%)   3.8%                         7.5%
+scan chain links, share of routed wire     0.84%                        4.29% alone, 2.02% with the
                                                                         four slices (limit 3%)
-the same with shared branches traced       2.06%                        5.46% alone, 3.20% with the
+the same with shared branches traced       2.06%                        5.20% alone, 3.13% with the
                                                                         four slices
 utilization (specification 54%)            55.4%                        not specified
 channels between slices (at most 12 um)                                 10.03 and 10.03 um
 notch of the bounding box                                               35.1% of 362.2 x 377.5 um
 flat timing, every mode at SS and FF                                    pass, see below
-logic power, workload against MBIST                                     26.4 mW against 10.1 mW
+logic power, workload against MBIST                                     26.6 mW against 10.1 mW
 =========================================  ===========================  ===========================
 
 Flat timing links the slice's netlist into each of the four instances, reads the slice's
 parasitics under each instance path and the top's own, and times each mode in a session of one
 corner. No path has negative slack, and TNS is 0 in every session:
 
-========  ======  ====================  ====================
-mode      corner  setup WNS ps, s1/s2   hold WNS ps, s1/s2
-========  ======  ====================  ====================
-func      SS      33.8 / 39.5           33.0 / 33.0
-func      FF      277.1 / 276.0         10.2 / 10.2
-shift     SS      223.7 / 220.5         13.3 / 27.7
-shift     FF      579.6 / 555.6         3.7 / 10.2
-capture   SS      1501.8 / 1542.7       13.3 / 27.7
-capture   FF      1717.4 / 1742.6       3.7 / 10.2
-mbist     SS      33.8 / 39.5           33.0 / 33.0
-mbist     FF      277.1 / 276.0         10.2 / 10.2
-========  ======  ====================  ====================
+========  ======  ==========================  ==========================
+mode      corner  setup WNS ps, s1 / s2 / s4  hold WNS ps, s1 / s2 / s4
+========  ======  ==========================  ==========================
+func      SS      33.8 / 39.5 / 18.4          33.0 / 33.0 / 33.0
+func      FF      277.1 / 276.0 / 267.2       10.2 / 10.2 / 10.2
+shift     SS      223.7 / 220.5 / 242.2       13.3 / 27.7 / 30.2
+shift     FF      579.6 / 555.6 / 582.5       3.7 / 10.2 / 10.2
+capture   SS      1501.8 / 1542.7 / 1511.8    13.3 / 27.7 / 30.2
+capture   FF      1717.4 / 1742.6 / 1727.8    3.7 / 10.2 / 10.2
+mbist     SS      33.8 / 39.5 / 18.4          33.0 / 33.0 / 33.0
+mbist     FF      277.1 / 276.0 / 267.2       10.2 / 10.2 / 10.2
+========  ======  ==========================  ==========================
 
-In s2 the worst setup (39.5 ps) and hold (10.2 ps) paths lie inside the slices, from
-``s4_data[121]`` to ``u_ctrl.snap_q[164]`` and from ``s2_code[69]`` to ``hold_near[78]``. The
-slice's own whole sign-off run on the same views (17:15, passed) read 62.3 ps of setup and 8.9 ps
-of hold, so inside the slices flat setup reads 23 ps less than the slice alone. The
-3.7 ps of s1 were hclk paths of the top's register crossing into ``hrdata``, which read 10.2 ps
-or more in s2. Every loaded net carried parasitics. The 1,026 drivers without them drive
-nothing (unused full-adder outputs and spare clock leaves in the slice).
+In s4 the worst setup path (18.4 ps) runs from the port ``frm_ready`` into the encoder, whose
+budget flat timing measures against a mean arrival that includes the slices' flops (see below).
+The worst reg-to-reg setup in s2 (39.5 ps) and the worst hold in s2 and s4 (10.2 ps) lie inside
+the slices, from ``s4_data[121]`` to ``u_ctrl.snap_q[164]`` and from ``s2_code[69]`` to
+``hold_near[78]``. The slice's own whole sign-off run on the same views (17:15, passed) read
+62.3 ps of setup and 8.9 ps of hold, so inside the slices flat setup reads 23 ps less than the
+slice alone. The 3.7 ps of s1 were hclk paths of the top's register crossing into ``hrdata``.
+Every loaded net carried parasitics. The 1,035 drivers without them drive nothing (unused
+full-adder outputs and spare clock leaves).
 
 Notes on the figures
 --------------------
@@ -83,12 +86,12 @@ Notes on the figures
   in the slice, the figure that sign-off gives). A chain link is counted where the whole net
   serves the chain: the scan ports, the ``SI`` inputs, the lockup latches, the top's ``scan_out``
   gates and buffers that drive only such nets. The limit is judged on these, for the routed block
-  as a whole, the top with its four slices, and that passes at 2.08%.
+  as a whole, the top with its four slices, and that passes at 2.02%.
 - **Shared flop outputs.** Most chain links start at a flop output that also feeds logic (1,625
-  nets in the slice, 4,101 at the top). ``scan_wire.py`` traces each such net on its routed tree
+  nets in the slice, about 4,000 at the top). ``scan_wire.py`` traces each such net on its routed tree
   from the driver and counts the wire that only the chain's load uses (1.6 um a net in the slice
-  on average). With these branches the block reaches 3.20%, over the 3% of the requirement, so
-  the item stays open in ``signoff/pending``. The top alone is at 5.46%, because most of its chain
+  on average). With these branches the block reaches 3.13%, over the 3% of the requirement, so
+  the item stays open in ``signoff/pending``. The top alone is at 5.20%, because most of its chain
   wire (15,120 um of 19,282 um in s1) is the feeds and returns of the 24 slice chains, which run
   150 to 400 um between the slices and the south pins. The top's own four chains take about 1% of
   its wire.
@@ -122,16 +125,17 @@ Notes on the figures
 - **Macro power in sign-off.** Sign-off adds the stated macro power to what the macro's Liberty
   already gives, rather than using it alone. In the slice's whole run of 17:15 each register file
   was charged 4.70 mW from Liberty and 1.0 mW stated, 91.3 mW a slice against the specified
-  16 mW, and the top's run of 17:58 charged each slice that run's 96.8 mW, 406 mW in all. The
-  specification's load is 72 mW of macros and 26 mW of logic, 123 mW at 1.25 times, so the top's
-  drop (4.64% in that run) is judged at 3.3 times that load. The item is open in
+  16 mW, and the top's whole runs of 17:58 and 18:58 charged each slice that run's 96.8 mW,
+  406 mW in all. The specification's load is 72 mW of macros and 26 mW of logic, 123 mW at 1.25
+  times, so the top's drop (4.64% and 5.51% in those runs, against 1.8%) is judged at 3.3 times
+  that load. The item is open in
   ``signoff/pending``.
 
 Open items
 ----------
 
 Two rows of ``signoff/pending`` come from these checks: the scan wiring with shared branches
-(3.20% against 3%) and the macro power that sign-off charges on top of Liberty's.
+(3.13% against 3%) and the macro power that sign-off charges on top of Liberty's.
 
 Not checked
 -----------
@@ -140,6 +144,9 @@ Not checked
   ``make -n signoff`` lists the slice's stages to its views, their publication, the top's stages
   to GDS, then both sign-off runs and the checks above. Its last step was run in part: the own
   checks as above, and the whole sign-off runs by the levels' engineers.
+- ``ir-top``, which another change added to the final checks and which reads sign-off's drop
+  files, stopped in s4 because those files came from the 17:59 top while s4 copied the 19:57
+  one. It was not rerun here.
 - The chain order is compared with the stitching's list, and a difference would only be noted,
   because the definition follows the layout. None was seen in s1 to s3.
 - The scan shift fault cases (two swapped flops, a dropped flop) run by default on the placed
