@@ -168,15 +168,15 @@ with the new check::
 Open
 ----
 
-- The interface says that a transfer started while ``hresetn`` is low is held and answered once
-  the reset has ended. Since ed19736 the slave keeps the hold for three ``hclk`` cycles after it
-  takes the address phase, which covers the two-edge synchronizer only when ``hresetn`` rises
-  within a cycle of that phase. A transfer taken a cycle or more before the rise is answered
-  OKAY with zero data while the reset lasts (an ID read returned 0x00000000). A hold through a
-  reset of any length would need a state bit that a power-up value cannot be told from, which the
-  reset check from X does not allow. The bench checks transfers started in the last cycle of the
-  reset or in the synchronizer's release, which pass. The interface or the RTL has to change,
-  and we changed neither.
+- The interface used to say that a transfer started while ``hresetn`` is low is held and
+  answered once the reset has ended. The slave holds a transfer for four ``hclk`` edges after it
+  takes the address phase, so a transfer taken at one of the last two edges before ``hresetn``
+  rises, or in the synchronizer's release, is answered as usual, and one taken three or more
+  edges before the rise is answered OKAY with zero data after four wait states and has no
+  effect. A hold through a reset of any length would need a state bit that a power-up value
+  cannot be told from, which the reset check from X does not allow, and AHB-Lite keeps
+  ``htrans`` at IDLE while the reset is low. The interface now states both windows (commit
+  3eeccbf), and the resets run checks both (commit f17f3ce, held edges 0 to 3 against 4 and 12).
 - The changed top bench was not run on the synthesized or final netlists (the gatesim check).
   The synthesized top netlist in the build folder predates the fix in 1e38f9c, so the
   ``mbist_tap`` run would fail on it until the layout is rebuilt.
