@@ -15,3 +15,4 @@ beccles_ack_route_d,beccles_ack,gds and views,working tree,36563,45,0.0,0,16.0,0
 beccles_ack_route_e,beccles_ack,gds and views,f0b8f4b,36556,45,0.0,0,16.0,0,0,60591,M8 and M9 mesh of 2 um lines; DRC clean; drop 5.51% at the slice nodes and 2.70% at the top's cells
 ack_slice_clean_d85c8cb,ack_slice,whole sign-off,d85c8cb,15752,55.4,0.0,0.0,8.9,0,0,6683,make signoff in a clean clone; SIGNOFF PASS; setup +62.3 at SS
 beccles_ack_clean_d85c8cb,beccles_ack,whole sign-off,d85c8cb,37811,44.9,0.0,0,15.7,0,0,60659,make signoff in a clean clone; 29 checks pass; ir open 5.51% at the slice nodes; record off the working-folder run e; setup +32.4 at SS
+beccles_ack_route_f,beccles_ack,gds,94da734,37133,45,0.0,0,16.0,0,0,60620,grouped M8 and M9 lines at the bumps; drop 5.12% at the slice nodes; own cells VDD 2.65% VSS 1.44%; synthesis ran again

@@ -1,0 +1,132 @@
+Top: supply drop
+================
+
+The top's supply grid has M1 and M2 rails, M7 straps every 10.8 um for each net down to the rails
+and to the slices' M6 supply pins, and M8 and M9 from the bumps, which stand on a 50 um grid with
+VDD and VSS alternating. The deck allows at most 2 um on M8 and M9. The top's limit is 1.8% of
+the 0.7 V supply. Run e (commit f0b8f4b) passed every check of its whole sign-off run but the drop:
+
+::
+
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 5.5146 % (at most 1.8), 38.6 mV at u_slice3 (317.715, 296.817)
+        fail drop/VSS: 5.0479 % (at most 1.8), 35.3 mV at u_slice2 (225.123, 296.433)
+
+Two effects of how sign-off models the load are mixed into that figure. We looked at each
+before changing the grid.
+
+How sign-off charges the slices
+-------------------------------
+
+Each slice is charged the power of its own sign-off run, 96.76 mW, of which 91.3 mW is its sixteen
+register files. Each fakeregfile_128x64 gets its Liberty power (4.70 mW) plus the 1.0 mW that the
+slice's configuration states, because ``power.macro_mw`` is added to each instance, as the
+command's help says. The top's load is 406 mW, of which the slices draw 387 mW. The plan sized the
+1.8% on about 98 mW, with every macro at its stated power alone, and 1.25 times that is about
+123 mW.
+
+We do not count this as a fault of the sign-off command. It does what it documents, and the
+result errs on the safe side (3.3 times the load of the specification's basis). The top's own
+check below is judged at the command's load, so no figure rests on the lower basis. The
+difference stays listed as ``own-power-basis``.
+
+Where sign-off draws a slice's current
+--------------------------------------
+
+The drop analysis draws each slice's whole current from a single node at the slice's centre.
+``ir/VDD.voltage.csv`` has one row for each slice (``u_slice2`` at 225.123, 296.817 um), and
+``ir/VDD.current.csv`` shows all of ``u_slice2``'s 138.2 mA (96.76 mW at 0.7 V) entering that node
+from the 28 VDD lines of its M6 pins at the column x = 225.123 um. The largest piece carries
+7.36 mA over the last 0.64 um of a 0.288 um M6 line:
+
+::
+
+  M6,224.4800,229.3170,M6,225.1230,229.3170,7.357e-03
+  M6,224.4800,288.7170,M6,225.1230,288.7170,5.884e-03
+  M6,224.4800,277.9170,M6,225.1230,277.9170,5.255e-03
+
+The real slice draws that current through its own grid along the whole length of those lines,
+and its own run judges that share (0.40% against its 0.6%). The worst node of the top's run is
+therefore a point that does not exist in the layout, and its figure holds a drop along the
+slice's own M6 that the levels' split of the limit already gives to the slice. The M7 straps that
+cross a slice near its centre column carry most of its current, which also pulls down the top's
+cells on the same straps.
+
+We count this as a fault of the sign-off command, listed with ``tool:`` under
+``beccles_ack:ir``. ``make ir-top`` stands in for it. It reads the node voltages of the same
+sign-off run and judges the top's own cells and memories alone against 1.8%, with the slices'
+nodes printed apart. ``make ir-case`` shows it pass good nodes beside a slice node far over the
+limit, and fail on a cell over the limit and on a line cut short (``tests/cases/ir_share``).
+
+Grid change (run f)
+-------------------
+
+In run e each bump fed a single 2 um line of a mesh whose lines alternated nets every 5 um. Run d
+had shown that metal next to the bump matters most (an 8 um M9 line on each bump line, beside the
+same M8 mesh, gave 1.09% and 1.53% at the top's cells), but 8 um breaks the deck's width rule.
+Run f keeps the M8 and M9 density of run e and gives each bump line a group of three 2 um lines of
+its own net, 5 um apart, with two more lines of each net between the groups. Each net's lines are
+laid by add_pdn_stripe calls of their own. The grid generator dropped a line that came closer
+than 3 um to another of its net (tried at 1.0, 1.2 and 2.0 um), so denser groups would need
+shapes and vias written by hand.
+
+The top was rebuilt from the floorplan with ``make gds-top THREADS=6`` (the grid of commit 94da734,
+whose comment over the grid was reworded after the build) and judged with
+``signoff run signoff/beccles_ack.toml --only ir,grid,drc,routing,lvs``. Synthesis of the top ran
+again in that build, because make also rewrote the early slice abstract that it depends on, so
+run f has 37,133 cells against run e's 36,556 and a different netlist.
+
+::
+
+  PASS  grid         7 of 7 items passed, 175 s
+  PASS  routing      6 of 6 items passed, 454 s
+  PASS  lvs          7 of 7 items passed, 675 s
+  OPEN  ir           0 of 2 items passed, 909 s
+        fail drop/VDD: 5.1226 % (at most 1.8), 35.9 mV at u_slice3 (317.715, 296.817)
+        fail drop/VSS: 4.7553 % (at most 1.8), 33.3 mV at u_slice2 (225.123, 296.433)
+
+``make ir-top IR_RUN=build/signoff-try/beccles_ack-ir`` on run f:
+
+::
+
+  net   group       nodes  drop_mv drop_pct  worst node
+  VDD   cells      726852    18.54    2.649  FILLER_66_939 (51.840, 19.170) FAIL
+  VDD   memories        2     6.18    0.883  u_staging.u_mem.u_ram_stage (71.327, 245.424) pass
+  VDD   blocks          4    35.86    5.123  u_slice3 (317.715, 296.817) not judged
+  VSS   cells      726852    10.05    1.436  FILLER_69_838 (46.386, 176.040) pass
+  VSS   memories        2     6.01    0.859  u_staging.u_mem.u_ram_stage (71.327, 245.040) pass
+  VSS   blocks          4    33.29    4.755  u_slice2 (225.123, 296.433) not judged
+
+Results
+-------
+
+======================================  ============  ============
+figure                                  run e         run f
+======================================  ============  ============
+flow commit                             f0b8f4b       94da734
+load charged by sign-off                406 mW        406 mW
+worst node, VDD (sign-off)              5.51%         5.12%
+worst node, VSS (sign-off)              5.05%         4.75%
+top's own cells, VDD                    2.70%         2.65%
+top's own cells, VSS                    2.22%         1.44%
+memories, VDD                           1.08%         0.88%
+memories, VSS                           1.02%         0.86%
+placed cells                            36,556        37,133
+setup slack, SS (ps, flow)              +56.8         +14.7
+hold slack, FF (ps, flow)               +16.0         +16.0
+======================================  ============  ============
+
+Every drop above is from the sign-off run's own node voltages, the cells and memories through
+``make ir-top``. Run e's were read from its whole sign-off run.
+
+What stays open
+---------------
+
+The top's own cells on VDD still fail (2.65%) in the strip under ``u_slice0``, at the bottom of
+the L's lower leg. That leg has a single column of VDD bumps (x = 38.58 um), which runs over the
+slice's centre column, against two of VSS, so VSS passes there (0.9%). The largest currents near
+the strip are in the M7 straps and M6 lines that lead to ``u_slice0``'s centre node, so most of the
+strip's drop follows the same straps as the slice's lumped current. We did not try a bump origin
+that puts two VDD columns into the leg, nor hand-drawn lines at the deck's 1 um spacing. The
+whole sign-off run was not repeated on run f, so its timing, DRC over the whole die and the other
+checks stand on run e.
