@@ -81,6 +81,8 @@ run f has 37,133 cells against run e's 36,556 and a different netlist.
   PASS  grid         7 of 7 items passed, 175 s
   PASS  routing      6 of 6 items passed, 454 s
   PASS  lvs          7 of 7 items passed, 675 s
+  PASS  drc          3 of 3 items passed, 2099 s
+        note: the deck ran on 282 of the die's 1406 windows; --seed draws others
   OPEN  ir           0 of 2 items passed, 909 s
         fail drop/VDD: 5.1226 % (at most 1.8), 35.9 mV at u_slice3 (317.715, 296.817)
         fail drop/VSS: 4.7553 % (at most 1.8), 33.3 mV at u_slice2 (225.123, 296.433)
@@ -128,5 +130,5 @@ slice's centre column, against two of VSS, so VSS passes there (0.9%). The large
 the strip are in the M7 straps and M6 lines that lead to ``u_slice0``'s centre node, so most of the
 strip's drop follows the same straps as the slice's lumped current. We did not try a bump origin
 that puts two VDD columns into the leg, nor hand-drawn lines at the deck's 1 um spacing. The
-whole sign-off run was not repeated on run f, so its timing, DRC over the whole die and the other
-checks stand on run e.
+whole sign-off run was not repeated on run f, so its timing and the other checks stand on run e.
+The deck ran on a sample of windows, as in run e, and no M8 or M9 rule was marked in it.
