@@ -131,4 +131,6 @@ the strip are in the M7 straps and M6 lines that lead to ``u_slice0``'s centre n
 strip's drop follows the same straps as the slice's lumped current. We did not try a bump origin
 that puts two VDD columns into the leg, nor hand-drawn lines at the deck's 1 um spacing. The
 whole sign-off run was not repeated on run f, so its timing and the other checks stand on run e.
-The deck ran on a sample of windows, as in run e, and no M8 or M9 rule was marked in it.
+The deck ran on a sample of windows, as in run e. It marked no width or spacing rule of M8 or M9,
+and V7.M8.AUX.2, a via rule that stock blocks break too, came to 108,782 markers against run e's
+108,261.
