@@ -30,8 +30,7 @@ set pdn_pin_layer M9
 set bump_pitch 50.0
 set bump_offset 12.5
 set mesh_width 2.0            ;# M8 and M9, the largest width of both
-set bump_group {-5.0 0.0 5.0} ;# lines of one net about its bump line
-set mesh_lines {15.0 35.0}    ;# further lines of the net, east or north of its bump line
+set mesh_pitch 10.0
 set m7_pitch 10.8
 
 # SCAN

@@ -5,26 +5,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Bumps stand on a 50 um grid with VDD and VSS alternating. M8 and M9 carry no signals and may be
-# at most 2 um wide, so each bump line gets a group of three lines of its net side by side, and two
-# more lines of each net run between the groups. M7 straps every m7_pitch carry the supply down to
-# the cell rails and to the slices' M6 pins. The cut pitches keep the vias of M6 to M7 and of M8 to
-# M9 apart by the deck's spacing.
+# at most 2 um wide, so they form a dense mesh whose lines of each net include the bump lines. M7
+# straps every m7_pitch carry the supply down to the cell rails and to the slices' M6 pins. The
+# cut pitches keep the vias of M6 to M7 and of M8 to M9 apart by the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.0
-
-# Each net's lines are laid by calls of their own, since one definition lays both nets. Lines of a
-# group stand 5 um apart, because the grid generator drops a line that comes within 3 um of another
-# line of its net.
-set bump_lines [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pitch / 2}]]
 foreach layer {M8 M9} {
-  foreach {net bump_line} $bump_lines {
-    foreach shift [concat $bump_group $mesh_lines] {
-      add_pdn_stripe -grid core -layer $layer -nets $net -width $mesh_width -pitch $bump_pitch \
-        -offset [expr {$bump_line + $shift}]
-    }
-  }
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $bump_offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks from the rails to every M7 strap cross M3 to M6 under the strap. Left off the tracks
