@@ -134,3 +134,9 @@ whole sign-off run was not repeated on run f, so its timing and the other checks
 The deck ran on a sample of windows, as in run e. It marked no width or spacing rule of M8 or M9,
 and V7.M8.AUX.2, a via rule that stock blocks break too, came to 108,782 markers against run e's
 108,261.
+
+The grouped lines were taken out again (commit 63a201c), so that the flow stays that of the clean
+build whose whole sign-off run and recorded figures stand for the top. On that build
+``make ir-top`` reads 2.90% on VDD and 2.25% on VSS at the top's own cells, and 1.08% and 1.02%
+at the memories. The grouped lines are the first candidate for the next pass, together with a
+bump origin that gives the lower leg two columns of VDD bumps.
