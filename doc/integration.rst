@@ -14,7 +14,10 @@ Both levels are built from the RTL frozen at commit 1e38f9c. Figures below name 
 them. Slice figures come from run ``ack_slice_route_c`` (flow of commit db2c396), whose views are
 the published set. Top figures come from run ``beccles_ack_route_e`` (flow of commit f0b8f4b), from
 its whole sign-off run (``runs/beccles_ack_signoff.rst``), and from the checks of the final layouts
-on that layout, run ``s3`` in ``runs/own_checks.rst``.
+on that layout, run ``s3`` in ``runs/own_checks.rst``. ``make signoff`` from a clean checkout of
+d85c8cb, which has the same flow and grid, gave a top of 37,811 placed cells with setup +32.4 ps
+at SS and hold +15.7 ps at FF (``beccles_ack_clean_d85c8cb``, ``runs/signoff_clean_build.rst``).
+That clean build is what the repository hands off, and its figures below are marked.
 
 Hand-off set
 ============
@@ -159,16 +162,20 @@ drop 2.4%. Because the drops of the two levels add, we share that as 0.6% in the
 M6 pins) and 1.8% at the top (from the bumps to the slice pins). Both shares are locked limits of
 sign-off.
 
-=======  =======  =========================  ==========================================
-level    share    VDD / VSS                  run
-=======  =======  =========================  ==========================================
-slice    0.6%     0.40% / 0.38%              ``ack_slice_route_c``, sign-off
-top      1.8%     5.51% / 5.05%              ``beccles_ack_route_e``, sign-off
-=======  =======  =========================  ==========================================
+===========  =======  ===============  ==============================================
+where        share    VDD / VSS        run
+===========  =======  ===============  ==============================================
+slice        0.6%     0.40% / 0.38%    ``ack_slice_route_c``, sign-off
+top          1.8%     5.51% / 5.05%    ``beccles_ack_route_e`` and
+                                       ``beccles_ack_clean_d85c8cb``, sign-off
+top cells    1.8%     2.90% / 2.25%    ``beccles_ack_clean_d85c8cb``, ``make ir-top``
+memories     1.8%     1.08% / 1.02%    ``beccles_ack_clean_d85c8cb``, ``make ir-top``
+===========  =======  ===============  ==============================================
 
-The top's figure is read at the slices' nodes, since the drop analysis puts each slice's whole
-current into one node at its centre. The top's own cells read 2.70% on VDD and 2.22% on VSS in the
-same run.
+Sign-off reads the top's worst drop at the slices' nodes, because its analysis draws each slice's
+whole current from one node at the slice's centre. ``make ir-top`` judges the top's own cells and
+memories apart from those nodes, from the node voltages of the same sign-off run. The worst VDD
+drop of the top's cells lies in the control strip under ``u_slice0`` (``runs/beccles_ack_ir.rst``).
 
 Sign-off takes the logic's activity from the larger of the workload and MBIST. The workload draws
 2.6 times the logic power of MBIST (run s3). The slice is judged at the loop run of its testbench,
@@ -477,7 +484,10 @@ What sign-off covered
   supply drop alone (``runs/beccles_ack_signoff.rst``). Its DRC deck ran on 282 of the die's 1,406
   windows. Sign-off times the top with the slice's Liberty views as given. Flat timing across the
   hierarchy is one of our checks (``make flat-timing``), and it passed in run s3.
-- ``make signoff`` has not run end to end. Its steps were run one at a time.
+- ``make signoff`` ran end to end from a clean checkout of d85c8cb in 42 minutes. The slice gave
+  SIGNOFF PASS. The top passed 29 checks with the supply drop open, and its ``record`` check failed
+  because the figures in ``runs/signoff.csv`` came from run e, whose synthesis was made in a working
+  folder (648 cells fewer, setup 33 ps larger). All checks of the final layouts passed.
 
 Views
 -----
@@ -492,10 +502,11 @@ Views
 Open items
 ----------
 
-- The top is not signed off. Its supply drop fails (``beccles_ack:ir`` in ``signoff/pending``),
-  so the grid and bump figures in this note may still change. Part of the cause is the power basis
-  above, which stands in ``signoff/pending`` as ``own-power-basis``.
-- Scan wiring is 2.08% of the routed wire of the top with its four slices in nets that serve only
-  the chains, under the 3% limit. With the branches of flop outputs shared with logic traced to the
-  next scan input it is 3.20%, which stands in ``signoff/pending``
-  (``own-scan-wiring-branches``, run s2, unchanged in s3).
+- The top is not signed off. Its supply drop fails at the slices' nodes, which stands in
+  ``signoff/pending`` as a fault of the sign-off command (``beccles_ack:ir``), and the top's own
+  cells are over 1.8% on both nets (``own-ir-top``). The grid and bump figures in this note may
+  therefore still change. Part of the load is the power basis above (``own-power-basis``).
+- Scan wiring is 2.01% of the routed wire of the top with its four slices in nets that serve only
+  the chains (``beccles_ack_clean_d85c8cb``), under the 3% limit. With the branches of flop outputs
+  shared with logic traced to the next scan input it is 3.13% (run s4 in ``runs/own_checks.rst``),
+  which stands in ``signoff/pending`` as ``own-scan-wiring-branches``.
