@@ -17,16 +17,16 @@ beccles_ack,bench_ack_latency_cycles,10
 beccles_ack,bench_arrivals_per_cycle,1
 beccles_ack,bench_frame_interval_cycles,2
 beccles_ack,bench_mbist_cycles,20518
-beccles_ack,cell_area_um2,5258.7
+beccles_ack,cell_area_um2,5326.22
 beccles_ack,core_area_um2,135135
 beccles_ack,die_area_um2,136728
-beccles_ack,excepted_endpoints,996
+beccles_ack,excepted_endpoints,1000
 beccles_ack,exceptions,7
-beccles_ack,hold_slack_ns,0.015628
+beccles_ack,hold_slack_ns,0.015666
 beccles_ack,max_delays_ns,13.176
 beccles_ack,period_ns,1.176
-beccles_ack,power_mw,406.312
-beccles_ack,setup_slack_ns,0.065304
-beccles_ack,synth_cells,22534
-beccles_ack,timed_endpoints,60970
-beccles_ack,wire_length_um,448968
+beccles_ack,power_mw,406.459
+beccles_ack,setup_slack_ns,0.032427
+beccles_ack,synth_cells,23182
+beccles_ack,timed_endpoints,60968
+beccles_ack,wire_length_um,454283

@@ -41,8 +41,9 @@ The ``ir`` item is listed in ``signoff/pending`` with its cause (see ``beccles_a
 The ``record`` item compares the run with the figures that an earlier run recorded in
 ``runs/signoff.csv``. Those came from the top of run e, built in a working folder whose
 synthesis had been made with the slice's views of an earlier placement. The clean build
-synthesized 648 more cells, and its setup slack is 33 ps smaller. The figures are recorded again
-from this clean build by a second whole run of the top with ``--record``.
+synthesized 648 more cells, and its setup slack is 33 ps smaller. We recorded the figures again
+from this clean build by a second whole run of the top with ``--record``, which ended
+``SIGNOFF OPEN beccles_ack (not signed off): 29 passed; open: ir``.
 
 Own checks
 ----------

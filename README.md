@@ -36,8 +36,6 @@ The RTL is frozen at commit 1e38f9c (see the plan's RTL freeze section).
     centre. The top's own cells read 2.70% and 2.22% in the same analysis.
   - The scan wiring share of the top reads 2.01% in nets that serve only the chains, but 3.14%
     once the branches of flop outputs shared with logic are counted.
-  - The top's `record` check: the clean build differs from the earlier working-folder run whose
-    figures were recorded (setup slack 32 ps against 65 ps, 23,182 against 22,534 cells).
 
 The whole block synthesizes to 4 x 11,045 + 23,182 = 67,362 cells and is placed and routed as
 4 x 15,752 + 37,811 = 100,819 cells, against the requirements' estimate of about 112,000.
@@ -51,7 +49,7 @@ unless the last column names another source.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks | FAIL: 29 checks pass, `ir` open, `record` off | clean build |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | OPEN: 29 checks pass, `ir` open | clean build and its `--record` run |
 | setup, all four modes, SS | closed | +62.3 ps | +32.4 ps | clean build |
 | hold, SS and FF | closed | +8.9 ps | +15.7 ps | clean build |
 | flat timing across the hierarchy | closed | | setup +39.5 ps, hold +10.2 ps | clean build, own check |
