@@ -9,7 +9,8 @@ hardened once and placed four times (``u_slice0`` to ``u_slice3``), and the top
 ``beccles_ack`` holds the arrival distributor, the ACK timer, the frame path, the AHB-Lite
 registers, the TAP and the MBIST controller. What is seen at every port and register is
 specified in ``doc/interface.rst``. The review of this plan is kept in
-``doc/design_review.rst``.
+``doc/design_review.rst``, and what chip integration needs (outline, pins, supplies, clocks,
+scan and hand-off views) is in ``doc/integration.rst``.
 
 Design
 ======

@@ -4,8 +4,9 @@
 # make reads the Makefile. Each step is therefore a make of its own, which also keeps
 # `make -n signoff` to a listing. The last step signs off each level whole, slice first, and runs
 # the own checks of the final layouts, all of them even after a failure, and fails if any failed.
-SIGNOFF_LOCK ?= /var/cache/beccles-ack/signoff.lock
-# A whole sign-off run takes most of the machine's memory, so only one runs at a time.
+# A whole sign-off run takes most of the machine's memory, so only one runs at a time, across
+# checkouts too: the lock file lies in the temporary folder, which every host has.
+SIGNOFF_LOCK ?= $(or $(TMPDIR),/tmp)/beccles-ack-signoff.lock
 SIGNOFF_RUN = flock $(SIGNOFF_LOCK) signoff run
 
 .PHONY: signoff signoff-slice signoff-top
