@@ -492,8 +492,10 @@ What sign-off covered
 Views
 -----
 
-- The top's abstract blocks the whole bounding box on every layer, the notch included. It must be
-  cut back to the L (the DEF's ``DIEAREA``) before the crypto engine is placed in the notch.
+- The top's abstract has the bounding box as its ``SIZE``, since LEF gives a macro no other
+  outline, but its obstructions follow the L: on each layer, the west leg (0, 0 to 89.046,
+  175.77 um) and the north band (0, 175.77 to 362.232, 377.46 um). The notch is free on every
+  layer for the crypto engine. A placer that keeps macros' bounding boxes apart must be told so.
 - The Liberty views are functional. At the top, ``scan_out`` and ``scan_en`` have no arcs, because
   ``scan_en`` is held at 0 when the views are written. Shift timing at chip level must use the
   netlist, the SPEF and ``sdc/beccles_ack/shift.sdc``, or the block's 40% budgets, which
