@@ -124,12 +124,12 @@ final-inputs:
 .PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
   xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
   floorplan-final-slice floorplan-final-top flat-timing power-final power-slice-case checks-cases flat-timing-case chains-case \
-  scan-wire-case cell-mix-case power-split-case ir-top ir-case
+  scan-wire-case cell-mix-case power-split-case ir-top ir-case ir-flat ir-flat-case
 
 FINAL_CHECKS_SLICE = chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice \
   floorplan-final-slice
 FINAL_CHECKS_TOP = chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
-  flat-timing power-final ir-top
+  flat-timing power-final ir-top ir-flat
 FINAL_CHECKS = $(FINAL_CHECKS_SLICE) $(FINAL_CHECKS_TOP)
 
 final-checks: final-checks-slice final-checks-top
@@ -219,6 +219,24 @@ IR_SHARE = python3 scripts/ir_share.py --limits signoff/beccles_ack.limits.toml 
 ir-top:
 	$(IR_SHARE) $(IR_RUN)/ir --def $(FINAL_TOP_DEF)
 
+# FLAT SUPPLY DROP
+# The slices' cells and supply grids are placed flat in the top, each cell drawing its own power
+# from the two sign-off runs, with the same feed points. The top's own cells are held to its share,
+# and the slices' cells to both shares together. Each macro draws its stated power, as the
+# specification asks; IR_FLAT_BASIS=liberty-and-stated adds its Liberty power, as sign-off does.
+IR_FLAT_RUN ?= $(BUILD)/signoff/ack_slice
+IR_FLAT_BASIS ?= stated
+IR_FLAT = python3 scripts/ir_flat.py --limits signoff/beccles_ack.limits.toml \
+  --block-limits signoff/ack_slice.limits.toml $(foreach index,0 1 2 3,--copy u_slice$(index)) \
+  --memory-master 'fakeram7_*' --memory-master 'fakeregfile_*' --supply 0.7 --macro-basis $(IR_FLAT_BASIS)
+
+ir-flat:
+	$(IR_FLAT) --work $(CHECKS)/ir_flat_$(IR_FLAT_BASIS) --top-def $(FINAL_TOP_DEF) --block-def $(FINAL_SLICE_DEF) \
+	  --block-master ack_slice --top-power $(IR_RUN)/power/instances.tsv \
+	  --block-power $(IR_FLAT_RUN)/power/instances.tsv --config signoff/beccles_ack.toml \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) \
+	  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
+
 # FAULT CASES OF THE FINAL CHECKS
 # Each must fail and print every line of its .expected file. They need no build, so CI runs them.
 define must_fail
@@ -235,7 +253,7 @@ FLAT_CASE_OPTIONS = --top flat_top --netlist $(FLAT_CASE)/block.v --netlist $(FL
   --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
 
 ci: checks-cases
-checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case ir-case
+checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case ir-case ir-flat-case
 
 # The same two blocks pass with their own parasitics and fail with a slow net inside them.
 flat-timing-case:
@@ -278,3 +296,17 @@ ir-case:
 	  || { cat $(CHECKS)/cases/ir_good.txt; exit 1; }
 	$(call must_fail,ir_over,$(IR_SHARE) $(IR_CASE)/over --def $(IR_CASE)/case.def)
 	$(call must_fail,ir_unread,$(IR_SHARE) $(IR_CASE)/unread --def $(IR_CASE)/case.def)
+
+# The good drops pass, a top cell over the top's share and a slice cell over both shares fail, an
+# unread voltage stops the check, and so does a layout whose slice copies are not those named.
+IR_FLAT_CASE = tests/cases/ir_flat
+ir-flat-case:
+	mkdir -p $(CHECKS)/cases
+	$(IR_FLAT) --judge-only --work $(IR_FLAT_CASE)/good > $(CHECKS)/cases/ir_flat_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/ir_flat_good.txt; exit 1; }
+	$(call must_fail,ir_flat_over,$(IR_FLAT) --judge-only --work $(IR_FLAT_CASE)/over)
+	$(call must_fail,ir_flat_unread,$(IR_FLAT) --judge-only --work $(IR_FLAT_CASE)/unread)
+	$(call must_fail,ir_flat_copies,$(IR_FLAT) --work $(CHECKS)/cases/ir_flat_copies \
+	  --top-def tests/cases/ir_share/case.def --block-def $(IR_FLAT_CASE)/block.def --block-master ack_slice \
+	  --top-power $(IR_FLAT_CASE)/power.tsv --block-power $(IR_FLAT_CASE)/power.tsv --config signoff/beccles_ack.toml \
+	  --platform $(PLATFORM_DIR) --layout true)
