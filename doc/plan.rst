@@ -290,13 +290,13 @@ total                          6,497
 core at 54%                    12,031        6,497 / 0.54
 =============================  ============  ===============================================
 
-The 25% growth was measured at the first placement, and the floorplan stage now sizes the core
-with it. The height comes from the macros. Each column stacks four macros on 33.75 um (125
-rows), and a 15.12 um band along the south edge holds the port registers, so the core is
-15.12 + 4 x 33.75 = 150.12 um tall. Its width is 12,031 / 150.12 = 80.14 um, which is
-80.19 um on the site grid. A margin of 1.08 um on every side gives a die of 82.35 x 152.28 um.
-The RTL of commit 6050751 synthesized to 1,608 um2, which widens the core to 80.24 um (die
-82.40 um), and the top's floorplan uses that outline. Placement ends at 53.8% utilization.
+The 25% growth was measured at the first placement, and the floorplan stage sizes the core with
+it. The height comes from the macros. Each column stacks four macros on 33.75 um (125 rows), and
+a 15.12 um band along the south edge holds the port registers, so the core is
+15.12 + 4 x 33.75 = 150.12 um tall. The frozen RTL (commit 1e38f9c) synthesizes to 1,616 um2, so
+the core is (4,494 + 1.25 x 1,616) / 0.54 = 12,063 um2 and 12,063 / 150.12 = 80.36 um wide,
+which is 80.406 um on the site grid. A margin of 1.08 um on every side gives a die of
+82.566 x 152.28 um (12,573 um2). Routing ends at 55.4% utilization.
 
 Column c holds ``u_rf_b0_c<c>`` (south) to ``u_rf_b3_c<c>``, the 64 codeword bits
 ``[64c+63:64c]`` of every bank, so each column's bank multiplexer sits beside its own pins. The
@@ -311,49 +311,48 @@ Each channel is about 23.3 um wide. Rows stop 1.08 um from the sides of every co
 access and for the hold buffers that the macro inputs will need. The slice's ports sit on its
 south edge in R0.
 
-The outline is fixed at RTL freeze, which has not yet been declared. Until then it follows the
-synthesized area.
+The outline was fixed at RTL freeze, and the figures here are those of the frozen RTL.
 
 The L
 -----
 
 The block is an L around the south-east corner of the packet-crypto engine. Every size follows
-from the slice's outline of 82.40 x 152.28 um, and the floorplan stage computes them.
+from the slice's outline of 82.566 x 152.28 um, and the floorplan stage computes them.
 Coordinates are in um with the origin at the south-west corner.
 
 =============  =================  =================  =======================================
 part           x                  y                  content
 =============  =================  =================  =======================================
-control strip  0 to 88.88         0 to 21.33         AHB-Lite, TAP, MBIST controller, reset
+control strip  0 to 89.05         0 to 21.33         AHB-Lite, TAP, MBIST controller, reset
                                                      control
-slice 0 (MX)   3.24 to 85.64      21.33 to 173.61    ports on its north edge, facing the tile
-top tile       0 to 88.88         175.77 to 377.46   timer and staging macros, inner corner,
+slice 0 (MX)   3.26 to 85.83      21.33 to 173.61    ports on its north edge, facing the tile
+top tile       0 to 89.05         175.77 to 377.46   timer and staging macros, inner corner,
                                                      frame pins
-strip          88.88 to 361.58    175.77 to 221.94   slice ports, OR-combined readout bus
-slice 1 (R0)   91.04 to 173.45    221.94 to 374.22   ports on its south edge, facing the strip
-slice 2 (R0)   183.49 to 265.90   221.94 to 374.22
-slice 3 (R0)   275.94 to 358.34   221.94 to 374.22
-notch          88.88 to 361.58    0 to 175.77        no cells, no pins
+strip          89.05 to 362.23    175.77 to 221.94   slice ports, OR-combined readout bus
+slice 1 (R0)   91.25 to 173.81    221.94 to 374.22   ports on its south edge, facing the strip
+slice 2 (R0)   183.84 to 266.41   221.94 to 374.22
+slice 3 (R0)   276.43 to 359.00   221.94 to 374.22
+notch          89.05 to 362.23    0 to 175.77        no cells, no pins
 =============  =================  =================  =======================================
 
 The sizes are derived as follows:
 
-- The west leg is 88.88 um wide: the slice, a 2.16 um halo on each side and the 1.08 um core
+- The west leg is 89.05 um wide: the slice, a 2.16 um halo on each side and the 1.08 um core
   margin on each side.
 - The notch top lies at 175.77 um: the margin and the 20 um control strip (21.33 um on the row
   grid), slice 0 and its halo.
 - The slice row starts at 221.94 um, above the 45 um strip and the margin, so the north leg is
   201.69 um tall.
-- Slices 1 to 3 stand on a pitch of 92.45 um (10 um channels on the site grid), starting one
-  halo east of the west leg, so the box is 91.04 + 2 x 92.45 + 82.40 + 2.16 + 1.08 =
-  361.58 um wide.
+- Slices 1 to 3 stand on a pitch of 92.59 um (10.03 um channels on the site grid), starting one
+  halo east of the west leg, and the box ends one halo and one margin east of slice 3, at
+  362.23 um.
 
-The bounding box is 361.58 x 377.46 um (136,482 um2). The notch is 272.70 x 175.77 um
-(47,932 um2), which is 35.1% of the box, near the third that the specification asks for. The
+The bounding box is 362.23 x 377.46 um (136,728 um2). The notch is 273.19 x 175.77 um
+(48,018 um2), which is 35.1% of the box, near the third that the specification asks for. The
 floorplan check measures the same 35.1%. The first plan's box of 420 x 365 um rested on the
-estimated 96 x 150 um slice, and these sizes will move with the slice outline until RTL freeze.
+estimated 96 x 150 um slice.
 
-The inner corner is the tile's south-east corner at (88.88, 175.77). The readout register, the
+The inner corner is the tile's south-east corner at (89.05, 175.77). The readout register, the
 request front end's READOUT path and the encoder stand there, between the strip bus and the bus
 of slice 0. The staging macro (33.25 x 46.8 um) stands at the inner corner just above the strip,
 against the tile's east side beside slice 1, with its pins facing west into the tile. Encoder
@@ -398,11 +397,11 @@ tracks on all three layers and the timer macro blocked half of it (review R3).
 Channels
 --------
 
-Slices are 10 um apart (10.04 um on the site grid, as the floorplan check measures). No signal
+Slices are 10 um apart (10.03 um on the site grid, as the floorplan check measures). No signal
 crosses a channel, since every slice port faces the strip. The channels hold no rows: the
 floorplan removes their rows and tap cells and blocks placement there, and the top's M7 straps
-run above. The specification allows 12 um, at which the box would be 365.58 um wide with a
-notch of 35.2%.
+run above. The specification allows 12 um, at which the box would be 368.1 um wide with a
+notch of 35.3%.
 
 Slice port budgets
 ------------------
@@ -503,6 +502,8 @@ level and RTL                chains  flops per chain   lockup latches
 slice, commit 9a18285        6       385 or 386        one at the end of every chain
 slice, commit 6050751        6       387 or 388        one at the end of every chain
 top, commit d5bd33a          4       1,712 or 1,713    one, at the change from ``clk`` to ``hclk``
+slice, commit 1e38f9c        6       387 or 388        one at the end of every chain
+top, commit 1e38f9c          4       1,728 or 1,729    one, at the change from ``clk`` to ``hclk``
 ===========================  ======  ================  ==========================================
 
 - Slice s drives ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]`` at the top, and the top's own
@@ -527,7 +528,9 @@ worst chain (``scan_out[22]``, from slice 3) meets it by 246 ps at placement
 of the top's clock tree.
 
 Scan wiring must stay under 3% of the routed wirelength, so chains are stitched by location
-rather than by hierarchy. It is not yet measured, since no routed level has been recorded.
+rather than by hierarchy. On the routed levels of the frozen RTL the nets that serve only the
+chains take 0.84% of the slice's wire and 2.01% of the top's with its four slices
+(``runs/signoff_clean_build.rst``).
 
 MBIST
 -----
@@ -582,6 +585,8 @@ level  RTL commit   cells     registers   estimate  locked ceiling
 slice  9a18285      10,935    2,313       24,000    48,000
 slice  6050751      11,015    2,325       24,000    48,000
 top    d5bd33a      22,520    6,936       16,000    32,000
+slice  1e38f9c      11,045    2,325       24,000    48,000
+top    1e38f9c      23,182    7,004       16,000    32,000
 =====  ===========  ========  ==========  ========  ==============
 
 The slice is less than half its estimate, because the merge unit and the SEC-DED trees came out
@@ -593,8 +598,8 @@ their ceilings (review R9). Placement brings them to 13,296 cells (slice, 605075
 
 ``RANGES`` stays 5. It is the largest accepted value, and fewer ranges only shrink the merge
 unit, so 5 is already the value nearest to 24,000 slice cells. No logic is added to reach a
-size. The whole block synthesizes to 4 x 11,015 + 22,520 = 66,580 cells (79,202 placed),
-against the 112,000 that the estimates add up to.
+size. The frozen RTL synthesizes to 4 x 11,045 + 23,182 = 67,362 cells, which routing brings to
+4 x 15,752 + 37,811 = 100,819, against the 112,000 that the estimates add up to.
 
 The first plan's estimate by unit is kept for comparison:
 

@@ -25,10 +25,13 @@ command's help says. The top's load is 406 mW, of which the slices draw 387 mW. 
 1.8% on about 98 mW, with every macro at its stated power alone, and 1.25 times that is about
 123 mW.
 
-We do not count this as a fault of the sign-off command. It does what it documents, and the
-result errs on the safe side (3.3 times the load of the specification's basis). The top's own
-check below is judged at the command's load, so no figure rests on the lower basis. The
-difference stays listed as ``own-power-basis``.
+The command does what it documents, and the result errs on the safe side (3.3 times the load of
+the specification's basis). We first judged the top's own check below at the command's load
+alone. Once the flat analysis (below) showed that the drop at that load stays over the limit
+however the slices' current is drawn, and within it at the specification's basis, we listed the
+rule under ``beccles_ack:ir`` as a point where the command cannot apply the specification: with
+the kit's register file view it cannot charge a macro its stated power alone. The difference is
+also listed as ``own-power-basis``.
 
 Where sign-off draws a slice's current
 --------------------------------------
@@ -140,3 +143,69 @@ build whose whole sign-off run and recorded figures stand for the top. On that b
 ``make ir-top`` reads 2.90% on VDD and 2.25% on VSS at the top's own cells, and 1.08% and 1.02%
 at the memories. The grouped lines are the first candidate for the next pass, together with a
 bump origin that gives the lower leg two columns of VDD bumps.
+
+Flat analysis
+-------------
+
+``make ir-flat`` (``scripts/ir_flat.py``) places the slices' cells and supply grids in the top:
+each copy's components and its VDD and VSS wiring from the slice's final DEF, moved and mirrored
+as the copy is placed, with the slice's vias. Every cell draws its own power from the two
+sign-off power runs (the slice's from its loop run, which draws more than a slice in the top's
+workload), the grid is fed at the same bump points as sign-off's, and the layers take the
+platform's resistance (M8 and M9, which it leaves out, take M7's sheet resistance, as sign-off's
+do). The top's cells and memories are held to the top's 1.8%, and the slices' cells and register
+files to both shares together, 2.4%. Run on the clean build of commit 66a81be:
+
+::
+
+  flat: 100885 cells that draw power, 4 copies of ack_slice, 100.5 mW with the macros' stated power
+  net   group            nodes  drop_mv drop_pct  limit  worst node
+  VDD   top cells        37811     7.63    1.090   1.80  clkbuf_1_1_0_hclk (78.732, 18.630) pass
+  VDD   top memories         2     4.21    0.602   1.80  u_timer.u_mem_timer.u_ram_timer (11.245, 292.896) pass
+  VDD   block cells      63008     8.97    1.281   2.40  u_slice0.s3_hit$_DFF_P_ (61.692, 126.360) pass
+  VDD   block memories      64     8.12    1.160   2.40  u_slice0.u_mem.u_rf_b2_c3 (80.560, 72.954) pass
+  VSS   top cells        37811     5.89    0.842   1.80  clkbuf_leaf_88_clk (49.518, 268.380) pass
+  VSS   top memories         2     3.79    0.542   1.80  u_staging.u_mem.u_ram_stage (71.327, 245.040) pass
+  VSS   block cells      63008     8.22    1.174   2.40  u_slice3.clkbuf_0__03352_ (334.860, 269.460) pass
+  VSS   block memories      64     7.96    1.137   2.40  u_slice3.u_mem.u_rf_b2_c3 (353.728, 322.212) pass
+  IR FLAT PASS in 11 s
+
+With ``IR_FLAT_BASIS=liberty-and-stated``, every macro draws its Liberty power as well, as in
+sign-off, and the load is 406.5 mW:
+
+::
+
+  flat: 100885 cells that draw power, 4 copies of ack_slice, 406.5 mW with the macros' liberty and stated power
+  VDD   top cells        37811    29.06    4.152   1.80  clkbuf_1_1_0_hclk (78.732, 18.630) FAIL
+  VDD   top memories         2     7.78    1.112   1.80  u_staging.u_mem.u_ram_stage (71.327, 245.424) pass
+  VDD   block cells      63008    30.89    4.413   2.40  u_slice0.clkbuf_leaf_10_clk (68.712, 57.240) FAIL
+  VDD   block memories      64    38.66    5.523   2.40  u_slice0.u_mem.u_rf_b2_c3 (80.560, 72.954) FAIL
+  VSS   top cells        37811    11.94    1.705   1.80  load_slew4418 (349.785, 217.620) pass
+  VSS   block cells      63008    26.52    3.789   2.40  u_slice3.clkbuf_leaf_47_clk (340.692, 304.020) FAIL
+  VSS   block memories      64    38.64    5.520   2.40  u_slice3.u_mem.u_rf_b2_c3 (353.728, 322.212) FAIL
+
+So the single node per slice is not what fails the top: drawn flat, the same 406.5 mW still drops
+4.15% at the top's own cells. At the specification's basis the flat drop is within both shares
+with about a third to spare, and that run stands in for sign-off's ``ir``. The worst places are
+the lower leg, which has one column of VDD bumps, and the east end of the band for VSS, as in the
+earlier runs.
+
+What we saw on the way, each from scratch runs of the same analysis that are not kept as make
+targets:
+
+- With the top's M7, M8 and M9 made nearly ideal, the slices' cells drop 0.53% on VDD and their
+  register files 1.51%, against 0.40% in the slice's own run. The slice's own run feeds every M6
+  pin shape at once, and the flat one feeds the M6 lines only where the top's M7 straps cross
+  them, every 10.8 um. The split of 0.6% and 1.8% therefore gives the slice too little, and a
+  register file, whose current the analysis draws at one node, takes most of the difference.
+  The check above judges the sum, which is what the specification limits.
+- With M8 and M9 made nearly ideal, every group passes at 406.5 mW (top cells 0.56%), so the mesh
+  from the bumps carries most of the drop. With M8 and M9 at 0.6 times their resistance (the
+  density of 2 um lines 1 um apart, the deck's spacing) and each bump feeding its lines over a
+  16 um pad, 406.5 mW still dropped 1.92% at the top's cells and 3.16% at the register files on
+  VDD. We did not change the grid, since it passes at the specification's basis.
+
+``make ir-flat-case`` shows the check pass good drops (a slice cell at 2.14%, over the top's
+share but within both), fail a top cell over 1.8% and a slice cell over 2.4%, and stop on an
+unread voltage and on a layout whose slice copies are not those named (``tests/cases/ir_flat``).
+

@@ -10,7 +10,7 @@ Inputs
 ------
 
 Each run reads a copy of both levels taken with ``make final-inputs``, so that a rebuild during
-the checks cannot mix two layouts. The top is built from its engineer's working tree, so the
+the checks cannot mix two layouts. The top of these runs was built in a working folder, so the
 table gives the head commit at the time:
 
 ====  =====  ==========================================  ===========================================
@@ -140,13 +140,11 @@ Two rows of ``signoff/pending`` come from these checks: the scan wiring with sha
 Not checked
 -----------
 
-- ``make signoff`` has not run end to end, since the levels are rebuilt by their own engineers.
-  ``make -n signoff`` lists the slice's stages to its views, their publication, the top's stages
-  to GDS, then both sign-off runs and the checks above. Its last step was run in part: the own
-  checks as above, and the whole sign-off runs by the levels' engineers.
-- ``ir-top``, which another change added to the final checks and which reads sign-off's drop
-  files, stopped in s4 because those files came from the 17:59 top while s4 copied the 19:57
-  one. It was not rerun here.
+- At the time of runs s1 to s4, ``make signoff`` had not run end to end. It has since, from clean
+  clones of d85c8cb, 66a81be and efda49d, and ran every check above on its own layouts, with
+  ``ir-top`` and, from efda49d, ``ir-flat`` (``runs/signoff_clean_build.rst``).
+- ``ir-top``, which reads sign-off's drop files, stopped in s4 because those files came from the
+  17:59 top while s4 copied the 19:57 one. It was not rerun on s4.
 - The chain order is compared with the stitching's list, and a difference would only be noted,
   because the definition follows the layout. None was seen in s1 to s3.
 - The scan shift fault cases (two swapped flops, a dropped flop) run by default on the placed

@@ -1,10 +1,14 @@
 Sign-off from a clean checkout
 ==============================
 
-We ran ``make signoff THREADS=6`` in a fresh clone of commit d85c8cb with an empty build folder.
-It synthesized, placed, routed and filled the slice, published its hand-off views, built the
-top on them to GDS through both of its ECO stages, signed off each level whole (slice first) and
-ran the project's own checks of the final layouts. The whole run took 42 minutes.
+We ran ``make signoff THREADS=6`` in a fresh clone of commit efda49d with an empty build folder,
+then ``make handoff-top THREADS=6`` for the top's views. It synthesized, placed, routed and
+filled the slice, published its hand-off views, built the top on them to GDS through both of its
+ECO stages, signed off each level whole (slice first) and ran the project's own checks of the
+final layouts. The whole run took 34 minutes. The same command on clean clones of d85c8cb and
+66a81be, whose layout flow is the same, gave the same layouts and figures. They differed in the
+record check at d85c8cb (below), in the lock check, which found no locked limits beside the
+clone of 66a81be, and in the flat drop check, which came with 3702b1c.
 
 Results
 -------
@@ -12,8 +16,7 @@ Results
 ================  ===============================  ==============================================
 item              ack_slice                        beccles_ack
 ================  ===============================  ==============================================
-verdict           SIGNOFF PASS, 29 checks passed   SIGNOFF FAIL, 29 checks passed, ``ir`` open,
-                                                   ``record`` failed
+verdict           SIGNOFF PASS, 29 checks passed   SIGNOFF OPEN, 30 checks passed, ``ir`` open
 synthesized       11,045 cells                     23,182 cells of its own
 placed            15,752 cells, 55.4% utilization  37,811 cells, 44.9% of the L's core
 setup slack       +62.3 ps (func, SS)              +32.4 ps (func, SS)
@@ -26,29 +29,24 @@ power             96.8 mW                          406.5 mW with the four slices
 wire length       220,727 um                       454,283 um
 ================  ===============================  ==============================================
 
-The top's sign-off lines that did not pass::
+The top's sign-off line that did not pass, without the pending row's text::
 
-  OPEN  ir           0 of 2 items passed, 680 s
+  OPEN  ir           0 of 2 items passed, 578 s
           fail drop/VDD: 5.5146 % (at most 1.8), 38.6 mV at u_slice3 (317.715, 296.817)
           fail drop/VSS: 5.0479 % (at most 1.8), 35.3 mV at u_slice2 (225.123, 296.433)
-  FAIL  record       16 of 19 items passed, 0 s
-          fail excepted_endpoints: 1000, recorded as 996 (within 0.02)
-          fail setup_slack_ns: 0.032427, recorded as 0.065304 (within 0.0235)
-          fail synth_cells: 23182, recorded as 22534 (within 451)
-  SIGNOFF FAIL beccles_ack (not signed off): 29 passed; failed: record; open: ir
+  SIGNOFF OPEN beccles_ack (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, rebuilt
 
-The ``ir`` item is listed in ``signoff/pending`` with its cause (see ``beccles_ack_route.rst``).
-The ``record`` item compares the run with the figures that an earlier run recorded in
-``runs/signoff.csv``. Those came from the top of run e, built in a working folder whose
-synthesis had been made with the slice's views of an earlier placement. The clean build
-synthesized 648 more cells, and its setup slack is 33 ps smaller. We recorded the figures again
-from this clean build by a second whole run of the top with ``--record``, which ended
-``SIGNOFF OPEN beccles_ack (not signed off): 29 passed; open: ir``.
+The ``ir`` item is listed in ``signoff/pending`` with its cause (see ``beccles_ack_ir.rst``).
+The ``record`` check compares the run with the figures in ``runs/signoff.csv`` and passed
+(19 of 19). On the clean build of d85c8cb it had failed, because the figures then recorded came
+from run e, whose synthesis was made in a working folder (648 cells fewer, setup 33 ps larger).
+They were recorded again from that clean build with ``--record``, and this run matches them.
 
 Own checks
 ----------
 
-Every own check of the final layouts passed in the same run:
+The own checks of the final layouts ran in the same run. All passed but ``ir-top``, which reads
+sign-off's drop at 406.5 mW, so ``make signoff`` ended with an error:
 
 ==========================================  =============================  =============================
 check                                       ack_slice                      beccles_ack
@@ -60,10 +58,14 @@ reset check, no unknown control output      pass                           pass
 SLVT share (at most 25%)                    6.1%                           5.5%
 hold buffers (under 10% of cell area)       3.8%                           8.4%
 scan chain links (under 3% of wire)         0.84%                          2.01% with the slices
+  (with shared branches)                    2.06%                          3.14%, listed
 channels between slices (at most 12 um)                                    10.03 um
 notch                                                                      35.1% of 362.2 x 377.5 um
 flat timing, every mode at SS and FF                                       pass
 logic power, workload against MBIST                                        26.70 mW against 10.16 mW
+own cells' drop at sign-off's 406.5 mW                                     2.90% VDD, 2.25% VSS, FAIL
+flat drop at 100.5 mW, top's own cells                                     1.09% VDD, 0.84% VSS, pass
+flat drop at 100.5 mW, slices' cells                                       1.28% VDD, 1.17% VSS, pass
 ==========================================  =============================  =============================
 
 Flat timing of the top with the four slices linked in, each slice's parasitics read by instance
@@ -82,5 +84,5 @@ mbist     SS      39.5          33.0
 mbist     FF      270.0         10.2
 ========  ======  ============  ===========
 
-Not run here: the check of the top's own cells' supply drop apart from the slices' nodes, which
-came later (commit eed5105).
+The drop checks are described in ``beccles_ack_ir.rst``. The top's views were written after the
+run, with the abstract's obstructions cut to the L (two rectangles a layer).

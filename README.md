@@ -26,14 +26,17 @@ The RTL is frozen at commit 1e38f9c (see the plan's RTL freeze section).
   RTL of both levels with `RANGES` = 5; both testbenches, with coverage and mutants at both
   levels; constraints for all four modes; synthesis, scan, floorplan, power grid, placement,
   clock trees, routing, ECO, fill and GDS of both levels; the hand-off views (LEF, Liberty at
-  SS, TT and FF, netlist, SPEF, SDC, chain definitions); `SIGNOFF PASS` for `ack_slice`; setup
-  and hold of the top in every mode at SS and FF, also flat across the hierarchy; the project's
-  own checks of the final layouts.
+  SS, TT and FF, netlist, SPEF, SDC, chain definitions), the top's LEF with its obstructions
+  cut to the L; `SIGNOFF PASS` for `ack_slice`; setup and hold of the top in every mode at SS
+  and FF, also flat across the hierarchy; the project's own checks of the final layouts.
 - Open, each with its figure in [signoff/pending](signoff/pending):
-  - The top's static IR drop, 5.51% on VDD and 5.05% on VSS against its share of 1.8%. Sign-off
-    charges each slice its own run's 96.8 mW, of which 91.3 mW is the register files (their
-    Liberty power and the stated 1.0 mW each), and feeds it into one node at the slice's
-    centre. The top's own cells read 2.70% and 2.22% in the same analysis.
+  - The top's static IR drop, 5.51% on VDD and 5.05% on VSS against its share of 1.8%.
+    Sign-off charges each register file its Liberty power (4.70 mW) on top of the stated
+    1.0 mW, so the top carries 406.5 mW where the specification's basis is 100.5 mW, and it
+    draws each slice's current from one node at the slice's centre. At 406.5 mW the top's own
+    cells read 2.90% and 2.25% in the same analysis, and 4.15% on VDD with the slices placed
+    flat. Our flat analysis at the specification's basis passes (top cells 1.09% and 0.84%,
+    slice cells 1.28% and 1.17% of the 2.4% that both levels share) and stands in.
   - The scan wiring share of the top reads 2.01% in nets that serve only the chains, but 3.14%
     once the branches of flop outputs shared with logic are counted.
 
@@ -43,9 +46,10 @@ The whole block synthesizes to 4 x 11,045 + 23,182 = 67,362 cells and is placed 
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit d85c8cb
+Figures come from `make signoff THREADS=6` in a clean clone of commit efda49d
 ([runs/signoff_clean_build.rst](runs/signoff_clean_build.rst)), whose RTL is the frozen RTL,
-unless the last column names another source.
+unless the last column names another source. The layout tools give the same result at a fixed
+thread count, and the make files default to eight threads.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
@@ -58,7 +62,7 @@ unless the last column names another source.
 | slice utilization | 54% | 54% planned, 55.4% after routing | | clean build |
 | channels between slices | at most 12 um | | 10.03 um | clean build, own check |
 | notch | about a third of the box | | 35.1% of 362.2 x 377.5 um | clean build, own check |
-| static IR drop | at most 3% (0.6% slice, 1.8% top) | 0.40% | 5.51% VDD, 5.05% VSS (open) | clean build |
+| static IR drop | at most 3% (0.6% slice, 1.8% top) | 0.40% | 5.51% VDD, 5.05% VSS at 406.5 mW (open); flat at 100.5 mW: top cells 1.09%, slice cells 1.28% of 2.4% | clean build, sign-off and own check |
 | scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 (0.26%) | 4 of 1,728 or 1,729 (0.06%) | clean build, own check |
 | scan shift on the final netlists | every chain | 6 chains pass | 28 chains pass | clean build, own check |
 | scan wiring | under 3% of routed wirelength | 0.84% | 2.01% (3.14% with shared branches) | clean build, own check |
@@ -80,10 +84,10 @@ which also says which tool runs each step. `build/` holds every output and is no
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, and the project's own checks of the final layouts (about 45 minutes on six threads) |
+| `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, and the project's own checks of the final layouts (about 40 minutes on six threads) |
 | `make handoff-slice`, `make publish-slice` | the slice to GDS and its hand-off views, built aside and then published whole for the top |
 | `make gds-top`, `make handoff-top` | the top to GDS, and its own views |
-| `make final-checks` | the project's own checks of the final layouts |
+| `make final-checks` | the project's own checks of the final layouts, the flat supply drop (`make ir-flat`) among them |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make coverage` | line and branch coverage of both benches alone |
 | `signoff run signoff/ack_slice.toml` | sign-off of a level; `--only GROUP` for part of it |
