@@ -48,12 +48,12 @@ The whole block synthesizes to 4 x 11,045 + 23,182 = 67,362 cells and is placed 
 
 Figures come from `make signoff THREADS=6` in a clean clone of commit efda49d
 ([runs/signoff_clean_build.rst](runs/signoff_clean_build.rst)), whose RTL is the frozen RTL,
-unless the last column names another source. The layout tools give the same result at a fixed
-thread count, and the make files default to eight threads.
+unless the last column names another source. Clean builds of d85c8cb and 66a81be gave the same
+layouts at the same thread count; the make files default to eight threads.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks | OPEN: 29 checks pass, `ir` open | clean build and its `--record` run |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | OPEN: 30 checks pass, `ir` open | clean build |
 | setup, all four modes, SS | closed | +62.3 ps | +32.4 ps | clean build |
 | hold, SS and FF | closed | +8.9 ps | +15.7 ps | clean build |
 | flat timing across the hierarchy | closed | | setup +39.5 ps, hold +10.2 ps | clean build, own check |
