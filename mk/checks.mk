@@ -124,12 +124,12 @@ final-inputs:
 .PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
   xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
   floorplan-final-slice floorplan-final-top flat-timing power-final power-slice-case checks-cases flat-timing-case chains-case \
-  scan-wire-case cell-mix-case power-split-case ir-top ir-case ir-flat ir-flat-case
+  scan-wire-case cell-mix-case power-split-case ir-top ir-case ir-flat ir-flat-case bumps-top bumps-check bumps-case ir-map
 
 FINAL_CHECKS_SLICE = chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice \
   floorplan-final-slice
 FINAL_CHECKS_TOP = chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
-  flat-timing power-final ir-top ir-flat
+  flat-timing power-final bumps-check ir-top ir-flat
 FINAL_CHECKS = $(FINAL_CHECKS_SLICE) $(FINAL_CHECKS_TOP)
 
 final-checks: final-checks-slice final-checks-top
@@ -219,6 +219,13 @@ IR_SHARE = python3 scripts/ir_share.py --limits signoff/beccles_ack.limits.toml 
 ir-top:
 	$(IR_SHARE) $(IR_RUN)/ir --def $(FINAL_TOP_DEF)
 
+# Picture of one net's drop in the same run, with the bumps of that net in white
+IR_MAP_NET ?= VDD
+ir-map:
+	python3 scripts/ir_map.py $(IR_RUN)/ir/$(IR_MAP_NET).voltage.csv --def $(FINAL_TOP_DEF) --net $(IR_MAP_NET) \
+	  $(if $(filter VSS,$(IR_MAP_NET)),--ground) --bumps $(BUMP_MAP) \
+	  $(foreach lef,$(TOP_MACRO_LEFS) $(FINAL_SLICE_LEF),--lef $(lef)) --out runs/beccles_ack_ir_$(IR_MAP_NET).png
+
 # FLAT SUPPLY DROP
 # The slices' cells and supply grids are placed flat in the top, each cell drawing its own power
 # from the two sign-off runs, with the same feed points. The top's own cells are held to its share,
@@ -237,6 +244,19 @@ ir-flat:
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) \
 	  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
 
+# BUMPS
+# One array at a 50 um pitch over the L, VDD and VSS alternating, fed on each net's M9 lines under
+# a 16 um pad. bumps-top writes the feed points into the sign-off configuration and the bump map
+# into the integration notes' table; bumps-check fails when either differs from the final layout's.
+BUMP_OPTIONS = --pitch 50 --origin 26.08 18 --first VDD --pad 16
+BUMP_MAP = doc/beccles_ack_bumps.csv
+
+bumps-top:
+	python3 flow/top_bumps.py $(FINAL_TOP_DEF) $(BUMP_OPTIONS) --config signoff/beccles_ack.toml --map $(BUMP_MAP)
+
+bumps-check:
+	python3 flow/top_bumps.py $(FINAL_TOP_DEF) $(BUMP_OPTIONS) --config signoff/beccles_ack.toml --map $(BUMP_MAP) --check
+
 # FAULT CASES OF THE FINAL CHECKS
 # Each must fail and print every line of its .expected file. They need no build, so CI runs them.
 define must_fail
@@ -253,7 +273,8 @@ FLAT_CASE_OPTIONS = --top flat_top --netlist $(FLAT_CASE)/block.v --netlist $(FL
   --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
 
 ci: checks-cases
-checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case ir-case ir-flat-case
+checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case ir-case ir-flat-case \
+  bumps-case
 
 # The same two blocks pass with their own parasitics and fail with a slow net inside them.
 flat-timing-case:
@@ -300,6 +321,16 @@ ir-case:
 # The good drops pass, a top cell over the top's share and a slice cell over both shares fail, an
 # unread voltage stops the check, and so does a layout whose slice copies are not those named.
 IR_FLAT_CASE = tests/cases/ir_flat
+# A configuration written for the other net at the origin, and a pad too small to reach a line.
+BUMP_CASE = tests/cases/bumps
+BUMP_CASE_OPTIONS = --pitch 50 --origin 12 15 --pad 16
+bumps-case:
+	mkdir -p $(CHECKS)/cases
+	python3 flow/top_bumps.py $(BUMP_CASE)/case.def $(BUMP_CASE_OPTIONS) --config $(BUMP_CASE)/good.toml --check
+	$(call must_fail,bumps_stale,python3 flow/top_bumps.py $(BUMP_CASE)/case.def $(BUMP_CASE_OPTIONS) \
+	  --config $(BUMP_CASE)/stale.toml --check)
+	$(call must_fail,bumps_no_line,python3 flow/top_bumps.py $(BUMP_CASE)/case.def --pitch 50 --origin 12 15 --pad 2)
+
 ir-flat-case:
 	mkdir -p $(CHECKS)/cases
 	$(IR_FLAT) --judge-only --work $(IR_FLAT_CASE)/good > $(CHECKS)/cases/ir_flat_good.txt 2>&1 \
