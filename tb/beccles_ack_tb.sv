@@ -96,8 +96,8 @@ module beccles_ack_tb;
   logic         trst_n = 1'b0;
   logic         tdo;
   logic         scan_en = 1'b0;
-  logic [27:0]  scan_in = '0;
-  logic [27:0]  scan_out;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
 
   assign hready = hreadyout;    // the only subordinate on the bus
 

@@ -47,9 +47,9 @@ module beccles_ack (
   output logic         tdo,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [27:0]  scan_in,            // [27:24] feed the top chains once stitched
+  input  logic [15:0]  scan_in,            // [15:12] feed the top chains once stitched
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [27:0]  scan_out
+  output logic [15:0]  scan_out
 );
 
   // CONTROL SIGNALS
@@ -104,6 +104,12 @@ module beccles_ack (
   logic [3:0]       slice_sel_fail;
   logic [3:0][6:0]  slice_sel_addr;
 
+  // SLICE CHAINS IN SERIES
+  // The chains of slices 1, 2 and 3 run one after another. Each slice chain ends on a lockup latch
+  // that opens while clk is low, which also serves the join to the next slice.
+  logic [5:0]       chain_1_2;
+  logic [5:0]       chain_2_3;
+
   // SLICES
   ack_slice u_slice0 (
     .clk             (clk),
@@ -146,7 +152,7 @@ module beccles_ack (
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:6]),
-    .scan_out        (scan_out[11:6]),
+    .scan_out        (chain_1_2),
     .cfg_default_mad (cfg_default_mad),
     .op_ready        (op_ready[1]),
     .op_valid        (op_valid[1]),
@@ -180,8 +186,8 @@ module beccles_ack (
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[17:12]),
-    .scan_out        (scan_out[17:12]),
+    .scan_in         (chain_1_2),
+    .scan_out        (chain_2_3),
     .cfg_default_mad (cfg_default_mad),
     .op_ready        (op_ready[2]),
     .op_valid        (op_valid[2]),
@@ -215,8 +221,8 @@ module beccles_ack (
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:18]),
-    .scan_out        (scan_out[23:18]),
+    .scan_in         (chain_2_3),
+    .scan_out        (scan_out[11:6]),
     .cfg_default_mad (cfg_default_mad),
     .op_ready        (op_ready[3]),
     .op_valid        (op_valid[3]),
@@ -246,7 +252,7 @@ module beccles_ack (
   );
 
   // The top chains are not stitched yet.
-  assign scan_out[27:24] = 4'd0;
+  assign scan_out[15:12] = 4'd0;
 
   // DISTRIBUTOR
   logic             rdo_valid;

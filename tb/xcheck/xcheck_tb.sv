@@ -29,7 +29,7 @@ module xcheck_tb;
   logic        hreadyout;
   logic        hresp;
   logic        tdo;
-  logic [27:0] scan_out;
+  logic [15:0] scan_out;
 
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
   always #(TCK_PERIOD / 2) tck = ~tck;
@@ -44,14 +44,14 @@ module xcheck_tb;
     .hclk(hclk), .hresetn(hresetn), .hsel(1'b0), .haddr(12'd0), .htrans(2'd0), .hwrite(1'b0),
     .hsize(3'd2), .hwdata(32'd0), .hready(1'b1), .hrdata(), .hreadyout(hreadyout), .hresp(hresp),
     .tck(tck), .tms(1'b1), .tdi(1'b0), .trst_n(trst_n), .tdo(tdo),
-    .scan_en(1'b0), .scan_in(28'd0), .scan_out(scan_out));
+    .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out));
 
   localparam int WATCHED = 8;
   localparam string NAMES [WATCHED] = '{"arr_ready", "req_ready", "frm_valid", "due_valid",
                                         "hreadyout", "hresp", "tdo", "scan_out"};
-  logic [27:0] watched [WATCHED];
-  assign watched = '{{27'd0, arr_ready}, {27'd0, req_ready}, {27'd0, frm_valid}, {27'd0, due_valid},
-                     {27'd0, hreadyout}, {27'd0, hresp}, {27'd0, tdo}, scan_out};
+  logic [15:0] watched [WATCHED];
+  assign watched = '{{15'd0, arr_ready}, {15'd0, req_ready}, {15'd0, frm_valid}, {15'd0, due_valid},
+                     {15'd0, hreadyout}, {15'd0, hresp}, {15'd0, tdo}, scan_out};
 
   task automatic release_resets();
     rst_n = 1'b1;
