@@ -34,9 +34,10 @@ set mesh_pitch 10.0
 set m7_pitch 10.8
 
 # SCAN
+# scan_in and scan_out [5:0] run through slice 0, [11:6] through slices 1, 2 and 3 in series.
 set scan_enable_port scan_en
 set scan_ports {}
-for {set chain 24} {$chain < 28} {incr chain} {
+for {set chain 12} {$chain < 16} {incr chain} {
   lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 set scan_domain_order {clk hclk}

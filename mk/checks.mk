@@ -9,12 +9,13 @@ endif
 export PYTHONDONTWRITEBYTECODE = 1
 
 # SCAN SHIFT AND RESET CHECKS
-# Both run on the placed netlists by default. Set SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST to a later
-# DEF or Verilog netlist, with the chain files that match, to check the final netlists.
+# Both run on the placed slice by default, and on the top after its clock tree, where its chains
+# take their final order. Set SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST to a later DEF or Verilog
+# netlist, with the chain files that match, to check the final netlists.
 CHECKS ?= $(BUILD)/checks
 SCAN_SLICE_NETLIST ?= $(SLICE)/4_place.def
 SCAN_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
-SCAN_TOP_NETLIST ?= $(TOP)/4_place.def
+SCAN_TOP_NETLIST ?= $(TOP)/5_cts.def
 SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SLICE_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" --layout "$(LAYOUT)" \
@@ -268,7 +269,17 @@ flat-timing-case:
 	$(call must_fail,flat_missing_spef,python3 scripts/flat_timing.py $(FLAT_CASE_OPTIONS) \
 	  --block-spef $(FLAT_CASE)/missing.spef --work $(CHECKS)/cases/flat_missing_spef)
 
+# Two blocks in series pass, and the same blocks fail where their chains end without a lockup latch.
+SERIES_CASE = python3 scripts/scan_chains.py tests/cases/scan_series.def --level scan_series \
+  --settings tests/cases/scan_series_settings.tcl
+
 chains-case:
+	mkdir -p $(CHECKS)/cases
+	$(SERIES_CASE) --slice-definition tests/cases/scan_series_block.chains \
+	  --definition $(CHECKS)/cases/scan_series.chains --list $(CHECKS)/cases/scan_series_list.txt \
+	  > $(CHECKS)/cases/scan_series.txt 2>&1 || { cat $(CHECKS)/cases/scan_series.txt; exit 1; }
+	$(call must_fail,scan_series_no_latch,$(SERIES_CASE) --slice-definition tests/cases/scan_series_no_latch.chains \
+	  --definition $(CHECKS)/cases/scan_series_no_latch.chains --list $(CHECKS)/cases/scan_series_no_latch_list.txt)
 	$(call must_fail,scan_unbalanced,python3 scripts/scan_chains.py tests/cases/scan_unbalanced.def \
 	  --level scan_case --settings tests/cases/scan_case_settings.tcl \
 	  --definition $(CHECKS)/cases/scan_unbalanced.chains --list $(CHECKS)/cases/scan_unbalanced_list.txt)

@@ -14,6 +14,29 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 MAX_DEPTH = 16
 
 
+def is_scan_gate(design, inst, gate):
+    """A scan_out gate: a cell of the gate's master whose output reaches a scan_out port, directly or
+    through the port's buffers. Logic may use the same master."""
+    if not gate or design.components.get(inst) != gate:
+        return False
+    known = design.__dict__.setdefault("scan_gates", {})
+    if inst not in known:
+        net = design.net_of.get((inst, "Y"))
+        found = False
+        for _ in range(MAX_DEPTH):
+            terminals = design.nets.get(net, [])
+            if any(name == "PIN" and pin.startswith("scan_out") for name, pin in terminals):
+                found = True
+                break
+            repeaters = [name for name, pin in terminals
+                         if pin == "A" and REPEATER.match(design.components.get(name, ""))]
+            if len(repeaters) != 1 or len(terminals) != 2:
+                break
+            net = design.net_of.get((repeaters[0], "Y"))
+        known[inst] = found
+    return known[inst]
+
+
 def read_settings(path):
     tcl = tkinter.Tcl()
     tcl.eval(f"source {{{path}}}")
@@ -72,7 +95,7 @@ class Tracer:
             elif REPEATER.match(master) and pin == "A":
                 found += self.loads(self.design.net_of.get((inst, "Y")), inverted ^ bool(INVERTER.match(master)),
                                     depth + 1)
-            elif self.gate and master == self.gate and pin == "A":
+            elif pin == "A" and is_scan_gate(self.design, inst, self.gate):
                 found += self.loads(self.design.net_of.get((inst, "Y")), inverted, depth + 1)
         return found
 
@@ -139,20 +162,30 @@ def braced(name):
     return "{" + re.sub(r"([\[\]])", r"\\\1", name) + "}"
 
 
+def expand(elements, slice_chains):
+    """Elements of a chain with each block segment replaced by the block's own chain. The trace at this
+    level sees no inversion inside a block, so the parity of every earlier segment is added."""
+    expanded = []
+    carried = False
+    for element in elements:
+        if element["kind"] != "block":
+            expanded.append(dict(element, inverted=element["inverted"] ^ carried))
+            continue
+        inner = slice_chains[f"scan_in[{element['bit']}]"]
+        for member in inner:
+            expanded.append(dict(member, name=f"{element['name']}/{member['name']}",
+                                 inverted=member["inverted"] ^ element["inverted"] ^ carried))
+        if inner:
+            carried ^= inner[-1]["inverted"]
+    return expanded
+
+
 def write_definition(path, level, source, chains, slice_chains):
     lines = [f"# Scan chains of {level}, traced from {source} by scripts/scan_chains.py.",
              "# Positions count from scan_in. 'inverted' is the parity of the cell's output against scan_in.",
              f"level {level}", f"chains {len(chains)}"]
     for scan_in, scan_out, elements in chains:
-        expanded = []
-        for element in elements:
-            if element["kind"] != "block":
-                expanded.append(element)
-                continue
-            inner = slice_chains[f"scan_in[{element['bit']}]"]
-            for member in inner:
-                expanded.append(dict(member, name=f"{element['name']}/{member['name']}",
-                                     inverted=member["inverted"] ^ element["inverted"]))
+        expanded = expand(elements, slice_chains)
         flops = [element for element in expanded if element["kind"] == "flop"]
         clocks = sorted({element["clock"] for element in flops})
         inverted = expanded[-1]["inverted"] if expanded else False
@@ -246,13 +279,24 @@ def main():
         if scan_in in own:
             if blocks:
                 faults.append(f"{scan_in} runs through {blocks[0]['name']}, expected a chain of this level")
-        elif len(blocks) != 1 or len(elements) != 1:
-            faults.append(f"{scan_in} is not a chain of this level and does not run through exactly one block")
+            continue
+        # A chain of the blocks runs through one block or several in series, with nothing of this
+        # level between them. Each block's chain ends on its own lockup latch, which covers the join.
+        if not blocks or len(blocks) != len(elements):
+            faults.append(f"{scan_in} is not a chain of this level and does not run through blocks alone")
         elif not slice_chains:
             faults.append(f"{scan_in} runs through {blocks[0]['name']}, and no --slice-definition was given")
-        elif f"scan_in[{blocks[0]['bit']}]" not in slice_chains:
-            faults.append(f"{scan_in} enters {blocks[0]['name']} at scan_in[{blocks[0]['bit']}], "
-                          f"which the slice definition does not have")
+        for position, block in enumerate(blocks):
+            inner = slice_chains.get(f"scan_in[{block['bit']}]")
+            if slice_chains and inner is None:
+                faults.append(f"{scan_in} enters {block['name']} at scan_in[{block['bit']}], "
+                              f"which the slice definition does not have")
+            elif inner is not None and position + 1 < len(blocks) and inner[-1]["kind"] != "latch":
+                faults.append(f"{scan_in} passes from {block['name']} to {blocks[position + 1]['name']} "
+                              f"without a lockup latch at the end of scan_out[{block['bit']}]")
+        names = [block["name"] for block in blocks]
+        if len(set(names)) != len(names):
+            faults.append(f"{scan_in} passes {names} and so runs through one block twice")
     missing = own - set(all_inputs)
     for scan_in in sorted(missing):
         faults.append(f"{scan_in} is not a port of the layout")
@@ -260,11 +304,17 @@ def main():
     # LENGTHS AND MEMBERS
     print(f"{'chain':<14} {'flops':>6} {'latches':>8} clocks")
     lengths = []
+    block_lengths = {}
     chained = set()
     for scan_in, scan_out, elements in chains:
         if scan_in not in own:
-            block = elements[0] if elements else {"name": "?", "bit": "?"}
-            print(f"{scan_in:<14} {'':>6} {'':>8} through {block['name']} scan_in[{block['bit']}]")
+            segments = " ".join(f"{element['name']} scan_in[{element['bit']}]" for element in elements
+                                if element["kind"] == "block") or "?"
+            length = None
+            if slice_chains and all(f"scan_in[{element.get('bit')}]" in slice_chains for element in elements):
+                length = len(flops_of(expand(elements, slice_chains)))
+                block_lengths[scan_in] = length
+            print(f"{scan_in:<14} {'' if length is None else length:>6} {'':>8} through {segments}")
             continue
         flops = flops_of(elements)
         latches = [position for position, element in enumerate(elements) if element["kind"] == "latch"]
@@ -292,6 +342,13 @@ def main():
         if spread > args.tolerance:
             faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.2f}%, "
                           f"more than {100 * args.tolerance:.0f}%")
+    # The longest own chain sets the shift time, and a chain through the blocks must not exceed it.
+    if lengths and block_lengths:
+        longest = max(block_lengths, key=block_lengths.get)
+        print(f"chains through blocks {min(block_lengths.values())} to {block_lengths[longest]} flops")
+        if block_lengths[longest] > max(lengths):
+            faults.append(f"{longest} runs {block_lengths[longest]} flops through blocks, longer than the "
+                          f"longest chain of this level ({max(lengths)})")
 
     # STITCHING
     # The definition follows the layout, so an order that differs from the stitching's is only noted.

@@ -16,7 +16,9 @@ CELL_FILES = ["asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2
               "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v"]
 SLICES = 4
 SLICE_CHAINS = 6
-TOP_PORTS = 28
+# Scan ports [5:0] run through slice 0, and [11:6] through slices 1, 2 and 3 in series.
+SLICE_SERIES = (("u_slice0",), ("u_slice1", "u_slice2", "u_slice3"))
+TOP_PORTS = 16
 PLAIN_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 
@@ -74,7 +76,7 @@ def read_chains(path):
         out_bit = re.fullmatch(r"scan_out\[(\d+)\]", out_port)
         if not in_bit or not out_bit or in_bit.group(1) != out_bit.group(1):
             sys.exit(f"scan_shift: {path}:{number}: chain {index} runs from {in_port} to {out_port}")
-        chains.append({"name": f"chain {index}", "bit": int(in_bit.group(1)), "flops": flops})
+        chains.append({"name": f"chain {index}", "bit": int(in_bit.group(1)), "flops": [("", flop) for flop in flops]})
     if not chains:
         sys.exit(f"scan_shift: {path} defines no chain")
     return chains
@@ -104,16 +106,16 @@ def reference(prefix, flop):
 
 
 def top_chains(top_file, slice_file):
-    """The top's own chains, then every slice chain seen through the top ports of its slice."""
-    chains = [dict(chain, name=f"top {chain['name']}", prefix="") for chain in read_chains(top_file)]
+    """The top's own chains, then each slice chain, or each series of them, seen through its top ports."""
+    chains = [dict(chain, name=f"top {chain['name']}") for chain in read_chains(top_file)]
     slice_chains = read_chains(slice_file)
     if len(slice_chains) != SLICE_CHAINS:
         sys.exit(f"scan_shift: {slice_file} defines {len(slice_chains)} chains, expected {SLICE_CHAINS}")
-    for slice_index in range(SLICES):
+    for group, slices in enumerate(SLICE_SERIES):
         for chain in slice_chains:
-            chains.append({"name": f"u_slice{slice_index} {chain['name']}",
-                           "bit": SLICE_CHAINS * slice_index + chain["bit"],
-                           "prefix": f"u_slice{slice_index}.", "flops": list(chain["flops"])})
+            flops = [(f"{name}.", flop) for name in slices for _, flop in chain["flops"]]
+            chains.append({"name": f"{'-'.join(slices)} {chain['name']}", "bit": SLICE_CHAINS * group + chain["bit"],
+                           "flops": flops})
     return chains
 
 
@@ -133,8 +135,8 @@ def write_include(chains, ports, path):
         "wire [FLOPS-1:0] state;",
     ]
     for chain, start in zip(chains, offsets):
-        for position, flop in enumerate(chain["flops"]):
-            lines.append(f"assign state[{start + position}] = {reference(chain.get('prefix', ''), flop)};")
+        for position, (prefix, flop) in enumerate(chain["flops"]):
+            lines.append(f"assign state[{start + position}] = {reference(prefix, flop)};")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -148,7 +150,8 @@ def report(log_text, chains, shown=8):
     for index, positions in sorted(failed.items()):
         chain = chains[index]
         for position in sorted(positions)[:shown]:
-            print(f"FLOP {chain['name']} position {position}: {chain.get('prefix', '')}{chain['flops'][position]}")
+            prefix, flop = chain["flops"][position]
+            print(f"FLOP {chain['name']} position {position}: {prefix}{flop}")
         if len(positions) > shown:
             print(f"FLOP {chain['name']}: {len(positions) - shown} more flops differ")
     for line in log_text.splitlines():
@@ -184,7 +187,7 @@ def main():
         chains = top_chains(args.chains, args.slice_chains)
         ports = TOP_PORTS
     else:
-        chains = [dict(chain, prefix="") for chain in read_chains(args.chains)]
+        chains = read_chains(args.chains)
         ports = SLICE_CHAINS
     if args.edit:
         apply_edits(chains, args.edit)
