@@ -16,9 +16,6 @@ set dbu [$block getDefUnits]
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
-# SCAN ORDER
-source flow/top_scan_order.tcl
-
 # MEMORIES OFF THE TREE
 # The builder puts macros on a tree of their own, which clocked the memories well before their
 # registers. Their clock pins come off here and join the register tree once it stands.
@@ -87,6 +84,10 @@ foreach pin $memory_pins {
   puts "clock: [[$pin getInst] getName] on [$best getName],\
     [format %.1f [expr {$best_distance / double($dbu)}]] um from its buffer"
 }
+
+# SCAN ORDER
+# The chains are ordered once the leaf nets stand, and before any hold repair.
+source flow/top_scan_order.tcl
 detailed_placement
 check_placement
 

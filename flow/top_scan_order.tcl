@@ -1,11 +1,15 @@
 # Placement moves the flops a long way after the chains were stitched on the first, wire-length
-# only placement. Each chain keeps its flops, its clock domains and its lockup latches, and each
-# domain's run of flops is ordered again over the placed flops: nearest neighbour from where the
-# run starts, then exchanges of reversed stretches (2-opt) within a window.
+# only placement, and the clock tree then sorts them into leaf nets. Each chain keeps its flops, its
+# clock domains and its lockup latches, and each domain's run of flops is ordered again: nearest
+# neighbour from where the run starts, then exchanges of reversed stretches (2-opt) within a window.
+# A link between two leaf nets is charged scan_leaf_penalty on top of its length. Neighbours on one
+# leaf share the whole clock path, so their shift path needs no hold buffer, while a link between
+# leaves loses the derate of both branches and needed one almost every time.
 source flow/scan_domains.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set leaf_penalty [expr {round($scan_leaf_penalty * $dbu)}]
 
 proc position {inst} {
   set box [$inst getBBox]
@@ -16,6 +20,10 @@ proc distance {a b} {
   lassign $a ax ay
   lassign $b bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc link_cost {a b a_leaf b_leaf} {
+  expr {[distance $a $b] + ($a_leaf eq $b_leaf ? 0 : $::leaf_penalty)}
 }
 
 proc chain_length {flops} {
@@ -42,6 +50,7 @@ proc nearest_order {flops start} {
   set items [lsort -integer -index 0 $items]
   set order {}
   lassign $start cx cy
+  set current_leaf ""
   while {[llength $items]} {
     set low 0
     set high [llength $items]
@@ -56,18 +65,24 @@ proc nearest_order {flops start} {
     set best -1
     set best_distance 0
     for {set index $low} {$index < [llength $items]} {incr index} {
-      lassign [lindex $items $index] x y
+      lassign [lindex $items $index] x y flop
       if {$best >= 0 && $x - $cx > $best_distance} break
       set here [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$current_leaf ne "" && [dict get $::leaf_of $flop] ne $current_leaf} {
+        incr here $::leaf_penalty
+      }
       if {$best < 0 || $here < $best_distance} {
         set best $index
         set best_distance $here
       }
     }
     for {set index [expr {$low - 1}]} {$index >= 0} {incr index -1} {
-      lassign [lindex $items $index] x y
+      lassign [lindex $items $index] x y flop
       if {$best >= 0 && $cx - $x > $best_distance} break
       set here [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$current_leaf ne "" && [dict get $::leaf_of $flop] ne $current_leaf} {
+        incr here $::leaf_penalty
+      }
       if {$best < 0 || $here < $best_distance} {
         set best $index
         set best_distance $here
@@ -75,14 +90,17 @@ proc nearest_order {flops start} {
     }
     lassign [lindex $items $best] cx cy flop
     lappend order $flop
+    set current_leaf [dict get $::leaf_of $flop]
     set items [lreplace $items $best $best]
   }
   return $order
 }
 
-# A stretch is reversed where that shortens the two links at its ends. The first flop stays first.
+# A stretch is reversed where that lowers the cost of the two links at its ends. The first flop
+# stays first.
 proc two_opt {order window} {
   set points [lmap flop $order {position $flop}]
+  set leaves [lmap flop $order {dict get $::leaf_of $flop}]
   set count [llength $order]
   for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0
@@ -93,9 +111,15 @@ proc two_opt {order window} {
         set b [lindex $points $i]
         set c [lindex $points $j]
         set d [lindex $points [expr {$j + 1}]]
-        if {[distance $a $b] + [distance $c $d] > [distance $a $c] + [distance $b $d]} {
+        set a_leaf [lindex $leaves [expr {$i - 1}]]
+        set b_leaf [lindex $leaves $i]
+        set c_leaf [lindex $leaves $j]
+        set d_leaf [lindex $leaves [expr {$j + 1}]]
+        if {[link_cost $a $b $a_leaf $b_leaf] + [link_cost $c $d $c_leaf $d_leaf] >
+            [link_cost $a $c $a_leaf $c_leaf] + [link_cost $b $d $b_leaf $d_leaf]} {
           set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
           set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+          set leaves [lreplace $leaves $i $j {*}[lreverse [lrange $leaves $i $j]]]
           set changed 1
         }
       }
@@ -103,6 +127,16 @@ proc two_opt {order window} {
     if {!$changed} break
   }
   return $order
+}
+
+proc leaf_links {flops} {
+  set count 0
+  foreach one [lrange $flops 0 end-1] other [lrange $flops 1 end] {
+    if {[dict get $::leaf_of $one] ne [dict get $::leaf_of $other]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc is_first_stage {flop} {
@@ -143,9 +177,13 @@ set chain_lines [split [string trim [read $file]] "\n"]
 close $file
 
 set scan_domain {}
+set leaf_of {}
+set old_inputs {}
 set rewired {}
 set before_total 0
 set after_total 0
+set before_leaf_links 0
+set after_leaf_links 0
 foreach line $chain_lines {
   lassign $line word chain in_port out_port count
   set members {}
@@ -155,7 +193,10 @@ foreach line $chain_lines {
       error "scan order: $name of chain $chain is missing"
     }
     lappend members $flop
-    dict set scan_domain $flop [clock_root [[$flop findITerm CLK] getNet]]
+    set clock_net [[$flop findITerm CLK] getNet]
+    dict set scan_domain $flop [clock_root $clock_net]
+    dict set leaf_of $flop [$clock_net getName]
+    dict set old_inputs [[$flop findITerm SI] getNet] 1
   }
   if {[llength $members] != $count} {
     error "scan order: chain $chain lists $count flops but names [llength $members]"
@@ -203,7 +244,8 @@ foreach line $chain_lines {
 
   # REWIRE
   # Every SI and the lockup latches are connected again. The chain keeps its scan input net and
-  # its output gate.
+  # its output gate. Each latch is put midway between the two chain ends that it joins, and joins
+  # the clock leaf of the first.
   set previous_net $head_net
   set boundary 0
   foreach run $ordered_runs {
@@ -215,7 +257,13 @@ foreach line $chain_lines {
       set previous [lindex $ordered_runs [expr {$boundary - 1}] end]
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       [$latch findITerm D] connect $previous_net
+      dict set old_inputs [[$latch findITerm D] getNet] 1
       set previous_net [[$latch findITerm Q] getNet]
+      lassign [position $previous] x0 y0
+      lassign [position [lindex $run 0]] x1 y1
+      set box [$latch getBBox]
+      $latch setLocation [expr {($x0 + $x1 - [$box dx]) / 2}] [expr {($y0 + $y1 - [$box dy]) / 2}]
+      $latch setPlacementStatus PLACED
     }
     foreach flop $run {
       [$flop findITerm SI] connect $previous_net
@@ -234,31 +282,42 @@ foreach line $chain_lines {
   set after [chain_length $order]
   set before_total [expr {$before_total + $before}]
   set after_total [expr {$after_total + $after}]
-  puts [format "scan order: chain %d, %d flops in %d runs, %.0f um before and %.0f um after" $chain \
-    [llength $order] [llength $ordered_runs] [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
+  set before_leaves [leaf_links $members]
+  set after_leaves [leaf_links $order]
+  incr before_leaf_links $before_leaves
+  incr after_leaf_links $after_leaves
+  puts [format "scan order: chain %d, %d flops in %d runs, %.0f um and %d links between leaves before,\
+    %.0f um and %d after" $chain [llength $order] [llength $ordered_runs] [expr {$before / double($dbu)}] \
+    $before_leaves [expr {$after / double($dbu)}] $after_leaves]
   lappend rewired "chain $chain $in_port $out_port [llength $order] [lmap flop $order {$flop getName}]"
 }
 
 # BUFFERS LEFT WITHOUT LOADS
-# Buffers that fed only a moved SI now drive nothing, and go.
+# Buffers that fed only a moved SI now drive nothing, and go, back along the nets that fed them.
+# Only the nets that held an SI or a latch input are looked at, so that no clock buffer goes.
 set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-    set found 1
+set gone {}
+set nets [dict keys $old_inputs]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $gone $net]} continue
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+  set driver [lindex [$net getITerms] 0]
+  set inst [$driver getInst]
+  if {![$driver isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  dict set gone $net 1
+  incr removed
+  if {$input ne "NULL"} {
+    lappend nets $input
   }
 }
-puts [format "scan order: %.0f um of chain links before, %.0f um after, %d idle buffers removed" \
-  [expr {$before_total / double($dbu)}] [expr {$after_total / double($dbu)}] $removed]
+puts [format "scan order: %.0f um of chain links and %d links between leaves before, %.0f um and %d after,\
+  %d idle buffers removed" [expr {$before_total / double($dbu)}] $before_leaf_links \
+  [expr {$after_total / double($dbu)}] $after_leaf_links $removed]
 
 set file [open $chain_file w]
 puts $file [join $rewired "\n"]
