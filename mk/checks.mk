@@ -287,7 +287,15 @@ chains-case:
 	  --level scan_case --settings tests/cases/scan_case_settings.tcl \
 	  --definition $(CHECKS)/cases/routed_truncated.chains --list $(CHECKS)/cases/routed_truncated_list.txt)
 
+# The good chain passes. The same chain with a long hold buffer net fails, though its chain-only nets
+# alone stay under the limit, and so does a chain whose net to an unplaced port cannot be traced.
 scan-wire-case:
+	mkdir -p $(CHECKS)/cases
+	python3 scripts/scan_wire.py tests/cases/scan_wire_good.def --level scan_wire_good \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(CHECKS)/cases/scan_wire_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/scan_wire_good.txt; exit 1; }
+	$(call must_fail,scan_wire_hold,python3 scripts/scan_wire.py tests/cases/scan_wire_hold.def --level scan_wire_hold \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)))
 	$(call must_fail,scan_wire_long,python3 scripts/scan_wire.py tests/cases/scan_unbalanced.def --level scan_case \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)))
 

@@ -75,11 +75,16 @@ class RoutedDef:
                 self.placement[unescape(words[1])] = (int(place.group(1)), int(place.group(2)), place.group(3))
 
         self.pins = {}
+        self.directions = {}
         if re.search(r"^PINS \d+ ;", text, re.M):
             for statement in statements(text, "PINS"):
+                name = unescape(statement.split()[1])
                 place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
                 if place:
-                    self.pins[unescape(statement.split()[1])] = (int(place.group(1)), int(place.group(2)))
+                    self.pins[name] = (int(place.group(1)), int(place.group(2)))
+                direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+                if direction:
+                    self.directions[name] = direction.group(1)
 
         self.nets = {}
         self.net_of = {}
@@ -115,7 +120,7 @@ def load(path, script):
 
 # PIN POSITIONS
 def read_lef_pins(paths):
-    """Size of each cell and the centre of the first shape of each of its pins, in um."""
+    """Size of each cell, and the centre of the first shape and the direction of each of its pins, in um."""
     cells = {}
     for path in paths:
         master = pin = None
@@ -125,11 +130,13 @@ def read_lef_pins(paths):
                 continue
             if words[0] == "MACRO":
                 master, pin = words[1], None
-                cells[master] = {"size": (0.0, 0.0), "pins": {}}
+                cells[master] = {"size": (0.0, 0.0), "pins": {}, "directions": {}}
             elif master and words[0] == "SIZE":
                 cells[master]["size"] = (float(words[1]), float(words[3]))
             elif master and words[0] == "PIN":
                 pin = words[1]
+            elif master and pin and words[0] == "DIRECTION":
+                cells[master]["directions"][pin] = words[1]
             elif master and pin and words[0] == "RECT" and pin not in cells[master]["pins"]:
                 x0, y0, x1, y1 = (float(value) for value in words[1:5])
                 cells[master]["pins"][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)

@@ -4,7 +4,7 @@ import heapq
 import sys
 
 from routed_def import load, read_lef_pins, terminal_position
-from scan_chains import LATCH, REPEATER, SCAN_FLOP
+from scan_chains import LATCH, REPEATER, SCAN_FLOP, is_scan_gate
 
 
 def terminal_role(design, terminal, gate, block_master):
@@ -19,7 +19,7 @@ def terminal_role(design, terminal, gate, block_master):
         return "load" if pin == "D" else "source" if pin == "Q" else None
     if block_master and master == block_master:
         return "load" if pin.startswith("scan_in") else "source" if pin.startswith("scan_out") else None
-    if gate and master == gate:
+    if is_scan_gate(design, inst, gate):
         return "load" if pin == "A" else "source" if pin == "Y" else None
     if REPEATER.match(master):
         return "repeater" if pin == "A" else "source" if pin == "Y" else None
@@ -61,10 +61,27 @@ def scan_nets(design, gate, block_master):
     return found
 
 
-OUTPUTS = ("QN", "Q", "Y", "GCLK", "CON", "SN")
+def chain_load(design, terminal, links, gate, block_master):
+    """A terminal that serves the chain alone: a chain input, or a buffer that drives a chain-only net."""
+    role = terminal_role(design, terminal, gate, block_master)
+    if role == "repeater":
+        return design.net_of.get((terminal[0], "Y")) in links
+    return role == "load"
 
 
-def branch_length(design, cells, net, gate, block_master):
+def driver_of(design, cells, net):
+    """The one terminal that drives a net: an input port, or a cell or block pin that its LEF makes an output."""
+    drivers = []
+    for inst, pin in design.nets[net]:
+        if inst == "PIN":
+            if design.directions.get(pin) == "INPUT":
+                drivers.append((inst, pin))
+        elif cells.get(design.components.get(inst, ""), {}).get("directions", {}).get(pin) == "OUTPUT":
+            drivers.append((inst, pin))
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def branch_length(design, cells, net, links, gate, block_master):
     """Wire of a net that only its chain loads use, on the routed tree from the driver, in um. None
     where the driver, a terminal or the tree cannot be placed."""
     edges = {}
@@ -91,14 +108,13 @@ def branch_length(design, cells, net, gate, block_master):
         return min(nodes, key=lambda node: abs(node[0] - position[0]) + abs(node[1] - position[1]))
 
     terminals = design.nets[net]
-    drivers = [terminal for terminal in terminals
-               if (terminal[0] == "PIN" and terminal[1].startswith("scan_in")) or terminal[1] in OUTPUTS]
-    if len(drivers) != 1:
+    driver = driver_of(design, cells, net)
+    if driver is None:
         return None
     positions = {terminal: terminal_position(design, cells, terminal) for terminal in terminals}
     if any(position is None for position in positions.values()):
         return None
-    source = nearest(positions[drivers[0]])
+    source = nearest(positions[driver])
 
     # Shortest paths from the driver, then the edges that each load's path uses.
     distance = {source: 0}
@@ -115,88 +131,106 @@ def branch_length(design, cells, net, gate, block_master):
                 heapq.heappush(queue, (reached + length, other))
     users = {}
     for terminal in terminals:
-        if terminal == drivers[0]:
+        if terminal == driver:
             continue
         node = nearest(positions[terminal])
         if node not in distance:
             return None
-        scan = terminal_role(design, terminal, gate, block_master) == "load"
+        scan = chain_load(design, terminal, links, gate, block_master)
         while node != source:
             users.setdefault((node, previous[node]), set()).add(scan)
             node = previous[node]
     return sum(graph[one][other] for (one, other), kinds in users.items() if kinds == {True}) / design.units
 
 
-def measure(design, gate, block_master, cells=None):
-    """Routed wire of the signal nets, clock nets included as sign-off counts them, and of the chain."""
+def measure(design, gate, block_master, cells):
+    """Routed wire of the signal nets, clock nets included as sign-off counts them, and the three kinds of
+    wire that exist for the chains alone: chain-only nets, the nets of buffers on shift paths, and the
+    branches of nets shared with logic that lead only to chain loads."""
     routed = {net: length for net, length in design.length.items() if design.use.get(net) not in ("POWER", "GROUND")}
     links = scan_nets(design, gate, block_master)
+    buffered = set()
+    for net in links:
+        driver = driver_of(design, cells, net)
+        if driver and REPEATER.match(design.components.get(driver[0], "")):
+            buffered.add(net)
     shared = [net for net, terminals in design.nets.items() if net in routed and net not in links
-              and any(terminal_role(design, terminal, gate, block_master) == "load" for terminal in terminals)]
-    branches = [branch_length(design, cells, net, gate, block_master) for net in shared] if cells else []
-    return {"total": sum(routed.values()), "nets": len(routed), "links": len(links),
-            "scan": sum(routed[net] for net in links), "shared": len(shared),
-            "shared_length": sum(routed[net] for net in shared),
-            "branches": sum(branch for branch in branches if branch is not None),
-            "untraced": sum(1 for branch in branches if branch is None)}
+              and any(chain_load(design, terminal, links, gate, block_master) for terminal in terminals)]
+    branches = {net: branch_length(design, cells, net, links, gate, block_master) for net in shared}
+    return {"total": sum(routed.values()), "nets": len(routed),
+            "chain": sum(routed.get(net, 0.0) for net in links - buffered), "chain_nets": len(links - buffered),
+            "buffered": sum(routed.get(net, 0.0) for net in buffered), "buffered_nets": len(buffered),
+            "branches": sum(length for length in branches.values() if length is not None),
+            "shared": len(shared), "untraced": sorted(net for net, length in branches.items() if length is None)}
 
 
-def report(name, figures, cells):
+def scan_wire(figures):
+    return figures["chain"] + figures["buffered"] + figures["branches"]
+
+
+def report(name, figures):
     total = figures["total"]
+
+    def share(length):
+        return f"{length:.0f} um, {100 * length / total:.2f}%"
+
     print(f"{name}: routed wire {total:.0f} um in {figures['nets']} nets")
-    print(f"{name}: chain links {figures['scan']:.0f} um in {figures['links']} nets, "
-          f"{100 * figures['scan'] / total:.2f}%")
-    print(f"{name}: {figures['shared']} nets also feed logic and carry a chain link, {figures['shared_length']:.0f} um "
-          f"({100 * (figures['scan'] + figures['shared_length']) / total:.2f}% if all of it were scan)")
-    if cells:
-        print(f"{name}: their branches to chain loads alone, on the routed tree from the driver, "
-              f"{figures['branches']:.0f} um, {100 * (figures['scan'] + figures['branches']) / total:.2f}% with the "
-              f"chain links ({figures['untraced']} nets could not be traced)")
+    print(f"{name}: chain-only nets {share(figures['chain'])} in {figures['chain_nets']} nets")
+    print(f"{name}: buffers on shift paths {share(figures['buffered'])} in {figures['buffered_nets']} nets")
+    print(f"{name}: branches to chain loads on {figures['shared']} nets shared with logic {share(figures['branches'])}")
+    print(f"{name}: scan wiring {share(scan_wire(figures))}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Share of routed wire length in scan chain links.")
+    parser = argparse.ArgumentParser(description="Share of routed wire length that exists only for the scan chains.")
     parser.add_argument("def_file")
     parser.add_argument("--level", required=True)
     parser.add_argument("--scan-out-gate", default="", help="cell that gates every scan_out at the top")
     parser.add_argument("--block-master", default="", help="hardened block whose chains run through the level")
     parser.add_argument("--block-def", help="routed DEF of the hardened block, counted once for each copy")
-    parser.add_argument("--lef", action="append", default=[], help="cell LEF, to trace the branches of shared nets")
+    parser.add_argument("--lef", action="append", default=[], help="cell and block LEF, for pin positions and directions")
     parser.add_argument("--limit", type=float, default=0.03)
     args = parser.parse_args()
 
+    if not args.lef:
+        sys.exit("scan_wire: the branches of shared nets need the cells' LEF (--lef)")
+    cells = read_lef_pins(args.lef)
     design = load(args.def_file, "scan_wire")
-    cells = read_lef_pins(args.lef) if args.lef else None
     level = measure(design, args.scan_out_gate, args.block_master, cells)
     if level["total"] <= 0:
         sys.exit(f"scan_wire: {args.def_file} has no routed wire")
-    if not level["links"]:
-        sys.exit(f"scan_wire: no net of {args.def_file} is a chain link alone, so the share cannot be measured")
-    report(args.level, level, cells)
+    if not level["chain_nets"]:
+        sys.exit(f"scan_wire: no net of {args.def_file} is a chain link alone, so the chains were not found")
+    report(args.level, level)
+    faults = [f"{args.level}: net {net} carries a chain link and cannot be traced" for net in level["untraced"]]
 
     # The limit holds for the routed block as a whole, the top with every copy of the hardened block.
-    whole = dict(level)
+    judged = (args.level, level)
     if args.block_def:
         copies = sum(1 for master in design.components.values() if master == args.block_master)
         if not copies:
             sys.exit(f"scan_wire: {args.def_file} holds no {args.block_master}")
         block = measure(load(args.block_def, "scan_wire"), "", "", cells)
-        if block["total"] <= 0 or not block["links"]:
+        if block["total"] <= 0 or not block["chain_nets"]:
             sys.exit(f"scan_wire: {args.block_def} has no routed wire or no chain link")
-        report(f"{args.block_master} ({copies} copies)", block, cells)
-        for key in ("total", "scan", "branches"):
-            whole[key] += copies * block[key]
-    name = f"{args.level} with its blocks" if args.block_def else args.level
-    # The limit is judged on the nets that serve the chain alone. The branches of shared nets are
-    # an estimate, given beside it.
-    share = whole["scan"] / whole["total"]
-    if cells:
-        print(f"{name}: {100 * (whole['scan'] + whole['branches']) / whole['total']:.2f}% with the branches of "
-              f"shared nets")
-    passed = share < args.limit
-    print(f"{'PASS' if passed else 'FAIL'} scan wiring of {name}: chain links {100 * share:.2f}% of routed wire "
+        report(f"{args.block_master} (each of {copies} copies)", block)
+        faults += [f"{args.block_master}: net {net} carries a chain link and cannot be traced"
+                   for net in block["untraced"]]
+        whole = {key: level[key] + copies * block[key] for key in ("total", "chain", "buffered", "branches")}
+        name = f"{args.level} with its {copies} blocks"
+        print(f"{name}: scan wiring {scan_wire(whole):.0f} um of {whole['total']:.0f} um, "
+              f"{100 * scan_wire(whole) / whole['total']:.2f}%")
+        judged = (name, whole)
+
+    name, figures = judged
+    share = scan_wire(figures) / figures["total"]
+    if share >= args.limit:
+        faults.append(f"scan wiring of {name} is {100 * share:.2f}% of routed wire, limit {100 * args.limit:.0f}%")
+    for fault in faults:
+        print(f"FAULT {fault}")
+    print(f"{'FAIL' if faults else 'PASS'} scan wiring of {name}: {100 * share:.2f}% of routed wire "
           f"(limit {100 * args.limit:.0f}%)")
-    return 0 if passed else 1
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
