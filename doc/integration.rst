@@ -96,7 +96,7 @@ south edge of the west leg      AHB-Lite with ``hclk`` and ``hresetn``,    M5, M
 notch edges, east end           none
 ==============================  =========================================  ==========  ======================
 
-The abstract has 578 signal pins (126 west, 302 north, 150 south). The west pins lie just below
+The top has 554 signal pins (126 west, 302 north, 126 south). The west pins lie just below
 the timer memory, which stands against the west and north edges of the tile.
 
 The slices stand at these origins (um), 10.03 um apart on the site grid:
@@ -355,31 +355,41 @@ Test
 Scan
 ----
 
-Scan is full, with 28 chains from ``scan_in`` to ``scan_out`` at the top's south edge. Slice s
-drives ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]``, and the top's chains use ``scan_in[27:24]``
-and ``scan_out[27:24]``.
+Scan is full, with 16 chains from ``scan_in`` to ``scan_out`` at the top's south edge. Ports
+``[5:0]`` run through the six chains of slice 0, and port ``6 + k`` through chain k of slice 1,
+then of slice 2, then of slice 3. The top's own chains use ``scan_in[15:12]`` and
+``scan_out[15:12]``.
 
 ==========================  ===================  ========  ================================================
 chains                      length (flops)       clocks    lockup latches
 ==========================  ===================  ========  ================================================
 six in each slice           387, one of 388      clk       ``DLLx1_ASAP7_75t_SL`` at each chain end, clocked
                                                            early from the slice's clock root
-top 24 to 26                1,728                clk       none
-top 27                      1,729                clk,      ``DLLx1_ASAP7_75t_R`` after flop 1,640, where
+top 0 to 5, slice 0         387, one of 388      clk       the slice's end latch
+top 6 to 11, slices 1 to 3  1,161, one of 1,164  clk       the end latch of each slice, which also
+                                                           serves the join to the next slice
+top 12 to 14                1,728                clk       none
+top 15                      1,729                clk,      ``DLLx1_ASAP7_75t_R`` after flop 1,640, where
                                                  hclk      the chain passes from ``clk`` to ``hclk``
 ==========================  ===================  ========  ================================================
 
-The lengths are traced from the final DEFs (run s3) and spread by 0.26% in the slice and 0.06% at
-the top. The TAP's ``tck`` flops are outside the chains.
+The lengths are traced from the final DEFs (``runs/beccles_ack_scan_wiring.rst``) and spread by
+0.26% in the slice and 0.06% among the top's own chains. The TAP's ``tck`` flops are outside the
+chains.
 
 The definition files give each chain's ports, length, clocks and whether it inverts, then one line
 per flop from ``scan_in`` with its instance, cell, clock and polarity against ``scan_in``, and the
 lockup latches by position. The top's file expands each slice chain with the slice's cells under
-the instance path. For example::
+the instance path, one segment after another for the slices in series. For example::
 
-  chain scan_in[0] scan_out[0] length 387 clocks clk inverting yes
-    segment u_slice0 ack_slice scan_in[0] scan_out[0]
-    flop 0 u_slice0/s0_pn[19]$_DFF_P_ SDFHx1_ASAP7_75t_R clk inverted
+  chain scan_in[6] scan_out[6] length 1161 clocks clk inverting yes
+    segment u_slice1 ack_slice scan_in[0] scan_out[0]
+    segment u_slice2 ack_slice scan_in[0] scan_out[0]
+    segment u_slice3 ack_slice scan_in[0] scan_out[0]
+    flop 0 u_slice1/s0_pn[19]$_DFF_P_ SDFHx1_ASAP7_75t_R clk inverted
+    ...
+    lockup after 387 u_slice1/scan_lockup_0_end DLLx1_ASAP7_75t_SL clk
+    flop 387 u_slice2/s0_pn[19]$_DFF_P_ SDFHx1_ASAP7_75t_R clk true
 
 Each ``scan_out`` is driven by an ``AND2x2_ASAP7_75t_R`` with ``scan_en`` on its second input, fixed
 beside its pin. The port therefore reads 0 unless ``scan_en`` is high. ``scan_en`` is buffered as a
@@ -425,8 +435,9 @@ top bench    ``signoff run                     pass, 20 of 20 items, testbench r
                                                ``ordering``, ``resets``, ``timer`` and
                                                ``workload`` on the synthesized and routed
                                                netlists (``beccles_ack_route_e``)
-scan shift   ``make scan-final-slice           pass, 2,323 flops in the slice, 28 chains and
-             scan-final-top``                  16,205 flops at the top (run s3)
+scan shift   ``make scan-final-slice           pass, 2,323 flops in the slice, 16 chains and
+             scan-final-top``                  16,205 flops at the top
+                                               (``runs/beccles_ack_scan_wiring.rst``)
 reset check  ``make xcheck-final-slice         pass, no unknown control output after reset
              xcheck-final-top``                from X, 9 outputs in the slice and 8 at the
                                                top (run s3)
@@ -519,7 +530,7 @@ Open items
   ``signoff/pending`` as a point where the sign-off command cannot charge the specification's
   macro power (``beccles_ack:ir``). At that load the top's own cells are over 1.8% too
   (``own-ir-top``). The flat analysis at the specification's basis passes and stands in.
-- Scan wiring is 2.01% of the routed wire of the top with its four slices in nets that serve only
-  the chains (clean build of efda49d), under the 3% limit. With the branches of flop outputs
-  shared with logic traced to the next scan input it is 3.14% in the same run, which stands in
-  ``signoff/pending`` as ``own-scan-wiring-branches``.
+- Scan wiring of the top with its four slices is 3.22% of the routed wire against the 3% limit,
+  counting the chain-only nets, the buffers on shift paths and the shared branches
+  (``runs/beccles_ack_scan_wiring.rst``). It stands in ``signoff/pending`` as
+  ``own-scan-wiring``.

@@ -46,8 +46,9 @@ tck, tms, tdi       in    1      TAP, IEEE 1149.1
 trst_n              in    1      TAP reset, asynchronous, active low
 tdo                 out   1      TAP data out, changes on the falling edge of ``tck``
 scan_en             in    1      scan shift enable
-scan_in             in    28     ``[6s+5:6s]`` chains of slice s, ``[27:24]`` top chains
-scan_out            out   28     as ``scan_in``, tied low until the chains are stitched
+scan_in             in    16     ``[5:0]`` slice 0, ``[11:6]`` slices 1, 2 and 3 in series,
+                                 ``[15:12]`` top chains
+scan_out            out   16     as ``scan_in``, tied low until the chains are stitched
 ==================  ====  =====  ======================================================
 
 A transfer on the arrival, request, frame and due interfaces is taken at a ``clk`` edge where

@@ -378,21 +378,23 @@ Strip
 The strip carries the slices' ports west to the inner corner. At its west end, beside slice 1,
 it holds the nets of slices 1 to 3:
 
-============================================  =======
-nets                                          count
-============================================  =======
-ops and scan inputs, 118 for each slice       354
-events, counters, status and scan outputs     204
-shared inputs (configuration, MBIST, test)    20
-OR-combined readout bus (rd_valid, rd_data)   257
-total                                         835
-============================================  =======
+============================================================================  =======
+nets                                                                          count
+============================================================================  =======
+ops, 112 for each slice, and slice 1's scan inputs                            342
+events, counters and status, 62 for each slice, and slice 3's scan outputs    192
+shared inputs (configuration, MBIST, test)                                    20
+OR-combined readout bus (rd_valid, rd_data)                                   257
+total                                                                         811
+============================================================================  =======
 
 The top can cross a slice only on M7, which is vertical, so the strip's horizontal tracks are
 on M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm). A 45 um strip has 1,250 + 937 + 703 = 2,890
 tracks. We leave M2 to the cells in the strip (op registers, OR gates, buffers), which leaves
-1,640 tracks on M4 and M6, and 835 nets use 51% of them. The first plan's 25 um strip had 1,604
-tracks on all three layers and the timer macro blocked half of it (review R3).
+1,640 tracks on M4 and M6, and 811 nets use 49% of them. The scan chains of slices 1 to 3 run
+in series, so only slice 1's scan inputs and slice 3's scan outputs pass the west end. The first
+plan's 25 um strip had 1,604 tracks on all three layers and the timer macro blocked half of it
+(review R3).
 
 Channels
 --------
@@ -504,12 +506,29 @@ slice, commit 6050751        6       387 or 388        one at the end of every c
 top, commit d5bd33a          4       1,712 or 1,713    one, at the change from ``clk`` to ``hclk``
 slice, commit 1e38f9c        6       387 or 388        one at the end of every chain
 top, commit 1e38f9c          4       1,728 or 1,729    one, at the change from ``clk`` to ``hclk``
+top, commit 6aea3e4          4       1,728 or 1,729    one, at the change from ``clk`` to ``hclk``
 ===========================  ======  ================  ==========================================
 
-- Slice s drives ``scan_in[6s+5:6s]`` and ``scan_out[6s+5:6s]`` at the top, and the top's own
-  chains use ``scan_in[27:24]``.
-- The longest and the shortest chain of a level may differ by at most 5%. As built they differ
-  by one flop.
+The top has 16 scan ports on its south edge:
+
+===========  =========================================  ===============
+ports        chains                                     flops per chain
+===========  =========================================  ===============
+``[5:0]``    the six of slice 0                         387 or 388
+``[11:6]``   chain k of slice 1, then slice 2, slice 3  1,161 or 1,164
+``[15:12]``  the top's own four                         1,728 or 1,729
+===========  =========================================  ===============
+
+- Slice 1's ``scan_out[k]`` drives slice 2's ``scan_in[k]``, and slice 2's drives slice 3's,
+  in the RTL. Each slice chain ends on its own lockup latch, so a join holds the bit for half a
+  cycle as a latch at the top would. A second latch in series, open on the same phase, would
+  add nothing, so the top has none at the joins. Shift data leave a slice on the falling edge
+  and reach the next slice's first flop at the following rising edge. The join therefore holds
+  half a cycle against the skew between slices, and its setup in ``func`` timing is about half
+  of 1,176 ps.
+- The series chains (1,164 flops) stay shorter than the top's own (1,729), which set the shift
+  time. The longest and the shortest own chain of a level may differ by at most 5%. As built
+  they differ by one flop.
 - The slice's end latch is the SLVT ``DLLx1_ASAP7_75t_SL``. It opens at the falling edge and
   drives ``scan_out``, which keeps 40% of the period outside in every mode, so only about 80 ps
   remain for the latch and its buffer. The RVT latch missed by 13.9 ps.
@@ -518,19 +537,33 @@ top, commit 1e38f9c          4       1,728 or 1,729    one, at the change from `
 - The TAP's flops stay out of the chains, because they hold ``test_mode`` through shift.
 - ``scan_out`` is tied low in the RTL until stitching.
 
-Every one of the 28 top ``scan_out`` ports is driven by an ``AND2x2_ASAP7_75t_R`` with
+The top's chains are ordered again once the clock tree stands. Each domain's run of flops takes
+a nearest-neighbour path, improved by reversing stretches (2-opt), in which a link between two
+leaf nets of the tree costs 4 um more than its length. Neighbours on one leaf share the whole
+clock path, so the derates leave their shift path about 23 ps of hold slack at the fast corner,
+and it needs no buffer. A link between leaves kept about 10 ps and needed hold buffers almost
+every time. The lockup latch is placed midway between the two chain ends that it joins.
+
+Every one of the 16 top ``scan_out`` ports is driven by an ``AND2x2_ASAP7_75t_R`` with
 ``scan_en`` on its second input, fixed at the free site nearest its south pin. Outside shift
 ``scan_en`` is low, so the port is held low and its 40% budget holds in every mode. Without the
 gate the routes from the slices' chain ends to the south pins (150 to 400 um) missed 40% of the
-functional period by up to 314 ps. In shift the chain end has 40% of 10 ns outside, and the
-worst chain (``scan_out[22]``, from slice 3) meets it by 246 ps at placement
-(``runs/beccles_ack_scan_out.rst``). That margin rests on ideal clocks and must cover the skew
-of the top's clock tree.
+functional period by up to 314 ps. In shift the chain end has 40% of 10 ns outside
+(``runs/beccles_ack_scan_out.rst``).
 
-Scan wiring must stay under 3% of the routed wirelength, so chains are stitched by location
-rather than by hierarchy. On the routed levels of the frozen RTL the nets that serve only the
-chains take 0.84% of the slice's wire and 2.01% of the top's with its four slices
-(``runs/signoff_clean_build.rst``).
+Scan wiring must stay under 3% of the routed wirelength of the block, which is the top with its
+four slices. We count the wire that exists only for the chains, in three kinds:
+
+- nets that serve only the chains (scan ports, ``SI``, lockup latches, the ``scan_out`` gates and
+  the slices' scan pins),
+- the nets of buffers that serve only shift paths, the hold buffers and the repeaters of the
+  long routes to the south pins among them,
+- on a flop output shared with logic, the branch of the routed tree that leads only to the next
+  scan input or to its hold buffer.
+
+``make scan-wire-slice`` and ``make scan-wire-top`` count these the same way at both levels,
+and the top with each slice copy counted once. The figures are in
+``runs/beccles_ack_scan_wiring.rst``.
 
 MBIST
 -----

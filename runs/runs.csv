@@ -18,3 +18,5 @@ beccles_ack_clean_d85c8cb,beccles_ack,whole sign-off,d85c8cb,37811,44.9,0.0,0,15
 beccles_ack_route_f,beccles_ack,gds,94da734,37133,45,0.0,0,16.0,0,0,60620,grouped M8 and M9 lines at the bumps; drop 5.12% at the slice nodes; own cells VDD 2.65% VSS 1.44%; synthesis ran again
 ack_slice_clean_efda49d,ack_slice,whole sign-off,efda49d,15752,55.4,0.0,0.0,8.9,0,0,6683,make signoff in a clean clone; SIGNOFF PASS 29 checks; setup +62.3 at SS; same layout as the clean builds of d85c8cb and 66a81be
 beccles_ack_clean_efda49d,beccles_ack,whole sign-off,efda49d,37811,44.9,0.0,0,15.7,0,0,60659,make signoff in a clean clone; 30 checks pass; ir open 5.51% at 406.5 mW; flat drop at 100.5 mW 1.09% top cells 1.28% slice cells; setup +32.4 at SS
+beccles_ack_scan_a9d3d13,beccles_ack,gds,a9d3d13,37811,45,0.0,0,16.0,0,0,60659,reference for the scan wiring record; hold buffers 8.4% of cell area; scan wiring 3.77% of the block counted in full; setup +32.0 at SS
+beccles_ack_scan_b80fad6,beccles_ack,gds,b80fad6,32558,45,0.0,0,15.8,0,0,60349,slices 1 to 3 in series and chains ordered by clock leaf; hold buffers 3.2%; scan wiring 3.22% of the block (open); setup +38.8 at SS
