@@ -115,6 +115,13 @@ CHECK_JOBS=4``. Flat timing has no failing path in any mode and corner (setup at
 passes through 16 chains and 16,205 flops, and fails when slices 2 and 3 are taken in the wrong
 order.
 
+Sign-off's slack check alone, ``flock $TMPDIR/beccles-ack-signoff.lock signoff run --only slack
+--out DIR signoff/beccles_ack.toml``, passed on the top of b80fad6, with the slices timed by their
+views::
+
+  PASS  slack        90 of 90 items passed, 225 s
+  figures: period_ns=1.176 setup_slack_ns=0.052512 hold_slack_ns=0.015629
+
 Open and not checked
 --------------------
 
