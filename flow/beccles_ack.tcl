@@ -34,15 +34,17 @@ set mesh_pitch 10.0
 set m7_pitch 10.8
 
 # SCAN
+# scan_in and scan_out [5:0] run through slice 0, [11:6] through slices 1, 2 and 3 in series.
 set scan_enable_port scan_en
 set scan_ports {}
-for {set chain 24} {$chain < 28} {incr chain} {
+for {set chain 12} {$chain < 16} {incr chain} {
   lappend scan_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 set scan_domain_order {clk hclk}
 set scan_excluded_clocks {tck}   ;# the TAP holds test_mode through shift
 set synchronizer_first_stage *u_meta
 set scan_band 10.0
+set scan_leaf_penalty 4.0       ;# um, added to a chain link between two clock leaf nets
 set lockup_latch DLLx1_ASAP7_75t_R
 set end_latch ""
 set scan_out_gate AND2x2_ASAP7_75t_R   ;# every scan_out, slice chains included
