@@ -209,3 +209,74 @@ targets:
 share but within both), fail a top cell over 1.8% and a slice cell over 2.4%, and stop on an
 unread voltage and on a layout whose slice copies are not those named (``tests/cases/ir_flat``).
 
+One bump array and the specification's basis (run g)
+----------------------------------------------------
+
+Every figure above rests on a bump list that put each net on a 50 um grid of its own, with VSS
+offset from VDD by (25, 25) um. Neighbouring bumps were then 35.4 um apart and each net had 31 or
+36 feed points, about twice what one array at a 50 um pitch over the L holds. Run g replaces it
+with one array (``flow/top_bumps.py``, ``make bumps-top``):
+
+- bumps every 50 um from (26.08, 18.0) um, VDD where column plus row is even and VSS where it is
+  odd, so that the four neighbours of a bump are of the other net, 50 um away;
+- a bump belongs to the top where its whole 16 um pad lies inside the L, which gives 18 of each
+  net (``doc/beccles_ack_bumps.csv``);
+- each bump feeds the M9 lines of its net that cross its pad, at the pad's two edges and its
+  centre.
+
+The slices are charged at the specification's basis. ``power.macro_mw`` takes a hardened block's
+power in place of its own run's, so ``macro_mw.ack_slice`` is set to the slice's cells in its own
+sign-off run (96.762 mW less 91.274 mW of register files) plus sixteen register files at 1.0 mW,
+21.49 mW. The slice's own run keeps sign-off's heavier basis, and the top's two memories keep
+their Liberty power (2.42 mW each) plus the stated figures, 12.84 mW against the specification's 8.0 mW. The
+top then carries 105.4 mW where it carried 406.5 mW.
+
+Where the drop builds up
+------------------------
+
+The first run on the new array (run g1, bump origin x = 28.0 um) passed with 1.27% on VDD and
+1.15% on VSS, both at the slices' single nodes. Its VDD map showed the slices' nodes worst and the
+VDD bumps darker than the VSS bumps around them. The lines of the mesh alternate every 5 um, each
+net's every 10 um, and at x = 28.0 a VDD pad covered one VDD line where a VSS pad covered two
+(sign-off fed VDD at 54 points and VSS at 108). Moving the array by 1.92 um, to x = 26.08, puts
+two lines of each net under every pad, 2.5 um and 7.5 um from its centre. Run g2 fed both nets
+at 108 points:
+
+::
+
+  PASS  ir           2 of 2 items passed, 514 s
+        note: static, with ideal supplies: VDD at the 108 points of power.sources; VSS at the 108 points of power.sources
+
+==========================================  ==============  ==============  ==============
+figure (sign-off's ``ir`` and ``make ir-top``)  run f (old list)  run g1          run g2
+==========================================  ==============  ==============  ==============
+bumps, VDD / VSS                            31 / 36         18 / 18         18 / 18
+feed points, VDD / VSS                      31 / 36         54 / 108        108 / 108
+load charged                                406.5 mW        105.4 mW        105.4 mW
+worst node VDD (a slice's node)             5.12%           1.27%           1.13%
+worst node VSS (a slice's node)             4.76%           1.15%           1.15%
+top's own cells VDD / VSS                   2.65% / 1.44%   0.78% / 0.76%   0.60% / 0.76%
+top's memories VDD / VSS                    0.88% / 0.86%   0.78% / 0.87%   0.62% / 0.87%
+flat at 100.5 mW, top cells VDD / VSS       1.09% / 0.84%   0.82% / 0.82%   0.67% / 0.82%
+flat, slices' cells VDD / VSS (2.4%)        1.28% / 1.17%   1.18% / 0.94%   1.08% / 0.94%
+flat, register files VDD / VSS (2.4%)       1.16% / 1.14%   0.90% / 0.94%   0.81% / 0.94%
+==========================================  ==============  ==============  ==============
+
+Run f's flat figures are those of the clean build of 66a81be with the old list. Runs g1 and g2
+are ``signoff run --only ir`` on the same routed top, with ``make ir-top`` and ``make ir-flat``
+reading that run.
+
+The worst node of each net is still a slice's single node, where sign-off draws the slice's
+30.7 mA through the slice's M6 pin lines to its centre. The top's own cells peak on VDD near the
+hclk root at the south edge and on VSS in the strip west of the staging memory, and stay under
+0.8%. The pad covering two lines of its net was the whole of VDD's gain. The M8 and M9 mesh was
+left as it is: at 1.15% against 1.8% on the worse net, a denser mesh at the deck's 1 um spacing
+would cost DRC risk on the two layers for a margin that is not needed. The pictures
+``runs/beccles_ack_ir_VDD.png`` and ``runs/beccles_ack_ir_VSS.png`` (``make ir-map``) show each
+net's drop over the top with its bumps in white and the other net's in grey; full red is the
+worst node, the slice nodes being the coloured squares inside the black slices.
+
+The pending rows of the drop (``beccles_ack:ir``, ``own-power-basis`` and ``own-ir-top``) were
+dropped with this change: sign-off's ``ir`` passes at the specification's basis, the top's own
+cells pass in the same run, and only the top's two memories are charged more than the
+specification's basis.
