@@ -349,24 +349,29 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit IR. ``trst_n`` (asynchronous, effective with ``tck``
 stopped) and the Test-Logic-Reset state load IDCODE into the IR and force ``test_mode`` low.
-Data registers shift least significant bit first.
+Data registers shift least significant bit first. The IDCODE value is 0x1BECA001 (version 1,
+part 0xBECA, manufacturer 0).
 
-======  =============  ========  ==============================================================
-IR      name           DR bits   behaviour
-======  =============  ========  ==============================================================
-0x1     IDCODE         32        captures 0x1BECA001 (version 1, part 0xBECA, manufacturer 0)
-0x8     MBIST_START    1         captures ``busy``, and Update-DR with 1 starts a run if none
-                                 is busy
-0x9     MBIST_SEL      7         captures the selection register that AHB MBIST_SEL also
-                                 writes, and Update-DR writes it
-0xA     MBIST_RESULT   16        captures [0] busy, [1] done, [2] fail of any macro,
-                                 [3] fail of the selected macro, [14:4] its first failing
-                                 address, [15] 0
-0xC     SCAN_MODE      1         bypass register, and ``test_mode`` is high while this
-                                 instruction is in force
-0xF     BYPASS         1         captures 0
-others  BYPASS         1         captures 0
-======  =============  ========  ==============================================================
+======  =============  =============  ======  ===================================================
+opcode  instruction    data register  length  capture and update
+======  =============  =============  ======  ===================================================
+0x1     IDCODE         IDCODE         32      captures the IDCODE value 0x1BECA001
+0x8     MBIST_START    MBIST_START    1       captures ``busy``, and Update-DR with 1 starts a
+                                              run if none is busy
+0x9     MBIST_SEL      MBIST_SEL      7       captures the selection register that AHB
+                                              MBIST_SEL also writes, and Update-DR writes it
+0xA     MBIST_RESULT   MBIST_RESULT   16      captures [0] busy, [1] done, [2] fail of any
+                                              macro, [3] fail of the selected macro, [14:4]
+                                              its first failing address, [15] 0
+0xC     SCAN_MODE      BYPASS         1       captures 0, and ``test_mode`` is high while this
+                                              instruction is in force
+0xF     BYPASS         BYPASS         1       captures 0
+others  BYPASS         BYPASS         1       captures 0
+======  =============  =============  ======  ===================================================
+
+``make tap-map`` writes the same map from ``rtl/top/ack_tap.sv`` to
+``build/checks/views/beccles_ack.tap``, beside the chain definitions, and fails where this table
+disagrees with the RTL.
 
 MBIST_START, MBIST_SEL and MBIST_RESULT capture a copy of the core's MBIST state that crosses
 to ``tck``. A capture shows every change in the core, and every write of the selection from

@@ -147,6 +147,14 @@ chains-top: chains-slice
 	  --stitched $(FINAL_TOP_STITCHED) --slice-definition $(CHECK_VIEWS)/ack_slice.chains \
 	  --definition $(CHECK_VIEWS)/beccles_ack.chains --list $(TOP_CHAIN_LIST)
 
+# TAP instruction map, written from the RTL beside the chain definitions and held to the interface
+# document's table
+.PHONY: tap-map tap-map-case
+final-checks-top: tap-map
+
+tap-map:
+	python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECK_VIEWS)/beccles_ack.tap --doc doc/interface.rst
+
 # Shift through every chain as traced, on the final netlists
 scan-final-slice: chains-slice
 	python3 scripts/scan_shift.py $(FINAL_SLICE_NETLIST) $(SLICE_CHAIN_LIST) $(SLICE_CHECK_OPTIONS) \
@@ -310,3 +318,14 @@ ir-flat-case:
 	  --top-def tests/cases/ir_share/case.def --block-def $(IR_FLAT_CASE)/block.def --block-master ack_slice \
 	  --top-power $(IR_FLAT_CASE)/power.tsv --block-power $(IR_FLAT_CASE)/power.tsv --config signoff/beccles_ack.toml \
 	  --platform $(PLATFORM_DIR) --layout true)
+
+# FAULT CASES OF THE HAND-OFF AND POWER CHECKS
+checks-cases: tap-map-case
+
+# The document's table passes against the RTL, and one with a wrong length and IDCODE fails.
+tap-map-case:
+	mkdir -p $(CHECKS)/cases
+	python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECKS)/cases/tap_good.tap --doc doc/interface.rst \
+	  > $(CHECKS)/cases/tap_good.txt 2>&1 || { cat $(CHECKS)/cases/tap_good.txt; exit 1; }
+	$(call must_fail,tap_doc_wrong,python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECKS)/cases/tap_doc_wrong.tap \
+	  --doc tests/cases/tap_doc_wrong.rst)
