@@ -148,6 +148,10 @@ $(SLICE)/8_final.def: $(SLICE)/final.stamp
 # The routed slice as the top and sign-off take it: layout, GDS, netlist, parasitics, constraints,
 # abstract and a timing view for each corner, each written in a session of its own. A set is built
 # in views.new and swapped in whole by publish-slice, so that the top never reads half of one.
+# The kit has one set of extraction rules, so the parasitics of every corner are the one extraction.
+# Each mode's constraints are written as the layout resolves them, in a session of their own.
+# sources.sha256 keeps the checksums of the files that the set was written from, which
+# handoff-compare holds against what sign-off read.
 VIEW_CORNERS = SS TT FF
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -158,7 +162,7 @@ $(SLICE)/8_final.gds: $(SLICE)/8_final.def flow/merge_gds.py
 	  -r flow/merge_gds.py > $(SLICE)/logs/9_gds.log 2>&1
 
 $(SLICE)/handoff.stamp: $(SLICE)/8_final.def FORCE
-	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/abstract.tcl flow/mode_sdc.tcl
 
 $(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
 	rm -rf $(NEW_VIEWS)
@@ -167,14 +171,20 @@ $(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
 	  $(SLICE_ENV) CORNERS=$$corner VIEW_DB=8_eco.odb VIEW_SPEF=$(SLICE)/8_final.spef VIEW_DIR=$(NEW_VIEWS) \
 	    $(LAYOUT) flow/abstract.tcl > $(SLICE)/logs/9_views_$$corner.log 2>&1 || exit 1; \
 	done
+	for mode in $(MODES); do \
+	  $(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" VIEW_MODE=$$mode VIEW_DB=8_eco.odb VIEW_SPEF=$(SLICE)/8_final.spef \
+	    VIEW_DIR=$(NEW_VIEWS) $(LAYOUT) flow/mode_sdc.tcl > $(SLICE)/logs/9_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	sha256sum $(SLICE)/8_eco.odb $(SLICE)/8_final.def $(SLICE)/8_final.v $(SLICE)/8_final.spef $(SLICE)/8_final.gds \
+	  > $(NEW_VIEWS)/sources.sha256
 	cp $(SLICE)/8_final.def $(NEW_VIEWS)/ack_slice.def
 	cp $(SLICE)/8_final.v $(NEW_VIEWS)/ack_slice.v
 	cp $(SLICE)/8_final.spef $(NEW_VIEWS)/ack_slice.spef
-	cp $(SLICE)/8_final.sdc $(NEW_VIEWS)/ack_slice.sdc
+	for corner in ss tt ff; do cp $(SLICE)/8_final.spef $(NEW_VIEWS)/ack_slice_$$corner.spef; done
 	cp $(SLICE)/8_final.gds $(NEW_VIEWS)/ack_slice.gds
 	git log -1 --format=%h -- $(SLICE_FLOW) flow/slice_*.tcl flow/scan_*.tcl flow/global_place.tcl flow/place.tcl \
 	  flow/clock_*.tcl flow/global_route.tcl flow/detailed_route.tcl flow/eco.tcl flow/final.tcl flow/abstract.tcl \
-	  flow/merge_gds.py > $(NEW_VIEWS)/commit
+	  flow/mode_sdc.tcl flow/merge_gds.py > $(NEW_VIEWS)/commit
 
 runs/ack_slice_route.png: $(SLICE)/8_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=300 \

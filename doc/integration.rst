@@ -33,22 +33,35 @@ make target                     ``handoff-slice``, then            ``handoff-top
                                 ``publish-slice``                  ``gds-top``
 folder                          ``build/ack_slice/views``          ``build/beccles_ack/views``
 GDS                             ``ack_slice.gds``                  ``build/beccles_ack/beccles_ack.gds``
-abstract                        ``ack_slice.lef``                  ``beccles_ack.lef``
+abstract                        ``ack_slice.lef``                  ``beccles_ack.lef``, cut to the L
 Liberty, SS, TT, FF             ``ack_slice_ss.lib`` and so on     ``beccles_ack_ss.lib`` and so on
 netlist                         ``ack_slice.v``                    ``beccles_ack.v``
-parasitics                      ``ack_slice.spef``                 ``beccles_ack.spef``
-constraints                     ``ack_slice.sdc``                  ``beccles_ack.sdc``
+parasitics, SS, TT, FF          ``ack_slice_ss.spef`` and so on    ``beccles_ack_ss.spef`` and so on
+constraints, one a mode         ``ack_slice_func.sdc`` and so on   ``beccles_ack_func.sdc`` and so on
 layout                          ``ack_slice.def``                  ``build/beccles_ack/8_final.def``
-flow commit                     ``commit`` (db2c396)               not recorded
+sources of the set              ``sources.sha256``                 ``sources.sha256``
+flow commit                     ``commit``                         ``commit``
 chain definition                ``make chains-slice``              ``make chains-top``
+TAP instruction map                                                ``make tap-map``
+comparison with sign-off        ``make handoff-compare-slice``     ``make handoff-compare-top``
 ==============================  =================================  =================================
 
 The chain definitions are written to ``build/checks/views/ack_slice.chains`` and
 ``build/checks/views/beccles_ack.chains``, traced from the final DEF of each level (see Scan).
+The TAP instruction map is written beside them as ``build/checks/views/beccles_ack.tap``, from
+``rtl/top/ack_tap.sv``, and ``make tap-map`` fails where the table in ``doc/interface.rst``
+disagrees with it.
 
 ``make handoff-slice`` builds a complete set in ``views.new``, and ``make publish-slice`` swaps it
 in with one rename, keeping the previous set as ``views.old``. The top reads its slices from the
 published set, so a half-written set cannot reach a top layout.
+
+Each set records in ``sources.sha256`` the checksums of the database, layout, netlist, parasitics
+and GDS that it was written from. ``make handoff-compare`` holds these against the checksums that
+each level's last whole sign-off run gives for the layout and GDS it read (``report.json``), checks
+that the handed-off layout, GDS, netlist and parasitics are still those files, and compares the
+handed-off netlist cell by cell with the one that sign-off wrote from the layout. It fails on any
+difference, and on a missing report, set or view.
 
 The views are written as follows:
 
@@ -60,9 +73,12 @@ The views are written as follows:
   top) are left without arcs. The level above must bound its wires to them (see Resets).
 - Each view states the clock insertion delay of its clock pins as ``max_clock_tree_path`` and
   ``min_clock_tree_path`` arcs.
-- The SPEF is extracted with the kit's one set of RC rules, which serves all three corners.
-- The SDC in the set is the functional mode as the router wrote it out. The four modes are in
-  ``sdc/ack_slice/`` and ``sdc/beccles_ack/`` (``func``, ``shift``, ``capture``, ``mbist``).
+- The SPEF is extracted with the kit's one set of RC rules, which serves all three corners, so
+  the three parasitics files of a level hold the same extraction.
+- Each mode's SDC (``func``, ``shift``, ``capture``, ``mbist``) is written in a session of its
+  own from the routed database with its parasitics, with the port budgets resolved against the
+  built tree and the port drivers and test controls as sign-off reads them. The sources are in
+  ``sdc/ack_slice/`` and ``sdc/beccles_ack/``.
 
 The corners are those that the views state:
 

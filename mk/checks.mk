@@ -155,6 +155,31 @@ final-checks-top: tap-map
 tap-map:
 	python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECK_VIEWS)/beccles_ack.tap --doc doc/interface.rst
 
+# HAND-OFF VIEWS AGAINST SIGN-OFF
+# Each level's views must come from the layout, GDS and netlist that its last whole sign-off run
+# read: the checksums that the hand-off recorded of its sources against the run's own, and the
+# hand-off netlist against the one that sign-off wrote from the layout.
+SLICE_SIGNOFF_RUN ?= $(BUILD)/signoff/ack_slice
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/beccles_ack
+HANDOFF_COMPARE = python3 scripts/handoff_compare.py
+.PHONY: handoff-compare handoff-compare-slice handoff-compare-top handoff-compare-case
+final-checks-slice: handoff-compare-slice
+final-checks-top: handoff-compare-top
+
+handoff-compare: handoff-compare-slice handoff-compare-top
+
+handoff-compare-slice:
+	$(HANDOFF_COMPARE) --config signoff/ack_slice.toml --run $(SLICE_SIGNOFF_RUN) --sources $(SLICE_VIEWS)/sources.sha256 \
+	  $(foreach name,ack_slice.def ack_slice.gds ack_slice.v,--view $(SLICE_VIEWS)/$(name)) \
+	  $(foreach corner,ss tt ff,--view $(SLICE_VIEWS)/ack_slice_$(corner).spef --require $(SLICE_VIEWS)/ack_slice_$(corner).lib) \
+	  $(foreach mode,$(MODES),--require $(SLICE_VIEWS)/ack_slice_$(mode).sdc) --require $(SLICE_VIEWS)/ack_slice.lef
+
+handoff-compare-top:
+	$(HANDOFF_COMPARE) --config signoff/beccles_ack.toml --run $(TOP_SIGNOFF_RUN) --sources $(TOP)/views/sources.sha256 \
+	  --view $(TOP)/8_final.def --view $(TOP)/beccles_ack.gds --view $(TOP)/views/beccles_ack.v \
+	  $(foreach corner,ss tt ff,--view $(TOP)/views/beccles_ack_$(corner).spef --require $(TOP)/views/beccles_ack_$(corner).lib) \
+	  $(foreach mode,$(MODES),--require $(TOP)/views/beccles_ack_$(mode).sdc) --require $(TOP)/views/beccles_ack.lef
+
 # Shift through every chain as traced, on the final netlists
 scan-final-slice: chains-slice
 	python3 scripts/scan_shift.py $(FINAL_SLICE_NETLIST) $(SLICE_CHAIN_LIST) $(SLICE_CHECK_OPTIONS) \
@@ -320,7 +345,7 @@ ir-flat-case:
 	  --platform $(PLATFORM_DIR) --layout true)
 
 # FAULT CASES OF THE HAND-OFF AND POWER CHECKS
-checks-cases: tap-map-case
+checks-cases: tap-map-case handoff-compare-case
 
 # The document's table passes against the RTL, and one with a wrong length and IDCODE fails.
 tap-map-case:
@@ -329,3 +354,17 @@ tap-map-case:
 	  > $(CHECKS)/cases/tap_good.txt 2>&1 || { cat $(CHECKS)/cases/tap_good.txt; exit 1; }
 	$(call must_fail,tap_doc_wrong,python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECKS)/cases/tap_doc_wrong.tap \
 	  --doc tests/cases/tap_doc_wrong.rst)
+
+# A set written from the layout that sign-off read passes. A netlist changed after the hand-off and
+# a run without its report fail.
+HANDOFF_CASE = tests/cases/handoff
+HANDOFF_CASE_VIEWS = --sources $(HANDOFF_CASE)/sources.sha256 --view $(HANDOFF_CASE)/case.def \
+  --view $(HANDOFF_CASE)/case.spef
+handoff-compare-case:
+	mkdir -p $(CHECKS)/cases
+	$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/run $(HANDOFF_CASE_VIEWS) \
+	  --view $(HANDOFF_CASE)/case.v > $(CHECKS)/cases/handoff_good.txt 2>&1 || { cat $(CHECKS)/cases/handoff_good.txt; exit 1; }
+	$(call must_fail,handoff_changed,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/run \
+	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/changed.v)
+	$(call must_fail,handoff_no_run,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/missing \
+	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/case.v)

@@ -100,11 +100,12 @@ $(TOP)/beccles_ack.gds: $(TOP)/gds.stamp
 	  -r flow/merge_gds.py > $(TOP)/logs/9_gds.log 2>&1
 
 # HAND-OFF
-# Abstract, a timing view per corner in a session of its own, netlist, parasitics and constraints.
+# Abstract, a timing view per corner in a session of its own, netlist, parasitics for each corner
+# (one extraction, as for the slice), constraints for each mode, and the checksums of the sources.
 $(TOP)/handoff.stamp: $(TOP)/8_final.def FORCE
-	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/abstract.tcl
+	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/abstract.tcl flow/mode_sdc.tcl
 
-$(TOP_VIEWS)/beccles_ack.lef: $(TOP)/handoff.stamp
+$(TOP_VIEWS)/beccles_ack.lef: $(TOP)/handoff.stamp $(TOP)/beccles_ack.gds
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
@@ -112,9 +113,18 @@ $(TOP_VIEWS)/beccles_ack.lef: $(TOP)/handoff.stamp
 	    VIEW_DB=8_eco.odb VIEW_SPEF=$(TOP)/8_final.spef VIEW_DIR=$(TOP_VIEWS) \
 	    $(LAYOUT) flow/abstract.tcl > $(TOP)/logs/9_views_$$corner.log 2>&1 || exit 1; \
 	done
+	for mode in $(MODES); do \
+	  $(TOP_BACKEND_ENV) VIEW_MODE=$$mode VIEW_DB=8_eco.odb VIEW_SPEF=$(TOP)/8_final.spef VIEW_DIR=$(TOP_VIEWS) \
+	    $(LAYOUT) flow/mode_sdc.tcl > $(TOP)/logs/9_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	sha256sum $(TOP)/8_eco.odb $(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.spef $(TOP)/beccles_ack.gds \
+	  > $(TOP_VIEWS)/sources.sha256
 	cp $(TOP)/8_final.v $(TOP_VIEWS)/beccles_ack.v
 	cp $(TOP)/8_final.spef $(TOP_VIEWS)/beccles_ack.spef
-	cp $(TOP)/8_final.sdc $(TOP_VIEWS)/beccles_ack.sdc
+	for corner in ss tt ff; do cp $(TOP)/8_final.spef $(TOP_VIEWS)/beccles_ack_$$corner.spef; done
+	git log -1 --format=%h -- $(TOP_CONSTRAINTS) flow/load.tcl flow/beccles_ack.tcl $(TOOL_SCRIPTS) flow/top_*.tcl \
+	  flow/top_*.py flow/scan_*.tcl flow/global_place.tcl flow/place.tcl flow/clock_arrivals.tcl flow/detailed_route.tcl \
+	  flow/final.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/merge_gds.py > $(TOP_VIEWS)/commit
 
 # PICTURE
 runs/beccles_ack_route.png: $(TOP)/8_final.def
