@@ -242,6 +242,24 @@ power-slice-case:
 	$(call must_fail,power_slice_mbist,$(POWER_FINAL) --slice-config tests/cases/power_slice_mbist.toml \
 	  --work $(CHECKS)/power_slice_mbist)
 
+# THE SLICES' POWER AT THE TOP
+# Sign-off charges a hardened block its own run's power, in which each register file counts its
+# Liberty power as well as the stated figure. The top is given the slice's power at the stated
+# figure alone: its cells from the slice's whole sign-off run, whose run power-split shows to be the
+# worse case, and its register files at their stated power. slice-power reads power-final's
+# decision, so it runs after it, and fails where the committed figure is below the current run's.
+.PHONY: slice-power slice-power-write slice-power-case
+final-checks-top: slice-power
+SLICE_POWER = python3 scripts/slice_power.py --run $(SLICE_SIGNOFF_RUN) --slice-config signoff/ack_slice.toml \
+  --decision $(CHECKS)/power_final/decision.json $(foreach corner,ss tt ff,--lib $(SLICE_VIEWS)/ack_slice_$(corner).lib) \
+  --views $(SLICE_VIEWS) --config signoff/beccles_ack.toml
+
+slice-power:
+	$(SLICE_POWER)
+
+slice-power-write:
+	$(SLICE_POWER) --write
+
 # SUPPLY DROP OF THE TOP'S OWN CELLS
 # Sign-off draws each slice's whole current from one node at its centre, so its worst node is a
 # slice. This reads the same run's node voltages and judges the top's own cells and memories alone.
@@ -345,7 +363,7 @@ ir-flat-case:
 	  --platform $(PLATFORM_DIR) --layout true)
 
 # FAULT CASES OF THE HAND-OFF AND POWER CHECKS
-checks-cases: tap-map-case handoff-compare-case
+checks-cases: tap-map-case handoff-compare-case slice-power-case
 
 # The document's table passes against the RTL, and one with a wrong length and IDCODE fails.
 tap-map-case:
@@ -368,3 +386,21 @@ handoff-compare-case:
 	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/changed.v)
 	$(call must_fail,handoff_no_run,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/missing \
 	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/case.v)
+
+# The figure passes where it equals the run's, and fails below it, without a report, on an unread
+# line of the instance table, and with a Liberty view that states power.
+SLICE_POWER_CASE = tests/cases/slice_power
+SLICE_POWER_CASE_OPTIONS = --slice-config signoff/ack_slice.toml --decision $(SLICE_POWER_CASE)/decision.json
+slice-power-case:
+	mkdir -p $(CHECKS)/cases
+	python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib \
+	  --config $(SLICE_POWER_CASE)/top.toml > $(CHECKS)/cases/slice_power_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/slice_power_good.txt; exit 1; }
+	$(call must_fail,slice_power_low,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib --config $(SLICE_POWER_CASE)/low.toml)
+	$(call must_fail,slice_power_missing,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/missing \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib --config $(SLICE_POWER_CASE)/top.toml)
+	$(call must_fail,slice_power_unread,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/unread \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib --config $(SLICE_POWER_CASE)/top.toml)
+	$(call must_fail,slice_power_liberty,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view_power.lib --config $(SLICE_POWER_CASE)/top.toml)

@@ -343,6 +343,7 @@ def main():
     started = time.time()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    (work / "decision.json").unlink(missing_ok=True)
     files = bench_files(work, args.platform)
     levels = {"beccles_ack": netlist(args.top, args.lef, work, "beccles_ack", args.layout),
               "ack_slice": netlist(args.slice, args.lef, work, "ack_slice", args.layout)}
@@ -410,6 +411,10 @@ def main():
             verdict = 1
         else:
             print(f"PASS the slice's sign-off run draws at least a slice's share of the top's {larger} run")
+        # The decision is kept for the slice's power at the top, which takes it from the slice's sign-off run
+        decision = {"larger": larger, "totals": totals, "slice_run": plusargs, "slice_run_mw": own,
+                    "busiest_slice_mw": per_slice, "slice_run_covers": own >= per_slice}
+        (work / "decision.json").write_text(json.dumps(decision, indent=2) + "\n")
     return verdict
 
 

@@ -1,0 +1,10 @@
+library (ack_slice_tt) {
+  leakage_power_unit : 1pW;
+  cell ("ack_slice") {
+    area : 6527.912;
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+  }
+}
