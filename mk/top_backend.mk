@@ -126,7 +126,23 @@ $(TOP_VIEWS)/beccles_ack.lef: $(TOP)/handoff.stamp $(TOP)/beccles_ack.gds
 	  flow/top_*.py flow/scan_*.tcl flow/global_place.tcl flow/place.tcl flow/clock_arrivals.tcl flow/detailed_route.tcl \
 	  flow/final.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/merge_gds.py > $(TOP_VIEWS)/commit
 
-# PICTURE
-runs/beccles_ack_route.png: $(TOP)/8_final.def
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=500 \
+# PICTURES
+# The placement, with every layer above M7 left out: slices, memories, the strip under the slices,
+# the control strip beside the timer memory, the top's cells and the notch, under the supply straps
+# up to M7. Cells are drawn from about 1,500 pixels across. The rails are left out too, since at
+# one a row they would cover the cells.
+.PHONY: pictures-top
+pictures-top: runs/beccles_ack_route.png runs/beccles_ack_grid.png
+
+runs/beccles_ack_route.png: $(TOP)/8_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1600 \
+	  PICTURE_HIDDEN="M1 V1 M2 V7 M8 V8 M9 V9 Pad" PICTURE_PLACEMENT=1 PICTURE_DENSITY=0 \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" openroad -exit flow/picture.tcl > $(TOP)/logs/picture_route.log 2>&1
+
+# The supply grid from M7 to M9, with the bumps of the sign-off configuration (VDD and VSS squares
+# in the two colours of the Pad and V9 layers)
+runs/beccles_ack_grid.png: $(TOP)/8_final.def signoff/beccles_ack.toml flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1000 \
+	  PICTURE_HIDDEN="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6" PICTURE_PLACEMENT=1 PICTURE_DENSITY=0 \
+	  PICTURE_BUMPS=signoff/beccles_ack.toml MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	  openroad -exit flow/picture.tcl > $(TOP)/logs/picture_grid.log 2>&1
