@@ -183,8 +183,10 @@ sign-off.
 where              share    VDD / VSS        run and load
 =================  =======  ===============  ==============================================
 slice, own pins    0.6%     0.40% / 0.38%    ``ack_slice_route_c``, sign-off, 96.8 mW
-top, slice nodes   1.8%     5.51% / 5.05%    clean build of efda49d, sign-off, 406.5 mW
-top cells          1.8%     2.90% / 2.25%    same run, ``make ir-top``, 406.5 mW
+top, slice nodes   1.8%     1.23% / 1.12%    sign-off's ``ir`` alone on the clean build's
+                                             layout, 105.4 mW
+top cells          1.8%     0.85% / 0.73%    same run, ``make ir-top``
+top memories       1.8%     0.83% / 0.79%    same run, ``make ir-top``
 flat, top cells    1.8%     1.09% / 0.84%    clean build of efda49d, ``make ir-flat``,
                                              100.5 mW
 flat, slice cells  2.4%     1.28% / 1.17%    same run
@@ -192,15 +194,24 @@ flat, memories     2.4%     1.16% / 1.14%    same run (register files; the top's
                                              memories 0.60% / 0.54% against 1.8%)
 =================  =======  ===============  ==============================================
 
-Sign-off charges each macro its Liberty power on top of its stated power, 4.70 mW + 1.0 mW for a
-register file, so the top carries 406.5 mW where the specification's basis, every macro at its
-stated power, gives 100.5 mW. It also draws each slice's whole current from one node at the
-slice's centre. ``make ir-top`` judges the top's own cells apart from those nodes, in the same
-run. ``make ir-flat`` places the slices' cells and grids in the top and lets every cell draw its
-own current, fed at the same bumps. At sign-off's 406.5 mW it still reads 4.15% at the top's
-cells on VDD, and at the specification's basis it passes both shares with a third to spare
-(``runs/beccles_ack_ir.rst``). The chip's supply planning should use the specification's basis
-with the real memories' power. Note that the slice's share is measured from its M6 pins, all fed
+Sign-off charges each macro its Liberty power on top of its stated power, and a hardened block
+the power of its own run unless ``power.macro_mw`` names it. The top charges each slice 21.49 mW
+(``power.macro_mw.ack_slice``): the cells' 5.49 mW of the slice's whole sign-off run, whose loop
+run draws more than a slice in the top's workload, and 16 register files at the stated 1.0 mW.
+The slice's Liberty views state no power, so this is the whole of a slice's charge.
+``make slice-power-write`` writes the figure from the slice's run, and ``make slice-power`` fails
+where the committed figure is below the current run's. The top's two memories keep their Liberty
+power (2.42 mW each) on top of the stated 4.5 and 3.5 mW, so the top carries 105.4 mW where the
+specification's basis, every macro at its stated power, gives 100.5 mW
+(``runs/beccles_ack_slice_power.rst``). The slice's own run keeps the heavier basis too, 96.8 mW
+with each register file at 4.70 mW + 1.0 mW. Sign-off draws each slice's whole current from one
+node at the slice's centre, and ``make ir-top`` judges the top's own cells apart from those
+nodes, in the same run. ``make ir-flat`` places the slices' cells and grids in the top and lets
+every cell draw its own current, fed at the same bumps. With each slice at its own run's power
+(406.5 mW in all) sign-off read 5.51% at a slice node and 4.15% at the top's cells in the flat
+analysis, and at the specification's basis the flat analysis passes both shares with a third to
+spare (``runs/beccles_ack_ir.rst``). The chip's supply planning should use the specification's
+basis with the real memories' power. Note that the slice's share is measured from its M6 pins, all fed
 at once. Fed from the top's M7 straps, the register files inside a slice drop about 1% more,
 which the flat check counts against the sum of both shares.
 
@@ -495,10 +506,9 @@ figures rest on them and are estimates:
 
 Sign-off adds a macro's stated power to what its Liberty view gives. The kit's register file view
 gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.8 mW at TT,
-of which 91.3 mW is its register files (``ack_slice_route_c``), and the top reads 406.3 mW with its
-four slices (``beccles_ack_route_e``). The specification asks for 1.0 mW a file, so these figures
-are estimates for supply planning at chip level, and the drop is judged at the specification's
-basis by our own flat analysis (see IR drop). Power also takes its activity from simulation
+of which 91.3 mW is its register files (``ack_slice_route_c``). The specification asks for 1.0 mW
+a file, and the top charges each slice at that basis, 21.49 mW, so the top reads about 105 mW
+(see IR drop). The slice's own figure is an estimate for supply planning at chip level. Power also takes its activity from simulation
 without cell delays, so glitch power is left out.
 
 What sign-off covered
@@ -531,10 +541,11 @@ Views
 Open items
 ----------
 
-- The top is not signed off. Its supply drop fails at 406.5 mW, which stands in
-  ``signoff/pending`` as a point where the sign-off command cannot charge the specification's
-  macro power (``beccles_ack:ir``). At that load the top's own cells are over 1.8% too
-  (``own-ir-top``). The flat analysis at the specification's basis passes and stands in.
+- The top has had no whole sign-off run since its slices are charged at the specification's
+  basis. Sign-off's ``ir`` check alone passed at that charge (1.23% on VDD and 1.12% on VSS
+  against 1.8%), and so did ``make ir-top`` on the same run (``runs/beccles_ack_slice_power.rst``).
+- The slice's own run and the top's two memories are charged more than the specification's basis
+  (``own-power-basis``), so the drops are judged at a heavier load than specified.
 - Scan wiring is 2.01% of the routed wire of the top with its four slices in nets that serve only
   the chains (clean build of efda49d), under the 3% limit. With the branches of flop outputs
   shared with logic traced to the next scan input it is 3.14% in the same run, which stands in
