@@ -373,8 +373,8 @@ tap-map-case:
 	$(call must_fail,tap_doc_wrong,python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECKS)/cases/tap_doc_wrong.tap \
 	  --doc tests/cases/tap_doc_wrong.rst)
 
-# A set written from the layout that sign-off read passes. A netlist changed after the hand-off and
-# a run without its report fail.
+# A set written from the layout that sign-off read passes. A netlist changed after the hand-off, a
+# run without its report and a run of some checks alone fail.
 HANDOFF_CASE = tests/cases/handoff
 HANDOFF_CASE_VIEWS = --sources $(HANDOFF_CASE)/sources.sha256 --view $(HANDOFF_CASE)/case.def \
   --view $(HANDOFF_CASE)/case.spef
@@ -385,6 +385,8 @@ handoff-compare-case:
 	$(call must_fail,handoff_changed,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/run \
 	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/changed.v)
 	$(call must_fail,handoff_no_run,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/missing \
+	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/case.v)
+	$(call must_fail,handoff_partial,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/partial \
 	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/case.v)
 
 # The figure passes where it equals the run's, and fails below it, without a report, on an unread

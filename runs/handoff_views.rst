@@ -70,7 +70,20 @@ copied into the working build). It passed:
 
 The Liberty views of that set are byte for byte those of the set that the run was made beside.
 ``make handoff-compare-case`` (CI) passes a small set beside its run and fails on a netlist with
-one cell changed and on a run folder without its report.
+one cell changed, on a run folder without its report and on a run of some checks alone.
+
+For the top, the same comparison against the run of the ``ir`` check alone
+(``TOP_SIGNOFF_RUN=build/signoff-ir/beccles_ack``) found the layout and the netlist equal (37,817
+instances, macros included) and failed, as it must, because that run is not whole and did not read
+the GDS:
+
+::
+
+  build/beccles_ack/views/beccles_ack.v against build/signoff-ir/beccles_ack/layout/final.v  37817 cells   same
+  sign-off run build/signoff-ir/beccles_ack: PARTIAL
+  MISMATCH the run in build/signoff-ir/beccles_ack is not a whole sign-off run (PARTIAL)
+  MISMATCH the sign-off run in build/signoff-ir/beccles_ack did not read build/beccles_ack/beccles_ack.gds
+  HANDOFF COMPARE FAIL: 2 differences
 
 TAP map
 -------

@@ -109,11 +109,14 @@ def main():
         report = json.loads(report_path.read_text())
         read = report["inputs"]
         verdict = report["verdict"]
+        left_out = report["not_run"]
     except (ValueError, KeyError) as error:
-        fail(f"{report_path} gives no inputs or verdict ({error})")
+        fail(f"{report_path} gives no inputs, verdict or checks left out ({error})")
     sources = read_sources(args.sources)
     rows = []
     faults = []
+    if left_out or verdict == "PARTIAL":
+        faults.append(f"the run in {args.run} is not a whole sign-off run ({verdict})")
 
     def check(item, expected, found, where):
         good = expected == found
