@@ -18,3 +18,4 @@ beccles_ack_clean_d85c8cb,beccles_ack,whole sign-off,d85c8cb,37811,44.9,0.0,0,15
 beccles_ack_route_f,beccles_ack,gds,94da734,37133,45,0.0,0,16.0,0,0,60620,grouped M8 and M9 lines at the bumps; drop 5.12% at the slice nodes; own cells VDD 2.65% VSS 1.44%; synthesis ran again
 ack_slice_clean_efda49d,ack_slice,whole sign-off,efda49d,15752,55.4,0.0,0.0,8.9,0,0,6683,make signoff in a clean clone; SIGNOFF PASS 29 checks; setup +62.3 at SS; same layout as the clean builds of d85c8cb and 66a81be
 beccles_ack_clean_efda49d,beccles_ack,whole sign-off,efda49d,37811,44.9,0.0,0,15.7,0,0,60659,make signoff in a clean clone; 30 checks pass; ir open 5.51% at 406.5 mW; flat drop at 100.5 mW 1.09% top cells 1.28% slice cells; setup +32.4 at SS
+beccles_ack_slice_power,beccles_ack,ir alone,a9d3d13,37811,44.9,,,,,,,each slice charged 21.49 mW at the specification's basis; top 105.4 mW; sign-off ir alone 1.23% VDD 1.12% VSS; ir-top 0.85% and 0.73%; same layout as the clean build of efda49d

@@ -25,7 +25,7 @@ beccles_ack,exceptions,7
 beccles_ack,hold_slack_ns,0.015666
 beccles_ack,max_delays_ns,13.176
 beccles_ack,period_ns,1.176
-beccles_ack,power_mw,406.459
+beccles_ack,power_mw,105.37
 beccles_ack,setup_slack_ns,0.032427
 beccles_ack,synth_cells,23182
 beccles_ack,timed_endpoints,60968
