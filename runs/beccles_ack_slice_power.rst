@@ -107,6 +107,16 @@ within 2%, was renewed from 406.459 mW to 105.37 mW by
   N/A   record       1 figures were written to runs/signoff.csv, not compared
   figures: power_mw=105.37
 
+A whole sign-off run of the same top layout in the main build (00:02), charging each slice
+21.49 mW but with a denser bump array that is not in this change, passed 30 checks, among them
+``ir`` (1.13% on VDD at ``u_slice0``, 1.15% on VSS at ``u_slice2``) and ``levels``, and failed
+``record`` alone, on the figure that is renewed here:
+
+::
+
+  FAIL  record       18 of 19 items passed, 0 s
+        fail power_mw: 105.37, recorded as 406.46 (within 8.13)
+
 Pending rows
 ------------
 
@@ -117,7 +127,6 @@ specification: the slice's own run and the top's two memories.
 Not run
 -------
 
-- The top has had no whole sign-off run with this setting. The drop above is from a run of the
-  ``ir`` check alone, in the working build, on the same layout.
-- The bumps in the configuration are those committed with this change. The drop with another
-  bump array was not run here.
+- The top has had no whole sign-off run with both this setting and the committed bumps. The drop
+  with the committed bumps is from a run of the ``ir`` check alone, in the working build, on the
+  same layout. The whole run above had another bump array.

@@ -72,7 +72,21 @@ The Liberty views of that set are byte for byte those of the set that the run wa
 ``make handoff-compare-case`` (CI) passes a small set beside its run and fails on a netlist with
 one cell changed, on a run folder without its report and on a run of some checks alone.
 
-For the top, the same comparison against the run of the ``ir`` check alone
+For the top, ``make handoff-compare-top`` against the whole sign-off run of the same top layout
+in the main build (00:02, verdict FAIL on ``record`` alone, see
+``runs/beccles_ack_slice_power.rst``) passed:
+
+::
+
+  build/beccles_ack/8_final.def as sign-off read it                                      fe669cad2692  equal
+  build/beccles_ack/beccles_ack.gds as sign-off read it                                  00cc2a46f6d3  equal
+  build/beccles_ack/views/beccles_ack.v                                                  f06e2c769fc1  equal
+  build/beccles_ack/views/beccles_ack_ss.spef                                            f0e011754577  equal
+  build/beccles_ack/views/beccles_ack.v against .../signoff/beccles_ack/layout/final.v  37817 cells   same
+  HANDOFF COMPARE PASS: the views are those of the layout that sign-off read
+
+The same run read the slice's published GDS, LEF and Liberty views with the checksums of the set
+compared above. Before that run, the comparison against the run of the ``ir`` check alone
 (``TOP_SIGNOFF_RUN=build/signoff-ir/beccles_ack``) found the layout and the netlist equal (37,817
 instances, macros included) and failed, as it must, because that run is not whole and did not read
 the GDS:
@@ -117,7 +131,8 @@ chain's ports, every flop in order and the lockup latches.
 Not checked
 -----------
 
-- The top's comparison needs a whole sign-off run of the top, which had not run on this layout
-  when this record was written.
+- The top's comparison was made against a whole run whose configuration had a bump array that is
+  not in this change. The bumps do not enter the comparison, which covers the layout, GDS and
+  netlist only.
 - The views' Liberty figures were not compared with flat timing here. ``make flat-timing`` does
   that for the final layouts.
