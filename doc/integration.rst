@@ -541,9 +541,11 @@ Views
 Open items
 ----------
 
-- The top has had no whole sign-off run since its slices are charged at the specification's
-  basis. Sign-off's ``ir`` check alone passed at that charge (1.23% on VDD and 1.12% on VSS
-  against 1.8%), and so did ``make ir-top`` on the same run (``runs/beccles_ack_slice_power.rst``).
+- With its slices charged at the specification's basis, the top passed sign-off's ``ir`` check
+  alone with the committed bumps (1.23% on VDD and 1.12% on VSS against 1.8%), and so did
+  ``make ir-top`` on the same run. A whole run of the same layout with that charge and a denser
+  bump array passed every check but the record of its power, which has since been renewed
+  (``runs/beccles_ack_slice_power.rst``). No whole run has been made with both.
 - The slice's own run and the top's two memories are charged more than the specification's basis
   (``own-power-basis``), so the drops are judged at a heavier load than specified.
 - Scan wiring is 2.01% of the routed wire of the top with its four slices in nets that serve only
