@@ -33,22 +33,35 @@ make target                     ``handoff-slice``, then            ``handoff-top
                                 ``publish-slice``                  ``gds-top``
 folder                          ``build/ack_slice/views``          ``build/beccles_ack/views``
 GDS                             ``ack_slice.gds``                  ``build/beccles_ack/beccles_ack.gds``
-abstract                        ``ack_slice.lef``                  ``beccles_ack.lef``
+abstract                        ``ack_slice.lef``                  ``beccles_ack.lef``, cut to the L
 Liberty, SS, TT, FF             ``ack_slice_ss.lib`` and so on     ``beccles_ack_ss.lib`` and so on
 netlist                         ``ack_slice.v``                    ``beccles_ack.v``
-parasitics                      ``ack_slice.spef``                 ``beccles_ack.spef``
-constraints                     ``ack_slice.sdc``                  ``beccles_ack.sdc``
+parasitics, SS, TT, FF          ``ack_slice_ss.spef`` and so on    ``beccles_ack_ss.spef`` and so on
+constraints, one a mode         ``ack_slice_func.sdc`` and so on   ``beccles_ack_func.sdc`` and so on
 layout                          ``ack_slice.def``                  ``build/beccles_ack/8_final.def``
-flow commit                     ``commit`` (db2c396)               not recorded
+sources of the set              ``sources.sha256``                 ``sources.sha256``
+flow commit                     ``commit``                         ``commit``
 chain definition                ``make chains-slice``              ``make chains-top``
+TAP instruction map                                                ``make tap-map``
+comparison with sign-off        ``make handoff-compare-slice``     ``make handoff-compare-top``
 ==============================  =================================  =================================
 
 The chain definitions are written to ``build/checks/views/ack_slice.chains`` and
 ``build/checks/views/beccles_ack.chains``, traced from the final DEF of each level (see Scan).
+The TAP instruction map is written beside them as ``build/checks/views/beccles_ack.tap``, from
+``rtl/top/ack_tap.sv``, and ``make tap-map`` fails where the table in ``doc/interface.rst``
+disagrees with it.
 
 ``make handoff-slice`` builds a complete set in ``views.new``, and ``make publish-slice`` swaps it
 in with one rename, keeping the previous set as ``views.old``. The top reads its slices from the
 published set, so a half-written set cannot reach a top layout.
+
+Each set records in ``sources.sha256`` the checksums of the database, layout, netlist, parasitics
+and GDS that it was written from. ``make handoff-compare`` holds these against the checksums that
+each level's last whole sign-off run gives for the layout and GDS it read (``report.json``), checks
+that the handed-off layout, GDS, netlist and parasitics are still those files, and compares the
+handed-off netlist cell by cell with the one that sign-off wrote from the layout. It fails on any
+difference, and on a missing report, set or view.
 
 The views are written as follows:
 
@@ -60,9 +73,12 @@ The views are written as follows:
   top) are left without arcs. The level above must bound its wires to them (see Resets).
 - Each view states the clock insertion delay of its clock pins as ``max_clock_tree_path`` and
   ``min_clock_tree_path`` arcs.
-- The SPEF is extracted with the kit's one set of RC rules, which serves all three corners.
-- The SDC in the set is the functional mode as the router wrote it out. The four modes are in
-  ``sdc/ack_slice/`` and ``sdc/beccles_ack/`` (``func``, ``shift``, ``capture``, ``mbist``).
+- The SPEF is extracted with the kit's one set of RC rules, which serves all three corners, so
+  the three parasitics files of a level hold the same extraction.
+- Each mode's SDC (``func``, ``shift``, ``capture``, ``mbist``) is written in a session of its
+  own from the routed database with its parasitics, with the port budgets resolved against the
+  built tree and the port drivers and test controls as sign-off reads them. The sources are in
+  ``sdc/ack_slice/`` and ``sdc/beccles_ack/``.
 
 The corners are those that the views state:
 
@@ -167,8 +183,10 @@ sign-off.
 where              share    VDD / VSS        run and load
 =================  =======  ===============  ==============================================
 slice, own pins    0.6%     0.40% / 0.38%    ``ack_slice_route_c``, sign-off, 96.8 mW
-top, slice nodes   1.8%     5.51% / 5.05%    clean build of efda49d, sign-off, 406.5 mW
-top cells          1.8%     2.90% / 2.25%    same run, ``make ir-top``, 406.5 mW
+top, slice nodes   1.8%     1.23% / 1.12%    sign-off's ``ir`` alone on the clean build's
+                                             layout, 105.4 mW
+top cells          1.8%     0.85% / 0.73%    same run, ``make ir-top``
+top memories       1.8%     0.83% / 0.79%    same run, ``make ir-top``
 flat, top cells    1.8%     1.09% / 0.84%    clean build of efda49d, ``make ir-flat``,
                                              100.5 mW
 flat, slice cells  2.4%     1.28% / 1.17%    same run
@@ -176,15 +194,24 @@ flat, memories     2.4%     1.16% / 1.14%    same run (register files; the top's
                                              memories 0.60% / 0.54% against 1.8%)
 =================  =======  ===============  ==============================================
 
-Sign-off charges each macro its Liberty power on top of its stated power, 4.70 mW + 1.0 mW for a
-register file, so the top carries 406.5 mW where the specification's basis, every macro at its
-stated power, gives 100.5 mW. It also draws each slice's whole current from one node at the
-slice's centre. ``make ir-top`` judges the top's own cells apart from those nodes, in the same
-run. ``make ir-flat`` places the slices' cells and grids in the top and lets every cell draw its
-own current, fed at the same bumps. At sign-off's 406.5 mW it still reads 4.15% at the top's
-cells on VDD, and at the specification's basis it passes both shares with a third to spare
-(``runs/beccles_ack_ir.rst``). The chip's supply planning should use the specification's basis
-with the real memories' power. Note that the slice's share is measured from its M6 pins, all fed
+Sign-off charges each macro its Liberty power on top of its stated power, and a hardened block
+the power of its own run unless ``power.macro_mw`` names it. The top charges each slice 21.49 mW
+(``power.macro_mw.ack_slice``): the cells' 5.49 mW of the slice's whole sign-off run, whose loop
+run draws more than a slice in the top's workload, and 16 register files at the stated 1.0 mW.
+The slice's Liberty views state no power, so this is the whole of a slice's charge.
+``make slice-power-write`` writes the figure from the slice's run, and ``make slice-power`` fails
+where the committed figure is below the current run's. The top's two memories keep their Liberty
+power (2.42 mW each) on top of the stated 4.5 and 3.5 mW, so the top carries 105.4 mW where the
+specification's basis, every macro at its stated power, gives 100.5 mW
+(``runs/beccles_ack_slice_power.rst``). The slice's own run keeps the heavier basis too, 96.8 mW
+with each register file at 4.70 mW + 1.0 mW. Sign-off draws each slice's whole current from one
+node at the slice's centre, and ``make ir-top`` judges the top's own cells apart from those
+nodes, in the same run. ``make ir-flat`` places the slices' cells and grids in the top and lets
+every cell draw its own current, fed at the same bumps. With each slice at its own run's power
+(406.5 mW in all) sign-off read 5.51% at a slice node and 4.15% at the top's cells in the flat
+analysis, and at the specification's basis the flat analysis passes both shares with a third to
+spare (``runs/beccles_ack_ir.rst``). The chip's supply planning should use the specification's
+basis with the real memories' power. Note that the slice's share is measured from its M6 pins, all fed
 at once. Fed from the top's M7 straps, the register files inside a slice drop about 1% more,
 which the flat check counts against the sum of both shares.
 
@@ -490,10 +517,9 @@ figures rest on them and are estimates:
 
 Sign-off adds a macro's stated power to what its Liberty view gives. The kit's register file view
 gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.8 mW at TT,
-of which 91.3 mW is its register files (``ack_slice_route_c``), and the top reads 406.3 mW with its
-four slices (``beccles_ack_route_e``). The specification asks for 1.0 mW a file, so these figures
-are estimates for supply planning at chip level, and the drop is judged at the specification's
-basis by our own flat analysis (see IR drop). Power also takes its activity from simulation
+of which 91.3 mW is its register files (``ack_slice_route_c``). The specification asks for 1.0 mW
+a file, and the top charges each slice at that basis, 21.49 mW, so the top reads about 105 mW
+(see IR drop). The slice's own figure is an estimate for supply planning at chip level. Power also takes its activity from simulation
 without cell delays, so glitch power is left out.
 
 What sign-off covered
@@ -526,10 +552,6 @@ Views
 Open items
 ----------
 
-- The top is not signed off. Its supply drop fails at 406.5 mW, which stands in
-  ``signoff/pending`` as a point where the sign-off command cannot charge the specification's
-  macro power (``beccles_ack:ir``). At that load the top's own cells are over 1.8% too
-  (``own-ir-top``). The flat analysis at the specification's basis passes and stands in.
 - Scan wiring of the top with its four slices is 3.22% of the routed wire against the 3% limit,
   counting the chain-only nets, the buffers on shift paths and the shared branches
   (``runs/beccles_ack_scan_wiring.rst``). It stands in ``signoff/pending`` as

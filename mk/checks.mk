@@ -148,6 +148,39 @@ chains-top: chains-slice
 	  --stitched $(FINAL_TOP_STITCHED) --slice-definition $(CHECK_VIEWS)/ack_slice.chains \
 	  --definition $(CHECK_VIEWS)/beccles_ack.chains --list $(TOP_CHAIN_LIST)
 
+# TAP instruction map, written from the RTL beside the chain definitions and held to the interface
+# document's table
+.PHONY: tap-map tap-map-case
+final-checks-top: tap-map
+
+tap-map:
+	python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECK_VIEWS)/beccles_ack.tap --doc doc/interface.rst
+
+# HAND-OFF VIEWS AGAINST SIGN-OFF
+# Each level's views must come from the layout, GDS and netlist that its last whole sign-off run
+# read: the checksums that the hand-off recorded of its sources against the run's own, and the
+# hand-off netlist against the one that sign-off wrote from the layout.
+SLICE_SIGNOFF_RUN ?= $(BUILD)/signoff/ack_slice
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/beccles_ack
+HANDOFF_COMPARE = python3 scripts/handoff_compare.py
+.PHONY: handoff-compare handoff-compare-slice handoff-compare-top handoff-compare-case
+final-checks-slice: handoff-compare-slice
+final-checks-top: handoff-compare-top
+
+handoff-compare: handoff-compare-slice handoff-compare-top
+
+handoff-compare-slice:
+	$(HANDOFF_COMPARE) --config signoff/ack_slice.toml --run $(SLICE_SIGNOFF_RUN) --sources $(SLICE_VIEWS)/sources.sha256 \
+	  $(foreach name,ack_slice.def ack_slice.gds ack_slice.v,--view $(SLICE_VIEWS)/$(name)) \
+	  $(foreach corner,ss tt ff,--view $(SLICE_VIEWS)/ack_slice_$(corner).spef --require $(SLICE_VIEWS)/ack_slice_$(corner).lib) \
+	  $(foreach mode,$(MODES),--require $(SLICE_VIEWS)/ack_slice_$(mode).sdc) --require $(SLICE_VIEWS)/ack_slice.lef
+
+handoff-compare-top:
+	$(HANDOFF_COMPARE) --config signoff/beccles_ack.toml --run $(TOP_SIGNOFF_RUN) --sources $(TOP)/views/sources.sha256 \
+	  --view $(TOP)/8_final.def --view $(TOP)/beccles_ack.gds --view $(TOP)/views/beccles_ack.v \
+	  $(foreach corner,ss tt ff,--view $(TOP)/views/beccles_ack_$(corner).spef --require $(TOP)/views/beccles_ack_$(corner).lib) \
+	  $(foreach mode,$(MODES),--require $(TOP)/views/beccles_ack_$(mode).sdc) --require $(TOP)/views/beccles_ack.lef
+
 # Shift through every chain as traced, on the final netlists
 scan-final-slice: chains-slice
 	python3 scripts/scan_shift.py $(FINAL_SLICE_NETLIST) $(SLICE_CHAIN_LIST) $(SLICE_CHECK_OPTIONS) \
@@ -209,6 +242,24 @@ power-final:
 power-slice-case:
 	$(call must_fail,power_slice_mbist,$(POWER_FINAL) --slice-config tests/cases/power_slice_mbist.toml \
 	  --work $(CHECKS)/power_slice_mbist)
+
+# THE SLICES' POWER AT THE TOP
+# Sign-off charges a hardened block its own run's power, in which each register file counts its
+# Liberty power as well as the stated figure. The top is given the slice's power at the stated
+# figure alone: its cells from the slice's whole sign-off run, whose run power-split shows to be the
+# worse case, and its register files at their stated power. slice-power reads power-final's
+# decision, so it runs after it, and fails where the committed figure is below the current run's.
+.PHONY: slice-power slice-power-write slice-power-case
+final-checks-top: slice-power
+SLICE_POWER = python3 scripts/slice_power.py --run $(SLICE_SIGNOFF_RUN) --slice-config signoff/ack_slice.toml \
+  --decision $(CHECKS)/power_final/decision.json $(foreach corner,ss tt ff,--lib $(SLICE_VIEWS)/ack_slice_$(corner).lib) \
+  --views $(SLICE_VIEWS) --config signoff/beccles_ack.toml
+
+slice-power:
+	$(SLICE_POWER)
+
+slice-power-write:
+	$(SLICE_POWER) --write
 
 # SUPPLY DROP OF THE TOP'S OWN CELLS
 # Sign-off draws each slice's whole current from one node at its centre, so its worst node is a
@@ -360,3 +411,48 @@ ir-flat-case:
 	  --top-def tests/cases/ir_share/case.def --block-def $(IR_FLAT_CASE)/block.def --block-master ack_slice \
 	  --top-power $(IR_FLAT_CASE)/power.tsv --block-power $(IR_FLAT_CASE)/power.tsv --config signoff/beccles_ack.toml \
 	  --platform $(PLATFORM_DIR) --layout true)
+
+# FAULT CASES OF THE HAND-OFF AND POWER CHECKS
+checks-cases: tap-map-case handoff-compare-case slice-power-case
+
+# The document's table passes against the RTL, and one with a wrong length and IDCODE fails.
+tap-map-case:
+	mkdir -p $(CHECKS)/cases
+	python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECKS)/cases/tap_good.tap --doc doc/interface.rst \
+	  > $(CHECKS)/cases/tap_good.txt 2>&1 || { cat $(CHECKS)/cases/tap_good.txt; exit 1; }
+	$(call must_fail,tap_doc_wrong,python3 scripts/tap_map.py rtl/top/ack_tap.sv --out $(CHECKS)/cases/tap_doc_wrong.tap \
+	  --doc tests/cases/tap_doc_wrong.rst)
+
+# A set written from the layout that sign-off read passes. A netlist changed after the hand-off, a
+# run without its report and a run of some checks alone fail.
+HANDOFF_CASE = tests/cases/handoff
+HANDOFF_CASE_VIEWS = --sources $(HANDOFF_CASE)/sources.sha256 --view $(HANDOFF_CASE)/case.def \
+  --view $(HANDOFF_CASE)/case.spef
+handoff-compare-case:
+	mkdir -p $(CHECKS)/cases
+	$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/run $(HANDOFF_CASE_VIEWS) \
+	  --view $(HANDOFF_CASE)/case.v > $(CHECKS)/cases/handoff_good.txt 2>&1 || { cat $(CHECKS)/cases/handoff_good.txt; exit 1; }
+	$(call must_fail,handoff_changed,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/run \
+	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/changed.v)
+	$(call must_fail,handoff_no_run,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/missing \
+	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/case.v)
+	$(call must_fail,handoff_partial,$(HANDOFF_COMPARE) --config $(HANDOFF_CASE)/case.toml --run $(HANDOFF_CASE)/partial \
+	  $(HANDOFF_CASE_VIEWS) --view $(HANDOFF_CASE)/case.v)
+
+# The figure passes where it equals the run's, and fails below it, without a report, on an unread
+# line of the instance table, and with a Liberty view that states power.
+SLICE_POWER_CASE = tests/cases/slice_power
+SLICE_POWER_CASE_OPTIONS = --slice-config signoff/ack_slice.toml --decision $(SLICE_POWER_CASE)/decision.json
+slice-power-case:
+	mkdir -p $(CHECKS)/cases
+	python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib \
+	  --config $(SLICE_POWER_CASE)/top.toml > $(CHECKS)/cases/slice_power_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/slice_power_good.txt; exit 1; }
+	$(call must_fail,slice_power_low,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib --config $(SLICE_POWER_CASE)/low.toml)
+	$(call must_fail,slice_power_missing,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/missing \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib --config $(SLICE_POWER_CASE)/top.toml)
+	$(call must_fail,slice_power_unread,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/unread \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib --config $(SLICE_POWER_CASE)/top.toml)
+	$(call must_fail,slice_power_liberty,python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run \
+	  $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view_power.lib --config $(SLICE_POWER_CASE)/top.toml)
