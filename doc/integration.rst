@@ -150,20 +150,40 @@ The top crosses a slice only on M7, which is vertical. M8 and M9 carry power alo
 Power grid
 ==========
 
-The supply enters from bumps on a 50 um grid with VDD and VSS alternating. M9 (north to south) and
-M8 (east to west) form a mesh of 2 um lines every 10 um, alternating between VDD and VSS, the
-widest lines that the DRC deck allows on those layers. Each net's lines under its bumps are part of
-the mesh. M7 straps of 0.544 um every 10.8 um carry the supply down to the cell rails of the top
-and to the slices. The top's supply pins are its M9 lines (35 of VDD and 35 of VSS).
+The supply enters from one bump array at a 50 um pitch with VDD and VSS alternating, so that the
+four neighbours of a bump are of the other net. M9 (north to south) and M8 (east to west) form a
+mesh of 2 um lines every 10 um, alternating between VDD and VSS, the widest lines that the DRC
+deck allows on those layers. M7 straps of 0.544 um every 10.8 um carry the supply down to the cell
+rails of the top and to the slices. The top's supply pins are its M9 lines (35 of VDD and 35 of
+VSS).
+
+Bump map
+--------
 
 The chip's bumps must stand where sign-off fed the grid, since the drop below was analysed with
-those feed points alone. In the top's coordinates they are:
+those feed points alone. In the top's coordinates the array's bumps stand at x = 26.08 + 50i and
+y = 18.0 + 50j um, VDD where i + j is even and VSS where it is odd. A bump belongs to the top where
+its whole 16 um pad lies inside the L, which gives 18 bumps of each net. Each pad must join the M9
+lines of its net that cross it (two of each net, 2.5 um and 7.5 um from the pad's centre), and
+sign-off feeds each such line at the pad's centre and its two edges. ``make bumps-top`` writes the
+feed points into ``signoff/beccles_ack.toml`` and the map into ``doc/beccles_ack_bumps.csv``, and
+``make bumps-check`` fails where either differs from the final layout.
 
-- VSS at x = 13.58 + 50i and y = 13.58 + 50j um,
-- VDD at x = 38.58 + 50i and y = 38.58 + 50j um,
+=========  ======  ======  ======  ======  ======  ======  ======
+y / x      26.08   76.08   126.08  176.08  226.08  276.08  326.08
+=========  ======  ======  ======  ======  ======  ======  ======
+368.0      VSS     VDD     VSS     VDD     VSS     VDD     VSS
+318.0      VDD     VSS     VDD     VSS     VDD     VSS     VDD
+268.0      VSS     VDD     VSS     VDD     VSS     VDD     VSS
+218.0      VDD     VSS     VDD     VSS     VDD     VSS     VDD
+168.0      VSS     VDD
+118.0      VDD     VSS
+68.0       VSS     VDD
+18.0       VDD     VSS
+=========  ======  ======  ======  ======  ======  ======  ======
 
-each on an M9 line of its net. That gives 36 VSS and 31 VDD bumps, which ``flow/top_bumps.py``
-lists in ``signoff/beccles_ack.toml`` from the final DEF.
+Coordinates are in um. The notch, east of x = 89.046 um and south of y = 175.77 um, has no
+bumps of the top.
 
 Each slice has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, and the register
 files have further M5 straps every 2.7 um. The top's M7 straps cross the slice's M6 straps and
