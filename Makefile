@@ -10,6 +10,7 @@ TOP_DESIGN ?= designs/beccles_ack.json
 include tools/tools.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/final_sim.mk
 
 # Registers map to DFFHQN only, since each has a scan twin (SDFH) with the same QN output and
 # DFFHQx4 has none. Latches, scan flops and clock gates are placed by the flow or instantiated.
