@@ -65,12 +65,14 @@ layouts at the same thread count; the make files default to eight threads.
 | static IR drop | at most 3% (0.6% slice, 1.8% top) | 0.40% | 5.51% VDD, 5.05% VSS at 406.5 mW (open); flat at 100.5 mW: top cells 1.09%, slice cells 1.28% of 2.4% | clean build, sign-off and own check |
 | scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 (0.26%) | 4 of 1,728 or 1,729 (0.06%) | clean build, own check |
 | scan shift on the final netlists | every chain | 6 chains pass | 28 chains pass | clean build, own check |
+| scan capture on the final netlists | every bit against synthesis | | 200 patterns, 3,241,000 bits, no miss | [runs/final_netlist_scan.rst](runs/final_netlist_scan.rst) |
 | scan wiring | under 3% of routed wirelength | 0.84% | 2.01% (3.14% with shared branches) | clean build, own check |
 | port budgets | 470, 590, 900 ps, 40% on test ports | met | met | clean build |
 | arrivals per cycle | 1.0 per slice | 1.000 | 1.0 | slice bench loop, top bench workload |
 | frame interval | at most 3 cycles | | 2.0 | top bench frames |
 | ACK request to first word | at most 12 cycles | | 10 | top bench latency |
 | March C- on every macro | within 25,000 cycles | | 20,518 | top bench mbist_tap |
+| March C- on the final netlists | from the TAP and AHB-Lite | | 20,500, 8 runs pass | [runs/final_netlist_mbist.rst](runs/final_netlist_mbist.rst) |
 | coverage | 90% of lines and branches | 100% and 100% | 99.2% and 98.6% | [runs/verification.rst](runs/verification.rst) |
 | IR basis | worse of workload and MBIST | | workload, 26.7 mW logic against 10.2 mW | clean build, own check |
 
@@ -87,6 +89,7 @@ which also says which tool runs each step. `build/` holds every output and is no
 | `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, and the project's own checks of the final layouts (about 40 minutes on six threads) |
 | `make handoff-slice`, `make publish-slice` | the slice to GDS and its hand-off views, built aside and then published whole for the top |
 | `make gds-top`, `make handoff-top` | the top to GDS, and its own views |
+| `make sim-final` | MBIST from the TAP and AHB-Lite and scan shift and capture on the final netlists, `make sim-final-cases` for their fault cases |
 | `make final-checks` | the project's own checks of the final layouts, the flat supply drop (`make ir-flat`) among them |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make coverage` | line and branch coverage of both benches alone |
