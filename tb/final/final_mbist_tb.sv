@@ -287,7 +287,7 @@ module final_mbist_tb;
   endtask
 
   // RESULTS
-  // Every macro by AHB-Lite, then by the TAP the faulty macro, a passing neighbour and the any-fail bit.
+  // Every macro through AHB-Lite and through the TAP, which also captures the any-fail bit.
   int compared = 0;
 
   task automatic ahb_results();
@@ -323,10 +323,7 @@ module final_mbist_tb;
   endtask
 
   task automatic tap_results();
-    int indices [$];
-    indices = '{0, 63, TIMER_INDEX, STAGE_INDEX};
-    if (fault_index >= 0) indices = '{fault_index, fault_index == 0 ? 1 : fault_index - 1};
-    foreach (indices[position]) tap_result_of(indices[position]);
+    for (int index = 0; index < MACROS; index++) tap_result_of(index);
   endtask
 
   // SEQUENCE
@@ -361,7 +358,7 @@ module final_mbist_tb;
   end
 
   initial begin
-    #(CLK_PERIOD * 120000);
+    #(CLK_PERIOD * 250000);
     $fatal(1, "MBIST FAIL watchdog");
   end
 
