@@ -14,7 +14,8 @@ FINAL_SCAN = python3 scripts/final_scan.py $(FINAL_TOP_NETLIST) --slice-netlist 
   --chains $(CHECK_VIEWS)/beccles_ack.chains --reference $(FINAL_TOP_SYNTH) --slice-reference $(FINAL_SLICE_SYNTH) \
   $(FINAL_SIM_OPTIONS)
 
-.PHONY: sim-final sim-final-mbist sim-final-scan sim-final-cases sim-final-mbist-case sim-final-scan-case
+.PHONY: sim-final sim-final-mbist sim-final-scan sim-final-cases sim-final-mbist-case sim-final-scan-case \
+  sim-final-chains-case
 
 sim-final: sim-final-mbist sim-final-scan
 
@@ -39,3 +40,13 @@ sim-final-scan-case: chains-top $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST)
 	  --work $(FINAL_SIM)/scan_flipped --result $(FINAL_SIM)/scan_flipped.txt)
 	$(call must_fail,final_scan_dropped,$(FINAL_SCAN) --patterns 2 --drop 3 100 \
 	  --work $(FINAL_SIM)/scan_dropped --result $(FINAL_SIM)/scan_dropped.txt)
+
+# A definition that lists fewer flops than a chain's length stops the scan run before anything
+# is simulated. It needs no build, so CI runs it.
+ci: sim-final-chains-case
+
+sim-final-chains-case:
+	$(call must_fail,final_scan_short,python3 scripts/final_scan.py $(FINAL_TOP_NETLIST) \
+	  --slice-netlist $(FINAL_SLICE_NETLIST) --chains tests/cases/final_scan_short.chains \
+	  --reference $(FINAL_TOP_SYNTH) --slice-reference $(FINAL_SLICE_SYNTH) $(FINAL_SIM_OPTIONS) \
+	  --work $(FINAL_SIM)/scan_short --result $(FINAL_SIM)/scan_short.txt)

@@ -213,17 +213,16 @@ def main():
     args = parser.parse_args()
 
     started = time.time()
-    work = Path(args.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+    chains = read_definition(args.chains)
+    if args.drop:
+        apply_drop(chains, args.drop)
     for path in (args.netlist, args.slice_netlist, args.reference, args.slice_reference):
         if not Path(path).is_file():
             sys.exit(f"final_scan: {path} does not exist")
     if args.patterns < 1:
         sys.exit("final_scan: at least one capture pattern is needed")
-
-    chains = read_definition(args.chains)
-    if args.drop:
-        apply_drop(chains, args.drop)
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
 
     # Every chain flop must have its twin in the reference, and the macros must match.
     top_text = Path(args.netlist).read_text()
