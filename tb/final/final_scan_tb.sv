@@ -443,6 +443,12 @@ module final_scan_tb;
     $finish;
   end
 
+  // Shift, every pattern's load and capture, and 100 us for the traffic after scan mode
+  initial begin
+    #(PERIOD * (8 * LONGEST + (PATTERNS + 1) * (LONGEST + 4) + 2000) + 100000.0);
+    $fatal(1, "SCAN FAIL watchdog");
+  end
+
 endmodule
 
 `ifdef FINAL_SCAN_REFERENCE
