@@ -20,10 +20,10 @@ file                               content                         sha256, first
 ``ack_slice/views/ack_slice.v``    routed slice, published view    e4194d30b87a
 =================================  ==============================  =================
 
-The runs were made with ``make sim-final-mbist`` at commit 55346d9. The bench is
+The runs were made with ``make sim-final-mbist`` at commit c56d5e7. The bench is
 ``tb/final/final_mbist_tb.sv`` with ``tb/final/final_traffic.sv``, and
 ``scripts/final_mbist.py`` runs the eight cases and writes ``build/checks/final_sim/mbist.txt``.
-The eight runs took 37 s together.
+The eight runs took 96 s together.
 
 What each run does
 ------------------
@@ -34,9 +34,8 @@ What each run does
 - Sets the stuck cell through ``macro_fault_pkg``, a read-data override in the macro model, and
   starts the run from the TAP (MBIST_START) or from AHB-Lite (MBIST_CTRL).
 - Polls the starting interface for ``done``, then STATUS until ``busy`` falls.
-- Reads MBIST_STATUS and the result of all 66 macros through AHB-Lite. Through the TAP it reads
-  the faulty macro and its neighbour, or macros 0, 63, 64 and 65 in a clean run, each with the
-  any-fail bit.
+- Reads MBIST_STATUS, and the result of all 66 macros through AHB-Lite and again through the
+  TAP, whose capture also holds the any-fail bit.
 - Repeats the engine check with the stale connection 301.
 
 The engine check requests an untouched connection and must get the empty frame. Two
@@ -74,19 +73,20 @@ In every run the engine checks before and after passed::
   MBIST fault timer: macro 64 word 1233 bit 20 stuck at 0, first failing address 1233 in element 2
   MBIST start tap fault timer: MBIST_STATUS counts 20500 cycles, done seen 20884 cycles after the start, readies low 22551 cycles
   TRAFFIC after the run: as after a reset, 0 errors
-  MBIST 68 results compared, 14 traffic checks, 0 errors
+  MBIST 132 results compared, 14 traffic checks, 0 errors
   MBIST PASS start tap fault timer
 
 The bench fails when the result disagrees with it. ``make sim-final-mbist-case`` runs the slice
 and timer cases while telling the bench to expect a clean result, and both runs fail on the
-faulty macro's result through both interfaces::
+faulty macro's result through both interfaces and on the any-fail bit of every TAP capture::
 
   tap_slice_expect_clean: MBIST FAIL AHB-Lite MBIST_RESULT of macro 39 is 0x005a0001, expected 0x00000000
+  tap_slice_expect_clean: MBIST FAIL TAP MBIST_RESULT of macro 39 is 0x05ae, expected 0x0002
   ahb_timer_expect_clean: MBIST FAIL TAP MBIST_RESULT of macro 64 is 0x4d1e, expected 0x0002
 
 The bench ties the scan ports off by fill, so it runs on either port count. Two of its cases
 (clean from the TAP, staging from AHB-Lite) also passed on the 16-port top built from commit
-86542ac of the scan branch.
+86542ac of the scan branch (top netlist 9d7981a1b711), with all 132 results matching.
 
 Not run or not checked
 ----------------------
@@ -94,7 +94,6 @@ Not run or not checked
 - One stuck cell a run. With a single cell the march order gives the cell's own address, in M1
   for a cell stuck at 1 and in M2 for one stuck at 0. The macro models offer no coupling faults
   and no second cell, so no case makes the order pick between two addresses of one macro.
-- The TAP reads two or four macros a run and the any-fail bit, not all 66.
 - The march leaves every timer word at zero before the clearing, so the stale connection's
   missing notice shows that its entry is idle, not that the clearing rather than the march made
   it so. The rows are told apart: a row left by the march would have max_ack_delay 0 and give a

@@ -11,7 +11,7 @@ Netlists and command
 --------------------
 
 The netlists are those of the MBIST record (``runs/final_netlist_mbist.rst``), built in a clean
-work tree of commit a9d3d13. The runs were made with ``make sim-final-scan`` at commit 55346d9,
+work tree of commit a9d3d13. The runs were made with ``make sim-final-scan`` at commit c56d5e7,
 with the defaults ``SCAN_PATTERNS=200`` and ``SCAN_SEED=1``. The target runs ``make chains-top``
 first and reads the chain definition it writes.
 
@@ -27,7 +27,7 @@ file                                     content                                
 
 The bench is ``tb/final/final_scan_tb.sv``, and ``scripts/final_scan.py`` reads the
 definition, writes the patterns, runs the reference and then the design, and writes
-``build/checks/final_sim/scan.txt``. The whole target took 257 s.
+``build/checks/final_sim/scan.txt``. The whole target took 318 s.
 
 Chains
 ------
@@ -115,6 +115,14 @@ Fault cases
 - A flop left out of chain 3 at position 100 fails the shift at ``scan_out[3]`` (680, 1,559 and
   1,529 misses), the load and the capture (617 misses), 4,385 in all.
 
+``make sim-final-chains-case`` needs no build and runs in CI: a definition whose chain lists
+fewer flops than its length stops the run before anything is simulated.
+
+Once, outside the targets, the lockup latch ``scan_lockup_3_0`` at the ``clk`` to ``hclk``
+change was replaced by a buffer in a scratch copy of the routed top. The flush and the random
+stream in phase still passed, and the stream with ``hclk`` 1 ns late failed on that chain with
+855 misses, so the lagged stream does test the latch.
+
 Other port counts
 -----------------
 
@@ -139,4 +147,5 @@ Not run or not checked
 - The flops outside the chains (the TAP and the reset synchronizers) are not loaded.
 - A fault made in synthesis and kept through layout would not show, since the reference is the
   synthesized netlist. The equivalence check covers synthesis against the RTL.
-- The fault cases need the final netlists, so CI does not run them.
+- The fault cases other than the short definition need the final netlists, so CI does not run
+  them.
