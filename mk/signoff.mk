@@ -3,8 +3,8 @@
 # published before the top is built, since the top takes its abstract from the published set when
 # make reads the Makefile. Each step is therefore a make of its own, which also keeps
 # `make -n signoff` to a listing. The top's own views follow its GDS. The last step signs off each
-# level whole, slice first, and runs the own checks of the final layouts, all of them even after a
-# failure, and fails if any failed.
+# level whole, slice first, and runs the own checks and the final-netlist simulations, all of them
+# even after a failure, and fails if any failed.
 # A whole sign-off run takes most of the machine's memory, so only one runs at a time, across
 # checkouts too: the lock file lies in the temporary folder, which every host has.
 SIGNOFF_LOCK ?= $(or $(TMPDIR),/tmp)/beccles-ack-signoff.lock
@@ -17,7 +17,7 @@ signoff:
 	$(MAKE) publish-slice
 	$(MAKE) gds-top
 	$(MAKE) handoff-top
-	$(MAKE) -k signoff-slice signoff-top final-checks
+	$(MAKE) -k signoff-slice signoff-top final-checks sim-final
 
 signoff-slice:
 	$(SIGNOFF_RUN) signoff/ack_slice.toml
