@@ -488,13 +488,29 @@ scan shift   ``make scan-final-slice           pass, 2,323 flops in the slice, 1
 reset check  ``make xcheck-final-slice         pass, no unknown control output after reset
              xcheck-final-top``                from X, 9 outputs in the slice and 8 at the
                                                top (run s3)
+MBIST        ``make sim-final-mbist``          pass, eight runs on the top's routed netlist
+                                               with the four slices' routed netlists,
+                                               started from the TAP and from AHB-Lite: all
+                                               66 macros pass in 20,500 cycles; a stuck
+                                               cell in a register file of slice 2, in the
+                                               timer memory and in the staging memory each
+                                               reads fail with that macro's first failing
+                                               address (``runs/final_netlist_mbist.rst``)
+scan         ``make sim-final-scan``           pass, test_mode from the TAP, 16 chains and
+                                               16,205 flops through 25 lockup latches
+                                               shifted with a flush and random data, then
+                                               200 random stuck-at capture patterns with
+                                               3,241,000 response bits compared with the
+                                               synthesized netlists, and traffic after
+                                               leaving scan mode
+                                               (``runs/final_netlist_scan.rst``)
 ===========  ================================  =============================================
 
-The top's routed netlist is simulated with the slices as their RTL, so the slice macros' MBIST on
-a routed netlist rests on the slice's ``mbist`` run. ``make final-checks`` runs the scan and
-reset checks with the other checks of the final layouts. With ``FINAL_INPUTS=DIR``, ``make
-final-inputs`` first copies both levels, so that a rebuild during the checks cannot mix two
-layouts.
+The whole-block simulations use the kit's cell models without timing and the project's macro
+models, whose fault hooks the benches drive. ``make final-checks`` runs the scan and reset checks
+with the other checks of the final layouts, and ``make signoff`` runs the whole-block simulations
+after them. With ``FINAL_INPUTS=DIR``, ``make final-inputs`` first copies both levels, so that a
+rebuild during the checks cannot mix two layouts.
 
 Resets
 ======
