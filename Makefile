@@ -108,7 +108,8 @@ $(SLICE)/4_place.odb: $(SLICE)/place.stamp
 	$(SLICE_ENV) $(LAYOUT) flow/place.tcl > $(SLICE)/logs/4_place.log 2>&1
 
 $(SLICE)/cts.stamp: $(SLICE)/4_place.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/clock_tree.tcl flow/clock_arrivals.tcl
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/clock_tree.tcl flow/clock_arrivals.tcl \
+	  flow/scan_order.tcl flow/scan_domains.tcl
 
 $(SLICE)/5_cts.odb: $(SLICE)/cts.stamp
 	$(SLICE_ENV) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/clock_tree.tcl > $(SLICE)/logs/5_cts.log 2>&1

@@ -33,6 +33,9 @@ set scan_domain_order {clk}
 set scan_excluded_clocks {}
 set synchronizer_first_stage *u_meta   ;# first flop of sync2, which must not end a chain
 set scan_band 10.0              ;# serpentine band height, um
+set scan_hold_corner FF
+set scan_skew_allowance 10.0    ;# ps of clock term a shift link may lose before it is charged
+set scan_short_link_cost 3.0    ;# um, charged to a link beyond the allowance
 set lockup_latch DLLx1_ASAP7_75t_R
 # The chain's last latch opens at the falling edge and drives scan_out, which keeps 40% of the period
 # outside in every mode. Only the SLVT latch leaves room for that in the functional clock.

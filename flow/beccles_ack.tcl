@@ -44,7 +44,9 @@ set scan_domain_order {clk hclk}
 set scan_excluded_clocks {tck}   ;# the TAP holds test_mode through shift
 set synchronizer_first_stage *u_meta
 set scan_band 10.0
-set scan_leaf_penalty 4.0       ;# um, added to a chain link between two clock leaf nets
+set scan_hold_corner FF
+set scan_skew_allowance 5.0     ;# ps of clock term a shift link may lose before it is charged
+set scan_short_link_cost 4.0    ;# um, charged to a link beyond the allowance
 set lockup_latch DLLx1_ASAP7_75t_R
 set end_latch ""
 set scan_out_gate AND2x2_ASAP7_75t_R   ;# every scan_out, slice chains included

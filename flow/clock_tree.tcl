@@ -54,6 +54,10 @@ foreach name $early_cells {
 }
 puts "clock: [llength $early_cells] cells on the root buffer's net [$early_net getName], each through a $early_clock_buffer"
 global_connect
+
+# SCAN ORDER
+# The chains are ordered once the leaf nets stand, and before any hold repair.
+source flow/scan_order.tcl
 detailed_placement
 check_placement
 

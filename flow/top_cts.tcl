@@ -87,7 +87,7 @@ foreach pin $memory_pins {
 
 # SCAN ORDER
 # The chains are ordered once the leaf nets stand, and before any hold repair.
-source flow/top_scan_order.tcl
+source flow/scan_order.tcl
 detailed_placement
 check_placement
 

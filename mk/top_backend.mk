@@ -50,7 +50,7 @@ endef
 
 # CLOCK TREE
 $(TOP)/cts.stamp: $(TOP)/4_place.odb $(TOP_SLICE_VIEWS)/ack_slice.lef FORCE
-	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/top_cts.tcl flow/top_scan_order.tcl \
+	@python3 scripts/stamp.py $@ $< $(TOP_BACKEND_FLOW) flow/top_cts.tcl flow/scan_order.tcl flow/scan_domains.tcl \
 	  flow/top_exceptions.tcl flow/top_test_hold.tcl flow/clock_arrivals.tcl flow/top_arrivals.py $(SLICE_ARRIVALS)
 
 $(TOP)/5_cts.odb: $(TOP)/cts.stamp
