@@ -77,6 +77,7 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # TIMING REPAIR
 set hold_margin 15              ;# ps, for the change from estimated to extracted wires
+set slice_reset_bound 1176      ;# ps, rst_n to the slice pins, the functional period
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set max_hold_buffer_share 0.10  ;# of cell area
 set max_slvt_share 0.25         ;# of cells

@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 if {$step eq "func"} {
   source flow/top_exceptions.tcl
+} else {
+  # The capture constraints leave rst_n without a bound, and the hold repair of the top's reset
+  # synchronizers once put 190 ps of hold buffers on the trunk that also feeds the slices, past
+  # the functional bound at their rst_n pins. That bound is kept here, so the repair buffers the
+  # branches instead.
+  set_max_delay -ignore_clock_latency $slice_reset_bound -to [get_pins {u_slice*/rst_n}]
 }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

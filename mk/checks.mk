@@ -9,11 +9,11 @@ endif
 export PYTHONDONTWRITEBYTECODE = 1
 
 # SCAN SHIFT AND RESET CHECKS
-# Both run on the placed slice by default, and on the top after its clock tree, where its chains
-# take their final order. Set SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST to a later DEF or Verilog
-# netlist, with the chain files that match, to check the final netlists.
+# Both run on each level after its clock tree by default, where the chains take their final
+# order. Set SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST to a later DEF or Verilog netlist, with the
+# chain files that match, to check the final netlists.
 CHECKS ?= $(BUILD)/checks
-SCAN_SLICE_NETLIST ?= $(SLICE)/4_place.def
+SCAN_SLICE_NETLIST ?= $(SLICE)/5_cts.def
 SCAN_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(TOP)/5_cts.def
 SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
