@@ -537,12 +537,37 @@ ports        chains                                     flops per chain
 - The TAP's flops stay out of the chains, because they hold ``test_mode`` through shift.
 - ``scan_out`` is tied low in the RTL until stitching.
 
-The top's chains are ordered again once the clock tree stands. Each domain's run of flops takes
-a nearest-neighbour path, improved by reversing stretches (2-opt), in which a link between two
-leaf nets of the tree costs 4 um more than its length. Neighbours on one leaf share the whole
-clock path, so the derates leave their shift path about 23 ps of hold slack at the fast corner,
-and it needs no buffer. A link between leaves kept about 10 ps and needed hold buffers almost
-every time. The lockup latch is placed midway between the two chain ends that it joins.
+The chains of both levels are ordered again once the clock tree stands, before any hold repair
+(``flow/scan_order.tcl``). Each domain's run of flops takes a nearest-neighbour path from its
+scan input, improved by reversing stretches (2-opt), and the last run may reverse its tail so
+that it ends near its output gate or end latch. The membership of every chain stays as
+stitched, so the lengths keep within 5%. The lockup latch is placed midway between the two
+chain ends that it joins.
+
+A link costs its length plus a fixed charge where its shift hold check is expected to need a
+buffer. The charge is decided by the clock term of the check at the fast corner:
+
+.. code-block:: text
+
+   term = early arrival at the launch flop - late arrival at the capture flop
+          + (late - early arrival) at the last tree pin that both clock paths share
+
+Neighbours on one leaf net have a term near zero, and their shift path keeps about 23 ps of
+hold slack at the top and 25 ps in the slice. The derates act on the part of the two paths that
+is not shared, so a link between two leaves of one buffer costs little, one between branches
+that part near the root loses up to 25 ps, and a capture flop clocked earlier than the launch
+flop gains. A link whose term is below ``-scan_skew_allowance`` is charged
+``scan_short_link_cost``:
+
+=======  =================  ====================  ===========
+level    hold margin (ps)   allowance (ps)        charge (um)
+=======  =================  ====================  ===========
+slice    10                 10                    3
+top      15                 5                     4
+=======  =================  ====================  ===========
+
+The allowances leave about 3 ps at the top and 5 ps in the slice between the expected slack and
+the hold margin, for the change to routed wires.
 
 Every one of the 16 top ``scan_out`` ports is driven by an ``AND2x2_ASAP7_75t_R`` with
 ``scan_en`` on its second input, fixed at the free site nearest its south pin. Outside shift

@@ -132,3 +132,214 @@ Open and not checked
 - The top alone reads 4.57% of its own wire.
 - No whole sign-off run was made on this top, and neither the gate-level benches nor the top's
   hand-off views were rebuilt.
+
+Chains ordered by the clock term of the shift hold check
+--------------------------------------------------------
+
+We then ordered the chains of both levels after their clock trees by the clock term of each
+shift hold check, rebuilt the slice to its views and the top to GDS on them, and measured both
+with the same check. The block reads 2.71% and ``make scan-wire-top`` passes, so the row
+``own-scan-wiring`` is dropped from ``signoff/pending``.
+
+Cause
+~~~~~
+
+On the routed top of b80fad6 we traced the clock path of every chain link between two leaf nets
+and compared it with the link's hold slack at FF before repair. What decides that slack is how
+far up the tree the two clock paths part, since the derates act on the part they do not share.
+The nominal difference of the leaves' arrivals mattered far less, because the tree holds them
+within a few ps of each other:
+
+=================================  =====  ============================  ==============
+tree stages not shared (launch)    links  median slack before repair    below 15 ps
+=================================  =====  ============================  ==============
+1 (leaves of one buffer)           167    21.7 ps                       7
+2                                  44     19.8 ps                       7
+3                                  453    13.7 ps                       289
+4                                  139    11.5 ps                       99
+5                                  121    6.8 ps                        101
+6                                  96     10.0 ps                       79
+7                                  45     -1.9 ps                       43
+=================================  =====  ============================  ==============
+
+The flat 4 um for every change of leaf therefore charged the cheap links as much as the costly
+ones. In the slice the chains kept the serpentine of the first, wire-length only placement.
+Placement and the tree then moved the flops, so that 1,579 of its 2,317 links changed leaf and the
+chains took 7,603 um, against about 1.6 um a link that a nearest-neighbour order reaches.
+
+Fix
+~~~
+
+- ``flow/scan_order.tcl`` replaces ``flow/top_scan_order.tcl`` and runs at both levels, at the
+  top from ``flow/top_cts.tcl`` and in the slice from ``flow/clock_tree.tcl``. It reads the early
+  and late arrival at FF of every chain flop and of every tree pin above it. The clock term of a
+  link is the launch's early arrival less the capture's late one, plus the credit at the last
+  pin the two paths share. A link whose term is more than ``scan_skew_allowance`` below zero is
+  charged ``scan_short_link_cost``. Links on one leaf, between sibling leaves or to an earlier
+  leaf are free. The 2-opt keeps the sums of the charges inside each reversed stretch, and the
+  last run may reverse its tail towards the output gate or the end latch.
+- Settings: slice 10 ps and 3 um, against its hold margin of 10 ps, top 5 ps and 4 um, against
+  15 ps. A shift link on one leaf keeps about 25 ps in the slice and 23 ps at the top.
+- The head of each chain is now found from its scan input in the netlist, and ties go by name.
+  The step rewrites ``scan_chains.txt``, and a rerun used to take the first flop of the rewritten
+  file as the chain's head, which broke the chain. The first top trials ran into this (see below),
+  and the final runs give the same chains from either file.
+- ``make scan-slice`` and ``scan-top`` read the slice after its tree (``5_cts.def``), where its
+  chains now take their order.
+- The test pass of the top's ECO keeps the functional bound of 1,176 ps from ``rst_n`` to the
+  slices' ``rst_n`` pins (``slice_reset_bound``). Without it, the hold repair of the top's reset
+  synchronizers under the capture constraints put three hold buffers (190 ps) on the trunk that
+  feeds the slices, and ``path delay`` at SS fell to -118.5 ps in the top's report and in
+  ``make flat-timing``. With it the group reads +294.9 ps.
+
+The predicted term agreed with the slack that the tree stage reported before repair. On a top
+trial, 4 of the 6,649 links with a term of -8 ps or more were below 15 ps, 21 of the 70 at -10 ps,
+and most of those at -12 ps or less. Before repair, 627 shift paths of the top were below 15 ps
+at b80fad6 and 393 of the slice below 10 ps. After the change 472 and 108 are, but the top's
+hold buffers did not fall (below).
+
+Trials
+~~~~~~
+
+The stage of the tree alone takes under a minute at either level, and a whole route to the final
+DEF two to four, so most trials were routed.
+
+Top, on the slice views of 04a75ca. The trials marked (a) ran before the head was found from the
+netlist. They took the wrong head for every chain, which dropped the four feeds from the scan
+inputs (about 900 um of repeated nets) and made them look better than they were:
+
+=========================================  ==========  ==============  ==============  =============
+cost of a short link                       chain (um)  tree hold buf.  all hold buf.   top scan wire
+=========================================  ==========  ==============  ==============  =============
+4 um for every change of leaf (b80fad6)    12,591      957             2,553           20,532 um
+1 um a ps beyond 5 ps (a)                  14,039      568             not routed      not routed
+2 um a ps beyond 5 ps (a)                  15,157      461             not routed      not routed
+4 um a ps beyond 5 ps (a)                  16,356      430             1,529           22,790 um
+fixed 1 um beyond 5 ps (a)                 9,713       2,071           4,334           18,483 um
+fixed 2 um beyond 5 ps (a)                 11,240      1,337           3,131           18,674 um
+fixed 3 um beyond 5 ps (a)                 12,022      1,014           2,630           19,316 um
+fixed 4 um beyond 5 ps (a)                 12,843      820             2,287           19,690 um
+fixed 2 um beyond 5 ps                     11,270      1,315           not routed      route overflow
+fixed 3 um beyond 5 ps                     12,109      1,014           2,658           20,164 um
+fixed 4 um beyond 5 ps                     12,932      818             2,382           20,691 um
+=========================================  ==========  ==============  ==============  =============
+
+At the top a hold buffer on a shift path costs only about 0.6 um of routed wire (from 3 um to
+4 um, 329 fewer such nets and 162 um less), while a um of chain costs about 0.8 um of branch.
+The proportional charge of 4 um a ps cut the hold buffers by a thousand and still added 2,300 um
+of scan wiring with the feeds missing. The fixed charges move along one line, and none of them
+gained more than a few hundred um on the top of b80fad6. We kept 4 um, which has the fewest hold
+buffers of them. The trial of 2 um stopped at global route with one gcell edge over capacity.
+
+Slice, each trial routed to its final DEF:
+
+=====================  ==========  ==============  ==============  =============  ======================
+allowance and cost     chain (um)  tree hold buf.  all hold buf.   scan wire      result
+=====================  ==========  ==============  ==============  =============  ======================
+serpentine (04a75ca)   7,603       619             1,239           5,602 um       2.54%
+5 ps, 3 um             3,804       298             809             3,830 um       one branch untraced
+8 ps, 3 um             3,629       307             708             3,711 um       1.79%
+8 ps, 3 um, by name    3,609       308             none            none           2 shorts after ECO
+8 ps, 2 um             3,537       348             811             3,997 um       1.90%
+8 ps, 4 um             3,822       274             none            none           2 shorts after ECO
+6 ps, 3 um             3,698       292             718             3,639 um       1.74%
+10 ps, 3 um            3,593       296             740             3,500 um       1.70%, kept
+=====================  ==========  ==============  ==============  =============  ======================
+
+The trial of 5 ps left a shift net whose routed tree the check could not follow. Two trials of
+8 ps left two shorts on M5 after the ECO's clean-up route, so that extraction stopped. These are
+faults of one route and not of the order, but we kept the setting whose route was clean.
+
+Results
+~~~~~~~
+
+The slice was rebuilt from its floorplan and published, and the top was rebuilt from its
+floorplan on the new views. ``make final-checks-slice`` passes. Before is the slice of 04a75ca and
+the top of b80fad6, after is the slice of 947d2f0 and the top of 79102a9.
+
+=========================================  ====================  ====================
+figure                                     before                after
+=========================================  ====================  ====================
+slice routed wire (um)                     220,727               206,038
+slice chain links, centre to centre (um)   7,603                 3,593
+slice links short of the allowance         1,051 (at 10 ps)      175
+slice shift paths below 10 ps, tree stage  393                   108
+slice chain-only nets (um)                 223                   192
+slice buffers on shift paths (um)          1,637 in 830 nets     494 in 252 nets
+slice branches of shared nets (um)         3,741                 2,815
+slice scan wiring, own wire                2.54%                 1.70%
+slice cells                                15,752                14,762
+slice hold buffers, share of cell area     1,239, 3.8%           740, 2.4%
+slice setup, SS, after the ECO (ps)        +39.6                 +40.2
+slice hold, FF, after the ECO (ps)         +10.2                 +10.3
+top routed wire (um)                       449,452               451,418
+top chain links, centre to centre (um)     12,591                12,791
+top shift paths below 15 ps, tree stage    627                   472
+top chain-only nets (um)                   730                   884
+top buffers on shift paths (um)            9,492 in 1,308 nets   9,305 in 1,063 nets
+top branches of shared nets (um)           10,310                10,388
+top scan wiring, own wire                  4.57%                 4.56%
+top cells                                  32,558                32,696
+top hold buffers, share of cell area       2,554, 3.2%           2,759, 3.5%
+top setup, SS, after the ECO (ps)          +38.8                 +77.0 (clk)
+top hold, FF, after the ECO (ps)           +15.8                 +15.6 (clk)
+block with four slices (limit 3%)          3.22%                 2.71%
+=========================================  ====================  ====================
+
+The chain lengths did not change: 387 or 388 flops in the slice, 1,728 or 1,729 in the top's own
+chains and 1,161 to 1,164 in the series chains, each level within 0.3%.
+
+Hold buffers inserted at each stage of the top:
+
+================================  =========  ===========
+stage                             b80fad6    this change
+================================  =========  ===========
+tree, functional constraints      957        978
+tree, capture constraints         49         56
+global route                      1,156      1,356
+ECO, functional                   309        285
+ECO, capture                      82         83
+================================  =========  ===========
+
+The top's gain went to the new slice views. With the views of 04a75ca the same setting inserted
+818 hold buffers at the tree stage and 2,382 in all. The slices' clock pins and their view
+insertion delay moved by up to 26 ps at SS, and the top's tree and its repair changed with them.
+
+Flat timing of the block (``make flat-timing``) has no failing path in any mode and corner. The
+worst setup at SS is 40.2 ps in ``func`` and 201.2 ps in ``shift``, and the worst hold at FF is
+10.3 ps, inside a slice. The shift simulation of the final netlists passes through 16 chains and
+16,205 flops at the top and 6 chains and 2,323 flops in the slice, and both fault cases of the
+slice's chains are caught.
+
+Sign-off's slack check alone, ``flock /tmp/beccles-ack-signoff.lock signoff run --only slack
+--out DIR signoff/beccles_ack.toml``, passed on the top of 79102a9, with the slices timed by their
+new views::
+
+  PASS  slack        90 of 90 items passed, 226 s
+  figures: period_ns=1.176 setup_slack_ns=0.085767 hold_slack_ns=0.015439
+
+The same check on the slice of 947d2f0 (``signoff/ack_slice.toml``) passed too. The clean build of
+efda49d had read +62.3 ps and +8.9 ps::
+
+  PASS  slack        90 of 90 items passed, 53 s
+  figures: period_ns=1.176 setup_slack_ns=0.057393 hold_slack_ns=0.009239
+
+Commands: ``make handoff-slice publish-slice THREADS=4``, ``make final-checks-slice``, ``make
+gds-top THREADS=4``, then ``make scan-wire-top``, ``chains-top``, ``scan-final-top``,
+``cells-final-top``, ``scan-top``, ``scan-slice``, ``scan-case``, ``xcheck-final-top``,
+``floorplan-final-top``, ``flat-timing``, ``checks-cases`` and ``flow-ci``.
+
+Open and not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The top's own share is 4.56%, as before. Ordering by the clock term gained the top nothing
+  that the routes did not take back, and its hold buffers rose from 2,554 to 2,759 (3.5% of the
+  cell area) with the new slice views. The block passes because the slice's share fell.
+- Joining slice 0 into the series chains would remove slice 0's six returns and slice 1's six
+  feeds, about 1,700 um at the top. That is a change of the RTL and was not tried.
+- No whole sign-off run was made on either level, and the gate-level benches and the top's
+  hand-off views were not rebuilt. The slice's equivalence and early checks ran in ``flow-ci``
+  on its placement, which the order does not touch.
+- The charge and the allowance were chosen by one routed trial each. Two slice trials lost their
+  ECO extraction to two shorts each, so a small change of the slice can still meet a route that
+  does not close.

@@ -20,3 +20,5 @@ ack_slice_clean_efda49d,ack_slice,whole sign-off,efda49d,15752,55.4,0.0,0.0,8.9,
 beccles_ack_clean_efda49d,beccles_ack,whole sign-off,efda49d,37811,44.9,0.0,0,15.7,0,0,60659,make signoff in a clean clone; 30 checks pass; ir open 5.51% at 406.5 mW; flat drop at 100.5 mW 1.09% top cells 1.28% slice cells; setup +32.4 at SS
 beccles_ack_scan_a9d3d13,beccles_ack,gds,a9d3d13,37811,45,0.0,0,16.0,0,0,60659,reference for the scan wiring record; hold buffers 8.4% of cell area; scan wiring 3.77% of the block counted in full; setup +32.0 at SS
 beccles_ack_scan_b80fad6,beccles_ack,gds,b80fad6,32558,45,0.0,0,15.8,0,0,60349,slices 1 to 3 in series and chains ordered by clock leaf; hold buffers 3.2%; scan wiring 3.22% of the block (open); setup +38.8 at SS
+ack_slice_scan_order_947d2f0,ack_slice,gds and views,947d2f0,14762,55,0.0,0.0,10.3,0,0,6615,chains ordered after the tree by the clock term of each shift link; hold buffers 740 (2.4%); scan wiring 1.70% of own wire; setup +40.2 at SS
+beccles_ack_scan_order_79102a9,beccles_ack,gds,79102a9,32696,45,0.0,0,15.6,0,0,60356,on the slice views of 947d2f0; hold buffers 2759 (3.5%); scan wiring 2.71% of the block and 4.56% of own wire; setup +77.0 at SS
