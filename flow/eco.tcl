@@ -49,6 +49,10 @@ global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
+
+# A hold buffer that the repair puts on a long scan input wire can break the slew limit at SS
+# (0.340 ns against 0.32 on one SI of the slice after the chains were ordered by clock term).
+repair_design
 detailed_placement
 check_placement
 
