@@ -202,43 +202,39 @@ sign-off.
 =================  =======  ===============  ==============================================
 where              share    VDD / VSS        run and load
 =================  =======  ===============  ==============================================
-slice, own pins    0.6%     0.40% / 0.38%    ``ack_slice_route_c``, sign-off, 96.8 mW
-top, slice nodes   1.8%     1.23% / 1.12%    sign-off's ``ir`` alone on the clean build's
-                                             layout, 105.4 mW
-top cells          1.8%     0.85% / 0.73%    same run, ``make ir-top``
-top memories       1.8%     0.83% / 0.79%    same run, ``make ir-top``
-flat, top cells    1.8%     1.09% / 0.84%    clean build of efda49d, ``make ir-flat``,
-                                             100.5 mW
-flat, slice cells  2.4%     1.28% / 1.17%    same run
-flat, memories     2.4%     1.16% / 1.14%    same run (register files; the top's two
-                                             memories 0.60% / 0.54% against 1.8%)
+slice, own pins    0.6%     0.30% / 0.42%    clean build of a479230, sign-off, 96.7 mW
+top, slice nodes   1.8%     1.13% / 1.14%    same build, sign-off, 104.8 mW
+top cells          1.8%     0.63% / 0.73%    same run, ``make ir-top``
+top memories       1.8%     0.62% / 0.87%    same run, ``make ir-top``
+flat, top cells    1.8%     0.70% / 0.72%    same build, ``make ir-flat``, 100.0 mW
+flat, slice cells  2.4%     0.97% / 0.92%    same run
+flat, memories     2.4%     0.81% / 0.94%    same run (register files; the top's two
+                                             memories 0.47% / 0.57% against 1.8%)
 =================  =======  ===============  ==============================================
 
 Sign-off charges each macro its Liberty power on top of its stated power, and a hardened block
-the power of its own run unless ``power.macro_mw`` names it. The top charges each slice 21.49 mW
-(``power.macro_mw.ack_slice``): the cells' 5.49 mW of the slice's whole sign-off run, whose loop
+the power of its own run unless ``power.macro_mw`` names it. The top charges each slice 21.40 mW
+(``power.macro_mw.ack_slice``): the cells' 5.40 mW of the slice's whole sign-off run, whose loop
 run draws more than a slice in the top's workload, and 16 register files at the stated 1.0 mW.
 The slice's Liberty views state no power, so this is the whole of a slice's charge.
 ``make slice-power-write`` writes the figure from the slice's run, and ``make slice-power`` fails
 where the committed figure is below the current run's. The top's two memories keep their Liberty
-power (2.42 mW each) on top of the stated 4.5 and 3.5 mW, so the top carries 105.4 mW where the
-specification's basis, every macro at its stated power, gives 100.5 mW
-(``runs/beccles_ack_slice_power.rst``). The slice's own run keeps the heavier basis too, 96.8 mW
-with each register file at 4.70 mW + 1.0 mW. Sign-off draws each slice's whole current from one
-node at the slice's centre, and ``make ir-top`` judges the top's own cells apart from those
-nodes, in the same run. ``make ir-flat`` places the slices' cells and grids in the top and lets
-every cell draw its own current, fed at the same bumps. With each slice at its own run's power
-(406.5 mW in all) sign-off read 5.51% at a slice node and 4.15% at the top's cells in the flat
-analysis, and at the specification's basis the flat analysis passes both shares with a third to
-spare (``runs/beccles_ack_ir.rst``). The chip's supply planning should use the specification's
-basis with the real memories' power. Note that the slice's share is measured from its M6 pins, all fed
-at once. Fed from the top's M7 straps, the register files inside a slice drop about 1% more,
-which the flat check counts against the sum of both shares.
+power (2.42 mW each) on top of the stated 4.5 and 3.5 mW, so the top carries 104.8 mW where the
+specification's basis, every macro at its stated power, gives 100.0 mW. The slice's own run keeps
+the heavier basis, 96.7 mW with each register file at 4.70 mW + 1.0 mW.
+
+Sign-off draws each slice's whole current from one node at the slice's centre, and that node is
+the worst of each net. ``make ir-top`` judges the top's own cells apart from those nodes, in the
+same run. ``make ir-flat`` places the slices' cells and grids in the top and lets every cell draw
+its own current, fed at the same bumps, and holds the slices' cells to the sum of both shares.
+That matters because the slice's share is measured from its M6 pins all fed at once, while in the
+top they are fed only where the M7 straps cross them. The chip's supply planning should use the
+specification's basis with the real memories' power (``runs/beccles_ack_ir.rst``).
 
 Sign-off takes the logic's activity from the larger of the workload and MBIST. The workload draws
-2.6 times the logic power of MBIST (run s3). The slice is judged at the loop run of its testbench,
-which draws more than the busiest slice in the top's workload (6.52 mW against 4.48 mW, commit
-d659d54). The macros are charged their stated power (1.0 mW a register file, 4.5 mW for the timer
+26.45 mW of logic power against 10.03 mW for MBIST started from AHB-Lite (clean build of
+a479230, ``make power-final``). The slice is judged at the loop run of its testbench, which draws
+more than the busiest slice in the top's workload (6.57 mW against 4.54 mW, same build). The macros are charged their stated power (1.0 mW a register file, 4.5 mW for the timer
 memory, 3.5 mW for the staging memory).
 
 Clocks
@@ -552,26 +548,23 @@ figures rest on them and are estimates:
   holds the memories as empty cells, and the chip must merge their real layout.
 
 Sign-off adds a macro's stated power to what its Liberty view gives. The kit's register file view
-gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.8 mW at TT,
-of which 91.3 mW is its register files (``ack_slice_route_c``). The specification asks for 1.0 mW
-a file, and the top charges each slice at that basis, 21.49 mW, so the top reads about 105 mW
-(see IR drop). The slice's own figure is an estimate for supply planning at chip level. Power also takes its activity from simulation
-without cell delays, so glitch power is left out.
+gives about 4.7 mW a file at the activity of the slice's loop run, so a slice reads 96.7 mW at TT,
+of which 91.3 mW is its register files. The specification asks for 1.0 mW a file, and the top
+charges each slice at that basis, 21.40 mW, so the top reads 104.8 mW (see IR drop). Power also
+takes its activity from simulation without cell delays, so glitch power is left out.
 
 What sign-off covered
 ---------------------
 
-- The slice: the whole sign-off run on the published set passed (``runs/ack_slice_signoff.rst``).
-  Its DRC deck ran on 36 of the die's 144 windows, and three more draws of 36 passed. ASAP7 has no
-  LVS deck, so the GDS's metal and vias were traced to the cells' pins without device extraction.
-  45 of 9,630 compare points of the RTL check rest on random cycles.
-- The top: the whole sign-off run on ``beccles_ack_route_e`` passed 29 groups and failed the
-  supply drop alone (``runs/beccles_ack_signoff.rst``). Its DRC deck ran on 282 of the die's 1,406
-  windows. Sign-off times the top with the slice's Liberty views as given. Flat timing across the
-  hierarchy is one of our checks (``make flat-timing``), and it passed in run s3.
-- ``make signoff`` ran end to end from a clean checkout of efda49d in 34 minutes. The slice gave
-  SIGNOFF PASS. The top passed 30 checks with the supply drop open. The checks of the final
-  layouts passed but ``ir-top``, which judges the top's own cells at sign-off's 406.5 mW.
+- ``make signoff THREADS=6`` ran end to end from a clean checkout of a479230
+  (``runs/signoff_clean_build.rst``). Both levels gave SIGNOFF PASS in whole runs with the locked
+  limits compared, every own check of the final layouts passed, and so did the final-netlist
+  MBIST and scan simulations.
+- The DRC deck runs on a sample of each die's windows. ASAP7 has no LVS deck, so the GDS's metal
+  and vias were traced to the cells' pins without device extraction.
+- Sign-off times the top with the slice's Liberty views as given. Flat timing across the
+  hierarchy is one of our checks (``make flat-timing``), and it passed in all eight mode and
+  corner sessions of the same build.
 
 Views
 -----
@@ -588,7 +581,14 @@ Views
 Open items
 ----------
 
-- Scan wiring of the top with its four slices is 3.22% of the routed wire against the 3% limit,
-  counting the chain-only nets, the buffers on shift paths and the shared branches
-  (``runs/beccles_ack_scan_wiring.rst``). It stands in ``signoff/pending`` as
-  ``own-scan-wiring``.
+Both levels pass sign-off and every own check, and ``signoff/pending`` is empty. What the figures
+rest on:
+
+- The memories are the kit's fake views, so their power, timing at SS and FF, and DRC and LVS
+  around them are estimates. The GDS holds them as empty cells, which the chip's GDS must fill.
+- Both drops are judged at more than the specification's basis (above), and the memories' real
+  power must be checked against the stated 1.0, 4.5 and 3.5 mW.
+- Scan wiring is 2.67% of the block's routed wire, and 4.47% of the top's own wire alone
+  (``runs/beccles_ack_scan_wiring.rst``). The requirement bounds the block.
+- The scan capture patterns are random and their stuck-at coverage is not measured. ATPG for
+  the chip must come from the netlist and the chain definitions.

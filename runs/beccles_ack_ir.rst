@@ -280,3 +280,17 @@ The pending rows of the drop (``beccles_ack:ir``, ``own-power-basis`` and ``own-
 dropped with this change: sign-off's ``ir`` passes at the specification's basis, the top's own
 cells pass in the same run, and only the top's two memories are charged more than the
 specification's basis.
+
+Final layouts
+-------------
+
+The clean build of a479230 (``runs/signoff_clean_build.rst``), with the chains of slices 1 to 3
+in series and each slice charged 21.40 mW from its new run, gave::
+
+  PASS  ir           2 of 2 items passed
+  drop/VDD 1.1281 % (at most 1.8), 7.9 mV at u_slice0 (44.547, 98.733)
+  drop/VSS 1.1407 % (at most 1.8), 7.99 mV at u_slice2 (225.123, 296.433)
+
+``make ir-top`` read 0.63% and 0.73% at the top's own cells, and ``make ir-flat`` at 100.0 mW read
+0.70% and 0.72% at the top's cells, 0.97% and 0.92% at the slices' cells and 0.81% and 0.94% at
+the register files. The pictures were drawn again from that run (``make ir-map``).

@@ -343,3 +343,24 @@ Open and not checked
 - The charge and the allowance were chosen by one routed trial each. Two slice trials lost their
   ECO extraction to two shorts each, so a small change of the slice can still meet a route that
   does not close.
+
+Final layouts
+-------------
+
+The slice's ECO then gained a slew repair after its hold repair, since one hold buffer on a scan
+input wire read 0.340 ns against 0.32 at SS in the slice's first whole sign-off run on the new
+order (commit 16593b1). The whole sign-off runs of both levels passed after it, and the clean
+build of a479230 (``runs/signoff_clean_build.rst``) gave these figures of ``make scan-wire-slice``
+and ``make scan-wire-top``::
+
+  ack_slice: routed wire 206029 um in 16312 nets
+  ack_slice: scan wiring 3501 um, 1.70%
+  beccles_ack: routed wire 446783 um in 34636 nets
+  beccles_ack: chain-only nets 886 um, 0.20% in 57 nets
+  beccles_ack: buffers on shift paths 9133 um, 2.04% in 1092 nets
+  beccles_ack: branches to chain loads on 6913 nets shared with logic 9933 um, 2.22%
+  beccles_ack: scan wiring 19952 um, 4.47%
+  beccles_ack with its 4 blocks: scan wiring 33955 um of 1270898 um, 2.67%
+
+Hold buffers are 740 (2.4% of cell area) in the slice and 2,656 (3.4%) at the top. The top's own
+wire alone still carries 4.47% of scan wiring. The requirement bounds the block, which passes.

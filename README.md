@@ -8,73 +8,87 @@ as two levels: the partition `ack_slice`, hardened once and placed four times, a
 `beccles_ack`, an L around a corner of the packet-crypto engine. It has full scan, March C- MBIST on
 all 66 SRAM macros, an IEEE 1149.1 TAP and AHB-Lite registers.
 
-<img src="runs/beccles_ack_route.png" width="320" alt="routed top level with its four slices">
+<img src="runs/beccles_ack_route.png" width="320" alt="placement of the top level with the layers above M7 hidden">
 
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and registers is in
 [doc/interface.rst](doc/interface.rst), the review record is
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs is in
-[doc/integration.rst](doc/integration.rst).
+[doc/integration.rst](doc/integration.rst). The supply grid from M7 to M9 with the bumps is in
+[runs/beccles_ack_grid.png](runs/beccles_ack_grid.png), and the supply drop of each net in
+[runs/beccles_ack_ir_VDD.png](runs/beccles_ack_ir_VDD.png) and
+[runs/beccles_ack_ir_VSS.png](runs/beccles_ack_ir_VSS.png).
 
 ## Status
 
-Both levels are routed to GDS with their hand-off views. The slice is signed off. The top is
-not signed off: every sign-off check passes except the static IR drop, which stays open.
+Release 1.0. Both levels are signed off: `SIGNOFF PASS` for `ack_slice` and for `beccles_ack`
+with its four slices placed, in whole runs with the locked limits compared, and every own check
+of the final layouts and both final-netlist simulations pass. Nothing stands in
+[signoff/pending](signoff/pending).
 
-The RTL is frozen at commit 1e38f9c (see the plan's RTL freeze section).
+The RTL was frozen at commit 1e38f9c. One change followed, with its reason in its commit
+(6aea3e4): the chains of slices 1, 2 and 3 are joined in series at the top, which has 16 scan
+ports instead of 28, because the routes between the south pins and those slices made most of
+the scan wiring.
 
 - Closed: the specification, review record and protocol models; the Python reference model; the
   RTL of both levels with `RANGES` = 5; both testbenches, with coverage and mutants at both
   levels; constraints for all four modes; synthesis, scan, floorplan, power grid, placement,
-  clock trees, routing, ECO, fill and GDS of both levels; the hand-off views (LEF, Liberty at
-  SS, TT and FF, netlist, SPEF, SDC, chain definitions), the top's LEF with its obstructions
-  cut to the L; `SIGNOFF PASS` for `ack_slice`; setup and hold of the top in every mode at SS
-  and FF, also flat across the hierarchy; the project's own checks of the final layouts.
-- Open, each with its figure in [signoff/pending](signoff/pending):
-  - The top's static IR drop, 5.51% on VDD and 5.05% on VSS against its share of 1.8%.
-    Sign-off charges each register file its Liberty power (4.70 mW) on top of the stated
-    1.0 mW, so the top carries 406.5 mW where the specification's basis is 100.5 mW, and it
-    draws each slice's current from one node at the slice's centre. At 406.5 mW the top's own
-    cells read 2.90% and 2.25% in the same analysis, and 4.15% on VDD with the slices placed
-    flat. Our flat analysis at the specification's basis passes (top cells 1.09% and 0.84%,
-    slice cells 1.28% and 1.17% of the 2.4% that both levels share) and stands in.
-  - The scan wiring share of the top reads 2.01% in nets that serve only the chains, but 3.14%
-    once the branches of flop outputs shared with logic are counted.
+  clock trees, routing, ECO, fill and GDS of both levels; sign-off of both levels; setup and
+  hold in every mode at SS, TT and FF, also flat across the hierarchy; the static drop on one
+  bump array at a 50 um pitch; scan wiring of the block under 3%; MBIST and scan on the final
+  netlists of the whole block; the hand-off views (GDS, LEF with the top's cut to the L,
+  Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode, chain
+  definitions, TAP instruction map), compared with what sign-off read.
+- Stays open, and is not a limit of the specification:
+  - The memories are the kit's fake views. Their power, and DRC and LVS around them, are
+    estimates, and the GDS holds them as empty cells.
+  - Sign-off charges the top's two memories their Liberty power (2.42 mW each) on top of the
+    stated 4.5 and 3.5 mW, and each slice's own run its register files at 4.70 mW + 1.0 mW, so
+    both drops are judged at more than the specification's basis.
+  - The top's own wire alone carries 4.47% of scan wiring. The requirement bounds the block,
+    whose share is 2.67%.
+  - The scan capture patterns are random (200 patterns), and their stuck-at coverage is not
+    measured.
 
-The whole block synthesizes to 4 x 11,045 + 23,182 = 67,362 cells and is placed and routed as
-4 x 15,752 + 37,811 = 100,819 cells, against the requirements' estimate of about 112,000.
+The whole block synthesizes to 4 x 11,045 + 22,557 = 66,737 cells and is placed and routed as
+4 x 14,762 + 32,505 = 91,553 cells, against the requirements' estimate of about 112,000.
 `RANGES` stays at 5, its largest accepted value, and no logic is added to reach a size.
 
 ## Targets and results
 
-Figures come from `make signoff THREADS=6` in a clean clone of commit efda49d
-([runs/signoff_clean_build.rst](runs/signoff_clean_build.rst)), whose RTL is the frozen RTL,
-unless the last column names another source. Clean builds of d85c8cb and 66a81be gave the same
-layouts at the same thread count; the make files default to eight threads.
+Figures come from `make signoff THREADS=6` in a clean clone of commit a479230
+([runs/signoff_clean_build.rst](runs/signoff_clean_build.rst)) unless the last column names
+another source. The make files default to eight threads, which gives other layouts.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks | OPEN: 30 checks pass, `ir` open | clean build |
-| setup, all four modes, SS | closed | +62.3 ps | +32.4 ps | clean build |
-| hold, SS and FF | closed | +8.9 ps | +15.7 ps | clean build |
-| flat timing across the hierarchy | closed | | setup +39.5 ps, hold +10.2 ps | clean build, own check |
-| SLVT share | at most 25% of cells | 6.1% | 5.5% | clean build, own check |
-| hold buffers | under 10% of cell area | 3.8% | 8.4% | clean build, own check |
-| slice utilization | 54% | 54% planned, 55.4% after routing | | clean build |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks | clean build |
+| release bars | `signoff run --release` | PASS | PASS | clean build |
+| setup, all four modes, SS | closed | +57.3 ps | +37.0 ps | clean build |
+| hold, SS, TT and FF | closed | +9.2 ps | +15.8 ps | clean build |
+| flat timing across the hierarchy | closed | | setup +33.7 ps, hold +10.3 ps | clean build, own check |
+| SLVT share | at most 25% of cells | 8.4% | 2.6% | clean build, own check |
+| hold buffers | under 10% of cell area | 2.4% | 3.4% | clean build, own check |
+| slice utilization | 54% | 54% planned, 54.8% after routing | | clean build |
+| outline | slice 12,300 to 12,600 um2, top box at most 137,000 um2 | 12,573 um2 | 136,728 um2 | clean build |
 | channels between slices | at most 12 um | | 10.03 um | clean build, own check |
 | notch | about a third of the box | | 35.1% of 362.2 x 377.5 um | clean build, own check |
-| static IR drop | at most 3% (0.6% slice, 1.8% top) | 0.40% | 5.51% VDD, 5.05% VSS at 406.5 mW (open); flat at 100.5 mW: top cells 1.09%, slice cells 1.28% of 2.4% | clean build, sign-off and own check |
-| scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 (0.26%) | 4 of 1,728 or 1,729 (0.06%) | clean build, own check |
-| scan shift on the final netlists | every chain | 6 chains pass | 28 chains pass | clean build, own check |
-| scan capture on the final netlists | every bit against synthesis | | 200 patterns, 3,241,000 bits, no miss | [runs/final_netlist_scan.rst](runs/final_netlist_scan.rst) |
-| scan wiring | under 3% of routed wirelength | 0.84% | 2.01% (3.14% with shared branches) | clean build, own check |
+| static IR drop | at most 3% (0.6% slice, 1.8% top) | 0.30% VDD, 0.42% VSS | 1.13% VDD, 1.14% VSS | clean build, sign-off |
+| drop, top's own cells | 1.8% | | 0.63% VDD, 0.73% VSS | clean build, own check |
+| drop, flat, specification's basis | 1.8% top, 2.4% both levels | | top cells 0.70%, slice cells 0.97%, register files 0.94% | clean build, own check |
+| bumps | 50 um pitch, VDD and VSS alternating | | 18 VDD, 18 VSS | clean build, own check |
+| scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 (0.26%) | 4 of 1,728 or 1,729 (0.06%), 12 through slices | clean build, own check |
+| scan shift on the final netlists | every chain | 6 chains pass | 16 chains pass | clean build, own check |
+| scan capture on the final netlists | every bit against synthesis | | 200 patterns, 3,241,000 bits, no miss | clean build, [runs/final_netlist_scan.rst](runs/final_netlist_scan.rst) |
+| scan wiring | under 3% of routed wirelength | 1.70% | 2.67% of the block (4.47% of the top's own wire) | clean build, own check |
 | port budgets | 470, 590, 900 ps, 40% on test ports | met | met | clean build |
 | arrivals per cycle | 1.0 per slice | 1.000 | 1.0 | slice bench loop, top bench workload |
 | frame interval | at most 3 cycles | | 2.0 | top bench frames |
 | ACK request to first word | at most 12 cycles | | 10 | top bench latency |
 | March C- on every macro | within 25,000 cycles | | 20,518 | top bench mbist_tap |
-| March C- on the final netlists | from the TAP and AHB-Lite | | 20,500, 8 runs pass | [runs/final_netlist_mbist.rst](runs/final_netlist_mbist.rst) |
+| March C- on the final netlists | from the TAP and AHB-Lite | | 20,500, 8 runs pass | clean build, [runs/final_netlist_mbist.rst](runs/final_netlist_mbist.rst) |
 | coverage | 90% of lines and branches | 100% and 100% | 99.2% and 98.6% | [runs/verification.rst](runs/verification.rst) |
-| IR basis | worse of workload and MBIST | | workload, 26.7 mW logic against 10.2 mW | clean build, own check |
+| IR basis | worse of workload and MBIST | | workload, 26.45 mW logic against 10.03 mW | clean build, own check |
 
 ## Building and testing
 
@@ -86,10 +100,15 @@ which also says which tool runs each step. `build/` holds every output and is no
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, and the project's own checks of the final layouts (about 40 minutes on six threads) |
+| `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts and the final-netlist simulations (about 45 minutes on six threads) |
 | `make handoff-slice`, `make publish-slice` | the slice to GDS and its hand-off views, built aside and then published whole for the top |
 | `make gds-top`, `make handoff-top` | the top to GDS, and its own views |
-| `make sim-final` | MBIST from the TAP and AHB-Lite and scan shift and capture on the final netlists, `make sim-final-cases` for their fault cases |
+| `make sim-final` | MBIST from the TAP and AHB-Lite and scan shift and capture on the final netlists of the whole block, `make sim-final-cases` for their fault cases |
+| `make handoff-compare` | the hand-off views of both levels against the layouts that the whole sign-off runs read |
+| `make chains-slice`, `make chains-top`, `make tap-map` | the chain definitions of each level and the TAP instruction map, written beside them in `build/checks/views` |
+| `make slice-power`, `make slice-power-write` | check, or write, the slices' power at the specification's basis in the top's sign-off configuration |
+| `make bumps-top`, `make bumps-check` | write, or check, the bump feed points and `doc/beccles_ack_bumps.csv` from the final layout |
+| `make pictures-top`, `make ir-map` | the top's placement and grid pictures, and a net's drop picture from the last sign-off run |
 | `make final-checks` | the project's own checks of the final layouts, the flat supply drop (`make ir-flat`) among them |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make coverage` | line and branch coverage of both benches alone |
