@@ -23,3 +23,5 @@ beccles_ack_scan_b80fad6,beccles_ack,gds,b80fad6,32558,45,0.0,0,15.8,0,0,60349,s
 beccles_ack_slice_power,beccles_ack,ir alone,a9d3d13,37811,44.9,,,,,,,each slice charged 21.49 mW at the specification's basis; top 105.4 mW; sign-off ir alone 1.23% VDD 1.12% VSS; ir-top 0.85% and 0.73%; same layout as the clean build of efda49d
 ack_slice_scan_order_947d2f0,ack_slice,gds and views,947d2f0,14762,55,0.0,0.0,10.3,0,0,6615,chains ordered after the tree by the clock term of each shift link; hold buffers 740 (2.4%); scan wiring 1.70% of own wire; setup +40.2 at SS
 beccles_ack_scan_order_79102a9,beccles_ack,gds,79102a9,32696,45,0.0,0,15.6,0,0,60356,on the slice views of 947d2f0; hold buffers 2759 (3.5%); scan wiring 2.71% of the block and 4.56% of own wire; setup +77.0 at SS
+ack_slice_clean_a479230,ack_slice,whole sign-off,a479230,14762,54.8,0.0,0.0,9.2,0,0,,make signoff in a clean clone; SIGNOFF PASS 29 checks; setup +57.3 at SS; scan wiring 1.70%; drop 0.30% VDD 0.42% VSS
+beccles_ack_clean_a479230,beccles_ack,whole sign-off,a479230,32505,,0.0,0,15.8,0,0,,make signoff in a clean clone; SIGNOFF PASS 31 checks; setup +37.0 at SS; drop 1.13% VDD 1.14% VSS on 18+18 bumps at 104.8 mW; scan wiring 2.67% of the block

@@ -1,14 +1,13 @@
 Sign-off from a clean checkout
 ==============================
 
-We ran ``make signoff THREADS=6`` in a fresh clone of commit efda49d with an empty build folder,
-then ``make handoff-top THREADS=6`` for the top's views. It synthesized, placed, routed and
-filled the slice, published its hand-off views, built the top on them to GDS through both of its
-ECO stages, signed off each level whole (slice first) and ran the project's own checks of the
-final layouts. The whole run took 34 minutes. The same command on clean clones of d85c8cb and
-66a81be, whose layout flow is the same, gave the same layouts and figures. They differed in the
-record check at d85c8cb (below), in the lock check, which found no locked limits beside the
-clone of 66a81be, and in the flat drop check, which came with 3702b1c.
+We ran ``make signoff THREADS=6`` in a fresh clone of commit a479230 with an empty build folder and
+the locked limits beside it. It synthesized, placed, routed and filled the slice, published its
+hand-off views, built the top on them to GDS through both of its ECO stages, wrote the top's
+views, signed off each level whole (slice first, with the lock and the record compared), ran the
+project's own checks of the final layouts and the final-netlist simulations. It ended without an
+error after 37.6 minutes. Both levels' final DEFs are byte for byte those of the build in the
+working tree from which the record was written.
 
 Results
 -------
@@ -16,56 +15,68 @@ Results
 ================  ===============================  ==============================================
 item              ack_slice                        beccles_ack
 ================  ===============================  ==============================================
-verdict           SIGNOFF PASS, 29 checks passed   SIGNOFF OPEN, 30 checks passed, ``ir`` open
-synthesized       11,045 cells                     23,182 cells of its own
-placed            15,752 cells, 55.4% utilization  37,811 cells, 44.9% of the L's core
-setup slack       +62.3 ps (func, SS)              +32.4 ps (func, SS)
-hold slack        +8.9 ps (FF)                     +15.7 ps (FF)
-clock             latency 277 ps, port skew 14 ps  latency 550 ps, port skew 27 ps
-router markers    0                                0
-DRC               0                                0
-static IR drop    0.40% (limit 0.6%)               5.51% VDD, 5.05% VSS (limit 1.8%)
-power             96.8 mW                          406.5 mW with the four slices
-wire length       220,727 um                       454,283 um
+verdict           SIGNOFF PASS, 29 checks passed   SIGNOFF PASS, 31 checks passed
+synthesized       11,045 cells                     22,557 cells of its own
+placed            14,762 cells, 54.8% utilization  32,505 cells
+outline           82.566 x 152.28 um, 12,573 um2   L in 362.232 x 377.46 um, 136,728 um2
+setup slack       +57.3 ps (func, SS)              +37.0 ps (func, SS)
+hold slack        +9.2 ps (func, FF)               +15.8 ps (func, FF)
+static IR drop    0.30% VDD, 0.42% VSS (0.6%)      1.13% VDD, 1.14% VSS (1.8%)
+power             96.7 mW                          104.8 mW with the four slices at 21.40 mW
+wire length       206,029 um                       446,783 um
 ================  ===============================  ==============================================
 
-The top's sign-off line that did not pass, without the pending row's text::
+::
 
-  OPEN  ir           0 of 2 items passed, 578 s
-          fail drop/VDD: 5.5146 % (at most 1.8), 38.6 mV at u_slice3 (317.715, 296.817)
-          fail drop/VSS: 5.0479 % (at most 1.8), 35.3 mV at u_slice2 (225.123, 296.433)
-  SIGNOFF OPEN beccles_ack (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
 
-The ``ir`` item is listed in ``signoff/pending`` with its cause (see ``beccles_ack_ir.rst``).
-The ``record`` check compares the run with the figures in ``runs/signoff.csv`` and passed
-(19 of 19). On the clean build of d85c8cb it had failed, because the figures then recorded came
-from run e, whose synthesis was made in a working folder (648 cells fewer, setup 33 ps larger).
-They were recorded again from that clean build with ``--record``, and this run matches them.
+Worst setup and hold slack of each mode from sign-off's ``slack`` check (ps). Shift and capture
+run at the 100 MHz test period:
 
-Own checks
-----------
+========  ======  ==============  =============  ==============  =============
+mode      corner  slice setup     slice hold     top setup       top hold
+========  ======  ==============  =============  ==============  =============
+func      SS      +57.3           +36.3          +37.0           +46.5
+func      TT      +265.3          +20.9          +190.1          +29.4
+func      FF      +342.2          +9.2           +268.0          +15.8
+shift     SS      +4,540.7        +36.3          +4,628.9        +46.5
+shift     FF      +4,754.2        +9.2           +4,787.2        +15.8
+capture   SS      +4,540.7        +36.3          +4,628.9        +46.5
+capture   FF      +4,754.2        +9.2           +4,787.2        +15.8
+mbist     SS      +57.3           +36.3          +37.0           +46.5
+mbist     FF      +342.2          +9.2           +268.0          +15.8
+========  ======  ==============  =============  ==============  =============
 
-The own checks of the final layouts ran in the same run. All passed but ``ir-top``, which reads
-sign-off's drop at 406.5 mW, so ``make signoff`` ended with an error:
+Own checks and simulations
+--------------------------
 
 ==========================================  =============================  =============================
 check                                       ack_slice                      beccles_ack
 ==========================================  =============================  =============================
 chains, lengths                             6 of 387 to 388 (0.26%)        4 of 1,728 to 1,729 (0.06%),
-                                                                           and 24 through the slices
-scan shift through every chain              2,323 flops                    28 chains, 16,205 flops
+                                                                           12 through the slices
+scan shift through every chain              6 chains, 2,323 flops          16 chains, 16,205 flops
 reset check, no unknown control output      pass                           pass
-SLVT share (at most 25%)                    6.1%                           5.5%
-hold buffers (under 10% of cell area)       3.8%                           8.4%
-scan chain links (under 3% of wire)         0.84%                          2.01% with the slices
-  (with shared branches)                    2.06%                          3.14%, listed
+SLVT share (at most 25%)                    8.4%                           2.6%
+hold buffers (under 10% of cell area)       740, 2.4%                      2,656, 3.4%
+scan wiring (under 3%)                      1.70%                          2.67% of the block,
+                                                                           4.47% of the top's own wire
 channels between slices (at most 12 um)                                    10.03 um
 notch                                                                      35.1% of 362.2 x 377.5 um
+bumps                                                                      18 VDD, 18 VSS, match
 flat timing, every mode at SS and FF                                       pass
-logic power, workload against MBIST                                        26.70 mW against 10.16 mW
-own cells' drop at sign-off's 406.5 mW                                     2.90% VDD, 2.25% VSS, FAIL
-flat drop at 100.5 mW, top's own cells                                     1.09% VDD, 0.84% VSS, pass
-flat drop at 100.5 mW, slices' cells                                       1.28% VDD, 1.17% VSS, pass
+logic power, workload against MBIST                                        26.45 mW against 10.03 mW
+top's own cells at sign-off's nodes                                        0.63% VDD, 0.73% VSS
+flat drop at 100.0 mW, top's own cells                                     0.70% VDD, 0.72% VSS
+flat drop at 100.0 mW, slices' cells                                       0.97% VDD, 0.92% VSS
+flat drop, register files                                                  0.81% VDD, 0.94% VSS
+slices' power, specification's basis                                       21.40 mW charged, 21.399 mW
+views against sign-off's runs               pass                           pass
+TAP map against the RTL                                                    pass
+MBIST on the final netlists                                                8 of 8 runs, 20,500 cycles
+scan on the final netlists                                                 16 chains, 200 patterns,
+                                                                           0 mismatches
 ==========================================  =============================  =============================
 
 Flat timing of the top with the four slices linked in, each slice's parasitics read by instance
@@ -74,15 +85,17 @@ path:
 ========  ======  ============  ===========
 mode      corner  setup WNS ps  hold WNS ps
 ========  ======  ============  ===========
-func      SS      39.5          33.0
-func      FF      270.0         10.2
-shift     SS      213.8         33.0
-shift     FF      559.4         10.2
-capture   SS      1505.9        33.0
-capture   FF      1721.5        10.2
-mbist     SS      39.5          33.0
-mbist     FF      270.0         10.2
+func      SS      33.7          36.2
+func      FF      274.6         10.3
+shift     SS      267.0         36.2
+shift     FF      580.2         10.3
+capture   SS      1421.1        36.2
+capture   FF      1707.3        10.3
+mbist     SS      33.7          36.2
+mbist     FF      274.6         10.3
 ========  ======  ============  ===========
 
-The drop checks are described in ``beccles_ack_ir.rst``. The top's views were written after the
-run, with the abstract's obstructions cut to the L (two rectangles a layer).
+The drop checks are described in ``beccles_ack_ir.rst``, the scan wiring in
+``beccles_ack_scan_wiring.rst`` and the simulations in ``final_netlist_mbist.rst`` and
+``final_netlist_scan.rst``. The DRC deck ran on a sample of each die's windows, as sign-off does
+by default.
