@@ -9,21 +9,22 @@ run passed.
 Netlists and command
 --------------------
 
-The netlists were built in a clean work tree of commit a9d3d13 with ``make handoff-slice``,
-``make publish-slice`` and ``make gds-top THREADS=4``. They are identical to those of the main
-build of the same commit.
+The netlists are those of the clean build of commit a479230 (``make signoff THREADS=6`` in a
+fresh clone, ``runs/signoff_clean_build.rst``), whose last step ran ``make sim-final``. Both levels
+were signed off in the same build.
 
 =================================  ==============================  =================
 file                               content                         sha256, first 12
 =================================  ==============================  =================
-``beccles_ack/8_final.v``          routed top, 28 scan ports       f06e2c769fc1
-``ack_slice/views/ack_slice.v``    routed slice, published view    e4194d30b87a
+``beccles_ack/8_final.v``          routed top, 16 scan ports       cbc8cde516ce
+``ack_slice/views/ack_slice.v``    routed slice, published view    fab1c1b320f2
 =================================  ==============================  =================
 
-The runs were made with ``make sim-final-mbist`` at commit c56d5e7. The bench is
+The bench is
 ``tb/final/final_mbist_tb.sv`` with ``tb/final/final_traffic.sv``, and
 ``scripts/final_mbist.py`` runs the eight cases and writes ``build/checks/final_sim/mbist.txt``.
-The eight runs took 96 s together.
+The eight runs took about 65 s together. An earlier run on the netlists of commit a9d3d13, with
+28 scan ports, gave the same results.
 
 What each run does
 ------------------

@@ -10,24 +10,23 @@ once the TAP had left scan mode.
 Netlists and command
 --------------------
 
-The netlists are those of the MBIST record (``runs/final_netlist_mbist.rst``), built in a clean
-work tree of commit a9d3d13. The runs were made with ``make sim-final-scan`` at commit c56d5e7,
-with the defaults ``SCAN_PATTERNS=200`` and ``SCAN_SEED=1``. The target runs ``make chains-top``
+The netlists are those of the MBIST record (``runs/final_netlist_mbist.rst``), from the clean
+build of commit a479230. The run was made there by ``make sim-final-scan``, with the defaults ``SCAN_PATTERNS=200`` and ``SCAN_SEED=1``. The target runs ``make chains-top``
 first and reads the chain definition it writes.
 
 =======================================  ======================================  =================
 file                                     content                                 sha256, first 12
 =======================================  ======================================  =================
-``beccles_ack/8_final.v``                routed top, 28 scan ports               f06e2c769fc1
-``ack_slice/views/ack_slice.v``          routed slice, published view            e4194d30b87a
-``beccles_ack/1_synth.v``                synthesized top, the reference          4ef9a5304538
+``beccles_ack/8_final.v``                routed top, 16 scan ports               cbc8cde516ce
+``ack_slice/views/ack_slice.v``          routed slice, published view            fab1c1b320f2
+``beccles_ack/1_synth.v``                synthesized top, the reference          30a23f8856a7
 ``ack_slice/1_synth.v``                  synthesized slice, the reference        97bda8735b6f
-``checks/views/beccles_ack.chains``      chain definition from ``chains-top``    214bcfac01f8
+``checks/views/beccles_ack.chains``      chain definition from ``chains-top``    d42fe7132257
 =======================================  ======================================  =================
 
 The bench is ``tb/final/final_scan_tb.sv``, and ``scripts/final_scan.py`` reads the
 definition, writes the patterns, runs the reference and then the design, and writes
-``build/checks/final_sim/scan.txt``. The whole target took 318 s.
+``build/checks/final_sim/scan.txt``. The whole target took 258 s.
 
 Chains
 ------
@@ -39,8 +38,9 @@ latches. Nothing depends on the number of ports.
 ===================  ======  =================  ==============================================
 ports                chains  flops per chain    lockup latches
 ===================  ======  =================  ==============================================
-``scan_in[23:0]``    24      387 or 388         the slice's end latch on each
-``scan_in[27:24]``   4       1,728 or 1,729     one, at the change from ``clk`` to ``hclk``
+``scan_in[5:0]``     6       387 or 388         slice 0's end latch on each
+``scan_in[11:6]``    6       1,161 to 1,164     the end latch of each of slices 1, 2 and 3
+``scan_in[15:12]``   4       1,728 or 1,729     one, at the change from ``clk`` to ``hclk``
 ===================  ======  =================  ==============================================
 
 That is 16,205 flops and 25 lockup latches.
@@ -80,9 +80,9 @@ Results
 =======================================  ==========  ==========
 check                                    compared    misses
 =======================================  ==========  ==========
-flush at ``scan_out``                    32,655      0
-random stream at ``scan_out``            80,619      0
-random stream, ``hclk`` 1 ns late        80,619      0
+flush at ``scan_out``                    11,715      0
+random stream at ``scan_out``            39,123      0
+random stream, ``hclk`` 1 ns late        39,123      0
 reference load (synthesized netlists)    3,241,000   0
 loaded flops (routed netlists)           3,241,000   0
 outputs before capture                   64,800      0
@@ -93,10 +93,11 @@ The register accesses and the engine check after scan mode passed as well::
 
   SCAN CAPTURE 200 patterns: 3241000 response bits, 3241000 loaded bits, 64800 output bits compared, 0 mismatches
   TRAFFIC after scan mode: as after a reset, 0 errors
-  SCAN 28 chains, 16205 flops, 25 lockup latches, 193893 shift bits, 200 patterns, 3241000 response bits, 0 errors
+  SCAN 16 chains, 16205 flops, 25 lockup latches, 89961 shift bits, 200 patterns, 3241000 response bits, 0 errors
   SCAN PASS
 
-The capture checks found one fault, in the bench. The first 200-pattern run missed 64 bits,
+On the 28-port netlists of a9d3d13 the capture checks found one fault, in the bench. The
+first 200-pattern run missed 64 bits,
 all in ``u_ctrl.u_reg_xing.req_hold`` in patterns 64 and 128, unknown in both netlists. The
 bench had left ``hwdata`` off the design's port list, so the port floated and only the patterns
 that load the held write data showed it. The reference's unknown bits count as misses, which
@@ -105,7 +106,8 @@ is how it was seen. With the port connected every bit matched.
 Fault cases
 -----------
 
-``make sim-final-scan-case`` runs two patterns with a bad input, and both must fail:
+``make sim-final-scan-case`` runs two patterns with a bad input, and both must fail. The figures
+below are from the 28-port netlists of a9d3d13; the case was not run again on the clean build:
 
 - One expected bit flipped (flop 5,000, in chain 12) gives exactly one miss::
 
@@ -126,7 +128,7 @@ stream in phase still passed, and the stream with ``hclk`` 1 ns late failed on t
 Other port counts
 -----------------
 
-The same script passed on the 16-port top built from commit 86542ac of the scan branch, with 20
+Before the clean build, the same script passed on the 16-port top built from commit 86542ac of the scan branch, with 20
 patterns. Its definition has six slice 0 chains of 387 or 388 flops, six chains of 1,161 or
 1,164 flops running through slices 1, 2 and 3 with a lockup latch at each slice end, and the
 top's four, on ``scan_in[15:0]``::
