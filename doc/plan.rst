@@ -460,7 +460,9 @@ signals on M1 to M7 and supplies on M7 to M9.
 Power grid and IR drop
 ======================
 
-M8 and M9 carry power from bumps on a 50 um grid, with VDD and VSS alternating. The top's M7
+M8 and M9 carry power from one bump array at a 50 um pitch, with VDD and VSS alternating, so
+that a bump's four neighbours are of the other net (18 bumps of each net over the L, each
+feeding the two M9 lines of its net under its 16 um pad). The top's M7
 straps run over the slices and connect to the slices' M6 supply pins. Inside a slice the cell
 rails on M1 and M2 are fed by M5 and M6 straps.
 
