@@ -31,6 +31,13 @@ wire length       206,029 um                       446,783 um
   SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
 
+In the same clone, ``signoff run --release`` then ran on each level with its own ``--out``
+folder. A release run takes every check and allows nothing open. Both passed with the same
+figures::
+
+  SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
+
 Worst setup and hold slack of each mode from sign-off's ``slack`` check (ps). Shift and capture
 run at the 100 MHz test period:
 

@@ -30,6 +30,14 @@ The RTL was frozen at commit 1e38f9c. One change followed, with its reason in it
 ports instead of 28, because the routes between the south pins and those slices made most of
 the scan wiring.
 
+Release 1.0 note: the block is delivered with both levels signed off in whole runs and in
+`signoff run --release` (clean build of a479230), its hand-off views, chain definitions, TAP map
+and integration notes. Since the previous figures, the supply is analysed on one bump array at a
+50 um pitch with the slices charged at the specification's basis (the drop fell from 5.51% to
+1.13%), and the scan chains of slices 1 to 3 run in series and are ordered by clock after the
+tree (scan wiring 2.67% of the block, hold buffers at the top from 8.4% to 3.4% of cell area).
+What stays open is listed below; none of it is a limit of the specification.
+
 - Closed: the specification, review record and protocol models; the Python reference model; the
   RTL of both levels with `RANGES` = 5; both testbenches, with coverage and mutants at both
   levels; constraints for all four modes; synthesis, scan, floorplan, power grid, placement,
