@@ -66,7 +66,8 @@ The whole block synthesizes to 4 x 11,045 + 22,557 = 66,737 cells and is placed 
 
 Figures come from `make signoff THREADS=6` in a clean clone of commit a479230
 ([runs/signoff_clean_build.rst](runs/signoff_clean_build.rst)) unless the last column names
-another source. The make files default to eight threads, which gives other layouts.
+another source. The make files default to eight threads, which gives other layouts. The commits
+after a479230 up to the release change only documents and run records.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
