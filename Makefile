@@ -257,6 +257,7 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 	$(TOP_ENV) $(LAYOUT) flow/place.tcl > $(TOP)/logs/4_place.log 2>&1
 
 include mk/top_backend.mk
+include mk/eco.mk
 
 # CHECKS
 # The slice flow through global placement, held to its constraints, supplies, floorplan and RTL.
