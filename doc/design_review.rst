@@ -6,7 +6,9 @@ The plan was reviewed before any design work by working concrete cases through i
 pin counts against the floorplan, budgets across the boundaries, the clock and power plans and
 the design's own hazards. Every fault below came with a failing case, and the plan in
 ``doc/plan.rst`` and ``doc/interface.rst`` carries its fix. The revised plan was then reviewed
-again, which found the five cases P1 to P5.
+again, which found the five cases P1 to P5. Release 1.1 adds the departures from RFC 9000 that a
+check of the released frame path found (A1 to A3) and the review of the change that answers
+them (E1 to E3).
 
 Severity is high when the failing case loses or corrupts an acknowledgment or misses a stated
 target, medium when it stalls traffic or breaks a mode change, and low when it is an edge case
@@ -100,4 +102,54 @@ P5     MBIST started over AHB-Lite ran under live traffic   medium    MBIST star
                                                                       timer entries are cleared as after a core reset
                                                                       before the ready outputs rise. Host software opens
                                                                       its connections again.
+=====  ===================================================  ========  ===================================================  ============================================
+
+Release 1.1
+===========
+
+The 1.0 frame path was checked against RFC 9000. The encoder, the packing and the reference
+model were read, and the field and packing RTL was run on 4,000 rows and the reference model on
+3,000 more frames, each decoded by a decoder written from the RFC. The frame format was right in
+every case, and three departures were found in when ACKs are sent (section 13.2). The plan of
+the change that answers A1 was reviewed against the interface, the slice merge, the timer and
+the requirements, and fixed before the change was made.
+
+=====  ===================================================  ========  ===================================================  ============================================
+id     failing case                                         severity  fix, or reason for none                              covered by
+=====  ===================================================  ========  ===================================================  ============================================
+A1     No immediate ACK on reordering or a new gap (RFC     medium    Release 1.1: an ack-eliciting arrival that moves     slice bench ``+test=immediate`` (95 and 113
+       9000, section 13.2.1). An idle row at [100, 110]               the row out of idle below L, or above L + 1 on a     on the idle row, the in-order, duplicate,
+       whose frame was sent gave only ARM for packet 95               row that holds packets, gives ARM_NOW, which arms    ignored and non-eliciting cases unchanged),
+       (inserted below L) and for packet 113 (111 and 112             the entry and raises a due notice at once. L         top bench ``+test=immediate`` (notices for
+       missing), so the ACK waited up to max_ack_delay.               standing in for the highest ack-eliciting packet     both cases, bursts to one connection),
+                                                                      and the missing ECN-CE remain as departures in       ``test_reordered_arrival_arms_now``,
+                                                                      ``doc/integration.rst``.                             ``test_new_gap_arms_now`` and
+                                                                                                                           ``test_random_arrivals_follow_the_rfc_rule``
+                                                                                                                           in ``model/test_ackref.py``, the models
+                                                                                                                           ``messages``, ``pipeline`` and
+                                                                                                                           ``pipeline_step``
+A2     The ACK Delay field is taken from a 24-bit time, so  low       The integration notes give the limit and when it     ``doc/integration.rst`` (ACK Delay),
+       an ACK sent more than 2^24 us (16.78 s) after its              matters. The field stays as in 1.0.                  ``test_ack_delay_wraps_and_scales`` in
+       largest packet under-reports the delay. The                                                                         ``model/test_ackref.py``
+       integration notes did not state the limit.
+A3     A due notice comes up to 16,500 cycles (19.4 us)     low       The integration notes derive the lateness from the   ``doc/integration.rst`` (max_ack_delay to
+       after max_ack_delay has passed, and no document                sweep and tell host software to advertise at least   advertise), top bench ``+test=timer`` (a
+       said by how much the advertised max_ack_delay must             the programmed value plus 1 ms (RFC 9000, section    lone armed connection gets its notice by its
+       exceed the programmed one.                                     18.2).                                               deadline plus one sweep pass)
+E1     Row idle at [100, 110], max_ack_delay 25 ms. 111     high      ARM_NOW only on the move out of idle, with the 1.0   top bench ``+test=immediate`` (a dropped
+       arrives at 0 (ARM) and 113 at 20 ms. As first                  ARM fields. From pending the 1.0 IMMEDIATE stands,   IMMEDIATE on a pending row raised by the
+       written, this raised IMMEDIATE and re-armed to 45              with no timer write, so the first deadline holds.    first deadline),
+       ms, and with the due FIFO full 111 was acknowledged                                                                 ``test_engine_pending_row_keeps_first_deadline``
+       near 45 ms, past its deadline. The second timer                                                                     in ``model/test_ackref.py``
+       write also cut into the port share that holds one
+       arrival per cycle.
+E2     As first written, the change edited ``rtl/`` and     high      The 1.0 RTL, scripts and sign-off configurations     ``make signoff`` in a fresh clone, signing
+       the 1.0 sign-off configurations, so a fresh clone              stay as they are. The change is a patch in ``eco/``  off 1.0 and then the ECO configurations
+       could no longer build or sign off 1.0.                         that make applies to a copy, with ECO
+                                                                      configurations beside the 1.0 ones, and
+                                                                      ``make signoff`` builds and signs off 1.0 first.
+E3     The records of the 1.0 build kept only short hashes  medium    The full sha256 of each level's final DEF, GDS and   the ECO stage's comparison with them, seen
+       of its netlists, so a rebuild that drifted in                  netlist are committed as 1.0's, and the ECO stage    to fail once on a changed file
+       placement or wiring would pass ``frozen`` against a            stops on a mismatch.
+       start that never signed off.
 =====  ===================================================  ========  ===================================================  ============================================

@@ -20,6 +20,10 @@ at SS and hold +15.7 ps at FF (``beccles_ack_clean_efda49d``, ``runs/signoff_cle
 as did the clean builds of d85c8cb and 66a81be. That build is what the repository hands off,
 and its figures below are marked.
 
+Release 1.1 changes only when due notices are raised (see ACK timing for host software). It is
+built as a functional ECO on the 1.0 layouts of both levels, as ``doc/plan.rst`` describes under
+RTL freeze.
+
 Hand-off set
 ============
 
@@ -528,6 +532,83 @@ The views carry no arcs on the three resets. The chip must bound its wires to th
 period (1.176 ns). After ``rst_n`` is released the block clears its rows and timer entries for
 2,048 cycles before ``arr_ready`` and ``req_ready`` rise. What each reset alone does to the other
 domains and to the ports is given in ``doc/interface.rst`` (Resets).
+
+ACK timing for host software
+============================
+
+Host software learns from a due notice that a connection owes an ACK, and answers it with a
+request whose frame it sends. A notice is raised:
+
+- when the deadline has passed, which is the arrival time of the first new ack-eliciting packet
+  since the last request plus the connection's max_ack_delay,
+- at once on the second new ack-eliciting packet since the last request (IMMEDIATE),
+- in release 1.1, also at once on the first new ack-eliciting packet since the last request when
+  it lies below the largest packet L or leaves a gap above it (ARM_NOW). This is the immediate ACK
+  that RFC 9000 (section 13.2.1) asks for on reordering and on a new gap.
+
+The rule and the events are given in ``doc/interface.rst`` (Arrivals, Due notices). The
+in-order cases, duplicates, non-eliciting packets and packets too old for the row behave in 1.1
+as in 1.0.
+
+max_ack_delay to advertise
+--------------------------
+
+INIT programs each connection's max_ack_delay in milliseconds, and the entry expires exactly at
+the arrival time plus max_ack_delay x 1000 in ``now_us``. The due notice follows later, by the
+time the timer takes to see the expiry:
+
+- The sweep reads each entry at least once a pass, and a pass takes at most 8 x 2,048 = 16,384
+  cycles, since one timer port cycle in eight is kept for it (``rtl/top/ack_timer.sv``). A
+  deadline that passes just after a read is seen one pass later.
+- From that read, the notice needs 15 cycles while nothing else waits: six to the CHECK request
+  (``rtl/top/ack_sweep.sv``), seven to issue the CHECK and take it through the slice to the
+  timer's event register, and two through the event FIFO and the timer write into the due
+  FIFO's head register.
+- Waits behind READOUTs, other events and other notices add a few tens of cycles while
+  ``due_ready`` is high.
+
+The interface bounds the whole at 16,500 cycles, 19.4 us at 850 MHz, with ``due_ready`` high
+and the timer port not oversubscribed. RFC 9000 (section 18.2) asks that the advertised
+max_ack_delay include the receiver's expected delays in alarms firing. The transport parameter
+counts whole milliseconds, so host software must advertise at least the programmed value plus
+1 ms. That millisecond covers the engine's 19.4 us and leaves about 0.98 ms for host software to
+take the notice, request the frame and send it. Where that path can take longer, host software
+adds its own worst case and rounds up to the next millisecond. Notices come later still while
+``due_ready`` is held low, and a notice dropped at a full due FIFO waits for the deadline (see
+below).
+
+ACK Delay
+---------
+
+The ACK Delay field is ((``now_us`` - arrival time of L) mod 2^24) >> ACK_DELAY_EXP, taken from
+the 24-bit ``now_us``. A frame sent more than 2^24 us (16.78 s) after L arrived therefore
+under-reports its delay by a multiple of 16.78 s. An ACK that the engine asks for is due within
+max_ack_delay of the packet that made it owed, and max_ack_delay is at most 4,095 ms, so the
+first ACK of an ack-eliciting L is not affected while host software answers its notices. A later
+frame with the same L can be, for example one that host software requests for a connection that
+has received nothing for 16.78 s, or one owed to a reordered packet that arrives that long after
+L. Its peer takes no RTT sample from it, because L is not newly acknowledged (RFC 9002, section
+5.1). Host software that needs the field right in such a frame must keep the arrival time of L
+itself and correct it.
+
+Departures from RFC 9000
+------------------------
+
+The frame format follows section 19.3. These departures from section 13.2 remain in 1.1:
+
+- L stands in for the highest ack-eliciting packet received, because the row does not record
+  which packets were ack-eliciting. Behind a non-eliciting L, an ack-eliciting packet below L
+  gives ARM_NOW, which only sends an ACK early, as the RFC allows. An ack-eliciting packet at
+  L + 1 gives ARM even when packets are missing between it and the highest ack-eliciting
+  packet, so that immediate ACK is missed and the ACK follows at the deadline.
+- There is no immediate ACK on ECN-CE, because arrivals carry no ECN codepoint. Host software
+  that sees the IP header can request an ACK itself for an ack-eliciting packet marked CE.
+- An IMMEDIATE or ARM_NOW notice that finds the 16-entry due FIFO full is dropped. The entry
+  stays armed, so its deadline raises the notice, and the ACK follows at max_ack_delay plus the
+  timer's lateness. Taking notices as they come keeps this rare.
+
+Release 1.0 also lacks the immediate ACK on reordering and on a new gap. An idle row gives only
+ARM for such a packet, so its ACK waits for the deadline or for a second ack-eliciting packet.
 
 Known limits
 ============

@@ -8,6 +8,10 @@ configures it over AHB-Lite, and the tester reaches MBIST and scan mode through 
 note gives what is seen at every port and register of ``beccles_ack`` and ``ack_slice``. The
 sizes, rates and floorplan behind it are derived in ``doc/plan.rst``.
 
+Release 1.1 differs from 1.0 only in when an idle row asks for a due notice and in the codes of
+the slice's events. Every such place is marked with its release below, and everything else holds
+for both.
+
 Top ports
 =========
 
@@ -92,17 +96,24 @@ After a new largest, any range whose hi would exceed 65535 falls off (ages out) 
 older range, and a lo above 65535 is clamped to 65535, so the range keeps its newer packets.
 The time field changes only with L.
 
-ACK state and events. An arrival that changed the row and is ack-eliciting moves the state:
+ACK state and events. An arrival that changed the row and is ack-eliciting moves the state.
+Release 1.1 adds ARM_NOW for an idle row that the arrival reorders or leaves with a new gap, so
+that the ACK is asked for at once (RFC 9000, section 13.2.1):
 
-=================  ================  ===========================================================
-state before       state after       event
-=================  ================  ===========================================================
-idle               pending           ARM with this arrival's time and the row's max_ack_delay
-pending            immediate sent    IMMEDIATE
-immediate sent     immediate sent    none
-=================  ================  ===========================================================
+=================  =============================  ================  ===========  ===========
+state before       arrival                        state after       event 1.0    event 1.1
+=================  =============================  ================  ===========  ===========
+idle               n = 0, or d = 1                pending           ARM          ARM
+idle               d > 1, or d < 0 (inserted or   pending           ARM          ARM_NOW
+                   extending a range)
+pending            any                            immediate sent    IMMEDIATE    IMMEDIATE
+immediate sent     any                            immediate sent    none         none
+=================  =============================  ================  ===========  ===========
 
-Non-eliciting, duplicate and ignored arrivals leave the state as it is and give no event.
+ARM and ARM_NOW carry this arrival's time and the row's max_ack_delay. Non-eliciting, duplicate
+and ignored arrivals leave the state as it is and give no event, in both releases. The row does
+not record which packets were ack-eliciting, so L stands in for the highest ack-eliciting packet
+received.
 
 Rows
 ====
@@ -197,18 +208,22 @@ in flight, during a core reset and the clearing after it, and during MBIST.
 Due notices
 ===========
 
-A due notice tells the transmit scheduler that a connection owes an ACK. It is raised in two
+A due notice tells the transmit scheduler that a connection owes an ACK. It is raised in these
 ways:
 
+- CHECK_PENDING, when the timer's deadline has passed and a CHECK finds the row pending or
+  immediate sent. Room for it is reserved before the CHECK is issued, so it is never dropped.
 - IMMEDIATE, when a second ack-eliciting arrival finds the row pending. It is dropped when the
   due FIFO is full, because the timer entry stays armed and the deadline will raise
   the notice.
-- CHECK_PENDING, when the timer's deadline has passed and a CHECK finds the row pending or
-  immediate sent. Room for it is reserved before the CHECK is issued, so it is never dropped.
+- ARM_NOW (release 1.1), when an ack-eliciting arrival below L or past a gap moves the row out
+  of idle. The timer queues the notice in the cycle in which it writes the entry armed, and
+  drops it when the due FIFO is full, for the same reason as IMMEDIATE.
 
 Notices leave in the order they entered the due FIFO. A connection can get more than one
-notice for one pending period (an IMMEDIATE and then a CHECK_PENDING) or a notice after a
-request has already set its row idle. A request for such a connection still gives a frame.
+notice for one pending period (an IMMEDIATE or an ARM_NOW, and then a CHECK_PENDING) or a
+notice after a request has already set its row idle. A request for such a connection still
+gives a frame.
 
 Timer
 =====
@@ -230,6 +245,7 @@ bits       field
 event            entry after the event
 ===============  ===================================================================
 ARM              armed 1, notified 0, time and max_ack_delay of the event
+ARM_NOW (1.1)    as ARM, and a due notice unless the due FIFO is full
 CHECK_PENDING    armed 1, notified 1 (the other fields are not used until the next ARM),
                  and a due notice
 CHECK_IDLE       all zero
@@ -439,7 +455,8 @@ arm and check result, one timer entry       applied in the slice's pipeline orde
 sweep read and an ARM, one timer entry      a CHECK from a read made before the ARM may find
                                             the row pending and raise a notice before the
                                             new deadline
-IMMEDIATE with the due FIFO full            dropped, the deadline raises the notice
+IMMEDIATE or ARM_NOW with the due FIFO      dropped, the deadline raises the notice
+full
 AHB and TAP start MBIST together            one run, a start while busy is ignored, starts in
                                             one core cycle count as an AHB start, which a
                                             TAP reset does not end
@@ -560,18 +577,18 @@ ARRIVE give no event and need no credit.
 Due reservations. Every sweep read reserves one due FIFO entry. The reservation is returned when
 the entry needs no CHECK or the CHECK finds the row idle, and it becomes the notice when the
 CHECK finds the row pending or immediate sent. The sweep reads only while fewer than 15 entries
-are reserved or filled, and an IMMEDIATE is queued only while fewer than 16 are, so a
-CHECK_PENDING notice is never dropped. A delivered notice frees its entry one cycle after it was
-taken.
+are reserved or filled, and an IMMEDIATE or ARM_NOW notice is queued only while fewer than 16
+are. At most one of these two is queued in a cycle, so a CHECK_PENDING notice is never dropped.
+A delivered notice frees its entry one cycle after it was taken.
 
 Sweep share. The sweep is guaranteed one timer port cycle in eight and takes every cycle in
-which no event write needs the port. ARM, CHECK_PENDING and CHECK_IDLE take the other cycles,
-one a cycle, in each slice's FIFO order and round robin between slices. An IMMEDIATE needs no
-port cycle. One a cycle goes to the due FIFO from a slice other than the one being written, and
-it waits while a CHECK_PENDING is ready. The sweep pauses while it may not reserve a due entry,
-and while the slice of the next entry already holds two reads and waiting CHECKs. A
-pass over the 2,048 entries takes at most 8 x 2,048 = 16,384 cycles while notices are taken and
-CHECKs are issued, and 2,048 cycles when no event needs the port.
+which no event write needs the port. ARM, ARM_NOW, CHECK_PENDING and CHECK_IDLE take the other
+cycles, one a cycle, in each slice's FIFO order and round robin between slices. An IMMEDIATE
+needs no port cycle. One a cycle goes to the due FIFO from a slice other than the one being
+written, and it waits while a CHECK_PENDING or an ARM_NOW is ready. The sweep pauses while it
+may not reserve a due entry, and while the slice of the next entry already holds two reads and
+waiting CHECKs. A pass over the 2,048 entries takes at most 8 x 2,048 = 16,384 cycles while
+notices are taken and CHECKs are issued, and 2,048 cycles when no event needs the port.
 
 Slice ports
 ===========
@@ -600,10 +617,11 @@ op_mad              in    12     max_ack_delay (INIT)
 rd_valid            out   1      a snapshot is presented
 rd_data             out   256    ``[232:0]`` data word after the op, zero unless ``rd_valid``
 ev_valid            out   1      an event is presented
-ev_kind             out   2      0 ARM, 1 IMMEDIATE, 2 CHECK_PENDING, 3 CHECK_IDLE
+ev_kind             out   2      event code, see below
 ev_row              out   9      row of the event
-ev_time             out   24     ARM: arrival time of the arrival that armed
-ev_mad              out   12     ARM: the row's max_ack_delay
+ev_time             out   24     ARM and ARM_NOW: arrival time of the arrival that armed
+ev_mad              out   12     ARM and ARM_NOW: the row's max_ack_delay, CHECK (1.1): see
+                                 below
 cnt_single          out   1      one-cycle pulse per corrected error
 cnt_double          out   1      one-cycle pulse per double error
 cnt_drop            out   1      one-cycle pulse per ignored arrival
@@ -614,6 +632,20 @@ mbist_sel           in    4      macro for the result read, bank x 4 + column
 mbist_sel_fail      out   1      the selected macro failed
 mbist_sel_addr      out   7      its first failing address
 ==================  ====  =====  ===========================================================
+
+Event codes. Release 1.1 needs a fifth event and keeps the two-bit ``ev_kind``, so the two
+CHECK results share code 2 and carry the ACK state in ``ev_mad[0]``. IMMEDIATE and the CHECK
+results need no time or max_ack_delay.
+
+===========  =============  ================================  ===================================
+``ev_kind``  1.0            1.1                               ``ev_time`` and ``ev_mad``
+===========  =============  ================================  ===================================
+0            ARM            ARM                               arrival time, max_ack_delay
+1            IMMEDIATE      IMMEDIATE                         zero
+2            CHECK_PENDING  CHECK_PENDING (``ev_mad[0]`` 1)   1.0: zero. 1.1: ``ev_time`` zero,
+                            and CHECK_IDLE (``ev_mad[0]`` 0)  ``ev_mad`` 1 when pending, else 0
+3            CHECK_IDLE     ARM_NOW                           arrival time, max_ack_delay
+===========  =============  ================================  ===================================
 
 An op is sampled into S0 at an edge n where ``op_valid`` is high. Its snapshot (READOUT, or
 ARRIVE with ``op_fold``), its event and its counter pulses are presented in the cycle after

@@ -25,6 +25,8 @@ Each slice runs four kinds of op through one pipeline, one op per cycle:
 
 - ARRIVE merges a packet number into the row. The ACK state goes from idle to pending on an
   ack-eliciting arrival that changes the row, and from pending to immediate sent on the next one.
+  In release 1.1 a move out of idle by a reordered packet or one past a gap also asks for an
+  ACK at once (see ACK rule by release).
 - READOUT takes a snapshot of the row for a frame and sets the ACK state idle.
 - INIT writes the row empty with a new max_ack_delay when host software opens a connection.
 - CHECK reports the ACK state to the timer and writes the row back unchanged.
@@ -36,6 +38,43 @@ back-to-back arrivals to one connection with its own requests still run at one p
 The row's ACK state is the authority on whether an ACK is owed. The timer entry of a
 connection only schedules a look at the row. It is written by the slice's events, and it may
 stay armed after the row has gone idle, because a later CHECK finds the row idle and disarms it.
+
+ACK rule by release
+-------------------
+
+Release 1.0 arms the timer when an ack-eliciting arrival moves the row out of idle, and asks
+for an ACK at once only on the second ack-eliciting arrival (IMMEDIATE). An idle row whose frame
+has been sent therefore waits up to max_ack_delay for a reordered packet or for one that opens a
+gap, where RFC 9000 (section 13.2.1) asks for an ACK without delay. A row idle at [100, 110]
+gives only ARM for packet 95 and for packet 113.
+
+Release 1.1 keeps the three states and adds one event. An ack-eliciting arrival that moves the
+row out of idle and lies below L, or above L + 1 on a row that holds packets, gives ARM_NOW. It
+arms the entry as ARM does and asks for a due notice at once. The in-order cases (the first
+arrival of an empty row, and d = 1) still give ARM, and every other case is as in 1.0. The
+table is in ``doc/interface.rst`` (Arrivals). We shaped the change as follows:
+
+- ``ev_kind`` has two bits, and 1.0 uses all four codes. IMMEDIATE and the CHECK results carry
+  neither time nor max_ack_delay, so CHECK_PENDING and CHECK_IDLE share code 2 with the state in
+  ``ev_mad[0]``, and ARM_NOW takes code 3. The slice keeps its pins.
+- In S4 the new condition is the existing arm without the two in-order merge selects (empty row,
+  new largest at d = 1), which S4 already decodes from the forwarded difference. No register is
+  added at either level.
+- From pending nothing changes. IMMEDIATE stays as in 1.0, with no timer write, so the entry
+  keeps the deadline of the arrival that armed it. A re-arm from pending would move the deadline
+  later, so that a notice dropped at a full due FIFO came only at the second deadline, and it
+  would add a timer write to every pending period (review E1).
+- The timer queues the ARM_NOW notice in the cycle in which it writes the entry, by the path and
+  the room rule of IMMEDIATE. An IMMEDIATE waits while an ARM_NOW is ready, as it does for a
+  CHECK_PENDING, so at most one of the two enters the due FIFO in a cycle. The sweep's margin of
+  one entry therefore still keeps every CHECK_PENDING notice.
+- The entry is written unnotified, so a dropped ARM_NOW notice is raised by the deadline.
+- ARM_NOW replaces an ARM, one write per move out of idle, so the use of the timer port is
+  unchanged.
+
+The row does not record which packets were ack-eliciting, so L stands in for the highest
+ack-eliciting packet received. The departures from section 13.2.1 that remain are listed in
+``doc/integration.rst``.
 
 Slice pipeline
 --------------
@@ -117,8 +156,8 @@ them as follows:
 - The sweep reads the entries of one slice at best four cycles apart, so two reads or waiting
   CHECKs for each slice cover the sweep pipeline and the CHECK FIFOs stay short.
 - Every sweep read reserves a due FIFO entry until its result is known, so a CHECK_PENDING
-  notice always finds room. An IMMEDIATE is dropped when the FIFO is full, because its entry
-  stays armed.
+  notice always finds room. The notice of an IMMEDIATE or an ARM_NOW is dropped when the FIFO is
+  full, because its entry stays armed.
 - The staging buffer keeps room for every request between acceptance and the staging write.
 
 Rates
@@ -151,8 +190,8 @@ The timer macro port is shared as follows:
 
 - The sweep is guaranteed one read in every eight cycles and also takes every cycle in which
   no event needs the port.
-- ARM, CHECK_PENDING and CHECK_IDLE writes take the other cycles, one a cycle, in the order of
-  each slice's FIFO and round robin between slices.
+- ARM, ARM_NOW, CHECK_PENDING and CHECK_IDLE writes take the other cycles, one a cycle, in the
+  order of each slice's FIFO and round robin between slices.
 - The timer applies one IMMEDIATE a cycle as well, from a slice other than the one whose
   write it applies.
 
@@ -611,10 +650,12 @@ Protocol models
 Two Murphi models under ``model/`` check the ordering rules above before the RTL, at two
 connections in one bank with two ranges. The message model follows arrivals, requests, INIT,
 double-error clears, events, timer entries and due notices. The pipeline model follows S0 to
-S5 edge by edge with the forwarding. Both pass with the design, and each hazard of the first
-plan (arms ahead of check results, INIT ahead of queued arrivals, forwarding without one or
-both hold registers, differences from the array copy) gives a counterexample, which
-``model/README.rst`` turns into a bench case.
+S5 edge by edge with the forwarding. Both pass with the design of release 1.1, and each hazard
+of the first plan (arms ahead of check results, INIT ahead of queued arrivals, forwarding
+without one or both hold registers, differences from the array copy) gives a counterexample.
+So does each slip that the ARM_NOW change could make (a notice that takes room reserved for a
+check, an entry written notified, the in-order test taken on the stale copy).
+``model/README.rst`` turns every counterexample into a bench case.
 
 Writing the models needed these rules, which are part of this specification:
 
@@ -632,6 +673,10 @@ Writing the models needed these rules, which are part of this specification:
 - READOUT and CHECK may overtake arrivals waiting in the slice's queue. A frame then shows a
   prefix of the connection's arrivals, and the CHECK's result still reaches the timer in the
   slice's pipeline order.
+- An ARM_NOW entry is written unnotified even when its notice is queued. The notice may be
+  dropped, and only an unnotified entry lets the deadline raise it.
+- The in-order test of ARM_NOW uses the same base row and difference as the merge, never the
+  S3 copy alone.
 
 Cell counts
 ===========
@@ -677,19 +722,47 @@ top      distributor 3,500, encoder 5,000, staging 1,500, readout and    16,500
 RTL freeze
 ==========
 
-The RTL is frozen at commit 1e38f9c, the last change to ``rtl/``, ``macros/`` and
-``designs/``. The first full pass of both levels to GDS and sign-off was built from it. A later
-change to the RTL needs a reason from a report, a review finding or a failing test, and is
-listed in the table below with that reason.
+The RTL is frozen at commit 1e38f9c, and the first full pass of both levels to GDS and
+sign-off was built from it. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and is listed in the table below with that reason. Release 1.0 was
+built from a479230, which holds every change in the table up to 6aea3e4.
 
-=========  ==================================  ============================================
-commit     change                              reason
-=========  ==================================  ============================================
-1e38f9c    ``ack_mbist_ctrl``: a TAP reset in  top bench ``mbist_tap``: after a TAP reset in
-           the MBIST drain holds the abort to  the drain, rows of the earlier traffic were
-           the drain's end and pulses          still in place, where the interface asks for
-           ``mbist_run``                       the clearing that follows every abort
-=========  ==================================  ============================================
+===========  ==================================  ============================================
+commit       change                              reason
+===========  ==================================  ============================================
+1e38f9c      ``ack_mbist_ctrl``: a TAP reset in  top bench ``mbist_tap``: after a TAP reset in
+             the MBIST drain holds the abort to  the drain, rows of the earlier traffic were
+             the drain's end and pulses          still in place, where the interface asks for
+             ``mbist_run``                       the clearing that follows every abort
+6aea3e4      ``beccles_ack``: the scan chains    scan wiring: 3.14% of the block's routed wire
+             of slices 1 to 3 joined in series   against the limit of 3%, most of it the 18
+             at the top, 16 scan ports           feeds and 18 returns between the south pins
+                                                 and slices 1 to 3
+1.1 patch    ``eco/``, applied by ``make`` to a  RFC 9000, section 13.2.1: an ack-eliciting
+             copy: ``slice_merge`` gives         packet below L or past a gap should be
+             ARM_NOW and one code for both       acknowledged without delay, where a row idle
+             CHECK results, ``ack_timer``        at [100, 110] gave only ARM for packets 95
+             writes ARM_NOW and queues its       and 113
+             notice
+===========  ==================================  ============================================
+
+Release 1.1 is built as a functional ECO, not as a new build. The 1.0 RTL, scripts and sign-off
+configurations stay as they are, so that ``make`` still rebuilds and signs off 1.0, and
+``make`` applies the 1.1 patch in ``eco/`` to a copy. The ECO stage of each level first checks
+the rebuilt 1.0 database against the sha256 of 1.0's final DEF, GDS and netlist, and stops on a
+mismatch (review E3). It then makes the gate-level change that the patched RTL needs on the
+routed 1.0 database of both levels, with no new synthesis or placement of the rest:
+
+- New cells are placed in free sites next to their loads, the changed nets are routed
+  incrementally, and timing and design rules are repaired on those nets.
+- The 1.0 layouts hold no spare cells, so the ECO changes base layers as well as metal. Fill
+  cells are taken out where the new cells go.
+- No 1.0 cell is moved or removed. The change adds no register, so the clock trees and the scan
+  chains stay as built.
+
+Each changed level has its own ECO sign-off configuration with the same locked limits. It takes
+the patched copy as its design and the 1.0 database as its frozen start, and its own targets
+are the cells added, the nets rerouted and the slack against 1.0.
 
 The outlines at the freeze, from the routed layouts that the sign-off runs read:
 

@@ -1,5 +1,5 @@
-Top sign-off
-============
+Top sign-off of run e
+=====================
 
 We ran sign-off in full on run e of the top (flow of commit f0b8f4b), with the four slices from
 the published hand-off set whose own whole run passed on the same GDS. All four modes were timed
@@ -42,8 +42,10 @@ at SS, TT and FF. The run was made with ``--record``, which wrote the top's rows
   PASS  faults       1 of 1 items passed
   SIGNOFF FAIL beccles_ack (not signed off): 29 passed; failed: ir
 
-The drop stands in ``signoff/pending`` with its figures. Its cause is described in
-``runs/beccles_ack_route.rst`` (run e).
+This is the record of run e. The drop then stood in ``signoff/pending`` with its figures, and
+its cause is described in ``runs/beccles_ack_route.rst`` (run e). It no longer stands there.
+Release 1.0 signs off both levels in the clean build of a479230, whose record is
+``runs/signoff_clean_build.rst`` (top drop 1.13% on VDD and 1.14% on VSS against 1.8%).
 
 Figures
 -------

@@ -38,22 +38,44 @@ figures::
   SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Worst setup and hold slack of each mode from sign-off's ``slack`` check (ps). Shift and capture
-run at the 100 MHz test period:
+Worst setup and hold slack of each mode from sign-off's ``slack`` check (ps), as the figures of
+each level's ``report.json`` give them. Shift and capture run at the 100 MHz test period:
 
 ========  ======  ==============  =============  ==============  =============
 mode      corner  slice setup     slice hold     top setup       top hold
 ========  ======  ==============  =============  ==============  =============
 func      SS      +57.3           +36.3          +37.0           +46.5
-func      TT      +265.3          +20.9          +190.1          +29.4
-func      FF      +342.2          +9.2           +268.0          +15.8
-shift     SS      +4,540.7        +36.3          +4,628.9        +46.5
-shift     FF      +4,754.2        +9.2           +4,787.2        +15.8
-capture   SS      +4,540.7        +36.3          +4,628.9        +46.5
-capture   FF      +4,754.2        +9.2           +4,787.2        +15.8
+func      TT      +95.7           +20.9          +190.1          +29.4
+func      FF      +90.6           +9.2           +268.0          +15.8
+shift     SS      +987.9          +36.3          +312.1          +46.5
+shift     FF      +973.0          +9.2           +591.2          +15.8
+capture   SS      +987.9          +36.3          +1,504.2        +46.5
+capture   FF      +973.0          +9.2           +1,746.4        +15.8
 mbist     SS      +57.3           +36.3          +37.0           +46.5
-mbist     FF      +342.2          +9.2           +268.0          +15.8
+mbist     FF      +90.6           +9.2           +268.0          +15.8
 ========  ======  ==============  =============  ==============  =============
+
+A mode's setup figure is the worse of its register items and its output items. The output items
+set it in these cases:
+
+- the slice's chain-end latches to ``scan_out`` in every mode except func and mbist at SS
+  (``scan_lockup_2_end/Q`` to ``scan_out[2]`` at SS and TT, ``scan_lockup_4_end/Q`` to
+  ``scan_out[4]`` at FF),
+- the top in shift, from a slice's chain end to the top's port (``u_slice3/scan_out[4]`` to
+  ``scan_out[10]`` at SS, behind the slice's chain-end lockup latch),
+- the top in capture, ``rst_n`` to ``req_ready``.
+
+::
+
+  output_setup/shift/SS    0.3121 ns (at least 0), u_slice3/scan_out[4] to scan_out[10]
+  setup/shift/SS           4.6289 ns (at least 0), u_slice1/scan_out[5] to u_slice2/scan_in[5]
+  output_setup/capture/SS  1.5042 ns (at least 0), rst_n to req_ready
+  output_setup/func/TT     0.095732 ns (at least 0), scan_lockup_2_end/Q to scan_out[2]
+
+An earlier version of this table gave the register items for shift and capture (top +4,628.9 ps
+at SS, slice +4,540.7 ps) and for the slice's func and mbist at TT and FF (+265.3 and +342.2 ps),
+where the output items are worse. The table above is corrected from the reports. Every item
+passed, so the verdicts stand.
 
 Own checks and simulations
 --------------------------
