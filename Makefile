@@ -33,7 +33,7 @@ all: slice top
 # through global placement. Coverage runs with each bench from the RTL freeze on.
 CHECK_JOBS ?= $(shell nproc)
 
-ci: test-model function-slice function-top flow-ci
+ci: test-model function-slice function-top function-slice-eco function-top-eco test-model-eco flow-ci
 
 test-model:
 	python3 -m pytest -q model

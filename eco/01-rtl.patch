@@ -43,7 +43,7 @@ index 15448de..c60709d 100644
    end
  
 diff --git a/rtl/top/ack_timer.sv b/rtl/top/ack_timer.sv
-index aae674a..5b2909f 100644
+index aae674a..c896542 100644
 --- a/rtl/top/ack_timer.sv
 +++ b/rtl/top/ack_timer.sv
 @@ -38,8 +38,8 @@ module ack_timer #(
@@ -90,7 +90,7 @@ index aae674a..5b2909f 100644
        default:          event_word = 39'd0;
      endcase
    end
-@@ -353,8 +357,10 @@ module ack_timer #(
+@@ -353,18 +357,22 @@ module ack_timer #(
    // DUE NOTICES
    // Every sweep read reserves a slot until its result needs no CHECK or its
    // CHECK_PENDING fills the slot. The sweep stops one slot short of full
@@ -98,33 +98,32 @@ index aae674a..5b2909f 100644
 -  // finds no room is dropped, since its entry stays armed.
 +  // because an IMMEDIATE or an ARM_NOW can claim one in the same cycle, never
 +  // both. Either notice is dropped when it finds no room, since its entry
-+  // stays armed.
-+  logic        arm_now_write;
++  // stays armed. An ARM_NOW notice is pushed from the write path, as a
++  // CHECK_PENDING is, but claims its slot as an IMMEDIATE does.
++  logic        arm_now_push;
    logic        immediate_push;
-   logic        pending_push;
+-  logic        pending_push;
++  logic        pending_push;             // from the write path: CHECK_PENDING, or ARM_NOW with room
    logic        idle_done;
-@@ -362,9 +368,10 @@ module ack_timer #(
+   logic        due_pop;
    logic        due_pop_q;
    logic        unused_due_full;
  
--  assign immediate_push = immediate_any && (due_claim < CLAIM_BITS'(DUE_DEPTH));
++  assign arm_now_push   = write_any && (write_pick.kind == EV_ARM_NOW) && (due_claim < CLAIM_BITS'(DUE_DEPTH));
+   assign immediate_push = immediate_any && (due_claim < CLAIM_BITS'(DUE_DEPTH));
 -  assign pending_push   = write_any && (write_pick.kind == EV_CHECK_PENDING);
 -  assign idle_done      = write_any && (write_pick.kind == EV_CHECK_IDLE);
-+  assign arm_now_write  = write_any && (write_pick.kind == EV_ARM_NOW);
-+  assign immediate_push = (immediate_any || arm_now_write) && (due_claim < CLAIM_BITS'(DUE_DEPTH));
-+  assign pending_push   = write_any && (write_pick.kind == EV_CHECK) && write_pick.mad[0];
++  assign pending_push   = write_any && (((write_pick.kind == EV_CHECK) && write_pick.mad[0]) || arm_now_push);
 +  assign idle_done      = write_any && (write_pick.kind == EV_CHECK) && !write_pick.mad[0];
    assign due_pop        = due_valid && due_ready;
  
    // A delivered notice frees its claim one cycle late, since due_ready
-@@ -399,8 +406,8 @@ module ack_timer #(
-     .clear      (clear),
-     .test_mode  (test_mode),
-     .push       (immediate_push || pending_push),
--    .push_data  (pending_push ? {write_pick.row, write_slice}
--                              : {event_head[immediate_slice].row, immediate_slice}),
-+    .push_data  (immediate_any ? {event_head[immediate_slice].row, immediate_slice}
-+                               : {write_pick.row, write_slice}),
-     .pop        (due_pop),
-     .head_valid (due_valid),
-     .head_data  (due_conn),
+@@ -383,7 +391,7 @@ module ack_timer #(
+     end else begin
+       due_claim <= due_claim
+                    + CLAIM_BITS'(sweep_read)
+-                   + CLAIM_BITS'(immediate_push)
++                   + CLAIM_BITS'(immediate_push || arm_now_push)
+                    - CLAIM_BITS'(due_pop_q)
+                    - CLAIM_BITS'(give_back)
+                    - CLAIM_BITS'(idle_done);

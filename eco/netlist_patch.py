@@ -29,7 +29,7 @@ def read_liberty(paths):
         with opener(path, "rt") as handle:
             text = handle.read()
         types = {}
-        for match in re.finditer(r"\btype\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
+        for match in re.finditer(r"\btype\s*\(\s*\"?(\w+)\"?\s*\)\s*\{([^}]*)\}", text):
             width = re.search(r"bit_width\s*:\s*(\d+)", match.group(2))
             types[match.group(1)] = int(width.group(1)) if width else 1
         for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
@@ -189,7 +189,9 @@ class Simulation:
         self.driver = {}
         self.loads = defaultdict(list)
         self.source_names = {}
+        self.position = {}
         functions = {}
+        self.functions = functions
         pending = []
         for name, (master, pins) in netlist.insts.items():
             cell = cells.get(master)
@@ -234,6 +236,7 @@ class Simulation:
         while ready:
             name = ready.pop()
             done += 1
+            self.position[name] = done
             master, pins = netlist.insts[name]
             values = {pin: self.value.get(net, 0) for pin, net in pins.items()}
             for pin in cells[master]["inputs"]:
@@ -252,6 +255,52 @@ class Simulation:
             raise ValueError(f"{netlist.path}: a loop or an undriven net stops evaluation at {stuck}")
         for left, right in netlist.assigns:
             self.value[left] = self.value[right]
+
+    def cone(self, nets):
+        """The combinational cells that the given nets reach, in evaluation order."""
+        found = set()
+        frontier = list(nets)
+        while frontier:
+            net = frontier.pop()
+            for name, pin in self.loads.get(net, []):
+                if not name or name in found:
+                    continue
+                master, pins = self.netlist.insts[name]
+                if self.cells[master]["sequential"]:
+                    continue
+                found.add(name)
+                frontier.extend(pins[output] for output in self.cells[master]["outputs"] if output in pins)
+        return sorted(found, key=self.position.get)
+
+    def cone_inputs(self, nets):
+        """The combinational cells behind the given nets, up to registers and inputs."""
+        found = set()
+        frontier = list(nets)
+        while frontier:
+            net = frontier.pop()
+            driver = self.driver.get(net)
+            if not driver or not driver[0] or driver[0] in found:
+                continue
+            master, pins = self.netlist.insts[driver[0]]
+            if self.cells[master]["sequential"]:
+                continue
+            found.add(driver[0])
+            frontier.extend(pins[pin] for pin in self.cells[master]["inputs"] if pin in pins)
+        return found
+
+    def resimulate(self, overrides):
+        """Net values with some nets forced, for the cells those reach; the rest is unchanged."""
+        values = dict(overrides)
+        for name in self.cone(overrides):
+            master, pins = self.netlist.insts[name]
+            inputs = {pin: values.get(net, self.value.get(net, 0)) for pin, net in pins.items()}
+            for pin in self.cells[master]["outputs"]:
+                if pin in pins and pins[pin] not in overrides:
+                    values[pins[pin]] = eval(self.functions[(master, pin)], {"v": inputs, "MASK": MASK})
+        for left, right in self.netlist.assigns:
+            if right in values:
+                values[left] = values[right]
+        return values
 
     def endpoints(self):
         """Every input of a sequential cell or macro, and every output port, by name."""
@@ -289,6 +338,10 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--search", type=int, default=300, help="candidates kept for a two-net gate")
     parser.add_argument("--arrivals", help="latest arrival of each routed net, in ps")
+    parser.add_argument("--points", type=int, default=40, help="candidate points tried in each round; 0 for none")
+    parser.add_argument("--probe-old", help="the old RTL synthesized with the named signals kept; --new then "
+                        "is the new RTL synthesized so")
+    parser.add_argument("--named", nargs="*", default=[], help="patterns of kept signals to try as points")
     parser.add_argument("-o", "--output", required=True, help="the patch as JSON")
     parser.add_argument("--tcl", help="the patch as layout commands")
     arguments = parser.parse_args()
@@ -322,30 +375,185 @@ def main():
     if missing:
         sys.exit(f"netlist_patch.py: endpoints of the new netlist missing in the old: {missing[:10]}")
 
-    # NETS THE ROUTED NETLIST ALREADY HAS
-    # Clock and constant nets are not reused, nor nets whose value is the same in every run.
-    # Where several nets carry one function, the earliest is taken.
+    # Latest arrival of each routed net, where known
     arrival = defaultdict(lambda: float("inf"))
     if arguments.arrivals:
         for line in Path(arguments.arrivals).read_text().splitlines():
             net, time = line.rsplit(None, 1)
             arrival[net.replace("\\", "")] = float(time)
-    known = {}
+
+    # RECTIFICATION POINTS
+    # Where one changed signal feeds many endpoints, its net in the routed netlist is given the new
+    # function, and the logic behind it is kept. A point is a routed net close in value to a net of
+    # the new netlist that has no equal among the routed ones; it is taken when the swap mends
+    # endpoints and breaks none. What stays unmended is rebuilt endpoint by endpoint below.
+    routed_values = set(old.value.values())
+    mismatched = set(changed)
+    substitutions = []
+    overrides = {}
+    # Named points: a kept signal of the probe of the old RTL, found in the routed netlist by its
+    # value, takes the value of the same signal in the new RTL.
+    named = []
+    if arguments.probe_old:
+        probe_netlist = Netlist(arguments.probe_old, cells)
+        probe = Simulation(probe_netlist, cells, sources, held)
+        by_value = defaultdict(list)
+        for net, value in old.value.items():
+            if net in old.driver and old.driver[net][0] and not cells[old_netlist.insts[old.driver[net][0]][0]]["sequential"]:
+                by_value[value].append(net)
+        patterns = [re.compile(pattern) for pattern in arguments.named]
+        for net in sorted(probe.value):
+            if not any(pattern.fullmatch(net) for pattern in patterns) or net not in new.value:
+                continue
+            if probe.value[net] == new.value[net]:
+                continue
+            for point in sorted(by_value.get(probe.value[net], []), key=lambda item: arrival[item]):
+                named.append((point, net, False))
+            for point in sorted(by_value.get(MASK ^ probe.value[net], []), key=lambda item: arrival[item]):
+                named.append((point, net, True))
+        print(f"netlist_patch.py: {len(named)} routed nets carry a changed named signal")
+    inverted_points = {}
+    while mismatched and named:
+        chosen = None
+        base_values = old.resimulate(overrides) if overrides else {}
+        for point, net, inverted in named:
+            if point in overrides:
+                continue
+            trial = dict(overrides)
+            trial[point] = (MASK ^ new.value[net]) if inverted else new.value[net]
+            values = old.resimulate(trial)
+            fixed = [key for key in mismatched if values.get(old_points[key][0], old.value[old_points[key][0]])
+                     == new.value[new_points[key][0]]]
+            broken = [key for key, (net_new, _, _) in new_points.items() if key not in mismatched
+                      and key in old_points and old_points[key][0] in values
+                      and values[old_points[key][0]] != new.value[net_new]
+                      and not any(pattern.fullmatch(key) for pattern in ignored)]
+            if fixed and not broken and (chosen is None or len(fixed) > len(chosen[3])):
+                chosen = (point, net, inverted, fixed)
+        if chosen is None:
+            break
+        point, net, inverted, fixed = chosen
+        overrides[point] = (MASK ^ new.value[net]) if inverted else new.value[net]
+        substitutions.append((point, net))
+        if inverted:
+            inverted_points[point] = True
+        mismatched -= set(fixed)
+        print(f"netlist_patch.py: point {point} takes {'the complement of ' if inverted else ''}{net}, "
+              f"{len(fixed)} endpoints mended, {len(mismatched)} left")
+
+    while mismatched and arguments.points:
+        old_cone = set()
+        for name in old.cone_inputs([old_points[key][0] for key in mismatched]):
+            master, pins = old_netlist.insts[name]
+            old_cone.update(pins[output] for output in cells[master]["outputs"] if output in pins)
+        old_cone -= set(overrides)
+        new_cone = set()
+        for name in new.cone_inputs([new_points[key][0] for key in mismatched]):
+            master, pins = new_netlist.insts[name]
+            new_cone.update(pins[output] for output in cells[master]["outputs"] if output in pins)
+        # Points that reach many unmended endpoints are tried first. Flipping a point shows
+        # where each endpoint depends on it; the point can mend them alone if every difference
+        # lies there. Its new value is then fixed where some endpoint depends on it, and a net of
+        # the new netlist with that value is looked for.
+        reach = defaultdict(int)
+        for key in mismatched:
+            for name in old.cone_inputs([old_points[key][0]]):
+                master, pins = old_netlist.insts[name]
+                for output in cells[master]["outputs"]:
+                    if output in pins:
+                        reach[pins[output]] += 1
+        ranked = sorted((-reach[net], net) for net in old_cone if reach[net] > 1 or len(mismatched) < 50)
+        new_nets = [(value, net) for net, value in new.value.items() if not is_constant(net)]
+        chosen = None
+        base = old.resimulate(overrides) if overrides else {}
+        for _, point in ranked[:arguments.points]:
+            value = base.get(point, old.value[point])
+            trial = dict(overrides)
+            trial[point] = MASK ^ value
+            flipped = old.resimulate(trial)
+            wanted = 0
+            care = 0
+            fits = True
+            for key, (net_new, _, _) in new_points.items():
+                old_net = old_points.get(key, (None,))[0]
+                if old_net is None or old_net not in flipped:
+                    continue
+                if any(pattern.fullmatch(key) for pattern in ignored):
+                    continue
+                now = base.get(old_net, old.value[old_net])
+                sensitive = now ^ flipped[old_net]
+                difference = now ^ new.value[net_new]
+                if difference & ~sensitive:
+                    if key in mismatched:
+                        fits = False
+                        break
+                    continue
+                care |= sensitive
+                wanted |= difference
+            if not fits or not wanted:
+                continue
+            target = value ^ wanted
+            match = next((net for candidate, net in new_nets if not (candidate ^ target) & care), None)
+            if match is None:
+                continue
+            trial[point] = new.value[match]
+            values = old.resimulate(trial)
+            fixed = [key for key in mismatched if values.get(old_points[key][0], old.value[old_points[key][0]])
+                     == new.value[new_points[key][0]]]
+            broken = [key for key, (net_new, _, _) in new_points.items() if key not in mismatched
+                      and key in old_points and old_points[key][0] in values
+                      and values[old_points[key][0]] != new.value[net_new]
+                      and not any(pattern.fullmatch(key) for pattern in ignored)]
+            if fixed and not broken:
+                chosen = (point, match, fixed)
+                break
+        if chosen is None:
+            break
+        point, net, fixed = chosen
+        overrides[point] = new.value[net]
+        substitutions.append((point, net))
+        mismatched -= set(fixed)
+        print(f"netlist_patch.py: point {point} takes the function of {net}, {len(fixed)} endpoints mended, "
+              f"{len(mismatched)} left")
+    if overrides:
+        old.value.update(old.resimulate(overrides))
+    points = set(overrides)
+    point_cones = set(points)
+    for name in old.cone(list(overrides)):
+        master, pins = old_netlist.insts[name]
+        point_cones.update(pins[output] for output in cells[master]["outputs"] if output in pins)
+
+    # NETS THE ROUTED NETLIST ALREADY HAS
+    # Values are those of the patched netlist. Clock and constant nets are not reused, nor nets
+    # whose value is the same in every run. Where several nets carry one function, registers and
+    # then the earliest net come first. A point's own net keeps its 1.0 driver and loses its loads.
+    known = defaultdict(list)
     for net, value in old.value.items():
-        if is_constant(net) or value in (0, MASK):
+        if is_constant(net) or value in (0, MASK) or net in points:
             continue
         if net in old.source_names and net not in old_netlist.inputs:
             score = 0.0
         else:
             score = arrival[net]
-        if value not in known or (score, net) < known[value][0]:
-            known[value] = ((score, net), net)
+        known[value].append((score, net))
+    for value in known:
+        known[value].sort()
+    block = set()
+
+    def lookup(value):
+        for score, net in known.get(value, []):
+            if net not in block:
+                return net
+        return None
+
+    def late(net):
+        return 0.0 if net in old.source_names and net not in old_netlist.inputs else arrival[net]
 
     # CONES
     # A function is taken, in this order, from a routed net, from an inverter on one, from one
     # two-input gate on two routed nets, or else from the new netlist's gate, whose inputs are
     # then found the same way.
-    pool = [(value, entry[1]) for value, entry in known.items()]
+    pool = []
     added = {}
     built = {}
     moves = []
@@ -363,16 +571,17 @@ def main():
                 return candidate
         return master
 
-    def create(master, inputs, origin):
+    def create(master, inputs, origin, outputs=None):
         master = strong(master)
         counter[0] += 1
-        created = f"{arguments.prefix}_net_{counter[0]}"
         instance = f"{arguments.prefix}_cell_{counter[0]}"
         connections = dict(inputs)
-        output = [pin for pin in cells[master]["outputs"]][0]
-        connections[output] = ("new", created)
-        added[instance] = {"master": master, "pins": connections, "from": origin}
-        return ("new", created)
+        outputs = outputs or [list(cells[master]["outputs"])[0]]
+        for index, output in enumerate(outputs):
+            suffix = "" if index == 0 else f"_{output.lower()}"
+            connections[output] = ("new", f"{arguments.prefix}_net_{counter[0]}{suffix}")
+        added[instance] = {"master": master, "pins": connections, "from": origin, "outputs": outputs}
+        return {output: connections[output] for output in outputs}
 
     def pair(target, combine):
         if combine == "and":
@@ -387,9 +596,9 @@ def main():
             for second in range(first + 1, len(fits)):
                 a, b = fits[first][1], fits[second][1]
                 if (a & b if combine == "and" else a | b) == target:
-                    late = max(known[a][0][0], known[b][0][0])
-                    if best is None or late < best[0]:
-                        best = (late, fits[first][2], fits[second][2])
+                    latest = max(late(fits[first][2]), late(fits[second][2]))
+                    if best is None or latest < best[0]:
+                        best = (latest, fits[first][2], fits[second][2])
         return best[1:] if best else None
 
     def decompose(target):
@@ -408,16 +617,16 @@ def main():
         target = new.value[net]
         if target in built:
             return built[target]
-        if target in known:
-            built[target] = ("old", known[target][1])
+        if lookup(target):
+            built[target] = ("old", lookup(target))
             return built[target]
-        if MASK ^ target in known:
-            built[target] = create("INVx1_ASAP7_75t_R", {"A": ("old", known[MASK ^ target][1])}, "inverter")
+        if lookup(MASK ^ target):
+            built[target] = create("INVx1_ASAP7_75t_R", {"A": ("old", lookup(MASK ^ target))}, "inverter")["Y"]
             return built[target]
         found = decompose(target)
         if found:
             master, (a, b) = found
-            built[target] = create(master, {"A": ("old", a), "B": ("old", b)}, "two routed nets")
+            built[target] = create(master, {"A": ("old", a), "B": ("old", b)}, "two routed nets")["Y"]
             return built[target]
         driver = new.driver.get(net)
         if driver is None or not driver[0]:
@@ -426,13 +635,37 @@ def main():
         master, pins = new_netlist.insts[name]
         if cells[master]["sequential"]:
             raise ValueError(f"new register {name} has no match in the old netlist")
-        if len(cells[master]["outputs"]) > 1:
-            raise ValueError(f"new cell {name} ({master}) has several outputs")
         inputs = {input_pin: rebuild(pins[input_pin]) for input_pin in cells[master]["inputs"]}
-        built[target] = create(master, inputs, name)
-        return built[target]
+        if target in built:
+            return built[target]
+        outputs = [output for output in cells[master]["outputs"] if output in pins]
+        sources = create(master, inputs, name, outputs)
+        for output in outputs:
+            built.setdefault(new.value[pins[output]], sources[output])
+        return sources[pin]
 
-    for key in changed:
+    # Points are built upstream first, from nets outside every point's cone and from the new nets
+    # of points already built, so that no loop can form. Endpoints may then use any net but the
+    # points' own.
+    def set_block(nets):
+        block.clear()
+        block.update(nets)
+        pool[:] = [(value, lookup(value)) for value in known if lookup(value)]
+
+    set_block(point_cones)
+    ordered = sorted(substitutions, key=lambda item: old.position.get(old.driver[item[0]][0], 0))
+    for point, net in ordered:
+        source = rebuild(net)
+        if point in inverted_points:
+            source = create("INVx1_ASAP7_75t_R", {"A": source}, "complement of a point")["Y"]
+        built[old.value[point]] = source
+        for name, pin in old.loads.get(point, []):
+            if not name:
+                raise ValueError(f"point {point} drives a port directly")
+            moves.append({"endpoint": f"{name}/{pin}", "from": point, "to": source})
+
+    set_block(points)
+    for key in sorted(mismatched):
         source = rebuild(new_points[key][0])
         old_net, instance, pin = old_points[key]
         if source == ("old", old_net):
@@ -490,6 +723,7 @@ def main():
         "moves": moves,
         "unloaded": dead,
         "patterns": WIDTH,
+        "points": [list(item) for item in substitutions],
     }
     Path(arguments.output).write_text(json.dumps(report, indent=2) + "\n")
     if arguments.tcl:
@@ -501,7 +735,8 @@ def main():
 def write_tcl(path, report):
     lines = [f"# Generated by eco/netlist_patch.py from {report['old']} and {report['new']}"]
     for name, entry in report["cells"].items():
-        lines.append(f"eco_net {{{entry['pins'][output_pin(entry)][1]}}}")
+        for output in entry["outputs"]:
+            lines.append(f"eco_net {{{entry['pins'][output][1]}}}")
     for name, entry in report["cells"].items():
         pins = " ".join(f"{pin} {{{source[1]}}}" for pin, source in entry["pins"].items())
         lines.append(f"eco_cell {name} {entry['master']} {{{pins}}}")
@@ -511,11 +746,6 @@ def write_tcl(path, report):
     for name in report["unloaded"]:
         lines.append(f"eco_remove {{{name}}}")
     Path(path).write_text("\n".join(lines) + "\n")
-
-
-def output_pin(entry):
-    return [pin for pin, source in entry["pins"].items() if source[0] == "new"
-            and pin in ("Y", "QN", "CON", "SN")][0]
 
 
 def apply(netlist, added, moves, cells):

@@ -133,3 +133,113 @@ $(ECO_SLICE)/views/ack_slice.lef: $(ECO_SLICE)/handoff.stamp $(ECO_SLICE)/8_fina
 	for corner in ss tt ff; do cp $(ECO_SLICE)/8_final.spef $(ECO_SLICE)/views/ack_slice_$$corner.spef; done
 	cp $(ECO_SLICE)/8_final.gds $(ECO_SLICE)/views/ack_slice.gds
 	git log -1 --format=%h -- eco > $(ECO_SLICE)/views/commit
+
+# TOP
+# The top's ECO reads the ECO slice's views wherever 1.0 read the slice's, and starts from the
+# routed 1.0 top. The 1.0 top's arrivals are taken with the 1.0 slice views it was built with.
+# The swap is made in the recipes' variables only, so that the 1.0 top's own stages, which these
+# targets depend on, keep their inputs.
+ECO_VIEWS = $(subst $(SLICE)/views/,$(ECO_SLICE)/views/,$(1))
+
+.PHONY: eco-patch-top eco-layout-top eco-final-top eco-handoff-top
+
+eco-patch-top: $(ECO_TOP)/patch.tcl
+eco-layout-top: $(ECO_TOP)/9_eco.odb
+eco-final-top: $(ECO_TOP)/8_final.def
+eco-handoff-top: $(ECO_TOP)/views/beccles_ack.lef $(ECO_TOP)/beccles_ack.gds
+
+$(ECO_TOP)/arrivals.txt: $(TOP)/8_final.def eco/arrivals.tcl
+	mkdir -p $(ECO_TOP)/logs
+	$(TOP_BACKEND_ENV) LEVEL_DIR=$(ECO_TOP) CORNERS=SS START_DB=$(TOP)/8_eco.odb START_SPEF=$(TOP)/8_final.spef \
+	  ARRIVALS=$@ $(LAYOUT) eco/arrivals.tcl > $(ECO_TOP)/logs/9_arrivals.log 2>&1
+
+# PROBES
+# The timer's changed signals are kept by name in a synthesis of each RTL, so that the patch can
+# give their nets in the routed top the new function and keep the logic behind them: the event
+# FIFOs' pops, the due FIFO's push and data, the port word and the notice and claim terms.
+ECO_TOP_KEEP = --keep ack_timer.sv:event_pop,immediate_ready,pending_ready,immediate_any,immediate_slice,event_word,immediate_push,pending_push,idle_done \
+  --keep ack_fifo.sv:push,push_data,pop
+ECO_TOP_NAMED = 'u_timer\..*'
+
+$(ECO_TOP)/probe_old.v: $(TOP_RTL) eco/probe_rtl.py $(TOP_EARLY_SLICE)/ack_slice.lef
+	rm -rf $(ECO_TOP)/probe_old
+	python3 eco/probe_rtl.py --out $(ECO_TOP)/probe_old/rtl $(ECO_TOP_KEEP) $(TOP_RTL)
+	$(TOP_ENV) RTL_FILES="$(addprefix $(ECO_TOP)/probe_old/rtl/,$(notdir $(TOP_RTL)))" SYNTH_OUT=$(ECO_TOP)/probe_old \
+	  $(SYNTHESIZE) > $(ECO_TOP)/logs/1_probe_old.log 2>&1
+	cp $(ECO_TOP)/probe_old/synth.v $@
+
+$(ECO_TOP)/probe_new.v: $(ECO_SRC)/applied eco/probe_rtl.py $(TOP_EARLY_SLICE)/ack_slice.lef
+	rm -rf $(ECO_TOP)/probe_new
+	python3 eco/probe_rtl.py --out $(ECO_TOP)/probe_new/rtl $(ECO_TOP_KEEP) $(ECO_TOP_RTL)
+	$(TOP_ENV) RTL_FILES="$(addprefix $(ECO_TOP)/probe_new/rtl/,$(notdir $(ECO_TOP_RTL)))" SYNTH_OUT=$(ECO_TOP)/probe_new \
+	  $(SYNTHESIZE) > $(ECO_TOP)/logs/1_probe_new.log 2>&1
+	cp $(ECO_TOP)/probe_new/synth.v $@
+
+$(ECO_TOP)/patch.stamp: $(ECO_TOP)/probe_old.v $(ECO_TOP)/probe_new.v $(ECO_TOP)/arrivals.txt FORCE
+	@python3 scripts/stamp.py $@ $(ECO_TOP)/probe_old.v $(ECO_TOP)/probe_new.v $(TOP)/8_final.v \
+	  $(ECO_TOP)/arrivals.txt eco/netlist_patch.py
+
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
+	$(ECO_PATCH) $(TOP_MEMORY_LIBS) $(SLICE_MACRO_LIBS) $(SLICE_VIEWS)/ack_slice_ss.lib \
+	  --old $(TOP)/8_final.v --new $(ECO_TOP)/probe_new.v --probe-old $(ECO_TOP)/probe_old.v \
+	  --named $(ECO_TOP_NAMED) --points 60 --arrivals $(ECO_TOP)/arrivals.txt \
+	  -o $(ECO_TOP)/patch.json --tcl $@ > $(ECO_TOP)/logs/9_patch.log 2>&1 || { cat $(ECO_TOP)/logs/9_patch.log; exit 1; }
+	cat $(ECO_TOP)/logs/9_patch.log
+
+$(ECO_TOP)/layout.stamp: $(ECO_TOP)/patch.tcl $(ECO_SLICE)/views/ack_slice.lef FORCE
+	@python3 scripts/stamp.py $@ $< $(TOP)/8_final.def $(TOP_FLOW) eco/layout_eco.tcl $(ECO_START) \
+	  $(ECO_SLICE)/views/ack_slice_ss.lib $(ECO_SLICE)/views/ack_slice_ff.lib
+
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/layout.stamp
+	python3 eco/check_start.py $(ECO_START) --level $(TOP)
+	$(call ECO_VIEWS,$(TOP_BACKEND_ENV)) LEVEL_DIR=$(ECO_TOP) START_DB=$(TOP)/8_eco.odb \
+	  START_DEF_SHA256=$(call ECO_START_SUM,$(TOP)/8_final.def) PATCH_TCL=$(ECO_TOP)/patch.tcl \
+	  $(LAYOUT) eco/layout_eco.tcl > $(ECO_TOP)/logs/9_eco.log 2>&1
+
+$(ECO_TOP)/final.stamp: $(ECO_TOP)/9_eco.odb FORCE
+	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/final.tcl flow/clock_arrivals.tcl
+
+$(ECO_TOP)/8_final.def: $(ECO_TOP)/final.stamp
+	$(call ECO_VIEWS,$(TOP_BACKEND_ENV)) LEVEL_DIR=$(ECO_TOP) ROUTED_DB=9_eco.odb $(LAYOUT) flow/final.tcl > $(ECO_TOP)/logs/8_final.log 2>&1
+	python3 scripts/cell_mix.py $@ $(call ECO_VIEWS,$(TOP_LEFS)) $(CELL_LIMITS) > $(ECO_TOP)/reports/8_final_cells.txt
+
+$(ECO_TOP)/beccles_ack.gds: $(ECO_TOP)/8_final.def flow/merge_gds.py $(ECO_SLICE)/views/ack_slice.lef
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(ECO_TOP)/8_final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call ECO_VIEWS,$(TOP_MACRO_LEFS))" -rd cell_gds="$(call ECO_VIEWS,$(TOP_GDS))" \
+	  -r flow/merge_gds.py > $(ECO_TOP)/logs/9_gds.log 2>&1
+
+$(ECO_TOP)/handoff.stamp: $(ECO_TOP)/8_final.def FORCE
+	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/abstract.tcl flow/mode_sdc.tcl
+
+$(ECO_TOP)/views/beccles_ack.lef: $(ECO_TOP)/handoff.stamp $(ECO_TOP)/beccles_ack.gds
+	mkdir -p $(ECO_TOP)/views
+	for corner in $(VIEW_CORNERS); do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(call ECO_VIEWS,$(TOP_ENV)) LEVEL_DIR=$(ECO_TOP) CORNERS=$$corner MACRO_LIBS="$(TOP_MEMORY_LIBS) $(ECO_SLICE)/views/ack_slice_$$lower.lib" \
+	    VIEW_DB=9_eco.odb VIEW_SPEF=$(ECO_TOP)/8_final.spef VIEW_DIR=$(ECO_TOP)/views \
+	    $(LAYOUT) flow/abstract.tcl > $(ECO_TOP)/logs/9_views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in $(MODES); do \
+	  $(call ECO_VIEWS,$(TOP_BACKEND_ENV)) LEVEL_DIR=$(ECO_TOP) VIEW_MODE=$$mode VIEW_DB=9_eco.odb VIEW_SPEF=$(ECO_TOP)/8_final.spef \
+	    VIEW_DIR=$(ECO_TOP)/views $(LAYOUT) flow/mode_sdc.tcl > $(ECO_TOP)/logs/9_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	sha256sum $(ECO_TOP)/9_eco.odb $(ECO_TOP)/8_final.def $(ECO_TOP)/8_final.v $(ECO_TOP)/8_final.spef \
+	  $(ECO_TOP)/beccles_ack.gds > $(ECO_TOP)/views/sources.sha256
+	cp $(ECO_TOP)/8_final.v $(ECO_TOP)/views/beccles_ack.v
+	cp $(ECO_TOP)/8_final.spef $(ECO_TOP)/views/beccles_ack.spef
+	for corner in ss tt ff; do cp $(ECO_TOP)/8_final.spef $(ECO_TOP)/views/beccles_ack_$$corner.spef; done
+	git log -1 --format=%h -- eco > $(ECO_TOP)/views/commit
+
+# CONTINUOUS INTEGRATION OF THE PATCHED COPY
+.PHONY: function-slice-eco function-top-eco
+function-slice-eco: $(ECO_SRC)/applied
+	signoff run signoff/ack_slice_eco.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/function/ack_slice_eco
+
+function-top-eco: $(ECO_SRC)/applied
+	signoff run signoff/beccles_ack_eco.toml -j $(CHECK_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/function/beccles_ack_eco
+
+.PHONY: test-model-eco
+test-model-eco: $(ECO_SRC)/applied
+	python3 -m pytest -q $(ECO_SRC)/model

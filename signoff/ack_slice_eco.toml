@@ -15,8 +15,8 @@ gds = "$layout/ack_slice.gds"
 [frozen]
 start = "build/ack_slice/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "_17142_", "remap4619", "remap4620"]
-reason = "fill cells are taken out where the new cells go; _17142_, remap4619 and remap4620 drove only the 1.0 event kind and delay bit and lost every load"
+except = ["_17142_", "remap4619", "remap4620"]
+reason = "_17142_, remap4619 and remap4620 drove only the 1.0 event kind and delay bit and lost every load"
 
 # MODES
 [[mode]]
