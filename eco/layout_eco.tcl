@@ -15,7 +15,7 @@ if {$start_sum ne $::env(START_DEF_SHA256)} {
 file delete $level_dir/start.def
 puts "eco: start database matches the recorded 1.0 DEF"
 
-set ::sdc_scan_enable_free 1
+# scan_en is held as sign-off holds it in each mode, since the ECO changes no scan path.
 set ::sdc_reset_removal 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -132,7 +132,10 @@ proc connected_cells {cell} {
   return $others
 }
 
+# A new cell that connects only new cells starts at the middle of all the cells the patch touches.
 set place {}
+set all_xs {}
+set all_ys {}
 foreach cell $new_cells {
   set xs {}
   set ys {}
@@ -142,8 +145,19 @@ foreach cell $new_cells {
     lappend xs $x
     lappend ys $y
   }
-  dict set place $cell [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  lappend all_xs {*}$xs
+  lappend all_ys {*}$ys
+  if {[llength $xs] > 0} {
+    dict set place $cell [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+}
+set middle [list [expr {[tcl::mathop::+ {*}$all_xs] / [llength $all_xs]}] \
+  [expr {[tcl::mathop::+ {*}$all_ys] / [llength $all_ys]}]]
+foreach cell $new_cells {
+  if {![dict exists $place $cell]} {
+    dict set place $cell $middle
+  }
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach cell $new_cells {
@@ -248,15 +262,87 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# REPAIR
+set eco_setup_margin 15                   ;# ps
+# Where the new logic misses setup or hold on its routed wires, only the new cells and nets change:
+# every 1.0 cell is held with dont_touch, and the fill cells make room while the new ones are
+# legalized, with all other cells locked.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/9_eco_routed.spef
+read_spef $report_dir/9_eco_routed.spef
+file delete $report_dir/9_eco_routed.spef
+set setup_worst [worst_slack -max]
+set hold_worst [worst_slack -min]
+puts "eco: after routing, worst setup [format %.2f $setup_worst], worst hold [format %.2f $hold_worst]"
+set repaired {}
+set repair_cells 0
+if {$setup_worst < 0 || $hold_worst < 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0 || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  remove_fillers
+  set before [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    dict set before [$net getName] [lsort $pins]
+  }
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  # The margin stands for the difference between this session's timing and sign-off's.
+  repair_timing -setup -hold -remap -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [lsort $pins]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend repaired $name
+  }
+  set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+  puts "eco: repair added $repair_cells cells, [llength $repaired] nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/9_eco_repair_congestion.rpt
+  detailed_route -output_drc $report_dir/9_eco_repair_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  check_antennas -report_file $report_dir/9_eco_repair_antennas.txt
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+
 # TIMING AFTER
 report_slack $report_dir after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco_electrical.txt
 
 set file [open $report_dir/9_eco_changes.txt w]
-puts $file "cells_added [llength $new_cells]"
+puts $file "cells_added [expr {[llength $new_cells] + $repair_cells}]"
+puts $file "patch_cells [llength $new_cells]"
+puts $file "repair_cells $repair_cells"
 puts $file "fill_removed [llength $removed_fill]"
-puts $file "nets_rerouted [llength $rerouted]"
-foreach name $rerouted {
+puts $file "nets_rerouted [llength [lsort -unique [concat $rerouted $repaired]]]"
+foreach name [lsort -unique [concat $rerouted $repaired]] {
   puts $file "net $name"
 }
 close $file

@@ -412,15 +412,23 @@ def main():
             for point in sorted(by_value.get(MASK ^ probe.value[net], []), key=lambda item: arrival[item]):
                 named.append((point, net, True))
         print(f"netlist_patch.py: {len(named)} routed nets carry a changed named signal")
+    # Bits of one named vector are also tried together, since a change often reaches all of them.
+    groups = [[item] for item in named]
+    by_base = defaultdict(dict)
+    for point, net, inverted in named:
+        base = re.sub(r"\[\d+\]$", "", net)
+        if base != net:
+            by_base[base].setdefault(net, (point, net, inverted))
+    groups += [list(bits.values()) for bits in by_base.values() if len(bits) > 1]
     inverted_points = {}
-    while mismatched and named:
+    while mismatched and groups:
         chosen = None
-        base_values = old.resimulate(overrides) if overrides else {}
-        for point, net, inverted in named:
-            if point in overrides:
+        for group in groups:
+            if any(point in overrides for point, _, _ in group):
                 continue
             trial = dict(overrides)
-            trial[point] = (MASK ^ new.value[net]) if inverted else new.value[net]
+            for point, net, inverted in group:
+                trial[point] = (MASK ^ new.value[net]) if inverted else new.value[net]
             values = old.resimulate(trial)
             fixed = [key for key in mismatched if values.get(old_points[key][0], old.value[old_points[key][0]])
                      == new.value[new_points[key][0]]]
@@ -428,19 +436,24 @@ def main():
                       and key in old_points and old_points[key][0] in values
                       and values[old_points[key][0]] != new.value[net_new]
                       and not any(pattern.fullmatch(key) for pattern in ignored)]
-            if fixed and not broken and (chosen is None or len(fixed) > len(chosen[3])):
-                chosen = (point, net, inverted, fixed)
+            if fixed and not broken and (chosen is None or len(fixed) > len(chosen[1])):
+                chosen = (group, fixed)
         if chosen is None:
             break
-        point, net, inverted, fixed = chosen
-        overrides[point] = (MASK ^ new.value[net]) if inverted else new.value[net]
-        substitutions.append((point, net))
-        if inverted:
-            inverted_points[point] = True
+        group, fixed = chosen
+        for point, net, inverted in group:
+            overrides[point] = (MASK ^ new.value[net]) if inverted else new.value[net]
+            substitutions.append((point, net))
+            if inverted:
+                inverted_points[point] = True
         mismatched -= set(fixed)
-        print(f"netlist_patch.py: point {point} takes {'the complement of ' if inverted else ''}{net}, "
-              f"{len(fixed)} endpoints mended, {len(mismatched)} left")
+        names = ", ".join(("~" if inverted else "") + net for _, net, inverted in group)
+        print(f"netlist_patch.py: {len(group)} point(s) take {names}, {len(fixed)} endpoints mended, "
+              f"{len(mismatched)} left")
 
+    gate_points = {}
+    routed_pool = [(net, value) for net, value in sorted(old.value.items())
+                   if net in old.driver and not is_constant(net) and value not in (0, MASK)]
     while mismatched and arguments.points:
         old_cone = set()
         for name in old.cone_inputs([old_points[key][0] for key in mismatched]):
@@ -494,9 +507,27 @@ def main():
                 continue
             target = value ^ wanted
             match = next((net for candidate, net in new_nets if not (candidate ^ target) & care), None)
+            gate = None
             if match is None:
-                continue
-            trial[point] = new.value[match]
+                # Else one gate after the point's own driver, with a routed net outside its cone
+                downstream = {point}
+                for name in old.cone([point]):
+                    master, pins = old_netlist.insts[name]
+                    downstream.update(pins[output] for output in cells[master]["outputs"] if output in pins)
+                for other, other_value in routed_pool:
+                    if other in downstream:
+                        continue
+                    if not ((value | other_value) ^ target) & care:
+                        gate = ("OR2x2_ASAP7_75t_R", other, value | other_value)
+                        break
+                    if not ((value & other_value) ^ target) & care:
+                        gate = ("AND2x2_ASAP7_75t_R", other, value & other_value)
+                        break
+                if gate is None:
+                    continue
+                trial[point] = gate[2]
+            else:
+                trial[point] = new.value[match]
             values = old.resimulate(trial)
             fixed = [key for key in mismatched if values.get(old_points[key][0], old.value[old_points[key][0]])
                      == new.value[new_points[key][0]]]
@@ -505,13 +536,18 @@ def main():
                       and values[old_points[key][0]] != new.value[net_new]
                       and not any(pattern.fullmatch(key) for pattern in ignored)]
             if fixed and not broken:
-                chosen = (point, match, fixed)
+                chosen = (point, match, fixed, gate)
                 break
         if chosen is None:
             break
-        point, net, fixed = chosen
-        overrides[point] = new.value[net]
-        substitutions.append((point, net))
+        point, net, fixed, gate = chosen
+        if gate:
+            overrides[point] = gate[2]
+            gate_points[point] = gate[:2]
+            net = f"{gate[0]} of {point} and {gate[1]}"
+        else:
+            overrides[point] = new.value[net]
+            substitutions.append((point, net))
         mismatched -= set(fixed)
         print(f"netlist_patch.py: point {point} takes the function of {net}, {len(fixed)} endpoints mended, "
               f"{len(mismatched)} left")
@@ -659,6 +695,14 @@ def main():
         if point in inverted_points:
             source = create("INVx1_ASAP7_75t_R", {"A": source}, "complement of a point")["Y"]
         built[old.value[point]] = source
+        for name, pin in old.loads.get(point, []):
+            if not name:
+                raise ValueError(f"point {point} drives a port directly")
+            moves.append({"endpoint": f"{name}/{pin}", "from": point, "to": source})
+
+    # A gate after a point's own driver takes all its loads.
+    for point, (master, other) in gate_points.items():
+        source = create(master, {"A": ("old", point), "B": ("old", other)}, "gate after a point")["Y"]
         for name, pin in old.loads.get(point, []):
             if not name:
                 raise ValueError(f"point {point} drives a port directly")

@@ -13,6 +13,8 @@ export PYTHONDONTWRITEBYTECODE = 1
 # order. Set SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST to a later DEF or Verilog netlist, with the
 # chain files that match, to check the final netlists.
 CHECKS ?= $(BUILD)/checks
+SLICE_CONFIG ?= signoff/ack_slice.toml
+TOP_CONFIG ?= signoff/beccles_ack.toml
 SCAN_SLICE_NETLIST ?= $(SLICE)/5_cts.def
 SCAN_SLICE_CHAINS ?= $(SLICE)/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(TOP)/5_cts.def
@@ -170,16 +172,16 @@ final-checks-top: handoff-compare-top
 handoff-compare: handoff-compare-slice handoff-compare-top
 
 handoff-compare-slice:
-	$(HANDOFF_COMPARE) --config signoff/ack_slice.toml --run $(SLICE_SIGNOFF_RUN) --sources $(SLICE_VIEWS)/sources.sha256 \
+	$(HANDOFF_COMPARE) --config $(SLICE_CONFIG) --run $(SLICE_SIGNOFF_RUN) --sources $(SLICE_VIEWS)/sources.sha256 \
 	  $(foreach name,ack_slice.def ack_slice.gds ack_slice.v,--view $(SLICE_VIEWS)/$(name)) \
 	  $(foreach corner,ss tt ff,--view $(SLICE_VIEWS)/ack_slice_$(corner).spef --require $(SLICE_VIEWS)/ack_slice_$(corner).lib) \
 	  $(foreach mode,$(MODES),--require $(SLICE_VIEWS)/ack_slice_$(mode).sdc) --require $(SLICE_VIEWS)/ack_slice.lef
 
 handoff-compare-top:
-	$(HANDOFF_COMPARE) --config signoff/beccles_ack.toml --run $(TOP_SIGNOFF_RUN) --sources $(TOP)/views/sources.sha256 \
-	  --view $(TOP)/8_final.def --view $(TOP)/beccles_ack.gds --view $(TOP)/views/beccles_ack.v \
-	  $(foreach corner,ss tt ff,--view $(TOP)/views/beccles_ack_$(corner).spef --require $(TOP)/views/beccles_ack_$(corner).lib) \
-	  $(foreach mode,$(MODES),--require $(TOP)/views/beccles_ack_$(mode).sdc) --require $(TOP)/views/beccles_ack.lef
+	$(HANDOFF_COMPARE) --config $(TOP_CONFIG) --run $(TOP_SIGNOFF_RUN) --sources $(FINAL_TOP_DIR)/views/sources.sha256 \
+	  --view $(FINAL_TOP_DIR)/8_final.def --view $(FINAL_TOP_DIR)/beccles_ack.gds --view $(FINAL_TOP_DIR)/views/beccles_ack.v \
+	  $(foreach corner,ss tt ff,--view $(FINAL_TOP_DIR)/views/beccles_ack_$(corner).spef --require $(FINAL_TOP_DIR)/views/beccles_ack_$(corner).lib) \
+	  $(foreach mode,$(MODES),--require $(FINAL_TOP_DIR)/views/beccles_ack_$(mode).sdc) --require $(FINAL_TOP_DIR)/views/beccles_ack.lef
 
 # Shift through every chain as traced, on the final netlists
 scan-final-slice: chains-slice
@@ -230,12 +232,12 @@ flat-timing:
 
 # The larger logic power of the workload and MBIST must be the run that sign-off takes for the drop
 POWER_FINAL = python3 scripts/power_split.py $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) --top-spef $(FINAL_TOP_SPEF) \
-  --slice-spef $(FINAL_SLICE_SPEF) --config signoff/beccles_ack.toml --platform $(PLATFORM_DIR) \
+  --slice-spef $(FINAL_SLICE_SPEF) --config $(TOP_CONFIG) --platform $(PLATFORM_DIR) \
   --simulator "$(SIMULATE)" --layout "$(LAYOUT)" --lef $(TECH_LEF) $(TOP_FINAL_LEFS) \
   $(foreach lef,$(SLICE_MACRO_LEFS),--lef $(lef)) --lib $(FINAL_SLICE_LIB)
 
 power-final:
-	$(POWER_FINAL) --slice-config signoff/ack_slice.toml --work $(CHECKS)/power_final
+	$(POWER_FINAL) --slice-config $(SLICE_CONFIG) --work $(CHECKS)/power_final
 
 # A slice signed off at its MBIST run draws less than a slice in the top's workload and must fail.
 # It needs both final levels, so CI leaves it out.
@@ -251,9 +253,9 @@ power-slice-case:
 # decision, so it runs after it, and fails where the committed figure is below the current run's.
 .PHONY: slice-power slice-power-write slice-power-case
 final-checks-top: slice-power
-SLICE_POWER = python3 scripts/slice_power.py --run $(SLICE_SIGNOFF_RUN) --slice-config signoff/ack_slice.toml \
+SLICE_POWER = python3 scripts/slice_power.py --run $(SLICE_SIGNOFF_RUN) --slice-config $(SLICE_CONFIG) \
   --decision $(CHECKS)/power_final/decision.json $(foreach corner,ss tt ff,--lib $(SLICE_VIEWS)/ack_slice_$(corner).lib) \
-  --views $(SLICE_VIEWS) --config signoff/beccles_ack.toml
+  --views $(SLICE_VIEWS) --config $(TOP_CONFIG)
 
 slice-power:
 	$(SLICE_POWER)
@@ -264,7 +266,7 @@ slice-power-write:
 # SUPPLY DROP OF THE TOP'S OWN CELLS
 # Sign-off draws each slice's whole current from one node at its centre, so its worst node is a
 # slice. This reads the same run's node voltages and judges the top's own cells and memories alone.
-IR_RUN ?= $(BUILD)/signoff/beccles_ack
+IR_RUN ?= $(TOP_SIGNOFF_RUN)
 IR_SHARE = python3 scripts/ir_share.py --limits signoff/beccles_ack.limits.toml --supply 0.7 \
   --block-master ack_slice --memory-master 'fakeram7_*'
 
@@ -283,7 +285,7 @@ ir-map:
 # from the two sign-off runs, with the same feed points. The top's own cells are held to its share,
 # and the slices' cells to both shares together. Each macro draws its stated power, as the
 # specification asks; IR_FLAT_BASIS=liberty-and-stated adds its Liberty power, as sign-off does.
-IR_FLAT_RUN ?= $(BUILD)/signoff/ack_slice
+IR_FLAT_RUN ?= $(SLICE_SIGNOFF_RUN)
 IR_FLAT_BASIS ?= stated
 IR_FLAT = python3 scripts/ir_flat.py --limits signoff/beccles_ack.limits.toml \
   --block-limits signoff/ack_slice.limits.toml $(foreach index,0 1 2 3,--copy u_slice$(index)) \
@@ -292,7 +294,7 @@ IR_FLAT = python3 scripts/ir_flat.py --limits signoff/beccles_ack.limits.toml \
 ir-flat:
 	$(IR_FLAT) --work $(CHECKS)/ir_flat_$(IR_FLAT_BASIS) --top-def $(FINAL_TOP_DEF) --block-def $(FINAL_SLICE_DEF) \
 	  --block-master ack_slice --top-power $(IR_RUN)/power/instances.tsv \
-	  --block-power $(IR_FLAT_RUN)/power/instances.tsv --config signoff/beccles_ack.toml \
+	  --block-power $(IR_FLAT_RUN)/power/instances.tsv --config $(TOP_CONFIG) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) \
 	  --platform $(PLATFORM_DIR) --layout "$(LAYOUT)"
 
@@ -304,10 +306,10 @@ BUMP_OPTIONS = --pitch 50 --origin 26.08 18 --first VDD --pad 16
 BUMP_MAP = doc/beccles_ack_bumps.csv
 
 bumps-top:
-	python3 flow/top_bumps.py $(FINAL_TOP_DEF) $(BUMP_OPTIONS) --config signoff/beccles_ack.toml --map $(BUMP_MAP)
+	python3 flow/top_bumps.py $(FINAL_TOP_DEF) $(BUMP_OPTIONS) --config $(TOP_CONFIG) --map $(BUMP_MAP)
 
 bumps-check:
-	python3 flow/top_bumps.py $(FINAL_TOP_DEF) $(BUMP_OPTIONS) --config signoff/beccles_ack.toml --map $(BUMP_MAP) --check
+	python3 flow/top_bumps.py $(FINAL_TOP_DEF) $(BUMP_OPTIONS) --config $(TOP_CONFIG) --map $(BUMP_MAP) --check
 
 # FAULT CASES OF THE FINAL CHECKS
 # Each must fail and print every line of its .expected file. They need no build, so CI runs them.
@@ -409,7 +411,7 @@ ir-flat-case:
 	$(call must_fail,ir_flat_unread,$(IR_FLAT) --judge-only --work $(IR_FLAT_CASE)/unread)
 	$(call must_fail,ir_flat_copies,$(IR_FLAT) --work $(CHECKS)/cases/ir_flat_copies \
 	  --top-def tests/cases/ir_share/case.def --block-def $(IR_FLAT_CASE)/block.def --block-master ack_slice \
-	  --top-power $(IR_FLAT_CASE)/power.tsv --block-power $(IR_FLAT_CASE)/power.tsv --config signoff/beccles_ack.toml \
+	  --top-power $(IR_FLAT_CASE)/power.tsv --block-power $(IR_FLAT_CASE)/power.tsv --config $(TOP_CONFIG) \
 	  --platform $(PLATFORM_DIR) --layout true)
 
 # FAULT CASES OF THE HAND-OFF AND POWER CHECKS
@@ -442,7 +444,7 @@ handoff-compare-case:
 # The figure passes where it equals the run's, and fails below it, without a report, on an unread
 # line of the instance table, and with a Liberty view that states power.
 SLICE_POWER_CASE = tests/cases/slice_power
-SLICE_POWER_CASE_OPTIONS = --slice-config signoff/ack_slice.toml --decision $(SLICE_POWER_CASE)/decision.json
+SLICE_POWER_CASE_OPTIONS = --slice-config $(SLICE_CONFIG) --decision $(SLICE_POWER_CASE)/decision.json
 slice-power-case:
 	mkdir -p $(CHECKS)/cases
 	python3 scripts/slice_power.py --run $(SLICE_POWER_CASE)/run $(SLICE_POWER_CASE_OPTIONS) --lib $(SLICE_POWER_CASE)/view.lib \

@@ -182,7 +182,7 @@ $(ECO_TOP)/patch.stamp: $(ECO_TOP)/probe_old.v $(ECO_TOP)/probe_new.v $(ECO_TOP)
 $(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
 	$(ECO_PATCH) $(TOP_MEMORY_LIBS) $(SLICE_MACRO_LIBS) $(SLICE_VIEWS)/ack_slice_ss.lib \
 	  --old $(TOP)/8_final.v --new $(ECO_TOP)/probe_new.v --probe-old $(ECO_TOP)/probe_old.v \
-	  --named $(ECO_TOP_NAMED) --points 60 --arrivals $(ECO_TOP)/arrivals.txt \
+	  --named $(ECO_TOP_NAMED) --points 400 --arrivals $(ECO_TOP)/arrivals.txt \
 	  -o $(ECO_TOP)/patch.json --tcl $@ > $(ECO_TOP)/logs/9_patch.log 2>&1 || { cat $(ECO_TOP)/logs/9_patch.log; exit 1; }
 	cat $(ECO_TOP)/logs/9_patch.log
 
@@ -243,3 +243,58 @@ function-top-eco: $(ECO_SRC)/applied
 .PHONY: test-model-eco
 test-model-eco: $(ECO_SRC)/applied
 	python3 -m pytest -q $(ECO_SRC)/model
+
+# SIGN-OFF OF RELEASE 1.1
+# The 1.0 layouts must be built first (make signoff). The ECO slice is signed off before the top,
+# whose levels check reads the slice's run.
+.PHONY: eco-slice eco-top signoff-eco signoff-slice-eco signoff-top-eco
+
+eco-slice: eco-handoff-slice
+eco-top: eco-handoff-top
+
+signoff-eco:
+	$(MAKE) eco-slice
+	$(MAKE) eco-top
+	$(MAKE) -k signoff-slice-eco signoff-top-eco final-checks-eco
+
+# OWN CHECKS AND FINAL-NETLIST SIMULATIONS OF 1.1
+# The same targets as 1.0's, on the ECO layouts, their sign-off runs and configurations, and the
+# patched RTL's netlists as the scan capture's reference. The ECO keeps 1.0's scan stitching.
+ECO_CHECK_VARS = CHECKS=$(ECO)/checks SLICE_VIEWS=$(ECO_SLICE)/views FINAL_TOP_DIR=$(ECO_TOP) \
+  SLICE_CONFIG=signoff/ack_slice_eco.toml TOP_CONFIG=signoff/beccles_ack_eco.toml \
+  SLICE_SIGNOFF_RUN=$(BUILD)/signoff/ack_slice_eco TOP_SIGNOFF_RUN=$(BUILD)/signoff/beccles_ack_eco \
+  FINAL_TOP_SYNTH=$(ECO_TOP)/1_synth.v FINAL_SLICE_SYNTH=$(ECO_SLICE)/1_synth.v
+
+.PHONY: final-checks-eco
+final-checks-eco: $(ECO_TOP)/scan_chains.txt
+	$(MAKE) -k final-checks sim-final $(ECO_CHECK_VARS)
+
+$(ECO_TOP)/scan_chains.txt: $(TOP)/scan_chains.txt
+	cp $< $@
+
+signoff-slice-eco:
+	$(SIGNOFF_RUN) signoff/ack_slice_eco.toml
+
+signoff-top-eco:
+	$(SIGNOFF_RUN) signoff/beccles_ack_eco.toml
+
+# An own stand-in for the slice's equiv check: the ECO netlist against the patched RTL
+.PHONY: equivalence-slice-eco
+equivalence-slice-eco: $(ECO_SLICE)/8_final.def
+	$(SLICE_ENV) RTL_FILES="$(ECO_SLICE_RTL)" CLOCKS=clk SCAN_OUTPUTS=scan_out HOLD_LOW=scan_en \
+	  STAGES=$(ECO_SLICE)/synth/stages $(EQUIVALENCE) $(ECO_SLICE)/8_final.v $(ECO_SLICE)/equivalence
+
+# ECO CHECKS
+# The [frozen] except lists of both ECO configurations name exactly the cells their patches
+# removed. CI runs the fault case, which needs no build.
+.PHONY: eco-except-check eco-except-case
+final-checks-eco: eco-except-check
+eco-except-check: $(ECO_SLICE)/patch.tcl $(ECO_TOP)/patch.tcl
+	python3 eco/frozen_except.py $(ECO_SLICE)/patch.json signoff/ack_slice_eco.toml --check
+	python3 eco/frozen_except.py $(ECO_TOP)/patch.json signoff/beccles_ack_eco.toml --check
+
+ci: eco-except-case
+eco-except-case:
+	python3 eco/frozen_except.py tests/cases/eco_except/patch.json tests/cases/eco_except/good.toml --check
+	$(call must_fail,eco_except_missing,python3 eco/frozen_except.py tests/cases/eco_except/patch.json \
+	  tests/cases/eco_except/missing.toml --check)
