@@ -82,6 +82,23 @@ $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/patch.stamp
 	  -o $(ECO_SLICE)/patch.json --tcl $@ > $(ECO_SLICE)/logs/9_patch.log 2>&1 || { cat $(ECO_SLICE)/logs/9_patch.log; exit 1; }
 	cat $(ECO_SLICE)/logs/9_patch.log
 
+# REFERENCE NETLISTS
+# 1.0's synthesized netlist with the same kind of patch is the patched RTL's netlist that sign-off's
+# equiv holds the ECO layout to: outside the change it has 1.0's structure, as the layout has.
+# A fresh synthesis of the patched RTL builds the SEC-DED trees another way, and the equivalence
+# prover leaves 13 of their points undecided against the 1.0 layout (runs/eco_release_1_1.rst).
+# The patch script checks the written netlist against the fresh synthesis in simulation, and
+# make equivalence-synth-slice-eco proves it equal to the patched RTL.
+$(ECO_SLICE)/1_synth_eco.v: $(ECO_SLICE)/1_synth.v $(SLICE)/1_synth.v eco/netlist_patch.py
+	$(ECO_PATCH) $(SLICE_MACRO_LIBS) --old $(SLICE)/1_synth.v --new $(ECO_SLICE)/1_synth.v \
+	  -o $(ECO_SLICE)/synth_patch.json --write-netlist $@ > $(ECO_SLICE)/logs/9_synth_patch.log 2>&1 \
+	  || { cat $(ECO_SLICE)/logs/9_synth_patch.log; exit 1; }
+
+.PHONY: equivalence-synth-slice-eco
+equivalence-synth-slice-eco: $(ECO_SLICE)/1_synth_eco.v
+	$(SLICE_ENV) RTL_FILES="$(ECO_SLICE_RTL)" CLOCKS=clk SCAN_OUTPUTS= HOLD_LOW=scan_en \
+	  STAGES=$(ECO_SLICE)/synth/stages $(EQUIVALENCE) $< $(ECO_SLICE)/equivalence_synth
+
 # LAYOUT ECO
 # The start is checked against 1.0's record before anything is read from it.
 $(ECO_SLICE)/layout.stamp: $(ECO_SLICE)/patch.tcl FORCE
@@ -186,6 +203,12 @@ $(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
 	  -o $(ECO_TOP)/patch.json --tcl $@ > $(ECO_TOP)/logs/9_patch.log 2>&1 || { cat $(ECO_TOP)/logs/9_patch.log; exit 1; }
 	cat $(ECO_TOP)/logs/9_patch.log
 
+$(ECO_TOP)/1_synth_eco.v: $(ECO_TOP)/probe_old.v $(ECO_TOP)/probe_new.v $(TOP)/1_synth.v eco/netlist_patch.py
+	$(ECO_PATCH) $(TOP_MEMORY_LIBS) $(SLICE_MACRO_LIBS) $(SLICE_VIEWS)/ack_slice_ss.lib \
+	  --old $(TOP)/1_synth.v --new $(ECO_TOP)/probe_new.v --probe-old $(ECO_TOP)/probe_old.v \
+	  --named $(ECO_TOP_NAMED) --points 400 -o $(ECO_TOP)/synth_patch.json --write-netlist $@ \
+	  > $(ECO_TOP)/logs/9_synth_patch.log 2>&1 || { cat $(ECO_TOP)/logs/9_synth_patch.log; exit 1; }
+
 $(ECO_TOP)/layout.stamp: $(ECO_TOP)/patch.tcl $(ECO_SLICE)/views/ack_slice.lef FORCE
 	@python3 scripts/stamp.py $@ $< $(TOP)/8_final.def $(TOP_FLOW) eco/layout_eco.tcl $(ECO_START) \
 	  $(ECO_SLICE)/views/ack_slice_ss.lib $(ECO_SLICE)/views/ack_slice_ff.lib
@@ -249,8 +272,8 @@ test-model-eco: $(ECO_SRC)/applied
 # whose levels check reads the slice's run.
 .PHONY: eco-slice eco-top signoff-eco signoff-slice-eco signoff-top-eco
 
-eco-slice: eco-handoff-slice
-eco-top: eco-handoff-top
+eco-slice: eco-handoff-slice $(ECO_SLICE)/1_synth_eco.v
+eco-top: eco-handoff-top $(ECO_TOP)/1_synth_eco.v
 
 signoff-eco:
 	$(MAKE) eco-slice

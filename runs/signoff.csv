@@ -13,6 +13,20 @@ ack_slice,setup_slack_ns,0.057309
 ack_slice,synth_cells,11045
 ack_slice,timed_endpoints,24978
 ack_slice,wire_length_um,206029
+ack_slice_eco,bench_arrivals_per_cycle,1
+ack_slice_eco,cell_area_um2,2057.25
+ack_slice_eco,core_area_um2,12070.5
+ack_slice_eco,die_area_um2,12573.2
+ack_slice_eco,excepted_endpoints,12
+ack_slice_eco,exceptions,4
+ack_slice_eco,hold_slack_ns,0.009223
+ack_slice_eco,max_delays_ns,1.176
+ack_slice_eco,period_ns,1.176
+ack_slice_eco,power_mw,96.6757
+ack_slice_eco,setup_slack_ns,0.056975
+ack_slice_eco,synth_cells,11050
+ack_slice_eco,timed_endpoints,24978
+ack_slice_eco,wire_length_um,206286
 beccles_ack,bench_ack_latency_cycles,10
 beccles_ack,bench_arrivals_per_cycle,1
 beccles_ack,bench_frame_interval_cycles,2
