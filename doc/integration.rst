@@ -14,11 +14,10 @@ Both levels are built from the RTL frozen at commit 1e38f9c. Figures below name 
 them. Slice figures come from run ``ack_slice_route_c`` (flow of commit db2c396), whose views are
 the published set. Top figures come from run ``beccles_ack_route_e`` (flow of commit f0b8f4b), from
 its whole sign-off run (``runs/beccles_ack_signoff.rst``), and from the checks of the final layouts
-on that layout, run ``s3`` in ``runs/own_checks.rst``. ``make signoff`` from a clean checkout of
-efda49d, which has the same flow and grid, gave a top of 37,811 placed cells with setup +32.4 ps
-at SS and hold +15.7 ps at FF (``beccles_ack_clean_efda49d``, ``runs/signoff_clean_build.rst``),
-as did the clean builds of d85c8cb and 66a81be. That build is what the repository hands off,
-and its figures below are marked.
+on that layout, run ``s3`` in ``runs/own_checks.rst``. Release 1.0 is ``make signoff`` from a
+clean checkout of a479230, which gave a top of 32,505 placed cells with setup +37.0 ps at SS and
+hold +15.8 ps at FF (``beccles_ack_clean_a479230``, ``runs/signoff_clean_build.rst``). That
+build is what the repository hands off as 1.0, and its figures below are marked.
 
 Release 1.1 changes only when due notices are raised (see ACK timing for host software). It is
 built as a functional ECO on the 1.0 layouts of both levels, as ``doc/plan.rst`` describes under

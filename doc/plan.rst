@@ -703,8 +703,8 @@ their ceilings (review R9). Placement brings them to 13,296 cells (slice, 605075
 
 ``RANGES`` stays 5. It is the largest accepted value, and fewer ranges only shrink the merge
 unit, so 5 is already the value nearest to 24,000 slice cells. No logic is added to reach a
-size. The frozen RTL synthesizes to 4 x 11,045 + 23,182 = 67,362 cells, which routing brings to
-4 x 15,752 + 37,811 = 100,819, against the 112,000 that the estimates add up to.
+size. Release 1.0 (a479230) synthesizes to 4 x 11,045 + 22,557 = 66,737 cells, which routing
+brings to 4 x 14,762 + 32,505 = 91,553, against the 112,000 that the estimates add up to.
 
 The first plan's estimate by unit is kept for comparison:
 
@@ -753,12 +753,23 @@ the rebuilt 1.0 database against the sha256 of 1.0's final DEF, GDS and netlist,
 mismatch (review E3). It then makes the gate-level change that the patched RTL needs on the
 routed 1.0 database of both levels, with no new synthesis or placement of the rest:
 
-- New cells are placed in free sites next to their loads, the changed nets are routed
-  incrementally, and timing and design rules are repaired on those nets.
+- The patch is found from the routed 1.0 netlist and a synthesis of the patched RTL, which are
+  simulated on the same random register values. Changed endpoints are rebuilt from the new
+  logic, cut at nets that the routed netlist already has. At the top, the timer's changed
+  control signals are found in the routed netlist by name in a probe synthesis and given their
+  new function there, so that the pick, pop and push logic behind them stays.
+- New cells are placed in free sites next to the cells they connect, the changed nets are
+  routed incrementally, and where the new logic misses setup or hold, the new cells and nets
+  alone are repaired while every 1.0 cell is held.
 - The 1.0 layouts hold no spare cells, so the ECO changes base layers as well as metal. Fill
   cells are taken out where the new cells go.
-- No 1.0 cell is moved or removed. The change adds no register, so the clock trees and the scan
-  chains stay as built.
+- No 1.0 cell is moved. The 1.0 cells that fed only the replaced logic lose every load and are
+  removed; each configuration's ``[frozen]`` table lists them. The change adds no register, so
+  the clock trees and the scan chains stay as built.
+- Sign-off's ``equiv`` holds each ECO layout to 1.0's synthesized netlist with the same kind of
+  gate-level patch, a netlist of the patched RTL that keeps 1.0's structure. A fresh synthesis of
+  the patched RTL builds the SEC-DED trees differently, and the prover could not decide 13 of
+  their points against the 1.0 layout. ``rtl`` holds the layout to the patched RTL itself.
 
 Each changed level has its own ECO sign-off configuration with the same locked limits. It takes
 the patched copy as its design and the 1.0 database as its frozen start, and its own targets

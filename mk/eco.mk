@@ -96,7 +96,7 @@ $(ECO_SLICE)/1_synth_eco.v: $(ECO_SLICE)/1_synth.v $(SLICE)/1_synth.v eco/netlis
 
 .PHONY: equivalence-synth-slice-eco
 equivalence-synth-slice-eco: $(ECO_SLICE)/1_synth_eco.v
-	$(SLICE_ENV) RTL_FILES="$(ECO_SLICE_RTL)" CLOCKS=clk SCAN_OUTPUTS= HOLD_LOW=scan_en \
+	$(SLICE_ENV) RTL_FILES="$(ECO_SLICE_RTL)" CLOCKS=clk SCAN_OUTPUTS=scan_out HOLD_LOW=scan_en \
 	  STAGES=$(ECO_SLICE)/synth/stages $(EQUIVALENCE) $< $(ECO_SLICE)/equivalence_synth
 
 # LAYOUT ECO
@@ -286,7 +286,7 @@ signoff-eco:
 ECO_CHECK_VARS = CHECKS=$(ECO)/checks SLICE_VIEWS=$(ECO_SLICE)/views FINAL_TOP_DIR=$(ECO_TOP) \
   SLICE_CONFIG=signoff/ack_slice_eco.toml TOP_CONFIG=signoff/beccles_ack_eco.toml \
   SLICE_SIGNOFF_RUN=$(BUILD)/signoff/ack_slice_eco TOP_SIGNOFF_RUN=$(BUILD)/signoff/beccles_ack_eco \
-  FINAL_TOP_SYNTH=$(ECO_TOP)/1_synth.v FINAL_SLICE_SYNTH=$(ECO_SLICE)/1_synth.v
+  FINAL_TOP_SYNTH=$(ECO_TOP)/1_synth.v FINAL_SLICE_SYNTH=$(ECO_SLICE)/1_synth.v FINAL_BENCH_ROOT=$(ECO_SRC)
 
 .PHONY: final-checks-eco
 final-checks-eco: $(ECO_TOP)/scan_chains.txt
@@ -311,7 +311,7 @@ equivalence-slice-eco: $(ECO_SLICE)/8_final.def
 # The [frozen] except lists of both ECO configurations name exactly the cells their patches
 # removed. CI runs the fault case, which needs no build.
 .PHONY: eco-except-check eco-except-case
-final-checks-eco: eco-except-check
+final-checks-eco: eco-except-check equivalence-slice-eco
 eco-except-check: $(ECO_SLICE)/patch.tcl $(ECO_TOP)/patch.tcl
 	python3 eco/frozen_except.py $(ECO_SLICE)/patch.json signoff/ack_slice_eco.toml --check
 	python3 eco/frozen_except.py $(ECO_TOP)/patch.json signoff/beccles_ack_eco.toml --check

@@ -7,7 +7,7 @@ FINAL_TOP_SYNTH ?= $(TOP)/1_synth.v
 FINAL_SLICE_SYNTH ?= $(SLICE)/1_synth.v
 SCAN_PATTERNS ?= 200
 SCAN_SEED ?= 1
-FINAL_SIM_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)"
+FINAL_SIM_OPTIONS = --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" $(if $(FINAL_BENCH_ROOT),--bench-root $(FINAL_BENCH_ROOT))
 FINAL_MBIST = python3 scripts/final_mbist.py $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
   $(FINAL_SIM_OPTIONS)
 FINAL_SCAN = python3 scripts/final_scan.py $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \

@@ -44,3 +44,20 @@ beccles_ack,setup_slack_ns,0.036955
 beccles_ack,synth_cells,22557
 beccles_ack,timed_endpoints,60960
 beccles_ack,wire_length_um,446783
+beccles_ack_eco,bench_ack_latency_cycles,10
+beccles_ack_eco,bench_arrivals_per_cycle,1
+beccles_ack_eco,bench_frame_interval_cycles,2
+beccles_ack_eco,bench_mbist_cycles,20518
+beccles_ack_eco,cell_area_um2,5024.12
+beccles_ack_eco,core_area_um2,135135
+beccles_ack_eco,die_area_um2,136728
+beccles_ack_eco,excepted_endpoints,1000
+beccles_ack_eco,exceptions,7
+beccles_ack_eco,hold_slack_ns,0.015843
+beccles_ack_eco,max_delays_ns,13.176
+beccles_ack_eco,period_ns,1.176
+beccles_ack_eco,power_mw,104.876
+beccles_ack_eco,setup_slack_ns,0.031474
+beccles_ack_eco,synth_cells,22615
+beccles_ack_eco,timed_endpoints,60960
+beccles_ack_eco,wire_length_um,449381

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("netlist", help="routed Verilog netlist of beccles_ack")
     parser.add_argument("--slice-netlist", required=True, help="routed Verilog netlist of ack_slice")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder, for the cell models")
+    parser.add_argument("--bench-root", default=str(ROOT), help="folder that holds tb/, such as a patched copy")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs: FILELIST TOP ARGS")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--result", required=True, help="result file to write")
@@ -83,7 +84,7 @@ def main():
             sys.exit(f"final_mbist: unknown case among {args.case}")
 
     files = [cell_models(args.platform, work)] + [ROOT / name for name in MACRO_MODELS]
-    files += [Path(args.slice_netlist).resolve(), Path(args.netlist).resolve()] + [ROOT / name for name in BENCH]
+    files += [Path(args.slice_netlist).resolve(), Path(args.netlist).resolve()] + [Path(args.bench_root).resolve() / name for name in BENCH]
     file_list = work / "files.f"
     file_list.write_text("\n".join(str(name) for name in files) + "\n")
 

@@ -202,6 +202,7 @@ def main():
     parser.add_argument("--reference", required=True, help="synthesized netlist of beccles_ack")
     parser.add_argument("--slice-reference", required=True, help="synthesized netlist of ack_slice")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder, for the cell models")
+    parser.add_argument("--bench-root", default=str(ROOT), help="folder that holds tb/, such as a patched copy")
     parser.add_argument("--simulator", required=True, help="command that compiles and runs: FILELIST TOP ARGS")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--result", required=True, help="result file to write")
@@ -254,7 +255,7 @@ def main():
 
     # REFERENCE, THEN DESIGN
     models = [cell_models(args.platform, work)] + [ROOT / name for name in MACRO_MODELS]
-    bench = [ROOT / name for name in BENCH]
+    bench = [Path(args.bench_root).resolve() / name for name in BENCH]
     lines = [f"netlist {args.netlist} sha256 {digest(args.netlist)}",
              f"slice netlist {args.slice_netlist} sha256 {digest(args.slice_netlist)}",
              f"reference {args.reference} sha256 {digest(args.reference)}",
