@@ -282,11 +282,12 @@ signoff-eco:
 
 # OWN CHECKS AND FINAL-NETLIST SIMULATIONS OF 1.1
 # The same targets as 1.0's, on the ECO layouts, their sign-off runs and configurations, and the
-# patched RTL's netlists as the scan capture's reference. The ECO keeps 1.0's scan stitching.
+# patched RTL's reference netlists, which keep 1.0's register names, for the scan capture. The ECO
+# keeps 1.0's scan stitching.
 ECO_CHECK_VARS = CHECKS=$(ECO)/checks SLICE_VIEWS=$(ECO_SLICE)/views FINAL_TOP_DIR=$(ECO_TOP) \
   SLICE_CONFIG=signoff/ack_slice_eco.toml TOP_CONFIG=signoff/beccles_ack_eco.toml \
   SLICE_SIGNOFF_RUN=$(BUILD)/signoff/ack_slice_eco TOP_SIGNOFF_RUN=$(BUILD)/signoff/beccles_ack_eco \
-  FINAL_TOP_SYNTH=$(ECO_TOP)/1_synth.v FINAL_SLICE_SYNTH=$(ECO_SLICE)/1_synth.v FINAL_BENCH_ROOT=$(ECO_SRC)
+  FINAL_TOP_SYNTH=$(ECO_TOP)/1_synth_eco.v FINAL_SLICE_SYNTH=$(ECO_SLICE)/1_synth_eco.v FINAL_BENCH_ROOT=$(ECO_SRC)
 
 .PHONY: final-checks-eco
 final-checks-eco: $(ECO_TOP)/scan_chains.txt

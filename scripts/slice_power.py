@@ -52,7 +52,7 @@ def liberty_states_power(libs):
     return found
 
 
-def run_power(run, stated):
+def run_power(run, stated, start=None):
     """Power of the slice's cells in its sign-off run, and its macros by master, in mW."""
     report_path = Path(run) / "report.json"
     table_path = Path(run) / "power" / "instances.tsv"
@@ -66,7 +66,9 @@ def run_power(run, stated):
         macros = float(figures["macro_power_mw"])
         verdict = report["verdict"]
         left_out = report["not_run"]
-        layout = next(digest for name, digest in report["inputs"].items() if name.endswith(".def"))
+        # An ECO run also reads its frozen start, which is not the layout it judges.
+        layout = next(digest for name, digest in report["inputs"].items()
+                      if name.endswith(".def") and name != start)
     except (ValueError, KeyError, TypeError, StopIteration) as error:
         fail(f"{report_path} gives no power_mw, macro_power_mw, verdict, checks left out or layout ({error})")
     if left_out or verdict == "PARTIAL":
@@ -126,7 +128,9 @@ def figure(args):
     if found:
         fail("the slice's Liberty states power, which sign-off would add to macro_mw: " + "; ".join(found))
     stated = stated_macro_power(args.slice_config)
-    power = run_power(args.run, stated)
+    with open(args.slice_config, "rb") as handle:
+        start = tomllib.load(handle).get("frozen", {}).get("start")
+    power = run_power(args.run, stated, start)
     larger, slice_run = read_decision(args.decision)
     macros = {master: number * stated[master] for master, number in power["count"].items()}
     value = power["cells"] + sum(macros.values())

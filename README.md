@@ -20,43 +20,49 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 
 ## Status
 
-Release 1.0. Both levels are signed off: `SIGNOFF PASS` for `ack_slice` and for `beccles_ack`
-with its four slices placed, in whole runs with the locked limits compared, and every own check
-of the final layouts and both final-netlist simulations pass. Nothing stands in
-[signoff/pending](signoff/pending).
+Release 1.1 adds the immediate ACK that RFC 9000, section 13.2.1 asks for. An ack-eliciting
+arrival that moves an idle row out of idle and lies below the largest packet L, or above L + 1
+on a row that holds packets, now raises a due notice at once as well as arming the timer
+(event ARM_NOW). Release 1.0 gave only ARM there, so the ACK came after max_ack_delay. Nothing
+else changes, and the slice keeps its pins: the two CHECK results share one event code and
+ARM_NOW takes the fourth ([doc/interface.rst](doc/interface.rst)).
 
-The RTL was frozen at commit 1e38f9c. One change followed, with its reason in its commit
-(6aea3e4): the chains of slices 1, 2 and 3 are joined in series at the top, which has 16 scan
-ports instead of 28, because the routes between the south pins and those slices made most of
-the scan wiring.
+1.1 is a functional ECO on the routed 1.0 databases of both levels. The RTL, model and bench
+changes are the patches in [eco/](eco), which make applies to a copy. The 1.0 RTL, scripts and
+sign-off configurations are unchanged, so `make signoff` first rebuilds and signs off 1.0 as
+before, then checks each rebuilt 1.0 database against the checksums recorded in
+[eco/release-1.0.sha256](eco/release-1.0.sha256), applies the gate-level patch with no new
+synthesis or placement of the rest, and signs off `ack_slice_eco` and `beccles_ack_eco` with the
+same locked limits. The method and the figures are in
+[runs/eco_release_1_1.rst](runs/eco_release_1_1.rst).
 
-Release 1.0 note: the block is delivered with both levels signed off in whole runs and in
-`signoff run --release` (clean build of a479230), its hand-off views, chain definitions, TAP map
-and integration notes. Since the previous figures, the supply is analysed on one bump array at a
-50 um pitch with the slices charged at the specification's basis (the drop fell from 5.51% to
-1.13%), and the scan chains of slices 1 to 3 run in series and are ordered by clock after the
-tree (scan wiring 2.67% of the block, hold buffers at the top from 8.4% to 3.4% of cell area).
-What stays open is listed below; none of it is a limit of the specification.
+RELEASE_STATUS_PLACEHOLDER
 
-- Closed: the specification, review record and protocol models; the Python reference model; the
-  RTL of both levels with `RANGES` = 5; both testbenches, with coverage and mutants at both
-  levels; constraints for all four modes; synthesis, scan, floorplan, power grid, placement,
-  clock trees, routing, ECO, fill and GDS of both levels; sign-off of both levels; setup and
-  hold in every mode at SS, TT and FF, also flat across the hierarchy; the static drop on one
-  bump array at a 50 um pitch; scan wiring of the block under 3%; MBIST and scan on the final
-  netlists of the whole block; the hand-off views (GDS, LEF with the top's cut to the L,
-  Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each mode, chain
-  definitions, TAP instruction map), compared with what sign-off read.
-- Stays open, and is not a limit of the specification:
-  - The memories are the kit's fake views. Their power, and DRC and LVS around them, are
-    estimates, and the GDS holds them as empty cells.
-  - Sign-off charges the top's two memories their Liberty power (2.42 mW each) on top of the
-    stated 4.5 and 3.5 mW, and each slice's own run its register files at 4.70 mW + 1.0 mW, so
-    both drops are judged at more than the specification's basis.
-  - The top's own wire alone carries 4.47% of scan wiring. The requirement bounds the block,
-    whose share is 2.67%.
-  - The scan capture patterns are random (200 patterns), and their stuck-at coverage is not
-    measured.
+What stays open:
+
+- The memories are the kit's fake views. Their power, and DRC and LVS around them, are
+  estimates, and the GDS holds them as empty cells.
+- Sign-off charges the top's two memories their Liberty power (2.42 mW each) on top of the
+  stated 4.5 and 3.5 mW, and each slice's own run its register files at 4.70 mW + 1.0 mW, so
+  both drops are judged at more than the specification's basis.
+- The top's own wire alone carries 4.47% of scan wiring. The requirement bounds the block,
+  whose share is 2.67%.
+- The scan capture patterns are random (200 patterns), and their stuck-at coverage is not
+  measured.
+- 1.1 keeps three departures from RFC 9000 that the integration notes list: L stands in for the
+  largest ack-eliciting packet, since the row does not record which packets were ack-eliciting;
+  arrivals carry no ECN, so there is no immediate ACK on ECN-CE; and a notice dropped at a full
+  due FIFO waits for the deadline.
+- The top's patch is 208 cells and its repair 132 more, because the routed 1.0 top has no single
+  net for the timer's port-word decode: each of the 38 port-word bits is rebuilt at its register.
+
+Release 1.0 (commit 32d44a9, built from a479230) stays as released: both levels `SIGNOFF PASS`
+in whole runs and in `signoff run --release`, with every own check and both final-netlist
+simulations passing. The RTL was frozen at commit 1e38f9c. One change followed before 1.0, with
+its reason in its commit (6aea3e4): the chains of slices 1, 2 and 3 are joined in series at the
+top, which has 16 scan ports instead of 28, because the routes between the south pins and those
+slices made most of the scan wiring. The plan's table of changes after the freeze lists it and
+the 1.1 patch.
 
 The whole block synthesizes to 4 x 11,045 + 22,557 = 66,737 cells and is placed and routed as
 4 x 14,762 + 32,505 = 91,553 cells, against the requirements' estimate of about 112,000.
@@ -71,7 +77,7 @@ after a479230 up to the release change only documents and run records.
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks | clean build |
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | clean build |
 | release bars | `signoff run --release` | PASS | PASS | clean build |
 | setup, all four modes, SS | closed | +57.3 ps | +37.0 ps | clean build |
 | hold, SS, TT and FF | closed | +9.2 ps | +15.8 ps | clean build |
@@ -108,8 +114,11 @@ which also says which tool runs each step. `build/` holds every output and is no
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts and the final-netlist simulations (about 45 minutes on six threads) |
+| `make ci` | the test command: the reference model's tests, both benches, on the 1.0 sources and on the patched copy, with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
+| `make signoff` | both levels of 1.0 from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts and the final-netlist simulations, then the same for the 1.1 ECO of both levels (`make signoff-eco`) |
+| `make eco-src`, `make eco-slice`, `make eco-top` | the patched copy in `build/eco/src`, and the ECO of each level on its routed 1.0 database, to GDS and hand-off views |
+| `make signoff-eco`, `make final-checks-eco` | the ECO layouts, their whole sign-off runs, and the own checks and final-netlist simulations on them |
+| `make equivalence-slice-eco` | the slice's ECO netlist proved equal to the patched RTL |
 | `make handoff-slice`, `make publish-slice` | the slice to GDS and its hand-off views, built aside and then published whole for the top |
 | `make gds-top`, `make handoff-top` | the top to GDS, and its own views |
 | `make sim-final` | MBIST from the TAP and AHB-Lite and scan shift and capture on the final netlists of the whole block, `make sim-final-cases` for their fault cases |
@@ -135,6 +144,7 @@ CI runs `.ci/run`, which installs pytest and calls `make ci`.
 | `model/` | the Python reference model and its tests, and the Murphi protocol models |
 | `sdc/` | constraints by level and mode |
 | `flow/` | the layout stages and settings |
+| `eco/` | release 1.1: the RTL, model and bench patches, the gate-level patch and layout ECO scripts, and 1.0's checksums |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations and the locked limits |
