@@ -322,3 +322,25 @@ eco-except-case:
 	python3 eco/frozen_except.py tests/cases/eco_except/patch.json tests/cases/eco_except/good.toml --check
 	$(call must_fail,eco_except_missing,python3 eco/frozen_except.py tests/cases/eco_except/patch.json \
 	  tests/cases/eco_except/missing.toml --check)
+
+# PICTURES OF THE CHANGED AREAS
+# The placed cells around each patch, with its new cells marked
+.PHONY: pictures-eco
+pictures-eco: runs/ack_slice_eco.png runs/beccles_ack_eco.png
+
+runs/ack_slice_eco.png: $(ECO_SLICE)/8_final.def eco/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=400 \
+	  PICTURE_CELLS='eco11_*' PICTURE_MARGIN=3 MACRO_LEFS="$(SLICE_MACRO_LEFS)" \
+	  openroad -exit eco/picture_eco.tcl > $(ECO_SLICE)/logs/picture_eco.log 2>&1
+
+runs/beccles_ack_eco.png: $(ECO_TOP)/8_final.def eco/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 \
+	  PICTURE_CELLS='eco11_*' PICTURE_MARGIN=3 MACRO_LEFS="$(call ECO_VIEWS,$(TOP_MACRO_LEFS))" \
+	  openroad -exit eco/picture_eco.tcl > $(ECO_TOP)/logs/picture_eco.log 2>&1
+
+# The start check passes on a file its record names and fails on one whose checksum differs.
+ci: eco-start-case
+.PHONY: eco-start-case
+eco-start-case:
+	python3 eco/check_start.py tests/cases/eco_start/good.sha256
+	$(call must_fail,eco_start_changed,python3 eco/check_start.py tests/cases/eco_start/changed.sha256)
