@@ -149,7 +149,7 @@ E2     As first written, the change edited ``rtl/`` and     high      The 1.0 RT
                                                                       configurations beside the 1.0 ones, and
                                                                       ``make signoff`` builds and signs off 1.0 first.
 E3     The records of the 1.0 build kept only short hashes  medium    The full sha256 of each level's final DEF, GDS and   the ECO stage's comparison with them, seen
-       of its netlists, so a rebuild that drifted in                  netlist are committed as 1.0's, and the ECO stage    to fail once on a changed file
-       placement or wiring would pass ``frozen`` against a            stops on a mismatch.
+       of its netlists, so a rebuild that drifted in                  netlist are committed as 1.0's, and the ECO stage    to fail once on a changed DEF, and the CI
+       placement or wiring would pass ``frozen`` against a            stops on a mismatch.                                 case ``make eco-start-case``
        start that never signed off.
 =====  ===================================================  ========  ===================================================  ============================================

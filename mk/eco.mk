@@ -90,6 +90,7 @@ $(ECO_SLICE)/patch.tcl: $(ECO_SLICE)/patch.stamp
 # The patch script checks the written netlist against the fresh synthesis in simulation, and
 # make equivalence-synth-slice-eco proves it equal to the patched RTL.
 $(ECO_SLICE)/1_synth_eco.v: $(ECO_SLICE)/1_synth.v $(SLICE)/1_synth.v eco/netlist_patch.py
+	mkdir -p $(ECO_SLICE)/logs
 	$(ECO_PATCH) $(SLICE_MACRO_LIBS) --old $(SLICE)/1_synth.v --new $(ECO_SLICE)/1_synth.v \
 	  -o $(ECO_SLICE)/synth_patch.json --write-netlist $@ > $(ECO_SLICE)/logs/9_synth_patch.log 2>&1 \
 	  || { cat $(ECO_SLICE)/logs/9_synth_patch.log; exit 1; }
@@ -180,6 +181,7 @@ ECO_TOP_NAMED = 'u_timer\..*'
 
 $(ECO_TOP)/probe_old.v: $(TOP_RTL) eco/probe_rtl.py $(TOP_EARLY_SLICE)/ack_slice.lef
 	rm -rf $(ECO_TOP)/probe_old
+	mkdir -p $(ECO_TOP)/logs
 	python3 eco/probe_rtl.py --out $(ECO_TOP)/probe_old/rtl $(ECO_TOP_KEEP) $(TOP_RTL)
 	$(TOP_ENV) RTL_FILES="$(addprefix $(ECO_TOP)/probe_old/rtl/,$(notdir $(TOP_RTL)))" SYNTH_OUT=$(ECO_TOP)/probe_old \
 	  $(SYNTHESIZE) > $(ECO_TOP)/logs/1_probe_old.log 2>&1
@@ -187,6 +189,7 @@ $(ECO_TOP)/probe_old.v: $(TOP_RTL) eco/probe_rtl.py $(TOP_EARLY_SLICE)/ack_slice
 
 $(ECO_TOP)/probe_new.v: $(ECO_SRC)/applied eco/probe_rtl.py $(TOP_EARLY_SLICE)/ack_slice.lef
 	rm -rf $(ECO_TOP)/probe_new
+	mkdir -p $(ECO_TOP)/logs
 	python3 eco/probe_rtl.py --out $(ECO_TOP)/probe_new/rtl $(ECO_TOP_KEEP) $(ECO_TOP_RTL)
 	$(TOP_ENV) RTL_FILES="$(addprefix $(ECO_TOP)/probe_new/rtl/,$(notdir $(ECO_TOP_RTL)))" SYNTH_OUT=$(ECO_TOP)/probe_new \
 	  $(SYNTHESIZE) > $(ECO_TOP)/logs/1_probe_new.log 2>&1
@@ -204,6 +207,7 @@ $(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.stamp
 	cat $(ECO_TOP)/logs/9_patch.log
 
 $(ECO_TOP)/1_synth_eco.v: $(ECO_TOP)/probe_old.v $(ECO_TOP)/probe_new.v $(TOP)/1_synth.v eco/netlist_patch.py
+	mkdir -p $(ECO_TOP)/logs
 	$(ECO_PATCH) $(TOP_MEMORY_LIBS) $(SLICE_MACRO_LIBS) $(SLICE_VIEWS)/ack_slice_ss.lib \
 	  --old $(TOP)/1_synth.v --new $(ECO_TOP)/probe_new.v --probe-old $(ECO_TOP)/probe_old.v \
 	  --named $(ECO_TOP_NAMED) --points 400 -o $(ECO_TOP)/synth_patch.json --write-netlist $@ \
