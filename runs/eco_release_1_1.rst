@@ -6,7 +6,11 @@ Release 1.1 adds the immediate ACK on reordering and on a new gap (RFC 9000, sec
 a functional ECO. The RTL, model and bench changes are the patches in ``eco/``, which make applies
 to a copy in ``build/eco/src``. The 1.0 layouts are rebuilt by the 1.0 targets and are not
 changed. The runs below were made in the working tree from commit 90b0a24 on, on 1.0 databases
-whose DEF, netlist and undated GDS digests match ``eco/release-1.0.sha256``. CLEAN_BUILD_PLACEHOLDER
+whose DEF, netlist and undated GDS digests match ``eco/release-1.0.sha256``. The
+sign-off figures below come from ``make signoff THREADS=6`` in a fresh clone of commit 5d300de
+with the locked limits beside it (exit status 0 after 94 minutes), which rebuilt both 1.0
+levels, found them equal to that record, and built and signed off the ECO of both. A second
+clean build of the same commit ran beside it, and both gave byte-equal ECO DEFs of each level.
 
 Start database
 ==============
@@ -127,7 +131,95 @@ cells locked, routes the changed nets again and puts the fill back. Run d is the
 Sign-off
 ========
 
-SIGNOFF_PLACEHOLDER
+In the clean build, ``make signoff`` signed off 1.0 as before and then both ECO configurations,
+each with the locked limits of its level, ``frozen`` started from the 1.0 database, and the
+top's ECO reading the four ECO slices' views::
+
+  SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS ack_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack_eco: 32 passed; not applicable: antenna, rebuilt
+
+``signoff run --release`` then passed on all four configurations in the same clone, each with its
+own ``--out`` folder (RELEASE_TIMES).
+
+Frozen figures and goals, as sign-off's ``frozen`` and ``goals`` checks give them. Every
+``frozen`` item (ports, pins, pin order, outline, placement, clock tree, and no ``except`` name
+left unmatched) found 0 changes; ``except`` lists the 3 and 202 removed cells.
+
+==================  =========  ========  ==============  ========
+figure              slice      goal      top             goal
+==================  =========  ========  ==============  ========
+cells added         8          16        340             650
+cells removed       3                    202
+cells moved         0          0         0               0
+cells resized       0                    0
+nets routed again   60         160       889             1,700
+worst setup         +57.0 ps   +52.3 ps  +31.5 ps        +5.0 ps
+worst hold          +9.2 ps    +4.2 ps   +15.8 ps        +10.8 ps
+==================  =========  ========  ==============  ========
+
+The layout scripts routed 26 changed nets again at the slice, and 419 and then 242 at the top;
+sign-off's count is larger, since the router also moved the wires of neighbouring nets. The top
+added 208 patch cells and 132 repair cells and took out 829 fill cells.
+
+Worst setup and hold slack of each mode and corner against 1.0, from the ``slack`` check of the
+same clean build's runs (ps), as ``scripts/slack_table.py`` writes them from the two
+``report.json`` files. Slice::
+
+  =======  ======  =========  =========  ======  ========  ========  ======
+  mode     corner  setup 1.0  setup 1.1  change  hold 1.0  hold 1.1  change
+  =======  ======  =========  =========  ======  ========  ========  ======
+  func     SS      +57.3      +57.0      -0.3    +36.3     +35.9     -0.4
+  func     TT      +95.7      +97.1      +1.4    +20.9     +20.7     -0.2
+  func     FF      +90.6      +90.7      +0.1    +9.2      +9.2      +0.0
+  shift    SS      +987.9     +988.0     +0.1    +36.3     +35.9     -0.4
+  shift    TT      +978.1     +979.5     +1.4    +20.9     +20.7     -0.2
+  shift    FF      +973.0     +973.1     +0.1    +9.2      +9.2      +0.0
+  capture  SS      +987.9     +988.0     +0.1    +36.3     +35.9     -0.4
+  capture  TT      +978.1     +979.5     +1.4    +20.9     +20.7     -0.2
+  capture  FF      +973.0     +973.1     +0.1    +9.2      +9.2      +0.0
+  mbist    SS      +57.3      +57.0      -0.3    +36.3     +35.9     -0.4
+  mbist    TT      +95.7      +97.1      +1.4    +20.9     +20.7     -0.2
+  mbist    FF      +90.6      +90.7      +0.1    +9.2      +9.2      +0.0
+  =======  ======  =========  =========  ======  ========  ========  ======
+
+Top::
+
+  =======  ======  =========  =========  ======  ========  ========  ======
+  mode     corner  setup 1.0  setup 1.1  change  hold 1.0  hold 1.1  change
+  =======  ======  =========  =========  ======  ========  ========  ======
+  func     SS      +37.0      +31.5      -5.5    +46.5     +46.5     +0.0
+  func     TT      +190.1     +189.1     -1.0    +29.4     +29.4     +0.0
+  func     FF      +268.0     +266.5     -1.5    +15.8     +15.8     +0.0
+  shift    SS      +312.1     +311.6     -0.5    +46.5     +46.5     +0.0
+  shift    TT      +487.3     +488.0     +0.7    +29.4     +29.4     +0.0
+  shift    FF      +591.2     +592.3     +1.1    +15.8     +15.8     +0.0
+  capture  SS      +1,504.2   +1,504.2   +0.0    +46.5     +46.5     +0.0
+  capture  TT      +1,660.5   +1,660.5   +0.0    +29.4     +29.4     +0.0
+  capture  FF      +1,746.4   +1,746.4   +0.0    +15.8     +15.8     +0.0
+  mbist    SS      +37.0      +31.5      -5.5    +46.5     +46.5     +0.0
+  mbist    TT      +190.1     +189.1     -1.0    +29.4     +29.4     +0.0
+  mbist    FF      +268.0     +266.5     -1.5    +15.8     +15.8     +0.0
+  =======  ======  =========  =========  ======  ========  ========  ======
+
+At the slice the change stays within 1.4 ps of 1.0 in every mode. At the top the worst setup
+path of func and mbist at SS loses 5.5 ps, and hold slack is unchanged to 0.1 ps in every mode
+and corner.
+
+On the ECO netlists every own check passed (scan chains of both levels, scan shift, the reset
+check, scan wiring at 1.70% and 2.67%, flat timing in 8 sessions, the flat supply drop, the
+hand-off comparison, the slices' power at the top, the TAP map, and the equivalence of the
+slice's ECO netlist with the patched RTL), and so did both final-netlist simulations::
+
+  PASS MBIST on the final netlists: 8 of 8 runs pass, longest run 20500 cycles against 25000
+  SCAN 16 chains, 16205 flops, 25 lockup latches, 89961 shift bits, 200 patterns, 3241000 response bits, 0 errors
+
+The pictures of the changed areas, which ``make pictures-eco`` writes from the ECO DEFs, are
+``runs/ack_slice_eco.png`` (the 8 cells, in 16.0 x 48.1 um) and ``runs/beccles_ack_eco.png``
+(the 208 patch cells, in 88.9 x 19.0 um; the repair cells are not marked). Each shows the box
+of the patch cells with a margin of 3 um, marks each patch cell by a box on the Pad layer,
+which the layout leaves empty, and hides the fill cells and the wires.
 
 What was not done
 =================
@@ -135,5 +227,9 @@ What was not done
 - The top's port-word bits are rebuilt one by one (161 of the 208 cells), since neither a single
   net nor a single point carries the ARM decode in the routed top. A group of four per-slice
   points was not searched for.
-- The random values of the patch search are no proof. Sign-off's ``equiv`` and ``rtl`` and the
-  equivalence checker are.
+- The random values of the patch search are no proof. The proofs are sign-off's ``equiv`` at
+  both levels and ``rtl`` at the top, and the equivalence checker's on the slice. Sign-off's
+  ``rtl`` at the slice leaves 45 of 9,630 compare points (register-file data inputs) on 20,000
+  random cycles, as it did for 1.0; the equivalence checker proved the whole slice netlist
+  equal to the patched RTL. Both compare with ``scan_en`` low; scan is checked by the
+  final-netlist scan simulation.

@@ -25,3 +25,11 @@ ack_slice_scan_order_947d2f0,ack_slice,gds and views,947d2f0,14762,55,0.0,0.0,10
 beccles_ack_scan_order_79102a9,beccles_ack,gds,79102a9,32696,45,0.0,0,15.6,0,0,60356,on the slice views of 947d2f0; hold buffers 2759 (3.5%); scan wiring 2.71% of the block and 4.56% of own wire; setup +77.0 at SS
 ack_slice_clean_a479230,ack_slice,whole sign-off,a479230,14762,54.8,0.0,0.0,9.2,0,0,,make signoff in a clean clone; SIGNOFF PASS 29 checks; setup +57.3 at SS; scan wiring 1.70%; drop 0.30% VDD 0.42% VSS
 beccles_ack_clean_a479230,beccles_ack,whole sign-off,a479230,32505,,0.0,0,15.8,0,0,,make signoff in a clean clone; SIGNOFF PASS 31 checks; setup +37.0 at SS; drop 1.13% VDD 1.14% VSS on 18+18 bumps at 104.8 mW; scan wiring 2.67% of the block
+ack_slice_eco_a,ack_slice,eco,90b0a24,,,-113.7,,10.3,0,0,,1.1 patch of 8 cells at the middle of their routed neighbours with one-times drive; layout session slack
+ack_slice_eco_b,ack_slice,eco,90b0a24,14767,54.8,0.0,0,10.3,0,0,,1.1 patch placed together with earliest equal nets and two-times drive; setup +39.6 at SS against +40.1 before (layout session)
+beccles_ack_eco_a,beccles_ack,eco,3e7d4c0,,,-92.3,,13.1,0,0,,pops as named points rebuilt from the probe: 227 cells; layout session slack
+beccles_ack_eco_b,beccles_ack,eco,3e7d4c0,,,-103.9,,13.1,0,0,,immediate_ready group as points: 208 cells; new any-pending logic five levels behind the FIFO heads
+beccles_ack_eco_c,beccles_ack,eco,9c010bc,,,0.0,0,13.7,0,0,,b with repair of the new cells and nets alone: 208 + 111 cells; setup +0.1 at SS
+beccles_ack_eco_d,beccles_ack,eco,9c010bc,32643,,0.0,0,16.1,0,0,,c with the repair aiming at 15 ps: 208 + 132 cells; setup +8.5 at SS in the layout session, +31.5 in sign-off
+ack_slice_eco_clean_5d300de,ack_slice,whole sign-off,5d300de,14767,54.8,0.0,0.0,9.2,0,0,,make signoff in a clean clone; ECO of 8 cells on the rebuilt 1.0 slice; SIGNOFF PASS 30 checks with frozen; setup +57.0 at SS against +57.3; 60 nets routed again
+beccles_ack_eco_clean_5d300de,beccles_ack,whole sign-off,5d300de,32643,,0.0,0,15.8,0,0,,make signoff in a clean clone; ECO of 208 + 132 cells on the rebuilt 1.0 top with four ECO slices; SIGNOFF PASS 32 checks with frozen; setup +31.5 at SS against +37.0; 889 nets routed again

@@ -36,7 +36,32 @@ synthesis or placement of the rest, and signs off `ack_slice_eco` and `beccles_a
 same locked limits. The method and the figures are in
 [runs/eco_release_1_1.rst](runs/eco_release_1_1.rst).
 
-RELEASE_STATUS_PLACEHOLDER
+Release 1.1 figures come from `make signoff THREADS=6` in a fresh clone of commit 5d300de
+with the locked limits beside it, which ended with exit status 0 after 94 minutes
+([runs/eco_release_1_1.rst](runs/eco_release_1_1.rst)). It rebuilt 1.0 and signed it off as
+before (`SIGNOFF PASS`, 29 and 31 checks), found both rebuilt databases equal to the recorded
+checksums, and gave `SIGNOFF PASS` for `ack_slice_eco` (30 checks) and `beccles_ack_eco` (32
+checks, with its four ECO slices placed), `frozen` passing at both levels. Every own check and
+both final-netlist simulations passed on the ECO netlists, and `signoff run --release` passed on
+all four configurations. The commits after 5d300de change only documents, run records and the
+script that writes the record's slack tables.
+
+| release 1.1, from the clean build | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | ECO goal |
+|---|---|---|---|---|---|
+| sign-off | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | PASS, 32 checks | SIGNOFF PASS |
+| cells added, removed, moved | | 8, 3, 0 | | 340, 202, 0 | slice 16, top 650 added; none moved |
+| nets routed again | | 60 | | 889 | slice 160, top 1,700 |
+| placed cells | 14,762 | 14,767 | 32,505 | 32,643 | |
+| setup, SS (all modes) | +57.3 ps | +57.0 ps | +37.0 ps | +31.5 ps | slice +52.3 ps, top +5.0 ps |
+| hold, FF (all modes) | +9.2 ps | +9.2 ps | +15.8 ps | +15.8 ps | slice +4.2 ps, top +10.8 ps |
+| static IR drop, VDD and VSS | 0.30%, 0.42% | 0.30%, 0.42% | 1.13%, 1.14% | 1.13%, 1.14% | 0.6% and 1.8% |
+| power | 96.7 mW | 96.7 mW | 104.8 mW | 104.9 mW | |
+| final-netlist simulations | scan shift, 6 chains | scan shift, 6 chains | MBIST 8 of 8 runs; scan 16 chains, 200 patterns, no miss | MBIST 8 of 8 runs; scan 16 chains, 200 patterns, no miss | |
+
+The 1.0 columns are the same clean build's 1.0 runs; their figures equal those of the 1.0
+release build below. On this commit `make signoff` builds and signs off 1.0 and then 1.1, and
+`make signoff-eco` redoes only the 1.1 part on 1.0 databases that are already built. Release 1.0
+alone is built and signed off by `make signoff` at its own commit, 32d44a9.
 
 What stays open:
 
