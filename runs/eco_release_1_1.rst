@@ -141,7 +141,12 @@ top's ECO reading the four ECO slices' views::
   SIGNOFF PASS beccles_ack_eco: 32 passed; not applicable: antenna, rebuilt
 
 ``signoff run --release`` then passed on all four configurations in the same clone, each with its
-own ``--out`` folder (RELEASE_TIMES).
+own ``--out`` folder, with the verdicts above (3, 20, 3 and 19 minutes)::
+
+  SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS ack_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack_eco: 32 passed; not applicable: antenna, rebuilt
 
 Frozen figures and goals, as sign-off's ``frozen`` and ``goals`` checks give them. Every
 ``frozen`` item (ports, pins, pin order, outline, placement, clock tree, and no ``except`` name
