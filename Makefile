@@ -258,6 +258,8 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 
 include mk/top_backend.mk
 include mk/eco.mk
+include mk/atpg_replay.mk
+include mk/atpg.mk
 
 # CHECKS
 # The slice flow through global placement, held to its constraints, supplies, floorplan and RTL.

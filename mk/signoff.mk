@@ -21,6 +21,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k signoff-slice signoff-top final-checks sim-final || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) atpg || status=1; \
 	exit $$status
 
 signoff-slice:
