@@ -259,6 +259,7 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 include mk/top_backend.mk
 include mk/eco.mk
 include mk/atpg_replay.mk
+include mk/atpg_ud.mk
 include mk/atpg.mk
 
 # CHECKS
