@@ -728,20 +728,28 @@ struct Outcome {
   bool truncated = false;
 };
 
+static bool nearest_first = false;
+
 static void cone_of(const Model &m, const Frame &fr, int node, vector<int> &cone, vector<int> &obs) {
   vector<char> seen(m.n, 0);
   cone.clear();
   obs.clear();
-  vector<int> stack{node};
+  // breadth first for the nearest observed nodes, else depth first as the release runs were made
+  vector<int> queue{node};
   seen[node] = 1;
-  while (!stack.empty()) {
-    int i = stack.back();
-    stack.pop_back();
+  for (size_t head = 0; head < queue.size();) {
+    int i;
+    if (nearest_first) {
+      i = queue[head++];
+    } else {
+      i = queue.back();
+      queue.pop_back();
+    }
     cone.push_back(i);
     if (fr.observed[i]) obs.push_back(i);
     for (int j = m.fanout_start[i]; j < m.fanout_start[i + 1]; j++) {
       int o = m.fanouts[j];
-      if (!seen[o] && !(fr.role[o] == FIXED0 && m.op[o] != SRC)) { seen[o] = 1; stack.push_back(o); }
+      if (!seen[o] && !(fr.role[o] == FIXED0 && m.op[o] != SRC)) { seen[o] = 1; queue.push_back(o); }
     }
   }
   std::sort(cone.begin(), cone.end(), [&](int a, int b) { return m.level[a] < m.level[b]; });
@@ -754,7 +762,8 @@ static Outcome generate(const Model &m, const Frame &fr, const vector<int> &free
   cone_of(m, fr, node, cone, obs);
   if (obs.empty()) { out.status = 20; return out; }
   // a wide fan-out is searched through its nearest observed nodes only, so no proof comes of it
-  std::sort(obs.begin(), obs.end(), [&](int a, int b) { return m.level[a] < m.level[b] || (m.level[a] == m.level[b] && a < b); });
+  if (!nearest_first)
+    std::sort(obs.begin(), obs.end(), [&](int a, int b) { return m.level[a] < m.level[b] || (m.level[a] == m.level[b] && a < b); });
   bool truncated = obs.size() > 64;
   if (truncated) obs.resize(64);
   Encoder en(m, fr);
@@ -833,7 +842,8 @@ static int prove_redundant(const Model &m, const Frame &fr, int node, int value,
   vector<int> cone, obs;
   cone_of(m, fr, node, cone, obs);
   if (obs.empty()) return 20;
-  std::sort(obs.begin(), obs.end(), [&](int a, int b) { return m.level[a] < m.level[b] || (m.level[a] == m.level[b] && a < b); });
+  if (!nearest_first)
+    std::sort(obs.begin(), obs.end(), [&](int a, int b) { return m.level[a] < m.level[b] || (m.level[a] == m.level[b] && a < b); });
   bool truncated = obs.size() > 64;
   if (truncated) obs.resize(64);
   CaDiCaL::Solver solver;
@@ -1079,6 +1089,7 @@ int main(int argc, char **argv) {
     else if (a == "--tap-in-chain") s.tap_in_chain = true;
     else if (a == "--max-patterns") s.max_patterns = std::stoi(next());
     else if (a == "--only") only_path = next();
+    else if (a == "--nearest-observed") nearest_first = true;
     else die("unknown option " + a);
   }
   if (s.mode != "wrapped" && s.mode != "nowrap") die("mode must be wrapped or nowrap");

@@ -33,28 +33,35 @@ atpg-wrapped: $(ATPG_ENGINE)
 atpg-nowrap: $(ATPG_ENGINE)
 	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode nowrap --out $(ATPG)/nowrap
 
-# The whole job on 1.1 databases that are already built
+# The whole job on 1.1 databases that are already built. The two runs go side by side, each at
+# ATPG_THREADS, and so do the replays, the fault sample and the confirmation of UD faults.
 atpg:
 	$(MAKE) atpg-views
-	$(MAKE) atpg-wrapped
-	$(MAKE) atpg-nowrap
-	$(MAKE) -k atpg-replay atpg-sample atpg-ud-release
+	$(MAKE) -j2 atpg-wrapped atpg-nowrap
+	$(MAKE) -k -j3 atpg-replay atpg-sample atpg-ud-release
 
 # MODELLED DESIGN CHANGES
 # Each run models one change at its cause and takes the faults that the wrapped run lost, so that
-# the faults it detects are the change's gain; none of the changes is in the design.
+# the faults it detects are the change's gain; none of the changes is in the design. The points
+# that a change adds lie deep, so a wide fan-out is searched through its nearest observed nodes
+# rather than its shallowest.
 ATPG_GAINS = observe-macro-inputs macro-bypass clock-gate-scan-enable tap-in-chain
 
-atpg-gains: $(foreach option,$(ATPG_GAINS) all,atpg-gain-$(option))
-	python3 atpg/losses.py $(ATPG)/wrapped $(foreach option,$(ATPG_GAINS) all,--change $(option)=$(ATPG)/gain_$(option)) \
+atpg-gains: $(foreach option,search $(ATPG_GAINS) all,atpg-gain-$(option))
+	python3 atpg/losses.py $(ATPG)/wrapped $(foreach option,search $(ATPG_GAINS) all,--change $(option)=$(ATPG)/gain_$(option)) \
 	  --out $(ATPG)/losses.txt
 
+# the search order alone, to part its effect from each change's
+atpg-gain-search: $(ATPG_ENGINE)
+	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode wrapped --no-stil --model-option nearest-observed \
+	  --only-lost $(ATPG)/wrapped/faults.txt --out $(ATPG)/gain_search
+
 atpg-gain-all: $(ATPG_ENGINE)
-	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode wrapped --no-stil $(foreach option,$(ATPG_GAINS),--model-option $(option)) \
+	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode wrapped --no-stil $(foreach option,$(ATPG_GAINS) nearest-observed,--model-option $(option)) \
 	  --only-lost $(ATPG)/wrapped/faults.txt --out $(ATPG)/gain_all
 
 $(foreach option,$(ATPG_GAINS),atpg-gain-$(option)): atpg-gain-%: $(ATPG_ENGINE)
-	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode wrapped --no-stil --model-option $* \
+	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode wrapped --no-stil --model-option $* --model-option nearest-observed \
 	  --only-lost $(ATPG)/wrapped/faults.txt --out $(ATPG)/gain_$*
 
 # CASES ON THE SMALL DESIGN

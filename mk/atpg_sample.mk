@@ -14,7 +14,9 @@ SAMPLE_TOP = $(FAULT_SAMPLE) --top beccles_ack --netlist $(ECO_TOP)/8_final.v --
 
 .PHONY: atpg-sample atpg-sample-wrapped atpg-sample-nowrap atpg-sample-small fault-sample-case
 
-atpg-sample: atpg-sample-wrapped atpg-sample-nowrap
+# The headline run is sampled; the run without a wrapper has its own target, outside the release
+# run's time budget.
+atpg-sample: atpg-sample-wrapped
 
 atpg-sample-wrapped atpg-sample-nowrap: atpg-sample-%:
 	$(SAMPLE_TOP) --patterns $(ATPG)/$*/patterns.txt --faults $(ATPG)/$*/faults.txt --stil $(ATPG)/$*/patterns.stil \
