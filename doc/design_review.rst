@@ -8,7 +8,8 @@ the design's own hazards. Every fault below came with a failing case, and the pl
 ``doc/plan.rst`` and ``doc/interface.rst`` carries its fix. The revised plan was then reviewed
 again, which found the five cases P1 to P5. Release 1.1 adds the departures from RFC 9000 that a
 check of the released frame path found (A1 to A3) and the review of the change that answers
-them (E1 to E3).
+them (E1 to E3), and release 1.2 the review of the job that adds stuck-at patterns with a
+measured coverage (T1 to T5).
 
 Severity is high when the failing case loses or corrupts an acknowledgment or misses a stated
 target, medium when it stalls traffic or breaks a mode change, and low when it is an edge case
@@ -152,4 +153,39 @@ E3     The records of the 1.0 build kept only short hashes  medium    The full s
        of its netlists, so a rebuild that drifted in                  netlist are committed as 1.0's, and the ECO stage    to fail once on a changed DEF, and the CI
        placement or wiring would pass ``frozen`` against a            stops on a mismatch.                                 case ``make eco-start-case``
        start that never signed off.
+=====  ===================================================  ========  ===================================================  ============================================
+
+Release 1.2
+===========
+
+The review of the job that adds stuck-at patterns and a measured coverage to the 1.1 netlists found
+T1 to T5. No design file changes in 1.2.
+
+=====  ===================================================  ========  ===================================================  ============================================
+id     failing case                                         severity  fix, or reason for none                              covered by
+=====  ===================================================  ========  ===================================================  ============================================
+T1     A stuck-at on the SEC-DED encoder reaches only the   high      A fault is UD only with a proof over one capture     ``make atpg-cases`` (the fault blocked only
+       register files' write data, whose enables are held             frame that leaves test_mode, scan_en and the TAP     by test_mode = 1 stays AU, and a copy of the
+       low in SCAN_MODE. A proof of redundancy under the              state free, observes the macro inputs and frees the  netlist that makes it testable is caught),
+       test constraints would call it UD and drop it from             macro outputs. A fault that only the test set-up     ``make atpg-ud-small-case``, ``make atpg-ud-
+       the test-coverage denominator, with the clock-gate             blocks stays AU, and so does an undecided proof.     release``
+       enables, the synchronizers behind their bypass and             The equivalence checker confirms a sample of 60 UD
+       the TAP.                                                       faults of each run, at least 50 of them by its own
+                                                                      proof.
+T2     Possibly detected faults were to be credited at      medium    PT is counted on its own and credited at zero in     the coverage table of
+       half, though the pattern file masks every unknown              both coverage figures.                               ``runs/atpg_release_1_2.rst``
+       bit, so no tester compares them.
+T3     From power-up the TAP holds IDCODE and test_mode is  high      The STIL file carries the test set-up from power-up  ``make atpg-replay-cases`` (a set-up that
+       low, so a pattern file without a set-up fails on a             (TAP reset, SCAN_MODE through Shift-IR, tck stopped  loads IDCODE and a flipped expected bit each
+       tester. The final-netlist bench loaded SCAN_MODE               in Run-Test/Idle) and the held pins. The replay      fail), ``make atpg-replay`` on both files of
+       with its own TAP driver, so a replay would pass                bench takes every pin value from the file and has    the top
+       anyway.                                                        no driver or reset of its own.
+T4     With no wrapper the neighbouring logic drives the    medium    A second ATPG run and STIL file with every non-scan  ``make atpg-nowrap`` and its replay from
+       block's inputs, so patterns that drive the arrival             input unknown, rst_n and hresetn held inactive and   power-up
+       fields would fail on such a chip.                              every non-scan output masked.
+T5     The capture replay takes about a second a pattern,   high      After the one shifted replay, each fault run loads   ``make fault-sample-case`` (the other load
+       so an undetected fault run over 5,600 patterns                 and unloads the flops by name, a DT fault starts at  of a faulted branch stays free, and a copy
+       would break the run-time budget. A force on one                its detecting pattern, and the sample runs in        that ties the whole net is caught), ``make
+       load pin of the kit's cell models can fault the                parallel. A branch fault ties that pin alone in a    atpg-sample``
+       whole net.                                                     copy of the netlist.
 =====  ===================================================  ========  ===================================================  ============================================

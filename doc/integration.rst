@@ -455,6 +455,42 @@ To test the block from the chip:
 The TAP instructions are listed in ``doc/interface.rst`` (TAP), and the effect of scan mode in the
 same document (Scan mode).
 
+Stuck-at patterns
+-----------------
+
+Release 1.2 delivers two STIL files (IEEE 1450) for the routed 1.1 netlists, both written by
+``make atpg`` (``runs/atpg_release_1_2.rst``):
+
+=======  ================================================  ======================================
+file     for a chip that gives the tester                  test coverage, fault coverage
+=======  ================================================  ======================================
+wrapped  every pin of the block                            76.40%, 72.91%
+nowrap   only the TAP, the clocks and the scan ports       75.60%, 72.15%
+=======  ================================================  ======================================
+
+The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patterns.stil``.
+
+Each file holds the signals, the timing of shift and capture, the scan structures of the chain
+definition, a test set-up, the ``load_unload`` and ``capture`` procedures, and the patterns with
+their expected responses, every unknown bit masked. The set-up starts at power-up. It resets the
+TAP with ``trst_n``, loads SCAN_MODE (0xC) through Shift-IR at a 100 ns ``tck``, and stops ``tck``
+in Run-Test/Idle, after which ``tck``, ``tms``, ``tdi`` and ``trst_n`` hold their values. Every
+later cycle lasts 10 ns. Inputs change at 0 ns, outputs are strobed at 2 ns, and ``clk`` and
+``hclk`` rise together at 6 ns and fall at 9 ns, which keeps the test ports inside their 4.0 ns
+budgets.
+
+To apply a file the chip must give the tester the pins it names with no logic between them and
+the block, and must start the file from power-up, since the set-up is its first vector. For the
+wrapped file that is every port of the block, with ``rst_n`` and ``hresetn`` as data inputs of the
+capture cycle. A chip that cannot reach the data ports takes the nowrap file: there the data
+inputs may be driven by anything (the patterns take them as unknown), ``rst_n`` and ``hresetn``
+must be held high, and only ``scan_out`` and ``tdo`` are compared.
+
+Neither file reaches the 98% target. Most of the loss lies in logic that only the memories
+observe or that only their read data controls, in the clock-gate enables that ``test_mode``
+overrides, and in the TAP. The chip must add its own patterns or accept the lower figure;
+``runs/atpg_release_1_2.rst`` gives the design changes that would recover each cause.
+
 MBIST
 -----
 
@@ -670,5 +706,5 @@ rest on:
   power must be checked against the stated 1.0, 4.5 and 3.5 mW.
 - Scan wiring is 2.67% of the block's routed wire, and 4.47% of the top's own wire alone
   (``runs/beccles_ack_scan_wiring.rst``). The requirement bounds the block.
-- The scan capture patterns are random and their stuck-at coverage is not measured. ATPG for
-  the chip must come from the netlist and the chain definitions.
+- The stuck-at test coverage of the block's patterns is 76.40% with access to every pin and
+  75.60% without, against a 98% target (Stuck-at patterns, above).

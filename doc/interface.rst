@@ -521,7 +521,9 @@ Scan mode
   from their pins,
 - the row stores of the slices (see Slice ports), the timer memory and the staging memory hold
   their functional enables low, so shifting never writes a macro. A running march still drives
-  its macros.
+  its macros, and since the MBIST control flops are in the chains, shifted data can start one
+  (seen in the replay of release 1.2's patterns), so the memories' contents are unknown after
+  scan.
 
 The engine carries no traffic in scan mode. The flops hold whatever the patterns left, so
 ``rst_n`` and ``hresetn`` must be applied before traffic resumes. The TAP is outside the chains

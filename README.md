@@ -20,6 +20,26 @@ The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports and
 
 ## Status
 
+Release 1.2 adds production test patterns with a measured stuck-at coverage to the 1.1
+netlists, and changes no RTL, layout or sign-off configuration, so the 1.0 and 1.1 databases and
+their `SIGNOFF PASS` stand. `make atpg` generates deterministic patterns for the routed top with
+its four slices flat and writes two STIL files: one for a chip that gives the tester every pin of
+the block (wrapped), one for a chip without a wrapper (nowrap). Each file is replayed from
+power-up on the routed netlists, a sample of the fault classes is simulated fault by fault, and
+the equivalence checker confirms a sample of the faults called undetectable
+([runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst)). The test generator is a program of the
+project's own ([tools/README.rst](tools/README.rst)).
+
+The 1.2 figures come from `make atpg` at ATPG_THREADS=6 in the working tree of commits a990ff0
+to 4aaa369, on the 1.1 databases of the clean build of 5d300de; the commits after them change only
+documents and run records. Both STIL files replay from power-up on the routed netlists with no
+mismatch (86,148,766 and 82,329,166 bits), every sampled DT and DS fault fails in simulation
+(263 and 121 of 546), and the checker proves 54 of 60 sampled UD faults in each run, the other 6
+having no path to any observed point. The stuck-at test coverage is 76.40% with every pin of
+the block reached and 75.60% without a wrapper, against a target of 98%, so the target is missed
+(below). The ATPG runs took 20.8 and 20.6 minutes side by side; the fault sample took 70 minutes
+on a loaded machine, over its 60-minute budget.
+
 Release 1.1 adds the immediate ACK that RFC 9000, section 13.2.1 asks for. An ack-eliciting
 arrival that moves an idle row out of idle and lies below the largest packet L, or above L + 1
 on a row that holds packets, now raises a due notice at once as well as arming the timer
@@ -72,8 +92,19 @@ What stays open:
   both drops are judged at more than the specification's basis.
 - The top's own wire alone carries 4.47% of scan wiring. The requirement bounds the block,
   whose share is 2.67%.
-- The scan capture patterns are random (200 patterns), and their stuck-at coverage is not
-  measured.
+- The stuck-at test coverage misses the 98% target: 76.40% with every pin of the block reached and
+  75.60% without a wrapper (fault coverage 72.91% and 72.15%). Most of the loss is logic whose
+  only source is memory read data, unknown in every capture, and logic that only the memories
+  observe. Modelled in the ATPG, a memory bypass in SCAN_MODE reaches 87.17%, observe points on
+  the macro inputs 84.95%, the clock gates' test enable on `scan_en` 76.52%, the TAP's flops in
+  the chains 76.84% (an upper bound), and all four together 96.23%. No measured change reaches
+  98%: that needs all four and about 8,300 of the 17,757 faults still lost with them
+  ([runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst)). The changes need a new base-layer
+  release.
+- The fault sample took 70 minutes against a budget of 60, on a machine shared with other runs,
+  and six sampled AU faults (scan-enable stuck-at-0 on chain flops) fail in the chain test, so
+  the ATPG's chain-test rule is conservative there. The nowrap run was not sampled, and the
+  top's STIL file was not built twice to compare checksums.
 - 1.1 keeps three departures from RFC 9000 that the integration notes list: L stands in for the
   largest ack-eliciting packet, since the row does not record which packets were ack-eliciting;
   arrivals carry no ECN, so there is no immediate ACK on ECN-CE; and a notice dropped at a full
@@ -129,6 +160,13 @@ after a479230 up to the release change only documents and run records.
 | March C- on the final netlists | from the TAP and AHB-Lite | | 20,500, 8 runs pass | clean build, [runs/final_netlist_mbist.rst](runs/final_netlist_mbist.rst) |
 | coverage | 90% of lines and branches | 100% and 100% | 99.2% and 98.6% | [runs/verification.rst](runs/verification.rst) |
 | IR basis | worse of workload and MBIST | | workload, 26.45 mW logic against 10.03 mW | clean build, own check |
+| stuck-at test coverage, every pin reached (1.2) | 98% | | 76.40%, a miss (fault coverage 72.91%) | `make atpg`, [runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst) |
+| stuck-at test coverage, no wrapper (1.2) | 98% | | 75.60%, a miss (fault coverage 72.15%) | `make atpg` |
+| possibly detected faults (PT) | counted apart, credited at zero | | 43 and 57 of 493,319 | `make atpg` |
+| patterns and tester time at 100 MHz (1.2) | | | 5,613 and 5,600 patterns, 97.21 and 96.99 ms, 1,729 shift cycles | `make atpg` |
+| STIL replay from power-up on the final netlists (1.2) | 0 mismatches | | 86,148,766 and 82,329,166 bits, 0 mismatches | `make atpg-replay` |
+| fault sample on the final netlists (1.2) | every DT fault fails, in 60 min at 6 threads | | 263 DT and 121 DS of 546 fail, 6 AU model faults; 70 min, a miss | `make atpg-sample` |
+| UD faults confirmed by the equivalence checker (1.2) | at least 50 a run | | 54 of 60 in each run, 6 with no path | `make atpg-ud-release` |
 
 ## Building and testing
 
@@ -139,8 +177,8 @@ which also says which tool runs each step. `build/` holds every output and is no
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, both benches, on the 1.0 sources and on the patched copy, with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, and the early sign-off of both levels |
-| `make signoff` | both levels of 1.0 from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts and the final-netlist simulations, then the same for the 1.1 ECO of both levels (`make signoff-eco`) |
+| `make ci` | the test command: the reference model's tests, both benches, on the 1.0 sources and on the patched copy, with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, the early sign-off of both levels, and the ATPG, replay, fault-sample and UD cases on small designs |
+| `make signoff` | both levels of 1.0 from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts and the final-netlist simulations, then the same for the 1.1 ECO of both levels (`make signoff-eco`), then release 1.2 (`make atpg`) |
 | `make eco-src`, `make eco-slice`, `make eco-top` | the patched copy in `build/eco/src`, and the ECO of each level on its routed 1.0 database, to GDS and hand-off views |
 | `make signoff-eco`, `make final-checks-eco` | the ECO layouts, their whole sign-off runs, and the own checks and final-netlist simulations on them |
 | `make equivalence-slice-eco` | the slice's ECO netlist proved equal to the patched RTL |
@@ -153,11 +191,15 @@ which also says which tool runs each step. `build/` holds every output and is no
 | `make bumps-top`, `make bumps-check` | write, or check, the bump feed points and `doc/beccles_ack_bumps.csv` from the final layout |
 | `make pictures-top`, `make ir-map` | the top's placement and grid pictures, and a net's drop picture from the last sign-off run |
 | `make final-checks` | the project's own checks of the final layouts, the flat supply drop (`make ir-flat`) among them |
+| `make atpg` | release 1.2 on 1.1 databases that are already built: the chain definition and TAP map, both ATPG runs and STIL files, their replay from power-up, the fault sample and the confirmation of UD faults |
+| `make atpg-wrapped`, `make atpg-nowrap`, `make atpg-replay`, `make atpg-sample`, `make atpg-ud-release` | the steps of `make atpg` one at a time |
+| `make atpg-gains` | the ATPG runs with each modelled design change, and the loss table |
 | `make model` | the two Murphi protocol models (outside CI, about five minutes) |
 | `make coverage` | line and branch coverage of both benches alone |
 | `signoff run signoff/ack_slice.toml` | sign-off of a level; `--only GROUP` for part of it |
 
-CI runs `.ci/run`, which installs pytest and calls `make ci`.
+CI runs `.ci/run`, which installs pytest and the SAT solver library (Debian's `libcadical-dev`)
+and calls `make ci`.
 
 ## Layout of the repository
 
@@ -169,6 +211,7 @@ CI runs `.ci/run`, which installs pytest and calls `make ci`.
 | `model/` | the Python reference model and its tests, and the Murphi protocol models |
 | `sdc/` | constraints by level and mode |
 | `flow/` | the layout stages and settings |
+| `atpg/` | release 1.2: the stuck-at test generator and its cases |
 | `eco/` | release 1.1: the RTL, model and bench patches, the gate-level patch and layout ECO scripts, and 1.0's checksums |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
