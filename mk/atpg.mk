@@ -34,7 +34,8 @@ atpg-nowrap: $(ATPG_ENGINE)
 	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode nowrap --out $(ATPG)/nowrap
 
 # The whole job on 1.1 databases that are already built. The two runs go side by side, each at
-# ATPG_THREADS, and so do the replays, the fault sample and the confirmation of UD faults.
+# ATPG_THREADS, and so do the replays (REPLAY_JOBS parts each), the fault sample (SAMPLE_THREADS
+# runs) and the confirmation of UD faults, which starts when the first replay ends.
 atpg:
 	$(MAKE) atpg-views
 	$(MAKE) -j2 atpg-wrapped atpg-nowrap

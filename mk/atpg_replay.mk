@@ -27,7 +27,9 @@ $(ATPG_SMALL_NETLIST): $(ATPG_SMALL)/synth.stamp
 # STIL REPLAY
 # A pattern file runs on the netlists from power-up, every pin driven from the file, the TAP setup
 # and chain test included. The top's file is split into REPLAY_JOBS parts, each from power-up.
-REPLAY_JOBS ?= $(ATPG_THREADS)
+# make atpg runs both replays beside the fault sample's six runs, four parts each, so that the
+# three take 14 threads together and the sample keeps its cores.
+REPLAY_JOBS ?= 4
 STIL_REPLAY = python3 scripts/stil_replay.py --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
   --threads 1
 REPLAY_TOP = $(STIL_REPLAY) --netlist $(ECO_SLICE)/views/ack_slice.v --netlist $(ECO_TOP)/8_final.v \

@@ -801,9 +801,15 @@ def main():
     def run(index):
         return simulate(args, file_list, logs / f"fault_{index}.log", plans[index], timeout)
 
+    # The longest runs start first, so that no long run is left alone at the end: those of every
+    # pattern, then the chain test's, then single patterns. The report keeps the sample's order.
+    length = {name: 0 for name in UNDETECTED}
+    length.update({"DS": 1, "DT": 2})
+    order = sorted(range(len(sample)), key=lambda index: (length[sample[index]["class"]], index))
     runs_started = time.time()
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
-        runs = list(pool.map(run, range(len(sample))))
+        results = dict(zip(order, pool.map(run, order)))
+    runs = [results[index] for index in range(len(sample))]
     runs_seconds = time.time() - runs_started
 
     # REPORT

@@ -25,6 +25,7 @@ module fault_sample_tb;
   logic [0:FLOPS-1]      captures [PATTERNS];
   logic [0:PIS-1]        pattern_pi [PATTERNS];
   logic [0:POS-1]        pattern_po [PATTERNS];
+  int                    known_captures [PATTERNS];
   string                 folder;
 
   task automatic read_data();
@@ -42,6 +43,7 @@ module fault_sample_tb;
     if ($isunknown(power_up[0]) || $isunknown(loads[PATTERNS - 1]) || $isunknown(last_in[PATTERNS - 1])
         || $isunknown(shift_in[CYCLES - 1]))
       $fatal(1, "FAULT FAIL the data in %s is not complete", folder);
+    foreach (captures[index]) known_captures[index] = $countbits(captures[index], 1'b0, 1'b1);
   endtask
 
   // CHECKS
@@ -123,7 +125,10 @@ module fault_sample_tb;
     #(CLOCK_FALL - CLOCK_RISE);
     drive_clocks('0);
     #(TEST_PERIOD - CLOCK_FALL);
-    for (int flop = 0; flop < FLOPS; flop++) check("flop", pattern, flop, flop_seen[flop], captures[index][flop]);
+    // Where every expected flop bit matches (==? takes an expected X as a wildcard and gives X for
+    // an unknown seen bit), the pattern's known bits are counted at once; else bit by bit.
+    if ((flop_seen ==? captures[index]) === 1'b1) compared += known_captures[index];
+    else for (int flop = 0; flop < FLOPS; flop++) check("flop", pattern, flop, flop_seen[flop], captures[index][flop]);
   endtask
 
   // SEQUENCE
