@@ -5,10 +5,19 @@ Release 1.2 stuck-at patterns and coverage
 Release 1.2 adds deterministic stuck-at patterns with a measured coverage for the routed 1.1
 netlists. Nothing of the design, the layouts or the sign-off configurations changes, so the 1.0
 and 1.1 databases and their ``SIGNOFF PASS`` stand as released. The runs below were made by
-the targets of ``make atpg`` at ATPG_THREADS=6, started one by one in the order that ``make atpg``
-runs them, in the working tree of commits a990ff0 to 4aaa369 (the later changes of the program
-add options that these runs do not use), on the 1.1 databases of the clean build of 5d300de
-(``runs/eco_release_1_1.rst``).
+``make signoff THREADS=6`` in a fresh clone of commit c143c3a, with the locked limits beside it and
+an empty build folder, which ended with exit status 0 after 147 minutes. It rebuilt 1.0 and 1.1 and
+signed them off as before (``SIGNOFF PASS`` for ``ack_slice`` with 29 checks, ``beccles_ack`` 31,
+``ack_slice_eco`` 30 and ``beccles_ack_eco`` 32, every own check and both final-netlist
+simulations of each release passing), and then ran ``make atpg`` on the new 1.1 databases, whose
+netlists have the same sha256 as those of the clean build of 5d300de (``runs/eco_release_1_1.rst``).
+The steps of ``make atpg`` took 59 minutes of the run, from 23:08 to 00:07 UTC.
+
+An earlier run of the same ATPG program, by the targets of ``make atpg`` one by one in the
+working tree of commits a990ff0 to 4aaa369 on the 1.1 databases of the clean build of 5d300de,
+wrote STIL files with the same sha256 (below). That run shared the machine with other jobs; its
+replays ran in six parts, and its fault sample took 70 minutes. c143c3a changed only the order of
+the sample's runs, its bench's compare of matching flops, and the replays' parts.
 
 Netlists
 ========
@@ -92,16 +101,16 @@ Run time
 step of ``make atpg``                    wall time              parallel jobs
 =======================================  =====================  ========================
 chain definition and TAP map             under 1 min            1
-ATPG, wrapped and nowrap side by side    20.8 and 20.6 min      6 threads each
-replay of both files                     12.9 and 24.2 min      6 parts each
-fault sample of the wrapped run          70 min                 6
-UD confirmation of both runs             2.6 min                3
+ATPG, wrapped and nowrap side by side    14.5 and 14.9 min      6 threads each
+replay of both files                     13.3 and 15.7 min      4 parts each
+fault sample of the wrapped run          43.5 min               6
+UD confirmation of both runs             1.2 and 1.3 min        3
 =======================================  =====================  ========================
 
-The replays, the sample and the UD confirmation ran side by side after the ATPG runs, and the
-steps took 92 minutes from the start of the ATPG runs to the end of the sample, within the two
-hours. These runs shared the machine with the gain
-runs and a CI run, so the figures are high.
+The replays, the sample and the UD confirmation ran side by side after the ATPG runs (6 + 4 + 4
+threads, the UD confirmation once the first replay had ended), and the steps took 59 minutes from
+the chain definition to the end of the sample, within the two hours. Nothing else ran on the
+15-core machine.
 
 Results
 =======
@@ -143,10 +152,11 @@ chain-test loads            2                   2
 shift cycles a load         1,729               1,729
 tester cycles               9,721,312           9,698,809
 tester time at 100 MHz      97.21 ms            96.99 ms
-run time, ATPG_THREADS=6    20.8 min            20.6 min
+run time, ATPG_THREADS=6    14.5 min            14.9 min
 ==========================  ==================  ==================
 
-The files' sha256:
+The files' sha256, the same in the release run and in the earlier run on the other clean build
+of the 1.1 databases, both at ATPG_THREADS=6:
 
 - wrapped ``51522772afac41f7469b951d9bdd4f891f8b1367e23a9d9b682c47e6aac4c3a2``
 - nowrap ``ec5981815ad8fce521637bfd6ad07f573b4d0da29916c9e3de296c6b2b3ea774``
@@ -155,12 +165,12 @@ The tester time counts the 18 set-up vectors at 100 ns, and at 10 ns every load 
 with its first vector), every capture cycle and the last set-up vector. Random patterns (64 at a
 time, 28 blocks, kept only where they detect a fault first) came first, then SAT test generation
 in batches of 192 faults. Reverse-order fault simulation then dropped the patterns that detect no
-fault first: 8,901 to 5,613 in the wrapped run and 8,827 to 5,600 without a wrapper. Both runs ran at once on the 15-core machine,
-with the fault sample and other simulations beside them.
+fault first: 8,901 to 5,613 in the wrapped run and 8,827 to 5,600 without a wrapper. Both runs
+ran at once on the 15-core machine.
 
-The program gives the same files at any thread count: the small design's STIL and fault list
-were byte-equal at one and four threads. Its random fill comes from one seeded generator in a
-fixed order, and each fault's search is independent of the others.
+Two clean builds gave the same sha256 for both files, as above. The small design's STIL and fault
+list were also byte-equal at one and four threads: the random fill comes from one seeded
+generator in a fixed order, and each fault's search is independent of the others.
 
 The files start as follows (wrapped)::
 
@@ -195,18 +205,20 @@ Replay
 and the project's macro models, in four states from power-up with cell timing off. The bench has
 no TAP driver and no reset of its own: every pin, the set-up with ``trst_n``, ``tck``, ``tms`` and
 ``tdi`` among them, comes from the file, and every L or H is compared at its strobe (an X or Z
-there is a miss). The file runs in six parts, each from power-up through the set-up and the chain
-test, then a contiguous range of patterns; the first unload of a part is not compared.
+there is a miss). The file runs in four parts, each from power-up through the set-up and the chain
+test, then a contiguous range of patterns; the first unload of a part is not compared, so the
+cycle and bit counts depend on the number of parts.
 
 ==================  ==============  ==============  ==========  ===========================
-file                cycles          bits compared   mismatches  wall time, 6 parts
+file                cycles          bits compared   mismatches  wall time, 4 parts
 ==================  ==============  ==============  ==========  ===========================
-wrapped             9,747,357       86,148,766      0           12.9 min
-nowrap              9,724,854       82,329,166      0           24.2 min
+wrapped             9,736,939       86,070,520      0           13.3 min
+nowrap              9,714,436       82,250,920      0           15.7 min
 ==================  ==============  ==============  ==========  ===========================
 
-The nowrap replay ran while the fault sample and four of the gain runs below shared the machine,
-which is why it took longer. The macro models hold no initial value, so read data stays unknown
+About 6 minutes of each replay go to reading the STIL file and writing the bench's vectors, before
+the parts simulate (431 and 585 s). The earlier run's replays, in six parts, also found
+0 mismatches (86,148,766 and 82,329,166 bits). The macro models hold no initial value, so read data stays unknown
 until a macro is written. The replay showed register files written during shift: the MBIST
 control flops are in the chains, so shifted data can start a march, which still drives its
 macros in SCAN_MODE (interface, Scan mode). The patterns take every read output as unknown, so
@@ -239,16 +251,26 @@ ND     50       0       50          0             0
 =====  =======  ======  ==========  ============  ===========
 
 The good run compared 85,936,946 bits with no mismatch. Every sampled DT and DS fault failed.
+The earlier run, with the same seed, gave the same count in every class and outcome.
 Six AU faults fail in the chain test, so they are faults of the ATPG's model and do not raise the
 coverage: each is a chain flop's SE stuck at 0, whose D input reads a chain position that the
 fault changes during the flush, which the flush rule does not follow. One AU fault, the clock of
 the TAP's instruction shift register stuck at 0, shows only unknowns, since the TAP never enters
 SCAN_MODE.
 
-The 546 runs took 4,103 s at six at once, one simulator thread each (mean DT 1.8 s, DS 35.5 s,
-AU 120 s, ND 134 s), and the whole job 70 min. That misses the 60-minute budget: the sample ran
-beside the nowrap replay, the gain runs and a CI run, about 20 threads on 15 cores. It was not
-repeated on an idle machine.
+The 546 runs took 2,508 s at six at once, one simulator thread each (mean DT 1.6 s, DS 24.0 s,
+UD 72.8 s, AU 72.5 s, ND 71.7 s, longest 96 s), and the whole job 43.5 min, within the 60-minute
+budget, beside both replays and the UD confirmation. The runs of every pattern start first, so
+that no long run is left alone at the end. The runner exits with status 2 and ends its report
+with ``FAIL fault sample: 546 faults, 0 detected faults not failed, 0 runs crashed or timed out,
+6 model faults`` where model faults are its only finding; make takes that status as a pass and
+names the report, since the requirement lists model faults rather than failing on them. A DT or
+DS fault that does not fail, a crash or a time-out gives status 1, which stops make.
+
+The earlier run took 70 minutes for the same sample, beside the gain runs and a CI run (about 20
+threads on 15 cores), and compared each flop bit by bit at every pattern. The bench now counts a
+pattern's matching flops at once and compares bit by bit only where some flop differs; on every
+fault of the small design both benches gave the same result line.
 
 ``make fault-sample-case`` (in CI) holds the injection to a hand-written netlist whose net feeds
 two flops: a branch fault must leave the other load free, and a force on the pin, which faults the
@@ -271,8 +293,8 @@ confirmed by the graph search and by a simulation of 1,024 random frames on the 
 =========  =======  =========================  ==========================  ========
 run        drawn    proved by the checker      no path to an observed      time
 =========  =======  =========================  ==========================  ========
-wrapped    60       54                         6                           74 s
-nowrap     60       54                         6                           81 s
+wrapped    60       54                         6                           72 s
+nowrap     60       54                         6                           76 s
 =========  =======  =========================  ==========================  ========
 
 At least 50 of each draw must be proved by the checker itself. The CI cases confirm the small
@@ -338,16 +360,39 @@ The TAP figure is an upper bound: its own functional patterns were not fault-sim
 The design changes need a new base-layer release, of which this record is the reason. None is
 made in 1.2.
 
+Release run excerpt
+===================
+
+Lines of the log of ``make signoff THREADS=6`` in the fresh clone of c143c3a, in their order (the
+1.0 sign-off, the 1.1 sign-off, then ``make atpg``)::
+
+  SIGNOFF PASS ack_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack: 31 passed; not applicable: frozen, antenna, rebuilt
+  PASS MBIST on the final netlists: 8 of 8 runs pass, longest run 20500 cycles against 25000
+  SIGNOFF PASS ack_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS beccles_ack_eco: 32 passed; not applicable: antenna, rebuilt
+  PASS MBIST on the final netlists: 8 of 8 runs pass, longest run 20500 cycles against 25000
+  PASS STIL replay of beccles_ack: 9736939 cycles, 86070520 bits compared, 0 mismatches, 4 parts, 800 s (431 s simulated)
+  UD CONFIRM PASS: 60 of 60 confirmed (54 equivalent, 6 unobserved), 54 proved by the checker against 50 asked, in 72 s
+  PASS STIL replay of beccles_ack: 9714436 cycles, 82250920 bits compared, 0 mismatches, 4 parts, 941 s (585 s simulated)
+  UD CONFIRM PASS: 60 of 60 confirmed (54 equivalent, 6 unobserved), 54 proved by the checker against 50 asked, in 76 s
+  FAIL fault sample: 546 faults, 0 detected faults not failed, 0 runs crashed or timed out, 6 model faults
+  atpg-sample-wrapped: model faults listed in build/atpg/wrapped/sample.txt
+
+The last two lines are the fault sample's report where model faults are its only finding (see
+Fault sample); make went on, and the run ended with exit status 0.
+
 What was not done
 =================
 
-- ``make signoff THREADS=6`` was not run in a fresh clone of this commit. ``make atpg`` ran on the
-  1.1 databases of the clean build of 5d300de, whose netlists are the ones hashed above. The steps
-  that make signoff runs before it are those of release 1.1, unchanged.
-- Two builds of the top were not compared. The STIL file's repeatability rests on the small
-  design, byte-equal at one and four threads, and on the program's fixed order of work.
-- The nowrap run's fault sample has its own target (``make atpg-sample-nowrap``) and was not run,
-  to keep the release run within its time.
+- The STIL files were compared between two clean builds at THREADS=6 and ATPG_THREADS=6 only.
+  The layouts differ at other THREADS values (the make files default to eight), and the files
+  with them. That the program's files do not depend on ATPG_THREADS on the same netlists was shown
+  on the small design only.
+- The nowrap run's fault sample is outside ``make atpg`` and its time budget. It ran once by
+  ``make atpg-sample-nowrap THREADS=6`` in the same clone after the release run, alone on the
+  machine: 546 faults (259 DT, 121 DS, 25 UD, 91 AU, 50 ND), every DT and DS fault failing, the
+  same 6 AU model faults as the wrapped run's, 2 AU faults showing only unknowns, in 48.8 minutes.
 - The frame is conservative where the tester could do better. ``scan_in`` is unknown in capture,
   flops outside the chains are unknown but for the TAP's known flops, and a fault in the TAP that
   breaks the entry into SCAN_MODE is AU, though the chain test would show it. The fault sample

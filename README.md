@@ -30,15 +30,19 @@ the equivalence checker confirms a sample of the faults called undetectable
 ([runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst)). The test generator is a program of the
 project's own ([tools/README.rst](tools/README.rst)).
 
-The 1.2 figures come from `make atpg` at ATPG_THREADS=6 in the working tree of commits a990ff0
-to 4aaa369, on the 1.1 databases of the clean build of 5d300de; the commits after them change only
-documents and run records. Both STIL files replay from power-up on the routed netlists with no
-mismatch (86,148,766 and 82,329,166 bits), every sampled DT and DS fault fails in simulation
-(263 and 121 of 546), and the checker proves 54 of 60 sampled UD faults in each run, the other 6
-having no path to any observed point. The stuck-at test coverage is 76.40% with every pin of
-the block reached and 75.60% without a wrapper, against a target of 98%, so the target is missed
-(below). The ATPG runs took 20.8 and 20.6 minutes side by side; the fault sample took 70 minutes
-on a loaded machine, over its 60-minute budget.
+The 1.2 figures come from `make signoff THREADS=6` in a fresh clone of commit c143c3a with the
+locked limits beside it, which ended with exit status 0 after 147 minutes; the commits after
+c143c3a change only documents and run records. It rebuilt and signed off 1.0 and 1.1 as before
+(`SIGNOFF PASS` with 29, 31, 30 and 32 checks, every own check and both final-netlist
+simulations passing), then ran `make atpg` on the 1.1 databases, which took 59 minutes. Both STIL
+files replay from power-up on the routed netlists with no mismatch (86,070,520 and 82,250,920
+bits), every sampled DT and DS fault fails in simulation (263 and 121 of 546), and the checker
+proves 54 of 60 sampled UD faults in each run, the other 6 having no path to any observed point.
+The ATPG runs took 14.5 and 14.9 minutes side by side, and the fault sample 43.5 minutes against
+its budget of 60. Both STIL files have the same sha256 as those of an earlier run on another
+clean build of the 1.1 databases. The stuck-at test coverage is 76.40% with every pin of the
+block reached and 75.60% without a wrapper, against a target of 98%, so the target is missed
+(below).
 
 Release 1.1 adds the immediate ACK that RFC 9000, section 13.2.1 asks for. An ack-eliciting
 arrival that moves an idle row out of idle and lies below the largest packet L, or above L + 1
@@ -101,10 +105,11 @@ What stays open:
   98%: that needs all four and about 8,300 of the 17,757 faults still lost with them
   ([runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst)). The changes need a new base-layer
   release.
-- The fault sample took 70 minutes against a budget of 60, on a machine shared with other runs,
-  and six sampled AU faults (scan-enable stuck-at-0 on chain flops) fail in the chain test, so
-  the ATPG's chain-test rule is conservative there. The nowrap run was not sampled, and the
-  top's STIL file was not built twice to compare checksums.
+- Six sampled AU faults (scan-enable stuck-at-0 on chain flops) fail in the chain test, so the
+  ATPG's chain-test rule is conservative there; they are listed as model faults and do not raise
+  the coverage. The nowrap run's sample, outside
+  `make atpg`, ran once after the release run: every DT and DS fault of 546 failed, with the
+  same six model faults.
 - 1.1 keeps three departures from RFC 9000 that the integration notes list: L stands in for the
   largest ack-eliciting packet, since the row does not record which packets were ack-eliciting;
   arrivals carry no ECN, so there is no immediate ACK on ECN-CE; and a notice dropped at a full
@@ -160,13 +165,15 @@ after a479230 up to the release change only documents and run records.
 | March C- on the final netlists | from the TAP and AHB-Lite | | 20,500, 8 runs pass | clean build, [runs/final_netlist_mbist.rst](runs/final_netlist_mbist.rst) |
 | coverage | 90% of lines and branches | 100% and 100% | 99.2% and 98.6% | [runs/verification.rst](runs/verification.rst) |
 | IR basis | worse of workload and MBIST | | workload, 26.45 mW logic against 10.03 mW | clean build, own check |
-| stuck-at test coverage, every pin reached (1.2) | 98% | | 76.40%, a miss (fault coverage 72.91%) | `make atpg`, [runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst) |
-| stuck-at test coverage, no wrapper (1.2) | 98% | | 75.60%, a miss (fault coverage 72.15%) | `make atpg` |
-| possibly detected faults (PT) | counted apart, credited at zero | | 43 and 57 of 493,319 | `make atpg` |
-| patterns and tester time at 100 MHz (1.2) | | | 5,613 and 5,600 patterns, 97.21 and 96.99 ms, 1,729 shift cycles | `make atpg` |
-| STIL replay from power-up on the final netlists (1.2) | 0 mismatches | | 86,148,766 and 82,329,166 bits, 0 mismatches | `make atpg-replay` |
-| fault sample on the final netlists (1.2) | every DT fault fails, in 60 min at 6 threads | | 263 DT and 121 DS of 546 fail, 6 AU model faults; 70 min, a miss | `make atpg-sample` |
-| UD faults confirmed by the equivalence checker (1.2) | at least 50 a run | | 54 of 60 in each run, 6 with no path | `make atpg-ud-release` |
+| stuck-at test coverage, every pin reached (1.2) | 98% | | 76.40%, a miss (fault coverage 72.91%) | release run of c143c3a, `make atpg`, [runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst) |
+| stuck-at test coverage, no wrapper (1.2) | 98% | | 75.60%, a miss (fault coverage 72.15%) | release run of c143c3a, `make atpg` |
+| possibly detected faults (PT) | counted apart, credited at zero | | 43 and 57 of 493,319 | release run of c143c3a, `make atpg` |
+| patterns and tester time at 100 MHz (1.2) | | | 5,613 and 5,600 patterns, 97.21 and 96.99 ms, 1,729 shift cycles | release run of c143c3a, `make atpg` |
+| STIL replay from power-up on the final netlists (1.2) | 0 mismatches | | 86,070,520 and 82,250,920 bits, 0 mismatches | release run of c143c3a, `make atpg-replay` |
+| STIL files of two clean builds (1.2) | same sha256 at a pinned thread count | | same, at THREADS=6 | release run of c143c3a against the earlier run, [runs/atpg_release_1_2.rst](runs/atpg_release_1_2.rst) |
+| fault sample on the final netlists (1.2) | every DT fault fails, in 60 min at 6 threads | | 263 DT and 121 DS of 546 fail, 6 AU model faults; 43.5 min | release run of c143c3a, `make atpg-sample` |
+| steps of `make atpg` in `make signoff` (1.2) | at most two hours at THREADS=6 | | 59 min | release run of c143c3a |
+| UD faults confirmed by the equivalence checker (1.2) | at least 50 a run | | 54 of 60 in each run, 6 with no path | release run of c143c3a, `make atpg-ud-release` |
 
 ## Building and testing
 
