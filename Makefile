@@ -33,7 +33,7 @@ all: slice top
 # through global placement. Coverage runs with each bench from the RTL freeze on.
 CHECK_JOBS ?= $(shell nproc)
 
-ci: test-model function-slice function-top function-slice-eco function-top-eco test-model-eco flow-ci
+ci: test-model function-slice function-top flow-ci
 
 test-model:
 	python3 -m pytest -q model
@@ -257,7 +257,6 @@ $(TOP)/4_place.odb: $(TOP)/place.stamp
 	$(TOP_ENV) $(LAYOUT) flow/place.tcl > $(TOP)/logs/4_place.log 2>&1
 
 include mk/top_backend.mk
-include mk/eco.mk
 include mk/atpg_replay.mk
 include mk/atpg_ud.mk
 include mk/atpg.mk

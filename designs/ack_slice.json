@@ -43,6 +43,7 @@
             "+test=loop",
             "+test=hazards",
             "+test=random",
+            "+test=immediate",
             "+test=errors",
             "+test=mbist"
         ]

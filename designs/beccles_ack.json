@@ -89,6 +89,7 @@
             "+test=frames",
             "+test=latency",
             "+test=timer",
+            "+test=immediate",
             "+test=init",
             "+test=errors",
             "+test=resets",

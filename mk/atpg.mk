@@ -1,6 +1,6 @@
-# STUCK-AT PATTERNS OF RELEASE 1.2
-# Test generation runs on the routed 1.1 netlists, the top with its four slices flat, with the chain
-# definition and TAP map that chains-top and tap-map write for 1.1. One run drives the block's
+# STUCK-AT PATTERNS
+# Test generation runs on the routed netlists, the top with its four slices flat, with the chain
+# definition and TAP map that chains-top and tap-map write. One run drives the block's
 # data pins from the tester (wrapped), the other leaves them unknown and masks the outputs, as a
 # chip without a wrapper must (nowrap).
 ATPG = $(BUILD)/atpg
@@ -12,9 +12,9 @@ ATPG_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_2111
 ATPG_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeram7_2048x39 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 ATPG_RUN = python3 atpg/run.py --engine $(ATPG_ENGINE) --threads $(ATPG_THREADS) \
   $(foreach lib,$(ATPG_CELL_LIBS) $(ATPG_MACRO_LIBS),--liberty $(lib))
-ATPG_TOP_OPTIONS = --netlist $(ECO_SLICE)/views/ack_slice.v --netlist $(ECO_TOP)/8_final.v --top beccles_ack \
-  --chains $(ECO)/checks/views/beccles_ack.chains --tap $(ECO)/checks/views/beccles_ack.tap \
-  --def $(ECO_SLICE)/views/ack_slice.def:4 --def $(ECO_TOP)/8_final.def:1
+ATPG_TOP_OPTIONS = --netlist $(SLICE_VIEWS)/ack_slice.v --netlist $(TOP)/8_final.v --top beccles_ack \
+  --chains $(CHECKS)/views/beccles_ack.chains --tap $(CHECKS)/views/beccles_ack.tap \
+  --def $(SLICE_VIEWS)/ack_slice.def:4 --def $(TOP)/8_final.def:1
 
 .PHONY: atpg atpg-engine atpg-views atpg-wrapped atpg-nowrap atpg-gains atpg-cases
 
@@ -25,7 +25,7 @@ $(ATPG_ENGINE): atpg/engine.cpp
 	g++ -O2 -std=c++17 -o $@ $< -lcadical -lpthread
 
 atpg-views:
-	$(MAKE) chains-top tap-map $(ECO_CHECK_VARS)
+	$(MAKE) chains-top tap-map
 
 atpg-wrapped: $(ATPG_ENGINE)
 	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode wrapped --out $(ATPG)/wrapped
@@ -33,7 +33,7 @@ atpg-wrapped: $(ATPG_ENGINE)
 atpg-nowrap: $(ATPG_ENGINE)
 	$(ATPG_RUN) $(ATPG_TOP_OPTIONS) --mode nowrap --out $(ATPG)/nowrap
 
-# The whole job on 1.1 databases that are already built. The two runs go side by side, each at
+# The whole job on databases that are already built. The two runs go side by side, each at
 # ATPG_THREADS, and so do the replays (REPLAY_JOBS parts each), the fault sample (SAMPLE_THREADS
 # runs) and the confirmation of UD faults, which starts when the first replay ends.
 atpg:

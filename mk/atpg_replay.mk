@@ -32,8 +32,8 @@ $(ATPG_SMALL_NETLIST): $(ATPG_SMALL)/synth.stamp
 REPLAY_JOBS ?= 4
 STIL_REPLAY = python3 scripts/stil_replay.py --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
   --threads 1
-REPLAY_TOP = $(STIL_REPLAY) --netlist $(ECO_SLICE)/views/ack_slice.v --netlist $(ECO_TOP)/8_final.v \
-  --top beccles_ack --chains $(ECO)/checks/views/beccles_ack.chains --jobs $(REPLAY_JOBS)
+REPLAY_TOP = $(STIL_REPLAY) --netlist $(SLICE_VIEWS)/ack_slice.v --netlist $(TOP)/8_final.v \
+  --top beccles_ack --chains $(CHECKS)/views/beccles_ack.chains --jobs $(REPLAY_JOBS)
 
 .PHONY: atpg-replay atpg-replay-wrapped atpg-replay-nowrap atpg-replay-small atpg-replay-cases
 

@@ -1,5 +1,5 @@
 # FAULT SAMPLE
-# A sample of each ATPG run's fault list is simulated on the routed 1.1 netlists, one fault at a
+# A sample of each ATPG run's fault list is simulated on the routed netlists, one fault at a
 # time in a copy of the netlists that cuts the faulted pin from its net. Chain flops are loaded and
 # compared by name at each capture, and the chain test is shifted. Every DT and DS fault must fail
 # and the others must not. SAMPLE_THREADS runs go at once, each on one simulator thread, six unless
@@ -8,8 +8,8 @@ SAMPLE_THREADS ?= $(if $(filter command line,$(origin THREADS)),$(THREADS),6)
 SAMPLE_SEED ?= 1
 SAMPLE_SIZE ?= 500
 FAULT_SAMPLE = python3 scripts/fault_sample.py --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)"
-SAMPLE_TOP = $(FAULT_SAMPLE) --top beccles_ack --netlist $(ECO_TOP)/8_final.v --netlist $(ECO_SLICE)/views/ack_slice.v \
-  --chains $(ECO)/checks/views/beccles_ack.chains --macro-models --threads $(SAMPLE_THREADS) \
+SAMPLE_TOP = $(FAULT_SAMPLE) --top beccles_ack --netlist $(TOP)/8_final.v --netlist $(SLICE_VIEWS)/ack_slice.v \
+  --chains $(CHECKS)/views/beccles_ack.chains --macro-models --threads $(SAMPLE_THREADS) \
   --seed $(SAMPLE_SEED) --size $(SAMPLE_SIZE)
 
 .PHONY: atpg-sample atpg-sample-wrapped atpg-sample-nowrap atpg-sample-small fault-sample-case

@@ -4,8 +4,8 @@ include tools/ud.mk
 # A sample of the faults that the ATPG classes UD, each proved undetectable over one capture frame
 # by the equivalence checker on its cone of the flat netlist. UD_FAULTS names the fault list.
 UD_FAULTS ?=
-UD_TOP_NETLIST ?= $(ECO_TOP)/8_final.v
-UD_SLICE_NETLIST ?= $(ECO_SLICE)/views/ack_slice.v
+UD_TOP_NETLIST ?= $(TOP)/8_final.v
+UD_SLICE_NETLIST ?= $(SLICE_VIEWS)/ack_slice.v
 UD_WORK ?= $(BUILD)/atpg_ud
 UD_COUNT ?= 60
 UD_PROVED ?= 50

@@ -4,8 +4,8 @@
 # make reads the Makefile. Each step is therefore a make of its own, which also keeps
 # `make -n signoff` to a listing. The top's own views follow its GDS. The last step signs off each
 # level whole, slice first, and runs the own checks and the final-netlist simulations, all of them
-# even after a failure. Release 1.1's ECO then starts from those 1.0 layouts (mk/eco.mk), and the
-# target fails if anything of either release failed.
+# even after a failure. The stuck-at patterns follow (mk/atpg.mk), and the target fails if anything
+# failed.
 # A whole sign-off run takes most of the machine's memory, so only one runs at a time, across
 # checkouts too: the lock file lies in the temporary folder, which every host has.
 SIGNOFF_LOCK ?= $(or $(TMPDIR),/tmp)/beccles-ack-signoff.lock
@@ -20,7 +20,6 @@ signoff:
 	$(MAKE) handoff-top
 	status=0; \
 	$(MAKE) -k signoff-slice signoff-top final-checks sim-final || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) atpg || status=1; \
 	exit $$status
 

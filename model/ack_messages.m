@@ -6,9 +6,11 @@ const
   EVENT_DEPTH: 2;
   DUE_DEPTH: 1;
 
-  -- Switches that bring back a hazard of the earlier design, both false here.
+  -- Switches that bring back a hazard of the first plan or a slip of ARM_NOW, all false here.
   ARM_FIRST: false;                -- the timer applies an arm ahead of older check results
   INIT_AHEAD: false;               -- INIT is issued ahead of the arrivals already queued
+  NOW_UNRESERVED: false;           -- an ARM_NOW notice may take room reserved for a check
+  NOW_NOTIFIES: false;             -- ARM_NOW writes notified, even when its notice is dropped
 
 type
   conn_t: scalarset(2);
@@ -38,7 +40,7 @@ type
     eliciting: boolean;            -- ARRIVE only
   end;
 
-  event_kind_t: enum { ARM, IMMEDIATE, CHECK_PENDING, CHECK_IDLE };
+  event_kind_t: enum { ARM, ARM_NOW, IMMEDIATE, CHECK_PENDING, CHECK_IDLE };
 
   event_t: record
     kind: event_kind_t;
@@ -70,6 +72,7 @@ var
 
   -- OBSERVERS
   accepted: array [conn_t] of array [pn_t] of boolean;   -- arrivals of the connection since its INIT
+  owed: array [conn_t] of boolean;             -- pending, and no notice queued since it left idle
   since_init: array [pn_t] of boolean;         -- arrivals to init_conn while the INIT is open
 
 -- ROW OPERATIONS
@@ -261,6 +264,7 @@ procedure TakeRow(c: conn_t; double_error: boolean);
 begin
   if double_error then
     MakeEmpty(row[c]);
+    owed[c] := false;
   endif;
 end;
 
@@ -284,21 +288,33 @@ end;
 procedure ExecuteArrive(c: conn_t; p: pn_t; eliciting: boolean; fold: boolean; double_error: boolean);
 var
   result: outcome_t;
+  in_order: boolean;
 begin
   TakeRow(c, double_error);
+  in_order := true;
+  if row[c].n > 0 then
+    in_order := p = row[c].L + 1;
+  endif;
   Merge(row[c], p, result);
 
   if fold then
     CheckFrame(c);
     row[c].st := IDLE;
+    owed[c] := false;
     return;
   endif;
 
+  -- Below L or past a gap, the idle row also asks for its notice at once.
   if result = CHANGED & eliciting then
     switch row[c].st
       case IDLE:
         row[c].st := PENDING;
-        PushEvent(ARM, c);
+        owed[c] := true;
+        if in_order then
+          PushEvent(ARM, c);
+        else
+          PushEvent(ARM_NOW, c);
+        endif;
       case PENDING:
         row[c].st := SENT;
         PushEvent(IMMEDIATE, c);
@@ -310,6 +326,7 @@ end;
 procedure ExecuteInit(c: conn_t);
 begin
   MakeEmpty(row[c]);
+  owed[c] := false;
   for q: pn_t do
     accepted[c][q] := since_init[q];
   end;
@@ -345,7 +362,7 @@ function ArmInFlight(c: conn_t): boolean;
 begin
   for i := 0 to EVENT_DEPTH - 1 do
     if i < event_count then
-      if events[i].conn = c & events[i].kind = ARM then
+      if events[i].conn = c & (events[i].kind = ARM | events[i].kind = ARM_NOW) then
         return true;
       endif;
     endif;
@@ -360,6 +377,7 @@ startstate "after reset"
     MakeEmpty(row[c]);
     timer[c].armed := false;
     timer[c].notified := false;
+    owed[c] := false;
     for q: pn_t do
       accepted[c][q] := false;
     end;
@@ -379,7 +397,8 @@ end;
 -- SENDERS
 
 -- Senders use the even packet numbers only, the fewest that still give two ranges,
--- reordering and duplicates. Extension and merging are left to the pipeline model.
+-- reordering and duplicates. Extension, merging and in-order steps are left to the pipeline
+-- model.
 ruleset c: conn_t; p: pn_t; eliciting: boolean do
   rule "arrival accepted"
     queued < QUEUE_DEPTH & p % 2 = 0
@@ -427,6 +446,7 @@ ruleset c: conn_t; double_error: boolean do
     TakeRow(c, double_error);
     CheckFrame(c);
     row[c].st := IDLE;
+    owed[c] := false;
   end;
 end;
 
@@ -528,9 +548,17 @@ begin
     case ARM:
       timer[event.conn].armed := true;
       timer[event.conn].notified := false;
+    case ARM_NOW:
+      timer[event.conn].armed := true;
+      timer[event.conn].notified := NOW_NOTIFIES;
+      if due_count + reserved < DUE_DEPTH | (NOW_UNRESERVED & due_count < DUE_DEPTH) then
+        due_count := due_count + 1;
+        owed[event.conn] := false;
+      endif;
     case IMMEDIATE:
       if due_count + reserved < DUE_DEPTH then
         due_count := due_count + 1;
+        owed[event.conn] := false;
       endif;
     case CHECK_PENDING:
       timer[event.conn].armed := true;
@@ -538,6 +566,7 @@ begin
       assert due_count + reserved <= DUE_DEPTH "due notice without reserved room";
       reserved := reserved - 1;
       due_count := due_count + 1;
+      owed[event.conn] := false;
     case CHECK_IDLE:
       timer[event.conn].armed := false;
       timer[event.conn].notified := false;
@@ -552,6 +581,12 @@ end;
 invariant "a pending row has an armed entry, a check or a notice"
   forall c: conn_t do
     row[c].st != IDLE -> (timer[c].armed | ArmInFlight(c) | CheckInFlight(c))
+  endforall;
+
+-- A dropped notice leaves the deadline to raise it, so the entry must stay unnotified.
+invariant "a row owed a notice has an unnotified entry, an arm or a check"
+  forall c: conn_t do
+    owed[c] -> ((timer[c].armed & !timer[c].notified) | ArmInFlight(c) | CheckInFlight(c))
   endforall;
 
 liveness "the engine can drain"

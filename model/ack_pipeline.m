@@ -1,13 +1,20 @@
 const
   RANGES: 2;
-  NPN: 3;                          -- packet numbers 0 .. NPN-1, only the even ones are sent
+  NPN: 3;                          -- packet numbers 0 .. NPN-1
   OFFMAX: 2;                       -- largest offset kept, standing for 65535
+
+  -- Row A gets packets 0 and PACKET_STEP. 2 gives gaps and inserts, 1 gives in-order steps
+  -- and extension. Both together are too many states for one run.
+  PACKET_STEP: 2;
 
   -- Forwarding, 3 for the design. Lower values bring back a hazard of the earlier design.
   -- 2: no hold register for the same-edge read and write (four ops ahead)
   -- 1: no hold registers (three and four ops ahead)
   -- 0: the earlier design, S4 takes the newest row but the differences come from the array copy
   FORWARDING: 3;
+
+  -- The in-order test of ARM_NOW reads the S3 copy, not the row and difference that S4 uses.
+  NOW_FROM_COPY: false;
 
 type
   conn_t: enum { ROW_A, ROW_B };
@@ -17,7 +24,7 @@ type
   ack_state_t: enum { IDLE, PENDING, SENT };
   outcome_t: enum { CHANGED, DUPLICATE, DROPPED, NO_MERGE };
   op_kind_t: enum { ARRIVE, READOUT, INIT, CHECK };
-  event_kind_t: enum { NO_EVENT, ARM, IMMEDIATE, CHECK_PENDING, CHECK_IDLE };
+  event_kind_t: enum { NO_EVENT, ARM, ARM_NOW, IMMEDIATE, CHECK_PENDING, CHECK_IDLE };
 
   span_t: record
     hi: off_t;
@@ -269,6 +276,7 @@ procedure Execute(var r: row_t; op: op_t; d: diff_t; var event: event_kind_t;
                   var became_p: boolean; var result: outcome_t);
 var
   was_empty: boolean;
+  in_order: boolean;
 begin
   event := NO_EVENT;
   became_p := false;
@@ -276,6 +284,10 @@ begin
   switch op.kind
     case ARRIVE:
       was_empty := r.n = 0;
+      in_order := true;
+      if !was_empty then
+        in_order := d = 1;
+      endif;
       Merge(r, op.pn, d, result);
       if result = CHANGED & (was_empty | d > 0) then
         became_p := true;
@@ -284,7 +296,11 @@ begin
         switch r.st
           case IDLE:
             r.st := PENDING;
-            event := ARM;
+            if in_order then
+              event := ARM;
+            else
+              event := ARM_NOW;
+            endif;
           case PENDING:
             r.st := SENT;
             event := IMMEDIATE;
@@ -396,6 +412,14 @@ begin
   endif;
 
   Execute(base, op, d, event, became, result);
+  if NOW_FROM_COPY & op.kind = ARRIVE & (event = ARM | event = ARM_NOW) then
+    event := ARM_NOW;
+    if s3.copy.n = 0 then
+      event := ARM;
+    elsif s3.d_copy = 1 then
+      event := ARM;
+    endif;
+  endif;
   next.row := base;
   next.became_p := became;
 end;
@@ -542,9 +566,9 @@ end;
 
 -- CLOCK EDGES, each with the op issued at it
 
--- Row A gets every kind of op with packet numbers 0 and 2, the fewest that give two
--- ranges, reordering and duplicates. Row B gets READOUT, which writes its empty row back,
--- so a row taken from the wrong connection shows in either result.
+-- Row A gets every kind of op with packet numbers 0 and PACKET_STEP. Row B gets READOUT,
+-- which writes its empty row back, so a row taken from the wrong connection shows in either
+-- result.
 
 rule "edge, no op"
   true
@@ -559,7 +583,7 @@ end;
 
 ruleset p: pn_t do
   rule "edge, ARRIVE to row A"
-    p % 2 = 0
+    p = 0 | p = PACKET_STEP
   ==>
   var
     op: op_t;

@@ -9,7 +9,7 @@ SNAPSHOT_BITS = 233
 
 # OP, EVENT AND STATE CODES
 ARRIVE, READOUT, INIT, CHECK = 0, 1, 2, 3
-ARM, IMMEDIATE, CHECK_PENDING, CHECK_IDLE = 0, 1, 2, 3
+ARM, IMMEDIATE, CHECK_RESULT, ARM_NOW = 0, 1, 2, 3
 IDLE, PENDING, SENT = 0, 1, 2
 
 # MERGE OUTCOMES
@@ -155,11 +155,15 @@ def merge(row, pn, arrival, ranges=MAX_RANGES):
     return replace(row, ranges=tuple(spans[:ranges])), CHANGED
 
 
-def next_state(state, changed, eliciting):
+def in_order(row, pn):
+    return row.count == 0 or pn == row.largest + 1
+
+
+def next_state(state, changed, eliciting, ordered=True):
     if not (changed and eliciting):
         return state, None
     if state == IDLE:
-        return PENDING, ARM
+        return PENDING, ARM if ordered else ARM_NOW
     if state == PENDING:
         return SENT, IMMEDIATE
     return state, None
@@ -182,8 +186,12 @@ class Op:
 class Event:
     kind: int
     row: int
-    arrival: int = 0   # ARM only
-    mad: int = 0       # ARM only
+    arrival: int = 0   # ARM and ARM_NOW
+    mad: int = 0       # ARM and ARM_NOW, or 1 for a CHECK_RESULT of a pending row
+
+    @property
+    def pending(self):
+        return self.kind == CHECK_RESULT and self.mad & 1 == 1
 
 
 @dataclass(frozen=True)
@@ -205,14 +213,15 @@ def slice_op(row, op, ranges=MAX_RANGES, default_mad=25, error=None):
 
     if op.kind == ARRIVE:
         merged, outcome = merge(row, op.pn, op.arrival, ranges)
-        state, event_kind = next_state(row.state, outcome == CHANGED, op.eliciting)
+        state, event_kind = next_state(row.state, outcome == CHANGED, op.eliciting,
+                                       in_order(row, op.pn))
         merged = replace(merged, state=state)
         drop = outcome == DROPPED
         if op.fold:
             return Result(replace(merged, state=IDLE), snapshot(merged), None, drop=drop, **flags)
         event = None
-        if event_kind == ARM:
-            event = Event(ARM, op.row, op.arrival & TIME_MASK, row.mad)
+        if event_kind in (ARM, ARM_NOW):
+            event = Event(event_kind, op.row, op.arrival & TIME_MASK, row.mad)
         elif event_kind == IMMEDIATE:
             event = Event(IMMEDIATE, op.row)
         return Result(merged, None, event, drop=drop, **flags)
@@ -223,8 +232,7 @@ def slice_op(row, op, ranges=MAX_RANGES, default_mad=25, error=None):
     if op.kind == INIT:
         return Result(empty_row(op.mad), None, None, **flags)
 
-    kind = CHECK_IDLE if row.state == IDLE else CHECK_PENDING
-    return Result(row, None, Event(kind, op.row), **flags)
+    return Result(row, None, Event(CHECK_RESULT, op.row, mad=int(row.state != IDLE)), **flags)
 
 
 # TIMER ENTRY
@@ -245,12 +253,12 @@ def timer_fields(word):
 
 def timer_write(word, event):
     """The entry after an event of its connection; IMMEDIATE does not write."""
-    if event.kind == ARM:
+    if event.kind in (ARM, ARM_NOW):
         return timer_word(1, 0, event.arrival, event.mad)
-    if event.kind == CHECK_PENDING:
+    if event.pending:
         entry = timer_fields(word)
         return timer_word(1, 1, entry["arrival"], entry["mad"])
-    if event.kind == CHECK_IDLE:
+    if event.kind == CHECK_RESULT:
         return 0
     return word
 
@@ -343,13 +351,15 @@ def decode_ack_frame(frame):
 class Engine:
     """Rows and timer entries of every connection, with ops applied in the order given."""
 
-    def __init__(self, ranges=MAX_RANGES, default_mad=25, exponent=3):
+    def __init__(self, ranges=MAX_RANGES, default_mad=25, exponent=3, due_depth=16):
         self.ranges = ranges
         self.default_mad = default_mad
         self.exponent = exponent
+        self.due_depth = due_depth
         self.rows = {}
         self.timer = {}
         self.due = []
+        self.dropped = []
 
     def row(self, conn):
         return self.rows.get(conn, empty_row(self.default_mad))
@@ -357,11 +367,22 @@ class Engine:
     def _apply(self, conn, op, error=None):
         result = slice_op(self.row(conn), op, self.ranges, self.default_mad, error)
         self.rows[conn] = result.row
-        if result.event is not None:
-            if result.event.kind == IMMEDIATE or result.event.kind == CHECK_PENDING:
+        event = result.event
+        if event is not None:
+            self.timer[conn] = timer_write(self.timer.get(conn, 0), event)
+
+            # A check's notice has room reserved before the check is issued.
+            if event.pending:
                 self.due.append(conn)
-            self.timer[conn] = timer_write(self.timer.get(conn, 0), result.event)
+            elif event.kind in (IMMEDIATE, ARM_NOW):
+                if len(self.due) < self.due_depth:
+                    self.due.append(conn)
+                else:
+                    self.dropped.append(conn)
         return result
+
+    def take_notice(self):
+        return self.due.pop(0)
 
     def arrive(self, conn, pn, arrival, eliciting=True, error=None):
         return self._apply(conn, Op(ARRIVE, conn >> 2, pn, arrival, eliciting), error)
@@ -378,6 +399,9 @@ class Engine:
         return frame_words(ack_frame(row, now_us, self.exponent))
 
     def sweep(self, now_us):
+        """One pass. It stops while 15 notices wait, as the sweep pauses without room to reserve."""
         for conn in range(2048):
+            if len(self.due) >= self.due_depth - 1:
+                return
             if timer_needs_check(self.timer.get(conn, 0), now_us):
                 self._apply(conn, Op(CHECK, conn >> 2))

@@ -68,6 +68,7 @@ run() {
 # DESIGN
 run messages ack_messages.m 2 pass
 run pipeline ack_pipeline.m 2 pass
+run pipeline_step ack_pipeline.m 2 pass PACKET_STEP 1
 
 # HAZARDS OF THE EARLIER DESIGN
 # Each must stop on its counterexample. One thread keeps the breadth-first trace the shortest.
@@ -78,6 +79,13 @@ run messages_init_ahead ack_messages.m 1 \
 run pipeline_array_difference ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 0
 run pipeline_no_hold ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 1
 run pipeline_one_hold ack_pipeline.m 1 'differs from the ops applied one at a time' FORWARDING 2
+
+# SLIPS OF ARM_NOW
+run messages_now_unreserved ack_messages.m 1 'due notice without reserved room' NOW_UNRESERVED true
+run messages_now_notifies ack_messages.m 1 \
+  'invariant "a row owed a notice has an unnotified entry, an arm or a check" failed' NOW_NOTIFIES true
+run pipeline_now_from_copy ack_pipeline.m 1 'event differs from the ops applied one at a time' \
+  NOW_FROM_COPY true
 
 if [ "$failures" -ne 0 ]; then
   echo "MODELS FAIL: $failures run(s)"

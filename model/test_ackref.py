@@ -173,18 +173,18 @@ def test_state_sequence():
     result = slice_op(result.row, Op(ref.ARRIVE, 5, 12, 113, eliciting=True))
     assert result.event is None and result.row.state == ref.SENT
     result = slice_op(result.row, Op(ref.CHECK, 5))
-    assert result.event == ref.Event(ref.CHECK_PENDING, 5)
+    assert result.event == ref.Event(ref.CHECK_RESULT, 5, 0, 1)
     result = slice_op(result.row, Op(ref.READOUT, 5))
     assert result.row.state == ref.IDLE and result.event is None
     assert ref.unpack(result.snapshot).largest == 12
     result = slice_op(result.row, Op(ref.CHECK, 5))
-    assert result.event == ref.Event(ref.CHECK_IDLE, 5)
+    assert result.event == ref.Event(ref.CHECK_RESULT, 5, 0, 0)
 
 
 def test_arm_carries_arrival_of_older_packet():
     row, _ = arrive_all([50])
     result = slice_op(row, Op(ref.ARRIVE, 1, 48, 999, eliciting=True))
-    assert result.event == ref.Event(ref.ARM, 1, 999, 25)
+    assert result.event == ref.Event(ref.ARM_NOW, 1, 999, 25)
     assert result.row.arrival == 0
 
 
@@ -222,6 +222,149 @@ def test_init_and_errors():
     assert result.event == ref.Event(ref.ARM, 3, 4, 12)
 
 
+# IMMEDIATE ARM ON REORDERING AND ON A NEW GAP
+
+def sent_row(row_index=7, mad=25):
+    """Row idle at [100, 110], its frame already sent."""
+    row = empty_row(mad)
+    for pn in range(100, 111):
+        row = slice_op(row, Op(ref.ARRIVE, row_index, pn, pn, eliciting=True)).row
+    row = slice_op(row, Op(ref.READOUT, row_index)).row
+    assert row.state == ref.IDLE and row.largest == 110 and row.ranges == ((0, 10),)
+    return row
+
+
+def test_reordered_arrival_arms_now():
+    result = slice_op(sent_row(), Op(ref.ARRIVE, 7, 95, 5000, eliciting=True))
+    assert result.event == ref.Event(ref.ARM_NOW, 7, 5000, 25)
+    assert result.row.state == ref.PENDING
+    assert result.row.ranges == ((0, 10), (15, 15))
+    assert result.row.arrival == 110
+
+
+def test_new_gap_arms_now():
+    result = slice_op(sent_row(), Op(ref.ARRIVE, 7, 113, 5000, eliciting=True))
+    assert result.event == ref.Event(ref.ARM_NOW, 7, 5000, 25)
+    assert result.row.state == ref.PENDING
+    assert result.row.largest == 113 and result.row.ranges == ((0, 0), (3, 13))
+    assert result.row.arrival == 5000
+
+
+def test_extension_and_join_below_largest_arm_now():
+    result = slice_op(sent_row(), Op(ref.ARRIVE, 7, 99, 1, eliciting=True))
+    assert result.event.kind == ref.ARM_NOW and result.row.ranges == ((0, 11),)
+
+    row = slice_op(sent_row(), Op(ref.ARRIVE, 7, 98, 1, eliciting=True)).row
+    row = slice_op(row, Op(ref.READOUT, 7)).row
+    result = slice_op(row, Op(ref.ARRIVE, 7, 99, 2, eliciting=True))
+    assert result.event.kind == ref.ARM_NOW and result.row.ranges == ((0, 12),)
+
+
+def test_in_order_arrival_arms():
+    result = slice_op(sent_row(), Op(ref.ARRIVE, 7, 111, 5000, eliciting=True))
+    assert result.event == ref.Event(ref.ARM, 7, 5000, 25)
+    assert result.row.ranges == ((0, 11),)
+
+
+def test_first_arrival_arms_after_init_and_double_error():
+    row = slice_op(sent_row(), Op(ref.INIT, 7, mad=40)).row
+    result = slice_op(row, Op(ref.ARRIVE, 7, 95, 3, eliciting=True))
+    assert result.event == ref.Event(ref.ARM, 7, 3, 40)
+    result = slice_op(sent_row(), Op(ref.ARRIVE, 7, 95, 3, eliciting=True), default_mad=12,
+                      error="double")
+    assert result.event == ref.Event(ref.ARM, 7, 3, 12)
+
+
+def test_duplicate_ignored_and_non_eliciting_give_no_event():
+    row = sent_row()
+    for pn in (100, 105, 110):
+        result = slice_op(row, Op(ref.ARRIVE, 7, pn, 1, eliciting=True))
+        assert result.event is None and result.row == row
+    for pn in (95, 113):
+        result = slice_op(row, Op(ref.ARRIVE, 7, pn, 1, eliciting=False))
+        assert result.event is None and result.row.state == ref.IDLE
+        assert pn in result.row.packets()
+
+    far, _ = arrive_all([100000])
+    result = slice_op(far, Op(ref.ARRIVE, 7, 3, 1, eliciting=True))
+    assert result.drop and result.event is None and result.row == far
+    full = five_ranges()
+    result = slice_op(full, Op(ref.ARRIVE, 7, 90, 1, eliciting=True))
+    assert result.drop and result.event is None and result.row == full
+
+
+def test_pending_row_gives_immediate_without_arm():
+    row = sent_row()
+    result = slice_op(row, Op(ref.ARRIVE, 7, 111, 1000, eliciting=True))
+    assert result.event.kind == ref.ARM
+    for pn in (95, 113):
+        pending = slice_op(result.row, Op(ref.ARRIVE, 7, pn, 2000, eliciting=True))
+        assert pending.event == ref.Event(ref.IMMEDIATE, 7)
+        assert pending.row.state == ref.SENT
+
+    result = slice_op(row, Op(ref.ARRIVE, 7, 95, 1000, eliciting=True))
+    assert result.event.kind == ref.ARM_NOW
+    result = slice_op(result.row, Op(ref.ARRIVE, 7, 111, 2000, eliciting=True))
+    assert result.event == ref.Event(ref.IMMEDIATE, 7)
+    result = slice_op(result.row, Op(ref.ARRIVE, 7, 90, 3000, eliciting=True))
+    assert result.event is None and result.row.state == ref.SENT
+
+
+def test_fold_gives_no_event_below_largest():
+    result = slice_op(sent_row(), Op(ref.ARRIVE, 7, 95, 1, eliciting=True, fold=True))
+    assert result.event is None and result.row.state == ref.IDLE
+    assert ref.unpack(result.snapshot).packets() == set(range(100, 111)) | {95}
+
+
+def test_check_result_encoding():
+    row = sent_row()
+    idle = slice_op(row, Op(ref.CHECK, 7)).event
+    assert (idle.kind, idle.arrival, idle.mad, idle.pending) == (2, 0, 0, False)
+    pending = slice_op(row, Op(ref.ARRIVE, 7, 113, 1, eliciting=True)).row
+    sent = slice_op(pending, Op(ref.ARRIVE, 7, 112, 1, eliciting=True)).row
+    for checked in (pending, sent):
+        result = slice_op(checked, Op(ref.CHECK, 7))
+        assert (result.event.kind, result.event.arrival, result.event.mad) == (2, 0, 1)
+        assert result.event.pending and result.row == checked
+    immediate = slice_op(pending, Op(ref.ARRIVE, 7, 112, 1, eliciting=True)).event
+    assert (immediate.kind, immediate.arrival, immediate.mad, immediate.pending) == (1, 0, 0, False)
+    assert (ref.ARM, ref.IMMEDIATE, ref.CHECK_RESULT, ref.ARM_NOW) == (0, 1, 2, 3)
+
+
+@pytest.mark.parametrize("seed", range(10))
+def test_random_arrivals_follow_the_rfc_rule(seed):
+    generator = random.Random(seed)
+    row = empty_row(25)
+    received = set()
+    owed = False
+    for step in range(600):
+        if generator.random() < 0.1:
+            row = slice_op(row, Op(ref.READOUT, 0)).row
+            owed = False
+            continue
+        pn = 1000 + generator.randrange(0, 60)
+        eliciting = generator.random() < 0.8
+        result = slice_op(row, Op(ref.ARRIVE, 0, pn, step, eliciting))
+        changed = pn not in row.packets() and not result.drop
+
+        expected = None
+        if changed and eliciting:
+            reordered = any(older > pn for older in received)
+            gap = bool(received) and pn > max(received) + 1
+            if row.state == ref.IDLE:
+                expected = ref.ARM_NOW if reordered or gap else ref.ARM
+            elif row.state == ref.PENDING:
+                expected = ref.IMMEDIATE
+        assert (result.event.kind if result.event else None) == expected
+        if expected in (ref.ARM, ref.ARM_NOW):
+            assert not owed
+            owed = True
+
+        if not result.drop:
+            received.add(pn)
+        row = result.row
+
+
 # TIMER ENTRY
 
 def test_timer_expiry():
@@ -237,10 +380,14 @@ def test_timer_expiry():
 def test_timer_writes():
     entry = ref.timer_write(0, ref.Event(ref.ARM, 0, 500, 3))
     assert ref.timer_fields(entry)["armed"] == 1
-    entry = ref.timer_write(entry, ref.Event(ref.CHECK_PENDING, 0))
+    entry = ref.timer_write(entry, ref.Event(ref.CHECK_RESULT, 0, 0, 1))
     assert not ref.timer_needs_check(entry, 10 ** 6)
+    assert ref.timer_fields(entry)["notified"] == 1 and ref.timer_fields(entry)["arrival"] == 500
     assert ref.timer_write(entry, ref.Event(ref.IMMEDIATE, 0)) == entry
-    assert ref.timer_write(entry, ref.Event(ref.CHECK_IDLE, 0)) == 0
+    assert ref.timer_write(entry, ref.Event(ref.CHECK_RESULT, 0, 0, 0)) == 0
+    now = ref.timer_write(entry, ref.Event(ref.ARM_NOW, 0, 700, 4))
+    assert now == ref.timer_word(1, 0, 700, 4)
+    assert ref.timer_needs_check(now, 4700) and not ref.timer_needs_check(now, 4699)
 
 
 def test_timer_parity_error_checks():
@@ -347,3 +494,79 @@ def test_engine_due_and_frames():
     engine.sweep(10 ** 6)
     assert engine.due == [9]
     assert engine.request(12, 0) == [(0, 0, True)]
+
+
+def engine_with_sent_row(conn=9, mad=25):
+    engine = ref.Engine(exponent=0)
+    engine.init(conn, mad=mad)
+    for pn in range(100, 111):
+        engine.arrive(conn, pn, 0)
+    engine.request(conn, 0)
+    engine.sweep(10 ** 6)
+    engine.due.clear()
+    assert engine.timer[conn] == 0
+    return engine
+
+
+def fill_due(engine, count=16):
+    for conn in range(100, 100 + count):
+        engine.arrive(conn, 1, 0)
+        engine.arrive(conn, 2, 0)
+    assert len(engine.due) == count
+
+
+def drain(engine, now_us):
+    while engine.due:
+        engine.request(engine.take_notice(), now_us)
+
+
+def test_engine_arm_now_raises_notice_at_once():
+    engine = engine_with_sent_row()
+    engine.arrive(9, 95, 1000)
+    assert engine.due == [9]
+    assert ref.timer_fields(engine.timer[9]) == dict(armed=1, notified=0, arrival=1000, mad=25,
+                                                     parity_ok=True)
+    engine.take_notice()
+    engine.sweep(1000 + 24999)
+    assert engine.due == []
+    engine.sweep(1000 + 25000)
+    assert engine.due == [9]
+
+
+def test_engine_dropped_arm_now_waits_for_deadline():
+    engine = engine_with_sent_row()
+    fill_due(engine)
+    engine.arrive(9, 113, 1000)
+    assert engine.dropped == [9] and 9 not in engine.due
+    drain(engine, 2000)
+    engine.sweep(1000 + 24999)
+    assert engine.due == []
+    engine.sweep(1000 + 25000)
+    assert engine.due == [9]
+
+
+def test_engine_pending_row_keeps_first_deadline():
+    engine = engine_with_sent_row()
+    engine.arrive(9, 111, 0)
+    assert engine.due == []
+    fill_due(engine)
+    engine.arrive(9, 113, 20000)
+    assert engine.dropped == [9]
+    assert ref.timer_fields(engine.timer[9])["arrival"] == 0
+    drain(engine, 21000)
+    engine.sweep(25000)
+    assert engine.due == [9]
+    frame = engine.request(9, 25000)
+    assert ref.decode_ack_frame(frame[0][0].to_bytes(32, "big")[:frame[0][1]]) == \
+        set(range(100, 112)) | {113}
+
+
+def test_engine_sweep_pauses_without_room():
+    engine = ref.Engine(exponent=0)
+    engine.arrive(9, 40, 0)
+    fill_due(engine, 15)
+    engine.sweep(10 ** 6)
+    assert 9 not in engine.due
+    engine.take_notice()
+    engine.sweep(10 ** 6)
+    assert engine.due[-1] == 9

@@ -13,10 +13,10 @@ package ack_ref_pkg;
   localparam logic [1:0] OP_INIT    = 2'd2;
   localparam logic [1:0] OP_CHECK   = 2'd3;
 
-  localparam logic [1:0] EV_ARM           = 2'd0;
-  localparam logic [1:0] EV_IMMEDIATE     = 2'd1;
-  localparam logic [1:0] EV_CHECK_PENDING = 2'd2;
-  localparam logic [1:0] EV_CHECK_IDLE    = 2'd3;
+  localparam logic [1:0] EV_ARM       = 2'd0;
+  localparam logic [1:0] EV_IMMEDIATE = 2'd1;
+  localparam logic [1:0] EV_CHECK     = 2'd2;    // ev_mad[0] set when pending
+  localparam logic [1:0] EV_ARM_NOW   = 2'd3;
 
   localparam logic [1:0] ST_IDLE    = 2'd0;
   localparam logic [1:0] ST_PENDING = 2'd1;
@@ -62,8 +62,8 @@ package ack_ref_pkg;
     logic         ev_valid;
     logic [1:0]   ev_kind;
     logic [8:0]   ev_row;
-    logic [23:0]  ev_time;       // ARM only, else 0
-    logic [11:0]  ev_mad;        // ARM only, else 0
+    logic [23:0]  ev_time;       // ARM and ARM_NOW, else 0
+    logic [11:0]  ev_mad;        // ARM and ARM_NOW, the pending flag of CHECK, else 0
     logic         cnt_single;
     logic         cnt_double;
     logic         cnt_drop;
@@ -302,6 +302,12 @@ package ack_ref_pkg;
     return out;
   endfunction
 
+  // An arrival that arms an idle row asks for its ACK at once unless it is the row's first or
+  // lies one above L (RFC 9000, section 13.2.1).
+  function automatic bit in_order(row_t row, logic [61:0] pn);
+    return row.count == 0 || longint'({2'b0, pn}) - longint'({2'b0, row.largest}) == 1;
+  endfunction
+
   function automatic slice_step_t slice_op(row_t row, op_t op, int ranges, logic [1:0] fault,
                                           logic [11:0] default_mad);
     slice_step_t step;
@@ -325,7 +331,7 @@ package ack_ref_pkg;
         if (changed && op.eliciting && row.state == ST_IDLE) begin
           step.row.state      = ST_PENDING;
           step.out.ev_valid   = 1'b1;
-          step.out.ev_kind    = EV_ARM;
+          step.out.ev_kind    = in_order(row, op.pn) ? EV_ARM : EV_ARM_NOW;
           step.out.ev_time    = op.arrival;
           step.out.ev_mad     = row.mad;
         end else if (changed && op.eliciting && row.state == ST_PENDING) begin
@@ -350,7 +356,8 @@ package ack_ref_pkg;
       end
       default: begin
         step.out.ev_valid = 1'b1;
-        step.out.ev_kind  = (row.state == ST_IDLE) ? EV_CHECK_IDLE : EV_CHECK_PENDING;
+        step.out.ev_kind  = EV_CHECK;
+        step.out.ev_mad   = {11'd0, row.state != ST_IDLE};
       end
     endcase
     return step;
@@ -367,10 +374,9 @@ package ack_ref_pkg;
   function automatic logic [38:0] timer_write(logic [38:0] entry, logic [1:0] ev_kind,
                                               logic [23:0] ev_time, logic [11:0] ev_mad);
     case (ev_kind)
-      EV_ARM:           return timer_word(1'b1, 1'b0, ev_time, ev_mad);
-      EV_CHECK_PENDING: return timer_word(1'b1, 1'b1, entry[25:2], entry[37:26]);
-      EV_CHECK_IDLE:    return '0;
-      default:          return entry;
+      EV_ARM, EV_ARM_NOW: return timer_word(1'b1, 1'b0, ev_time, ev_mad);
+      EV_CHECK:           return ev_mad[0] ? timer_word(1'b1, 1'b1, entry[25:2], entry[37:26]) : '0;
+      default:            return entry;
     endcase
   endfunction
 

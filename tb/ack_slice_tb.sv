@@ -201,8 +201,8 @@ module ack_slice_tb;
       if (ev_kind !== want.ev_kind || ev_row !== want.ev_row)
         mismatch($sformatf("event %0d row %0d, expected %0d row %0d%s", ev_kind, ev_row,
                            want.ev_kind, want.ev_row, context_text));
-      else if (want.ev_kind == EV_ARM && (ev_time !== want.ev_time || ev_mad !== want.ev_mad))
-        mismatch($sformatf("ARM time %h mad %0d, expected %h %0d%s", ev_time, ev_mad,
+      else if (ev_time !== want.ev_time || ev_mad !== want.ev_mad)
+        mismatch($sformatf("event %0d time %h mad %0d, expected %h %0d%s", ev_kind, ev_time, ev_mad,
                            want.ev_time, want.ev_mad, context_text));
     end
 
@@ -834,6 +834,177 @@ module ack_slice_tb;
     drain();
   endtask
 
+  // RUN: IMMEDIATE
+  // Most cases arrive at a row that holds [BASE, BASE + 10] and whose frame was already read,
+  // so that the row is idle. The scoreboard checks the slice against the reference, and each
+  // case also names the event it needs, so that a wrong rule in the reference shows too.
+  localparam logic [61:0] BASE = 62'd100000;
+
+  int cases_checked = 0;
+
+  task automatic check_case(bit valid, logic [1:0] kind, string name);
+    cases_checked++;
+    if (pending.size() == 0)
+      fail_now({"no op recorded for case ", name});
+    else if (pending[$].out.ev_valid !== valid || (valid && pending[$].out.ev_kind !== kind))
+      mismatch($sformatf("case %s: reference gives event %b kind %0d, the case needs %b kind %0d",
+                         name, pending[$].out.ev_valid, pending[$].out.ev_kind, valid, kind));
+  endtask
+
+  task automatic expect_event(op_t op, logic [1:0] kind, string name);
+    issue(op);
+    check_case(1'b1, kind, name);
+  endtask
+
+  task automatic expect_none(op_t op, string name);
+    issue(op);
+    check_case(1'b0, EV_ARM, name);
+  endtask
+
+  task automatic arrive_run(int row, logic [61:0] first, logic [61:0] last, bit eliciting = 1'b1);
+    for (longint pn = longint'({2'b0, first}); pn <= longint'({2'b0, last}); pn++)
+      issue(make_arrive(row, pn[61:0], 1'b0, eliciting));
+  endtask
+
+  task automatic sent_row(int row, logic [61:0] first = BASE, logic [61:0] last = BASE + 10);
+    op_t init;
+    init = make_op(OP_INIT, row);
+    init.mad = 12'(20 + row);
+    issue(init);
+    arrive_run(row, first, last);
+    issue(make_op(OP_READOUT, row));
+  endtask
+
+  // Ops to other rows of the bank, which put the row's newest copy into S5 or a hold register.
+  task automatic other_rows(int row, int count);
+    for (int index = 1; index <= count; index++)
+      issue(make_op(OP_READOUT, row ^ (index << 2)));
+  endtask
+
+  task automatic run_immediate();
+    int row;
+    row = 0;
+
+    // BELOW L AND PAST A GAP
+    sent_row(row);
+    expect_event(make_arrive(row, BASE - 5), EV_ARM_NOW, "insert below L");
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE + 13), EV_ARM_NOW, "new gap above L + 1");
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE + 12), EV_ARM_NOW, "L + 2");
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE + 70000), EV_ARM_NOW, "every range ages out");
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE - 1), EV_ARM_NOW, "range 0 grows down");
+    sent_row(++row, BASE - 20, BASE - 15);
+    arrive_run(row, BASE, BASE + 10);
+    issue(make_op(OP_READOUT, row));
+    expect_event(make_arrive(row, BASE - 14), EV_ARM_NOW, "older range grows up");
+    issue(make_op(OP_READOUT, row));
+    arrive_run(row, BASE - 13, BASE - 2, 1'b0);
+    expect_event(make_arrive(row, BASE - 1), EV_ARM_NOW, "two ranges join");
+
+    // AS IN 1.0
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE + 11), EV_ARM, "in order, L + 1");
+    sent_row(++row);
+    expect_none(make_arrive(row, BASE + 5), "duplicate inside range 0");
+    expect_none(make_arrive(row, BASE + 10), "duplicate of L");
+    expect_none(make_arrive(row, BASE + 10 - 65536), "ignored, 65536 below L");
+    expect_none(make_arrive(row, BASE - 5, 1'b0, 1'b0), "non-eliciting below L");
+    expect_none(make_arrive(row, BASE + 13, 1'b0, 1'b0), "non-eliciting past a gap");
+    expect_event(make_arrive(row, BASE + 14), EV_ARM, "in order behind a non-eliciting L");
+    sent_row(++row);
+    expect_none(make_arrive(row, BASE - 5, 1'b1), "folded with its READOUT");
+    expect_event(make_arrive(row, BASE - 6), EV_ARM_NOW, "below L after a folded READOUT");
+
+    // FIVE RANGES IN USE
+    sent_row(++row, BASE, BASE);
+    for (int index = 1; index < MAX_RANGES; index++)
+      issue(make_arrive(row, BASE + 3 * index, 1'b0, 1'b0));
+    issue(make_op(OP_READOUT, row));
+    expect_none(make_arrive(row, BASE - 2), "ignored below the oldest of five");
+    expect_event(make_arrive(row, BASE + 2), EV_ARM_NOW, "insert, the oldest falls off");
+
+    // EMPTY ROWS AND PACKET-NUMBER LIMITS
+    issue(make_op(OP_INIT, ++row));
+    expect_event(make_arrive(row, BASE + 500), EV_ARM, "first arrival of an empty row");
+    issue(make_op(OP_INIT, ++row));
+    expect_event(make_arrive(row, PN_MAX), EV_ARM, "first arrival at 2^62 - 1");
+    sent_row(++row, PN_MAX - 10, PN_MAX - 1);
+    expect_event(make_arrive(row, PN_MAX), EV_ARM, "2^62 - 1 in order");
+    sent_row(++row, PN_MAX - 10, PN_MAX);
+    expect_event(make_arrive(row, PN_MAX - 20), EV_ARM_NOW, "below L at 2^62 - 1");
+    expect_none(make_arrive(row, 62'd0), "0 behind L at 2^62 - 1");
+    sent_row(++row, 62'd0, 62'd0);
+    expect_event(make_arrive(row, PN_MAX), EV_ARM_NOW, "2^62 - 1 after 0");
+    sent_row(++row, 62'd0, 62'd0);
+    expect_event(make_arrive(row, 62'd1), EV_ARM, "1 after 0");
+
+    // FROM PENDING AND IMMEDIATE SENT
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE + 11), EV_ARM, "arms in order");
+    expect_event(make_arrive(row, BASE - 5), EV_IMMEDIATE, "below L on a pending row");
+    expect_none(make_arrive(row, BASE + 20), "past a gap, immediate sent");
+    expect_event(make_op(OP_CHECK, row), EV_CHECK, "CHECK of a sent row");
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE + 13), EV_ARM_NOW, "arms past a gap");
+    expect_event(make_arrive(row, BASE + 15), EV_IMMEDIATE, "past a gap on a pending row");
+    expect_event(make_op(OP_CHECK, row), EV_CHECK, "CHECK of a sent row");
+    issue(make_op(OP_READOUT, row));
+    expect_event(make_op(OP_CHECK, row), EV_CHECK, "CHECK of an idle row");
+    drain();
+
+    // BACK TO BACK AND CLOSE BEHIND
+    // The op ahead leaves the row idle with a new L, so the case must be judged against that L
+    // and not against the copy from before it, with 0 to 3 ops to other rows in between.
+    for (int between = 0; between < 4; between++) begin
+      sent_row(++row);
+      issue(make_arrive(row, BASE + 11, 1'b0, 1'b0));
+      other_rows(row, between);
+      expect_event(make_arrive(row, BASE + 12), EV_ARM, $sformatf("L + 1 of a new L, %0d between", between));
+
+      sent_row(++row);
+      issue(make_arrive(row, BASE + 14, 1'b0, 1'b0));
+      other_rows(row, between);
+      expect_event(make_arrive(row, BASE + 15), EV_ARM, $sformatf("L + 1 past a gap, %0d between", between));
+
+      sent_row(++row);
+      issue(make_arrive(row, BASE + 11, 1'b0, 1'b0));
+      other_rows(row, between);
+      expect_event(make_arrive(row, BASE + 13), EV_ARM_NOW, $sformatf("L + 2 of a new L, %0d between", between));
+
+      sent_row(++row);
+      issue(make_arrive(row, BASE + 11, 1'b1, 1'b1));
+      other_rows(row, between);
+      expect_event(make_arrive(row, BASE + 12), EV_ARM, $sformatf("L + 1 after a fold, %0d between", between));
+
+      sent_row(++row);
+      issue(make_arrive(row, BASE + 11, 1'b1, 1'b1));
+      other_rows(row, between);
+      expect_none(make_arrive(row, BASE + 9 - 2 * between),
+                   $sformatf("duplicate after a fold, %0d between", between));
+      expect_event(make_arrive(row, BASE - 1), EV_ARM_NOW, $sformatf("below L after a fold, %0d between", between));
+
+      issue(make_op(OP_INIT, ++row));
+      issue(make_arrive(row, BASE, 1'b0, 1'b0));
+      other_rows(row, between);
+      expect_event(make_arrive(row, BASE - 3), EV_ARM_NOW, $sformatf("below the first arrival, %0d between", between));
+    end
+
+    // One connection at one arrival a cycle, reordered: an arm at once, then an IMMEDIATE
+    sent_row(++row);
+    expect_event(make_arrive(row, BASE - 5), EV_ARM_NOW, "burst, below L");
+    expect_event(make_arrive(row, BASE + 13), EV_IMMEDIATE, "burst, past a gap");
+    expect_none(make_arrive(row, BASE + 11), "burst, into the gap");
+    expect_none(make_arrive(row, BASE - 4), "burst, grows down");
+    expect_none(make_arrive(row, BASE + 14, 1'b1), "burst, folded");
+    expect_event(make_arrive(row, BASE + 12), EV_ARM_NOW, "burst, closes the gap after the fold");
+    expect_event(make_arrive(row, BASE + 16), EV_IMMEDIATE, "burst, past a gap again");
+    drain();
+    $display("immediate: %0d cases on %0d rows", cases_checked, row + 1);
+  endtask
+
   // RUN: ERRORS
   task automatic error_case(int row, int kind, bit double, bit split);
     for (int index = 0; index < 3; index++)
@@ -977,6 +1148,7 @@ module ack_slice_tb;
       "loop":    run_loop();
       "hazards": run_hazards();
       "random":  run_random();
+      "immediate": run_immediate();
       "errors":  run_errors();
       "mbist":   run_mbist_test();
       default:   fail_now({"unknown test ", test_name});

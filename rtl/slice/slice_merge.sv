@@ -60,8 +60,8 @@ module slice_merge #(
 
   localparam logic [1:0] EV_ARM = 2'd0;
   localparam logic [1:0] EV_IMMEDIATE = 2'd1;
-  localparam logic [1:0] EV_CHECK_PENDING = 2'd2;
-  localparam logic [1:0] EV_CHECK_IDLE = 2'd3;
+  localparam logic [1:0] EV_CHECK = 2'd2;           // event_mad[0] set when pending
+  localparam logic [1:0] EV_ARM_NOW = 2'd3;
 
   localparam logic [2:0] FULL = 3'(RANGES);
 
@@ -363,17 +363,25 @@ module slice_merge #(
   end
 
   logic armed;
+  logic arm_now;
+  logic check_pending;
 
+  // An arrival below L or past a gap asks for its ACK at once (RFC 9000, 13.2.1). CHECK results
+  // share one kind, so that the slice keeps its pins.
   assign armed = arrive & ~op_fold & acked & (state == IDLE);
+  assign arm_now = armed & ~sel_first & ~sel_step;
+  assign check_pending = (op_kind == CHECK) & (state != IDLE);
   assign event_valid = (op_kind == CHECK) | (arrive & ~op_fold & acked & (state != SENT));
-  assign event_mad = armed ? delay : 12'd0;
+  assign event_mad = armed ? delay : {11'd0, check_pending};
   assign event_time = armed ? op_time : 24'd0;
 
   always_comb begin
     if (op_kind == CHECK) begin
-      event_kind = (state == IDLE) ? EV_CHECK_IDLE : EV_CHECK_PENDING;
+      event_kind = EV_CHECK;
+    end else if (state != IDLE) begin
+      event_kind = EV_IMMEDIATE;
     end else begin
-      event_kind = (state == IDLE) ? EV_ARM : EV_IMMEDIATE;
+      event_kind = arm_now ? EV_ARM_NOW : EV_ARM;
     end
   end
 
