@@ -516,14 +516,28 @@ Scan mode
 
 ``test_mode`` is high while SCAN_MODE is the TAP's instruction. While it is high:
 
-- every clock gate is open, so every flop is clocked on each edge of its clock,
 - every reset synchronizer is bypassed, so ``rst_n`` and ``hresetn`` reach the logic straight
   from their pins,
-- the row stores of the slices (see Slice ports), the timer memory and the staging memory hold
-  their functional enables low, so shifting never writes a macro. A running march still drives
-  its macros, and since the MBIST control flops are in the chains, shifted data can start one
-  (seen in the replay of release 1.2's patterns), so the memories' contents are unknown after
-  scan.
+- no macro is enabled, by the functional path or by a march. The row stores of the slices, the
+  timer memory and the staging memory hold their macros' read and write enables low in shift
+  and capture alike, so shifting never writes a macro, and data shifted into the MBIST control
+  flops cannot start a march on the macros,
+- each memory's read data is its write data. A row store returns, on each column of its read
+  code, the column's write data as the collar drives the macros (functional or MBIST path)
+  when the bank held in its read-bank register is being written in that cycle, and zero
+  otherwise. The timer and staging memories return their write data when a write is under way
+  (chip enable and write enable, before the scan gate) and zero otherwise. The MBIST
+  comparators of the top's two memories see the same data. The slices' comparators still see
+  their register files, whose output is unknown in scan,
+- one observe flop for each memory port group takes the parity of the address and enables that
+  the collar drives (before the scan gate): two in each row store (read address with read
+  enables, write address with write enables) and one in each top memory (address, chip enable
+  and write enable). Outside scan these flops hold 0, and only the chains read them.
+
+``scan_en`` is the test enable of every clock gate. While it is high (shift) every gate is open,
+so every flop is clocked on each edge of its clock. While it is low (capture, and every
+functional mode) each gate passes the clock only when its functional enable is high, so a
+gated flop whose enable is low keeps its value through a capture cycle.
 
 The engine carries no traffic in scan mode. The flops hold whatever the patterns left, so
 ``rst_n`` and ``hresetn`` must be applied before traffic resumes. The TAP is outside the chains
@@ -679,7 +693,8 @@ rises again or the slice is reset. The top reads them there. ``mbist_sel_fail`` 
 ``mbist_sel_addr`` follow a change of ``mbist_sel`` within three cycles.
 
 While ``test_mode`` is high the row store holds the read and write enables of its macros low,
-so that scan shifting never writes a row. An op issued in test mode leaves every row as it was,
+on the functional and the MBIST path, so that scan shifting never writes a row (see Scan mode for
+what the read path returns then). An op issued in test mode leaves every row as it was,
 and its snapshot, event and counter pulses are undefined. ``test_mode`` may change only while
 the pipeline is empty, with no op issued in the six cycles before. After it falls, every row
 reads as it did before it rose.

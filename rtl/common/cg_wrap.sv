@@ -2,14 +2,14 @@
 module cg_wrap (
   input  logic clk,
   input  logic en,
-  input  logic test_mode,
+  input  logic test_en,
   output logic gclk
 );
 
   ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (en),
-    .SE   (test_mode),
+    .SE   (test_en),
     .GCLK (gclk)
   );
 

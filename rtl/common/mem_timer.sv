@@ -28,11 +28,18 @@ module mem_timer (
   logic        ram_we;
   logic [10:0] ram_addr;
   logic [38:0] ram_wdata;
+  logic [38:0] ram_rdata;
+  logic        ram_ce_pre;
+  logic        ram_we_pre;
+  logic        rd_through;
+  (* keep *) logic observe_port;
 
   // PORT SELECT
-  // Scan holds the macro idle, so shifting never writes it.
-  assign ram_ce    = mb_active ? (mb_read || mb_write) : (ce && !test_mode);
-  assign ram_we    = mb_active ? mb_write : we;
+  // Scan holds the macro idle on both paths, since shifted data can start a march.
+  assign ram_ce_pre = mb_active ? (mb_read || mb_write) : ce;
+  assign ram_we_pre = mb_active ? mb_write : we;
+  assign ram_ce    = ram_ce_pre && !test_mode;
+  assign ram_we    = ram_we_pre;
   assign ram_addr  = mb_active ? mb_addr : addr;
   assign ram_wdata = mb_active ? {39{mb_wbit}} : wdata;
 
@@ -43,8 +50,21 @@ module mem_timer (
     .we_in   (ram_we),
     .addr_in (ram_addr),
     .wd_in   (ram_wdata),
-    .rd_out  (rdata)
+    .rd_out  (ram_rdata)
   );
+
+  // SCAN BYPASS
+  // In scan the read data is the write data of a write, so that capture sees the write path
+  // through the read path and the read path takes values that the pattern sets.
+  assign rd_through = test_mode && ram_ce_pre && ram_we_pre;
+  assign rdata = ({39{rd_through}} & ram_wdata) | ({39{!test_mode}} & ram_rdata);
+
+  // SCAN OBSERVE
+  // Parity of the address and enables that the macro sees, held low outside scan so that no
+  // functional path ends here. The chains alone read this flop.
+  always_ff @(posedge clk) begin
+    observe_port <= test_mode && ^{ram_addr, ram_ce_pre, ram_we_pre};
+  end
 
   // MBIST
   mbist_seq #(

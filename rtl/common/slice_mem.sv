@@ -32,6 +32,8 @@ module slice_mem (
   logic [6:0] mb_check_addr;
   logic       mb_done;
 
+  logic [3:0]  ren_pre;      // before the scan gate
+  logic [3:0]  wen_pre;
   logic [3:0]  ren;
   logic [3:0]  wen;
   logic [6:0]  raddr;
@@ -39,20 +41,24 @@ module slice_mem (
   logic [63:0] wdata [4];
   logic [63:0] rdata [16];
   logic [1:0]  rd_bank;
+  (* keep *) logic observe_read;
+  (* keep *) logic observe_write;
   logic [15:0] fail;
   logic [6:0]  fail_addr [16];
 
   // PORT SELECT
-  // Scan holds the macros idle, so shifting never writes them.
+  // Scan holds the macros idle on both paths, since shifted data can start a march.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       if (mb_active) begin
-        ren[b] = mb_read;
-        wen[b] = mb_write;
+        ren_pre[b] = mb_read;
+        wen_pre[b] = mb_write;
       end else begin
-        ren[b] = rd_en && !test_mode && (rd_row[1:0] == b[1:0]);
-        wen[b] = wr_en && !test_mode && (wr_all || wr_row[1:0] == b[1:0]);
+        ren_pre[b] = rd_en && (rd_row[1:0] == b[1:0]);
+        wen_pre[b] = wr_en && (wr_all || wr_row[1:0] == b[1:0]);
       end
+      ren[b] = ren_pre[b] && !test_mode;
+      wen[b] = wen_pre[b] && !test_mode;
     end
     for (int c = 0; c < 4; c++) begin
       wdata[c] = mb_active ? {64{mb_wbit}} : wr_code[64*c +: 64];
@@ -262,11 +268,20 @@ module slice_mem (
     end
   end
 
+  // In scan the read code is the collar's write data, so that capture sees the encoder through the
+  // read path and the read path takes values that the pattern sets.
   always_comb begin
-    rd_code = '0;
     for (int c = 0; c < 4; c++) begin
-      rd_code[64*c +: 64] = rdata[rd_bank*4 + c];
+      rd_code[64*c +: 64] = test_mode ? wdata[c] : rdata[rd_bank*4 + c];
     end
+  end
+
+  // SCAN OBSERVE
+  // Parity of the addresses and enables that the macros see, held low outside scan so that no
+  // functional path ends here. The chains alone read these flops.
+  always_ff @(posedge clk) begin
+    observe_read  <= test_mode && ^{raddr, ren_pre};
+    observe_write <= test_mode && ^{waddr, wen_pre};
   end
 
   // MBIST

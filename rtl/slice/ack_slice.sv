@@ -127,7 +127,7 @@ module ack_slice #(
   cg_wrap u_cg_s1 (
     .clk       (clk),
     .en        (s0_valid),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (s1_clk)
   );
 
@@ -172,7 +172,7 @@ module ack_slice #(
   cg_wrap u_cg_s2 (
     .clk       (clk),
     .en        (s1_valid),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (s2_clk)
   );
 
@@ -302,7 +302,7 @@ module ack_slice #(
   cg_wrap u_cg_s3 (
     .clk       (clk),
     .en        (s2_valid),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (s3_clk)
   );
 
@@ -403,7 +403,7 @@ module ack_slice #(
   cg_wrap u_cg_s4 (
     .clk       (clk),
     .en        (s3_valid),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (s4_clk)
   );
 
@@ -431,14 +431,14 @@ module ack_slice #(
   cg_wrap u_cg_near (
     .clk       (clk),
     .en        (s4_valid),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (near_clk)
   );
 
   cg_wrap u_cg_far (
     .clk       (clk),
     .en        (near_valid),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (far_clk)
   );
 
@@ -496,7 +496,7 @@ module ack_slice #(
   slice_ctrl u_ctrl (
     .clk            (clk),
     .rst            (rst),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .op_row         (s0_row),
     .ahead_valid    ({s4_valid, s3_valid, s2_valid, s1_valid}),
     .ahead_row      ({s4_row, s3_row, s2_row, s1_row}),

@@ -2,7 +2,7 @@
 module slice_ctrl (
   input  logic         clk,
   input  logic         rst,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   // HAZARD COMPARE
   input  logic [8:0]   op_row,            // op in S0
@@ -56,7 +56,7 @@ module slice_ctrl (
   cg_wrap u_cg_snap (
     .clk       (clk),
     .en        (snap_clock_en),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (snap_clk)
   );
 

@@ -6,7 +6,7 @@ module ack_distributor #(
   input  logic             core_rst,
   input  logic             eng_clear,
   input  logic             mbist_hold,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   // ARRIVALS
   input  logic             arr_valid,
@@ -118,7 +118,7 @@ module ack_distributor #(
   ) u_arrival (
     .clk        (clk),
     .clear      (clear),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .push       (arrival_push),
     .push_data  (arrival_in),
     .pop        (arrival_pop),
@@ -237,7 +237,7 @@ module ack_distributor #(
     ) u_queue (
       .clk        (clk),
       .clear      (clear),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .push       (push_arrival || push_init),
       .push_data  (push_init ? init_entry : arrival_entry),
       .pop        (head_go),
@@ -282,14 +282,14 @@ module ack_distributor #(
     cg_wrap u_cg_issue (
       .clk       (clk),
       .en        (issue),
-      .test_mode (test_mode),
+      .test_en   (scan_en),
       .gclk      (issue_clk)
     );
 
     cg_wrap u_cg_payload (
       .clk       (clk),
       .en        (head_go),
-      .test_mode (test_mode),
+      .test_en   (scan_en),
       .gclk      (payload_clk)
     );
 

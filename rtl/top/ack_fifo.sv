@@ -5,7 +5,7 @@ module ack_fifo #(
 ) (
   input  logic             clk,
   input  logic             clear,          // synchronous, drops every entry
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             push,           // never while full
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,            // only while head_valid
@@ -74,7 +74,7 @@ module ack_fifo #(
     cg_wrap u_cg (
       .clk       (clk),
       .en        (store_push && (write_pointer == AW'(i))),
-      .test_mode (test_mode),
+      .test_en   (scan_en),
       .gclk      (entry_clk)
     );
 
@@ -91,7 +91,7 @@ module ack_fifo #(
   cg_wrap u_cg_head (
     .clk       (clk),
     .en        (head_load),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (head_clk)
   );
 

@@ -2,7 +2,7 @@
 module ack_sweep (
   input  logic            clk,
   input  logic            clear,
-  input  logic            test_mode,
+  input  logic            scan_en,
   input  logic            run,             // entries cleared, macro not under MBIST
   input  logic            due_room,        // a due notice slot can still be reserved
   input  logic [23:0]     now_us,
@@ -75,7 +75,7 @@ module ack_sweep (
   cg_wrap u_cg_entry (
     .clk       (clk),
     .en        (tag_valid[1]),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (entry_clk)
   );
 
@@ -95,7 +95,7 @@ module ack_sweep (
   cg_wrap u_cg_first (
     .clk       (clk),
     .en        (tag_valid[2]),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (first_clk)
   );
 
@@ -155,7 +155,7 @@ module ack_sweep (
     ) u_checks (
       .clk        (clk),
       .clear      (clear),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .push       (finish && check),
       .push_data  (tag_addr[STAGES-1][10:2]),
       .pop        (chk_ready[s]),

@@ -7,6 +7,7 @@ module ack_timer #(
   input  logic             core_rst,
   input  logic             eng_clear,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [23:0]      now_us,         // from the top input register
 
   // SLICE EVENTS
@@ -118,7 +119,7 @@ module ack_timer #(
     cg_wrap u_cg_event (
       .clk       (clk),
       .en        (ev_valid[s]),
-      .test_mode (test_mode),
+      .test_en   (scan_en),
       .gclk      (event_clk)
     );
 
@@ -186,7 +187,7 @@ module ack_timer #(
     ) u_events (
       .clk        (clk),
       .clear      (clear),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .push       (accept),
       .push_data  (event_in[s]),
       .pop        (event_pop[s]),
@@ -308,7 +309,7 @@ module ack_timer #(
   cg_wrap u_cg_port (
     .clk       (clk),
     .en        (clear_write || write_any || sweep_read),
-    .test_mode (test_mode),
+    .test_en   (scan_en),
     .gclk      (port_clk)
   );
 
@@ -340,7 +341,7 @@ module ack_timer #(
   ack_sweep u_sweep (
     .clk       (clk),
     .clear     (clear),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .run       (running),
     .due_room  (due_claim < CLAIM_BITS'(DUE_DEPTH - 1)),
     .now_us    (now_us),
@@ -405,7 +406,7 @@ module ack_timer #(
   ) u_due (
     .clk        (clk),
     .clear      (clear),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .push       (immediate_push || pending_push),
     .push_data  (pending_push ? {write_pick.row, write_slice}
                               : {event_head[immediate_slice].row, immediate_slice}),

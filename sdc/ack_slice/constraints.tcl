@@ -16,10 +16,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROLS
-# test_mode is static in every mode: it opens the clock gates and bypasses the reset synchronizer in test.
+# test_mode is static in every mode. In test it bypasses the reset synchronizer, holds the register
+# files idle and feeds their read path from the write data.
 set_case_analysis [expr {$mode in {shift capture} ? 1 : 0}] [get_ports test_mode]
-# scan_en selects the scan path only while shifting. The layout flow leaves it free, so that the
-# scan paths and the scan_en tree are repaired as well.
+# scan_en selects the scan path and opens the clock gates only while shifting, so that in capture
+# the gates' own enables act. The layout flow leaves it free, so that the scan paths and the
+# scan_en tree are repaired as well.
 if {![info exists ::sdc_scan_enable_free]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }

@@ -26,8 +26,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fa
 # test_mode is the TAP's SCAN_MODE register, static in every mode. The register keeps the
 # complement on QN, so the pin is held at 1 outside test.
 set_case_analysis [expr {$mode in {shift capture} ? 0 : 1}] [get_pins {u_ctrl.u_tap.test_mode*/QN}]
-# scan_en selects the scan path only while shifting. The layout flow leaves it free, so that the
-# scan paths and the scan_en tree are repaired as well.
+# scan_en selects the scan path and opens the clock gates only while shifting, so that in capture
+# the gates' own enables act. The layout flow leaves it free, so that the scan paths and the
+# scan_en tree are repaired as well.
 if {![info exists ::sdc_scan_enable_free]} {
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 }
