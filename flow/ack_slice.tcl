@@ -1,4 +1,5 @@
 # FLOORPLAN
+set die_size {82.566 152.28}  ;# um, frozen with the release 1.0 RTL
 set utilization 0.54         ;# cells, taps and macros over the core, after placement
 set placed_growth 0.25       ;# placed over synthesized cell area: scan flops, taps, tie and repair buffers
 set core_margin 1.08         ;# die edge to core edge

@@ -20,7 +20,8 @@ proc snap {value pitch} {
 }
 
 # OUTLINE
-# The core is sized so that cells, taps and macros fill the utilization share once placement is done.
+# The outline is the one frozen with the release 1.0 RTL, which the hand-off keeps. The share that
+# cells, taps and macros would fill after placement is reported against it.
 set macros {}
 set macro_area 0.0
 set cell_area 0.0
@@ -43,12 +44,14 @@ set banks [expr {[llength $macros] / $macro_columns}]
 set slot_width [snap $macro_width $site_width]
 set slot_height [snap $macro_height $row_height]
 set core_height [expr {[snap $south_strip $row_height] + $banks * $slot_height}]
-set core_area [expr {($macro_area + $cell_area * (1 + $placed_growth)) / $utilization}]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+if {abs($die_height - 2 * $core_margin - $core_height) > 1e-3} {
+  error "the frozen outline's height does not hold the macro stack and the south strip"
+}
+set planned [expr {($macro_area + $cell_area * (1 + $placed_growth)) / ($core_width * $core_height)}]
 puts "floorplan: [llength $macros] macros [format %.0f $macro_area] um2, cells [format %.0f $cell_area] um2,\
-  core [format %.2f $core_width] x [format %.2f $core_height] um"
+  core [format %.2f $core_width] x [format %.2f $core_height] um, planned utilization [format %.3f $planned]"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
