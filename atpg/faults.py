@@ -165,7 +165,7 @@ class Faults:
                 if follower is not None:
                     self.se_tree_cells.add(leaf)
                     stack.append(follower)
-        self.se_leaf_of = {}
+        self.se_nets = seen
 
         def leaves_from(net, parity, found):
             for load in model.loads[net]:
@@ -180,6 +180,8 @@ class Faults:
                 leaves_from(model.buffer_output(leaf), parity ^ inverting, found)
             elif pin == "SE" and model.library[model.leaves[leaf][0]]["ff"]:
                 found.append(("flop", leaf, parity))
+            elif model.library[model.leaves[leaf][0]]["pins"][pin].get("icg_role") == "test":
+                found.append(("icg", leaf, parity))
             elif leaf in self.scan_out_gates and pin in self.scan_out_gates[leaf][1]:
                 found.append(("gate", leaf, parity))
 
@@ -337,6 +339,10 @@ class Faults:
                 if any(kind == "gate" for kind, _ in forced):
                     item["kind"] = "DS"
                     item["reason"] = "scan_out_gate_closed"
+                    break
+                # A clock gate that the fault closes in shift holds its flops while ENA is low, which
+                # the flush rule does not follow, so such faults go to the capture frame.
+                if any(kind == "icg" for kind, _ in forced):
                     break
                 flops = tuple(sorted(model.flop_index[model.leaves[leaf][1]] for kind, leaf in forced
                                      if kind == "flop" and leaf in chain_leaves))

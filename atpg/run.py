@@ -69,11 +69,12 @@ def write_model(model, faults, path, vectors, mode):
                 out.write(f"output {model.net_node[net]} {bit} {int(bit in scan_outs)}\n")
         for net, _ in model.macro_inputs:
             out.write(f"macro_input {model.net_node[net]}\n")
+        # the modelled change of the gain runs, for gates whose test pin is not yet on scan_en
         for leaf, (cell, path_, pins) in enumerate(model.leaves):
             info = model.library[cell]
             if info["icg"]:
                 for pin, data in info["pins"].items():
-                    if data.get("icg_role") == "test":
+                    if data.get("icg_role") == "test" and pins.get(pin, [None])[0] not in faults.se_nets:
                         out.write(f"icg_test {model.pin_node[(leaf, pin)]}\n")
         for item in faults.classes:
             node = faults.node_of(faults.sites[item["site"]])
