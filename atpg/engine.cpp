@@ -475,6 +475,21 @@ static Bounds bounds(const Model &m, const Frame &fr) {
   return b;
 }
 
+// nodes with any path to an observed node, side inputs not considered
+static vector<char> has_path(const Model &m, const Frame &fr) {
+  vector<char> path(m.n, 0);
+  for (auto it = m.order.rbegin(); it != m.order.rend(); ++it) {
+    int i = *it;
+    char r = fr.observed[i];
+    for (int j = m.fanout_start[i]; j < m.fanout_start[i + 1] && !r; j++) {
+      int g = m.fanouts[j];
+      r = path[g] && !(fr.role[g] == FIXED0 && m.op[g] != SRC);
+    }
+    path[i] = r;
+  }
+  return path;
+}
+
 // PATTERNS: one value of every free source, 0, 1 or 2 (not set)
 typedef vector<signed char> Cube;
 
@@ -1267,12 +1282,20 @@ int main(int argc, char **argv) {
         }
       });
     for (auto &th : pool) th.join();
+    // UD REASONS: no path to an observed node, a value or path fixed by constants, or redundant logic
+    Bounds tied = bounds(m, udf);
+    vector<char> path = has_path(m, udf);
     for (size_t k = 0; k < redundant_candidates.size(); k++) {
       auto &ft = m.faults[redundant_candidates[k]];
-      if (results[k] == 20) { ft.cls = UD; ft.reason = "redundant_sat"; }
+      if (results[k] == 20) {
+        ft.cls = UD;
+        bool active = ft.value ? tied.can0[ft.node] : tied.can1[ft.node];
+        if (!path[ft.node]) ft.reason = "unobserved";
+        else if (!active || !tied.reach[ft.node]) ft.reason = "tied";
+        else ft.reason = "redundant_sat";
+      }
       else if (results[k] == 10) { ft.cls = AU; if (ft.reason == "-") ft.reason = "untestable_in_frame"; }
       else { ft.cls = AU; ft.reason = "proof_undecided"; }
-      if (results[k] == 20 && !fr.observed.empty()) ft.reason = "redundant_sat";
     }
   }
 

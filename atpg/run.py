@@ -17,6 +17,12 @@ from model import Model  # noqa: E402
 from netlist import fail  # noqa: E402
 
 CLASSES = ("DS", "DT", "PT", "UD", "AU", "ND")
+TIED_UNUSED = ("unobserved", "tied", "unused_pin")
+
+
+def ud_group(reason):
+    """UD faults by reason: tied or unused pins, and redundant logic that has a path."""
+    return "tied_unused" if reason in TIED_UNUSED else "redundant"
 
 
 def sha256(path):
@@ -409,6 +415,8 @@ def main():
     tap_unknown = sum(1 for flop, value in zip(model.flops, held) if flop["port"] == "tck" and value == "X")
     counts = Counter()
     weighted = Counter()
+    ud_counts = Counter()
+    ud_weighted = Counter()
     lines = []
     for number, (item, result) in enumerate(zip(faults.classes, results)):
         cls, pattern, reason, possible = result
@@ -417,6 +425,9 @@ def main():
             reason = item["reason"]
         counts[cls] += 1
         weighted[cls] += len(item["members"])
+        if cls == "UD":
+            ud_counts[ud_group(reason)] += 1
+            ud_weighted[ud_group(reason)] += len(item["members"])
         lines.append(f"fault {number} {cls} {model.leaves[leaf][1]} {pin} {item['value']} "
                      f"{pattern + 1 if pattern >= 0 else '-'} {len(item['members'])} {reason}\n")
     with open(out / "faults_all.txt", "w") as handle:
@@ -435,6 +446,8 @@ def main():
                "uncollapsed": 2 * len(faults.sites), "collapsed": len(faults.classes),
                "physical": model.physical, "classes": {c: counts[c] for c in CLASSES},
                "uncollapsed_classes": {c: weighted[c] for c in CLASSES},
+               "ud": {group: ud_counts[group] for group in ("redundant", "tied_unused")},
+               "uncollapsed_ud": {group: ud_weighted[group] for group in ("redundant", "tied_unused")},
                "patterns": len(patterns), "shift_cycles": max(c["length"] for c in model.chains),
                "tap_flops_unknown": tap_unknown, "threads": args.threads,
                "netlists": {Path(p).name: sha256(p) for p in args.netlist}}
@@ -456,7 +469,7 @@ def main():
     summary["tester_time_ms"] = (test_cycles * 10 + tap * 100) / 1e6
     summary["seconds"] = round(time.time() - start)
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
-    print(json.dumps({k: summary[k] for k in ("classes", "patterns", "fault_coverage", "test_coverage",
+    print(json.dumps({k: summary[k] for k in ("classes", "ud", "patterns", "fault_coverage", "test_coverage",
                                                 "tap_flops_unknown", "seconds")}))
 
 
