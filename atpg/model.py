@@ -363,8 +363,11 @@ class Model:
                 enable = gates[0] if len(gates) == 1 else self.node(AND, gates)
             captured = data
             if enable is not None:
-                captured = self.node(OR, [self.node(AND, [enable, data]),
-                                          self.node(AND, [self.node(INV, [enable]), state])])
+                # A gate whose enable is unknown gives an unknown pulse, in which the cell models turn
+                # the flop to X as soon as its D moves, so the flop is unknown even where D equals it.
+                disabled = self.node(INV, [enable])
+                captured = self.node(OR, [self.node(AND, [enable, data]), self.node(AND, [disabled, state])])
+                captured = self.node(XOR, [captured, self.node(AND, [enable, disabled])])
             if preset is not None:
                 captured = self.node(OR, [preset, captured])
             if clear is not None:
