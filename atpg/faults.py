@@ -23,6 +23,8 @@ class Faults:
         for number, chain in enumerate(model.chains):
             members = []
             for position, (path, inverted) in enumerate(chain["flops"]):
+                if any(model.leaves[leaf][1] == path for leaf in model.spare):
+                    fail(f"chain {chain['in']} flop {position} {path} is a spare cell")
                 if path not in model.flop_index:
                     fail(f"chain {chain['in']} flop {position} {path} is not a flop of the netlist")
                 flop = model.flops[model.flop_index[path]]
@@ -305,6 +307,10 @@ class Faults:
             item["reason"] = "-"
             item["se_group"] = -1
             sites = [(self.sites[member // 2], member % 2) for member in item["members"]]
+            if all(site[0] in model.spare for site, _ in sites):
+                item["kind"] = "UD"
+                item["reason"] = "spare"
+                continue
             if any(site in self.path_sites for site, _ in sites):
                 item["kind"] = "DS"
                 item["reason"] = "scan_path"

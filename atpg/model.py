@@ -10,6 +10,7 @@ CLOCK_PORTS = ("clk", "hclk", "tck")
 TAP_PORTS = ("tms", "tdi", "trst_n")
 RESET_PORTS = ("rst_n", "hresetn")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)", re.IGNORECASE)
+SPARE = re.compile(r"(^|/)spare_[^/]*$")
 
 
 def read_chains(path):
@@ -78,6 +79,7 @@ class Model:
             fail(f"no Liberty cell for {', '.join(missing[:5])}")
         self.library = library
         self.leaves, self.net_names, self.ports = flatten(modules, top)
+        self.spare = {index for index, (_, path, _) in enumerate(self.leaves) if SPARE.search(path)}
         self.chains = read_chains(chains_path)
         self.ir_length, self.scan_mode = read_tap(tap_path)
         self.physical = self.count_physical(defs)
@@ -137,12 +139,18 @@ class Model:
             else:
                 loads[net].append(("port", bit))
         self.cells = []
+        spare_outputs = {}
         for index, (cell, path, pins) in enumerate(self.leaves):
             info = library[cell]
             for pin, nets in pins.items():
                 if pin not in info["pins"]:
                     fail(f"{path}: {cell} has no pin {pin}")
                 direction = info["pins"][pin]["direction"]
+                if index in self.spare:
+                    # a spare cell stays out of the graph: its inputs load nothing and its outputs drive nothing
+                    if direction == "output":
+                        spare_outputs.update((net, f"{path}/{pin}") for net in nets)
+                    continue
                 for bit, net in enumerate(nets):
                     if direction == "output":
                         if driver[net] is not None:
@@ -150,6 +158,9 @@ class Model:
                         driver[net] = ("cell", index, pin, bit)
                     elif direction == "input":
                         loads[net].append(("cell", index, pin, bit))
+        for net, pin in sorted(spare_outputs.items()):
+            if loads[net] or driver[net] is not None:
+                fail(f"spare cell pin {pin} is on net {self.net_names[net]}, which other pins use")
         self.driver, self.loads = driver, loads
 
         # net nodes of sources, filled as cells are built
@@ -176,6 +187,8 @@ class Model:
         self.macro_clock_pins = []
         for index, (cell, path, pins) in enumerate(self.leaves):
             info = library[cell]
+            if index in self.spare:
+                continue
             if info["ff"] or info["latch"] or info["icg"] or any(p["function"] for p in info["pins"].values()):
                 continue
             for pin, nets in pins.items():
@@ -190,7 +203,7 @@ class Model:
         self.state_of = {}
         for index, (cell, path, pins) in enumerate(self.leaves):
             info = library[cell]
-            if info["ff"]:
+            if info["ff"] and index not in self.spare:
                 node = self.node(SRC)
                 self.state_of[index] = node
         # every other net gets its node when its driver is built; undriven nets are unknown
@@ -215,6 +228,8 @@ class Model:
         needs = {}
         ready = []
         for index, (cell, path, pins) in enumerate(self.leaves):
+            if index in self.spare:
+                continue
             info = library[cell]
             combinational = not (info["ff"] or info["latch"] or info["icg"]) and \
                 any(p["function"] for p in info["pins"].values() if p["direction"] == "output")
@@ -252,7 +267,7 @@ class Model:
                         if needs[follower] == 0:
                             ready.append(follower)
         # cells on undriven nets or in combinational loops
-        self.unordered = [index for index in range(len(self.leaves)) if index not in done]
+        self.unordered = [index for index in range(len(self.leaves)) if index not in done and index not in self.spare]
         return order + self.unordered
 
     def input_node(self, net):
@@ -324,6 +339,8 @@ class Model:
         library = self.library
         self.clock_pin = set()
         for index, (cell, path, pins) in enumerate(self.leaves):
+            if index in self.spare:
+                continue
             info = library[cell]
             for pin, data in info["pins"].items():
                 if data["direction"] == "input" and (data["clock"] or data.get("icg_role") == "clock"):
@@ -331,7 +348,7 @@ class Model:
         self.icg_enable = {}
         for index, (cell, path, pins) in enumerate(self.leaves):
             info = library[cell]
-            if info["icg"]:
+            if info["icg"] and index not in self.spare:
                 if info["icg"] != "latch_posedge_precontrol":
                     fail(f"{path}: clock gate kind {info['icg']} is not modelled")
                 parts = [self.pin_node[(index, pin)] for pin, data in info["pins"].items()
@@ -341,7 +358,7 @@ class Model:
         self.flop_index = {}
         for index, (cell, path, pins) in enumerate(self.leaves):
             info = library[cell]
-            if not info["ff"]:
+            if not info["ff"] or index in self.spare:
                 continue
             ff = info["ff"]
             names = {pin: self.pin_node[(index, pin)] for pin in info["pins"] if (index, pin) in self.pin_node}
@@ -407,6 +424,8 @@ class Model:
 
         clock_nets = set()
         for index, (cell, path, pins) in enumerate(self.leaves):
+            if index in self.spare:
+                continue
             for pin in pins:
                 if (index, pin) in self.clock_pin:
                     net = pins[pin][0]

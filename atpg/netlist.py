@@ -334,6 +334,8 @@ def flatten(modules, top):
                 child = modules[cell]
                 inner = {}
                 for pin, bits in pins.items():
+                    if not bits:
+                        continue
                     if pin not in child["ports"]:
                         fail(f"{path}: no port {pin} on {cell}")
                     targets = port_bits(child, pin)
@@ -345,7 +347,8 @@ def flatten(modules, top):
             else:
                 connected = {}
                 for pin, bits in pins.items():
-                    connected[pin] = [resolve(bit, prefix, binding) for bit in bits]
+                    if bits:
+                        connected[pin] = [resolve(bit, prefix, binding) for bit in bits]
                 leaves.append((cell, path, connected))
 
     def resolve(bit, prefix, binding):

@@ -21,7 +21,9 @@ TIED_UNUSED = ("unobserved", "tied", "unused_pin")
 
 
 def ud_group(reason):
-    """UD faults by reason: tied or unused pins, and redundant logic that has a path."""
+    """UD faults by reason: spare cells, tied or unused pins, and redundant logic that has a path."""
+    if reason == "spare":
+        return "spare"
     return "tied_unused" if reason in TIED_UNUSED else "redundant"
 
 
@@ -78,7 +80,7 @@ def write_model(model, faults, path, vectors, mode):
         # the modelled change of the gain runs, for gates whose test pin is not yet on scan_en
         for leaf, (cell, path_, pins) in enumerate(model.leaves):
             info = model.library[cell]
-            if info["icg"]:
+            if info["icg"] and leaf not in model.spare:
                 for pin, data in info["pins"].items():
                     if data.get("icg_role") == "test" and pins.get(pin, [None])[0] not in faults.se_nets:
                         out.write(f"icg_test {model.pin_node[(leaf, pin)]}\n")
@@ -446,8 +448,8 @@ def main():
                "uncollapsed": 2 * len(faults.sites), "collapsed": len(faults.classes),
                "physical": model.physical, "classes": {c: counts[c] for c in CLASSES},
                "uncollapsed_classes": {c: weighted[c] for c in CLASSES},
-               "ud": {group: ud_counts[group] for group in ("redundant", "tied_unused")},
-               "uncollapsed_ud": {group: ud_weighted[group] for group in ("redundant", "tied_unused")},
+               "ud": {group: ud_counts[group] for group in ("redundant", "tied_unused", "spare")},
+               "uncollapsed_ud": {group: ud_weighted[group] for group in ("redundant", "tied_unused", "spare")},
                "patterns": len(patterns), "shift_cycles": max(c["length"] for c in model.chains),
                "tap_flops_unknown": tap_unknown, "threads": args.threads,
                "netlists": {Path(p).name: sha256(p) for p in args.netlist}}
@@ -455,6 +457,8 @@ def main():
     detected = counts["DT"] + counts["DS"]
     summary["fault_coverage"] = 100.0 * detected / total
     summary["test_coverage"] = 100.0 * detected / (total - counts["UD"])
+    summary["spare"] = {"cells": len(model.spare), "faults": ud_counts["spare"],
+                        "share": 100.0 * ud_counts["spare"] / total}
     writer = Writer(model, args.mode, patterns, vectors)
     if not args.no_stil:
         title = f"{args.top} stuck-at patterns, {'block test access' if args.mode == 'wrapped' else 'no wrapper'}"
@@ -469,7 +473,7 @@ def main():
     summary["tester_time_ms"] = (test_cycles * 10 + tap * 100) / 1e6
     summary["seconds"] = round(time.time() - start)
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
-    print(json.dumps({k: summary[k] for k in ("classes", "ud", "patterns", "fault_coverage", "test_coverage",
+    print(json.dumps({k: summary[k] for k in ("classes", "ud", "spare", "patterns", "fault_coverage", "test_coverage",
                                                 "tap_flops_unknown", "seconds")}))
 
 
