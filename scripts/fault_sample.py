@@ -735,7 +735,10 @@ def main():
         if name not in CLASSES or not count.isdigit():
             fail(f"unknown minimum {name} {count}")
         minimums[name] = int(count)
-    sample = list(faults) if args.all else draw_sample(faults, args.seed, args.size, minimums)
+    # Spare cells are outside the design's logic: their faults are counted, never drawn.
+    spare = [fault for fault in faults if fault["class"] == "UD" and fault["reason"] == "spare"]
+    drawable = [fault for fault in faults if not (fault["class"] == "UD" and fault["reason"] == "spare")]
+    sample = list(drawable) if args.all else draw_sample(drawable, args.seed, args.size, minimums)
     write_sample(sample, work / "sample.txt", args.seed)
 
     # NETLIST COPIES, MODELS AND BENCH
@@ -772,6 +775,8 @@ def main():
     lines += [f"netlist {path} sha256 {digest(path)}" for path in args.netlist]
     lines.append(f"universe {universe['uncollapsed']} collapsed {universe['collapsed']} excluded "
                  f"{universe['excluded']}, sample {len(sample)} ({'every fault' if args.all else f'seed {args.seed}'})")
+    lines.append(f"spare: {len(spare)} UD faults of spare cells ({100.0 * len(spare) / len(faults):.2f}% of the "
+                 f"collapsed faults), not drawn")
     for name, result in (("compile", first), ("setup", again), ("chain test", chain)):
         if result["state"] != "ran":
             lines.append(f"FAIL the {name} run {result['state']}, see {logs}")
