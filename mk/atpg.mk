@@ -93,3 +93,62 @@ atpg-cases: $(ATPG_ENGINE) $(ATPG_SMALL_NETLIST)
 	  --out $(ATPG_CASES)/atpg_blocked_broken
 	$(call must_fail,atpg_blocked_broken,python3 atpg/check_case.py \
 	  $(ATPG_CASES)/atpg_blocked_broken/faults_all.txt $(ATPG_BLOCKED))
+
+# CLOCK GATES ON SCAN_EN, UD REASONS AND SPARE CELLS
+# A hand-written netlist whose scan flops all sit behind clock gates with SE on scan_en, beside a
+# tied pin, an unused gate, a redundant gate and spare cells. The faults named below must take
+# their classes, the patterns must replay with no mismatch and pass the fault simulation of every
+# fault, and a second run and a run on one thread must write the same files. A flipped expected
+# bit, the tied pin moved to an input, the spare cells renamed, a spare output that another pin
+# uses and a spare flop in a chain must each fail.
+ATPG_GATED = tests/cases/atpg_gated
+ATPG_GATED_RUNS = $(ATPG_CASES)/gated
+ATPG_GATED_RUN = $(ATPG_RUN) --top atpg_gated --tap $(ATPG_CASE_SOURCES)/atpg_small.tap
+ATPG_GATED_EXPECT = --expect "u_cg1 ENA 0 DT" --expect "u_cg1 ENA 1 DT" --expect "u_cg0 SE 1 DT" \
+  --expect "u_out0 B 0 UD:tied" --expect "u_unused A 1 UD:unobserved" --expect "u_abc C 1 UD:redundant_sat" \
+  --expect "spare_0_nand2 A 1 UD:spare" --expect "spare_5_dff CLK 0 UD:spare" --expect "u_part/spare_3_dff D 1 UD:spare"
+ATPG_GATED_SPARE = --expect "extra_0_nand2 A 1 UD:spare" --expect "extra_5_dff CLK 0 UD:spare"
+ATPG_GATED_REPLAY = $(STIL_REPLAY) --netlist $(ATPG_GATED)/gated.v --top atpg_gated --chains $(ATPG_GATED)/gated.chains
+ATPG_GATED_FILES = patterns.stil patterns.txt faults.txt faults_all.txt
+
+ci: atpg-gated-case
+
+atpg-gated-case: $(ATPG_ENGINE)
+	mkdir -p $(CHECKS)/cases $(ATPG_GATED_RUNS)
+	$(ATPG_GATED_RUN) --netlist $(ATPG_GATED)/gated.v --chains $(ATPG_GATED)/gated.chains --out $(ATPG_GATED_RUNS)/run
+	python3 atpg/check_case.py $(ATPG_GATED_RUNS)/run/faults_all.txt $(ATPG_GATED_EXPECT) --all-decided
+	$(ATPG_GATED_RUN) --netlist $(ATPG_GATED)/gated.v --chains $(ATPG_GATED)/gated.chains --out $(ATPG_GATED_RUNS)/again
+	$(ATPG_GATED_RUN) --netlist $(ATPG_GATED)/gated.v --chains $(ATPG_GATED)/gated.chains --threads 1 \
+	  --out $(ATPG_GATED_RUNS)/one_thread
+	for file in $(ATPG_GATED_FILES); do cmp $(ATPG_GATED_RUNS)/run/$$file $(ATPG_GATED_RUNS)/again/$$file \
+	  && cmp $(ATPG_GATED_RUNS)/run/$$file $(ATPG_GATED_RUNS)/one_thread/$$file || exit 1; done
+	$(ATPG_GATED_REPLAY) $(ATPG_GATED_RUNS)/run/patterns.stil --work $(ATPG_GATED_RUNS)/replay \
+	  --result $(ATPG_GATED_RUNS)/replay.txt > $(CHECKS)/cases/atpg_gated_replay.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/atpg_gated_replay.txt; exit 1; }
+	grep -E "^PASS STIL replay of atpg_gated: .* 0 mismatches" $(CHECKS)/cases/atpg_gated_replay.txt
+	status=0; $(FAULT_SAMPLE) --top atpg_gated --netlist $(ATPG_GATED)/gated.v --chains $(ATPG_GATED)/gated.chains \
+	  --patterns $(ATPG_GATED_RUNS)/run/patterns.txt --faults $(ATPG_GATED_RUNS)/run/faults.txt \
+	  --stil $(ATPG_GATED_RUNS)/run/patterns.stil --all --threads 4 --work $(ATPG_GATED_RUNS)/sample \
+	  --result $(ATPG_GATED_RUNS)/sample.txt > $(CHECKS)/cases/atpg_gated_sample.txt 2>&1 || status=$$?; \
+	grep -E "^(class|DT|DS|PT|UD|AU|ND|spare:|model faults:|PASS|FAIL) " $(CHECKS)/cases/atpg_gated_sample.txt; \
+	if [ $$status -ne 0 ] && [ $$status -ne 2 ]; then cat $(CHECKS)/cases/atpg_gated_sample.txt; exit 1; fi
+	python3 scripts/stil_edit.py $(ATPG_GATED_RUNS)/run/patterns.stil --out $(ATPG_GATED_RUNS)/flipped.stil --flip-expected 60
+	$(call must_fail,atpg_gated_flipped,$(ATPG_GATED_REPLAY) $(ATPG_GATED_RUNS)/flipped.stil \
+	  --work $(ATPG_GATED_RUNS)/flipped --result $(ATPG_GATED_RUNS)/flipped.txt)
+	python3 atpg/rewire.py $(ATPG_GATED)/gated.v $(ATPG_GATED_RUNS)/untied.v u_out0 B 'd[1]'
+	$(ATPG_GATED_RUN) --netlist $(ATPG_GATED_RUNS)/untied.v --chains $(ATPG_GATED)/gated.chains --no-stil \
+	  --out $(ATPG_GATED_RUNS)/untied
+	$(call must_fail,atpg_gated_untied,python3 atpg/check_case.py $(ATPG_GATED_RUNS)/untied/faults_all.txt \
+	  $(ATPG_GATED_EXPECT))
+	sed 's/spare_/extra_/g' $(ATPG_GATED)/gated.v > $(ATPG_GATED_RUNS)/renamed.v
+	$(ATPG_GATED_RUN) --netlist $(ATPG_GATED_RUNS)/renamed.v --chains $(ATPG_GATED)/gated.chains --no-stil \
+	  --out $(ATPG_GATED_RUNS)/renamed
+	$(call must_fail,atpg_gated_renamed,python3 atpg/check_case.py $(ATPG_GATED_RUNS)/renamed/faults_all.txt \
+	  $(ATPG_GATED_SPARE))
+	python3 atpg/rewire.py $(ATPG_GATED)/gated.v $(ATPG_GATED_RUNS)/spare_used.v u_out0 B spare_qn
+	$(call must_fail,atpg_gated_spare_used,$(ATPG_GATED_RUN) --netlist $(ATPG_GATED_RUNS)/spare_used.v \
+	  --chains $(ATPG_GATED)/gated.chains --no-stil --out $(ATPG_GATED_RUNS)/spare_used)
+	sed 's/flop 3 u_g2_1 SDFHx1_ASAP7_75t_R/flop 3 spare_5_dff DFFHQNx1_ASAP7_75t_R/' $(ATPG_GATED)/gated.chains \
+	  > $(ATPG_GATED_RUNS)/spare_chain.chains
+	$(call must_fail,atpg_gated_spare_chain,$(ATPG_GATED_RUN) --netlist $(ATPG_GATED)/gated.v \
+	  --chains $(ATPG_GATED_RUNS)/spare_chain.chains --no-stil --out $(ATPG_GATED_RUNS)/spare_chain)
