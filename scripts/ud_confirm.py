@@ -17,6 +17,10 @@ class Refused(Exception):
     pass
 
 
+SPARE = re.compile(r"(^|/)spare_[^/]*$")
+TIED_UNUSED = ("unobserved", "tied", "unused_pin")
+
+
 # LIBERTY
 # Only the attributes that give a cell's logic are read. Groups are found by name, not by
 # nesting, which holds for the kit's files and the memories' (no pin groups inside a bus).
@@ -352,6 +356,8 @@ class Design:
         self.net_index = {}
         self.leaves = []          # [kind, cell, path, {pin: [net, ...]}]
         self.by_path = {}
+        self.spare_outputs = {}   # net -> spare cell pin
+        self.spare_cells = 0
         self.ports = []           # [(bit, direction, net)]
         self.cells = cells
         if top not in modules:
@@ -384,6 +390,8 @@ class Design:
                 child = modules[cell]
                 inner = {}
                 for pin, bits in pins.items():
+                    if not bits:
+                        continue
                     if pin not in child["directions"]:
                         raise Refused(f"{path}: {cell} has no port {pin}")
                     targets = port_bits(child, pin)
@@ -396,9 +404,18 @@ class Design:
             if cell not in self.cells:
                 raise Refused(f"{path}: no Liberty cell {cell}")
             model = self.cells[cell]
+            # A spare cell is left out, as the ATPG leaves it out: its inputs load nothing.
+            if SPARE.search(path):
+                self.spare_cells += 1
+                for pin, bits in pins.items():
+                    if pin in model["pins"] and model["pins"][pin]["direction"] == "output":
+                        self.spare_outputs.update((resolve(bit), f"{path}/{pin}") for bit in bits)
+                continue
             kind = cell_kind(cell, model, cell in macro_cells)
             connected = {}
             for pin, bits in pins.items():
+                if not bits:
+                    continue
                 if pin not in model["pins"]:
                     raise Refused(f"{path}: {cell} has no pin {pin}")
                 width = model["pins"][pin]["width"]
@@ -443,6 +460,9 @@ class Design:
                 if self.driver[net] is not None:
                     raise Refused(f"constant {name} is driven")
                 self.driver[net] = ("constant", name[1])
+        for net, pin in sorted(self.spare_outputs.items()):
+            if self.driver[net] is not None or self.loads[net]:
+                raise Refused(f"spare cell pin {pin} is on net {self.net_names[net]}, which other pins use")
 
     def inputs(self, leaf):
         for pin, nets in self.leaves[leaf][3].items():
@@ -615,6 +635,168 @@ def fanin(design, points):
             else:
                 sources.add(("macro", net))
     return cells, sources, nets
+
+
+# TIES
+# Constants spread from tie cells and constant connections through logic. A difference passes a
+# cell only where its output depends on the pin with the constant side inputs held, so a fault
+# whose value a constant fixes, or whose every path a constant blocks, is confirmed without the
+# checker.
+class Ties:
+    def __init__(self, design):
+        self.design = design
+        self.compiled = {}
+        self.cache = {}
+
+    def function(self, leaf, pin):
+        design = self.design
+        names = tuple(name for name, _, _ in design.inputs(leaf))
+        key = (design.leaves[leaf][1], pin, names)
+        if key not in self.compiled:
+            arguments = {name: f"p{index}" for index, name in enumerate(names)}
+            if design.leaves[leaf][0] == "icg":
+                roles = {design.pin(leaf, name)["role"]: arguments[name] for name in names}
+                body = f"{roles['clock']} & ({roles['enable']} | {roles['test']})"
+            else:
+                body = python_function(design.cells[design.leaves[leaf][1]]["pins"][pin]["function"], arguments)
+            self.compiled[key] = (names, eval(f"lambda {', '.join(arguments.values()) or '_=0'}: {body}"))
+        return self.compiled[key]
+
+    def table(self, leaf, pin, constants, flipped=None):
+        """The output over every value of the free inputs, with the flipped pin at 0 and at 1."""
+        design = self.design
+        names, function = self.function(leaf, pin)
+        nets = {name: net for name, _, net in design.inputs(leaf)}
+        free = [name for name in names if name != flipped and
+                (nets[name] not in constants or nets[name] in design.clock_nets)]
+        if len(free) > 12:
+            return None
+        width = 1 << len(free)
+        mask = (1 << width) - 1
+        columns = {}
+        for index, name in enumerate(free):
+            columns[name] = sum(1 << row for row in range(width) if (row >> index) & 1)
+        results = []
+        for level in ((0, mask) if flipped else (None,)):
+            values = [level if name == flipped else columns[name] if name in columns else
+                      (mask if constants[nets[name]] else 0) for name in names]
+            results.append(function(*values) & mask)
+        return results, mask
+
+    def constants(self, free_net=None):
+        if free_net in self.cache:
+            return self.cache[free_net]
+        design = self.design
+        found = {}
+        for net, driver in enumerate(design.driver):
+            if driver and driver[0] == "constant" and net != free_net:
+                found[net] = int(driver[1])
+        queue = [leaf for leaf, item in enumerate(design.leaves) if item[0] == "logic"]
+        waiting = set(queue)
+        while queue:
+            leaf = queue.pop()
+            waiting.discard(leaf)
+            for pin, _, net in design.outputs(leaf):
+                if net in found or net == free_net:
+                    continue
+                result = self.table(leaf, pin, found)
+                if result is None:
+                    continue
+                (value,), mask = result
+                if value in (0, mask):
+                    found[net] = int(value == mask)
+                    for load in design.loads[net]:
+                        if load[0] != "port" and design.leaves[load[0]][0] == "logic" and load[0] not in waiting:
+                            waiting.add(load[0])
+                            queue.append(load[0])
+        self.cache[free_net] = found
+        return found
+
+    def blocked(self, leaf, pin, constants):
+        design = self.design
+        for out_pin, _, _ in design.outputs(leaf):
+            result = self.table(leaf, out_pin, constants, flipped=pin)
+            if result is None or result[0][0] != result[0][1]:
+                return False
+        return True
+
+    def points(self, site, constants):
+        """Observed points that a difference at the site can reach past the constants."""
+        design = self.design
+        points, seen, stack = set(), set(), []
+
+        def reach(load):
+            leaf = load[0]
+            if leaf == "port":
+                points.add(("port", load[1]))
+                return
+            kind = design.leaves[leaf][0]
+            if kind in ("logic", "icg"):
+                if not self.blocked(leaf, load[1], constants):
+                    stack.extend(net for _, _, net in design.outputs(leaf))
+            elif kind in ("flop", "latch"):
+                points.add(("state", leaf))
+            else:
+                points.add(("macro", leaf, load[1], load[2]))
+
+        if site[0] == "stem":
+            stack.append(site[1])
+        elif site[0] == "branch":
+            reach(site[1])
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load in design.loads[net]:
+                reach(load)
+        return points
+
+
+def site_net(design, site):
+    if site[0] == "stem":
+        return site[1]
+    if site[0] == "branch" and site[1][0] != "port":
+        leaf, pin, bit = site[1]
+        return design.leaves[leaf][3][pin][bit]
+    return None
+
+
+def confirm_tied(design, ties, simulator, fault):
+    """A tied or unused fault is confirmed by the graph search alone, and by simulation where drawn."""
+    start = time.monotonic()
+    record = dict(fault, points=0, cells=0, verdict="error", detail="", seconds=0.0, simulated=None)
+    try:
+        site = locate(design, fault)
+        net = site_net(design, site)
+        plain = observed_from(design, site)
+        constants = ties.constants()
+        if net is not None and net in constants and constants[net] != fault["value"]:
+            constants = ties.constants(free_net=net)
+        if not plain:
+            record["verdict"] = "unobserved"
+            record["detail"] = "no path to an observed point"
+        elif net is not None and constants.get(net) == fault["value"]:
+            record["verdict"] = "tied"
+            record["detail"] = f"the net is held at {fault['value']}"
+        elif not ties.points(site, constants):
+            record["verdict"] = "tied"
+            record["detail"] = "every path is blocked by a constant"
+        else:
+            record["points"] = len(plain)
+            record["detail"] = f"given as {fault['reason']}, but a difference reaches {len(plain)} points"
+        if simulator and record["verdict"] != "error":
+            record["simulated"] = simulator.differences(site, fault["value"])
+            if record["simulated"]:
+                point, patterns = record["simulated"][0]
+                record["verdict"] = "error"
+                record["detail"] = f"simulation differs at {describe(design, point)} in {patterns} patterns"
+    except Refused as error:
+        record["detail"] = str(error)
+    except Exception as error:
+        record["detail"] = f"crash: {type(error).__name__}: {error}"
+    record["seconds"] = round(time.monotonic() - start, 1)
+    return record
 
 
 # RANDOM SIMULATION
@@ -1129,6 +1311,8 @@ def main():
     parser.add_argument("--budget", type=int, default=600, help="wall seconds for one fault")
     parser.add_argument("--wall", type=int, default=3600, help="wall seconds for the whole run")
     parser.add_argument("--simulate", type=int, default=1024, help="random patterns on the whole design, 0 for none")
+    parser.add_argument("--tied-simulated", type=int, default=20,
+                        help="tied or unused faults drawn for the random simulation")
     parser.add_argument("--drop-point", action="append", default=[],
                         help="leave this point out of every cone, to see the simulation catch it")
     args = parser.parse_args()
@@ -1139,20 +1323,28 @@ def main():
     begun = time.monotonic()
     try:
         faults = read_faults(args.faults)
-        candidates = [fault for fault in faults if fault["class"] == "UD"]
+        spare = [fault for fault in faults if fault["class"] == "UD" and fault["reason"] == "spare"]
+        misnamed = [fault["id"] for fault in spare if not SPARE.search(fault["path"])]
+        if misnamed:
+            raise Refused(f"faults {', '.join(misnamed[:5])} are given as spare on cells not named spare_*")
+        tied = [fault for fault in faults if fault["class"] == "UD" and fault["reason"] in TIED_UNUSED]
+        candidates = [fault for fault in faults if fault["class"] == "UD" and fault["reason"] != "spare"
+                      and fault["reason"] not in TIED_UNUSED]
         if args.fault:
             by_id = {fault["id"]: fault for fault in faults}
             missing = [name for name in args.fault if name not in by_id]
             if missing:
                 raise Refused(f"no fault {', '.join(missing)} in {args.faults}")
             chosen = [by_id[name] for name in args.fault]
-            others = [fault["id"] for fault in chosen if fault["class"] != "UD"]
+            others = [fault["id"] for fault in chosen if fault["class"] != "UD" or fault["reason"] == "spare"]
             if others:
-                raise Refused(f"faults {', '.join(others)} are not UD")
+                raise Refused(f"faults {', '.join(others)} are not UD or are spare")
+            tied = [fault for fault in chosen if fault["reason"] in TIED_UNUSED]
+            chosen = [fault for fault in chosen if fault["reason"] not in TIED_UNUSED]
         else:
             chosen = random.Random(args.seed).sample(candidates, min(args.count, len(candidates)))
             chosen.sort(key=candidates.index)
-        if not chosen:
+        if not chosen and not tied:
             raise Refused(f"no UD fault in {args.faults}")
         cells = load_liberty(args.lib + args.macro_lib, Path(args.liberty_cache or work / "liberty.json"))
         macro_cells = set()
@@ -1163,6 +1355,7 @@ def main():
             read_verilog(path, modules)
         design = Design(modules, args.top, cells, macro_cells, args.clock)
         simulator = Simulator(design, args.simulate, args.seed) if args.simulate else None
+        ties = Ties(design)
     except Refused as error:
         print(f"UD CONFIRM ERROR {error}")
         return 1
@@ -1170,16 +1363,26 @@ def main():
         print(f"UD CONFIRM ERROR crash: {type(error).__name__}: {error}")
         return 1
     print(f"read {len(design.leaves)} cells and {len(design.net_names)} nets in "
-          f"{time.monotonic() - begun:.0f} s; {len(chosen)} of {len(candidates)} UD faults, seed {args.seed}, "
+          f"{time.monotonic() - begun:.0f} s; {len(chosen)} of {len(candidates)} redundant UD faults, seed {args.seed}, "
           f"{args.jobs} jobs, {args.simulate} random patterns", flush=True)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         records = list(pool.map(lambda fault: confirm(design, simulator, fault, work, args.prover, args.budget,
                                                       deadline, args.drop_point), chosen))
+    for record in records:
+        if record["verdict"] == "unobserved" and record["reason"] == "redundant_sat":
+            record["verdict"] = "error"
+            record["detail"] = "given as redundant_sat, but no path to an observed point"
+
+    # TIED OR UNUSED
+    tied_drawn = set(fault["id"] for fault in random.Random(args.seed).sample(tied, min(args.tied_simulated, len(tied))))
+    tied_records = [confirm_tied(design, ties, simulator if fault["id"] in tied_drawn else None, fault)
+                    for fault in tied]
 
     print(f"{'fault':>10} {'site':<56} {'pin':<8} sa {'reason':<24} {'points':>6} {'cells':>6} {'sim':>5} {'s':>6}"
           f"  verdict")
-    for record in records:
+    shown_tied = [record for record in tied_records if record["simulated"] is not None or record["verdict"] == "error"]
+    for record in records + shown_tied:
         site = record["path"] if len(record["path"]) <= 56 else "..." + record["path"][-53:]
         simulated = "-" if record["simulated"] is None else len(record["simulated"])
         print(f"{record['id']:>10} {site:<56} {record['pin']:<8} {record['value']:>2} {record['reason'][:24]:<24} "
@@ -1188,17 +1391,25 @@ def main():
         if record.get("witness"):
             shown = ", ".join(f"{name}={bit}" for name, bit in list(record["witness"].items())[:12])
             print(f"{'':>12}witness: {shown}")
-    (work / "results.json").write_text(json.dumps(records, indent=1))
+    (work / "results.json").write_text(json.dumps({"redundant": records, "tied_unused": tied_records}, indent=1))
     counts = {}
     for record in records:
         counts[record["verdict"]] = counts.get(record["verdict"], 0) + 1
     confirmed = counts.get("equivalent", 0) + counts.get("unobserved", 0)
     summary = ", ".join(f"{count} {verdict}" for verdict, count in sorted(counts.items()))
     proved = counts.get("equivalent", 0)
-    passed = confirmed == len(records) and proved >= args.proved
+    tied_counts = {}
+    for record in tied_records:
+        tied_counts[record["verdict"]] = tied_counts.get(record["verdict"], 0) + 1
+    tied_confirmed = tied_counts.get("unobserved", 0) + tied_counts.get("tied", 0)
+    tied_summary = ", ".join(f"{count} {verdict}" for verdict, count in sorted(tied_counts.items())) or "none"
+    print(f"tied or unused: {tied_confirmed} of {len(tied_records)} confirmed by the graph search ({tied_summary}), "
+          f"{sum(record['simulated'] is not None for record in tied_records)} of them simulated; spare cells: {design.spare_cells} cells, {len(spare)} UD faults "
+          f"({100.0 * len(spare) / max(len(faults), 1):.2f}% of the list), never drawn")
+    passed = confirmed == len(records) and proved >= args.proved and tied_confirmed == len(tied_records)
     print(f"UD CONFIRM {'PASS' if passed else 'FAIL'}: {confirmed} of {len(records)} "
-          f"confirmed ({summary}), {proved} proved by the checker against {args.proved} asked, "
-          f"in {time.monotonic() - begun:.0f} s")
+          f"confirmed ({summary or 'none drawn'}), {proved} proved by the checker against {args.proved} asked, "
+          f"{tied_confirmed} of {len(tied_records)} tied or unused, in {time.monotonic() - begun:.0f} s")
     return 0 if passed else 1
 
 
