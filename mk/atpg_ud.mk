@@ -68,3 +68,28 @@ atpg-ud-small-case: $(ATPG_SMALL_NETLIST)
 	  > $(CHECKS)/cases/ud_small_redundant.txt 2>&1 || { cat $(CHECKS)/cases/ud_small_redundant.txt; exit 1; }
 	$(call must_fail,ud_small_blocked,$(UD_CONFIRM) $(UD_CASE)/atpg_small_blocked.faults $(UD_SMALL_OPTIONS) \
 	  --work $(CHECKS)/cases/ud_small_blocked)
+
+# The faults of atpg-gated-case as its run classes them: the checker's draw takes only the
+# redundant ones, the tied or unused ones are each confirmed by the graph search and the spare
+# ones are counted. The same list with the tied or unused faults given as redundant_sat, as the
+# checker's draw saw them before, must fail, and so must a detected fault given as tied.
+UD_GATED_OPTIONS = --netlist $(ATPG_GATED)/gated.v --top atpg_gated --clock clk --clock tck --jobs 2 --budget 120 \
+  --liberty-cache $(CHECKS)/cases/ud_liberty.json --count 4 --proved 2
+UD_GATED_FAULTS = $(ATPG_GATED_RUNS)/run/faults.txt
+
+ci: atpg-ud-gated-case
+
+atpg-ud-gated-case: atpg-gated-case
+	mkdir -p $(CHECKS)/cases
+	$(UD_CONFIRM) $(UD_GATED_FAULTS) $(UD_GATED_OPTIONS) --work $(CHECKS)/cases/ud_gated \
+	  > $(CHECKS)/cases/ud_gated.txt 2>&1 || { cat $(CHECKS)/cases/ud_gated.txt; exit 1; }
+	grep -E "^read .* 2 of 2 redundant UD faults" $(CHECKS)/cases/ud_gated.txt
+	grep -E "^tied or unused: 7 of 7 confirmed by the graph search .* spare cells: 6 cells, 24 UD faults" \
+	  $(CHECKS)/cases/ud_gated.txt
+	sed -E 's/ UD (.*) (tied|unobserved)$$/ UD \1 redundant_sat/' $(UD_GATED_FAULTS) > $(CHECKS)/cases/ud_gated_old.faults
+	$(call must_fail,ud_gated_old,$(UD_CONFIRM) $(CHECKS)/cases/ud_gated_old.faults $(UD_GATED_OPTIONS) \
+	  --work $(CHECKS)/cases/ud_gated_old)
+	sed -E 's/^fault ([0-9]+) DT u_x01 A 0 [0-9]+ ([0-9]+) -$$/fault \1 UD u_x01 A 0 - \2 tied/' $(UD_GATED_FAULTS) \
+	  > $(CHECKS)/cases/ud_gated_tied.faults
+	$(call must_fail,ud_gated_tied,$(UD_CONFIRM) $(CHECKS)/cases/ud_gated_tied.faults $(UD_GATED_OPTIONS) \
+	  --work $(CHECKS)/cases/ud_gated_tied)
