@@ -1,0 +1,99 @@
+=====================================================
+ATPG model of clock gates, UD reasons and spare cells
+=====================================================
+
+The next base-layer release puts the test enable of every clock gate (``ICGx1_ASAP7_75t_R``, pin
+SE) on ``scan_en`` through buffers, and its layouts carry spare cells. The ATPG program, the UD
+confirmation and the fault sample follow the netlist as built, with no option.
+
+Clock gates
+===========
+
+A gated flop captures when ``ENA | SE`` was high before the edge, so in shift (``scan_en`` = 1)
+every gate is open and in capture (``scan_en`` = 0) the functional enable decides. We model three
+cases in capture:
+
+- ENA known 1: the flop captures its data,
+- ENA known 0: the flop holds its loaded value,
+- ENA unknown: the flop is unknown, even where its data equals its value.
+
+The last rule follows the kit's cell models. With an unknown enable the gated clock rises to X,
+and a flop turns to X as soon as its D moves during that pulse, which happens where D comes from
+another flop behind the same gate. Before this rule the small case below had one replay mismatch
+(expected L, simulated X).
+
+A ``scan_en`` fault that closes a clock gate in shift is left to the capture frame, since the
+flush rule does not follow flops that hold while ENA is low. Such faults end AU, and the fault
+sample shows them failing in the chain test as model faults. The modelled change
+``clock-gate-scan-enable`` of ``make atpg-gains`` now forces only gates whose SE is not yet on
+``scan_en``.
+
+UD reasons
+==========
+
+Every UD fault carries the reason of its proof, and ``summary.json`` counts three groups apart
+(``ud`` and ``uncollapsed_ud``):
+
+=============  ===========================  ==========================================================
+group          reason                       meaning
+=============  ===========================  ==========================================================
+tied_unused    ``unobserved``               no path to any observed node of the free frame
+tied_unused    ``tied``                     the value is fixed by a constant, or every path is blocked
+tied_unused    ``unused_pin``               the pin has no node
+redundant      ``redundant_sat``            a path exists, and the free-frame proof finds no test
+redundant      ``lockup_held_transparent``  a lockup latch's clock that leaves it transparent
+spare          ``spare``                    a pin of a spare cell
+=============  ===========================  ==========================================================
+
+Coverage keeps its definitions: every UD fault, spare ones included, leaves the denominator of
+test coverage.
+
+The UD confirmation draws the checker's sample from the redundant group only, so that its target
+of 50 proofs a run is not spent on faults that need no proof. Every tied or unused fault is
+confirmed by a graph search that follows constants from tie cells through the logic (the value is
+held, or no path passes the constant side inputs), and 20 of them, drawn with the seed, are also
+simulated on the whole design. A ``redundant_sat`` fault with no path, or a tied one whose
+difference reaches a point, is an error.
+
+Spare cells
+===========
+
+An instance whose name starts with ``spare_``, at any level of hierarchy (``u_slice0/spare_3_nand2``),
+is a spare cell. It stays out of the capture graph and its faults are UD with the reason ``spare``,
+counted in ``summary.json`` with their share of the collapsed faults. The run stops where a spare
+output is on a net that another pin uses, or a chain lists a spare flop. The fault sample never
+draws spare faults, with ``--all`` as well, and reports their count, and the UD confirmation
+leaves them out of its design. The tie cell that feeds the spares is a spare only if its own name
+says so; otherwise its faults are ``unobserved``.
+
+Cases
+=====
+
+``tests/cases/atpg_gated/gated.v`` is written by hand: eight scan flops behind three clock gates
+whose enables come from a chain flop, from ``d[3]`` and from a flop on ``tck`` that the set-up
+leaves unknown, a tied pin, an unused gate, a redundant gate and six spare cells, two of them in a
+submodule. ``make atpg-gated-case`` and ``make atpg-ud-gated-case`` run in CI.
+
+=============================  ==================================================
+check                          result
+=============================  ==================================================
+STIL replay from power-up      116 bits compared, 0 mismatches
+fault simulation, every fault  54 DT and 70 DS all fail, 9 UD do not, 9 AU model faults
+two runs at 4, one at 1        byte-equal STIL, pattern dump and fault lists
+collapsed classes              70 DS, 54 DT, 33 UD (2 redundant, 7 tied or unused,
+                               24 spare), 28 AU
+UD confirmation                2 of 2 redundant proved, 7 of 7 tied or unused
+                               confirmed, 24 spare counted
+=============================  ==================================================
+
+Each case is seen failing on a bad input: a flipped expected bit, the tied pin moved to an input,
+the spare cells renamed, a spare output in use, a spare flop in a chain, the tied or unused faults
+given as ``redundant_sat`` and a detected fault given as tied.
+
+Not checked
+===========
+
+The routed netlists of the next release do not exist yet, so none of this has run on the block.
+The graph search of tied faults has run only on the small designs, and its run time on the flat
+top is unmeasured. The TAP set-up still keeps a gated flop's value where its enable is unknown and
+its data equals its value, as the 1.2 replays passed with it.

@@ -218,7 +218,7 @@ and calls `make ci`.
 | `model/` | the Python reference model and its tests, and the Murphi protocol models |
 | `sdc/` | constraints by level and mode |
 | `flow/` | the layout stages and settings |
-| `atpg/` | release 1.2: the stuck-at test generator and its cases |
+| `atpg/` | release 1.2: the stuck-at test generator and its cases, with its model of clock gates, UD reasons and spare cells in [doc/atpg_model.rst](doc/atpg_model.rst) |
 | `eco/` | release 1.1: the RTL, model and bench patches, the gate-level patch and layout ECO scripts, and 1.0's checksums |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
