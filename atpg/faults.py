@@ -23,6 +23,8 @@ class Faults:
         for number, chain in enumerate(model.chains):
             members = []
             for position, (path, inverted) in enumerate(chain["flops"]):
+                if any(model.leaves[leaf][1] == path for leaf in model.spare):
+                    fail(f"chain {chain['in']} flop {position} {path} is a spare cell")
                 if path not in model.flop_index:
                     fail(f"chain {chain['in']} flop {position} {path} is not a flop of the netlist")
                 flop = model.flops[model.flop_index[path]]
@@ -165,7 +167,7 @@ class Faults:
                 if follower is not None:
                     self.se_tree_cells.add(leaf)
                     stack.append(follower)
-        self.se_leaf_of = {}
+        self.se_nets = seen
 
         def leaves_from(net, parity, found):
             for load in model.loads[net]:
@@ -180,6 +182,8 @@ class Faults:
                 leaves_from(model.buffer_output(leaf), parity ^ inverting, found)
             elif pin == "SE" and model.library[model.leaves[leaf][0]]["ff"]:
                 found.append(("flop", leaf, parity))
+            elif model.library[model.leaves[leaf][0]]["pins"][pin].get("icg_role") == "test":
+                found.append(("icg", leaf, parity))
             elif leaf in self.scan_out_gates and pin in self.scan_out_gates[leaf][1]:
                 found.append(("gate", leaf, parity))
 
@@ -303,6 +307,10 @@ class Faults:
             item["reason"] = "-"
             item["se_group"] = -1
             sites = [(self.sites[member // 2], member % 2) for member in item["members"]]
+            if all(site[0] in model.spare for site, _ in sites):
+                item["kind"] = "UD"
+                item["reason"] = "spare"
+                continue
             if any(site in self.path_sites for site, _ in sites):
                 item["kind"] = "DS"
                 item["reason"] = "scan_path"
@@ -337,6 +345,10 @@ class Faults:
                 if any(kind == "gate" for kind, _ in forced):
                     item["kind"] = "DS"
                     item["reason"] = "scan_out_gate_closed"
+                    break
+                # A clock gate that the fault closes in shift holds its flops while ENA is low, which
+                # the flush rule does not follow, so such faults go to the capture frame.
+                if any(kind == "icg" for kind, _ in forced):
                     break
                 flops = tuple(sorted(model.flop_index[model.leaves[leaf][1]] for kind, leaf in forced
                                      if kind == "flop" and leaf in chain_leaves))

@@ -17,6 +17,14 @@ from model import Model  # noqa: E402
 from netlist import fail  # noqa: E402
 
 CLASSES = ("DS", "DT", "PT", "UD", "AU", "ND")
+TIED_UNUSED = ("unobserved", "tied", "unused_pin")
+
+
+def ud_group(reason):
+    """UD faults by reason: spare cells, tied or unused pins, and redundant logic that has a path."""
+    if reason == "spare":
+        return "spare"
+    return "tied_unused" if reason in TIED_UNUSED else "redundant"
 
 
 def sha256(path):
@@ -69,11 +77,12 @@ def write_model(model, faults, path, vectors, mode):
                 out.write(f"output {model.net_node[net]} {bit} {int(bit in scan_outs)}\n")
         for net, _ in model.macro_inputs:
             out.write(f"macro_input {model.net_node[net]}\n")
+        # the modelled change of the gain runs, for gates whose test pin is not yet on scan_en
         for leaf, (cell, path_, pins) in enumerate(model.leaves):
             info = model.library[cell]
-            if info["icg"]:
+            if info["icg"] and leaf not in model.spare:
                 for pin, data in info["pins"].items():
-                    if data.get("icg_role") == "test":
+                    if data.get("icg_role") == "test" and pins.get(pin, [None])[0] not in faults.se_nets:
                         out.write(f"icg_test {model.pin_node[(leaf, pin)]}\n")
         for item in faults.classes:
             node = faults.node_of(faults.sites[item["site"]])
@@ -408,6 +417,8 @@ def main():
     tap_unknown = sum(1 for flop, value in zip(model.flops, held) if flop["port"] == "tck" and value == "X")
     counts = Counter()
     weighted = Counter()
+    ud_counts = Counter()
+    ud_weighted = Counter()
     lines = []
     for number, (item, result) in enumerate(zip(faults.classes, results)):
         cls, pattern, reason, possible = result
@@ -416,6 +427,9 @@ def main():
             reason = item["reason"]
         counts[cls] += 1
         weighted[cls] += len(item["members"])
+        if cls == "UD":
+            ud_counts[ud_group(reason)] += 1
+            ud_weighted[ud_group(reason)] += len(item["members"])
         lines.append(f"fault {number} {cls} {model.leaves[leaf][1]} {pin} {item['value']} "
                      f"{pattern + 1 if pattern >= 0 else '-'} {len(item['members'])} {reason}\n")
     with open(out / "faults_all.txt", "w") as handle:
@@ -434,6 +448,8 @@ def main():
                "uncollapsed": 2 * len(faults.sites), "collapsed": len(faults.classes),
                "physical": model.physical, "classes": {c: counts[c] for c in CLASSES},
                "uncollapsed_classes": {c: weighted[c] for c in CLASSES},
+               "ud": {group: ud_counts[group] for group in ("redundant", "tied_unused", "spare")},
+               "uncollapsed_ud": {group: ud_weighted[group] for group in ("redundant", "tied_unused", "spare")},
                "patterns": len(patterns), "shift_cycles": max(c["length"] for c in model.chains),
                "tap_flops_unknown": tap_unknown, "threads": args.threads,
                "netlists": {Path(p).name: sha256(p) for p in args.netlist}}
@@ -441,6 +457,8 @@ def main():
     detected = counts["DT"] + counts["DS"]
     summary["fault_coverage"] = 100.0 * detected / total
     summary["test_coverage"] = 100.0 * detected / (total - counts["UD"])
+    summary["spare"] = {"cells": len(model.spare), "faults": ud_counts["spare"],
+                        "share": 100.0 * ud_counts["spare"] / total}
     writer = Writer(model, args.mode, patterns, vectors)
     if not args.no_stil:
         title = f"{args.top} stuck-at patterns, {'block test access' if args.mode == 'wrapped' else 'no wrapper'}"
@@ -455,7 +473,7 @@ def main():
     summary["tester_time_ms"] = (test_cycles * 10 + tap * 100) / 1e6
     summary["seconds"] = round(time.time() - start)
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
-    print(json.dumps({k: summary[k] for k in ("classes", "patterns", "fault_coverage", "test_coverage",
+    print(json.dumps({k: summary[k] for k in ("classes", "ud", "spare", "patterns", "fault_coverage", "test_coverage",
                                                 "tap_flops_unknown", "seconds")}))
 
 
