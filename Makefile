@@ -261,6 +261,7 @@ include mk/atpg_replay.mk
 include mk/atpg_ud.mk
 include mk/atpg.mk
 include mk/atpg_sample.mk
+include mk/equivalence_release.mk
 
 # CHECKS
 # The slice flow through global placement, held to its constraints, supplies, floorplan and RTL.
