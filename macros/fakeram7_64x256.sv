@@ -40,4 +40,11 @@ module fakeram7_64x256 (
     end
   end
 
+  // IDLE WATCH
+  always @(posedge clk) begin
+    if (macro_fault_pkg::hold_idle && ce_in !== 1'b0) begin
+      $error("%s: ce_in %b while the macros are held idle", path, ce_in);
+    end
+  end
+
 endmodule

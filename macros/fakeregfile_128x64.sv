@@ -35,6 +35,19 @@ module fakeregfile_128x64 (
     end
   end
 
+  // IDLE WATCH
+  always @(posedge wclk) begin
+    if (macro_fault_pkg::hold_idle && wen_in !== 1'b0) begin
+      $error("%s: wen_in %b while the macros are held idle", path, wen_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (macro_fault_pkg::hold_idle && ren_in !== 1'b0) begin
+      $error("%s: ren_in %b while the macros are held idle", path, ren_in);
+    end
+  end
+
   // READ PORT
   always @(posedge rclk) begin
     if (ren_in) begin

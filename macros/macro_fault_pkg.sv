@@ -17,6 +17,10 @@ package macro_fault_pkg;
   logic [255:0] flip_mask   = '0;       // models of narrower words use the low bits
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // IDLE WATCH
+  // While set, a model reports an enable pin that is not low at its clock edge.
+  bit           hold_idle   = 0;
+
   function automatic bit contains(string text, string part);
     if (part.len() == 0) begin
       return 1'b1;
