@@ -45,7 +45,8 @@
             "+test=random",
             "+test=immediate",
             "+test=errors",
-            "+test=mbist"
+            "+test=mbist",
+            "+test=scan"
         ]
     },
     "spec": "doc/plan.rst",

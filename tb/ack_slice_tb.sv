@@ -670,6 +670,96 @@ module ack_slice_tb;
     drain();
   endtask
 
+  // RUN: SCAN
+  // Rows of every bank are written, then test_mode rises and the row store sees ops in capture,
+  // in shift and in both mixed, and a march with the clearing after it. The macro models report
+  // any enable that is not low meanwhile. The clearing runs under another cfg_default_mad, so a
+  // row that it reached would show that value once test_mode has fallen.
+  localparam int SCAN_OPS    = 40;
+  localparam int SCAN_MARCH  = 600;       // cycles of march, through its first two elements
+  localparam logic [11:0] SCAN_MAD = 12'd3001;
+
+  task automatic scan_ops(int rows_used [$], int shift_percent);
+    int row;
+    for (int index = 0; index < SCAN_OPS; index++) begin
+      scan_en = ($urandom_range(0, 99) < shift_percent);
+      row = rows_used[$urandom_range(0, rows_used.size() - 1)];
+      issue(kind_op($urandom_range(0, 4), row, rows[row]));
+    end
+    scan_en = 1'b0;
+    idle(LATENCY + 2);
+  endtask
+
+  task automatic run_scan();
+    int written [$];
+    int rows_used [$];
+    int row;
+    int waited;
+    logic [11:0] mad_before;
+
+    // Two written and two untouched rows in each bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int address = 0; address < 4; address++) begin
+        row = bank_row(bank, 9 + 29 * address + 7 * bank);
+        rows_used.push_back(row);
+        if (address < 2) written.push_back(row);
+      end
+    foreach (written[index]) begin
+      row = written[index];
+      issue(make_op(OP_INIT, row));
+      for (int step = 0; step < 4; step++)
+        issue(make_arrive(row, near_pn(rows[row]), 1'b0, step != 1));
+    end
+    drain();
+
+    check_enable   = 1'b0;
+    ready_expected = 1'b0;
+    test_mode      = 1'b1;
+    idle(2);
+    macro_fault_pkg::hold_idle = 1'b1;
+
+    // Functional path: capture, shift, mixed
+    scan_ops(rows_used, 0);
+    scan_ops(rows_used, 100);
+    scan_ops(rows_used, 50);
+
+    // March and clearing
+    mad_before = cfg_default_mad;
+    cfg_default_mad = SCAN_MAD;
+    idle(16);
+    mbist_run = 1'b1;
+    for (int cycle = 0; cycle < SCAN_MARCH; cycle++) begin
+      scan_en = 1'($urandom_range(0, 1));
+      idle(1);
+    end
+    scan_en = 1'b0;
+    mbist_run = 1'b0;
+    waited = 0;
+    while (op_ready !== 1'b1) begin
+      idle(1);
+      waited++;
+      if (waited > CLEAR_CYCLES + CLEAR_SLACK)
+        fail_now("op_ready still low after the clearing in test mode");
+    end
+    cfg_default_mad = mad_before;
+    idle(LATENCY + 2);
+
+    macro_fault_pkg::hold_idle = 1'b0;
+    test_mode = 1'b0;
+    idle(LATENCY + 2);
+    check_enable   = 1'b1;
+    ready_expected = 1'b1;
+
+    // Every row as before
+    foreach (rows_used[index]) begin
+      row = rows_used[index];
+      issue(make_op(OP_CHECK, row));
+      issue(make_op(OP_READOUT, row));
+      issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
+    end
+    drain();
+  endtask
+
   // RUN: LOOP
   // Back-to-back arrivals to one row, every second one with its own folded READOUT, as a
   // connection sending at full rate with an ACK every second packet.
@@ -1151,6 +1241,7 @@ module ack_slice_tb;
       "immediate": run_immediate();
       "errors":  run_errors();
       "mbist":   run_mbist_test();
+      "scan":    run_scan();
       default:   fail_now({"unknown test ", test_name});
     endcase
 
