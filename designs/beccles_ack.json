@@ -94,7 +94,8 @@
             "+test=errors",
             "+test=resets",
             "+test=mbist_tap",
-            "+test=mbist_ahb"
+            "+test=mbist_ahb",
+            "+test=scan"
         ]
     },
     "spec": "doc/plan.rst",

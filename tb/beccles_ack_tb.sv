@@ -3266,6 +3266,83 @@ module beccles_ack_tb;
     audit(conns);
   endtask
 
+  // SCAN
+  // Under SCAN_MODE the engine takes unmodelled traffic, runs a march started over AHB-Lite and
+  // then shifts in bursts, all with the macro idle watch on, so the timer, staging and slice
+  // macros must see no enable from either path. The monitor is off meanwhile, since the
+  // outputs carry nothing in scan. Both resets follow, as after any scan, and the engine must
+  // come up and carry traffic as from power-up.
+  localparam int SCAN_CAPTURE = 300;
+  localparam int SCAN_MARCH   = 1500;     // the staging march ends, the timer march is in element 1
+  localparam int SCAN_BURSTS  = 20;
+  localparam int SCAN_SHIFT   = 40;
+
+  task automatic test_scan();
+    int conns [$];
+    longint released;
+    for (int index = 0; index < 32; index++) begin
+      int c;
+      c = conn_of(index % 4, 30 + index * 4);
+      conns.push_back(c);
+      next_pn[c] = 62'(700 + index);
+    end
+    foreach (conns[index]) arrive(conns[index], next_pn[conns[index]] + 62'(index % 3));
+    audit(conns);
+
+    // CAPTURE WITH TRAFFIC
+    monitor_on = 1'b0;
+    tap_ir(IR_SCAN_MODE);
+    macro_fault_pkg::hold_idle = 1'b1;
+    arrive(conns[3], 62'd9000);
+    request(conns[5]);
+    cycles(SCAN_CAPTURE);
+
+    // MARCH, THEN SHIFT
+    ahb_write(REG_MBIST_CTRL, 32'd1);
+    cycles(SCAN_MARCH);
+    repeat (SCAN_BURSTS) begin
+      @(posedge clk);
+      #(DRIVE_DELAY) scan_en = 1'b1;
+      cycles(SCAN_SHIFT);
+      #(DRIVE_DELAY) scan_en = 1'b0;
+      cycles($urandom_range(1, 3));
+    end
+
+    // LEAVE SCAN
+    arrival_script.delete();
+    request_script.delete();
+    arr_valid = 1'b0;
+    req_valid = 1'b0;
+    cycles(4);
+    macro_fault_pkg::hold_idle = 1'b0;
+    tap_ir(IR_IDCODE);
+
+    // The monitor clears its model at the first sample in reset, after the outputs have gone idle.
+    @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    cycles(4);
+    reset_samples = 0;
+    monitor_on = 1'b1;
+    cycles(8);
+    #1.1 hresetn = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    released = cycle;
+    wait_ready(released);
+    wait_core_ready();
+    ahb_expect(REG_STATUS, 32'h1, 32'hF);
+    ahb_expect(REG_EXPONENT, 32'd3);
+    ahb_expect(REG_DEFAULT_MAD, 32'd25);
+    ahb_expect(REG_MBIST_STATUS, 32'h0, 32'h3);
+    check_counters();
+
+    foreach (conns[index]) arrive(conns[index], 62'(40 + index));
+    audit(conns);
+  endtask
+
   // RUN
   initial begin : RUN
     @(posedge clk);
@@ -3282,6 +3359,7 @@ module beccles_ack_tb;
       "resets":    begin cycle_limit = 120000; test_resets();    end
       "mbist_tap": begin cycle_limit = 100000; test_mbist_tap(); end
       "mbist_ahb": begin cycle_limit = 80000;  test_mbist_ahb(); end
+      "scan":      begin cycle_limit = 20000;  test_scan();      end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     settle(16);
