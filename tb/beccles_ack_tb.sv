@@ -3290,9 +3290,11 @@ module beccles_ack_tb;
     audit(conns);
 
     // CAPTURE WITH TRAFFIC
+    // Frames are held back, so that readouts fill the staging memory rather than park.
     monitor_on = 1'b0;
     tap_ir(IR_SCAN_MODE);
     macro_fault_pkg::hold_idle = 1'b1;
+    frm_dip_percent = 100;
     arrive(conns[3], 62'd9000);
     request(conns[5]);
     cycles(SCAN_CAPTURE);
@@ -3313,6 +3315,7 @@ module beccles_ack_tb;
     request_script.delete();
     arr_valid = 1'b0;
     req_valid = 1'b0;
+    frm_dip_percent = 0;
     cycles(4);
     macro_fault_pkg::hold_idle = 1'b0;
     tap_ir(IR_IDCODE);
