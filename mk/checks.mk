@@ -28,6 +28,20 @@ SCAN_CASES = scan_swap scan_drop
 
 .PHONY: scan-slice scan-top scan-case xcheck-slice xcheck-top xcheck-case checks-sim power-split
 
+# TEST POINTS ON THE RTL
+# Each bench's scan run again, under a wrapper that probes the row stores, the top memories and
+# the slice's clock gates, which the sign-off benches may not reach.
+.PHONY: test-points test-points-slice test-points-top
+test-points: test-points-slice test-points-top
+
+test-points-slice:
+	python3 scripts/test_points.py ack_slice --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
+	  --work $(CHECKS)/test_points/ack_slice
+
+test-points-top:
+	python3 scripts/test_points.py beccles_ack --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
+	  --work $(CHECKS)/test_points/beccles_ack
+
 checks-sim: scan-slice scan-top scan-case xcheck-slice xcheck-top xcheck-case
 
 scan-slice:
