@@ -222,10 +222,15 @@ module slice_test_points_tb;
     .d (bench.dut.u_ctrl.snap_next ? bench.dut.u_ctrl.result_data : 233'd0), .q (bench.dut.u_ctrl.snap_q));
 
   // The test enable of every gate is the scan_en port.
+  int test_enable_misses = 0;
+
   always @(negedge clk)
-    if (bench.dut.u_cg_s1.test_en !== bench.scan_en || bench.dut.u_cg_near.test_en !== bench.scan_en
-        || bench.dut.u_ctrl.u_cg_snap.test_en !== bench.scan_en)
-      $error("a clock gate's test enable differs from scan_en (%b)", bench.scan_en);
+    if ({bench.dut.u_cg_s1.test_en, bench.dut.u_cg_s2.test_en, bench.dut.u_cg_s3.test_en, bench.dut.u_cg_s4.test_en,
+         bench.dut.u_cg_near.test_en, bench.dut.u_cg_far.test_en, bench.dut.u_ctrl.u_cg_snap.test_en} !== {7{bench.scan_en}}) begin
+      test_enable_misses++;
+      if (test_enable_misses <= SHOWN)
+        $error("a clock gate's test enable differs from scan_en (%b)", bench.scan_en);
+    end
 
   // SUMMARY
   // A scan run must have driven both paths in test mode, or the checks above saw nothing.
@@ -234,8 +239,8 @@ module slice_test_points_tb;
              cycles_test, reads_test, writes_test, march_test, functional_test);
     $display("PROBE read code: %0d cycles checked, %0d with the read bank written, %0d column misses (%0d of them written)",
              code_checked, code_written, code_misses, code_misses_written);
-    $display("PROBE misses: %0d macro pins outside test mode, %0d enables in test mode, %0d observe flops",
-             pin_misses, enable_misses, observe_misses);
+    $display("PROBE misses: %0d macro pins outside test mode, %0d enables in test mode, %0d observe flops, %0d gate test enables",
+             pin_misses, enable_misses, observe_misses, test_enable_misses);
     if (bench.test_name == "scan" && (reads_test == 0 || writes_test == 0 || march_test == 0 || functional_test == 0 || code_written == 0))
       $error("the scan run drove too little in test mode to check");
   end
