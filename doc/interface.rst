@@ -518,17 +518,17 @@ Scan mode
 
 - every reset synchronizer is bypassed, so ``rst_n`` and ``hresetn`` reach the logic straight
   from their pins,
-- no macro is enabled, by the functional path or by a march. The row stores of the slices, the
-  timer memory and the staging memory hold their macros' read and write enables low in shift
-  and capture alike, so shifting never writes a macro, and data shifted into the MBIST control
-  flops cannot start a march on the macros,
-- each memory's read data is its write data. A row store returns, on each column of its read
-  code, the column's write data as the collar drives the macros (functional or MBIST path)
-  when the bank held in its read-bank register is being written in that cycle, and zero
-  otherwise. The timer and staging memories return their write data when a write is under way
-  (chip enable and write enable, before the scan gate) and zero otherwise. The MBIST
-  comparators of the top's two memories see the same data. The slices' comparators still see
-  their register files, whose output is unknown in scan,
+- no macro is enabled, by the functional path or by a march. The row stores of the slices hold
+  their register files' read and write enables low, and the timer and staging memories hold
+  their RAMs' chip enable low, in shift and capture alike. Shifting therefore never writes a
+  macro, and data shifted into the MBIST control flops cannot start a march on the macros,
+- each memory's read data is its write data. A row store returns, in every cycle, on each
+  column of its read code, the column's write data as the collar drives the register files
+  (functional or MBIST path), whatever its read-bank register holds. The timer and staging
+  memories return their write data when a write is under way (chip enable and write enable,
+  before the scan gate) and zero otherwise. The MBIST comparators of the top's two memories see
+  the same data. The slices' comparators still see their register files, whose output is
+  unknown in scan,
 - one observe flop for each memory port group takes the parity of the address and enables that
   the collar drives (before the scan gate): two in each row store (read address with read
   enables, write address with write enables) and one in each top memory (address, chip enable
@@ -616,7 +616,7 @@ port                dir   width  meaning
 ==================  ====  =====  ===========================================================
 clk                 in    1      core clock
 rst_n               in    1      raw asynchronous reset, synchronized inside
-test_mode           in    1      clock-gate test enable, reset-synchronizer bypass
+test_mode           in    1      scan mode: reset-synchronizer bypass, macros idle
 scan_en             in    1      scan shift enable
 scan_in, scan_out   in,   6      six chains, ``scan_out`` tied low until stitching
                     out
