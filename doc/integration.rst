@@ -444,8 +444,10 @@ tree at both levels (in the slice, 183 buffers and inverters with a fan-out of 2
 
 To test the block from the chip:
 
-1. Load SCAN_MODE through the TAP. ``test_mode`` rises at Update-IR. It opens the clock gates,
-   bypasses the reset synchronizers and holds the memories' functional enables low.
+1. Load SCAN_MODE through the TAP. ``test_mode`` rises at Update-IR. It bypasses the reset
+   synchronizers, holds every macro idle on the functional and the MBIST path, and feeds each
+   memory's read path from its write data. ``scan_en`` opens every clock gate while it is high,
+   and in capture the gates' own enables act.
 2. Drive ``clk`` and ``hclk`` from one tester clock at up to 100 MHz, with ``scan_en`` high to
    shift and low to capture. ``rst_n`` and ``hresetn`` are then data inputs of ``clk`` and
    ``hclk`` with 4.0 ns outside.

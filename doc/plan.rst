@@ -644,6 +644,99 @@ op, staged frame and notice, and waits for the slice pipelines to drain. When th
 is aborted the rows and timer entries are cleared as after a core reset before the ready
 outputs rise. Host software opens its connections again after a run.
 
+Test points and spare cells
+---------------------------
+
+Release 1.2 measured the stuck-at test coverage of the 1.1 netlists at 76.40% with every pin of
+the block reached, against the 98% that production test needs (``runs/atpg_release_1_2.rst``).
+Of the 111,123 faults it lost, 98,700 lie in the slices. ``atpg/loss_regions.py`` groups the
+lost faults by the registers and macros that their cells reach first. For the four slices
+together:
+
+==========================================================  ========  ==================================
+group                                                       faults    cause
+==========================================================  ========  ==================================
+SEC-DED encoder, write-data and address multiplexers        about     only the register files observe
+(cells that reach only register-file pins)                  32,000    them
+bank multiplexer and syndrome tree into ``s2_code`` and     33,864    their only source is read data,
+``s2_syndrome``                                                       unknown in every capture
+MBIST comparators of the sixteen register files             15,888    the same
+correction cone into ``s4_data`` and the copy compares      4,152     search limit (ND)
+==========================================================  ========  ==================================
+
+The top loses about 12,400, of which the staging memory's write path, read path and comparator
+take about 4,000 and the timer memory's about 500.
+
+Area budget
+~~~~~~~~~~~
+
+The slice keeps its outline, so its utilization can only grow. The floorplan check allows 2
+points around the 54% target, and the routed 1.1 slice measures 54.8% (cells, taps and macros
+over the 12,070 um2 core), so 1.2 points or about 145 um2 of placed cells remain below 56%.
+Placement adds about a quarter to the synthesized area (repair, hold buffers and taps), so about
+115 um2 of synthesized logic fits. The structures we weighed, at the smallest cells that the flow
+uses (two-input gates 0.087 um2, AO22 and XOR2 0.131 um2, a flop 0.29 um2):
+
+===================================================  =========  ========  =====================
+structure in each slice                              cells      um2       fits
+===================================================  =========  ========  =====================
+a bypass gate at each of the 1,024 read bits         1,024      90 to 134 no, with growth 112
+                                                                          to 168
+XOR compaction of the 278 macro-input nets           about 280  36        yes, alone
+the read code bypassed at the bank multiplexer       256        26.3      yes
+(256 bits), fed from the collar's write data                    measured
+parity flops of the addresses and enables            2 flops,   about 3   yes
+                                                     20 XOR
+clock gates' test enable on ``scan_en``              0          0         yes
+spare-cell groups                                    see below            yes
+===================================================  =========  ========  =====================
+
+We chose the bypass at the bank multiplexer. In scan its 256 bits are the write data that the
+collar drives to the macros, so one structure answers the first two groups: capture sees the
+encoder and the write multiplexers through the read path, and the read path takes values that
+the pattern sets. The gate on each register-file bit would also have reached the comparators and
+the bank select, but it does not fit. The synthesized slice grew from 6,018.9 to 6,045.2 um2
+with the bypass and the observe flops, and the routed slice measures 55.2% before spare cells.
+
+What gives way in the slice:
+
+- The MBIST comparators still see their register files, about 3,970 faults a slice. They can be
+  credited only by a production pattern file of their own (March C- with its results read back
+  through the TAP), fault-simulated on the final netlists.
+- The bank select's data side. Its inputs from the register files are unknown in scan, as they
+  were in 1.2, and the select itself is not tested.
+- Every bypassed codeword is a valid one (the encoder's output, or the march background), so the
+  syndrome's final bits are never 1 in scan. Their stuck-at-0 faults cannot be tested.
+
+At the top, where area is free, each memory's read data is bypassed at the macro, before its
+comparator: 39 gates at the timer and 256 at staging.
+
+Coverage budget
+~~~~~~~~~~~~~~~
+
+A selecting gate adds faults that no pattern reaches while the macro is quiet: its input from the
+macro stuck at 0 or 1, and its select stuck at the scan value. At the bank multiplexer these
+inputs were already lost in 1.2, so the bypass adds about one fault a bit (the select), 256 a
+slice and 295 at the top, 1,319 in all, against a fault list of about 493,000. 98% of the
+changed list leaves about 9,900 faults to lose. The comparators alone (15,888) exceed that,
+so the capture patterns cannot reach 98% without a gate on every register-file bit or a credit
+from the March C- patterns.
+
+Other points
+~~~~~~~~~~~~
+
+- No macro is enabled in scan by either path. ``test_mode`` now gates the MBIST enables too, since
+  the 1.2 replay saw marches started by shifted data.
+- The integrated clock gates take ``scan_en`` as their test enable, so that their functional
+  enables act in capture. ``scan_en`` is low in every functional mode, where the gates behave as
+  in 1.1.
+- The observe flops and the bypass take ``test_mode``, which case analysis holds at 0 in the
+  functional and MBIST modes, so no functional path ends at them and no exception is needed.
+- The test points are written in the RTL behind the memory collars, so that the equivalence
+  checker can hold the 2.0 RTL to the 1.1 RTL with ``test_mode`` and ``scan_en`` low. The observe
+  flops carry a ``keep`` attribute, because only the chains read them and synthesis would remove
+  them. No output shows a mutant of their logic at RTL, so the benches probe them by name.
+
 Protocol models
 ===============
 

@@ -19,7 +19,7 @@ signoff:
 	$(MAKE) gds-top
 	$(MAKE) handoff-top
 	status=0; \
-	$(MAKE) -k signoff-slice signoff-top final-checks sim-final || status=1; \
+	$(MAKE) -k signoff-slice signoff-top final-checks sim-final equivalence-release || status=1; \
 	$(MAKE) atpg || status=1; \
 	exit $$status
 
