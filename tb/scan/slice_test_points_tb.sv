@@ -108,10 +108,11 @@ module slice_test_points_tb;
   int pin_misses = 0;
   int enable_misses = 0;
   int code_misses = 0;
-  int code_misses_written = 0;            // in cycles with the read bank written
+  int code_misses_unwritten = 0;          // in cycles with the read bank not written
   int observe_misses = 0;
   int code_checked = 0;
   int code_written = 0;
+  int code_unwritten = 0;
   bit observe_read_next = 1'b0;
   bit observe_write_next = 1'b0;
   bit observe_armed = 1'b0;
@@ -156,7 +157,7 @@ module slice_test_points_tb;
   end
 
   always @(negedge clk) begin
-    logic [63:0] expected;
+    bit written;
     if (observe_armed && bench.rst_n === 1'b1) begin
       if (observe_read !== observe_read_next || observe_write !== observe_write_next) begin
         observe_misses++;
@@ -166,19 +167,24 @@ module slice_test_points_tb;
       end
     end
 
-    // Read code in test mode: each column carries the collar's write data while the bank in the
-    // read-bank register is being written, and zero otherwise.
-    if (test_mode === 1'b1 && !$isunknown(rd_bank)) begin
+    // Read code in test mode: each column carries the write data at the pins of every macro in
+    // that column, in every cycle, whatever the read-bank register holds.
+    if (test_mode === 1'b1) begin
+      written = !$isunknown(rd_bank) && write_enable[rd_bank] === 1'b1;
       code_checked++;
-      code_written += int'(write_enable[rd_bank]);
+      code_written   += int'(written);
+      code_unwritten += int'(!written);
       for (int column = 0; column < 4; column++) begin
-        expected = write_enable[rd_bank] ? pin_wdata[4 * rd_bank + column] : '0;
-        if (rd_code[64 * column +: 64] !== expected) begin
-          code_misses++;
-          code_misses_written += int'(write_enable[rd_bank]);
-          if (code_misses <= SHOWN)
-            $error("test mode: read code column %0d is %h, expected %h (read bank %0d, write enables %b)",
-                   column, rd_code[64 * column +: 64], expected, rd_bank, write_enable);
+        for (int bank = 0; bank < 4; bank++) begin
+          if (rd_code[64 * column +: 64] !== pin_wdata[4 * bank + column]) begin
+            code_misses++;
+            code_misses_unwritten += int'(!written);
+            if (code_misses <= SHOWN)
+              $error("test mode: read code column %0d is %h, macro %0d writes %h (read bank %0d, write enables %b)",
+                     column, rd_code[64 * column +: 64], 4 * bank + column, pin_wdata[4 * bank + column],
+                     rd_bank, write_enable);
+            break;
+          end
         end
       end
     end
@@ -237,11 +243,12 @@ module slice_test_points_tb;
   final begin
     $display("PROBE row store: %0d cycles in test mode, %0d with a collar read, %0d with a write, %0d in a march, %0d with a functional access",
              cycles_test, reads_test, writes_test, march_test, functional_test);
-    $display("PROBE read code: %0d cycles checked, %0d with the read bank written, %0d column misses (%0d of them written)",
-             code_checked, code_written, code_misses, code_misses_written);
+    $display("PROBE read code: %0d cycles checked, %0d with the read bank written, %0d without, %0d column misses (%0d of them unwritten)",
+             code_checked, code_written, code_unwritten, code_misses, code_misses_unwritten);
     $display("PROBE misses: %0d macro pins outside test mode, %0d enables in test mode, %0d observe flops, %0d gate test enables",
              pin_misses, enable_misses, observe_misses, test_enable_misses);
-    if (bench.test_name == "scan" && (reads_test == 0 || writes_test == 0 || march_test == 0 || functional_test == 0 || code_written == 0))
+    if (bench.test_name == "scan" && (reads_test == 0 || writes_test == 0 || march_test == 0 || functional_test == 0
+        || code_written == 0 || code_unwritten == 0))
       $error("the scan run drove too little in test mode to check");
   end
 
