@@ -29,11 +29,12 @@ CELL_LIMITS = --max-hold-area 0.10 --max-slvt 0.25
 all: slice top
 
 # CONTINUOUS INTEGRATION
-# The reference model's tests, both benches and their mutants on the RTL, and the slice flow
-# through global placement. Coverage runs with each bench from the RTL freeze on.
+# The reference model's tests, both benches and their mutants on the RTL, the test points of
+# both levels, and the slice flow through global placement. Coverage runs with each bench from
+# the RTL freeze on.
 CHECK_JOBS ?= $(shell nproc)
 
-ci: test-model function-slice function-top flow-ci
+ci: test-model function-slice function-top test-points flow-ci
 
 test-model:
 	python3 -m pytest -q model

@@ -184,7 +184,7 @@ which also says which tool runs each step. `build/` holds every output and is no
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, both benches, on the 1.0 sources and on the patched copy, with sign-off's lock, design, bench, mutant and coverage checks, the slice flow through global placement held to its constraints, supplies, floorplan and RTL, the early sign-off of both levels, and the ATPG, replay, fault-sample and UD cases on small designs |
+| `make ci` | the test command: the reference model's tests, both benches, on the 1.0 sources and on the patched copy, with sign-off's lock, design, bench, mutant and coverage checks, the test points of both levels' RTL in their scan cases (`make test-points`), the slice flow through global placement held to its constraints, supplies, floorplan and RTL, the early sign-off of both levels, and the ATPG, replay, fault-sample and UD cases on small designs |
 | `make signoff` | both levels of 1.0 from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts and the final-netlist simulations, then the same for the 1.1 ECO of both levels (`make signoff-eco`), then release 1.2 (`make atpg`) |
 | `make eco-src`, `make eco-slice`, `make eco-top` | the patched copy in `build/eco/src`, and the ECO of each level on its routed 1.0 database, to GDS and hand-off views |
 | `make signoff-eco`, `make final-checks-eco` | the ECO layouts, their whole sign-off runs, and the own checks and final-netlist simulations on them |
