@@ -91,7 +91,7 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.stamp
 
 $(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/slice_floorplan.tcl flow/slice_pdn.tcl \
-	  flow/slice_pins.tcl flow/scan_swap.tcl
+	  flow/slice_pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.stamp
 	$(SLICE_ENV) $(LAYOUT) flow/slice_floorplan.tcl > $(SLICE)/logs/2_floorplan.log 2>&1
@@ -184,9 +184,9 @@ $(NEW_VIEWS)/ack_slice.lef: $(SLICE)/handoff.stamp $(SLICE)/8_final.gds
 	cp $(SLICE)/8_final.spef $(NEW_VIEWS)/ack_slice.spef
 	for corner in ss tt ff; do cp $(SLICE)/8_final.spef $(NEW_VIEWS)/ack_slice_$$corner.spef; done
 	cp $(SLICE)/8_final.gds $(NEW_VIEWS)/ack_slice.gds
-	git log -1 --format=%h -- $(SLICE_FLOW) flow/slice_*.tcl flow/scan_*.tcl flow/global_place.tcl flow/place.tcl \
-	  flow/clock_*.tcl flow/global_route.tcl flow/detailed_route.tcl flow/eco.tcl flow/final.tcl flow/abstract.tcl \
-	  flow/mode_sdc.tcl flow/merge_gds.py > $(NEW_VIEWS)/commit
+	git log -1 --format=%h -- $(SLICE_FLOW) flow/slice_*.tcl flow/scan_*.tcl flow/spare_cells.tcl flow/global_place.tcl \
+	  flow/place.tcl flow/clock_*.tcl flow/global_route.tcl flow/detailed_route.tcl flow/eco.tcl flow/final.tcl \
+	  flow/abstract.tcl flow/mode_sdc.tcl flow/merge_gds.py > $(NEW_VIEWS)/commit
 
 runs/ack_slice_route.png: $(SLICE)/8_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=300 \
@@ -239,7 +239,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 
 $(TOP)/floorplan.stamp: $(TOP)/1_synth.v FORCE
 	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/top_floorplan.tcl flow/top_pdn.tcl \
-	  flow/top_pins.tcl flow/scan_swap.tcl
+	  flow/top_pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(LAYOUT) flow/top_floorplan.tcl > $(TOP)/logs/2_floorplan.log 2>&1

@@ -11,6 +11,13 @@ set pin_band_width 6.0       ;# strip beside the pin edge held below full densit
 set pin_band_density 0.5
 set tap_distance 25
 
+# SPARE CELLS
+set spare_prefix spare_
+set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+  OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_distance 25           ;# um, straight line from a cell centre to a group centre
+
 # PINS
 set pin_script flow/slice_pins.tcl
 set pin_sides {{bottom *}}  ;# edge and port patterns

@@ -15,6 +15,13 @@ set macro_halo 2.16
 set notch_fraction_range {0.30 0.40}
 set tap_distance 25
 
+# SPARE CELLS
+set spare_prefix spare_
+set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+  OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_distance 25           ;# um, straight line from a cell centre to a group centre
+
 # PINS
 set pin_script flow/top_pins.tcl
 set pin_sides {

@@ -136,6 +136,9 @@ for {set column 0} {$column < $macro_columns} {incr column} {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_pin_halo -halo_width_y $macro_halo_y
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+
 # POWER GRID
 source flow/slice_pdn.tcl
 

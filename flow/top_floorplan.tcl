@@ -136,6 +136,9 @@ for {set slice 1} {$slice < 4} {incr slice} {
   block_around_fixed $block [$box xMin] $band_bottom [$box xMax] $band_top
 }
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+
 # POWER GRID
 source flow/top_pdn.tcl
 

@@ -123,8 +123,8 @@ $(TOP_VIEWS)/beccles_ack.lef: $(TOP)/handoff.stamp $(TOP)/beccles_ack.gds
 	cp $(TOP)/8_final.spef $(TOP_VIEWS)/beccles_ack.spef
 	for corner in ss tt ff; do cp $(TOP)/8_final.spef $(TOP_VIEWS)/beccles_ack_$$corner.spef; done
 	git log -1 --format=%h -- $(TOP_CONSTRAINTS) flow/load.tcl flow/beccles_ack.tcl $(TOOL_SCRIPTS) flow/top_*.tcl \
-	  flow/top_*.py flow/scan_*.tcl flow/global_place.tcl flow/place.tcl flow/clock_arrivals.tcl flow/detailed_route.tcl \
-	  flow/final.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/merge_gds.py > $(TOP_VIEWS)/commit
+	  flow/top_*.py flow/scan_*.tcl flow/spare_cells.tcl flow/global_place.tcl flow/place.tcl flow/clock_arrivals.tcl \
+	  flow/detailed_route.tcl flow/final.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/merge_gds.py > $(TOP_VIEWS)/commit
 
 # PICTURES
 # The placement, with every layer above M7 left out: slices, memories, the strip under the slices,
