@@ -127,12 +127,13 @@ final-inputs:
 .PHONY: final-inputs final-checks final-checks-slice final-checks-top chains-slice chains-top scan-final-slice scan-final-top \
   xcheck-final-slice xcheck-final-top cells-final-slice cells-final-top scan-wire-slice scan-wire-top \
   floorplan-final-slice floorplan-final-top flat-timing power-final power-slice-case checks-cases flat-timing-case chains-case \
-  scan-wire-case cell-mix-case power-split-case ir-top ir-case ir-flat ir-flat-case bumps-top bumps-check bumps-case ir-map
+  scan-wire-case cell-mix-case power-split-case ir-top ir-case ir-flat ir-flat-case bumps-top bumps-check bumps-case ir-map \
+  spares-slice spares-top spares-case
 
 FINAL_CHECKS_SLICE = chains-slice scan-final-slice xcheck-final-slice cells-final-slice scan-wire-slice \
-  floorplan-final-slice
+  floorplan-final-slice spares-slice
 FINAL_CHECKS_TOP = chains-top scan-final-top xcheck-final-top cells-final-top scan-wire-top floorplan-final-top \
-  flat-timing power-final bumps-check ir-top ir-flat
+  flat-timing power-final bumps-check ir-top ir-flat spares-top
 FINAL_CHECKS = $(FINAL_CHECKS_SLICE) $(FINAL_CHECKS_TOP)
 
 final-checks: final-checks-slice final-checks-top
@@ -222,6 +223,16 @@ floorplan-final-slice:
 floorplan-final-top:
 	python3 scripts/check_floorplan.py $(FINAL_TOP_DEF) --routed --settings flow/beccles_ack.tcl \
 	  --limits signoff/beccles_ack.limits.toml $(TOP_FINAL_LEFS)
+
+# Spare cell groups: complete, tied off, out of the chains and within reach of every cell. The slice
+# is read from its own final layout, of which the published views hold a copy.
+SPARES_SLICE_DEF = $(if $(FINAL_INPUTS),$(FINAL_SLICE_DEF),$(SLICE)/8_final.def)
+
+spares-slice:
+	python3 scripts/check_spares.py $(SPARES_SLICE_DEF) --settings flow/ack_slice.tcl $(SLICE_FINAL_LEFS)
+
+spares-top:
+	python3 scripts/check_spares.py $(FINAL_TOP_DEF) --settings flow/beccles_ack.tcl $(TOP_FINAL_LEFS)
 
 # Both levels' netlists and parasitics in one timing session for each mode and corner
 flat-timing:
@@ -328,7 +339,7 @@ FLAT_CASE_OPTIONS = --top flat_top --netlist $(FLAT_CASE)/block.v --netlist $(FL
 
 ci: checks-cases
 checks-cases: flat-timing-case chains-case scan-wire-case cell-mix-case power-split-case ir-case ir-flat-case \
-  bumps-case
+  bumps-case spares-case
 
 # The same two blocks pass with their own parasitics and fail with a slow net inside them.
 flat-timing-case:
@@ -376,6 +387,18 @@ scan-wire-case:
 cell-mix-case:
 	$(call must_fail,cell_mix_bad,python3 scripts/cell_mix.py tests/cases/cell_mix_bad.def \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(CELL_LIMITS))
+
+# The good group passes. A cell out of reach fails, and so do a group short of a cell with an
+# output in use and two inputs off its tie, a missing layout and one without nets.
+SPARES_CASE = python3 scripts/check_spares.py --settings flow/ack_slice.tcl $(foreach lef,$(CELL_LEFS),--lef $(lef))
+spares-case:
+	mkdir -p $(CHECKS)/cases
+	$(SPARES_CASE) tests/cases/spares_good.def > $(CHECKS)/cases/spares_good.txt 2>&1 \
+	  || { cat $(CHECKS)/cases/spares_good.txt; exit 1; }
+	$(call must_fail,spares_far,$(SPARES_CASE) tests/cases/spares_far.def)
+	$(call must_fail,spares_broken,$(SPARES_CASE) tests/cases/spares_broken.def)
+	$(call must_fail,spares_missing,$(SPARES_CASE) tests/cases/spares_missing.def)
+	$(call must_fail,spares_unparsed,$(SPARES_CASE) tests/cases/cell_mix_bad.def)
 
 power-split-case:
 	$(call must_fail,power_mbist,python3 scripts/power_split.py --totals tests/cases/power_totals.json \
