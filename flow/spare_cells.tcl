@@ -65,7 +65,7 @@ foreach row $rows {
   lassign $row x0 y0 x1 y1
   dict lappend spans [expr {($y0 - $origin_y) / $band_height}] [list $x0 $x1 $y0 $y1]
 }
-set runs {}
+set band_runs [dict create]
 dict for {band band_rows} $spans {
   set run_bottom [tcl::mathfunc::min {*}[lmap span $band_rows {lindex $span 2}]]
   set run_top [tcl::mathfunc::max {*}[lmap span $band_rows {lindex $span 3}]]
@@ -77,26 +77,22 @@ dict for {band band_rows} $spans {
       continue
     }
     if {$left ne ""} {
-      lappend runs [list $left $run_bottom $right $run_top]
+      dict lappend band_runs $band [list $left $run_bottom $right $run_top]
     }
     set left $x0
     set right $x1
   }
-  lappend runs [list $left $run_bottom $right $run_top]
+  dict lappend band_runs $band [list $left $run_bottom $right $run_top]
 }
-set extent [list \
-  [tcl::mathfunc::min {*}[lmap run $runs {lindex $run 0}]] [tcl::mathfunc::min {*}[lmap run $runs {lindex $run 1}]] \
-  [tcl::mathfunc::max {*}[lmap run $runs {lindex $run 2}]] [tcl::mathfunc::max {*}[lmap run $runs {lindex $run 3}]]]
 
 # CANDIDATE SITES
-# Every second row, every 2 um on the site grid, wherever the run fits clear of taps, end caps,
-# macros and blockages. Partial blockages count too, since their bands keep room for pin access.
+# Every row, every 1 um on the site grid, wherever the run fits clear of taps, end caps, macros
+# and blockages. Partial blockages count too, since their bands keep room for pin access.
 set bucket [expr {4 * $dbu}]
 set candidates {}
 set buckets [dict create]
 foreach row $rows {
   lassign $row x0 y0 x1 y1 orientation site_pitch
-  if {(($y0 - $origin_y) / $spare_row_height) % 2} continue
   set near {}
   foreach box $obstacles {
     lassign $box a b c d
@@ -107,7 +103,7 @@ foreach row $rows {
   if {[dict exists $taken $y0]} {
     lappend near {*}[dict get $taken $y0]
   }
-  set step [expr {int(ceil(2.0 * $dbu / $site_pitch)) * $site_pitch}]
+  set step [expr {int(ceil(1.0 * $dbu / $site_pitch)) * $site_pitch}]
   for {set x $x0} {$x + $group_width <= $x1} {incr x $step} {
     set free 1
     foreach interval $near {
@@ -128,12 +124,12 @@ if {![llength $candidates]} {
   error "spares: no free run of [expr {$group_width / double($dbu)}] um in any row"
 }
 
-# GRID
-# The row area is cut into a grid of cells and each cell that holds rows gets one group, on the
-# free run nearest the centre of its rows that reaches all of them. The grid is searched over
-# pitch and offset for the fewest groups. Pitches run from 2 x spare_distance, which suits the
-# narrow channels, down to a square whose diagonal is 2 x spare_distance, plus one step for the
-# runs that cannot sit at a cell's centre.
+# SHELVES
+# The row area is cut into horizontal shelves of whole bands. In each shelf, every stretch of rows
+# that is connected in x is cut into equal cells, as few as let one group reach all the rows of its
+# cell from a free run near the cell's centre. The shelf heights are then chosen by dynamic
+# programming for the fewest groups in all. A single grid over the top needed 37 groups where the
+# shelves need 27, since no one pitch suits both the tile and the 45 um strip.
 proc farthest {x y pieces} {
   set worst 0.0
   foreach piece $pieces {
@@ -145,101 +141,164 @@ proc farthest {x y pieces} {
   return $worst
 }
 
+# The farthest distance moves by no more than the point does, so a run nearer the centre than
+# the centre's own excess over reach cannot cover the cell, and a cell whose centre exceeds reach
+# by more than the search radius is given up at once.
 proc cover_cell {pieces used} {
-  global candidates buckets bucket reach group_width dbu
-  set x0 [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
-  set y0 [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 1}]]
-  set x1 [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 2}]]
-  set y1 [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 3}]]
-  set target_x [expr {($x0 + $x1) / 2.0}]
-  set target_y [expr {($y0 + $y1) / 2.0}]
-  set search [expr {10 * $dbu}]
-  set near {}
-  for {set j [expr {int($target_y - $search) / $bucket}]} {$j <= int($target_y + $search) / $bucket} {incr j} {
-    for {set i [expr {int($target_x - $search) / $bucket}]} {$i <= int($target_x + $search) / $bucket} {incr i} {
-      if {![dict exists $buckets "$i $j"]} continue
-      foreach index [dict get $buckets "$i $j"] {
-        lassign [lindex $candidates $index] x y orientation cx cy
-        lappend near [list $index [expr {hypot($cx - $target_x, $cy - $target_y)}]]
-      }
-    }
+  global candidates buckets bucket reach group_width
+  set target_x [expr {([tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]] \
+    + [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 2}]]) / 2.0}]
+  set target_y [expr {([tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 1}]] \
+    + [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 3}]]) / 2.0}]
+  set rings 2
+  set excess [expr {sqrt([farthest $target_x $target_y $pieces]) - $reach}]
+  if {$excess > ($rings + 1) * $bucket * sqrt(2)} {
+    return -1
   }
-  foreach item [lsort -real -index 1 $near] {
-    set index [lindex $item 0]
-    lassign [lindex $candidates $index] x y orientation cx cy
-    set clash 0
-    foreach other $used {
-      lassign [lindex $candidates $other] other_x other_y
-      if {$other_y == $y && $x < $other_x + $group_width && $other_x < $x + $group_width} {
-        set clash 1
-        break
+  set order [lmap item [lsort -real -decreasing -index 0 [lmap piece $pieces {
+    list [farthest $target_x $target_y [list $piece]] $piece
+  }]] {lindex $item 1}]
+  set column [expr {int($target_x) / $bucket}]
+  set row [expr {int($target_y) / $bucket}]
+  for {set ring 0} {$ring <= $rings} {incr ring} {
+    set near {}
+    for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        if {max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $buckets "$i $j"]} continue
+        foreach index [dict get $buckets "$i $j"] {
+          lassign [lindex $candidates $index] x y orientation cx cy
+          set distance [expr {hypot($cx - $target_x, $cy - $target_y)}]
+          if {$distance >= $excess} {
+            lappend near [list $index $distance]
+          }
+        }
       }
     }
-    if {!$clash && [farthest $cx $cy $pieces] <= $reach * $reach} {
-      return $index
+    foreach item [lsort -real -index 1 $near] {
+      set index [lindex $item 0]
+      lassign [lindex $candidates $index] x y orientation cx cy
+      set fits 1
+      foreach other $used {
+        lassign [lindex $candidates $other] other_x other_y
+        if {$other_y == $y && $x < $other_x + $group_width && $other_x < $x + $group_width} {
+          set fits 0
+          break
+        }
+      }
+      foreach piece $order {
+        if {!$fits} break
+        set fits [expr {[farthest $cx $cy [list $piece]] <= $reach * $reach}]
+      }
+      if {$fits} {
+        return $index
+      }
     }
   }
   return -1
 }
 
-proc place_grid {nx fx ny fy} {
-  global runs extent
-  lassign $extent x0 y0 x1 y1
-  set pitch_x [expr {($x1 - $x0) / ($nx - $fx)}]
-  set pitch_y [expr {($y1 - $y0) / ($ny - $fy)}]
-  set start_x [expr {$x0 - $fx * $pitch_x}]
-  set start_y [expr {$y0 - $fy * $pitch_y}]
-  set cells [dict create]
-  foreach run $runs {
+# Returns 1 and the groups of the shelf, or 0 where no count of cells is covered.
+proc shelf {first last used} {
+  global band_runs reach group_width
+  set pieces {}
+  for {set band $first} {$band < $last} {incr band} {
+    if {[dict exists $band_runs $band]} {
+      lappend pieces {*}[dict get $band_runs $band]
+    }
+  }
+  set stretches {}
+  foreach run [lsort -integer -index 0 $pieces] {
     lassign $run a b c d
-    set j [expr {int(floor((($b + $d) / 2.0 - $start_y) / $pitch_y))}]
-    for {set i [expr {int(floor(($a - $start_x) / $pitch_x))}]} {$start_x + $i * $pitch_x < $c} {incr i} {
-      set left [expr {max($a, $start_x + $i * $pitch_x)}]
-      set right [expr {min($c, $start_x + ($i + 1) * $pitch_x)}]
-      if {$right > $left} {
-        dict lappend cells "$i $j" [list $left $b $right $d]
-      }
+    if {[llength $stretches] && $a <= [lindex $stretches end 1]} {
+      lassign [lindex $stretches end] left right members
+      lset stretches end [list $left [expr {max($right, $c)}] [linsert $members end $run]]
+    } else {
+      lappend stretches [list $a $c [list $run]]
     }
   }
   set groups {}
-  set used {}
-  dict for {cell pieces} $cells {
-    set index [cover_cell $pieces $used]
-    if {$index < 0} {
-      return {}
+  foreach stretch $stretches {
+    lassign $stretch left right members
+    set low [tcl::mathfunc::min {*}[lmap run $members {lindex $run 1}]]
+    set high [tcl::mathfunc::max {*}[lmap run $members {lindex $run 3}]]
+    if {$high - $low > 2 * $reach} {
+      return {0 {}}
     }
-    lappend used $index
-    lappend groups [list $index $pieces]
-  }
-  return $groups
-}
-
-lassign $extent x0 y0 x1 y1
-set best {}
-foreach {axis length} [list x [expr {$x1 - $x0}] y [expr {$y1 - $y0}]] {
-  set first [expr {max(1, int(ceil($length / (2 * $reach))))}]
-  set last [expr {int(ceil($length / ($reach * sqrt(2)))) + 1}]
-  set counts_$axis {}
-  for {set count $first} {$count <= $last} {incr count} {
-    lappend counts_$axis $count
-  }
-}
-foreach nx $counts_x {
-  foreach ny $counts_y {
-    foreach fx {0 0.25 0.5 0.75} {
-      foreach fy {0 0.25 0.5 0.75} {
-        set groups [place_grid $nx $fx $ny $fy]
-        if {[llength $groups] && (![llength $best] || [llength $groups] < [llength $best])} {
-          set best $groups
-          set grid [format "grid pitch %.2f x %.2f um" \
-            [expr {($x1 - $x0) / ($nx - $fx) / $dbu}] [expr {($y1 - $y0) / ($ny - $fy) / $dbu}]]
+    for {set count [expr {max(1, int(ceil(($right - $left) / (2 * $reach))))}]} {1} {incr count} {
+      set pitch [expr {double($right - $left) / $count}]
+      if {$pitch < $group_width} {
+        return {0 {}}
+      }
+      set cells {}
+      set taken_here $used
+      for {set cell 0} {$cell < $count} {incr cell} {
+        set cell_left [expr {$left + $cell * $pitch}]
+        set cell_right [expr {$cell_left + $pitch}]
+        set cell_pieces {}
+        foreach run $members {
+          lassign $run a b c d
+          if {$a < $cell_right && $cell_left < $c} {
+            lappend cell_pieces [list [expr {max($a, $cell_left)}] $b [expr {min($c, $cell_right)}] $d]
+          }
         }
+        if {![llength $cell_pieces]} continue
+        set index [cover_cell $cell_pieces $taken_here]
+        if {$index < 0} break
+        lappend taken_here $index
+        lappend cells [list $index $cell_pieces]
+      }
+      if {$cell == $count} {
+        lappend groups {*}$cells
+        set used $taken_here
+        break
       }
     }
   }
+  return [list 1 $groups]
 }
-if {![llength $best]} {
-  error "spares: no grid places a group within $spare_distance um of every row"
+
+# A taller shelf holds every stretch of a lower one, so the search for a shelf's start stops at
+# the first that fails.
+set bands [lsort -integer [dict keys $band_runs]]
+set first_band [lindex $bands 0]
+set end_band [expr {[lindex $bands end] + 1}]
+set tallest [expr {int(2 * $reach / $band_height)}]
+set fewest [dict create $first_band 0]
+set shelf_start [dict create]
+for {set last [expr {$first_band + 1}]} {$last <= $end_band} {incr last} {
+  for {set first [expr {$last - 1}]} {$first >= max($first_band, $last - $tallest)} {incr first -1} {
+    if {![dict exists $fewest $first]} continue
+    if {[dict exists $fewest $last] && [dict get $fewest $first] >= [dict get $fewest $last]} continue
+    lassign [shelf $first $last {}] covered groups
+    if {!$covered} break
+    set count [expr {[dict get $fewest $first] + [llength $groups]}]
+    if {![dict exists $fewest $last] || $count < [dict get $fewest $last]} {
+      dict set fewest $last $count
+      dict set shelf_start $last $first
+    }
+  }
+}
+if {![dict exists $fewest $end_band]} {
+  error "spares: no shelves place a group within $spare_distance um of every row"
+}
+
+set shelves {}
+for {set last $end_band} {$last != $first_band} {set last [dict get $shelf_start $last]} {
+  set shelves [linsert $shelves 0 [list [dict get $shelf_start $last] $last]]
+}
+set best {}
+set used {}
+set shelf_count 0
+foreach range $shelves {
+  lassign [shelf {*}$range $used] covered groups
+  if {!$covered} {
+    error "spares: the shelf of bands $range is not covered once its neighbours hold their runs"
+  }
+  if {[llength $groups]} {
+    incr shelf_count
+  }
+  lappend best {*}$groups
+  lappend used {*}[lmap group $groups {lindex $group 0}]
 }
 
 # A group whose cell lies within reach of the other groups is dropped, smallest cell first.
@@ -317,4 +376,4 @@ foreach index $kept {
   incr group
 }
 puts "spares: $group groups of [llength $members] cells, [format %.2f [expr {$area / double($dbu) / $dbu}]] um2,\
-  $grid, every row within [format %.2f [expr {sqrt($worst) / $dbu}]] um of a group centre"
+  $shelf_count shelves, every row within [format %.2f [expr {sqrt($worst) / $dbu}]] um of a group centre"
