@@ -17,6 +17,7 @@ set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_
   OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_distance 25           ;# um, straight line from a cell centre to a group centre
+set spare_clearance 0           ;# the channels leave no room, and the pin bands keep groups off the pin edges
 
 # PINS
 set pin_script flow/slice_pins.tcl

@@ -21,6 +21,9 @@ set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_
   OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_distance 25           ;# um, straight line from a cell centre to a group centre
+# Groups keep up to 20 um from the macros where the distance allows. Nearer the slices' pin edges,
+# the strip's groups left one to three gcell edges over capacity under slice 1 after global route.
+set spare_clearance 20          ;# um
 
 # PINS
 set pin_script flow/top_pins.tcl

@@ -46,11 +46,13 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set taken [dict create]
+set macros {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
@@ -117,7 +119,13 @@ foreach row $rows {
     set cx [expr {$x + $group_width / 2.0}]
     set cy [expr {$y0 + $spare_row_height / 2.0}]
     dict lappend buckets "[expr {int($cx) / $bucket}] [expr {int($cy) / $bucket}]" [llength $candidates]
-    lappend candidates [list $x $y0 $orientation $cx $cy]
+    set clearance inf
+    foreach box $macros {
+      lassign $box a b c d
+      set gap [expr {hypot(max(0, $a - $x - $group_width, $x - $c), max(0, $b - $y1, $y0 - $d))}]
+      set clearance [expr {min($clearance, $gap)}]
+    }
+    lappend candidates [list $x $y0 $orientation $cx $cy [expr {min($clearance, $spare_clearance * $dbu)}]]
   }
 }
 if {![llength $candidates]} {
@@ -143,8 +151,9 @@ proc farthest {x y pieces} {
 
 # The farthest distance moves by no more than the point does, so a run nearer the centre than
 # the centre's own excess over reach cannot cover the cell, and a cell whose centre exceeds reach
-# by more than the search radius is given up at once.
-proc cover_cell {pieces used} {
+# by more than the search radius is given up at once. The search takes the first run that covers
+# the cell, or with roomiest set, the covering run farthest from the macros, up to spare_clearance.
+proc cover_cell {pieces used {roomiest 0}} {
   global candidates buckets bucket reach group_width
   set target_x [expr {([tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]] \
     + [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 2}]]) / 2.0}]
@@ -160,6 +169,7 @@ proc cover_cell {pieces used} {
   }]] {lindex $item 1}]
   set column [expr {int($target_x) / $bucket}]
   set row [expr {int($target_y) / $bucket}]
+  set chosen -1
   for {set ring 0} {$ring <= $rings} {incr ring} {
     set near {}
     for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
@@ -189,16 +199,19 @@ proc cover_cell {pieces used} {
         if {!$fits} break
         set fits [expr {[farthest $cx $cy [list $piece]] <= $reach * $reach}]
       }
-      if {$fits} {
+      if {$fits && !$roomiest} {
         return $index
+      }
+      if {$fits && ($chosen < 0 || [lindex $candidates $index 5] > [lindex $candidates $chosen 5])} {
+        set chosen $index
       }
     }
   }
-  return -1
+  return $chosen
 }
 
 # Returns 1 and the groups of the shelf, or 0 where no count of cells is covered.
-proc shelf {first last used} {
+proc shelf {first last used {roomiest 0}} {
   global band_runs reach group_width
   set pieces {}
   for {set band $first} {$band < $last} {incr band} {
@@ -242,7 +255,7 @@ proc shelf {first last used} {
           }
         }
         if {![llength $cell_pieces]} continue
-        set index [cover_cell $cell_pieces $taken_here]
+        set index [cover_cell $cell_pieces $taken_here $roomiest]
         if {$index < 0} break
         lappend taken_here $index
         lappend cells [list $index $cell_pieces]
@@ -290,7 +303,7 @@ set best {}
 set used {}
 set shelf_count 0
 foreach range $shelves {
-  lassign [shelf {*}$range $used] covered groups
+  lassign [shelf {*}$range $used 1] covered groups
   if {!$covered} {
     error "spares: the shelf of bands $range is not covered once its neighbours hold their runs"
   }
