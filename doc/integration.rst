@@ -395,6 +395,32 @@ registers would be timed at the functional period, though they switch only in sh
 flow the functional constraints also time the removal of ``rst_n`` as the test modes do, so that
 hold repair delays the reset into the synchronizer.
 
+Spare cells
+===========
+
+Each level holds groups of spare cells for metal-only changes. A group is one row of abutted RVT
+cells: ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``TIELOx1``, ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``AO22x1`` and ``DFFHQNx1``. The tie cell drives every input of its group, the flop's
+clock included, and every output is left open. A change cuts the tie net at the pins it uses and
+wires the outputs. The spare flops are in no scan chain and on no clock tree, and the cells and
+tie nets are fixed and marked dont_touch.
+
+Instances are named ``spare_<group>_<cell>`` (``spare_3_nand2``, ``spare_3_dffhqn``) and the tie
+net of a group ``spare_<group>_tie``. Groups are numbered from the south, west to east in each row.
+
+===========  ======  =====  ==========  ======================================
+level        groups  cells  area        farthest cell from a group's centre
+===========  ======  =====  ==========  ======================================
+ack_slice    8       80     9.91 um2    23.8 um
+beccles_ack  27      270    33.46 um2   24.5 um
+===========  ======  =====  ==========  ======================================
+
+Every standard cell lies within 25 um of a group's centre, measured in a straight line between
+the centres. The groups are placed at the floorplan with as few as meet that distance, and at the
+top they keep up to 20 um from the macros. The slice's groups sit in each of its four copies, so
+the block holds 59 groups in all. ``make spares-slice`` and ``make spares-top`` check the distance,
+the contents of every group and its tie-off on the final layouts.
+
 Test
 ====
 

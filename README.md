@@ -157,6 +157,7 @@ after a479230 up to the release change only documents and run records.
 | scan shift on the final netlists | every chain | 6 chains pass | 16 chains pass | clean build, own check |
 | scan capture on the final netlists | every bit against synthesis | | 200 patterns, 3,241,000 bits, no miss | clean build, [runs/final_netlist_scan.rst](runs/final_netlist_scan.rst) |
 | scan wiring | under 3% of routed wirelength | 1.70% | 2.67% of the block (4.47% of the top's own wire) | clean build, own check |
+| spare cells | every cell within 25 um of a group | 8 groups, 9.91 um2, farthest cell 23.8 um | 27 groups, 33.46 um2, farthest cell 24.5 um | build of c8d13e8 at THREADS=4, own check |
 | port budgets | 470, 590, 900 ps, 40% on test ports | met | met | clean build |
 | arrivals per cycle | 1.0 per slice | 1.000 | 1.0 | slice bench loop, top bench workload |
 | frame interval | at most 3 cycles | | 2.0 | top bench frames |
