@@ -193,6 +193,11 @@ runs/ack_slice_route.png: $(SLICE)/8_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=300 \
 	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" openroad -exit flow/picture.tcl > $(SLICE)/logs/picture_route.log 2>&1
 
+# Spare groups in purple and the cells that read test_mode in green
+runs/ack_slice_test.png: $(SLICE)/8_final.def flow/picture_test.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=400 MARK_SIZE=1.5 \
+	  MACRO_LEFS="$(SLICE_MACRO_LEFS)" openroad -exit flow/picture_test.tcl > $(SLICE)/logs/picture_test.log 2>&1
+
 # The exchange is one rename, and the set it replaces is kept as views.old.
 publish-slice:
 	test -f $(NEW_VIEWS)/ack_slice.lef

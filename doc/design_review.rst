@@ -9,7 +9,8 @@ the design's own hazards. Every fault below came with a failing case, and the pl
 again, which found the five cases P1 to P5. Release 1.1 adds the departures from RFC 9000 that a
 check of the released frame path found (A1 to A3) and the review of the change that answers
 them (E1 to E3), and release 1.2 the review of the job that adds stuck-at patterns with a
-measured coverage (T1 to T5).
+measured coverage (T1 to T5). Release 2.0 adds the review of the job that puts test points and
+spare cells into new base layers (X1 to X5).
 
 Severity is high when the failing case loses or corrupts an acknowledgment or misses a stated
 target, medium when it stalls traffic or breaks a mode change, and low when it is an edge case
@@ -188,4 +189,40 @@ T5     The capture replay takes about a second a pattern,   high      After the 
        would break the run-time budget. A force on one                its detecting pattern, and the sample runs in        that ties the whole net is caught), ``make
        load pin of the kit's cell models can fault the                parallel. A branch fault ties that pin alone in a    atpg-sample``
        whole net.                                                     copy of the netlist.
+=====  ===================================================  ========  ===================================================  ============================================
+
+Release 2.0
+===========
+
+The review of the job that adds test points and spare cells in new base layers found X1 to X5.
+
+=====  ===================================================  ========  ===================================================  ============================================
+id     failing case                                         severity  fix, or reason for none                              covered by
+=====  ===================================================  ========  ===================================================  ============================================
+X1     A gate that selects between a macro's read bit and   high      The plan counts the faults of each structure before  the coverage budget in ``doc/plan.rst``
+       a test value has its macro-side input and its                  choosing it. The slice's bypass sits at the bank     (Test points and spare cells), and the
+       select untestable while the macro is quiet, about              multiplexer, whose macro-side inputs were already    rounds of ``runs/release_2_0.rst``
+       13,000 faults on 4,391 gates, which caps coverage              lost in 1.2, so it adds about one untestable fault
+       near 97.4%.                                                    a bit. The March C- patterns are not yet credited
+                                                                      as a class of their own.
+X2     The slice's band has about 70 um2 left, less than    high      The area budget is worked out before any RTL from    the floorplan check on the final DEF
+       the bypass alone, so the routed slice would fail               the routed 1.1 slice (54.8% by the floorplan         (``make floorplan-final-slice``) and sign-off's
+       the floorplan check.                                           check). A gate on every register-file bit (112 to    ``placement``
+                                                                      168 um2 placed) does not fit. The bypass at the
+                                                                      bank multiplexer (+26.3 um2 synthesized) and the
+                                                                      spares (9.91 um2) do, and utilization stays within
+                                                                      its band.
+X3     The bypass sits on the read path into the S2         medium    The observe flops and the bypass take test_mode,     the slack rows of ``runs/release_2_0.rst``
+       registers, and observe taps would load the write-              which case analysis holds at 0 in the functional     and sign-off's ``slack``
+       data nets that end the slice's worst path.                     modes, so no functional path ends at them. The
+                                                                      observe flops take the parity of 22 address and
+                                                                      enable nets, not the write data, which reaches the
+                                                                      chains through the bypass.
+X4     The fault-sample bench compares nothing at ``tdo``,  medium    No fault is credited to a test other than the        the fault sample of ``make atpg``
+       so faults credited to the TAP's own patterns would             capture patterns in 2.0, so every sampled DT and DS
+       fail the sample.                                               fault is checked where the capture patterns observe
+                                                                      it.
+X5     Spare-cell faults would fill the UD draw with        medium    UD is split into tied or unused (spares, with a      ``make atpg-ud-gated-case`` (the draw leaves
+       faults that have no path and leave fewer than 50               reason of their own) and redundant, and the          out tied, unused and spare faults), ``make
+       checker proofs.                                                checker draws only from the redundant ones.          atpg-ud-release``
 =====  ===================================================  ========  ===================================================  ============================================

@@ -722,6 +722,17 @@ changed list leaves about 9,900 faults to lose. The comparators alone (15,888) e
 so the capture patterns cannot reach 98% without a gate on every register-file bit or a credit
 from the March C- patterns.
 
+Spare cells
+~~~~~~~~~~~
+
+The 1.1 change had to add cells in new base layers, because neither level held a spare cell. Each
+level now carries groups of the cell types that change used (an inverter, a buffer, NAND2, NOR2,
+AOI22, OAI22, XOR2, AO22 and a flop, with a tie cell), so that a later fix can be made in metal
+alone. They serve no function of the block and are counted apart from its cells. Groups are placed
+at the floorplan so that every standard cell lies within 25 um of one, close enough for a change
+to reach them on the lower layers: 8 groups (9.91 um2) in the slice and 27 (33.46 um2) at the top.
+Their inputs are tied and their outputs open, so their faults are UD with a reason of their own.
+
 Other points
 ~~~~~~~~~~~~
 
@@ -837,11 +848,19 @@ commit       change                              reason
              CHECK results, ``ack_timer``        at [100, 110] gave only ARM for packets 95
              writes ARM_NOW and queues its       and 113
              notice
+243f0e4      the 1.1 patch folded into the RTL   release 2.0 is a new build of both levels
+452886b      test points in the memory collars   the 1.2 loss table: 76.40% stuck-at test
+             and clock gates (Test points and    coverage against 98%
+             spare cells)
 ===========  ==================================  ============================================
 
-Release 1.1 is built as a functional ECO, not as a new build. The 1.0 RTL, scripts and sign-off
-configurations stay as they are, so that ``make`` still rebuilds and signs off 1.0, and
-``make`` applies the 1.1 patch in ``eco/`` to a copy. The ECO stage of each level first checks
+Release 2.0 is frozen at commit 452886b. With ``test_mode`` and ``scan_en`` low its RTL is
+proved equal to the 1.1 RTL by ``make equivalence-release`` (``runs/equivalence_release_2_0.rst``).
+The spare cells are placed by the layout flow and are not in the RTL.
+
+Release 1.1 was built as a functional ECO, not as a new build, at commit aa6816f, which still
+rebuilds it. The 1.0 RTL, scripts and sign-off configurations stayed as they were, and ``make``
+applied the 1.1 patch in ``eco/`` to a copy. The ECO stage of each level first checks
 the rebuilt 1.0 database against the sha256 of 1.0's final DEF, GDS and netlist, and stops on a
 mismatch (review E3). It then makes the gate-level change that the patched RTL needs on the
 routed 1.0 database of both levels, with no new synthesis or placement of the rest:

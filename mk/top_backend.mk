@@ -132,7 +132,7 @@ $(TOP_VIEWS)/beccles_ack.lef: $(TOP)/handoff.stamp $(TOP)/beccles_ack.gds
 # up to M7. Cells are drawn from about 1,500 pixels across. The rails are left out too, since at
 # one a row they would cover the cells.
 .PHONY: pictures-top
-pictures-top: runs/beccles_ack_route.png runs/beccles_ack_grid.png
+pictures-top: runs/beccles_ack_route.png runs/beccles_ack_grid.png runs/beccles_ack_test.png
 
 runs/beccles_ack_route.png: $(TOP)/8_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1600 \
@@ -141,6 +141,10 @@ runs/beccles_ack_route.png: $(TOP)/8_final.def flow/picture.tcl
 
 # The supply grid from M7 to M9, with the bumps of the sign-off configuration (VDD and VSS squares
 # in the two colours of the Pad and V9 layers)
+runs/beccles_ack_test.png: $(TOP)/8_final.def flow/picture_test.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=600 MARK_SIZE=4 \
+	  MACRO_LEFS="$(TOP_MACRO_LEFS)" openroad -exit flow/picture_test.tcl > $(TOP)/logs/picture_test.log 2>&1
+
 runs/beccles_ack_grid.png: $(TOP)/8_final.def signoff/beccles_ack.toml flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=1000 \
 	  PICTURE_HIDDEN="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6" PICTURE_PLACEMENT=1 PICTURE_DENSITY=0 \

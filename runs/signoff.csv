@@ -1,18 +1,18 @@
 name,figure,value
 ack_slice,bench_arrivals_per_cycle,1
-ack_slice,cell_area_um2,2056.74
+ack_slice,cell_area_um2,2104.8
 ack_slice,core_area_um2,12070.5
 ack_slice,die_area_um2,12573.2
 ack_slice,excepted_endpoints,12
 ack_slice,exceptions,4
-ack_slice,hold_slack_ns,0.009224
+ack_slice,hold_slack_ns,0.009379
 ack_slice,max_delays_ns,1.176
 ack_slice,period_ns,1.176
-ack_slice,power_mw,96.6718
-ack_slice,setup_slack_ns,0.057309
-ack_slice,synth_cells,11045
-ack_slice,timed_endpoints,24978
-ack_slice,wire_length_um,206029
+ack_slice,power_mw,96.5857
+ack_slice,setup_slack_ns,0.0481
+ack_slice,synth_cells,11228
+ack_slice,timed_endpoints,24926
+ack_slice,wire_length_um,212758
 ack_slice_eco,bench_arrivals_per_cycle,1
 ack_slice_eco,cell_area_um2,2057.25
 ack_slice_eco,core_area_um2,12070.5
