@@ -445,8 +445,7 @@ module ack_slice_tb;
   endtask
 
   // Reset asserts and releases between clock edges, while ops may be in flight.
-  task automatic apply_reset(int cycles_low);
-    int start;
+  task automatic assert_reset();
     #(period_ns * 0.3);
     rst_n = 1'b0;
     check_enable   = 1'b0;
@@ -456,7 +455,10 @@ module ack_slice_tb;
     @(negedge clk);
     if (op_ready !== 1'b0)
       mismatch("op_ready still high in the cycle after reset asserted");
-    idle(cycles_low);
+  endtask
+
+  task automatic release_reset();
+    int start;
     #(period_ns * 0.2);
     rst_n = 1'b1;
     start = edges;
@@ -464,6 +466,12 @@ module ack_slice_tb;
     @(negedge clk);
     check_enable = 1'b1;
     wait_clearing(start, "reset release");
+  endtask
+
+  task automatic apply_reset(int cycles_low);
+    assert_reset();
+    idle(cycles_low);
+    release_reset();
   endtask
 
   // SEC-DED FAULTS
@@ -671,24 +679,18 @@ module ack_slice_tb;
   endtask
 
   // RUN: SCAN
-  // Rows of every bank are written, then test_mode rises and the row store sees ops in capture,
-  // in shift and in both mixed, and a march with the clearing after it. The macro models report
-  // any enable that is not low meanwhile. The clearing runs under another cfg_default_mad, so a
-  // row that it reached would show that value once test_mode has fallen.
+  // Ops and a march reach the row store in capture (test_mode high, scan_en low). The clearing
+  // after the march runs under another cfg_default_mad, so a row that it reached would show that
+  // value once test_mode has fallen. Shifting follows, which on the netlist loads every flop from
+  // its chain, so the rows are judged only after a reset and the clearing that it starts. The
+  // macro models report any enable in both parts.
   localparam int SCAN_OPS    = 40;
   localparam int SCAN_MARCH  = 600;       // cycles of march, through its first two elements
-  localparam logic [11:0] SCAN_MAD = 12'd3001;
-
-  task automatic scan_ops(int rows_used [$], int shift_percent);
-    int row;
-    for (int index = 0; index < SCAN_OPS; index++) begin
-      scan_en = ($urandom_range(0, 99) < shift_percent);
-      row = rows_used[$urandom_range(0, rows_used.size() - 1)];
-      issue(kind_op($urandom_range(0, 4), row, rows[row]));
-    end
-    scan_en = 1'b0;
-    idle(LATENCY + 2);
-  endtask
+  localparam int SHIFT_OPS   = 80;        // shift cycles with ops offered, then a march
+  localparam int SHIFT_MARCH = 200;
+  localparam int SHIFT_TAIL  = 20;
+  localparam logic [11:0] SCAN_MAD  = 12'd3001;
+  localparam logic [11:0] RESET_MAD = 12'd1777;
 
   task automatic run_scan();
     int written [$];
@@ -712,27 +714,24 @@ module ack_slice_tb;
     end
     drain();
 
+    // CAPTURE: OPS
     check_enable   = 1'b0;
     ready_expected = 1'b0;
     test_mode      = 1'b1;
     idle(2);
     macro_fault_pkg::hold_idle = 1'b1;
+    for (int index = 0; index < SCAN_OPS; index++) begin
+      row = rows_used[$urandom_range(0, rows_used.size() - 1)];
+      issue(kind_op($urandom_range(0, 4), row, rows[row]));
+    end
+    idle(LATENCY + 2);
 
-    // Functional path: capture, shift, mixed
-    scan_ops(rows_used, 0);
-    scan_ops(rows_used, 100);
-    scan_ops(rows_used, 50);
-
-    // March and clearing
+    // CAPTURE: MARCH AND CLEARING
     mad_before = cfg_default_mad;
     cfg_default_mad = SCAN_MAD;
     idle(16);
     mbist_run = 1'b1;
-    for (int cycle = 0; cycle < SCAN_MARCH; cycle++) begin
-      scan_en = 1'($urandom_range(0, 1));
-      idle(1);
-    end
-    scan_en = 1'b0;
+    idle(SCAN_MARCH);
     mbist_run = 1'b0;
     waited = 0;
     while (op_ready !== 1'b1) begin
@@ -757,6 +756,51 @@ module ack_slice_tb;
       issue(make_op(OP_READOUT, row));
       issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
     end
+    drain();
+
+    // SHIFT
+    // Shifted patterns leave op_ready meaningless, so no op waits for it. Ops are offered while
+    // it reads high, up to 16 cycles before the march.
+    check_enable   = 1'b0;
+    ready_expected = 1'b0;
+    test_mode      = 1'b1;
+    idle(2);
+    macro_fault_pkg::hold_idle = 1'b1;
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < SHIFT_OPS + SHIFT_MARCH + SHIFT_TAIL; cycle++) begin
+      scan_in   = 6'($urandom);
+      mbist_run = (cycle >= SHIFT_OPS && cycle < SHIFT_OPS + SHIFT_MARCH);
+      row = rows_used[$urandom_range(0, rows_used.size() - 1)];
+      if (cycle < SHIFT_OPS - 16 && op_ready === 1'b1 && $urandom_range(0, 3) != 0) begin
+        bus_valid = 1'b1;
+        bus_op    = kind_op($urandom_range(0, 4), row, rows[row]);
+      end else begin
+        drive_idle();
+      end
+      @(negedge clk);
+    end
+    drive_idle();
+    scan_en = 1'b0;
+    scan_in = '0;
+    idle(2);
+
+    // RESET AFTER SHIFT
+    // Scan mode ends while rst_n is low, so the flops that the patterns left are never used.
+    cfg_default_mad = RESET_MAD;
+    assert_reset();
+    idle(4);
+    macro_fault_pkg::hold_idle = 1'b0;
+    test_mode = 1'b0;
+    idle(4);
+    release_reset();
+
+    // Every row cleared
+    foreach (rows_used[index]) begin
+      row = rows_used[index];
+      issue(make_op(OP_READOUT, row));
+      issue(make_arrive(row, near_pn(rows[row]), 1'b0, 1'b1));
+    end
+    check_cleared();
     drain();
   endtask
 
