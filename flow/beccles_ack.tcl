@@ -75,6 +75,7 @@ set clock_wire_layer M5
 set clock_routing_layers M4-M7
 set max_skew 30                 ;# ps, the port registers' share of the sign-off window
 set memory_clock_pin clk
+set memory_clock_reach 30.0      ;# um from its leaf buffer, beyond which a memory gets a buffer of its own
 set slice_clock_pin clk
 set fabric_clock_port hclk
 set fabric_clock_buffer BUFx4_ASAP7_75t_R   ;# delays the hclk root to the clk insertion
@@ -94,6 +95,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set max_hold_buffer_share 0.10  ;# of cell area
 set max_slvt_share 0.25         ;# of cells
 set eco_hold_margin 10          ;# ps, on extracted wires
+set eco_setup_margin 5          ;# ps, functional setup after the test pass
 set test_sdc sdc/beccles_ack/capture.sdc   ;# hold in shift and capture, with scan_en free
 set test_mode_pins {u_ctrl.u_tap.test_mode*/QN}   ;# held by case analysis in every mode
 

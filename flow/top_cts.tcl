@@ -83,6 +83,19 @@ foreach pin $memory_pins {
   $pin connect $best
   puts "clock: [[$pin getInst] getName] on [$best getName],\
     [format %.1f [expr {$best_distance / double($dbu)}]] um from its buffer"
+
+  # A memory far from its leaf buffer gets a buffer of its own beside that one, so that the long
+  # wire to its pin does not slow the edges at the leaf's registers. The timer's pin, 55 um from
+  # the nearest leaf, took the leaf's register slew to 60.9 ps at TT against 60.
+  if {$best_distance > $memory_clock_reach * $dbu} {
+    set driver [[$best getFirstOutput] getInst]
+    lassign [centre [$driver getBBox]] x y
+    set inst_name [[$pin getInst] getName]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [list $inst_name/$memory_clock_pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name memory_clock_buffer -net_name memory_clock_net
+    puts "clock: $inst_name behind a buffer of its own beside [$driver getName]"
+  }
 }
 
 # SCAN ORDER

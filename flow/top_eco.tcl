@@ -66,6 +66,21 @@ global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
+
+# FUNCTIONAL SETUP AFTER THE TEST HOLD
+# The capture pass does not see the functional period, and its hold buffers once left an AHB input
+# path 2.3 ps short at SS. Cells on such paths are sized up under the functional constraints,
+# with no buffer added or taken out, so that the hold buffers stay.
+if {$step ne "func"} {
+  read_sdc $::env(SDC_FILE)
+  source flow/top_exceptions.tcl
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_pin_swap
+  read_sdc $sdc
+  set_max_delay -ignore_clock_latency $slice_reset_bound -to [get_pins {u_slice*/rst_n}]
+  set_propagated_clock [all_clocks]
+  report_worst_slack -min > $report_dir/${stage}_hold_after_setup.txt
+}
 detailed_placement
 check_placement
 
