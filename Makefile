@@ -92,13 +92,13 @@ $(SLICE)/1_synth.v: $(SLICE)/synth.stamp
 
 $(SLICE)/floorplan.stamp: $(SLICE)/1_synth.v FORCE
 	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/slice_floorplan.tcl flow/slice_pdn.tcl \
-	  flow/slice_pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl
+	  flow/slice_pins.tcl flow/ack_slice_pin_map.tcl flow/scan_swap.tcl flow/spare_cells.tcl
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.stamp
 	$(SLICE_ENV) $(LAYOUT) flow/slice_floorplan.tcl > $(SLICE)/logs/2_floorplan.log 2>&1
 
 $(SLICE)/gplace.stamp: $(SLICE)/2_floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/global_place.tcl flow/slice_pins.tcl flow/scan_stitch.tcl
+	@python3 scripts/stamp.py $@ $< $(SLICE_FLOW) flow/global_place.tcl flow/slice_pins.tcl flow/ack_slice_pin_map.tcl flow/scan_stitch.tcl
 
 $(SLICE)/3_gplace.odb: $(SLICE)/gplace.stamp
 	$(SLICE_ENV) $(LAYOUT) flow/global_place.tcl > $(SLICE)/logs/3_gplace.log 2>&1
@@ -245,13 +245,13 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 
 $(TOP)/floorplan.stamp: $(TOP)/1_synth.v FORCE
 	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/top_floorplan.tcl flow/top_pdn.tcl \
-	  flow/top_pins.tcl flow/scan_swap.tcl flow/spare_cells.tcl
+	  flow/top_pins.tcl flow/beccles_ack_pin_map.tcl flow/scan_swap.tcl flow/spare_cells.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(TOP_ENV) $(LAYOUT) flow/top_floorplan.tcl > $(TOP)/logs/2_floorplan.log 2>&1
 
 $(TOP)/gplace.stamp: $(TOP)/2_floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/global_place.tcl flow/top_pins.tcl flow/scan_stitch.tcl
+	@python3 scripts/stamp.py $@ $< $(TOP_FLOW) flow/global_place.tcl flow/top_pins.tcl flow/beccles_ack_pin_map.tcl flow/scan_stitch.tcl
 
 $(TOP)/3_gplace.odb: $(TOP)/gplace.stamp
 	$(TOP_ENV) $(LAYOUT) flow/global_place.tcl > $(TOP)/logs/3_gplace.log 2>&1

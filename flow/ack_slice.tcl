@@ -22,6 +22,7 @@ set spare_clearance 0           ;# the channels leave no room, and the pin bands
 
 # PINS
 set pin_script flow/slice_pins.tcl
+set pin_map flow/ack_slice_pin_map.tcl   ;# release 1.1's pins
 set pin_sides {{bottom *}}  ;# edge and port patterns
 set pin_layers_vertical M5
 set pin_layers_horizontal M4

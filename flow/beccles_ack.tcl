@@ -27,6 +27,7 @@ set spare_clearance 20          ;# um
 
 # PINS
 set pin_script flow/top_pins.tcl
+set pin_map flow/beccles_ack_pin_map.tcl   ;# release 1.1's pins
 set pin_sides {
   {left {clk rst_n arr_* now_us*}}
   {top {frm_* req_* due_*}}

@@ -1,3 +1,9 @@
+# A released pin map is kept as it was, so that the chip sees the same block.
+if {[info exists pin_map]} {
+  source $pin_map
+  return
+}
+
 # Every pin sits on the south edge, where the strip or the top tile meets the slice.
 foreach side $pin_sides {
   lassign $side edge patterns

@@ -1,3 +1,9 @@
+# A released pin map is kept as it was, so that the chip sees the same block.
+if {[info exists pin_map]} {
+  source $pin_map
+  return
+}
+
 # Arrivals, clk and rst_n enter on the tile's west edge below the timer memory. Frames and the
 # scheduler ports leave on the tile's north edge. AHB-Lite, TAP and scan sit on the south edge of
 # the control strip. The notch edges and the east end carry none.
