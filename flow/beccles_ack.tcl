@@ -63,9 +63,9 @@ set end_latch ""
 set scan_out_gate AND2x2_ASAP7_75t_R   ;# every scan_out, slice chains included
 
 # PLACEMENT
-# The strip under slices 1 to 3 is full of buses, and at 0.55 its cells gathered under the slices'
-# pin edges until one gcell edge stayed over its horizontal capacity after repair.
-set place_density 0.50
+# The strip under slices 1 to 3 is full of buses, and at 0.55 and 0.50 its cells gathered under
+# the slices' pin edges until one gcell edge stayed over its capacity after repair.
+set place_density 0.47
 set max_fanout 24
 set routing_layers M2-M7
 
