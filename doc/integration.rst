@@ -19,9 +19,17 @@ clean checkout of a479230, which gave a top of 32,505 placed cells with setup +3
 hold +15.8 ps at FF (``beccles_ack_clean_a479230``, ``runs/signoff_clean_build.rst``). That
 build is what the repository hands off as 1.0, and its figures below are marked.
 
-Release 1.1 changes only when due notices are raised (see ACK timing for host software). It is
+Release 1.1 changes only when due notices are raised (see ACK timing for host software). It was
 built as a functional ECO on the 1.0 layouts of both levels, as ``doc/plan.rst`` describes under
 RTL freeze.
+
+Release 2.0 is a new build of both levels from the RTL frozen at 452886b, with the function of
+1.1, in the same outlines and with the same pins, pin shapes and bumps. What changes for the chip
+is the test: the memories' read paths, the observe flops and the clock gates' test enable in scan
+mode (``doc/interface.rst``, Scan mode), the STIL files and their coverage (Stuck-at patterns
+below), and the spare cells (below), which are in no chain and carry no function. The figures in
+the sections above are those of 1.0 where they name a 1.0 run; ``runs/release_2_0.rst`` gives the
+2.0 layouts' figures against 1.1's.
 
 Hand-off set
 ============
@@ -486,14 +494,14 @@ same document (Scan mode).
 Stuck-at patterns
 -----------------
 
-Release 1.2 delivers two STIL files (IEEE 1450) for the routed 1.1 netlists, both written by
-``make atpg`` (``runs/atpg_release_1_2.rst``):
+``make atpg`` writes two STIL files (IEEE 1450) for the routed netlists of the release
+(``runs/release_2_0.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
 
 =======  ================================================  ======================================
-file     for a chip that gives the tester                  test coverage, fault coverage
+file     for a chip that gives the tester                  test coverage, fault coverage (2.0)
 =======  ================================================  ======================================
-wrapped  every pin of the block                            76.40%, 72.91%
-nowrap   only the TAP, the clocks and the scan ports       75.60%, 72.15%
+wrapped  every pin of the block                            @WRAPPED@
+nowrap   only the TAP, the clocks and the scan ports       @NOWRAP@
 =======  ================================================  ======================================
 
 The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patterns.stil``.
@@ -514,10 +522,11 @@ capture cycle. A chip that cannot reach the data ports takes the nowrap file: th
 inputs may be driven by anything (the patterns take them as unknown), ``rst_n`` and ``hresetn``
 must be held high, and only ``scan_out`` and ``tdo`` are compared.
 
-Neither file reaches the 98% target. Most of the loss lies in logic that only the memories
-observe or that only their read data controls, in the clock-gate enables that ``test_mode``
-overrides, and in the TAP. The chip must add its own patterns or accept the lower figure;
-``runs/atpg_release_1_2.rst`` gives the design changes that would recover each cause.
+Neither file reaches the 98% target. In 2.0 most of what is lost lies in the slices' MBIST
+comparators and in the data side of their bank multiplexers, whose only source is register-file
+read data, unknown in scan. The chip must add its own patterns or accept the lower figure;
+``runs/release_2_0.rst`` gives what each remaining cause would recover. The pins and outline are
+those of 1.1, so the chip sees the same block, with new pattern files and coverage.
 
 MBIST
 -----

@@ -548,6 +548,8 @@ top, commit d5bd33a          4       1,712 or 1,713    one, at the change from `
 slice, commit 1e38f9c        6       387 or 388        one at the end of every chain
 top, commit 1e38f9c          4       1,728 or 1,729    one, at the change from ``clk`` to ``hclk``
 top, commit 6aea3e4          4       1,728 or 1,729    one, at the change from ``clk`` to ``hclk``
+slice, commit 5a2917d        6       387 or 388        one at the end of every chain
+top, commit 5a2917d          4       1,728 or 1,729    one, at the change from ``clk`` to ``hclk``
 ===========================  ======  ================  ==========================================
 
 The top has 16 scan ports on its south edge:

@@ -33,3 +33,12 @@ beccles_ack_eco_c,beccles_ack,eco,9c010bc,,,0.0,0,13.7,0,0,,b with repair of the
 beccles_ack_eco_d,beccles_ack,eco,9c010bc,32643,,0.0,0,16.1,0,0,,c with the repair aiming at 15 ps: 208 + 132 cells; setup +8.5 at SS in the layout session, +31.5 in sign-off
 ack_slice_eco_clean_5d300de,ack_slice,whole sign-off,5d300de,14767,54.8,0.0,0.0,9.2,0,0,,make signoff in a clean clone; ECO of 8 cells on the rebuilt 1.0 slice; SIGNOFF PASS 30 checks with frozen; setup +57.0 at SS against +57.3; 60 nets routed again
 beccles_ack_eco_clean_5d300de,beccles_ack,whole sign-off,5d300de,32643,,0.0,0,15.8,0,0,,make signoff in a clean clone; ECO of 208 + 132 cells on the rebuilt 1.0 top with four ECO slices; SIGNOFF PASS 32 checks with frozen; setup +31.5 at SS against +37.0; 889 nets routed again
+ack_slice_2_0_a,ack_slice,gds,452886b,15196,55.2,0.0,0.0,12.8,0,0,,test points without spares; outline frozen at 82.566 x 152.28 (350cd0b); setup +53.7 at SS in the layout session
+beccles_ack_2_0_a,beccles_ack,global route,452886b,,,,,,1,,,place density 0.55: one gcell edge over capacity after repair under slices 1 and 2
+beccles_ack_2_0_b,beccles_ack,global route,452886b,,,,,,1,,,0.55 with a 3.24 um empty band under the pin edges: the edge moved to the strip's west end
+beccles_ack_2_0_c,beccles_ack,gds,86fede6,33578,,0.0,0,15.9,0,0,,place density 0.50: no overflow; setup +65.7 at SS; ATPG round 2 (85.98%) on this build
+beccles_ack_2_0_d,beccles_ack,gds,135e534,34040,,0.0,0,16.2,0,0,,spare groups; sign-off clocks failed on a clock slew of 60.9 ps at TT behind the timer's long leaf wire
+beccles_ack_2_0_e,beccles_ack,gds,5a2917d,34146,,0.0,0,16.2,0,0,,timer clock pin behind its own buffer and functional sizing after the test hold pass; ATPG round 3 (86.15%) on this build; pins not yet 1.1's
+beccles_ack_2_0_f,beccles_ack,global route,0d4d0df,,,,,,1,,,1.1 pin map at density 0.50: one edge over its vertical capacity under slice 2
+beccles_ack_2_0_g,beccles_ack,gds,a2825ab,32924,,0.0,0,16.2,0,0,,1.1 pin map at density 0.47 (same at THREADS=4 and 6); abstract refused one pin drawn to 377.461 um
+ack_slice_clean_a2825ab,ack_slice,whole sign-off,a2825ab,15547,55.4,0.0,0.0,9.7,0,0,,clean clone; SIGNOFF PASS 28 checks with the record written; setup +61.3 at SS; LEF as 1.1's
