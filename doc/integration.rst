@@ -498,10 +498,10 @@ Stuck-at patterns
 (``runs/release_2_0.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
 
 =======  ================================================  ======================================
-file     for a chip that gives the tester                  test coverage, fault coverage (2.0)
+file     for a chip that gives the tester                  test coverage, fault coverage (2.0, build of 5a2917d)
 =======  ================================================  ======================================
-wrapped  every pin of the block                            @WRAPPED@
-nowrap   only the TAP, the clocks and the scan ports       @NOWRAP@
+wrapped  every pin of the block                            86.15%, 82.04%
+nowrap   only the TAP, the clocks and the scan ports       85.41%, 81.33%
 =======  ================================================  ======================================
 
 The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patterns.stil``.
