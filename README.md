@@ -42,8 +42,8 @@ and test points in [runs/ack_slice_test.png](runs/ack_slice_test.png) and
 
 The layout and sign-off figures of 2.0 come from a clean clone of commit a2825ab with the locked
 limits beside it, built step by step at `THREADS=6` (`make handoff-slice publish-slice gds-top
-handoff-top`, a whole sign-off run of each level, `make final-checks sim-final
-equivalence-release`). The commits after a2825ab change only documents, run records and the
+handoff-top`, a whole sign-off run of each level, `make sim-final equivalence-release` and the
+own checks named below). The commits after a2825ab change only documents, run records and the
 recorded sign-off figures. The stuck-at figures come from `make atpg` on an earlier build in the
 working tree, of commit 5a2917d, whose netlists hold the same logic but whose pins had been placed
 by wire length and whose top was placed at a density of 0.50; patterns for the final netlists
@@ -52,33 +52,38 @@ made for 2.0, so its three-hour budget is not shown.
 
 The slice gives `SIGNOFF PASS` with the locked limits (28 checks, in the run that wrote its
 figures to `runs/signoff.csv`). The top's whole sign-off run had passed 26 checks, with none
-failed, when this record was written; its DRC and record checks were still running
-(setup +35.3 ps at SS and hold +15.3 ps at FF over every mode, static drop 1.13% and 1.14%). Both final-netlist simulations pass, and so do the own checks that were run on the
-clean clone (floorplan, cell mix, spare cells, scan chains, scan wiring, flat timing across the
-hierarchy and the flat supply drop); the slice-power, bump and hand-off comparison checks were not
-run on it before this commit. The
-hand-off LEF of each level has the outline, pin names, layers and pin shapes of 1.1's
-(`scripts/lef_compare.py`). The stuck-at test
-coverage is 86.15% with every pin of the block reached and 85.41% without a wrapper, up from
+failed, when this record was written; its DRC and record checks were still running. It gives
+setup +35.3 ps at SS and hold +15.3 ps at FF over every mode, and a static drop of 1.13% and
+1.14%. Both final-netlist simulations pass, and so do the own checks that were run on the clean
+clone (floorplan, cell mix, spare cells, scan chains, scan wiring, flat timing across the
+hierarchy and the flat supply drop). The slice-power, bump and hand-off comparison checks were not
+run on it before this commit. The hand-off LEF of each level has the outline, pin names, layers
+and pin shapes of 1.1's (`scripts/lef_compare.py`). The stuck-at test coverage is 86.15% with every pin of the block reached and 85.41% without a wrapper, up from
 76.40% and 75.60% in 1.2, and misses the 98% target (below).
 
 What stays open:
 
-- The stuck-at test coverage misses 98% after three rounds ([runs/release_2_0.rst](runs/release_2_0.rst),
-  Stuck-at coverage by round). Round 1 (release 1.2) measured 76.40% and modelled the changes;
+- The stuck-at test coverage misses 98% after three rounds
+  ([runs/release_2_0.rst](runs/release_2_0.rst), Stuck-at coverage by round). Round 1 (release 1.2) measured 76.40% and modelled the changes;
   round 2, the 2.0 test points before spare cells, 85.98%; round 3, the final logic with spares,
   86.15% wrapped and 85.41% nowrap. What limits it is mostly the slices' read side, whose only
   source in scan is register-file data: their MBIST comparators (15,768 lost faults) and the data
   side of their bank multiplexers (about 15,600). A gate on every register-file bit would reach
   both, at 112 to 168 um2 more per slice than the 56% utilization band leaves, and its gain on
-  the 2.0 netlists was not measured. The March C- patterns are not credited as a class of their own. About 14,800 faults end at the
-  search limit (ND), mostly in the XOR trees that the bypass makes observable.
+  the 2.0 netlists was not measured. The March C- patterns are not credited as a class of their
+  own. About 14,800 faults end at the search limit (ND), mostly in the XOR trees that the bypass
+  makes observable.
 - `make atpg` has not run on the final netlists, so the STIL files, their replay and the fault
-  sample of 2.0's final layouts are open. On the build of 5a2917d 108,208,285 and 103,910,377 bits, 0 mismatches
-- The ATPG run takes about an hour a mode at five threads beside other jobs (70 minutes for the
-  wrapped run of 5a2917d), against 30 minutes at the top: most of its time goes to searches that
-  end undecided at 10,000 conflicts. A first pass at 1,000 conflicts with a second at 10,000 was
-  tried and was not faster.
+  sample of 2.0's final layouts are open. On the build of 5a2917d both STIL files replay from
+  power-up with no mismatch (108,208,285 and 103,910,377 bits), and the fault sample did not
+  finish before this commit.
+- The UD confirmation found a model error: 104 UD faults on the clock buffers of the slices' gated
+  trees are called unobserved, though a stuck clock there stops the chain flops behind it (0.02%
+  of coverage). The checker proved all 60 redundant faults it drew.
+- The ATPG run takes 75 minutes a mode at five threads beside other jobs, against 30 minutes at
+  the top: most of its time goes to searches that end undecided at 10,000 conflicts. A first pass
+  at 1,000 conflicts with a second at 10,000 was tried and stopped, since after 38 minutes its
+  second pass still had 18,481 faults to try.
 - A fresh-clone release run of the whole `make signoff`, and two clean builds giving the same
   STIL sha256, are not done for 2.0.
 - The memories are the kit's fake views. Their power, and DRC and LVS around them, are estimates,
