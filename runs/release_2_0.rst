@@ -89,8 +89,7 @@ hold.
 =================================  ==============  ==============  ==============  ==============
 figure                             slice 1.1       slice 2.0       top 1.1         top 2.0
 =================================  ==============  ==============  ==============  ==============
-sign-off                           PASS            PASS            PASS            26 passed, run
-                                                                                   unfinished
+sign-off                           PASS            PASS            PASS            PASS
 function cells                     9,640           9,489           15,615          15,865
 test-point cells                   12              274             94              307
 spare cells                        0               80              0               270
@@ -103,7 +102,7 @@ cell area                          2,057.3 um2     2,133.2 um2     5,024.1 um2  
 slice utilization                  54.8%           55.4%
 worst setup (all modes, SS)        +57.0 ps        +61.3 ps        +31.5 ps        +35.3 ps
 worst hold (all modes, FF)         +9.2 ps         +9.7 ps         +15.8 ps        +15.3 ps
-power at the workload basis        96.7 mW         96.9 mW         104.9 mW        not read
+power at the workload basis        96.7 mW         96.9 mW         104.9 mW        105.4 mW
 static IR drop, VDD and VSS        0.30%, 0.42%    0.30%, 0.43%    1.13%, 1.14%    1.13%, 1.14%
 chains (flops)                     6 of 387, 388   6 of 387, 388   4 of 1,728,     4 of 1,728,
                                                                    1,729           1,729

@@ -42,3 +42,4 @@ beccles_ack_2_0_e,beccles_ack,gds,5a2917d,34146,,0.0,0,16.2,0,0,,timer clock pin
 beccles_ack_2_0_f,beccles_ack,global route,0d4d0df,,,,,,1,,,1.1 pin map at density 0.50: one edge over its vertical capacity under slice 2
 beccles_ack_2_0_g,beccles_ack,gds,a2825ab,32924,,0.0,0,16.2,0,0,,1.1 pin map at density 0.47 (same at THREADS=4 and 6); abstract refused one pin drawn to 377.461 um
 ack_slice_clean_a2825ab,ack_slice,whole sign-off,a2825ab,15547,55.4,0.0,0.0,9.7,0,0,,clean clone; SIGNOFF PASS 28 checks with the record written; setup +61.3 at SS; LEF as 1.1's
+beccles_ack_clean_a2825ab,beccles_ack,whole sign-off,a2825ab,34820,,0.0,0,15.3,0,0,,clean clone with the top pin map of 61122b2; SIGNOFF PASS 30 checks with the record written; setup +35.3 at SS; flat timing +29.3 setup +10.5 hold; LEF as 1.1's

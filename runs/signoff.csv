@@ -17,16 +17,16 @@ beccles_ack,bench_ack_latency_cycles,10
 beccles_ack,bench_arrivals_per_cycle,1
 beccles_ack,bench_frame_interval_cycles,2
 beccles_ack,bench_mbist_cycles,20518
-beccles_ack,cell_area_um2,5011.38
+beccles_ack,cell_area_um2,5225.88
 beccles_ack,core_area_um2,135135
 beccles_ack,die_area_um2,136728
-beccles_ack,excepted_endpoints,1000
+beccles_ack,excepted_endpoints,996
 beccles_ack,exceptions,7
-beccles_ack,hold_slack_ns,0.015843
+beccles_ack,hold_slack_ns,0.015344
 beccles_ack,max_delays_ns,13.176
 beccles_ack,period_ns,1.176
-beccles_ack,power_mw,104.833
-beccles_ack,setup_slack_ns,0.036955
-beccles_ack,synth_cells,22557
-beccles_ack,timed_endpoints,60960
-beccles_ack,wire_length_um,446783
+beccles_ack,power_mw,105.347
+beccles_ack,setup_slack_ns,0.035267
+beccles_ack,synth_cells,23077
+beccles_ack,timed_endpoints,60966
+beccles_ack,wire_length_um,449675

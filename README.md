@@ -50,10 +50,8 @@ by wire length and whose top was placed at a density of 0.50; patterns for the f
 have not been generated. A release run of the whole `make signoff` in a fresh clone has not been
 made for 2.0, so its three-hour budget is not shown.
 
-The slice gives `SIGNOFF PASS` with the locked limits (28 checks, in the run that wrote its
-figures to `runs/signoff.csv`). The top's whole sign-off run had passed 26 checks, with none
-failed, when this record was written; its DRC and record checks were still running. It gives
-setup +35.3 ps at SS and hold +15.3 ps at FF over every mode, and a static drop of 1.13% and
+Both levels give `SIGNOFF PASS` with the locked limits (28 checks for the slice and 30 for the
+top, in the runs that wrote their figures to `runs/signoff.csv`). The top gives setup +35.3 ps at SS and hold +15.3 ps at FF over every mode, and a static drop of 1.13% and
 1.14%. Both final-netlist simulations pass, and so do the own checks that were run on the clean
 clone (floorplan, cell mix, spare cells, scan chains, scan wiring, flat timing across the
 hierarchy and the flat supply drop). The slice-power, bump and hand-off comparison checks were not
@@ -99,7 +97,7 @@ What stays open:
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks and the record written | 26 checks passed and none failed; DRC and the record still running at this commit | clean clone |
+| sign-off | SIGNOFF PASS | PASS, 28 checks and the record written | PASS, 30 checks and the record written | clean clone |
 | setup, all four modes, SS | closed | +61.3 ps | +35.3 ps | clean clone, sign-off |
 | hold, SS, TT and FF | closed | +9.7 ps | +15.3 ps | clean clone, sign-off |
 | flat timing across the hierarchy | closed | | setup +29.3 ps, hold +10.5 ps | clean clone, own check |
