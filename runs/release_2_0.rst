@@ -212,6 +212,18 @@ The fault sample of the wrapped run (526 faults) had run about 110 faults in 55 
 runs beside the clean clone's sign-off, when this record was written, with no detected fault yet
 seen passing. It was not finished, and its result is not claimed.
 
+Own checks of the final layouts
+===============================
+
+``make final-checks`` on the clean clone passed every check but one: floorplan, cell mix, spare
+cells, bumps, scan chains, scan shift, the reset check, scan wiring (2.72% of the block), flat
+timing across the hierarchy (+29.3 ps setup, +10.5 ps hold), the supply's share and the flat drop,
+the TAP map and the hand-off comparison. ``slice-power`` failed: the top's configuration charged
+each slice the 21.40 mW of the 1.0 slice, below the 21.67 mW of the 2.0 slice's sign-off run. The
+configuration now charges 21.67 mW (``make slice-power-write``), and the top's ``SIGNOFF PASS`` of
+30 checks was given with the old figure. Its ``ir`` check alone, run again with 21.67 mW
+(``signoff run --only ir``), passes with a drop of 1.14% on VDD and 1.16% on VSS.
+
 What was not done
 =================
 
@@ -227,5 +239,6 @@ What was not done
 - Faults credited by functional pattern files (the TAP's own tests, March C- with results read
   back) are not a class of their own yet, so the sample draws none of them.
 - The TAP's flops stay outside the chains (682 lost faults in its data register).
-- The slice's sign-off run that recorded its figures reports 28 checks, the record check being
-  the one that writes them rather than compares.
+- The sign-off runs that recorded the figures report 28 and 30 checks, the record check being the
+  one that writes them rather than compares.
+- The top's whole sign-off run was not repeated with the slices charged 21.67 mW.

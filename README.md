@@ -52,10 +52,11 @@ made for 2.0, so its three-hour budget is not shown.
 
 Both levels give `SIGNOFF PASS` with the locked limits (28 checks for the slice and 30 for the
 top, in the runs that wrote their figures to `runs/signoff.csv`). The top gives setup +35.3 ps at SS and hold +15.3 ps at FF over every mode, and a static drop of 1.13% and
-1.14%. Both final-netlist simulations pass, and so do the own checks that were run on the clean
-clone (floorplan, cell mix, spare cells, scan chains, scan wiring, flat timing across the
-hierarchy and the flat supply drop). The slice-power, bump and hand-off comparison checks were not
-run on it before this commit. The hand-off LEF of each level has the outline, pin names, layers
+1.14%. Both final-netlist simulations pass, and so does every own check of the final layouts
+(`make final-checks`) but one: the top's sign-off run charged each slice the 21.40 mW of the 1.0
+slice, below the 21.67 mW of the 2.0 slice's run. The configuration now charges 21.67 mW, and the
+top's whole sign-off run has not been repeated with it. Its `ir` check alone, run again with
+21.67 mW, passes with a drop of 1.14% and 1.16%. The hand-off LEF of each level has the outline, pin names, layers
 and pin shapes of 1.1's (`scripts/lef_compare.py`). The stuck-at test coverage is 86.15% with every pin of the block reached and 85.41% without a wrapper, up from
 76.40% and 75.60% in 1.2, and misses the 98% target (below).
 
