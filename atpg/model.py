@@ -399,7 +399,8 @@ class Model:
                                "inverted": False})
 
     def find_clock_nets(self):
-        """Nets whose every load is a clock pin or a buffer or inverter that feeds only clock nets."""
+        """Nets whose every load is a clock pin or a buffer or inverter that feeds only clock nets (or
+        nothing), reached upward from the clock pins."""
         library = self.library
         memo = {}
 
@@ -407,7 +408,9 @@ class Model:
             if net in memo:
                 return memo[net]
             memo[net] = False
-            result = bool(self.loads[net])
+            # A net without loads has no load outside the clock tree: a leaf buffer that the tree
+            # leaves driving nothing does not make the nets above it data nets.
+            result = True
             for load in self.loads[net]:
                 if load[0] == "port":
                     result = False

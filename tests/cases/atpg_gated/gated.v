@@ -53,6 +53,16 @@ module atpg_gated (clk,
  wire abc;
  wire spare_lo;
  wire spare_qn;
+ wire clk_root;
+ wire clk_dead;
+
+ // CLOCK TREE
+ // u_ckbuf_root feeds the clock gates and u_ckbuf_dead, a leaf buffer whose output drives nothing,
+ // as a clock tree can leave after its loads have moved: the root stays a clock net.
+ BUFx4_ASAP7_75t_R u_ckbuf_root (.A(clk),
+    .Y(clk_root));
+ BUFx4_ASAP7_75t_R u_ckbuf_dead (.A(clk_root),
+    .Y(clk_dead));
 
  // CLOCK GATES
  // Every SE pin is on scan_en. u_cg0's enable comes from a chain flop, u_cg1's from d[3] and
@@ -66,15 +76,15 @@ module atpg_gated (clk,
  DFFHQNx1_ASAP7_75t_R u_hold (.CLK(tck),
     .D(hold_qn),
     .QN(hold_qn));
- ICGx1_ASAP7_75t_R u_cg0 (.CLK(clk),
+ ICGx1_ASAP7_75t_R u_cg0 (.CLK(clk_root),
     .ENA(en0),
     .SE(se_icg),
     .GCLK(gclk0));
- ICGx1_ASAP7_75t_R u_cg1 (.CLK(clk),
+ ICGx1_ASAP7_75t_R u_cg1 (.CLK(clk_root),
     .ENA(d[3]),
     .SE(se_buf),
     .GCLK(gclk1));
- ICGx1_ASAP7_75t_R u_cg2 (.CLK(clk),
+ ICGx1_ASAP7_75t_R u_cg2 (.CLK(clk_root),
     .ENA(hold_qn),
     .SE(se_icg),
     .GCLK(gclk2));
