@@ -3,6 +3,8 @@
 
 #include <algorithm>
 #include <atomic>
+#include <chrono>
+#include <iomanip>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -28,6 +30,11 @@ enum Op { SRC, C0, C1, BUF, INV, AND, OR, XOR, NAND, NOR, XNOR };
 enum Role { FREE, FIXED0, FIXED1, UNKNOWN };
 enum Class { UNTRIED, DS, DT, PT, UD, AU, ND };
 static const char *class_name[] = {"--", "DS", "DT", "PT", "UD", "AU", "ND"};
+
+static std::chrono::steady_clock::time_point run_start = std::chrono::steady_clock::now();
+static double since(std::chrono::steady_clock::time_point t) {
+  return std::chrono::duration<double>(std::chrono::steady_clock::now() - t).count();
+}
 
 static void die(const string &message) {
   std::cerr << "atpg engine: " << message << "\n";
@@ -242,7 +249,8 @@ static void simulate(const Model &m, Values &v) {
 struct Settings {
   string mode = "wrapped";   // wrapped, nowrap
   bool observe_macro_inputs = false, macro_bypass = false, icg_on_scan_en = false, tap_in_chain = false;
-  int threads = 6, random_blocks = 32, conflicts = 10000, ud_conflicts = 50000, seed = 1, batch = 192;
+  int threads = 6, random_blocks = 32, conflicts = 10000, first_conflicts = 1000, ud_conflicts = 50000, seed = 1,
+      batch = 192;
   int max_patterns = 100000;
 };
 
@@ -741,6 +749,9 @@ struct Outcome {
   int status = 0;   // 10 found, 20 none, 0 undecided
   Cube cube;
   bool truncated = false;
+  bool capped = false;   // the good cone passed the encoding cap before any search
+  bool proved = false;   // no test even in the free frame (the untestable proof, taken early)
+  double seconds = 0;
 };
 
 static bool nearest_first = false;
@@ -785,7 +796,7 @@ static Outcome generate(const Model &m, const Frame &fr, const vector<int> &free
   en.encode_good(node);
   for (int o : obs) {
     en.encode_good(o);
-    if (en.good.size() > 300000) { out.status = 0; return out; }
+    if (en.good.size() > 300000) { out.status = 0; out.capped = true; return out; }
   }
   {
     vector<int> keep;
@@ -1097,6 +1108,7 @@ int main(int argc, char **argv) {
     else if (a == "--seed") s.seed = std::stoi(next());
     else if (a == "--random-blocks") s.random_blocks = std::stoi(next());
     else if (a == "--conflicts") s.conflicts = std::stoi(next());
+    else if (a == "--first-conflicts") s.first_conflicts = std::stoi(next());
     else if (a == "--ud-conflicts") s.ud_conflicts = std::stoi(next());
     else if (a == "--observe-macro-inputs") s.observe_macro_inputs = true;
     else if (a == "--macro-bypass") s.macro_bypass = true;
@@ -1181,12 +1193,14 @@ int main(int argc, char **argv) {
     for (size_t f = 0; f < m.faults.size(); f++)
       if (detect_at[f] >= (int)first) detect_at[f] = remap[detect_at[f] - first];
     std::cerr << "random block " << block << ": " << (before - targets.size()) << " detected, "
-              << targets.size() << " left, " << patterns.size() << " patterns\n";
+              << targets.size() << " left, " << patterns.size() << " patterns, run " << std::fixed
+              << std::setprecision(1) << since(run_start) << " s\n";
     if (before - targets.size() < std::max<size_t>(16, before / 1000)) break;
   }
 
   // DETERMINISTIC PATTERNS
   vector<int> redundant_candidates;
+  vector<char> proved_early(m.faults.size(), 0);
   {
     Bounds b = bounds(m, fr);
     vector<int> left;
@@ -1214,6 +1228,7 @@ int main(int argc, char **argv) {
     }
     if (batch.empty()) break;
     vector<Outcome> outcomes(batch.size());
+    auto batch_start = std::chrono::steady_clock::now();
     std::atomic<size_t> next(0);
     vector<std::thread> pool;
     for (int t = 0; t < s.threads; t++)
@@ -1222,19 +1237,46 @@ int main(int argc, char **argv) {
           size_t k = next.fetch_add(1);
           if (k >= batch.size()) break;
           auto &ft = m.faults[batch[k]];
-          outcomes[k] = generate(m, fr, free_position, ft.node, ft.value, s.conflicts, nullptr);
+          auto t0 = std::chrono::steady_clock::now();
+          // A short search first. A fault that it leaves open is tried by the two-valued proof over
+          // the free frame, which settles redundant logic far sooner than the three-valued search
+          // does; a fault with a test there is searched again at the full limit.
+          outcomes[k] = generate(m, fr, free_position, ft.node, ft.value, s.first_conflicts, nullptr);
+          if (outcomes[k].status == 0 && !outcomes[k].capped) {
+            int r = prove_redundant(m, udf, ft.node, ft.value, s.ud_conflicts);
+            if (r == 20) {
+              outcomes[k].status = 20;
+              outcomes[k].proved = true;
+            } else if (s.conflicts > s.first_conflicts) {
+              outcomes[k] = generate(m, fr, free_position, ft.node, ft.value, s.conflicts, nullptr);
+            }
+          }
+          outcomes[k].seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count();
         }
       });
     for (auto &th : pool) th.join();
+    double search_wall = since(batch_start);
     // merge compatible cubes, in batch order
     vector<Cube> merged;
     vector<int> aimed;
     int found = 0, none = 0, open_ = 0;
-    for (auto &o : outcomes) (o.status == 10 ? found : o.status == 20 ? none : open_)++;
+    int capped = 0;
+    double seconds_found = 0, seconds_none = 0, seconds_open = 0, slowest = 0;
+    for (auto &o : outcomes) {
+      (o.status == 10 ? found : o.status == 20 ? none : open_)++;
+      capped += o.capped;
+      (o.status == 10 ? seconds_found : o.status == 20 ? seconds_none : seconds_open) += o.seconds;
+      slowest = std::max(slowest, o.seconds);
+    }
     for (size_t k = 0; k < batch.size(); k++) {
       auto &o = outcomes[k];
       auto &ft = m.faults[batch[k]];
-      if (o.status == 20) { ft.cls = AU; redundant_candidates.push_back(batch[k]); continue; }
+      if (o.status == 20) {
+        ft.cls = AU;
+        redundant_candidates.push_back(batch[k]);
+        if (o.proved) proved_early[batch[k]] = 1;
+        continue;
+      }
       if (o.status != 10) { ft.cls = ND; ft.reason = "aborted"; continue; }
       bool placed = false;
       for (auto &c : merged) {
@@ -1255,7 +1297,9 @@ int main(int argc, char **argv) {
     vector<int> all_left;
     for (int f : targets)
       if (detect_at[f] < 0 && (m.faults[f].cls == UNTRIED || m.faults[f].cls == ND)) all_left.push_back(f);
+    auto sim_start = std::chrono::steady_clock::now();
     if (!merged.empty()) fault_simulate(m, fr, patterns, first, all_left, detect_at, possible, s.threads);
+    double sim_wall = since(sim_start);
     for (int f : aimed)
       if (detect_at[f] < 0) { m.faults[f].cls = ND; m.faults[f].reason = "cube_not_detected"; }
     for (size_t f = 0; f < m.faults.size(); f++)
@@ -1264,7 +1308,10 @@ int main(int argc, char **argv) {
     for (int f : targets) left += detect_at[f] < 0 && m.faults[f].cls == UNTRIED;
     std::cerr << "batch to " << cursor << " (" << found << " found, " << none << " none, " << open_
               << " undecided): " << merged.size() << " patterns (" << patterns.size()
-              << " in all), " << left << " untried left\n";
+              << " in all), " << left << " untried left; search " << std::fixed << std::setprecision(1)
+              << search_wall << " s (thread-seconds found " << seconds_found << ", none " << seconds_none
+              << ", undecided " << seconds_open << ", slowest " << slowest << ", capped " << capped
+              << "), simulation " << sim_wall << " s, run " << since(run_start) << " s\n";
   }
 
   // UNTESTABLE: a proof over the free frame decides UD; a difference there leaves AU
@@ -1278,10 +1325,12 @@ int main(int argc, char **argv) {
           size_t k = next.fetch_add(1);
           if (k >= redundant_candidates.size()) break;
           auto &ft = m.faults[redundant_candidates[k]];
-          results[k] = prove_redundant(m, udf, ft.node, ft.value, s.ud_conflicts);
+          results[k] = proved_early[redundant_candidates[k]] ? 20 : prove_redundant(m, udf, ft.node, ft.value, s.ud_conflicts);
         }
       });
     for (auto &th : pool) th.join();
+    std::cerr << "untestable proofs: " << redundant_candidates.size() << " faults, run " << std::fixed
+              << std::setprecision(1) << since(run_start) << " s\n";
     // UD REASONS: no path to an observed node, a value or path fixed by constants, or redundant logic
     Bounds tied = bounds(m, udf);
     vector<char> path = has_path(m, udf);
@@ -1316,7 +1365,8 @@ int main(int argc, char **argv) {
     vector<Cube> kept;
     for (size_t p = 0; p < patterns.size(); p++)
       if (used[p]) kept.push_back(patterns[p]);
-    std::cerr << "compaction: " << patterns.size() << " to " << kept.size() << " patterns\n";
+    std::cerr << "compaction: " << patterns.size() << " to " << kept.size() << " patterns, run " << since(run_start)
+              << " s\n";
     patterns.swap(kept);
   }
   // final forward simulation: the first detecting pattern and the possible detections
@@ -1384,6 +1434,7 @@ int main(int argc, char **argv) {
         << "\n";
   }
   out << "end\n";
+  std::cerr << "end of run " << since(run_start) << " s\n";
   std::cerr << "classes:";
   for (int c = 1; c < 7; c++) std::cerr << " " << class_name[c] << " " << counts[c];
   std::cerr << "\n";
