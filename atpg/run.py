@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import operator
 import os
 import subprocess
 import sys
@@ -137,6 +138,9 @@ def stil_string(text, width=100):
     return "\n    ".join(text[start:start + width] for start in range(0, len(text), width)) if text else ""
 
 
+UNLOAD_X = bytes.maketrans(b"\\", b"X")
+
+
 class Writer:
     def __init__(self, model, mode, patterns, vectors):
         self.model = model
@@ -164,6 +168,16 @@ class Writer:
             if flop["chain"] >= 0:
                 self.load_index[index] = position
                 position += 1
+        # Per chain, the load positions in shift order and the parities that turn a flop's value
+        # into its scan_in or scan_out character, so that a pattern's strings are built whole.
+        self.pick, self.load_flip, self.unload_flip = [], [], []
+        for number, chain in enumerate(model.chains):
+            flops = self.chain_flops[number]
+            order = list(reversed(flops))
+            self.pick.append(operator.itemgetter(*[self.load_index[flop] for flop in order]))
+            self.load_flip.append(int.from_bytes(bytes(int(model.flops[flop]["inverted"]) for flop in order), "big"))
+            self.unload_flip.append(int.from_bytes(
+                bytes(4 * (bool(model.flops[flop]["inverted"]) ^ bool(chain["inverting"])) for flop in order), "big"))
 
     def shift_value(self, held):
         """The data inputs during shift and set-up: 0, or unknown without a wrapper."""
@@ -178,17 +192,15 @@ class Writer:
     def loads(self, pattern):
         """scan_in strings of a pattern's load, from each flop's output value."""
         load = pattern["load"]
+        if load.strip("01"):
+            fail("a load value is not 0 or 1")
         strings = []
         for number, chain in enumerate(self.model.chains):
             length = chain["length"]
-            chars = ["0"] * self.cycles
-            for position, flop in enumerate(self.chain_flops[number]):
-                value = load[self.load_index[flop]]
-                if value not in "01":
-                    fail("a load value is not 0 or 1")
-                bit = int(value) ^ int(self.model.flops[flop]["inverted"])
-                chars[self.cycles - 1 - position] = str(bit)
-            strings.append("".join(chars))
+            # the last flop of the chain is shifted in first; '0' ^ 1 = '1' in ASCII
+            values = "".join(self.pick[number](load))
+            flipped = (int.from_bytes(values.encode(), "big") ^ self.load_flip[number]).to_bytes(length, "big")
+            strings.append("0" * (self.cycles - length) + flipped.decode())
         return strings
 
     def unloads(self, values):
@@ -196,16 +208,11 @@ class Writer:
         strings = []
         for number, chain in enumerate(self.model.chains):
             length = chain["length"]
-            chars = ["X"] * self.cycles
-            for step in range(length):
-                position = length - 1 - step
-                flop = self.chain_flops[number][position]
-                value = values[self.load_index[flop]]
-                if value == "X":
-                    continue
-                bit = (value == "H") ^ self.model.flops[flop]["inverted"] ^ chain["inverting"]
-                chars[step] = "H" if bit else "L"
-            strings.append("".join(chars))
+            # shift order: the last flop of the chain reaches scan_out first; 'H' ^ 4 = 'L', and an
+            # X turned to a backslash is put back
+            picked = "".join(self.pick[number](values))
+            flipped = (int.from_bytes(picked.encode(), "big") ^ self.unload_flip[number]).to_bytes(length, "big")
+            strings.append(flipped.translate(UNLOAD_X).decode() + "X" * (self.cycles - length))
         return strings
 
     def flush(self, call):
