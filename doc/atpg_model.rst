@@ -22,6 +22,14 @@ and a flop turns to X as soon as its D moves during that pulse, which happens wh
 another flop behind the same gate. Before this rule the small case below had one replay mismatch
 (expected L, simulated X).
 
+A clock net is one whose every load is a clock pin, or a buffer or inverter whose own net is a
+clock net; a net with no load at all counts as one, since a tree can leave a leaf buffer driving
+nothing once its loads have moved. Before this rule, one such leaf in each slice and one at the top
+made every net above it a data net, and 104 faults of the trees' upper buffers were called UD
+``unobserved``, though a stuck clock there stops the chain flops behind it (the UD confirmation
+found them). Those faults are now clock sites, DS where they stop a chain flop. The leaf's own
+output stays ``unobserved``.
+
 A ``scan_en`` fault that closes a clock gate in shift is left to the capture frame, since the
 flush rule does not follow flops that hold while ENA is low. Such faults end AU, and the fault
 sample shows them failing in the chain test as model faults. The modelled change
@@ -71,18 +79,19 @@ Cases
 
 ``tests/cases/atpg_gated/gated.v`` is written by hand: eight scan flops behind three clock gates
 whose enables come from a chain flop, from ``d[3]`` and from a flop on ``tck`` that the set-up
-leaves unknown, a tied pin, an unused gate, a redundant gate and six spare cells, two of them in a
-submodule. ``make atpg-gated-case`` and ``make atpg-ud-gated-case`` run in CI.
+leaves unknown, a clock buffer ahead of the gates with a second, unloaded leaf buffer beside them,
+a tied pin, an unused gate, a redundant gate and six spare cells, two of them in a submodule.
+``make atpg-gated-case`` and ``make atpg-ud-gated-case`` run in CI.
 
 =============================  ==================================================
 check                          result
 =============================  ==================================================
 STIL replay from power-up      116 bits compared, 0 mismatches
-fault simulation, every fault  54 DT and 70 DS all fail, 9 UD do not, 9 AU model faults
-two runs at 4, one at 1        byte-equal STIL, pattern dump and fault lists
-collapsed classes              70 DS, 54 DT, 33 UD (2 redundant, 7 tied or unused,
+fault simulation, every fault  54 DT and 72 DS all fail, 11 UD do not, 9 AU model faults
+two runs at 6, one at 1        byte-equal STIL, pattern dump and fault lists
+collapsed classes              72 DS, 54 DT, 35 UD (2 redundant, 9 tied or unused,
                                24 spare), 28 AU
-UD confirmation                2 of 2 redundant proved, 7 of 7 tied or unused
+UD confirmation                2 of 2 redundant proved, 9 of 9 tied or unused
                                confirmed, 24 spare counted
 =============================  ==================================================
 

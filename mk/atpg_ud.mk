@@ -84,7 +84,7 @@ atpg-ud-gated-case: atpg-gated-case
 	$(UD_CONFIRM) $(UD_GATED_FAULTS) $(UD_GATED_OPTIONS) --work $(CHECKS)/cases/ud_gated \
 	  > $(CHECKS)/cases/ud_gated.txt 2>&1 || { cat $(CHECKS)/cases/ud_gated.txt; exit 1; }
 	grep -E "^read .* 2 of 2 redundant UD faults" $(CHECKS)/cases/ud_gated.txt
-	grep -E "^tied or unused: 7 of 7 confirmed by the graph search .* spare cells: 6 cells, 24 UD faults" \
+	grep -E "^tied or unused: 9 of 9 confirmed by the graph search .* spare cells: 6 cells, 24 UD faults" \
 	  $(CHECKS)/cases/ud_gated.txt
 	sed -E 's/ UD (.*) (tied|unobserved)$$/ UD \1 redundant_sat/' $(UD_GATED_FAULTS) > $(CHECKS)/cases/ud_gated_old.faults
 	$(call must_fail,ud_gated_old,$(UD_CONFIRM) $(CHECKS)/cases/ud_gated_old.faults $(UD_GATED_OPTIONS) \
