@@ -973,126 +973,331 @@ static int prove_redundant(const Model &m, const Frame &fr, int node, int value,
   return (r == 20 && truncated) ? 0 : r;
 }
 
-// CHAIN TEST: the first difference that a scan-enable fault makes during the flush
+// CHAIN TEST: a scan-enable fault that makes its flops capture their data inputs in shift is
+// detected by the flush when one of them, the last of the group in its chain, takes a known value
+// that differs from the known value shifted into it, early enough to reach scan-out within the
+// flush. The faulty flops are simulated cycle by cycle from power-up. Each data input's cone is
+// evaluated with the good machine's values where no faulty value reaches it. A chain flop after a
+// faulty flop in its chain holds, d cycles after that flop held a value, the same value (through
+// the chain's inversions), and before that its power-up value, unknown; the fault sites of the
+// group and the flops outside the chains (but for the TAP's, which tck does not clock in shift)
+// are unknown. A group whose fault sites feed a scan input or a scan output is not taken, since
+// the shift itself would then differ. The set-up clocks only tck, so a faulty flop starts the flush
+// at its power-up value, 0 or 1 but unknown: up to six of the group's flops, the last in each chain
+// first, are split into every case of their power-up values, one case per bit of a word, and the
+// others start unknown. The group is detected when every case shifts a known difference out; a
+// flop that the fault makes hold its value is so detected once the flush has shifted both a known
+// 0 and a known 1 into it.
+// Splitting and merging copy and compare a case's whole history, so they are done for groups whose
+// history holds at most kFlushHistory words, at most kFlushSplits times, and merging at most once
+// every 64 cycles; a group beyond these bounds keeps its unknown cases and stays undetected.
+static const size_t kFlushHistory = 4096;
+static const int kFlushSplits = 64;
+
+struct FlushGroup {
+  vector<int> flops;                 // flop indices of the group
+  vector<int> dirty;                 // cone nodes that a faulty value reaches, in level order
+  vector<int> boundary;              // clean fan-ins of dirty nodes
+  vector<char> seed_kind;            // per dirty node: 0 evaluated, 1 group flop state, 2 unknown, 3 shifted
+  vector<int> seed_flop;             // per dirty node: position in flops for kinds 1 and 3
+  vector<int> seed_delay;            // per dirty node: cycles behind that flop, for kind 3
+  vector<char> seed_invert;          // per dirty node: inversion from that flop, for kind 3
+  vector<int> d_dirty;               // per group flop: index into dirty of its data input, or -1
+  vector<char> last_in_chain;        // per group flop: last of the group in its chain
+  int depth = 0;                     // longest delay of a kind 3 seed
+};
+
 static void flush_rule(const Model &m, const Settings &s, const vector<std::pair<int, int>> &held, vector<char> &ds) {
+  auto started = std::chrono::steady_clock::now();
   Frame fr = make_frame(m, s, held, false, true);
+  // nodes whose value reaches a scan input or a scan output within one frame
+  vector<char> feeds_shift(m.n, 0);
+  {
+    vector<int> stack;
+    auto push = [&](int i) { if (!feeds_shift[i]) { feeds_shift[i] = 1; stack.push_back(i); } };
+    for (auto &f : m.flops)
+      if (f.chain >= 0 && f.si_pin >= 0) push(f.si_pin);
+    for (size_t j = 0; j < m.outputs.size(); j++)
+      if (m.output_scan[j]) push(m.outputs[j].first);
+    while (!stack.empty()) {
+      int i = stack.back();
+      stack.pop_back();
+      if (m.op[i] == SRC) continue;
+      for (int j = m.fanin_start[i]; j < m.fanin_start[i + 1]; j++) push(m.fanins[j]);
+    }
+  }
+  std::unordered_map<int, int> flop_of_state;
+  for (size_t k = 0; k < m.flops.size(); k++) flop_of_state[m.flops[k].state] = k;
+  vector<vector<int>> group_sites(m.se_groups.size());
+  for (auto &ft : m.faults)
+    if (ft.se_group >= 0 && ft.node >= 0) group_sites[ft.se_group].push_back(ft.node);
   int longest = 0;
   for (int x : m.chain_length) longest = std::max(longest, x);
-  int cycles = 2 * longest;
-  int words = (cycles + 63) / 64;
-  // per chain flop and cycle: 1 known equal, 2 known different, 0 unknown
-  vector<int> chain_flop;
-  for (size_t k = 0; k < m.flops.size(); k++)
-    if (m.flops[k].chain >= 0) chain_flop.push_back(k);
-  vector<vector<unsigned char>> status(m.flops.size());
-  for (int k : chain_flop) status[k].assign(cycles, 0);
-  for (int w = 0; w < words; w++) {
-    Values v(m.n);
-    set_sources(m, fr, v);
-    for (int k : chain_flop) {
-      auto &f = m.flops[k];
-      word h = 0, l = 0;
-      for (int b = 0; b < 64; b++) {
-        int t = w * 64 + b, u = t - 1 - f.position;
-        if (t >= cycles || u < 0) continue;
-        int bit = ((u >> 1) & 1) ^ (f.inverted ? 1 : 0);
-        if (bit) h |= 1ULL << b; else l |= 1ULL << b;
+  const int cycles = 2 * longest;
+  const int words = (cycles + 63) / 64;
+
+  // the groups' cones
+  vector<FlushGroup> groups(m.se_groups.size());
+  vector<char> taken(m.se_groups.size(), 1);
+  vector<char> needed(m.n, 0);
+  int excluded = 0;
+  {
+    vector<int> mark(m.n, -1), dirty_mark(m.n, -1), index_of(m.n, -1), boundary_mark(m.n, -1);
+    for (size_t g = 0; g < m.se_groups.size(); g++) {
+      auto &G = groups[g];
+      G.flops = m.se_groups[g];
+      for (int node : group_sites[g])
+        if (feeds_shift[node]) taken[g] = 0;
+      if (!taken[g]) { excluded++; continue; }
+      // per chain, the group's flops by position
+      std::map<int, vector<std::pair<int, int>>> in_chain;  // chain -> (position, index in group)
+      for (size_t j = 0; j < G.flops.size(); j++) {
+        auto &f = m.flops[G.flops[j]];
+        if (f.chain < 0) die("a scan-enable group holds a flop outside the chains");
+        in_chain[f.chain].push_back({f.position, (int)j});
       }
-      v.h[f.state] = h;
-      v.l[f.state] = l;
-    }
-    for (size_t c = 0; c < m.chain_in.size(); c++) {
-      int node = m.sources[source_index(m, m.chain_in[c])].first;
-      word h = 0, l = 0;
-      for (int b = 0; b < 64; b++) {
-        int t = w * 64 + b;
-        if (((t >> 1) & 1)) h |= 1ULL << b; else l |= 1ULL << b;
+      for (auto &c : in_chain) std::sort(c.second.begin(), c.second.end());
+      std::unordered_map<int, int> group_position;
+      for (size_t j = 0; j < G.flops.size(); j++) group_position[m.flops[G.flops[j]].state] = j;
+      std::unordered_map<int, char> site;
+      for (int node : group_sites[g]) site[node] = 1;
+      vector<int> cone, stack;
+      for (int k : G.flops) {
+        int d = m.flops[k].d_pin;
+        if (d < 0) die("a chain flop without a data input in a scan-enable group");
+        if (mark[d] != (int)g) { mark[d] = g; stack.push_back(d); }
       }
-      v.h[node] = h;
-      v.l[node] = l;
-    }
-    simulate_frame(m, fr, v);
-    for (int k : chain_flop) {
-      auto &f = m.flops[k];
-      for (int b = 0; b < 64; b++) {
-        int t = w * 64 + b;
-        if (t >= cycles) break;
-        int dh = (v.h[f.d_pin] >> b) & 1, dl = (v.l[f.d_pin] >> b) & 1;
-        int sh = (v.h[f.si_pin] >> b) & 1, sl = (v.l[f.si_pin] >> b) & 1;
-        unsigned char st;
-        if ((dh || dl) && (sh || sl)) st = (dh == sh) ? 1 : 2;
-        else if (!(dh || dl) && !(sh || sl)) st = 1;  // both unknown: no difference in the abstraction
-        else st = 0;
-        status[k][t] = st;
+      while (!stack.empty()) {
+        int i = stack.back();
+        stack.pop_back();
+        cone.push_back(i);
+        if (m.op[i] == SRC || site.count(i)) continue;
+        for (int j = m.fanin_start[i]; j < m.fanin_start[i + 1]; j++) {
+          int n = m.fanins[j];
+          if (mark[n] != (int)g) { mark[n] = g; stack.push_back(n); }
+        }
       }
-    }
-  }
-  std::unordered_map<int, int> state_flop;
-  for (size_t k = 0; k < m.flops.size(); k++) state_flop[m.flops[k].state] = k;
-  // position of each flop in its chain, for the downstream test
-  for (size_t g = 0; g < m.se_groups.size(); g++) {
-    auto &group = m.se_groups[g];
-    int first = cycles;
-    for (int k : group)
-      for (int t = 0; t < first; t++)
-        if (status[k][t] != 1) { first = t; break; }
-    if (first >= cycles) continue;
-    std::map<int, int> lowest;  // chain -> highest position in group (downstream end)
-    for (int k : group) {
-      auto &f = m.flops[k];
-      lowest[f.chain] = std::max(lowest[f.chain], f.position);
-    }
-    bool found = false;
-    for (int k : group) {
-      auto &f = m.flops[k];
-      if (status[k][first] != 2) continue;
-      if (lowest[f.chain] != f.position) continue;
-      if (first + m.chain_length[f.chain] - f.position >= cycles) continue;
-      found = true;
-    }
-    // Later differences count where the data input of the flop reads no chain position that the
-    // fault can have changed, so that its values are the good machine's at every cycle.
-    if (!found) {
-      std::map<int, int> start;  // chain -> first position the fault can change
-      for (int k : group) {
-        auto &f = m.flops[k];
-        auto it = start.find(f.chain);
-        if (it == start.end() || f.position < it->second) start[f.chain] = f.position;
-      }
-      for (int k : group) {
-        auto &f = m.flops[k];
-        if (lowest[f.chain] != f.position || found) continue;
-        int last = cycles - (m.chain_length[f.chain] - f.position);
-        int hit = -1;
-        for (int t = 0; t < last; t++)
-          if (status[k][t] == 2) { hit = t; break; }
-        if (hit < 0) continue;
-        bool clean = true;
-        vector<int> stack{f.d_pin};
-        std::unordered_map<int, char> seen;
-        seen[f.d_pin] = 1;
-        while (!stack.empty() && clean) {
-          int i = stack.back();
-          stack.pop_back();
-          if (m.op[i] == SRC) {
-            auto fl = state_flop.find(i);
-            if (fl != state_flop.end()) {
-              auto &source = m.flops[fl->second];
-              auto st = start.find(source.chain);
-              if (source.chain >= 0 && st != start.end() && source.position >= st->second) clean = false;
+      std::sort(cone.begin(), cone.end(), [&](int a, int b) { return m.level[a] < m.level[b]; });
+      for (int i : cone) {
+        char kind = 0;
+        int gp = -1, delay = 0;
+        char invert = 0;
+        if (site.count(i)) kind = 2;
+        else if (m.op[i] == SRC) {
+          auto fl = flop_of_state.find(i);
+          if (fl != flop_of_state.end()) {
+            auto &f = m.flops[fl->second];
+            auto gpos = group_position.find(i);
+            if (gpos != group_position.end()) { kind = 1; gp = gpos->second; }
+            else if (f.chain < 0) { if (f.port != "tck") kind = 2; }
+            else {
+              auto c = in_chain.find(f.chain);
+              if (c != in_chain.end() && f.position > c->second.front().first) {
+                // the nearest faulty flop before it in its chain
+                int before = -1;
+                for (auto &pj : c->second)
+                  if (pj.first < f.position) before = pj.second;
+                auto &src = m.flops[G.flops[before]];
+                kind = 3;
+                gp = before;
+                delay = f.position - src.position;
+                invert = (src.inverted ? 1 : 0) ^ (f.inverted ? 1 : 0);
+                G.depth = std::max(G.depth, delay);
+              }
             }
-            continue;
           }
-          for (int j = m.fanin_start[i]; j < m.fanin_start[i + 1]; j++) {
-            int n = m.fanins[j];
-            if (!seen.count(n)) { seen[n] = 1; stack.push_back(n); }
+          if (!kind) continue;
+        } else {
+          bool any = false;
+          for (int j = m.fanin_start[i]; j < m.fanin_start[i + 1] && !any; j++) any = dirty_mark[m.fanins[j]] == (int)g;
+          if (!any) continue;
+        }
+        dirty_mark[i] = g;
+        index_of[i] = G.dirty.size();
+        G.dirty.push_back(i);
+        G.seed_kind.push_back(kind);
+        G.seed_flop.push_back(gp);
+        G.seed_delay.push_back(delay);
+        G.seed_invert.push_back(invert);
+      }
+      for (size_t x = 0; x < G.dirty.size(); x++) {
+        int i = G.dirty[x];
+        if (G.seed_kind[x]) continue;
+        for (int j = m.fanin_start[i]; j < m.fanin_start[i + 1]; j++) {
+          int n = m.fanins[j];
+          if (dirty_mark[n] != (int)g && boundary_mark[n] != (int)g) {
+            boundary_mark[n] = g;
+            G.boundary.push_back(n);
+            needed[n] = 1;
           }
         }
-        if (clean) found = true;
+      }
+      for (int k : G.flops) {
+        auto &f = m.flops[k];
+        G.d_dirty.push_back(dirty_mark[f.d_pin] == (int)g ? index_of[f.d_pin] : -1);
+        G.last_in_chain.push_back(in_chain[f.chain].back().first == f.position);
+        needed[f.d_pin] = 1;
+        needed[f.si_pin] = 1;
       }
     }
-    if (found) ds[g] = 1;
   }
+
+  // the good machine in the flush, kept for the nodes that the groups read
+  vector<int> slot(m.n, -1), slots;
+  for (int i = 0; i < m.n; i++)
+    if (needed[i]) { slot[i] = slots.size(); slots.push_back(i); }
+  vector<word> good_h((size_t)words * slots.size()), good_l((size_t)words * slots.size());
+  {
+    vector<int> chain_flop;
+    for (size_t k = 0; k < m.flops.size(); k++)
+      if (m.flops[k].chain >= 0) chain_flop.push_back(k);
+    Values v(m.n);
+    for (int w = 0; w < words; w++) {
+      set_sources(m, fr, v);
+      for (int k : chain_flop) {
+        auto &f = m.flops[k];
+        word h = 0, l = 0;
+        for (int b = 0; b < 64; b++) {
+          int t = w * 64 + b, u = t - 1 - f.position;
+          if (t >= cycles || u < 0) continue;
+          int bit = ((u >> 1) & 1) ^ (f.inverted ? 1 : 0);
+          if (bit) h |= 1ULL << b; else l |= 1ULL << b;
+        }
+        v.h[f.state] = h;
+        v.l[f.state] = l;
+      }
+      for (size_t c = 0; c < m.chain_in.size(); c++) {
+        int node = m.sources[source_index(m, m.chain_in[c])].first;
+        word h = 0, l = 0;
+        for (int b = 0; b < 64; b++) {
+          int t = w * 64 + b;
+          if (((t >> 1) & 1)) h |= 1ULL << b; else l |= 1ULL << b;
+        }
+        v.h[node] = h;
+        v.l[node] = l;
+      }
+      simulate_frame(m, fr, v);
+      for (size_t x = 0; x < slots.size(); x++) {
+        good_h[(size_t)w * slots.size() + x] = v.h[slots[x]];
+        good_l[(size_t)w * slots.size() + x] = v.l[slots[x]];
+      }
+    }
+  }
+  double good_seconds = since(started);
+
+  // each group's faulty flops through the flush, the groups shared among the threads
+  std::atomic<size_t> next_group(0);
+  std::atomic<int> full_lanes(0);
+  auto work = [&]() {
+    vector<word> H(m.n, 0), L(m.n, 0);
+    for (;;) {
+      size_t g = next_group++;
+      if (g >= groups.size()) break;
+      if (!taken[g]) continue;
+      auto &G = groups[g];
+      size_t nf = G.flops.size();
+      // one case at first, every flop unknown; cases are added by splitting
+      int keep = G.depth + 1;
+      word open = 1;  // the cases not yet detected, one per bit; the first has every flop unknown
+      int splits = 0;
+      const int max_splits = keep * nf <= kFlushHistory ? kFlushSplits : 0;
+      // states by cycle, kept for depth + 1 cycles: history[t % keep][j]
+      vector<word> hist_h((size_t)keep * nf, 0), hist_l((size_t)keep * nf, 0);
+      auto copy_lane = [&](int from, int to) {
+        word keep_mask = ~(1ULL << to);
+        for (size_t e = 0; e < hist_h.size(); e++) {
+          hist_h[e] = (hist_h[e] & keep_mask) | (((hist_h[e] >> from) & 1) << to);
+          hist_l[e] = (hist_l[e] & keep_mask) | (((hist_l[e] >> from) & 1) << to);
+        }
+      };
+      // open cases with the same history have the same future: keep one of each
+      int merged_at = -1;
+      auto merge = [&](int t) {
+        if (merged_at >= 0 && t - merged_at < 64) return;
+        merged_at = t;
+        for (int a = 0; a < 64; a++) {
+          if (!((open >> a) & 1)) continue;
+          for (int c = a + 1; c < 64; c++) {
+            if (!((open >> c) & 1)) continue;
+            bool same = true;
+            for (size_t e = 0; e < hist_h.size() && same; e++)
+              same = ((hist_h[e] >> a) & 1) == ((hist_h[e] >> c) & 1) && ((hist_l[e] >> a) & 1) == ((hist_l[e] >> c) & 1);
+            if (same) open &= ~(1ULL << c);
+          }
+        }
+      };
+      for (int t = 0; t < cycles && open; t++) {
+        int w = t / 64, b = t % 64;
+        const word *gh = &good_h[(size_t)w * slots.size()], *gl = &good_l[(size_t)w * slots.size()];
+        auto bit = [&](word x) { return ((x >> b) & 1) ? ~0ULL : 0ULL; };
+        size_t now = (size_t)(t % keep) * nf;
+        // split each open case in which a last flop of the group is unknown while the good
+        // machine's value there is known, into one case with 0 and one with 1; a detected case's
+        // bit is free again
+        for (size_t j = 0; j < nf; j++) {
+          auto &f = m.flops[G.flops[j]];
+          if (!G.last_in_chain[j] || t < f.position + 1) continue;
+          word unknown = open & ~(hist_h[now + j] | hist_l[now + j]);
+          if (unknown && __builtin_popcountll(open) + __builtin_popcountll(unknown) > 64) {
+            merge(t);
+            unknown &= open;
+          }
+          for (int lane = 0; lane < 64 && unknown; lane++) {
+            if (!((unknown >> lane) & 1)) continue;
+            unknown &= ~(1ULL << lane);
+            if (open == ~0ULL || splits >= max_splits) break;
+            int fresh = __builtin_ctzll(~open);
+            copy_lane(lane, fresh);
+            hist_l[now + j] |= 1ULL << lane;
+            hist_h[now + j] = (hist_h[now + j] | (1ULL << fresh));
+            hist_l[now + j] &= ~(1ULL << fresh);
+            open |= 1ULL << fresh;
+            splits++;
+          }
+        }
+        for (int i : G.boundary) { H[i] = bit(gh[slot[i]]); L[i] = bit(gl[slot[i]]); }
+        for (size_t x = 0; x < G.dirty.size(); x++) {
+          int i = G.dirty[x];
+          switch (G.seed_kind[x]) {
+            case 1: H[i] = hist_h[now + G.seed_flop[x]]; L[i] = hist_l[now + G.seed_flop[x]]; break;
+            case 2: H[i] = 0; L[i] = 0; break;
+            case 3: {
+              int then = t - G.seed_delay[x];
+              if (then < 0) { H[i] = 0; L[i] = 0; break; }
+              size_t at = (size_t)(then % keep) * nf + G.seed_flop[x];
+              if (G.seed_invert[x]) { H[i] = hist_l[at]; L[i] = hist_h[at]; }
+              else { H[i] = hist_h[at]; L[i] = hist_l[at]; }
+              break;
+            }
+            default: eval_node(m, i, H.data(), L.data(), H[i], L[i]);
+          }
+        }
+        size_t after = (size_t)((t + 1) % keep) * nf;
+        for (size_t j = 0; j < nf; j++) {
+          auto &f = m.flops[G.flops[j]];
+          int x = G.d_dirty[j];
+          word nh = x >= 0 ? H[G.dirty[x]] : bit(gh[slot[f.d_pin]]);
+          word nl = x >= 0 ? L[G.dirty[x]] : bit(gl[slot[f.d_pin]]);
+          hist_h[after + j] = nh;
+          hist_l[after + j] = nl;
+          if (!G.last_in_chain[j]) continue;
+          if (t + m.chain_length[f.chain] - f.position >= cycles) continue;
+          // a known faulty value against the known value that the good machine shifts in
+          open &= ~((nh & bit(gl[slot[f.si_pin]])) | (nl & bit(gh[slot[f.si_pin]])));
+        }
+      }
+      if (!open) ds[g] = 1;
+      else if (open == ~0ULL) full_lanes++;
+    }
+  };
+  vector<std::thread> pool;
+  for (int k = 0; k < std::max(1, s.threads); k++) pool.emplace_back(work);
+  for (auto &th : pool) th.join();
+  int detected = 0;
+  for (char x : ds) detected += x;
+  std::cerr << "flush: " << cycles << " cycles, " << detected << " of " << m.se_groups.size()
+            << " scan-enable groups detected, " << full_lanes << " undetected at 64 cases, " << excluded << " feeding the shift path not taken, good machine "
+            << std::fixed << std::setprecision(1) << good_seconds << " s, run " << since(started) << " s\n";
 }
 
 int main(int argc, char **argv) {

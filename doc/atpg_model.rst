@@ -74,22 +74,63 @@ draws spare faults, with ``--all`` as well, and reports their count, and the UD 
 leaves them out of its design. The tie cell that feeds the spares is a spare only if its own name
 says so; otherwise its faults are ``unobserved``.
 
+Chain test of scan-enable faults
+================================
+
+A fault that holds a flop's SE at 0 in shift (the pin, or a buffer of ``scan_en`` whose loads are
+only SE pins) makes the flop capture its data input at each shift edge. The chain test (the
+flush: ``0011`` through every chain for two loads) shows it when the last such flop of a chain
+takes a known value that differs from the known value the good machine shifts into it, early
+enough for the difference to reach scan-out within the flush. The engine decides this for each
+group of flops that one fault so changes by simulating the faulty flops cycle by cycle:
+
+- the cone of each faulty flop's data input is evaluated with the good machine's flush values
+  wherever no faulty value reaches it;
+- a chain flop after a faulty flop in its chain holds, ``d`` positions later, the value that the
+  faulty flop held ``d`` cycles before (through the chain's inversions), and its power-up value,
+  unknown, until then;
+- the fault's own sites and the flops outside the chains (but for the TAP's, which ``tck`` does
+  not clock in shift) are unknown, and a group whose sites feed a scan input or a scan-out path is
+  not taken;
+- the set-up clocks only ``tck``, so the faulty flops start at their power-up values, unknown. An
+  unknown value is 0 or 1 in the part: where the last faulty flop of a chain is unknown in a case
+  while the good machine's value there is known, the case is split into one with 0 and one with 1,
+  up to 64 cases at once, one per bit of a word. A case is closed when it shifts a known difference
+  out, and identical open cases are merged. The group is DS with the reason ``scan_enable_flush``
+  when no case is left open.
+
+A flop that the fault makes hold its value is so detected once the flush has shifted both a known
+0 and a known 1 past it, whatever it powered up to. A flop whose data input reads the flops after
+it in its chain forms a ring with them; where the ring can run in step with the flush pattern for
+some power-up value, the fault is not detected for every power-up, and it stays AU. The fault
+sample powers the chain flops up at random values, so it can show such a fault failing in the
+chain test, as a model fault. Splitting and merging copy and compare a case's whole history, so
+they are done only for groups whose history holds at most 4,096 words, at most 64 times.
+
+The rule of release 1.2 claimed a difference at the first cycle where a faulty flop's data input,
+evaluated in the good machine, was known and differed from its scan input, which does not follow a
+data input that reads the faulty flop itself. On the 2.0 top's wrapped model it detected 6,755 of
+17,033 groups; the rule above detects 12,764, among them every group of the old rule, in 19 s at
+six threads. ``u_h1`` of the gated case below holds its value in capture; its SE stuck at 0 is AU
+under the old rule and DS under this one.
+
 Cases
 =====
 
 ``tests/cases/atpg_gated/gated.v`` is written by hand: eight scan flops behind three clock gates
 whose enables come from a chain flop, from ``d[3]`` and from a flop on ``tck`` that the set-up
-leaves unknown, a clock buffer ahead of the gates with a second, unloaded leaf buffer beside them,
-a tied pin, an unused gate, a redundant gate and six spare cells, two of them in a submodule.
+leaves unknown, a ninth at the end of a chain that holds its value in capture, a clock buffer
+ahead of the gates with a second, unloaded leaf buffer beside them, a tied pin, an unused gate, a
+redundant gate and six spare cells, two of them in a submodule.
 ``make atpg-gated-case`` and ``make atpg-ud-gated-case`` run in CI.
 
 =============================  ==================================================
 check                          result
 =============================  ==================================================
-STIL replay from power-up      116 bits compared, 0 mismatches
-fault simulation, every fault  54 DT and 72 DS all fail, 11 UD do not, 9 AU model faults
+STIL replay from power-up      141 bits compared, 0 mismatches
+fault simulation, every fault  57 DT and 79 DS all fail, 11 UD do not, 9 AU model faults
 two runs at 6, one at 1        byte-equal STIL, pattern dump and fault lists
-collapsed classes              72 DS, 54 DT, 35 UD (2 redundant, 9 tied or unused,
+collapsed classes              79 DS, 57 DT, 35 UD (2 redundant, 9 tied or unused,
                                24 spare), 28 AU
 UD confirmation                2 of 2 redundant proved, 9 of 9 tied or unused
                                confirmed, 24 spare counted

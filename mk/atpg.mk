@@ -108,7 +108,7 @@ ATPG_GATED_EXPECT = --expect "u_cg1 ENA 0 DT" --expect "u_cg1 ENA 1 DT" --expect
   --expect "u_out0 B 0 UD:tied" --expect "u_unused A 1 UD:unobserved" --expect "u_abc C 1 UD:redundant_sat" \
   --expect "spare_0_nand2 A 1 UD:spare" --expect "spare_5_dff CLK 0 UD:spare" --expect "u_part/spare_3_dff D 1 UD:spare" \
   --expect "u_ckbuf_root Y 0 DS:clock_stops_chain" --expect "u_ckbuf_root Y 1 DS:clock_stops_chain" \
-  --expect "u_ckbuf_dead Y 0 UD:unobserved"
+  --expect "u_ckbuf_dead Y 0 UD:unobserved" --expect "u_h1 SE 0 DS:scan_enable_flush"
 ATPG_GATED_SPARE = --expect "extra_0_nand2 A 1 UD:spare" --expect "extra_5_dff CLK 0 UD:spare"
 ATPG_GATED_REPLAY = $(STIL_REPLAY) --netlist $(ATPG_GATED)/gated.v --top atpg_gated --chains $(ATPG_GATED)/gated.chains
 ATPG_GATED_FILES = patterns.stil patterns.txt faults.txt faults_all.txt

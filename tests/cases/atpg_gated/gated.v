@@ -55,6 +55,8 @@ module atpg_gated (clk,
  wire spare_qn;
  wire clk_root;
  wire clk_dead;
+ wire d_h1;
+ wire q_h1;
 
  // CLOCK TREE
  // u_ckbuf_root feeds the clock gates and u_ckbuf_dead, a leaf buffer whose output drives nothing,
@@ -160,7 +162,16 @@ module atpg_gated (clk,
     .QN(q_g2_1),
     .SE(scan_en),
     .SI(q_g1_2));
- AND2x2_ASAP7_75t_R u_scan_out1 (.A(q_g2_1),
+ // u_h1 holds its value in capture, its data input its own output: with its SE stuck at 0 it
+ // holds in shift too, whatever it powered up to, and the flush shifts 0 and 1 past it.
+ INVx1_ASAP7_75t_R u_d_h1 (.A(q_h1),
+    .Y(d_h1));
+ SDFHx1_ASAP7_75t_R u_h1 (.CLK(clk_root),
+    .D(d_h1),
+    .QN(q_h1),
+    .SE(scan_en),
+    .SI(q_g2_1));
+ AND2x2_ASAP7_75t_R u_scan_out1 (.A(q_h1),
     .B(scan_en),
     .Y(scan_out[1]));
 
