@@ -140,10 +140,21 @@ Each case is seen failing on a bad input: a flipped expected bit, the tied pin m
 the spare cells renamed, a spare output in use, a spare flop in a chain, the tied or unused faults
 given as ``redundant_sat`` and a detected fault given as tied.
 
+Search order
+============
+
+Each fault is searched first to 1,000 conflicts. Where that ends undecided, the two-valued
+untestable proof over the free frame runs at once (50,000 conflicts); a proof makes the fault an
+untestable candidate, kept for the proof pass at the end; otherwise (a difference, or no answer)
+the fault is searched again at 10,000 conflicts. Each batch logs its search and simulation times and the thread-seconds
+spent on faults found, proved to have no test, and left undecided.
+
 Not checked
 ===========
 
-The routed netlists of the next release do not exist yet, so none of this has run on the block.
-The graph search of tied faults has run only on the small designs, and its run time on the flat
-top is unmeasured. The TAP set-up still keeps a gated flop's value where its enable is unknown and
-its data equals its value, as the 1.2 replays passed with it.
+The rules have run on the 2.0 top's final netlists in the release runs (``runs/release_2_0.rst``),
+whose replays and UD confirmation passed. The graph search of tied faults confirmed every one of
+the 6,678 tied or unused faults there, in about 270 s. The TAP set-up still keeps a gated flop's
+value where its enable is unknown and its data equals its value, as the 1.2 replays passed with it.
+The chain-test rule has no case of a ring through the flops after a faulty flop that it proves
+detected: the gated case's rings are too short for the flush of its four- and five-flop chains.

@@ -498,10 +498,12 @@ Stuck-at patterns
 (``runs/release_2_0.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
 
 =======  ================================================  ======================================
-file     for a chip that gives the tester                  test coverage, fault coverage (2.0, build of 5a2917d)
+file     for a chip that gives the tester                  test coverage, fault coverage (2.0)
 =======  ================================================  ======================================
-wrapped  every pin of the block                            86.15%, 82.04%
-nowrap   only the TAP, the clocks and the scan ports       85.41%, 81.33%
+wrapped  every pin of the block                            89.17%, 82.81%; 6,443 patterns,
+                                                           111.58 ms at 100 MHz
+nowrap   only the TAP, the clocks and the scan ports       88.36%, 82.05%; 6,534 patterns,
+                                                           113.16 ms at 100 MHz
 =======  ================================================  ======================================
 
 The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patterns.stil``.
@@ -524,7 +526,8 @@ must be held high, and only ``scan_out`` and ``tdo`` are compared.
 
 Neither file reaches the 98% target. In 2.0 most of what is lost lies in the slices' MBIST
 comparators and in the data side of their bank multiplexers, whose only source is register-file
-read data, unknown in scan. The chip must add its own patterns or accept the lower figure;
+read data, unknown in scan. Each file starts with a chain test (``0011`` through every chain for
+two loads), which also detects the scan-enable faults that the coverage credits to it. The chip must add its own patterns or accept the lower figure;
 ``runs/release_2_0.rst`` gives what each remaining cause would recover. The pins and outline are
 those of 1.1, so the chip sees the same block, with new pattern files and coverage.
 
@@ -741,7 +744,7 @@ rest on:
   around them are estimates. The GDS holds them as empty cells, which the chip's GDS must fill.
 - Both drops are judged at more than the specification's basis (above), and the memories' real
   power must be checked against the stated 1.0, 4.5 and 3.5 mW.
-- Scan wiring is 2.67% of the block's routed wire, and 4.47% of the top's own wire alone
-  (``runs/beccles_ack_scan_wiring.rst``). The requirement bounds the block.
-- The stuck-at test coverage of the block's patterns is 76.40% with access to every pin and
-  75.60% without, against a 98% target (Stuck-at patterns, above).
+- Scan wiring in 2.0 is 2.72% of the block's routed wire, and 4.75% of the top's own wire alone
+  (1.x: 2.67% and 4.47%, ``runs/beccles_ack_scan_wiring.rst``). The requirement bounds the block.
+- The stuck-at test coverage of the block's patterns is 89.17% with access to every pin and
+  88.36% without, against a 98% target (Stuck-at patterns, above).

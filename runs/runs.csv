@@ -30,7 +30,7 @@ ack_slice_eco_b,ack_slice,eco,90b0a24,14767,54.8,0.0,0,10.3,0,0,,1.1 patch place
 beccles_ack_eco_a,beccles_ack,eco,3e7d4c0,,,-92.3,,13.1,0,0,,pops as named points rebuilt from the probe: 227 cells; layout session slack
 beccles_ack_eco_b,beccles_ack,eco,3e7d4c0,,,-103.9,,13.1,0,0,,immediate_ready group as points: 208 cells; new any-pending logic five levels behind the FIFO heads
 beccles_ack_eco_c,beccles_ack,eco,9c010bc,,,0.0,0,13.7,0,0,,b with repair of the new cells and nets alone: 208 + 111 cells; setup +0.1 at SS
-beccles_ack_eco_d,beccles_ack,eco,9c010bc,32643,,0.0,0,16.1,0,0,,c with the repair aiming at 15 ps: 208 + 132 cells; setup +8.5 at SS in the layout session, +31.5 in sign-off
+beccles_ack_eco_d,beccles_ack,eco,9c010bc,32643,,0.0,0,16.1,0,0,,"c with the repair aiming at 15 ps: 208 + 132 cells; setup +8.5 at SS in the layout session, +31.5 in sign-off"
 ack_slice_eco_clean_5d300de,ack_slice,whole sign-off,5d300de,14767,54.8,0.0,0.0,9.2,0,0,,make signoff in a clean clone; ECO of 8 cells on the rebuilt 1.0 slice; SIGNOFF PASS 30 checks with frozen; setup +57.0 at SS against +57.3; 60 nets routed again
 beccles_ack_eco_clean_5d300de,beccles_ack,whole sign-off,5d300de,32643,,0.0,0,15.8,0,0,,make signoff in a clean clone; ECO of 208 + 132 cells on the rebuilt 1.0 top with four ECO slices; SIGNOFF PASS 32 checks with frozen; setup +31.5 at SS against +37.0; 889 nets routed again
 ack_slice_2_0_a,ack_slice,gds,452886b,15196,55.2,0.0,0.0,12.8,0,0,,test points without spares; outline frozen at 82.566 x 152.28 (350cd0b); setup +53.7 at SS in the layout session
@@ -43,3 +43,7 @@ beccles_ack_2_0_f,beccles_ack,global route,0d4d0df,,,,,,1,,,1.1 pin map at densi
 beccles_ack_2_0_g,beccles_ack,gds,a2825ab,32924,,0.0,0,16.2,0,0,,1.1 pin map at density 0.47 (same at THREADS=4 and 6); abstract refused one pin drawn to 377.461 um
 ack_slice_clean_a2825ab,ack_slice,whole sign-off,a2825ab,15547,55.4,0.0,0.0,9.7,0,0,,clean clone; SIGNOFF PASS 28 checks with the record written; setup +61.3 at SS; LEF as 1.1's
 beccles_ack_clean_a2825ab,beccles_ack,whole sign-off,a2825ab,34820,,0.0,0,15.3,0,0,,clean clone with the top pin map of 61122b2; SIGNOFF PASS 30 checks with the record written; setup +35.3 at SS; flat timing +29.3 setup +10.5 hold; LEF as 1.1's
+release_7d625b1,beccles_ack,release run,7d625b1,34820,,0.0,0,15.3,0,0,,fresh clone make signoff THREADS=6: both levels SIGNOFF PASS (29 and 31 checks with the record compared); own checks; both final-netlist simulations and the proof against 1.1 passed in 35 min; ATPG with the old search order stopped
+atpg_27bb15f,beccles_ack,atpg,27bb15f,34820,,,,,,,,ATPG of 27bb15f on the final netlists of the a2825ab clean clone: 87.92% wrapped and 87.15% nowrap; 31 min for both modes side by side at six threads; replays with no mismatch; UD confirmation passed; fault sample stopped unfinished
+release_e1b92d0,beccles_ack,release run,e1b92d0,34820,,0.0,0,15.3,0,0,,fresh clone make signoff THREADS=6 in 2 h 25 min exit 0: SIGNOFF PASS 29 and 31 checks; 87.92% and 87.15%; the same STIL files as atpg_27bb15f; replays with no mismatch; UD confirmation passed; fault sample FAIL on 11 model faults in the chain test
+release_64bd4ae,beccles_ack,release run,64bd4ae,34820,,0.0,0,15.3,0,0,,fresh clone make signoff THREADS=6 in 2 h 14 min exit 0: SIGNOFF PASS 29 and 31 checks; 89.17% wrapped and 88.36% nowrap with the chain-test rule; ATPG 29.9 min; the same STIL files as release_e1b92d0; replays with no mismatch; UD confirmation passed; fault sample FAIL on 4 model faults in the chain test (all 290 DT and 104 DS fail)

@@ -40,93 +40,95 @@ The test points, their area and coverage budgets and the spare cells are planned
 and test points in [runs/ack_slice_test.png](runs/ack_slice_test.png) and
 [runs/beccles_ack_test.png](runs/beccles_ack_test.png).
 
-The layout and sign-off figures of 2.0 come from a clean clone of commit a2825ab with the locked
-limits beside it, built step by step at `THREADS=6` (`make handoff-slice publish-slice gds-top
-handoff-top`, a whole sign-off run of each level, `make sim-final equivalence-release` and the
-own checks named below). The commits after a2825ab change only documents, run records and the
-recorded sign-off figures. The stuck-at figures come from `make atpg` on an earlier build in the
-working tree, of commit 5a2917d, whose netlists hold the same logic but whose pins had been placed
-by wire length and whose top was placed at a density of 0.50; patterns for the final netlists
-have not been generated. A release run of the whole `make signoff` in a fresh clone has not been
-made for 2.0, so its three-hour budget is not shown.
+The figures of 2.0 below come from its release run: `make signoff THREADS=6` in a fresh clone of
+commit 64bd4ae with the locked limits beside it, which built both levels from RTL to GDS and
+hand-off views, signed them off, ran the own checks, both final-netlist simulations and the proof
+against 1.1, and then `make atpg`, in 2 h 14 min ([runs/release_2_0.rst](runs/release_2_0.rst),
+Release runs). The commits after 64bd4ae change only documents and run records.
 
-Both levels give `SIGNOFF PASS` with the locked limits (28 checks for the slice and 30 for the
-top, in the runs that wrote their figures to `runs/signoff.csv`). The top gives setup +35.3 ps at SS and hold +15.3 ps at FF over every mode, and a static drop of 1.13% and
-1.14%. Both final-netlist simulations pass, and so does every own check of the final layouts
-(`make final-checks`) but one: the top's sign-off run charged each slice the 21.40 mW of the 1.0
-slice, below the 21.67 mW of the 2.0 slice's run. The configuration now charges 21.67 mW, and the
-top's whole sign-off run has not been repeated with it. Its `ir` check alone, run again with
-21.67 mW, passes with a drop of 1.14% and 1.16%. The hand-off LEF of each level has the outline, pin names, layers
-and pin shapes of 1.1's (`scripts/lef_compare.py`). The stuck-at test coverage is 86.15% with every pin of the block reached and 85.41% without a wrapper, up from
-76.40% and 75.60% in 1.2, and misses the 98% target (below).
+Both levels give `SIGNOFF PASS` with the locked limits (29 checks for the slice and 31 for the
+top, the record compared with `runs/signoff.csv`). The top gives setup +35.3 ps at SS and hold
++15.3 ps at FF over every mode, and a static drop of 1.14% and 1.16% with each slice charged 21.67 mW. Both
+final-netlist simulations and every own check of the final layouts (`make final-checks`) pass. The
+hand-off LEF of each level has the outline, pin names, layers and pin shapes of 1.1's
+(`scripts/lef_compare.py`). The stuck-at test coverage of the final netlists is 89.17% with every pin
+of the block reached and 88.36% without a wrapper, up from 76.40% and 75.60% in 1.2, and misses the
+98% target (below). Both STIL files replay from power-up with no mismatch.
 
 What stays open:
 
 - The stuck-at test coverage misses 98% after three rounds
-  ([runs/release_2_0.rst](runs/release_2_0.rst), Stuck-at coverage by round). Round 1 (release 1.2) measured 76.40% and modelled the changes;
-  round 2, the 2.0 test points before spare cells, 85.98%; round 3, the final logic with spares,
-  86.15% wrapped and 85.41% nowrap. What limits it is mostly the slices' read side, whose only
-  source in scan is register-file data: their MBIST comparators (15,768 lost faults) and the data
-  side of their bank multiplexers (about 15,600). A gate on every register-file bit would reach
-  both, at 112 to 168 um2 more per slice than the 56% utilization band leaves, and its gain on
-  the 2.0 netlists was not measured. The March C- patterns are not credited as a class of their
-  own. About 14,800 faults end at the search limit (ND), mostly in the XOR trees that the bypass
-  makes observable.
-- `make atpg` has not run on the final netlists, so the STIL files, their replay and the fault
-  sample of 2.0's final layouts are open. On the build of 5a2917d both STIL files replay from
-  power-up with no mismatch (108,208,285 and 103,910,377 bits), and the fault sample did not
-  finish before this commit.
-- The UD confirmation found a model error: 104 UD faults on the clock buffers of the slices' gated
-  trees are called unobserved, though a stuck clock there stops the chain flops behind it (0.02%
-  of coverage). The checker proved all 60 redundant faults it drew.
-- The ATPG run takes 75 minutes a mode at five threads beside other jobs, against 30 minutes at
-  the top: most of its time goes to searches that end undecided at 10,000 conflicts. A first pass
-  at 1,000 conflicts with a second at 10,000 was tried and stopped, since after 38 minutes its
-  second pass still had 18,481 faults to try.
-- A fresh-clone release run of the whole `make signoff`, and two clean builds giving the same
-  STIL sha256, are not done for 2.0.
+  ([runs/release_2_0.rst](runs/release_2_0.rst), Stuck-at coverage by round, and Loss on the final
+  netlists). Round 1 (release 1.2) measured 76.40% and modelled the changes; round 2, the 2.0 test
+  points before spare cells, 85.98%; round 3, the final logic, 89.17% wrapped and 88.36% nowrap on
+  the final netlists, of which 3.02 points come from the ATPG program's changes rather than the
+  design. The wrapped run loses 52,219 faults where 98% allows 9,643. What limits it is the
+  slices' read side, whose only source in scan is register-file data: the data side of their bank
+  multiplexers and syndrome (18,184 lost faults) and their MBIST comparators (15,374). With only
+  those left, coverage would be 93.0%. A gate on every register-file bit would reach both, at 112
+  to 168 um2 more per slice than the 56% utilization band leaves, and its gain on the 2.0 netlists
+  was not measured. Next come 7,612 faults of cells that feed only register-file pins, past the
+  collar's observe and bypass taps.
+- The fault sample of the release run fails: every sampled DT and DS fault fails (290 and 104),
+  but four AU faults fail in the chain test as model faults. They are scan-enable faults whose
+  flops capture their data in shift and run as a ring through the flops after them; the sample
+  powers the chain flops up at random values, while the ATPG program counts a fault only where
+  every power-up value shows it, and its chain-test rule could not decide these four. Before that
+  rule was rewritten (64bd4ae) the sample found eleven.
+- No pattern file of functional tests (the TAP's own tests, March C- with its results read back)
+  is credited, so there is no class of faults detected by functional patterns and the fault
+  sample draws none. The TAP's flops stay outside the chains (1,810 lost faults).
 - The memories are the kit's fake views. Their power, and DRC and LVS around them, are estimates,
   and the GDS holds them as empty cells.
 - Sign-off charges the top's two memories their Liberty power on top of the stated 4.5 and 3.5 mW,
   and each slice's own run its register files at 4.70 mW + 1.0 mW, so both drops are judged at
   more than the specification's basis.
-- One mutant survives in the top's sign-off run, `result_valid` stuck at 1 in slice 1's
-  `event_next` (`rtl/slice/slice_ctrl.sv`, line 81), outside the test logic. No case shows it yet.
+- One mutant survives sign-off's mutant check at the top: `result_valid` stuck at 1 in slice 1's
+  `event_next` (`rtl/slice/slice_ctrl.sv`, line 81). It cannot show at the top's ports, since the
+  timer takes an event only in the slice's issue slot, where `result_valid` is 1 anyway; all twelve
+  top bench runs with it give the good design's port traces. The slice bench fails on it
+  (`+test=loop`, `+test=immediate`). Details in [runs/release_2_0.rst](runs/release_2_0.rst), The
+  surviving mutant.
+- `runs/signoff.csv` holds the top's figures from the clean clone of a2825ab, whose sign-off
+  charged each slice 21.40 mW (105.35 mW); the release run gives 106.43 mW with 21.67 mW, which
+  sign-off's record check accepted. The record has not been written again.
 - 2.0 keeps 1.1's three departures from RFC 9000 that the integration notes list.
 
 ## Targets and results
 
 | target | required | slice | top | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks and the record written | PASS, 30 checks and the record written | clean clone |
-| setup, all four modes, SS | closed | +61.3 ps | +35.3 ps | clean clone, sign-off |
-| hold, SS, TT and FF | closed | +9.7 ps | +15.3 ps | clean clone, sign-off |
-| flat timing across the hierarchy | closed | | setup +29.3 ps, hold +10.5 ps | clean clone, own check |
-| SLVT share | at most 25% of cells | 7.8% | 2.9% | clean clone, own check |
-| hold buffers | under 10% of cell area | 2.9% | 5.4% | clean clone, own check |
-| slice utilization | 54%, within 2 points | 55.4% after routing | | clean clone, own check |
-| outline and pins | as 1.1 | 82.566 x 152.28 um, LEF pins as 1.1's | 362.232 x 377.46 um, LEF pins as 1.1's | clean clone, `scripts/lef_compare.py` |
-| channels between slices | at most 12 um | | 10.03 um | clean clone, own check |
-| notch | about a third of the box | | 35.1% | clean clone, own check |
-| static IR drop | at most 0.6% slice, 1.8% top | 0.30% VDD, 0.43% VSS | 1.13% VDD, 1.14% VSS | clean clone, sign-off |
-| drop, flat, specification's basis | 1.8% top, 2.4% both levels | | top cells 0.94%, slice cells 1.05%, register files 0.94% | clean clone, own check |
-| scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 | 4 of 1,728 or 1,729, 12 through slices | clean clone, own check |
-| scan wiring | under 3% of routed wirelength | | 2.72% of the block (4.75% of the top's own wire) | clean clone, own check |
-| final-netlist simulations | MBIST and scan | | MBIST 8 of 8 runs, 20,500 cycles; scan 16 chains, 200 capture patterns, no miss | clean clone, `make sim-final` |
-| spare cells | every cell within 25 um of a group | 8 groups, 9.91 um2 | 27 groups, 33.46 um2 | clean clone, own check |
-| test points | planned in doc/plan.rst | 274 cells, 43.9 um2 | 307 cells, 35.8 um2 | clean clone, `scripts/cell_kinds.py` |
+| sign-off | SIGNOFF PASS | PASS, 29 checks, the record compared | PASS, 31 checks, the record compared | release run |
+| setup, all four modes, SS | closed | +61.3 ps | +35.3 ps | release run, sign-off |
+| hold, SS, TT and FF | closed | +9.7 ps | +15.3 ps | release run, sign-off |
+| flat timing across the hierarchy | closed | | setup +29.3 ps, hold +10.5 ps | release run, own check |
+| SLVT share | at most 25% of cells | 7.8% | 2.9% | release run, own check |
+| hold buffers | under 10% of cell area | 2.9% | 5.4% | release run, own check |
+| slice utilization | 54%, within 2 points | 55.4% after routing | | release run, own check |
+| outline and pins | as 1.1 | 82.566 x 152.28 um, LEF pins as 1.1's | 362.232 x 377.46 um, LEF pins as 1.1's | release run, `scripts/lef_compare.py` |
+| channels between slices | at most 12 um | | 10.03 um | release run, own check |
+| notch | about a third of the box | | 35.1% | release run, own check |
+| static IR drop | at most 0.6% slice, 1.8% top | 0.30% VDD, 0.43% VSS | 1.14% VDD, 1.16% VSS, each slice at 21.67 mW | release run, sign-off |
+| drop, flat, specification's basis | 1.8% top, 2.4% both levels | | top cells 0.94%, slice cells 1.05%, register files 0.94% | release run, own check |
+| scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 | 4 of 1,728 or 1,729, 12 through slices | release run, own check |
+| scan wiring | under 3% of routed wirelength | | 2.72% of the block (4.75% of the top's own wire) | release run, own check |
+| final-netlist simulations | MBIST and scan | | MBIST 8 of 8 runs, 20,500 cycles; scan 16 chains, 200 capture patterns, no miss | release run, `make sim-final` |
+| spare cells | every cell within 25 um of a group | 8 groups, 9.91 um2 | 27 groups, 33.46 um2 | release run, own check |
+| test points | planned in doc/plan.rst | 274 cells, 43.9 um2 | 307 cells, 35.8 um2 | clean clone of a2825ab (the same layout), `scripts/cell_kinds.py` |
 | function against 1.1 | equal with test_mode and scan_en low | proved | proved by unit | `make equivalence-release` |
 | arrivals per cycle | 1.0 per slice | 1.0 | 1.0 | sign-off bench |
 | frame interval | at most 3 cycles | | 2 | sign-off bench |
 | ACK request to first word | at most 12 cycles | | 10 | sign-off bench |
 | March C- on every macro | within 25,000 cycles | | 20,518 | sign-off bench |
-| stuck-at test coverage, every pin reached | 98% | | 86.15%, a miss (fault coverage 82.04%) | `make atpg` on the build of 5a2917d |
-| stuck-at test coverage, no wrapper | 98% | | 85.41%, a miss (fault coverage 81.33%) | `make atpg` on the build of 5a2917d |
-| patterns and tester time at 100 MHz | | | 6,555 and 6,493 patterns, 113.52 and 112.45 ms | `make atpg` on the build of 5a2917d |
-| STIL replay from power-up | 0 mismatches | | 108,208,285 and 103,910,377 bits, 0 mismatches | `make atpg-replay` on the build of 5a2917d |
-| fault sample | every DT and DS fault fails | | not finished: about 110 of 526 faults run in 55 minutes at four runs beside other jobs | `make atpg-sample` on the build of 5a2917d |
-| UD faults confirmed by the equivalence checker | at least 50 a run | | 60 of 60 proved by the checker in the wrapped run; the check fails, since 54 of 6,716 faults called unobserved (stuck outputs of clock buffers behind clock gates) reach flops | `make atpg-ud-release` on the build of 5a2917d |
-| ATPG run time at the top | 30 minutes | | 75 and 76 minutes at five threads, a miss | the build of 5a2917d |
+| stuck-at test coverage, every pin reached | 98% | | 89.17%, a miss (fault coverage 82.81%) | release run, `make atpg` |
+| stuck-at test coverage, no wrapper | 98% | | 88.36%, a miss (fault coverage 82.05%) | release run, `make atpg` |
+| patterns and tester time at 100 MHz | | | 6,443 and 6,534 patterns, 111.58 and 113.16 ms | release run, `make atpg` |
+| ATPG run time at the top | 30 minutes | | 29.7 and 29.9 minutes, both modes side by side at six threads | release run |
+| two clean builds, same STIL | same sha256 at a pinned thread count | | the same STIL file, pattern dump and fault list from the layouts of two fresh clones at six threads | release runs of e1b92d0 and 64bd4ae |
+| STIL replay from power-up | 0 mismatches | | 106,443,079 and 104,658,788 bits, 0 mismatches | release run, `make atpg-replay` |
+| fault sample | every DT and DS fault fails, and no other | | FAIL: 549 faults in 55 minutes at six runs, all 290 DT and 104 DS fail, 4 AU model faults | release run, `make atpg-sample` |
+| UD faults confirmed | at least 50 by the equivalence checker | | 60 of 60 proved in each run, 6,678 of 6,678 tied or unused confirmed | release run, `make atpg-ud-release` |
+| whole release run | within three hours | | 2 h 14 min, exit 0 | `make signoff THREADS=6` in a fresh clone of 64bd4ae |
 
 ## Releases 1.0 to 1.2
 
