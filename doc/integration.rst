@@ -371,7 +371,7 @@ must carry those on ports.
      - reason
    * - case analysis on ``test_mode`` (slice port, top TAP register)
      - all
-     - static in each mode, it opens the clock gates and bypasses the reset synchronizers in test
+     - static in each mode, it bypasses the reset synchronizers and holds the memories idle in test
    * - case analysis on ``scan_en``
      - all
      - selects the scan path only while shifting
@@ -596,7 +596,11 @@ reset      domain  inside the block                            the chip must
 rst_n      clk     two-flop reset synchronizers in the top     assert it asynchronously and release it at
                    and in each slice, ``arr_ready`` and        any time, and hold it inactive through shift
                    ``req_ready`` ANDed with the pin            unless the patterns drive it
-hresetn    hclk    two-flop reset synchronizer                 as ``rst_n``
+hresetn    hclk    two-flop reset synchronizer                 assert it asynchronously, keep it high for
+                                                               the time that the interface's Fabric reset
+                                                               gives after each release, and hold it
+                                                               inactive through shift unless the patterns
+                                                               drive it
 trst_n     tck     asynchronous reset of the TAP state, IR     assert it at power-up (the chip's power-on
                    and ``test_mode``, no synchronizer          reset serves), so that the block cannot start
                                                                in scan mode with ``tck`` stopped

@@ -18,7 +18,7 @@ Top ports
 ==================  ====  =====  ======================================================
 port                dir   width  meaning
 ==================  ====  =====  ======================================================
-clk                 in    1      core clock, 1.176 ns
+clk                 in    1      core clock, 850 MHz
 rst_n               in    1      core reset, asynchronous, active low
 arr_valid           in    1      an arrival is offered
 arr_ready           out   1      the engine takes an arrival at this edge
@@ -39,14 +39,14 @@ frm_bytes           out   6      valid bytes in this word, 1 to 32, 0 only for a
 due_valid           out   1      a due notice is presented
 due_ready           in    1      the receiver takes the notice at this edge
 due_conn            out   11     connection that owes an ACK
-hclk                in    1      AHB-Lite clock, 2.0 ns
+hclk                in    1      AHB-Lite clock, up to 500 MHz
 hresetn             in    1      AHB-Lite reset, asynchronous, active low
 hsel ... hready     in           AHB-Lite subordinate inputs (``haddr[11:0]``, ``htrans[1:0]``,
                                  ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``)
 hrdata              out   32     read data
 hreadyout           out   1      transfer done
 hresp               out   1      0 OKAY, 1 ERROR
-tck, tms, tdi       in    1      TAP, IEEE 1149.1
+tck, tms, tdi       in    1      TAP, IEEE 1149.1, ``tck`` up to 50 MHz
 trst_n              in    1      TAP reset, asynchronous, active low
 tdo                 out   1      TAP data out, changes on the falling edge of ``tck``
 scan_en             in    1      scan shift enable
@@ -55,10 +55,13 @@ scan_in             in    16     ``[5:0]`` slice 0, ``[11:6]`` slices 1, 2 and 3
 scan_out            out   16     as ``scan_in``, tied low until the chains are stitched
 ==================  ====  =====  ======================================================
 
+Bounds given in ``hclk`` or ``tck`` cycles hold at every ratio of these clocks to ``clk``.
+
 A transfer on the arrival, request, frame and due interfaces is taken at a ``clk`` edge where
-valid and ready are both high. A presented word or notice stays unchanged until it is taken,
-except where a reset or MBIST start drops it (see below). ``arr_ready`` and ``req_ready`` are
-registers ANDed with the ``rst_n`` pin, so they are low from the instant ``rst_n`` falls.
+valid and ready are both high. A source may change or withdraw an offer that has not been taken.
+A presented word or notice stays unchanged until it is taken, except where a reset or MBIST start
+drops it (see below). ``arr_ready`` and ``req_ready`` are registers ANDed with the ``rst_n`` pin,
+so they are low from the instant ``rst_n`` falls.
 
 Arrivals
 ========
@@ -165,9 +168,9 @@ or clear:
 - It holds every arrival issued to the slice before the request's READOUT. An ARRIVE of the same
   row issued in the same cycle is folded with the READOUT and is included.
 - An arrival accepted at edge a is included in every frame whose request is accepted at edge
-  a + 1 + w or later. Here w is the number of cycles the arrival waited in its slice's queue,
-  which is zero while that queue is empty and the slice's slot is free. A request accepted at
-  edge a or earlier may or may not include it.
+  a + 1 + w or later. Here w is the number of cycles the arrival waited in the input register
+  and in its slice's queue, which is zero while both are empty and the slice's slot is free. A
+  request accepted at edge a or earlier may or may not include it.
 
 Frames leave in the order their requests were accepted, and the words of one frame are never
 interleaved with another frame. Every request gives exactly one frame.
@@ -201,9 +204,10 @@ word and ``frm_conn`` carries the request's connection on every word. A row with
 one word with ``frm_data`` zero, ``frm_bytes`` = 0 and ``frm_last`` high.
 
 Latency and rate. An uncontended request accepted at edge 0 presents its first word from edge
-10. Requests are taken at most one in two cycles, and one in three while the staging buffer
-holds a frame. ``req_ready`` is also low while the staging buffer lacks room for the requests
-in flight, during a core reset and the clearing after it, and during MBIST.
+10. Requests are taken at most one in two cycles, and may be taken one in three while earlier
+frames wait for the encoder or for ``frm_ready``. ``req_ready`` is also low while the staging
+buffer lacks room for the requests in flight, during a core reset and the clearing after it, and
+during MBIST.
 
 Due notices
 ===========
@@ -219,6 +223,9 @@ ways:
 - ARM_NOW (release 1.1), when an ack-eliciting arrival below L or past a gap moves the row out
   of idle. The timer queues the notice in the cycle in which it writes the entry armed, and
   drops it when the due FIFO is full, for the same reason as IMMEDIATE.
+
+An IMMEDIATE or ARM_NOW notice is presented 12 cycles after the arrival was accepted, while
+nothing else waits for the timer or the due FIFO.
 
 Notices leave in the order they entered the due FIFO. A connection can get more than one
 notice for one pending period (an IMMEDIATE or an ARM_NOW, and then a CHECK_PENDING) or a
@@ -259,7 +266,9 @@ max_ack_delay x 1000, or whose parity is wrong, makes the distributor issue a CH
 connection's slice. A CHECK reports the row's state and writes the row back unchanged. With
 ``due_ready`` high and the timer port not oversubscribed, the notice of an expired pending
 connection is presented at most 16,500 cycles after ``now_us`` reaches its time plus
-max_ack_delay x 1000.
+max_ack_delay x 1000. The port is oversubscribed while event writes ask for more than seven
+cycles in eight, and notices may then come later than this bound. With ``due_ready`` low for
+some cycles, the bound grows by those cycles and one sweep pass (16,384 cycles).
 
 INIT
 ====
@@ -301,7 +310,7 @@ addr     name                    access  domain  content
 0x020    MBIST_CTRL              WO      core    [0] start
 0x024    MBIST_STATUS            RO      core    [0] busy, [1] done, [2] fail,
                                                  [31:16] cycles of the last run (saturating)
-0x028    MBIST_SEL               RW      core    [6:0] macro index 0 to 65
+0x028    MBIST_SEL               RW      core    [6:0] macro index 0 to 65, reset 0
 0x02C    MBIST_RESULT            RO      core    [0] fail of the selected macro,
                                                  [26:16] its first failing address
 =======  ======================  ======  ======  =================================================
@@ -320,7 +329,7 @@ zero.
   ``done`` and ``fail`` are set at the end of a complete march, when all 66 macros are done,
   so both ``done`` and ``busy`` are high during the clearing. ``done`` falls at the next start
   or core reset. The cycle count runs from start to the end of the march, the 16-cycle drain
-  included, and then holds.
+  included, and then holds. A run aborted by a TAP reset keeps the count it had reached.
 - MBIST_SEL selects macro index 0 to 63 (slice index / 16, macro index mod 16 = bank x 4 +
   column), 64 (timer) or 65 (staging). MBIST_RESULT reads zero for an index above 65. There is
   one selection register, written by both this register and the TAP's MBIST_SEL, and the last
@@ -353,7 +362,8 @@ write of INIT in its wait states when MBIST starts          ERROR, may or may no
 
 ERROR is the two-cycle response of AHB-Lite. A transfer answered with ERROR changes nothing,
 except the INIT that MBIST interrupts. An INIT write completes within 16 hclk cycles after the
-slice executed it, and the slice executes it after the arrivals queued ahead of it.
+slice executed it, and the slice executes it after the arrivals queued ahead of it. On an idle
+engine an INIT write completes within 16 hclk cycles.
 
 An INIT is never held waiting for the engine. While ``core_ready`` is low (during a core reset,
 the row and timer clearing after it, or a MBIST run and its clearing) it is refused, and
@@ -396,6 +406,9 @@ either side, that took effect at least 8 ``tck`` cycles before Capture-DR. A DR 
 follows an MBIST_SEL update directly (Update-DR to Capture-DR in 3 cycles) can therefore still
 capture the previous selection. A core reset is such a change, and the three then capture
 zero until the core is out of reset.
+
+An MBIST start or an MBIST_SEL update takes effect in the core within 5 ``clk`` cycles after the
+rising edge of ``tck`` that leaves Update-DR (for a start, ``arr_ready`` falls).
 
 ``test_mode`` rises at Update-IR of SCAN_MODE and falls at the next Update-IR of another
 instruction or at a TAP reset. The TAP's state, IR and ``test_mode`` are outside the scan
@@ -477,6 +490,7 @@ Core reset (``rst_n``):
 
 - ``arr_ready`` and ``req_ready`` fall with the pin and stay low until the slices have cleared
   their rows (128 cycles) and the timer has cleared its entries (2,048 cycles) after release.
+  They rise at the 2,053rd ``clk`` edge after ``rst_n`` rises.
 - ``frm_valid`` and ``due_valid`` fall at the first ``clk`` edge in reset. A word or notice
   taken at that edge counts as delivered, and a frame can end without ``frm_last``.
 - Rows, timer entries, queues, FIFOs, staging, core-domain registers, counters and MBIST results
@@ -491,9 +505,10 @@ Core reset (``rst_n``):
 
 Fabric reset (``hresetn``):
 
-- The AHB-Lite interface returns to idle with ``hreadyout`` high. A core-domain write in its
-  wait states when the reset asserts may or may not take effect, and an INIT may or may not
-  execute.
+- Once released, ``hresetn`` stays high for at least four ``hclk`` cycles.
+- The AHB-Lite interface returns to idle with ``hreadyout`` high, from the second ``hclk``
+  edge after ``hresetn`` falls. A core-domain write in its wait states when the reset asserts
+  may or may not take effect, and an INIT may or may not execute.
 - A transfer whose address phase is taken at one of the last two ``hclk`` edges before
   ``hresetn`` rises, or at one of the two edges after it while the synchronizer releases, is
   held with wait states and answered as usual once the reset has ended.
@@ -579,7 +594,8 @@ INIT register       1          the INIT taken from the register block
 slice queue         4          ARRIVE and INIT of one slice in acceptance order, one a slice
 event FIFO          8          one slice's events in its pipeline order, one a slice
 CHECK FIFO          2          the sweep's CHECK requests for one slice, one a slice
-due FIFO            16         due notices in the order they were raised
+due FIFO            16         due notices in the order they were raised, the presented one
+                               included
 staging buffer      64 frames  frames waiting for the encoder
 ==================  =========  =============================================================
 
@@ -631,7 +647,8 @@ op_time             in    24     arrival time (ARRIVE)
 op_eliciting        in    1      ack-eliciting (ARRIVE)
 op_mad              in    12     max_ack_delay (INIT)
 rd_valid            out   1      a snapshot is presented
-rd_data             out   256    ``[232:0]`` data word after the op, zero unless ``rd_valid``
+rd_data             out   256    ``[232:0]`` data word after the op, zero unless ``rd_valid``,
+                                 ``[255:233]`` zero
 ev_valid            out   1      an event is presented
 ev_kind             out   2      event code, see below
 ev_row              out   9      row of the event
@@ -677,20 +694,22 @@ ARRIVE    merged as under Arrivals                            event by the ACK s
 folded    ARRIVE with ``op_fold``, merged, then state idle    snapshot after the merge,
                                                               no event
 READOUT   state idle                                          snapshot of the row before it
-INIT      empty, max_ack_delay = ``op_mad``, state idle       none
+INIT      empty as after clearing (L, count, offsets and      none
+          time 0), max_ack_delay = ``op_mad``, state idle
 CHECK     unchanged                                           CHECK_PENDING if pending or
                                                               immediate sent, else CHECK_IDLE
 ========  ==================================================  =================================
 
 ``op_ready`` falls in the cycle after reset asserts and stays low while the slice clears its
-rows (128 cycles after reset release, and again after every fall of ``mbist_run``). Clearing
-writes every row empty with L = 0, count 0, offsets 0, time 0, state idle, max_ack_delay =
-``cfg_default_mad`` and valid check bits.
+rows (128 cycles after reset release, and again after every fall of ``mbist_run``). It rises at
+the 130th ``clk`` edge after ``rst_n`` rises. Clearing writes every row empty with L = 0, count
+0, offsets 0, time 0, state idle, max_ack_delay = ``cfg_default_mad`` and valid check bits.
 
-``mbist_fail``, ``mbist_sel_fail`` and ``mbist_sel_addr`` keep the results of the last complete
-march after ``mbist_run`` falls, through the clearing and any later ops, until ``mbist_run``
-rises again or the slice is reset. The top reads them there. ``mbist_sel_fail`` and
-``mbist_sel_addr`` follow a change of ``mbist_sel`` within three cycles.
+``mbist_done`` rises 1,284 cycles after ``mbist_run`` rises. ``mbist_fail``, ``mbist_sel_fail``
+and ``mbist_sel_addr`` keep the results of the last complete march after ``mbist_run`` falls,
+through the clearing and any later ops, until ``mbist_run`` rises again or the slice is reset.
+The top reads them there. ``mbist_sel_fail`` and ``mbist_sel_addr`` follow a change of
+``mbist_sel`` within three cycles.
 
 While ``test_mode`` is high the row store holds the read and write enables of its macros low,
 on the functional and the MBIST path, so that scan shifting never writes a row (see Scan mode for

@@ -260,6 +260,9 @@ hclk     2.0 ns (500 MHz)      AHB-Lite interface, top only
 tck      20 ns (50 MHz)        TAP, top only
 =======  ====================  ==========================================================
 
+``clk`` runs at 850 MHz, and ``hclk`` and ``tck`` at any frequency up to 500 MHz and 50 MHz.
+Bounds in ``hclk`` or ``tck`` cycles hold at every such ratio.
+
 =========  =========================================================================
 mode       clocks and settings
 =========  =========================================================================
@@ -280,7 +283,7 @@ Crossings:
 - Core to AHB. STATUS is synchronized into ``hclk`` and can lag the core by a few cycles.
 
 Clock gates and synchronizers are ASAP7 cells behind the wrappers ``cg_wrap`` and ``sync2``.
-Every clock gate has its test enable on ``test_mode``.
+Every clock gate has its test enable on ``scan_en``.
 
 The top's clock tree treats each slice's ``clk`` pin as a sink with the slice's insertion
 delay from its timing view. The port registers of both levels are then within the
