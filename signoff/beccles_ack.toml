@@ -58,8 +58,8 @@ reason = "IEEE 1149.1 TRST resets the TAP controller, its instruction register a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.u_core_regs.core_ready", "u_ctrl.u_core_regs.tap_result_seq", "u_ctrl.u_core_regs.tap_sel_ack", "u_ctrl.u_core_regs.tap_start_ack", "u_ctrl.u_mbist_ctrl.busy", "u_ctrl.u_mbist_ctrl.done", "u_ctrl.u_mbist_ctrl.fail", "u_ctrl.u_reg_xing.ack", "u_ctrl.u_reg_xing.req", "u_ctrl.u_tap.result_seen", "u_ctrl.u_tap.sel_req", "u_ctrl.u_tap.start_req", "u_ctrl.u_tap.tap_reset"]
-reason = "status flags and the request, acknowledge and sequence toggles of the AHB and TAP handshakes cross through two-flop synchronizers"
+from = ["u_ctrl.u_core_regs.core_ready", "u_ctrl.u_core_regs.status_seq", "u_ctrl.status_seen", "u_ctrl.u_core_regs.tap_result_seq", "u_ctrl.u_core_regs.tap_sel_ack", "u_ctrl.u_core_regs.tap_start_ack", "u_ctrl.u_reg_xing.ack", "u_ctrl.u_reg_xing.req", "u_ctrl.u_tap.result_seen", "u_ctrl.u_tap.sel_req", "u_ctrl.u_tap.start_req", "u_ctrl.u_tap.tap_reset"]
+reason = "the engine-ready flag, which STATUS shows alone, and the request, acknowledge and sequence toggles of the AHB, STATUS and TAP handshakes cross through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -76,6 +76,12 @@ reason = "the AHB request's address and data are held until the synchronized req
 scheme = "qualified"
 from = ["u_ctrl.u_reg_xing.rsp_hold"]
 reason = "the core's response is held until the synchronized acknowledge toggle loads it into the AHB slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_core_regs.status_word"]
+to = ["u_ctrl.mbist_status"]
+reason = "STATUS's MBIST busy, done and fail are held in the core domain as one word and loaded into the AHB side by its synchronized sequence toggle, so a read never mixes two states"
 
 [[crossing]]
 scheme = "qualified"

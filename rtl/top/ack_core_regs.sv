@@ -25,6 +25,9 @@ module ack_core_regs (
   input  logic [3:0]  cnt_drop,
   output logic        core_alive,          // out of reset, for the AHB side
   output logic        core_ready,          // engine takes traffic, for STATUS
+  input  logic        status_seen,         // AHB side has taken status_word
+  output logic        status_seq,
+  output logic [2:0]  status_word,         // {fail, done, busy} for STATUS
 
   // MBIST
   output logic        start_ahb,
@@ -98,6 +101,8 @@ module ack_core_regs (
   logic        sel_req_sync;
   logic        result_seen_sync;
   logic [21:0] result_now;
+  logic        status_seen_sync;
+  logic [2:0]  status_now;
 
   assign {write, word, wdata} = req_data;
 
@@ -254,6 +259,30 @@ module ack_core_regs (
     end else begin
       core_alive <= 1'b1;
       core_ready <= engine_ready;
+    end
+  end
+
+  // MBIST STATUS FOR THE AHB SIDE
+  // busy, done and fail cross as one word, so that no STATUS read mixes the bits of two states.
+  // A new word is held only once the AHB side has taken the last one, and status_seq toggles to
+  // tell it that a word is held.
+  assign status_now = {mbist_fail, mbist_done, mbist_busy};
+
+  sync2 #(
+    .W (1)
+  ) u_status_sync (
+    .clk (clk),
+    .d   (status_seen),
+    .q   (status_seen_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_seq  <= 1'b0;
+      status_word <= '0;
+    end else if (status_seen_sync == status_seq && status_word != status_now) begin
+      status_seq  <= !status_seq;
+      status_word <= status_now;
     end
   end
 

@@ -56,7 +56,10 @@ module ack_ctrl (
   logic        core_alive;
   logic        core_ready;
   logic        core_alive_sync;
-  logic [3:0]  status_sync;
+  logic        core_ready_sync;
+  logic        status_seq_sync;
+  logic        status_seen;
+  logic [2:0]  mbist_status;               // {fail, done, busy}
   logic        core_up;
   logic        xing_valid;
   logic [36:0] xing_data;
@@ -80,6 +83,8 @@ module ack_ctrl (
   logic [15:0] mbist_cycles;
   logic        sel_fail;
   logic [10:0] sel_addr;
+  logic        status_seq;
+  logic [2:0]  status_word;
 
   // TAP SIDE
   logic        tap_reset;
@@ -105,14 +110,26 @@ module ack_ctrl (
 
   // CORE STATUS TO AHB
   sync2 #(
-    .W (5)
+    .W (3)
   ) u_status_sync (
     .clk (hclk),
-    .d   ({core_alive, mbist_fail, mbist_done, mbist_busy, core_ready}),
-    .q   ({core_alive_sync, status_sync})
+    .d   ({core_alive, core_ready, status_seq}),
+    .q   ({core_alive_sync, core_ready_sync, status_seq_sync})
   );
 
   assign core_up = core_alive_sync && core_rst_seen_n;
+
+  // The MBIST bits are taken as one word, once status_seq has shown that the core holds it.
+  // Both sides start from zero in a core reset, and a fabric reset keeps the last word.
+  always_ff @(posedge hclk) begin
+    if (!core_rst_seen_n) begin
+      status_seen  <= 1'b0;
+      mbist_status <= '0;
+    end else if (status_seq_sync != status_seen) begin
+      status_seen  <= status_seq_sync;
+      mbist_status <= status_word;
+    end
+  end
 
   ack_ahb_regs u_ahb_regs (
     .hclk       (hclk),
@@ -128,7 +145,7 @@ module ack_ctrl (
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .core_up    (core_up),
-    .status     ({status_sync[3:1], status_sync[0] && core_rst_seen_n}),
+    .status     ({mbist_status, core_ready_sync && core_rst_seen_n}),
     .xing_valid (xing_valid),
     .xing_data  (xing_data),
     .xing_abort (xing_abort),
@@ -143,20 +160,21 @@ module ack_ctrl (
     .RSP_W     (33),
     .RESET_RSP ({1'b1, 32'd0})
   ) u_reg_xing (
-    .src_clk   (hclk),
-    .src_rst   (fabric_rst),
-    .src_valid (xing_valid),
-    .src_data  (xing_data),
-    .src_abort (xing_abort),
-    .src_ready (xing_ready),
-    .src_done  (xing_done),
-    .src_rsp   (xing_rsp),
-    .dst_clk   (clk),
-    .dst_rst   (core_rst),
-    .dst_valid (req_valid),
-    .dst_data  (req_data),
-    .dst_done  (req_done),
-    .dst_rsp   (req_rsp)
+    .src_clk      (hclk),
+    .src_rst      (fabric_rst),
+    .dst_rst_seen (!core_rst_seen_n),
+    .src_valid    (xing_valid),
+    .src_data     (xing_data),
+    .src_abort    (xing_abort),
+    .src_ready    (xing_ready),
+    .src_done     (xing_done),
+    .src_rsp      (xing_rsp),
+    .dst_clk      (clk),
+    .dst_rst      (core_rst),
+    .dst_valid    (req_valid),
+    .dst_data     (req_data),
+    .dst_done     (req_done),
+    .dst_rsp      (req_rsp)
   );
 
   ack_core_regs u_core_regs (
@@ -181,6 +199,9 @@ module ack_ctrl (
     .cnt_drop        (cnt_drop),
     .core_alive      (core_alive),
     .core_ready      (core_ready),
+    .status_seen     (status_seen),
+    .status_seq      (status_seq),
+    .status_word     (status_word),
     .start_ahb       (start_ahb),
     .start_tap       (start_tap),
     .tap_reset_sync  (tap_reset_sync),

@@ -7,6 +7,7 @@ module ack_reg_xing #(
   // SOURCE SIDE
   input  logic             src_clk,
   input  logic             src_rst,
+  input  logic             dst_rst_seen,       // destination reset, in the source domain
   input  logic             src_valid,
   input  logic [REQ_W-1:0] src_data,
   input  logic             src_abort,          // withdraw the request, no answer
@@ -24,6 +25,8 @@ module ack_reg_xing #(
 );
 
   logic             req;
+  logic             req_next;
+  logic             dropped;                 // raised request whose answer goes to nobody
   logic [REQ_W-1:0] req_hold;
   logic             req_sync;
   logic             ack;
@@ -43,17 +46,25 @@ module ack_reg_xing #(
   );
 
   assign src_ready = !req && !ack_sync;
-  assign src_done  = req && ack_sync && !src_abort;
+  assign src_done  = req && ack_sync && !dropped && !src_abort;
   assign src_rsp   = rsp_hold;
 
-  always_ff @(posedge src_clk) begin
-    if (src_rst || src_abort) begin
-      req <= 1'b0;
-    end else if (src_valid && src_ready) begin
-      req <= 1'b1;
-    end else if (ack_sync) begin
-      req <= 1'b0;
+  // A source reset or a withdrawal leaves the request raised until it is acknowledged, because
+  // the destination may already be acting on it. Its answer is then dropped, and the next request
+  // waits for the acknowledge to fall. Only a destination reset, in which nothing is executed and
+  // the acknowledge follows the request, lowers it at once.
+  always_comb begin
+    req_next = req;
+    if (dst_rst_seen || (req && ack_sync)) begin
+      req_next = 1'b0;
+    end else if (src_valid && src_ready && !src_rst && !src_abort) begin
+      req_next = 1'b1;
     end
+  end
+
+  always_ff @(posedge src_clk) begin
+    req     <= req_next;
+    dropped <= req_next && (dropped || src_rst || src_abort);
   end
 
   always_ff @(posedge src_clk) begin
