@@ -1,10 +1,11 @@
 # RELEASE EQUIVALENCE
-# Release 2.0 changes test logic alone, so with test_mode and scan_en low its RTL must equal the
-# RTL of release 1.1 (aa6816f with its RTL patch). The slice is proved whole. At the top test_mode
-# is a TAP register and cannot be held as an input, so the changed modules under the top are proved
-# one by one, and beccles_ack.sv may differ only in how the test pins are connected. Modules whose
-# ports differ between the releases are proved through the wrappers in equiv/, which give both
-# releases the same port list. RELEASE_NEW_ROOT points the check at another copy of the 2.0 tree.
+# Release 2.0 changes test logic and mends the register path, so with test_mode and scan_en low its
+# RTL must equal the RTL of release 1.1 (aa6816f with its RTL patch) outside the mended files. The
+# slice is proved whole. At the top test_mode is a TAP register and cannot be held as an input, so
+# the changed modules under the top are proved one by one, and beccles_ack.sv may differ only in how
+# the test pins are connected. Modules whose ports differ between the releases are proved through
+# the wrappers in equiv/, which give both releases the same port list. RELEASE_NEW_ROOT points the
+# check at another copy of the 2.0 tree.
 RELEASE_BASE = aa6816f
 RELEASE_WORK ?= $(BUILD)/release_equivalence
 RELEASE_OLD = $(RELEASE_WORK)/release_1_1
@@ -12,6 +13,10 @@ RELEASE_NEW_ROOT ?= $(CURDIR)
 RELEASE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 RELEASE_UNITS = ack_slice ack_distributor ack_timer ack_staging
+# The register path's mends change the control block's function on purpose: the crossing keeps a
+# cut request raised until it is acknowledged, STATUS takes the MBIST bits as one word, and the TAP
+# keeps its selection through a reset. The benches test these files, and they are not proved.
+RELEASE_FIXED = top/ack_ctrl.sv top/ack_core_regs.sv top/ack_reg_xing.sv top/ack_tap.sv
 release_files = $$(cd $(1) && python3 $(CURDIR)/scripts/design_files.py designs/$(2).json)
 
 .PHONY: equivalence-release release-rtl release-changes $(addprefix equivalence-release-,$(RELEASE_UNITS))
@@ -53,6 +58,6 @@ equivalence-release-ack_staging: release-rtl
 
 release-changes: $(addprefix equivalence-release-,$(RELEASE_UNITS))
 	python3 scripts/release_changes.py $(RELEASE_OLD)/rtl $(RELEASE_NEW_ROOT)/rtl --top top/beccles_ack.sv \
-	  --pin test_mode --pin scan_en $(foreach unit,ack_slice ack_distributor_ports ack_timer_ports ack_staging,\
+	  --pin test_mode --pin scan_en $(addprefix --fixed ,$(RELEASE_FIXED)) $(foreach unit,ack_slice ack_distributor_ports ack_timer_ports ack_staging,\
 	  --modules $(RELEASE_WORK)/$(unit)/modules.txt) > $(RELEASE_WORK)/changes.txt; \
 	  status=$$?; cat $(RELEASE_WORK)/changes.txt; exit $$status

@@ -11,6 +11,7 @@ parser.add_argument("new")
 parser.add_argument("--modules", action="append", default=[], help="modules of a proved unit, one a line")
 parser.add_argument("--top", required=True, help="file of the top, relative to both trees")
 parser.add_argument("--pin", action="append", default=[], help="pin whose connection the top may change")
+parser.add_argument("--fixed", action="append", default=[], help="file that a functional fix changes, relative to both trees")
 args = parser.parse_args()
 
 old = Path(args.old)
@@ -31,10 +32,16 @@ changed = sorted(path for path in old_files & new_files if (old / path).read_byt
 for path in changed:
     if str(path) == args.top:
         continue
-    state = "in a proved unit" if path.stem in proved else "NOT PROVED"
-    print(f"changed {path}: {state}")
-    if path.stem not in proved:
+    if path.stem in proved:
+        state = "in a proved unit"
+    elif str(path) in args.fixed:
+        state = "a functional fix, not proved"
+    else:
+        state = "NOT PROVED"
         faults.append(f"{path} changed outside the proved units")
+    print(f"changed {path}: {state}")
+faults += [f"{name} is listed as a fix but did not change" for name in args.fixed
+           if Path(name) not in changed]
 
 # CONNECTIONS OF THE TOP
 pins = "|".join(re.escape(pin) for pin in args.pin)
