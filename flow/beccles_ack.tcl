@@ -7,6 +7,8 @@ set channel 10.0              ;# between neighbouring slices, and between the ti
 set channel_max 12.0
 set strip_height 45.0         ;# under slices 1 to 3, for their ports and the readout bus
 set pin_edge_band 2.16        ;# rows kept empty under the pin edges of slices 1 to 3
+set staging_pin_band 4.32     ;# placed at a lower density west of the staging memory's pins
+set staging_pin_band_density 50   ;# percent
 set control_height 20.0       ;# under slice 0, for AHB-Lite, TAP and MBIST control
 set timer_macro u_timer.u_mem_timer.u_ram_timer
 set staging_macro u_staging.u_mem.u_ram_stage
@@ -63,9 +65,10 @@ set end_latch ""
 set scan_out_gate AND2x2_ASAP7_75t_R   ;# every scan_out, slice chains included
 
 # PLACEMENT
-# The strip under slices 1 to 3 is full of buses, and at 0.55 and 0.50 its cells gathered under
-# the slices' pin edges until one gcell edge stayed over its capacity after repair.
-set place_density 0.47
+# The strip under slices 1 to 3 is full of buses. Its cells gather under the pin edges of slices 1
+# and 2 while the east end stays empty, and at 0.47 and above one gcell edge there stayed over its
+# capacity after repair.
+set place_density 0.44
 set max_fanout 24
 set routing_layers M2-M7
 

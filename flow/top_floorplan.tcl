@@ -117,23 +117,35 @@ proc block_around_fixed {block x0 y0 x1 y1} {
       lappend columns [list [$box xMin] [$box xMax]]
     }
   }
+  set blockages {}
   set left $x0
   foreach column [lsort -integer -index 0 $columns] {
     lassign $column column_left column_right
     if {$column_left > $left} {
-      odb::dbBlockage_create $block $left $y0 $column_left $y1
+      lappend blockages [odb::dbBlockage_create $block $left $y0 $column_left $y1]
     }
     set left [expr {max($left, $column_right)}]
   }
   if {$left < $x1} {
-    odb::dbBlockage_create $block $left $y0 $x1 $y1
+    lappend blockages [odb::dbBlockage_create $block $left $y0 $x1 $y1]
   }
+  return $blockages
 }
 set band_top [expr {round(($row_y - $slice_halo) * $dbu)}]
 set band_bottom [expr {round(($row_y - $slice_halo - $pin_edge_band) * $dbu)}]
 for {set slice 1} {$slice < 4} {incr slice} {
   set box [[$block findInst u_slice$slice] getBBox]
   block_around_fixed $block [$box xMin] $band_bottom [$box xMax] $band_top
+}
+
+# The inputs of the staging memory get their hold buffers next to its pin edge, where one vertical
+# gcell edge stayed over capacity after repair at the placer's full density. A band there is
+# placed at a lower density.
+set staging_box [[$block findInst $staging_macro] getBBox]
+set band_right [expr {[$staging_box xMin] - round($slice_halo * $dbu)}]
+set band_left [expr {$band_right - round($staging_pin_band * $dbu)}]
+foreach blockage [block_around_fixed $block $band_left [$staging_box yMin] $band_right [$staging_box yMax]] {
+  $blockage setMaxDensity $staging_pin_band_density
 }
 
 # SPARE CELLS
