@@ -18,6 +18,7 @@ module beccles_ack_tb;
   localparam int  DUE_ENTRIES     = 16;       // due FIFO
   localparam int  AT_ONCE         = 12;       // arrival taken to its notice, 11 unless the sweep has the port
   localparam int  RESET_TRIALS    = 28;       // core resets stepped through a register read
+  localparam int  CUT_ROUNDS      = 6;        // fabric resets into an INIT, for each first access
   localparam int  RACE_CYCLES     = 8;
   localparam int  QUIET_CYCLES    = 1024;
   localparam int  CORE_WAITS      = 16;       // hclk wait states of a core-domain access
@@ -2697,8 +2698,137 @@ module beccles_ack_tb;
                            u_ahb.last_waits));
   endtask
 
+  // An INIT waits behind a busy slice when hresetn cuts it, and the first access after the release
+  // is taken at the first hclk edge after it: a read of ACK_DELAY_EXP (kind 0), a write of it
+  // (kind 1) or an INIT of another connection (kind 2). The cut INIT may or may not execute, so
+  // its connection takes no request or eliciting arrival until it is opened again.
+  localparam logic [11:0] CUT_MAD = 12'd60;
+  localparam int CUT_EDGES [CUT_ROUNDS] = '{2, 3, 4, 5, 7, 6};   // H0 to the fall of hresetn
+  localparam int CUT_HOLDS [CUT_ROUNDS] = '{1, 3, 6, 2, 1, 5};   // hclk cycles low
+
+  task automatic init_cut_by_fabric_reset(input int kind, input int round, inout int audited [$]);
+    int          slice;
+    int          requested [$];
+    int          receiving [$];
+    int          cut;
+    int          opened;
+    int          cut_at;
+    int          held;
+    string       state;
+    logic [31:0] exponent;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    string       fault;
+    string       access;
+    item_t       item;
+    longint      started;
+
+    slice = (kind * CUT_ROUNDS + round) % 4;
+    for (int index = 0; index < 12; index++) begin
+      requested.push_back(conn_of(slice, 200 + index));
+      receiving.push_back(conn_of(slice, 220 + index));
+    end
+    cut = receiving[(kind * CUT_ROUNDS + round) % 12];
+    opened = conn_of(slice, 240 + round);
+    exponent = 32'(1 + (kind * CUT_ROUNDS + round) % 15);
+    written = exponent + 32'd5;
+    cut_at = CUT_EDGES[(round + kind) % CUT_ROUNDS];
+    held = CUT_HOLDS[(round + kind) % CUT_ROUNDS];
+    if (kind == 2) begin
+      arrive(opened, 62'(500 + 10 * round));
+      arrive(opened, 62'(503 + 10 * round));
+      settle(16);
+      audited.push_back(opened);
+    end
+    ahb_write(REG_EXPONENT, exponent);
+
+    // BUSY SLICE
+    // Requests of empty rows give frames without an ACK Delay, so the exponent written below
+    // cannot change them.
+    for (int index = 0; index < 120; index++)
+      arrive(receiving[index % 12], 62'(1000 * (kind * CUT_ROUNDS + round + 1) + index / 12), 1'b0);
+    for (int index = 0; index < 60; index++) request(requested[index % 12]);
+    cycles($urandom_range(20, 60));
+
+    // INIT CUT BY HRESETN
+    // The INIT's address phase is taken at the second edge after it is posted (H0). hresetn falls
+    // cut_at edges later, and the first access is driven in the cycle before the release, while
+    // the INIT may still be in its data phase.
+    @(posedge hclk);
+    ahb_post(1'b1, REG_INIT, {4'd0, CUT_MAD, 5'd0, 11'(cut)}, 1'b0, INIT_WAITS, 1'b1, 1'b0, '0, '0);
+    repeat (2 + cut_at) @(posedge hclk);
+    #0.7 hresetn = 1'b0;
+    state = "answered";
+    if (ahb_go) state = "in its wait states";
+    repeat (held - 1) @(posedge hclk);
+    if (kind == 2) begin
+      item = '0;
+      item.kind = ITEM_INIT;
+      item.mad = 12'(100 + round);
+      item.accepted = cycle;
+      item.finished = -1;
+      started = cycle;
+      append_item(opened, item);
+      content_row[opened] = row_empty(item.mad);
+    end
+    fork
+      begin
+        @(posedge hclk);
+        #0.9 hresetn = 1'b1;
+      end
+      case (kind)
+        0: u_ahb.overlapped(1'b0, REG_EXPONENT, '0, INIT_WAITS, rdata, error, waits, fault);
+        1: u_ahb.overlapped(1'b1, REG_EXPONENT, written, INIT_WAITS, rdata, error, waits, fault);
+        default: u_ahb.overlapped(1'b1, REG_INIT, {4'd0, 12'(100 + round), 5'd0, 11'(opened)}, INIT_WAITS,
+                                  rdata, error, waits, fault);
+      endcase
+    join
+    wait (!ahb_go);
+    case (kind)
+      0: access = "read of ACK_DELAY_EXP";
+      1: access = "write of ACK_DELAY_EXP";
+      default: access = $sformatf("INIT of conn %0d", opened);
+    endcase
+    $display("resets: INIT of conn %0d %0s when hresetn fell %0d edges after its address phase, low for %0d cycles; the %0s answered %0s 0x%08h after %0d wait states",
+             cut, state, cut_at, held, access, error ? "ERROR" : "OKAY", rdata, waits);
+    if (fault != "") begin
+      fail($sformatf("the first AHB access after hresetn: %s", fault));
+      return;
+    end
+
+    // FIRST ACCESS
+    if (kind == 0 && (error || rdata !== exponent))
+      fail_later($sformatf("the %0s at the first hclk edge after hresetn answered %0s 0x%08h, expected OKAY 0x%08h",
+                           access, error ? "ERROR" : "OKAY", rdata, exponent));
+    if (kind != 0 && error)
+      fail_later($sformatf("the %0s at the first hclk edge after hresetn answered ERROR", access));
+    if (kind == 1) begin
+      ahb_call(1'b0, REG_EXPONENT, '0, 1'b0, CORE_WAITS, 1'b1, 1'b0, '0, '0);
+      data = ahb_rdata;
+      if (ahb_error || data !== written)
+        fail_later($sformatf("ACK_DELAY_EXP read %0s 0x%08h after the write of 0x%08h at the first hclk edge after hresetn",
+                             ahb_error ? "ERROR" : "OKAY", data, written));
+    end
+    if (kind == 2) begin
+      for (int index = history[opened].size() - 1; index >= 0; index--)
+        if (history[opened][index].kind == ITEM_INIT && history[opened][index].accepted == started) begin
+          history[opened][index].finished = cycle;
+          break;
+        end
+    end
+
+    // The bench's copy of the exponent is set again, and the cut INIT's connection opened again.
+    settle(16);
+    ahb_write(REG_EXPONENT, 32'd3);
+    init_conn(cut, 12'd25);
+  endtask
+
   task automatic test_resets();
     int conns [$];
+    int audited [$];
     int early_held [2] = '{4, 12};       // the boundary and a longer reset
     logic [31:0] data;
     logic [15:0] result;
@@ -2824,6 +2954,17 @@ module beccles_ack_tb;
       wait_ready(released);
       wait_core_ready();
     end
+
+    // FABRIC RESET INTO AN INIT
+    // Every first access must wait for the cut INIT and then be answered as usual. The INITs of
+    // kind 2 are checked by the frames of their connections, which must show the rows empty.
+    for (int kind = 0; kind < 3; kind++)
+      for (int round = 0; round < CUT_ROUNDS; round++)
+        init_cut_by_fabric_reset(kind, round, audited);
+    for (int row = 220; row < 232; row++)
+      for (int slice = 0; slice < 4; slice++) audited.push_back(conn_of(slice, row));
+    audit(audited);
+    check_counters();
   endtask
 
   // MBIST
