@@ -168,9 +168,11 @@ module beccles_ack_tb;
     end
   end
 
+  real hclk_half = 1.0;            // ns
+
   initial begin : FABRIC_CLOCK
     #0.37;
-    forever #1.0 hclk = ~hclk;
+    forever #(hclk_half) hclk = ~hclk;
   end
 
   initial begin : TAP_CLOCK
@@ -3407,6 +3409,146 @@ module beccles_ack_tb;
     audit(conns);
   endtask
 
+  // MBIST RESULT ON STATUS
+  // STATUS is read on every hclk cycle from the start of a run to the fall of busy. Its MBIST bits
+  // may show the last run's state, then the run started (busy without done), then ended (busy and
+  // done) and cleared (done alone). Every read with done must show the fail of the run that set
+  // it, and no read may show busy of the new run with done of the last. An AHB-Lite start answers
+  // after the new bits have reached STATUS, so only a TAP start lets the reads see the step from
+  // the last run.
+  localparam int STATUS_RUNS = 5;
+  localparam bit    STATUS_BY_TAP [STATUS_RUNS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+  localparam bit    STATUS_FAIL [STATUS_RUNS]   = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1};
+  localparam string STATUS_SCOPE [STATUS_RUNS]  = '{"", "u_slice2", "", "", ""};
+  localparam string STATUS_MACRO [STATUS_RUNS]  = '{"u_ram_timer", "u_rf_b1_c3", "", "u_ram_stage", "u_rf_b"};
+  localparam int    STATUS_ADDR [STATUS_RUNS]   = '{1233, 91, 0, 17, 37};
+  localparam int    STATUS_BIT [STATUS_RUNS]    = '{20, 44, 0, 100, 5};
+  localparam int    STATUS_READS = 20000;       // hclk cycles of a run and its clearing, with margin
+
+  typedef enum int {
+    RUN_BEFORE,         // the start not yet seen
+    RUN_STARTED,
+    RUN_ENDED,
+    RUN_CLEARED
+  } run_phase_t;
+
+  function automatic string mbist_bits(logic [3:0] status);
+    return $sformatf("0x%01h: busy %b done %b fail %b", status, status[1], status[2], status[3]);
+  endfunction
+
+  task automatic poll_mbist_run(input int run, inout logic [3:0] previous);
+    logic [3:0]  status;
+    logic [31:0] data;
+    logic [63:0] captured;
+    run_phase_t  phase;
+    string       problem;
+    int          reads;
+    int          complaints;
+    bit          failing;
+    string       kind;
+    string       starter;
+
+    failing = STATUS_FAIL[run];
+    kind = "passing";
+    if (failing) kind = "failing";
+    starter = "AHB-Lite";
+    if (STATUS_BY_TAP[run]) starter = "the TAP";
+    macro_fault_pkg::scope = STATUS_SCOPE[run];
+    macro_fault_pkg::macro = STATUS_MACRO[run];
+    macro_fault_pkg::stuck_addr = STATUS_ADDR[run];
+    macro_fault_pkg::stuck_bit = STATUS_BIT[run];
+    macro_fault_pkg::stuck_value = 1'b0;
+    macro_fault_pkg::stuck_on = failing;
+
+    // The hclk edges move against clk from run to run.
+    hclk_half = 1.0 + 0.011 * run;
+    cycles(7 * run + 3);
+
+    // START
+    hold_expected = 1'b1;
+    hold_low_run = 0;
+    u_ahb.poll_data.delete();
+    if (STATUS_BY_TAP[run]) begin
+      tap_ir(IR_MBIST_START);
+      u_ahb.poll_on = 1'b1;
+      fork
+        u_ahb.poll(REG_STATUS);
+      join_none
+      wait (u_ahb.poll_running);
+      cycles(40);
+      tap_dr(64'd1, 1, captured);
+    end else begin
+      ahb_write(REG_MBIST_CTRL, 32'd1);
+      u_ahb.poll_on = 1'b1;
+      fork
+        u_ahb.poll(REG_STATUS);
+      join_none
+      wait (u_ahb.poll_running);
+    end
+
+    // READS
+    phase = RUN_BEFORE;
+    reads = 0;
+    complaints = 0;
+    while (phase != RUN_CLEARED && reads < STATUS_READS) begin
+      wait (u_ahb.poll_data.size() > 0 || !u_ahb.poll_running);
+      if (u_ahb.poll_data.size() == 0) break;
+      status = u_ahb.poll_data.pop_front();
+      reads++;
+      problem = "";
+      case (phase)
+        RUN_BEFORE: begin
+          if (status[1] && !status[2]) phase = RUN_STARTED;
+          else if (status[1] && status[2]) problem = "shows busy of this run with done of the last";
+          else if (status[2] && status[3] !== previous[3]) problem = "shows done of the last run with another fail";
+        end
+        RUN_STARTED: begin
+          if (!status[1] && !status[2]) problem = "shows busy fallen before done";
+          if (status[2]) begin
+            if (status[3] !== failing || !status[1])
+              problem = $sformatf("is the first to show done and should read 0x%01h", {failing, 3'b110});
+            phase = RUN_ENDED;
+          end
+        end
+        default: begin
+          if (!status[2] || status[3] !== failing) problem = $sformatf("follows done and should read 0x%01h", {failing, 3'b110});
+          else if (!status[1]) phase = RUN_CLEARED;
+        end
+      endcase
+      if (problem != "" && complaints < 3) begin
+        fail_later($sformatf("%s run %0d: STATUS read %0d (%s) %s", kind, run, reads, mbist_bits(status), problem));
+        complaints++;
+      end
+    end
+    u_ahb.poll_on = 1'b0;
+    wait (!u_ahb.poll_running);
+    if (u_ahb.poll_fault != "") fail($sformatf("STATUS polling: %s", u_ahb.poll_fault));
+    if (phase != RUN_CLEARED) fail($sformatf("%s run %0d: STATUS read %0d times without busy falling after done", kind, run, reads));
+    while (u_ahb.poll_data.size() > 0) begin
+      status = u_ahb.poll_data.pop_front();
+      if (status[3:1] !== {failing, 2'b10})
+        fail_later($sformatf("%s run %0d: STATUS reads %s after the run ended", kind, run, mbist_bits(status)));
+    end
+    $display("mbist_status: %s run %0d started by %s, STATUS read on %0d hclk cycles", kind, run, starter, reads);
+    macro_fault_pkg::stuck_on = 1'b0;
+    if (STATUS_BY_TAP[run]) tap_ir(IR_IDCODE);
+
+    // MBIST_STATUS crosses by the request handshake and must agree.
+    ahb_read(REG_MBIST_STATUS, data);
+    if (data[2:0] !== {failing, 2'b10}) fail($sformatf("MBIST_STATUS 0x%08h after a %s run", data, kind));
+    check_hold(MARCH_CYCLES + CLEAR_CYCLES);
+    previous = {failing, 3'b100};
+  endtask
+
+  task automatic test_mbist_status();
+    logic [3:0] previous;
+    now_step = 8;
+    counters_known = 1'b0;
+    previous = 4'h0;
+    for (int run = 0; run < STATUS_RUNS; run++) poll_mbist_run(run, previous);
+    hclk_half = 1.0;
+  endtask
+
   // SCAN
   // Under SCAN_MODE the engine takes unmodelled traffic, runs a march started over AHB-Lite and
   // then shifts in bursts, all with the macro idle watch on, so the timer, staging and slice
@@ -3503,6 +3645,7 @@ module beccles_ack_tb;
       "resets":    begin cycle_limit = 120000; test_resets();    end
       "mbist_tap": begin cycle_limit = 100000; test_mbist_tap(); end
       "mbist_ahb": begin cycle_limit = 80000;  test_mbist_ahb(); end
+      "mbist_status": begin cycle_limit = 150000; test_mbist_status(); end
       "scan":      begin cycle_limit = 20000;  test_scan();      end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
