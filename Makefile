@@ -30,11 +30,11 @@ all: slice top
 
 # CONTINUOUS INTEGRATION
 # The reference model's tests, both benches and their mutants on the RTL, the test points of
-# both levels, and the slice flow through global placement. Coverage runs with each bench from
-# the RTL freeze on.
+# both levels, the top bench under the synchronizer model, and the slice flow through global
+# placement. Coverage runs with each bench from the RTL freeze on.
 CHECK_JOBS ?= $(shell nproc)
 
-ci: test-model function-slice function-top test-points flow-ci
+ci: test-model function-slice function-top test-points sync-model flow-ci
 
 test-model:
 	python3 -m pytest -q model

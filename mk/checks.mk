@@ -42,6 +42,14 @@ test-points-top:
 	python3 scripts/test_points.py beccles_ack --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
 	  --work $(CHECKS)/test_points/beccles_ack
 
+# SYNCHRONIZER MODEL
+# The top bench's STATUS polling case with each two-flop synchronizer replaced by a model whose
+# first stages take a changed input one edge late at random, which zero-delay simulation never does.
+.PHONY: sync-model
+sync-model:
+	python3 scripts/sync_model_run.py --platform $(PLATFORM_DIR) --simulator "$(SIMULATE)" \
+	  --work $(CHECKS)/sync_model
+
 checks-sim: scan-slice scan-top scan-case xcheck-slice xcheck-top xcheck-case
 
 scan-slice:

@@ -152,7 +152,7 @@ which also says which tool runs each step. `build/` holds every output and is no
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench, mutant and coverage checks, the test points of both levels' RTL in their scan cases (`make test-points`), the slice flow through global placement held to its constraints, supplies, floorplan and RTL, the early sign-off of both levels, and the ATPG, replay, fault-sample, UD and spare-cell cases on small designs |
+| `make ci` | the test command: the reference model's tests, both benches with sign-off's lock, design, bench, mutant and coverage checks, the test points of both levels' RTL in their scan cases (`make test-points`), the top bench's MBIST status case under a synchronizer model that resolves late at random (`make sync-model`), the slice flow through global placement held to its constraints, supplies, floorplan and RTL, the early sign-off of both levels, and the ATPG, replay, fault-sample, UD and spare-cell cases on small designs |
 | `make signoff` | both levels from RTL to GDS and hand-off views, a whole sign-off run of each, the project's own checks of the final layouts, the final-netlist simulations and the proof of the RTL against 1.1, then the stuck-at patterns (`make atpg`) |
 | `make handoff-slice`, `make publish-slice` | the slice to GDS and its hand-off views, built aside and then published whole for the top |
 | `make gds-top`, `make handoff-top` | the top to GDS, and its own views |
