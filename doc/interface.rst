@@ -299,7 +299,8 @@ addr     name                    access  domain  content
 =======  ======================  ======  ======  =================================================
 0x000    ID                      RO      hclk    0x4245_4301
 0x004    STATUS                  RO      hclk    [0] core_ready, [1] mbist_busy, [2] mbist_done,
-                                                 [3] mbist_fail (synchronized from the core)
+                                                 [3] mbist_fail (synchronized from the core,
+                                                 [3:1] as one word)
 0x008    ACK_DELAY_EXP           RW      core    [4:0] exponent 0 to 20, reset 3
 0x00C    DEFAULT_MAX_ACK_DELAY   RW      core    [11:0] ms, reset 25
 0x010    INIT                    WO      core    [10:0] connection, [27:16] max_ack_delay (ms)

@@ -277,10 +277,13 @@ Crossings:
 
 - AHB to core. Each access is carried by a request and acknowledge handshake through two-flop
   synchronizers (``sync2``). Results come back as held data qualified by the synchronized
-  acknowledge.
+  acknowledge. A request cut by a fabric reset stays raised until the core acknowledges it, and
+  its answer is dropped, so the next access waits for it and never takes its answer.
 - TAP to core. MBIST start is a toggle synchronized into ``clk``. MBIST results and the
   selection are held stable while the TAP reads them.
-- Core to AHB. STATUS is synchronized into ``hclk`` and can lag the core by a few cycles.
+- Core to AHB. STATUS is synchronized into ``hclk`` and can lag the core by a few cycles. Its
+  MBIST bits (busy, done and fail) cross as one word, held in the core and loaded by a
+  synchronized sequence toggle, so that a read never mixes two states of the controller.
 
 Clock gates and synchronizers are ASAP7 cells behind the wrappers ``cg_wrap`` and ``sync2``.
 Every clock gate has its test enable on ``scan_en``.
