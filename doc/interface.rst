@@ -409,7 +409,9 @@ capture the previous selection. A core reset is such a change, and the three the
 zero until the core is out of reset.
 
 An MBIST start or an MBIST_SEL update takes effect in the core within 5 ``clk`` cycles after the
-rising edge of ``tck`` that leaves Update-DR (for a start, ``arr_ready`` falls).
+rising edge of ``tck`` that leaves Update-DR (for a start, ``arr_ready`` falls). An MBIST_SEL
+update that leaves Update-DR five or fewer ``tck`` cycles after the previous one, which only a
+scan with no shift can do, is dropped.
 
 ``test_mode`` rises at Update-IR of SCAN_MODE and falls at the next Update-IR of another
 instruction or at a TAP reset. The TAP's state, IR and ``test_mode`` are outside the scan

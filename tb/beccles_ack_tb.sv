@@ -3180,6 +3180,20 @@ module beccles_ack_tb;
     if (captured[6:0] !== 7'd85) fail($sformatf("MBIST_SEL captured %0d through Pause-DR", captured[6:0]));
     ahb_expect(REG_MBIST_SEL, 32'd0);
 
+    // QUICK SECOND UPDATE
+    // Straight after an update of 23, a scan with no shift captures the selection from before it
+    // and leaves Update-DR five TCK cycles after the first, so it is dropped. A scan of one bit
+    // with TDI high leaves it six cycles after an update of 61, and sets bit 6.
+    tap_dr(64'd23, 7, captured);
+    tap_paused(1'b0, '0, 0, -1, captured);
+    ahb_expect(REG_MBIST_SEL, 32'd23);
+    tap_dr(64'd61, 7, captured);
+    tap_dr(64'd1, 1, captured);
+    ahb_read(REG_MBIST_SEL, data);
+    if (data[6] !== 1'b1)
+      fail($sformatf("MBIST_SEL reads %0d after an update six TCK cycles behind the last", data[6:0]));
+    ahb_write(REG_MBIST_SEL, 32'd0);
+
     // AHB-LITE AND TAP WRITE MBIST_SEL TOGETHER
     tap_ir(IR_MBIST_SEL);
     // Near +3 ns both writes reach the core within a cycle of each other. Time drifts about a
