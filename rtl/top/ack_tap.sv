@@ -56,7 +56,6 @@ module ack_tap (
   logic        sel_ack_sync;
   logic        result_seq_sync;
   logic [21:0] result;
-  logic        sel_update;
 
   // CONTROLLER
   always_comb begin
@@ -156,8 +155,7 @@ module ack_tap (
 
   // CORE REQUESTS
   // Four-phase handshakes with the core. sel_data holds still while sel_req
-  // is high, and through a TAP reset, which may lower sel_req while the core
-  // is still taking it. An update that finds its handshake still busy is dropped.
+  // is high. An update that finds its handshake still busy is dropped.
   sync2 #(
     .W (3)
   ) u_core_sync (
@@ -166,12 +164,11 @@ module ack_tap (
     .q   ({start_ack_sync, sel_ack_sync, result_seq_sync})
   );
 
-  assign sel_update = (state == UPDATE_DR) && (ir == IR_MBIST_SEL) && !sel_req && !sel_ack_sync;
-
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_req <= 1'b0;
       sel_req   <= 1'b0;
+      sel_data  <= '0;
     end else if (state == TEST_LOGIC_RESET) begin
       start_req <= 1'b0;
       sel_req   <= 1'b0;
@@ -184,15 +181,10 @@ module ack_tap (
       end
       if (sel_req && sel_ack_sync) begin
         sel_req <= 1'b0;
-      end else if (sel_update) begin
-        sel_req <= 1'b1;
+      end else if (state == UPDATE_DR && ir == IR_MBIST_SEL && !sel_req && !sel_ack_sync) begin
+        sel_req  <= 1'b1;
+        sel_data <= dr_shift[6:0];
       end
-    end
-  end
-
-  always_ff @(posedge tck) begin
-    if (sel_update) begin
-      sel_data <= dr_shift[6:0];
     end
   end
 
