@@ -2,6 +2,10 @@
 Release 2.0: test points and spare cells, new layout
 =====================================================
 
+The layouts, sign-off figures and patterns in this record are those of commit 64bd4ae. The mend of
+the register path then changed the top's RTL and placement, and both levels were built and signed
+off again (``runs/register_path_mend.rst``), whose figures the README gives.
+
 Release 2.0 builds both levels again from RTL in the 1.1 outlines, pins and bumps. Its function is
 1.1's, with the 1.1 patch folded into the RTL, and it adds test points in the memory collars and
 clock gates (``doc/plan.rst``, Test points and spare cells) and groups of spare cells placed by the

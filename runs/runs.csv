@@ -47,3 +47,9 @@ release_7d625b1,beccles_ack,release run,7d625b1,34820,,0.0,0,15.3,0,0,,fresh clo
 atpg_27bb15f,beccles_ack,atpg,27bb15f,34820,,,,,,,,ATPG of 27bb15f on the final netlists of the a2825ab clean clone: 87.92% wrapped and 87.15% nowrap; 31 min for both modes side by side at six threads; replays with no mismatch; UD confirmation passed; fault sample stopped unfinished
 release_e1b92d0,beccles_ack,release run,e1b92d0,34820,,0.0,0,15.3,0,0,,fresh clone make signoff THREADS=6 in 2 h 25 min exit 0: SIGNOFF PASS 29 and 31 checks; 87.92% and 87.15%; the same STIL files as atpg_27bb15f; replays with no mismatch; UD confirmation passed; fault sample FAIL on 11 model faults in the chain test
 release_64bd4ae,beccles_ack,release run,64bd4ae,34820,,0.0,0,15.3,0,0,,fresh clone make signoff THREADS=6 in 2 h 14 min exit 0: SIGNOFF PASS 29 and 31 checks; 89.17% wrapped and 88.36% nowrap with the chain-test rule; ATPG 29.9 min; the same STIL files as release_e1b92d0; replays with no mismatch; UD confirmation passed; fault sample FAIL on 4 model faults in the chain test (all 290 DT and 104 DS fail)
+top_groute_mend_a,beccles_ack,global route,c9adf07,,,,,,1,,,place density 0.47 after the register-path mend: one vertical gcell edge over capacity after repair at the staging memory's input hold buffers (51.3 x 240.5 um)
+top_groute_mend_b,beccles_ack,global route,c9adf07,,,,,,1,,,and a band at half density west of the staging memory's pins: one horizontal edge over capacity under slice 2's pin edge (229.1 x 215.5 um)
+top_groute_mend_c,beccles_ack,global route,c9adf07,,,,,,1,,,the same with routability-driven placement: the same edge
+top_groute_mend_d,beccles_ack,global route,c9adf07,,,0.0,0,15.0,0,,,place density 0.44 and the band: no edge over capacity before or after repair (kept in 7458acd)
+release_b33d806,beccles_ack,release run,b33d806,34885,,0.0,0,15.9,0,0,5207.9,"fresh clone make signoff THREADS=6, stopped in the ATPG step: both levels SIGNOFF PASS (29 and 31 checks); final-netlist scan simulation FAIL with 1,080 mismatches against an unknown reference, from the TAP's selection data kept without a reset"
+release_e53e8be,beccles_ack,release run,e53e8be,34142,,0.0,0,15.4,0,0,5150.6,"fresh clone make signoff THREADS=6 in 2 h 10 min exit 2: slice SIGNOFF PASS 29 checks; top 30 checks and record FAIL against the b33d806 layout's figures, then SIGNOFF PASS 31 checks at a86afce on the same layout (setup +69.1 ps, hold +15.4 ps, 106.0 mW); own checks and both final-netlist simulations passed; 89.20% wrapped and 88.42% nowrap in 26.8 min; replays with no mismatch; UD confirmation passed; fault sample FAIL: one DS fault with unknowns only and 4 AU model faults"
