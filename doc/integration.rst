@@ -448,8 +448,8 @@ six in each slice           387, one of 388      clk       ``DLLx1_ASAP7_75t_SL`
 top 0 to 5, slice 0         387, one of 388      clk       the slice's end latch
 top 6 to 11, slices 1 to 3  1,161, one of 1,164  clk       the end latch of each slice, which also
                                                            serves the join to the next slice
-top 12 to 14                1,728                clk       none
-top 15                      1,729                clk,      ``DLLx1_ASAP7_75t_R`` after flop 1,640, where
+top 12 to 14                1,730, one of 1,731  clk       none
+top 15                      1,731                clk,      ``DLLx1_ASAP7_75t_R`` after flop 1,641, where
                                                  hclk      the chain passes from ``clk`` to ``hclk``
 ==========================  ===================  ========  ================================================
 
@@ -495,15 +495,15 @@ Stuck-at patterns
 -----------------
 
 ``make atpg`` writes two STIL files (IEEE 1450) for the routed netlists of the release
-(``runs/release_2_0.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
+(``runs/register_path_mend.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
 
 =======  ================================================  ======================================
 file     for a chip that gives the tester                  test coverage, fault coverage (2.0)
 =======  ================================================  ======================================
-wrapped  every pin of the block                            89.17%, 82.81%; 6,443 patterns,
-                                                           111.58 ms at 100 MHz
-nowrap   only the TAP, the clocks and the scan ports       88.36%, 82.05%; 6,534 patterns,
-                                                           113.16 ms at 100 MHz
+wrapped  every pin of the block                            89.20%, 82.81%; 6,523 patterns,
+                                                           113.10 ms at 100 MHz
+nowrap   only the TAP, the clocks and the scan ports       88.42%, 82.08%; 6,524 patterns,
+                                                           113.11 ms at 100 MHz
 =======  ================================================  ======================================
 
 The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patterns.stil``.
@@ -536,8 +536,8 @@ MBIST
 
 March C- runs on all 66 macros at once at ``clk`` speed, started from the TAP (MBIST_START,
 MBIST_SEL, MBIST_RESULT) or from AHB-Lite (MBIST_CTRL, MBIST_STATUS, MBIST_SEL, MBIST_RESULT). Both
-are specified in ``doc/interface.rst`` (TAP, AHB-Lite registers and MBIST). A run took 20,518 cycles
-in the top testbench (``+test=mbist_tap``, ``make ci`` at commit 2862626), against the limit of
+are specified in ``doc/interface.rst`` (TAP, AHB-Lite registers and MBIST). A run took 20,522 cycles
+in the top testbench (``+test=mbist_tap``, the sign-off run of the release run of e53e8be), against the limit of
 25,000. MBIST must run in ``func`` timing with ``test_mode`` low. It is destructive, so host
 software must open its connections again with INIT after a run.
 
@@ -748,7 +748,7 @@ rest on:
   around them are estimates. The GDS holds them as empty cells, which the chip's GDS must fill.
 - Both drops are judged at more than the specification's basis (above), and the memories' real
   power must be checked against the stated 1.0, 4.5 and 3.5 mW.
-- Scan wiring in 2.0 is 2.72% of the block's routed wire, and 4.75% of the top's own wire alone
+- Scan wiring in 2.0 is 2.72% of the block's routed wire, and 4.72% of the top's own wire alone
   (1.x: 2.67% and 4.47%, ``runs/beccles_ack_scan_wiring.rst``). The requirement bounds the block.
-- The stuck-at test coverage of the block's patterns is 89.17% with access to every pin and
-  88.36% without, against a 98% target (Stuck-at patterns, above).
+- The stuck-at test coverage of the block's patterns is 89.20% with access to every pin and
+  88.42% without, against a 98% target (Stuck-at patterns, above).
