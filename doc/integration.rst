@@ -596,11 +596,12 @@ reset      domain  inside the block                            the chip must
 rst_n      clk     two-flop reset synchronizers in the top     assert it asynchronously and release it at
                    and in each slice, ``arr_ready`` and        any time, and hold it inactive through shift
                    ``req_ready`` ANDed with the pin            unless the patterns drive it
-hresetn    hclk    two-flop reset synchronizer                 assert it asynchronously, keep it high for
-                                                               the time that the interface's Fabric reset
-                                                               gives after each release, and hold it
-                                                               inactive through shift unless the patterns
-                                                               drive it
+hresetn    hclk    two-flop reset synchronizer                 assert it asynchronously, keep it low over
+                                                               at least one rising edge of ``hclk`` and
+                                                               high for at least four ``hclk`` cycles
+                                                               after each release, as the interface's
+                                                               Fabric reset gives, and hold it inactive
+                                                               through shift unless the patterns drive it
 trst_n     tck     asynchronous reset of the TAP state, IR     assert it at power-up (the chip's power-on
                    and ``test_mode``, no synchronizer          reset serves), so that the block cannot start
                                                                in scan mode with ``tck`` stopped

@@ -224,8 +224,8 @@ ways:
   of idle. The timer queues the notice in the cycle in which it writes the entry armed, and
   drops it when the due FIFO is full, for the same reason as IMMEDIATE.
 
-An IMMEDIATE or ARM_NOW notice is presented 12 cycles after the arrival was accepted, while
-nothing else waits for the timer or the due FIFO.
+An IMMEDIATE or ARM_NOW notice of an arrival accepted at edge 0 is presented from edge 10 or 11,
+while nothing else waits for the timer or the due FIFO.
 
 Notices leave in the order they entered the due FIFO. A connection can get more than one
 notice for one pending period (an IMMEDIATE or an ARM_NOW, and then a CHECK_PENDING) or a
@@ -410,8 +410,7 @@ zero until the core is out of reset.
 
 An MBIST start or an MBIST_SEL update takes effect in the core within 5 ``clk`` cycles after the
 rising edge of ``tck`` that leaves Update-DR (for a start, ``arr_ready`` falls). An MBIST_SEL
-update that leaves Update-DR five or fewer ``tck`` cycles after the previous one, which only a
-scan with no shift can do, is dropped.
+update that leaves Update-DR five or fewer ``tck`` cycles after the previous one is dropped.
 
 ``test_mode`` rises at Update-IR of SCAN_MODE and falls at the next Update-IR of another
 instruction or at a TAP reset. The TAP's state, IR and ``test_mode`` are outside the scan
@@ -493,7 +492,7 @@ Core reset (``rst_n``):
 
 - ``arr_ready`` and ``req_ready`` fall with the pin and stay low until the slices have cleared
   their rows (128 cycles) and the timer has cleared its entries (2,048 cycles) after release.
-  They rise at the 2,053rd ``clk`` edge after ``rst_n`` rises.
+  They rise at the 2,052nd ``clk`` edge after ``rst_n`` rises.
 - ``frm_valid`` and ``due_valid`` fall at the first ``clk`` edge in reset. A word or notice
   taken at that edge counts as delivered, and a frame can end without ``frm_last``.
 - Rows, timer entries, queues, FIFOs, staging, core-domain registers, counters and MBIST results
@@ -508,7 +507,8 @@ Core reset (``rst_n``):
 
 Fabric reset (``hresetn``):
 
-- Once released, ``hresetn`` stays high for at least four ``hclk`` cycles.
+- Once released, ``hresetn`` stays high for at least four ``hclk`` cycles. Once asserted,
+  ``hresetn`` stays low over at least one rising edge of ``hclk``.
 - The AHB-Lite interface returns to idle with ``hreadyout`` high, from the second ``hclk``
   edge after ``hresetn`` falls. A core-domain write in its wait states when the reset asserts
   may or may not take effect, and an INIT may or may not execute.
