@@ -55,6 +55,12 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement
+# The router keeps the first route's markers and writes them into the report of a later route that
+# stores none of its own, so they are cleared before the route after repair.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_final.rpt
 set edges [overflow $report_dir/6_groute_congestion_final.rpt]
 if {$edges} {
