@@ -34,14 +34,15 @@ def sha256(path):
 
 # TAP ENTRY
 def tap_vectors(length, opcode):
-    """From power-up: TAP reset, SCAN_MODE through Shift-IR, Run-Test/Idle, then tck stopped."""
+    """From power-up: TAP and core resets, SCAN_MODE through Shift-IR, Run-Test/Idle, then tck
+    stopped. The core reset also clears the TAP's MBIST selection handshake."""
     vectors = []
 
     def add(table, clock, **pins):
         vectors.append((table, clock, pins))
 
-    add("_tap_", "-", trst_n="0", tms="1", tdi="0")
-    add("_tap_", "-", trst_n="0", tms="1", tdi="0")
+    add("_tap_", "-", trst_n="0", rst_n="0", tms="1", tdi="0")
+    add("_tap_", "-", trst_n="0", rst_n="0", tms="1", tdi="0")
     for _ in range(5):
         add("_tap_", "tck", trst_n="1", tms="1", tdi="0")
     for tms in "0110":                       # Run-Test/Idle, Select-DR, Select-IR, Capture-IR
@@ -97,7 +98,7 @@ def write_model(model, faults, path, vectors, mode):
             out.write(f"chain {number} {chain['length']} {chain['in']}\n")
         out.write("default_input 0\n")
         for table, clock, pins in vectors:
-            fixed = dict(pins, scan_en="0", rst_n="1", hresetn="1")
+            fixed = dict({"scan_en": "0", "rst_n": "1", "hresetn": "1"}, **pins)
             out.write(f"vector {clock} {len(fixed)} " + " ".join(f"{k}={v}" for k, v in fixed.items()) + "\n")
 
 

@@ -479,7 +479,7 @@ tree at both levels (in the slice, 183 buffers and inverters with a fan-out of 2
 To test the block from the chip:
 
 1. Load SCAN_MODE through the TAP. ``test_mode`` rises at Update-IR. It bypasses the reset
-   synchronizers, holds every macro idle on the functional and the MBIST path, and feeds each
+   synchronizers of ``clk`` and ``hclk``, holds every macro idle on the functional and the MBIST path, and feeds each
    memory's read path from its write data. ``scan_en`` opens every clock gate while it is high,
    and in capture the gates' own enables act.
 2. Drive ``clk`` and ``hclk`` from one tester clock at up to 100 MHz, with ``scan_en`` high to
@@ -511,8 +511,9 @@ The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patte
 Each file holds the signals, the timing of shift and capture, the scan structures of the chain
 definition, a test set-up, the ``load_unload`` and ``capture`` procedures, and the patterns with
 their expected responses, every unknown bit masked. The set-up starts at power-up. It resets the
-TAP with ``trst_n``, loads SCAN_MODE (0xC) through Shift-IR at a 100 ns ``tck``, and stops ``tck``
-in Run-Test/Idle, after which ``tck``, ``tms``, ``tdi`` and ``trst_n`` hold their values. Every
+TAP with ``trst_n`` and the core with ``rst_n``, which also clears the TAP's MBIST selection
+request, loads SCAN_MODE (0xC) through Shift-IR at a 100 ns ``tck``, and stops ``tck`` in
+Run-Test/Idle, after which ``tck``, ``tms``, ``tdi`` and ``trst_n`` hold their values. Every
 later cycle lasts 10 ns. Inputs change at 0 ns, outputs are strobed at 2 ns, and ``clk`` and
 ``hclk`` rise together at 6 ns and fall at 9 ns, which keeps the test ports inside their 4.0 ns
 budgets.
@@ -522,7 +523,7 @@ the block, and must start the file from power-up, since the set-up is its first 
 wrapped file that is every port of the block, with ``rst_n`` and ``hresetn`` as data inputs of the
 capture cycle. A chip that cannot reach the data ports takes the nowrap file: there the data
 inputs may be driven by anything (the patterns take them as unknown), ``rst_n`` and ``hresetn``
-must be held high, and only ``scan_out`` and ``tdo`` are compared.
+must be held high after the set-up, and only ``scan_out`` and ``tdo`` are compared.
 
 Neither file reaches the 98% target. In 2.0 most of what is lost lies in the slices' MBIST
 comparators and in the data side of their bank multiplexers, whose only source is register-file
@@ -593,9 +594,11 @@ Resets
 =========  ======  ==========================================  ==============================================
 reset      domain  inside the block                            the chip must
 =========  ======  ==========================================  ==============================================
-rst_n      clk     two-flop reset synchronizers in the top     assert it asynchronously and release it at
-                   and in each slice, ``arr_ready`` and        any time, and hold it inactive through shift
-                   ``req_ready`` ANDed with the pin            unless the patterns drive it
+rst_n      clk     two-flop reset synchronizers in the top     assert it at power-up (the chip's power-on
+                   and in each slice, one on ``tck`` for the   reset serves) and asynchronously at any
+                   TAP's MBIST selection, ``arr_ready`` and    other time, release it at any time, and hold
+                   ``req_ready`` ANDed with the pin            it inactive through shift unless the patterns
+                                                               drive it
 hresetn    hclk    two-flop reset synchronizer                 assert it asynchronously, keep it low over
                                                                at least one rising edge of ``hclk`` and
                                                                high for at least four ``hclk`` cycles

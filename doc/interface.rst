@@ -411,6 +411,7 @@ zero until the core is out of reset.
 An MBIST start or an MBIST_SEL update takes effect in the core within 5 ``clk`` cycles after the
 rising edge of ``tck`` that leaves Update-DR (for a start, ``arr_ready`` falls). An MBIST_SEL
 update that leaves Update-DR five or fewer ``tck`` cycles after the previous one is dropped.
+An update that has left Update-DR takes effect whatever the TAP does next, a TAP reset included.
 
 ``test_mode`` rises at Update-IR of SCAN_MODE and falls at the next Update-IR of another
 instruction or at a TAP reset. The TAP's state, IR and ``test_mode`` are outside the scan
@@ -502,8 +503,10 @@ Core reset (``rst_n``):
   with ERROR. An access that starts within 8 hclk cycles after ``rst_n`` rises may still answer
   ERROR, and later ones answer OKAY, except INIT, which answers ERROR until the clearing has
   ended.
-- TAP: the TAP itself is unaffected. MBIST_START is ignored and MBIST_RESULT captures zero
-  while the core is in reset.
+- TAP: the TAP's state and IR are unaffected. MBIST_START is ignored and MBIST_RESULT captures
+  zero while the core is in reset. An MBIST_SEL update that the core has not taken when the reset
+  asserts, or that leaves Update-DR before the second rising edge of ``tck`` after ``rst_n``
+  rises, is dropped.
 
 Fabric reset (``hresetn``):
 
@@ -526,6 +529,8 @@ Fabric reset (``hresetn``):
 TAP reset (``trst_n`` or Test-Logic-Reset):
 
 - IR to IDCODE, ``test_mode`` low. It works with ``tck`` stopped.
+- An MBIST_SEL update that has left Update-DR still takes effect, so the selection is either
+  the one before the update or the one scanned.
 - A TAP-started MBIST run is aborted and followed by the clearing. An AHB-started run goes on.
 - Traffic and the AHB-Lite interface are otherwise unaffected.
 
@@ -534,8 +539,9 @@ Scan mode
 
 ``test_mode`` is high while SCAN_MODE is the TAP's instruction. While it is high:
 
-- every reset synchronizer is bypassed, so ``rst_n`` and ``hresetn`` reach the logic straight
-  from their pins,
+- every reset synchronizer of the ``clk`` and ``hclk`` domains is bypassed, so ``rst_n`` and
+  ``hresetn`` reach the logic straight from their pins. The TAP's own synchronizer of ``rst_n``
+  is not, and ``rst_n`` low still clears its MBIST selection request,
 - no macro is enabled, by the functional path or by a march. The row stores of the slices hold
   their register files' read and write enables low, and the timer and staging memories hold
   their RAMs' chip enable low, in shift and capture alike. Shifting therefore never writes a

@@ -299,13 +299,16 @@ Each reset is asserted asynchronously at its pin and released through a reset sy
 Logic behind it uses synchronous reset, because ASAP7 scan flops have no reset pin. The TAP
 state, the IR and ``test_mode`` are the exception. They have an asynchronous reset from
 ``trst_n``, because ``tck`` may be stopped at power-up and a product must not start in scan
-mode.
+mode. The TAP's MBIST selection request and its data are reset by ``rst_n`` through a
+synchronizer on ``tck`` rather than by ``trst_n``, so a selection that the TAP has sent stays
+whole until the core takes it.
 
 =========  =================================================================================
 reset      what it clears
 =========  =================================================================================
 rst_n      rows (row clearing, 128 cycles), timer entries (2,048 cycles), queues, FIFOs,
-           staging, encoder, request pacing, core-domain registers, counters, MBIST results
+           staging, encoder, request pacing, core-domain registers, counters, MBIST results,
+           the TAP's MBIST selection request
 hresetn    the AHB-Lite interface and the ``hclk`` side of the crossing
 trst_n     TAP state and IR (to IDCODE), ``test_mode``, and a MBIST run started by the TAP
 =========  =================================================================================

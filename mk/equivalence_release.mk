@@ -14,9 +14,10 @@ RELEASE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 RELEASE_UNITS = ack_slice ack_distributor ack_timer ack_staging
 # The register path's mends change the control block's function on purpose: the crossing keeps a
-# cut request raised until it is acknowledged, and STATUS takes the MBIST bits as one word. The
-# benches test these files, and they are not proved.
-RELEASE_FIXED = top/ack_ctrl.sv top/ack_core_regs.sv top/ack_reg_xing.sv
+# cut request raised until it is acknowledged, STATUS takes the MBIST bits as one word, and the
+# TAP's MBIST selection handshake follows the core reset rather than the TAP reset. The benches
+# test these files, and they are not proved.
+RELEASE_FIXED = top/ack_ctrl.sv top/ack_core_regs.sv top/ack_reg_xing.sv top/ack_tap.sv
 release_files = $$(cd $(1) && python3 $(CURDIR)/scripts/design_files.py designs/$(2).json)
 
 .PHONY: equivalence-release release-rtl release-changes $(addprefix equivalence-release-,$(RELEASE_UNITS))

@@ -43,7 +43,7 @@ reason = "in capture test_mode bypasses the reset synchronizers, and the tester 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "the core reset is asserted asynchronously and released through two-flop synchronizers: one in the core domain and one that tells the AHB side that the core is in reset"
+reason = "the core reset is asserted asynchronously and released through two-flop synchronizers: one in the core domain, one that tells the AHB side that the core is in reset, and one in the tck domain that clears the TAP's MBIST selection handshake"
 
 [[crossing]]
 scheme = "reset"

@@ -255,11 +255,13 @@ module ack_ctrl (
   assign slice_mbist_sel = mbist_sel[3:0];
 
   // trst_n resets the TAP directly, as IEEE 1149.1 defines it, because TCK
-  // may be stopped. TMS is high at its release, so every TAP flop is then
-  // already at its reset value and a release close to a TCK edge is harmless.
+  // may be stopped. TMS is high at its release, so every flop that it resets
+  // is then already at its reset value and a release close to a TCK edge is
+  // harmless. The selection handshake follows the core reset instead.
   ack_tap u_tap (
     .tck         (tck),
     .trst_n      (trst_n),
+    .rst_n       (rst_n),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),

@@ -2,6 +2,7 @@
 module ack_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        rst_n,               // core reset pin, for the selection handshake
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -55,6 +56,7 @@ module ack_tap (
   logic        start_ack_sync;
   logic        sel_ack_sync;
   logic        result_seq_sync;
+  logic        sel_rst_n;
   logic [21:0] result;
 
   // CONTROLLER
@@ -154,8 +156,8 @@ module ack_tap (
   end
 
   // CORE REQUESTS
-  // Four-phase handshakes with the core. sel_data holds still while sel_req
-  // is high. An update that finds its handshake still busy is dropped.
+  // Four-phase handshakes with the core. An update that finds its handshake
+  // still busy is dropped.
   sync2 #(
     .W (3)
   ) u_core_sync (
@@ -164,27 +166,42 @@ module ack_tap (
     .q   ({start_ack_sync, sel_ack_sync, result_seq_sync})
   );
 
+  // MBIST start
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_req <= 1'b0;
-      sel_req   <= 1'b0;
-      sel_data  <= '0;
     end else if (state == TEST_LOGIC_RESET) begin
       start_req <= 1'b0;
-      sel_req   <= 1'b0;
-    end else begin
-      if (start_req && start_ack_sync) begin
-        start_req <= 1'b0;
-      end else if (state == UPDATE_DR && ir == IR_MBIST_START && dr_shift[0]
-                   && !start_req && !start_ack_sync) begin
-        start_req <= 1'b1;
-      end
-      if (sel_req && sel_ack_sync) begin
-        sel_req <= 1'b0;
-      end else if (state == UPDATE_DR && ir == IR_MBIST_SEL && !sel_req && !sel_ack_sync) begin
-        sel_req  <= 1'b1;
-        sel_data <= dr_shift[6:0];
-      end
+    end else if (start_req && start_ack_sync) begin
+      start_req <= 1'b0;
+    end else if (state == UPDATE_DR && ir == IR_MBIST_START && dr_shift[0]
+                 && !start_req && !start_ack_sync) begin
+      start_req <= 1'b1;
+    end
+  end
+
+  // MBIST selection
+  // A raised request and its data hold until the core acknowledges, through
+  // a TAP reset too. Only a core reset, which clears the core's selection
+  // anyway, ends the handshake on this side. Its synchronizer has no scan
+  // bypass, since these flops stay outside the chains; in capture rst_n
+  // still clears them through the second stage's preset.
+  reset_sync u_sel_reset (
+    .clk       (tck),
+    .rst_n_in  (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (sel_rst_n)
+  );
+
+  always_ff @(posedge tck or negedge sel_rst_n) begin
+    if (!sel_rst_n) begin
+      sel_req  <= 1'b0;
+      sel_data <= '0;
+    end else if (sel_req && sel_ack_sync) begin
+      sel_req <= 1'b0;
+    end else if (state == UPDATE_DR && ir == IR_MBIST_SEL && !sel_req && !sel_ack_sync) begin
+      sel_req  <= 1'b1;
+      sel_data <= dr_shift[6:0];
     end
   end
 
