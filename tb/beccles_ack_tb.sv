@@ -2969,6 +2969,77 @@ module beccles_ack_tb;
     check_counters();
   endtask
 
+  // TAP RESET INTO A SELECTION UPDATE
+  // trst_n falls 0 to 8 ns after the rising edge of tck that leaves Update-DR of MBIST_SEL,
+  // which spans the core's take of the update at any clk phase. The selection must then read
+  // as the AHB-Lite write before the scan or as the scanned value, the same by both interfaces.
+  // The sweep also ends the resets run, which keeps the sign-off bench within twelve runs.
+  localparam int  TRST_STEPS = 33;
+  localparam real TRST_STEP  = 0.25;      // ns
+  localparam real TRST_HELD  = 3.0;       // ns
+
+  task automatic test_tap_reset();
+    int conns [$];
+    logic [63:0] captured;
+    logic [31:0] data;
+    logic [6:0]  written;
+    logic [6:0]  scanned;
+    real         delay;
+    now_step = 8;
+    for (int index = 0; index < 48; index++) begin
+      int c;
+      c = conn_of(index % 4, 300 + index);
+      conns.push_back(c);
+      next_pn[c] = 62'(40000 + index);
+    end
+    workload_conns = conns;
+    workload_percent = 20;
+    answer_notices = 1'b1;
+    spontaneous_per_mille = 20;
+    workload_on = 1'b1;
+    cycles(300);
+
+    for (int step = 0; step < TRST_STEPS; step++) begin
+      delay = TRST_STEP * step;
+      written = 7'(5 + 19 * (step % 6));
+      scanned = 7'(1 + (step * 53 + 11) % 127);
+      ahb_write(REG_MBIST_SEL, 32'(written));
+      cycles(300);
+
+      // Scan through Pause-DR
+      tap_ir(IR_MBIST_SEL);
+      tap_paused(1'b0, 64'(scanned), 7, 7, captured);
+      if (captured[6:0] !== written)
+        fail($sformatf("MBIST_SEL captured %0d after an AHB-Lite write of %0d", captured[6:0], written));
+
+      // TAP reset
+      // tap_paused returns at the rising edge of tck that leaves Update-DR.
+      #(delay) trst_n = 1'b0;
+      #(TRST_HELD) trst_n = 1'b1;
+      cycles(300);
+
+      // Selection by both interfaces
+      ahb_read(REG_MBIST_SEL, data);
+      if (data !== 32'(written) && data !== 32'(scanned))
+        fail($sformatf("MBIST_SEL reads %0d, neither the AHB-Lite write %0d nor the scan %0d, trst_n falling %0.2f ns after Update-DR",
+                       data, written, scanned, delay));
+      tap_call(TAP_IDLE, '0, 0);
+      tap_expect_idcode();
+      tap_ir(IR_MBIST_SEL);
+      tap_dr({57'd0, data[6:0]}, 7, captured);
+      if (captured[6:0] !== data[6:0])
+        fail($sformatf("MBIST_SEL captured %0d by the TAP and reads %0d by AHB-Lite, trst_n falling %0.2f ns after Update-DR",
+                       captured[6:0], data[6:0], delay));
+      ahb_expect(REG_STATUS, 32'h1, 32'h1);
+    end
+
+    workload_on = 1'b0;
+    spontaneous_per_mille = 0;
+    answer_notices = 1'b0;
+    audit(conns);
+    check_counters();
+  endtask
+
   // MBIST
   // Polls STATUS until done and returns the clk cycles since the start took effect.
   bit done_while_busy = 1'b0;
@@ -3656,7 +3727,8 @@ module beccles_ack_tb;
       "immediate": begin cycle_limit = 40000;  test_immediate(); end
       "init":      begin cycle_limit = 40000;  test_init();      end
       "errors":    begin cycle_limit = 100000; test_errors();    end
-      "resets":    begin cycle_limit = 120000; test_resets();    end
+      "resets":    begin cycle_limit = 200000; test_resets(); test_tap_reset(); end
+      "tap_reset": begin cycle_limit = 100000; test_tap_reset(); end
       "mbist_tap": begin cycle_limit = 100000; test_mbist_tap(); end
       "mbist_ahb": begin cycle_limit = 80000;  test_mbist_ahb(); end
       "mbist_status": begin cycle_limit = 150000; test_mbist_status(); end
