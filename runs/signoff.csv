@@ -17,16 +17,16 @@ beccles_ack,bench_ack_latency_cycles,10
 beccles_ack,bench_arrivals_per_cycle,1
 beccles_ack,bench_frame_interval_cycles,2
 beccles_ack,bench_mbist_cycles,20522
-beccles_ack,cell_area_um2,5150.6
+beccles_ack,cell_area_um2,5154.44
 beccles_ack,core_area_um2,135135
 beccles_ack,die_area_um2,136728
-beccles_ack,excepted_endpoints,1004
+beccles_ack,excepted_endpoints,960
 beccles_ack,exceptions,7
-beccles_ack,hold_slack_ns,0.0154
+beccles_ack,hold_slack_ns,0.014303
 beccles_ack,max_delays_ns,13.176
 beccles_ack,period_ns,1.176
-beccles_ack,power_mw,105.996
-beccles_ack,setup_slack_ns,0.069141
-beccles_ack,synth_cells,23216
-beccles_ack,timed_endpoints,61022
-beccles_ack,wire_length_um,455139
+beccles_ack,power_mw,106.119
+beccles_ack,setup_slack_ns,0.042827
+beccles_ack,synth_cells,23215
+beccles_ack,timed_endpoints,61036
+beccles_ack,wire_length_um,467091
