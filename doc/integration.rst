@@ -24,10 +24,12 @@ built as a functional ECO on the 1.0 layouts of both levels, as ``doc/plan.rst``
 RTL freeze.
 
 Release 2.0 is a new build of both levels from the RTL frozen at 452886b, with the function of
-1.1, in the same outlines and with the same pins, pin shapes and bumps. What changes for the chip
-is the test: the memories' read paths, the observe flops and the clock gates' test enable in scan
-mode (``doc/interface.rst``, Scan mode), the STIL files and their coverage (Stuck-at patterns
-below), and the spare cells (below), which are in no chain and carry no function. The figures in
+1.1 and the mends of the register path and of the TAP's MBIST selection handshake, in the same
+outlines and with the same pins, pin shapes and bumps. What changes for the chip is the test: the
+memories' read paths, the observe flops and the clock gates' test enable in scan mode
+(``doc/interface.rst``, Scan mode), the STIL files and their coverage (Stuck-at patterns below),
+and the spare cells (below), which are in no chain and carry no function. The chip must also
+assert ``rst_n`` at power-up, which clears the TAP's selection handshake (Resets, below). The figures in
 the sections above are those of 1.0 where they name a 1.0 run; ``runs/release_2_0.rst`` gives the
 2.0 layouts' figures against 1.1's.
 
@@ -495,15 +497,15 @@ Stuck-at patterns
 -----------------
 
 ``make atpg`` writes two STIL files (IEEE 1450) for the routed netlists of the release
-(``runs/register_path_mend.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
+(``runs/tap_reset_mend.rst`` for 2.0, ``runs/atpg_release_1_2.rst`` for the 1.1 netlists):
 
 =======  ================================================  ======================================
 file     for a chip that gives the tester                  test coverage, fault coverage (2.0)
 =======  ================================================  ======================================
-wrapped  every pin of the block                            89.20%, 82.81%; 6,523 patterns,
-                                                           113.10 ms at 100 MHz
-nowrap   only the TAP, the clocks and the scan ports       88.42%, 82.08%; 6,524 patterns,
-                                                           113.11 ms at 100 MHz
+wrapped  every pin of the block                            89.22%, 82.79%; 6,545 patterns,
+                                                           113.48 ms at 100 MHz
+nowrap   only the TAP, the clocks and the scan ports       88.39%, 82.02%; 6,507 patterns,
+                                                           112.82 ms at 100 MHz
 =======  ================================================  ======================================
 
 The files are ``build/atpg/wrapped/patterns.stil`` and ``build/atpg/nowrap/patterns.stil``.
@@ -537,10 +539,10 @@ MBIST
 
 March C- runs on all 66 macros at once at ``clk`` speed, started from the TAP (MBIST_START,
 MBIST_SEL, MBIST_RESULT) or from AHB-Lite (MBIST_CTRL, MBIST_STATUS, MBIST_SEL, MBIST_RESULT). Both
-are specified in ``doc/interface.rst`` (TAP, AHB-Lite registers and MBIST). A run took 20,522 cycles
-in the top testbench (``+test=mbist_tap``, the sign-off run of the release run of e53e8be), against the limit of
-25,000. MBIST must run in ``func`` timing with ``test_mode`` low. It is destructive, so host
-software must open its connections again with INIT after a run.
+are specified in ``doc/interface.rst`` (TAP, AHB-Lite registers and MBIST). A run took 20,522
+cycles in the top testbench (``+test=mbist_tap``, the sign-off run of the release run of
+f8f6603), against the limit of 25,000. MBIST must run in ``func`` timing with ``test_mode`` low.
+It is destructive, so host software must open its connections again with INIT after a run.
 
 Final-netlist simulations
 -------------------------
@@ -752,7 +754,7 @@ rest on:
   around them are estimates. The GDS holds them as empty cells, which the chip's GDS must fill.
 - Both drops are judged at more than the specification's basis (above), and the memories' real
   power must be checked against the stated 1.0, 4.5 and 3.5 mW.
-- Scan wiring in 2.0 is 2.72% of the block's routed wire, and 4.72% of the top's own wire alone
+- Scan wiring in 2.0 is 2.68% of the block's routed wire, and 4.58% of the top's own wire alone
   (1.x: 2.67% and 4.47%, ``runs/beccles_ack_scan_wiring.rst``). The requirement bounds the block.
-- The stuck-at test coverage of the block's patterns is 89.20% with access to every pin and
-  88.42% without, against a 98% target (Stuck-at patterns, above).
+- The stuck-at test coverage of the block's patterns is 89.22% with access to every pin and
+  88.39% without, against a 98% target (Stuck-at patterns, above).

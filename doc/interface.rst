@@ -504,9 +504,9 @@ Core reset (``rst_n``):
   ERROR, and later ones answer OKAY, except INIT, which answers ERROR until the clearing has
   ended.
 - TAP: the TAP's state and IR are unaffected. MBIST_START is ignored and MBIST_RESULT captures
-  zero while the core is in reset. An MBIST_SEL update that the core has not taken when the reset
-  asserts, or that leaves Update-DR before the second rising edge of ``tck`` after ``rst_n``
-  rises, is dropped.
+  zero while the core is in reset. An MBIST_SEL update is dropped if the core has not taken it
+  when the reset asserts, or if it leaves Update-DR while the core is in reset or at one of the
+  first two rising edges of ``tck`` after ``rst_n`` rises.
 
 Fabric reset (``hresetn``):
 

@@ -1,11 +1,12 @@
 Release 2.0: equivalence with release 1.1
 =========================================
 
-Release 2.0 changes the RTL in test logic, and mends the register path in three control-block
-files (The register-path mend, below). The clock gates take ``scan_en`` as their test enable, and
-the memory collars gate their MBIST enables with ``test_mode``, bypass read data with write data
-in scan and add observe flops that only the scan chains read. With ``test_mode`` and ``scan_en``
-low, the 2.0 RTL outside those three files must therefore behave exactly as the 1.1 RTL, which is
+Release 2.0 changes the RTL in test logic, and mends the register path and the TAP's selection
+handshake in four control-block files (The register-path and TAP reset mends, below). The clock
+gates take ``scan_en`` as their test enable, and the memory collars gate their MBIST enables with
+``test_mode``, bypass read data with write data in scan and add observe flops that only the scan
+chains read. With ``test_mode`` and ``scan_en``
+low, the 2.0 RTL outside those four files must therefore behave exactly as the 1.1 RTL, which is
 the RTL of aa6816f with ``eco/01-rtl.patch`` applied. We proved this with the equivalence checker on the RTL
 of 452886b (``make equivalence-release THREADS=4``, exit 0 in 39 s).
 
@@ -115,24 +116,27 @@ differ::
 
 A change in that file other than a connection of ``test_mode`` or ``scan_en`` fails the target.
 
-The register-path mend
-----------------------
+The register-path and TAP reset mends
+-------------------------------------
 
-The mend of the register path changes the function of three control-block files on purpose:
-``ack_reg_xing.sv`` keeps a cut request raised until it is acknowledged, and ``ack_core_regs.sv``
-and ``ack_ctrl.sv`` carry STATUS's MBIST bits as one word (``runs/register_path_mend.rst``). The
-target lists these three files as
-functional fixes, which are tested by the benches and not proved, and every other change must still
-lie in a proved unit. A listed file that did not change is also a fault. On the mended RTL the
-target printed::
+The mends change the function of four control-block files on purpose: ``ack_reg_xing.sv`` keeps
+a cut request raised until it is acknowledged, ``ack_core_regs.sv`` and ``ack_ctrl.sv`` carry
+STATUS's MBIST bits as one word (``runs/register_path_mend.rst``), and ``ack_tap.sv`` resets its
+MBIST selection handshake from the core reset rather than the TAP reset
+(``runs/tap_reset_mend.rst``). The target lists these four files as functional fixes, which are
+tested by the benches and not proved, and every other change must still lie in a proved unit. A
+listed file that did not change is also a fault. In the release run of f8f6603 the target
+printed::
 
   changed top/ack_core_regs.sv: a functional fix, not proved
   changed top/ack_ctrl.sv: a functional fix, not proved
   changed top/ack_reg_xing.sv: a functional fix, not proved
-  14 files changed, 0 faults
+  changed top/ack_tap.sv: a functional fix, not proved
+  15 files changed, 0 faults
 
-Without the list the same trees gave one fault for each listed file (``changed outside the proved units``), and with
-``top/ack_encoder.sv`` added to it, one (``is listed as a fix but did not change``).
+On the register-path mend alone, without the list, the same trees gave one fault for each listed
+file (``changed outside the proved units``), and with ``top/ack_encoder.sv`` added to it, one
+(``is listed as a fix but did not change``).
 
 A faulty 2.0 copy
 -----------------

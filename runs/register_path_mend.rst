@@ -37,8 +37,8 @@ leaves Update-DR of MBIST_SEL can make the core load 0 in place of the new selec
 data through the reset was tried in the first release run of the mend (b33d806). It left the data
 register without a reset, and since the TAP is outside the chains, the final-netlist scan
 simulation then captured unknowns into MBIST_SEL and the flops after it (1,080 mismatches against
-an unknown reference, both sign-offs passing). That change was taken back, and the hazard is left
-as it was in 1.1.
+an unknown reference, both sign-offs passing). That change was taken back, and the hazard was left
+as it was in 1.1. A later change mends it (``runs/tap_reset_mend.rst``).
 
 The crossing entries of ``signoff/beccles_ack.toml`` name the new sequence bits as synchronized
 toggles and the status word as held data, in place of the three MBIST flags. The proof against

@@ -2,9 +2,11 @@
 Release 2.0: test points and spare cells, new layout
 =====================================================
 
-The layouts, sign-off figures and patterns in this record are those of commit 64bd4ae. The mend of
-the register path then changed the top's RTL and placement, and both levels were built and signed
-off again (``runs/register_path_mend.rst``), whose figures the README gives.
+The layouts, sign-off figures and patterns in this record are those of commit 64bd4ae. The mends
+of the register path and of the TAP's selection handshake then changed the top's RTL and
+placement, and both levels were built and signed off again after each
+(``runs/register_path_mend.rst``, ``runs/tap_reset_mend.rst``). The README gives the figures of
+the last.
 
 Release 2.0 builds both levels again from RTL in the 1.1 outlines, pins and bumps. Its function is
 1.1's, with the 1.1 patch folded into the RTL, and it adds test points in the memory collars and

@@ -25,8 +25,10 @@ production scan test. Its function is that of 1.1, whose patch is now part of th
 register path mended ([runs/register_path_mend.rst](runs/register_path_mend.rst)): an AHB-Lite
 access cut by `hresetn` stays raised until the core acknowledges it, so the first access after the
 reset waits for it and never takes its answer, and STATUS takes the MBIST busy, done and fail bits
-as one word. With `test_mode` and `scan_en` low, the 2.0 RTL outside the three control-block files
-of the mend is proved equal to the 1.1 RTL
+as one word. The TAP's MBIST selection request and its data are reset by the core reset rather
+than the TAP reset, so a TAP reset leaves the selection as it was or as scanned
+([runs/tap_reset_mend.rst](runs/tap_reset_mend.rst)). With `test_mode` and `scan_en` low, the
+2.0 RTL outside the four control-block files of these mends is proved equal to the 1.1 RTL
 ([runs/equivalence_release_2_0.rst](runs/equivalence_release_2_0.rst)). It adds:
 
 - test points in the memory collars: in scan every memory's read path takes its write data (the
@@ -45,25 +47,25 @@ and test points in [runs/ack_slice_test.png](runs/ack_slice_test.png) and
 [runs/beccles_ack_test.png](runs/beccles_ack_test.png).
 
 The figures of 2.0 below come from its release run: `make signoff THREADS=6` in a fresh clone of
-commit e53e8be with the locked limits beside it, which built both levels from RTL to GDS and
+commit f8f6603 with the locked limits beside it, which built both levels from RTL to GDS and
 hand-off views, signed them off, ran the own checks, both final-netlist simulations and the proof
-against 1.1, and then `make atpg`, in 2 h 10 min, exit 2
-([runs/register_path_mend.rst](runs/register_path_mend.rst), Sign-off). In that run the top's
-sign-off failed only its record check, against figures taken from an earlier layout of the mend,
-and the fault sample failed (below).
-The record was renewed from the run's own layout (a86afce), and `make signoff-top` in the same
-clone then gave `SIGNOFF PASS` on the same layout files. The commits after a86afce change only
-documents and run records.
+against 1.1, and then `make atpg`, in 2 h 47 min, exit 2
+([runs/tap_reset_mend.rst](runs/tap_reset_mend.rst), Sign-off). In that run the top's sign-off
+failed only its record check, against figures of the layout before the mend, and the fault
+sample failed (below). The record was renewed from the run's own layout (42f1320), and
+`make signoff-top` in the same clone then gave `SIGNOFF PASS` on the same layout files. The
+commits after 42f1320 change only documents, run records and pictures.
 
 Both levels give `SIGNOFF PASS` with the locked limits (29 checks for the slice and 31 for the
-top, the record compared with `runs/signoff.csv`). The top gives setup +69.1 ps at SS and hold
-+15.4 ps at FF over every mode, and a static drop of 1.14% and 1.16% with each slice charged
+top, the record compared with `runs/signoff.csv`). The top gives setup +42.8 ps at SS and hold
++14.3 ps at FF over every mode, and a static drop of 1.14% and 1.16% with each slice charged
 21.67 mW. Both final-netlist simulations and every own check of the final layouts
 (`make final-checks`) pass. The hand-off LEF of each level has the outline, pin names, layers and
-pin shapes of 1.1's (`scripts/lef_compare.py`, the same LEFs as those of 92d976c built again in a clone). The stuck-at test coverage of the final
-netlists is 89.20% with every pin of the block reached and 88.42% without a wrapper, up from 76.40%
-and 75.60% in 1.2, and misses the 98% target (below). Both STIL files replay from power-up with
-no mismatch.
+pin shapes of 1.1's (`scripts/lef_compare.py`; the LEFs of this run are the same files as those
+of e53e8be, which were the same as those of 92d976c). The stuck-at test coverage of the final
+netlists is 89.22% with every pin of the block reached and 88.39% without a wrapper, up from
+76.40% and 75.60% in 1.2, and misses the 98% target (below). Both STIL files replay from power-up
+with no mismatch.
 
 What stays open:
 
@@ -72,23 +74,22 @@ What stays open:
   netlists). Round 1 (release 1.2) measured 76.40% and modelled the changes; round 2, the 2.0 test
   points before spare cells, 85.98%; round 3, the final logic, 89.17% wrapped and 88.36% nowrap on
   the netlists of 64bd4ae, of which 3.02 points come from the ATPG program's changes rather than
-  the design, and 89.20% and 88.42% on the netlists of the register-path mend. The wrapped run
-  loses 52,072 faults where 98% allows 9,644. What limits it is the slices' read side, whose only
+  the design, 89.20% and 88.42% on the netlists of the register-path mend, and 89.22% and 88.39%
+  on those of the TAP reset mend. The wrapped run loses 52,043 faults where 98% allows 9,655. What limits it is the slices' read side, whose only
   source in scan is register-file data: on the 64bd4ae netlists, whose slices are the same files,
   the data side of their bank multiplexers and syndrome lost 18,184 faults and their MBIST
   comparators 15,374. With only those left, coverage would be 93.0%. A gate on every register-file bit would reach both, at 112
   to 168 um2 more per slice than the 56% utilization band leaves, and its gain on the 2.0 netlists
   was not measured. Next come 7,612 faults of cells that feed only register-file pins, past the
   collar's observe and bypass taps.
-- The fault sample of the release run fails. All 311 sampled DT faults fail, and 103 of the 104
-  DS faults. The last DS fault, scan enable stuck at 0 on a slice-0 MBIST comparator flop
-  (`u_slice0/u_mem.g_cmp[14].u_mbist_cmp.fail_addr[1]`), shows only unknown mismatches, so the
-  chain-test rule claimed it where the simulation cannot confirm it. Four AU faults fail in the
-  chain test as model faults. They are scan-enable faults whose flops capture their data in shift
-  and run as a ring through the flops after them; the sample powers the chain flops up at random
-  values, while the ATPG program counts a fault only where every power-up value shows it, and its
-  chain-test rule could not decide them. On the 64bd4ae netlists the sample found four model
-  faults and no unconfirmed DS fault.
+- The fault sample of the release run fails. All 314 sampled DT faults and all 114 DS faults
+  fail, but two AU faults fail in the chain test as model faults: scan enable stuck at 0 at the
+  output of a scan-enable buffer (`rebuffer3313`, 33 flops) and on a slice-2 flop
+  (`u_slice2/s4_data[43]`). Such faults make their flops capture their data in shift and run as a
+  ring through the flops after them; the sample powers the chain flops up at random values, while
+  the ATPG program counts a fault only where every power-up value shows it, and its chain-test
+  rule could not decide them. The netlists of 64bd4ae and of the register-path mend gave four
+  model faults each, the latter also one DS fault with only unknown mismatches.
 - No pattern file of functional tests (the TAP's own tests, March C- with its results read back)
   is credited, so there is no class of faults detected by functional patterns and the fault
   sample draws none. The TAP's flops stay outside the chains (1,810 lost faults).
@@ -103,11 +104,6 @@ What stays open:
   top bench runs with it give the good design's port traces. The slice bench fails on it
   (`+test=loop`, `+test=immediate`). Details in [runs/release_2_0.rst](runs/release_2_0.rst), The
   surviving mutant.
-- A TAP reset that asserts `trst_n` within about three `clk` cycles after the `tck` edge that
-  leaves Update-DR of MBIST_SEL can make the core load selection 0, because `trst_n` clears the
-  TAP's selection data with its request. Keeping the data through the reset left it without a
-  reset, unknown in scan capture, so 1.1's behaviour stays
-  ([runs/register_path_mend.rst](runs/register_path_mend.rst)).
 - 2.0 keeps 1.1's three departures from RFC 9000 that the integration notes list.
 
 ## Targets and results
@@ -115,19 +111,19 @@ What stays open:
 | target | required | slice | top | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 29 checks, the record compared | PASS, 31 checks, the record compared | release run; the top's second run in its clone |
-| setup, all four modes, SS | closed | +61.3 ps | +69.1 ps | release run, sign-off |
-| hold, SS, TT and FF | closed | +9.7 ps | +15.4 ps | release run, sign-off |
-| flat timing across the hierarchy | closed | | setup +47.3 ps, hold +10.5 ps | release run, own check |
-| SLVT share | at most 25% of cells | 7.8% | 3.2% | release run, own check |
-| hold buffers | under 10% of cell area | 2.9% | 4.5% | release run, own check |
+| setup, all four modes, SS | closed | +61.3 ps | +42.8 ps | release run, sign-off |
+| hold, SS, TT and FF | closed | +9.7 ps | +14.3 ps | release run, sign-off |
+| flat timing across the hierarchy | closed | | setup +47.3 ps, hold +10.6 ps | release run, own check |
+| SLVT share | at most 25% of cells | 7.8% | 3.4% | release run, own check |
+| hold buffers | under 10% of cell area | 2.9% | 4.4% | release run, own check |
 | slice utilization | 54%, within 2 points | 55.4% after routing | | release run, own check |
 | outline and pins | as 1.1 | 82.566 x 152.28 um, LEF pins as 1.1's | 362.232 x 377.46 um, LEF pins as 1.1's | release run, `scripts/lef_compare.py` |
 | channels between slices | at most 12 um | | 10.03 um | release run, own check |
 | notch | about a third of the box | | 35.1% | release run, own check |
 | static IR drop | at most 0.6% slice, 1.8% top | 0.30% VDD, 0.43% VSS | 1.14% VDD, 1.16% VSS, each slice at 21.67 mW | release run, sign-off |
-| drop, flat, specification's basis | 1.8% top, 2.4% both levels | | top cells 0.72%, slice cells 1.05%, register files 0.94% | release run, own check |
+| drop, flat, specification's basis | 1.8% top, 2.4% both levels | | top cells 0.73%, slice cells 1.05%, register files 0.94% | release run, own check |
 | scan chains | six per slice, four at the top, within 5% | 6 of 387 or 388 | 4 of 1,730 or 1,731, 12 through slices | release run, own check |
-| scan wiring | under 3% of routed wirelength | | 2.72% of the block (4.72% of the top's own wire) | release run, own check |
+| scan wiring | under 3% of routed wirelength | | 2.68% of the block (4.58% of the top's own wire) | release run, own check |
 | final-netlist simulations | MBIST and scan | | MBIST 8 of 8 runs, 20,500 cycles; scan 16 chains, 200 capture patterns, no miss | release run, `make sim-final` |
 | spare cells | every cell within 25 um of a group | 8 groups, 9.91 um2 | 27 groups, 33.46 um2 | release run, own check |
 | test points | planned in doc/plan.rst | 274 cells, 43.9 um2 | 307 cells, 35.9 um2 | release run's layouts, `scripts/cell_kinds.py` (the slice's on the clean clone of a2825ab, the same layout) |
@@ -136,15 +132,15 @@ What stays open:
 | frame interval | at most 3 cycles | | 2 | sign-off bench |
 | ACK request to first word | at most 12 cycles | | 10 | sign-off bench |
 | March C- on every macro | within 25,000 cycles | | 20,522 | sign-off bench |
-| stuck-at test coverage, every pin reached | 98% | | 89.20%, a miss (fault coverage 82.81%) | release run, `make atpg` |
-| stuck-at test coverage, no wrapper | 98% | | 88.42%, a miss (fault coverage 82.08%) | release run, `make atpg` |
-| patterns and tester time at 100 MHz | | | 6,523 and 6,524 patterns, 113.10 and 113.11 ms | release run, `make atpg` |
-| ATPG run time at the top | 30 minutes | | 26.8 minutes for both modes side by side at six threads, the first eleven beside a sign-off run | release run |
-| two clean builds, same STIL | same sha256 at a pinned thread count | | shown on the 64bd4ae netlists (release runs of e1b92d0 and 64bd4ae); not repeated on the netlists of the mend, which one clean build made | |
-| STIL replay from power-up | 0 mismatches | | 107,797,388 and 104,448,803 bits, 0 mismatches | release run, `make atpg-replay` |
-| fault sample | every DT and DS fault fails, and no other | | FAIL: 547 faults in 56 minutes at six runs; all 311 DT and 103 of 104 DS fail, one DS fault shows only unknowns, 4 AU model faults | release run, `make atpg-sample` |
-| UD faults confirmed | at least 50 by the equivalence checker | | 60 of 60 proved in each run, 6,692 of 6,692 tied or unused confirmed | release run, `make atpg-ud-release` |
-| whole release run | within three hours | | 2 h 10 min, exit 2 (the top's record check and the fault sample) | `make signoff THREADS=6` in a fresh clone of e53e8be |
+| stuck-at test coverage, every pin reached | 98% | | 89.22%, a miss (fault coverage 82.79%) | release run, `make atpg` |
+| stuck-at test coverage, no wrapper | 98% | | 88.39%, a miss (fault coverage 82.02%) | release run, `make atpg` |
+| patterns and tester time at 100 MHz | | | 6,545 and 6,507 patterns, 113.48 and 112.82 ms | release run, `make atpg` |
+| ATPG run time at the top | 30 minutes | | 47.6 and 48.1 minutes for both modes side by side at six threads, beside the record run and the top's second sign-off run | release run |
+| two clean builds, same STIL | same sha256 at a pinned thread count | | shown on the 64bd4ae netlists (release runs of e1b92d0 and 64bd4ae); not repeated on the netlists of the two mends, which one clean build made each | |
+| STIL replay from power-up | 0 mismatches | | 108,164,530 and 104,217,226 bits, 0 mismatches | release run, `make atpg-replay` |
+| fault sample | every DT and DS fault fails, and no other | | FAIL: 552 faults in 70 minutes at six runs, beside the replays and the UD confirmation; all 314 DT and 114 DS fail, 2 AU model faults | release run, `make atpg-sample` |
+| UD faults confirmed | at least 50 by the equivalence checker | | 60 of 60 proved in each run, 6,698 of 6,698 tied or unused confirmed | release run, `make atpg-ud-release` |
+| whole release run | within three hours | | 2 h 47 min, exit 2 (the top's record check and the fault sample); its ATPG steps ran beside the record run and the top's second sign-off run | `make signoff THREADS=6` in a fresh clone of f8f6603 |
 
 ## Releases 1.0 to 1.2
 
