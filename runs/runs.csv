@@ -53,3 +53,5 @@ top_groute_mend_c,beccles_ack,global route,c9adf07,,,,,,1,,,the same with routab
 top_groute_mend_d,beccles_ack,global route,c9adf07,,,0.0,0,15.0,0,,,place density 0.44 and the band: no edge over capacity before or after repair (kept in 7458acd)
 release_b33d806,beccles_ack,release run,b33d806,34885,,0.0,0,15.9,0,0,5207.9,"fresh clone make signoff THREADS=6, stopped in the ATPG step: both levels SIGNOFF PASS (29 and 31 checks); final-netlist scan simulation FAIL with 1,080 mismatches against an unknown reference, from the TAP's selection data kept without a reset"
 release_e53e8be,beccles_ack,release run,e53e8be,34142,,0.0,0,15.4,0,0,5150.6,"fresh clone make signoff THREADS=6 in 2 h 10 min exit 2: slice SIGNOFF PASS 29 checks; top 30 checks and record FAIL against the b33d806 layout's figures, then SIGNOFF PASS 31 checks at a86afce on the same layout (setup +69.1 ps, hold +15.4 ps, 106.0 mW); own checks and both final-netlist simulations passed; 89.20% wrapped and 88.42% nowrap in 26.8 min; replays with no mismatch; UD confirmation passed; fault sample FAIL: one DS fault with unknowns only and 4 AU model faults"
+top_groute_tapmend_a,beccles_ack,global route,cefd71d,,,0.0,0,,1,,,"first top layout of the TAP reset mend at eight threads: the check after repair read the first route's one marker, the route after repair having stored none; cleared in 8b410fc"
+release_f8f6603,beccles_ack,release run,f8f6603,34128,,0.0,0,14.3,0,0,5154.4,"fresh clone make signoff THREADS=6 in 2 h 47 min exit 2: slice SIGNOFF PASS 29 checks; top 30 checks and record FAIL against the e53e8be layout's figures, then SIGNOFF PASS 31 checks at 42f1320 on the same layout (setup +42.8 ps, hold +14.3 ps, 106.12 mW); own checks and both final-netlist simulations passed; 89.22% wrapped and 88.39% nowrap; replays with no mismatch; UD confirmation passed; fault sample FAIL: 2 AU model faults"
