@@ -156,6 +156,13 @@ The rest of the release run:
 
     FAIL fault sample: 552 faults, 0 detected faults not failed, 0 runs crashed or timed out, 2 model faults
 
+After the release run, ``make -j2 atpg-wrapped atpg-nowrap`` in the same clone, with nothing else
+running, took 35.0 and 34.7 minutes (2,099 and 2,082 s) and wrote STIL files with the same sha256
+as the release run's. That misses the 30-minute bound for the ATPG run at the top. The same
+program took 26.7 minutes (1,604 s) for the wrapped run on the netlists of e53e8be in an earlier run;
+here every phase of the search ran about a third slower, batch for batch, and the cause was not
+found.
+
 The hand-off LEFs of both levels are the same files (sha256) as those of the release run of
 e53e8be, which ``scripts/lef_compare.py`` had found the same as those of 92d976c.
 
