@@ -411,7 +411,7 @@ zero until the core is out of reset.
 An MBIST start or an MBIST_SEL update takes effect in the core within 5 ``clk`` cycles after the
 rising edge of ``tck`` that leaves Update-DR (for a start, ``arr_ready`` falls). An MBIST_SEL
 update that leaves Update-DR five or fewer ``tck`` cycles after the previous one is dropped.
-An update that has left Update-DR takes effect whatever the TAP does next, a TAP reset included.
+An update that is not dropped takes effect whatever the TAP does next, a TAP reset included.
 
 ``test_mode`` rises at Update-IR of SCAN_MODE and falls at the next Update-IR of another
 instruction or at a TAP reset. The TAP's state, IR and ``test_mode`` are outside the scan
@@ -529,8 +529,8 @@ Fabric reset (``hresetn``):
 TAP reset (``trst_n`` or Test-Logic-Reset):
 
 - IR to IDCODE, ``test_mode`` low. It works with ``tck`` stopped.
-- An MBIST_SEL update that has left Update-DR still takes effect, so the selection is either
-  the one before the update or the one scanned.
+- An MBIST_SEL update that has left Update-DR before the reset still takes effect, unless it is
+  dropped (TAP, above), so the selection is either the one before the update or the one scanned.
 - A TAP-started MBIST run is aborted and followed by the clearing. An AHB-started run goes on.
 - Traffic and the AHB-Lite interface are otherwise unaffected.
 
