@@ -158,10 +158,12 @@ The rest of the release run:
 
 After the release run, ``make -j2 atpg-wrapped atpg-nowrap`` in the same clone, with nothing else
 running, took 35.0 and 34.7 minutes (2,099 and 2,082 s) and wrote STIL files with the same sha256
-as the release run's. That misses the 30-minute bound for the ATPG run at the top. The same
-program took 26.7 minutes (1,604 s) for the wrapped run on the netlists of e53e8be in an earlier run;
-here every phase of the search ran about a third slower, batch for batch, and the cause was not
-found.
+as the release run's. That misses the 30-minute bound for the ATPG run at the top. The ATPG of
+a86afce on the netlists of e53e8be, run the same way in that release run's clone right after, took
+31.9 and 32.1 minutes (1,916 and 1,926 s), against 26.7 and 26.8 minutes (1,604 and 1,606 s) in
+its own release run, whose first eleven minutes shared the machine with a sign-off run, and gave
+the same STIL files (sha256). This machine therefore runs the program at least a fifth slower than
+the one of that run, and the new netlists take about 9% more than the old ones on it.
 
 The hand-off LEFs of both levels are the same files (sha256) as those of the release run of
 e53e8be, which ``scripts/lef_compare.py`` had found the same as those of 92d976c.

@@ -135,7 +135,7 @@ What stays open:
 | stuck-at test coverage, every pin reached | 98% | | 89.22%, a miss (fault coverage 82.79%) | release run, `make atpg` |
 | stuck-at test coverage, no wrapper | 98% | | 88.39%, a miss (fault coverage 82.02%) | release run, `make atpg` |
 | patterns and tester time at 100 MHz | | | 6,545 and 6,507 patterns, 113.48 and 112.82 ms | release run, `make atpg` |
-| ATPG run time at the top | 30 minutes | | 35.0 and 34.7 minutes for both modes side by side at six threads on an idle machine, a miss (47.6 and 48.1 in the release run, beside two sign-off runs); the same STIL files (sha256) both times | `make atpg-wrapped atpg-nowrap` in the release run's clone |
+| ATPG run time at the top | 30 minutes | | 35.0 and 34.7 minutes for both modes side by side at six threads on an idle machine, a miss (47.6 and 48.1 in the release run, beside two sign-off runs); the same STIL files (sha256) both times. On the same machine the e53e8be netlists took 31.9 and 32.1 minutes, against 26.7 and 26.8 in their own release run | `make atpg-wrapped atpg-nowrap` in the release runs' clones |
 | two clean builds, same STIL | same sha256 at a pinned thread count | | shown on the 64bd4ae netlists (release runs of e1b92d0 and 64bd4ae); not repeated on the netlists of the two mends, which one clean build made each | |
 | STIL replay from power-up | 0 mismatches | | 108,164,530 and 104,217,226 bits, 0 mismatches | release run, `make atpg-replay` |
 | fault sample | every DT and DS fault fails, and no other | | FAIL: 552 faults in 70 minutes at six runs, beside the replays and the UD confirmation; all 314 DT and 114 DS fail, 2 AU model faults | release run, `make atpg-sample` |
